@@ -1,0 +1,391 @@
+Almandine-IM2C interface
+========================
+
+This page describes what you see at the ports and registers of ``im2c``, in
+enough detail to verify the block from outside. The function behind it is in
+the specification (``specification.rst``).
+
+Ports
+-----
+
+Every input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF
+in the timing constraints. Minimum input and output delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget in ``func``
+     - Function
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 16 each
+     - ``clk_dsp``
+     - west
+     - input 3.0 ns
+     - receive I/Q, Q1.15
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk_dsp``
+     - west
+     - input 3.0 ns
+     - one receive sample, every 8 or 9 cycles
+   * - ``out_i``, ``out_q``
+     - out
+     - 16 each
+     - ``clk_dsp``
+     - east
+     - output 3.0 ns
+     - cancelled I/Q, Q1.15
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_dsp``
+     - east
+     - output 3.0 ns
+     - exactly two cycles after each ``rx_valid``
+   * - ``tx_i``, ``tx_q``
+     - in
+     - 12 each
+     - ``clk_dsp``
+     - north
+     - input 4.1 ns
+     - transmit I/Q tap, Q1.11
+   * - ``tx_valid``
+     - in
+     - 1
+     - ``clk_dsp``
+     - north
+     - input 4.1 ns
+     - one transmit sample, every 4 or 5 cycles
+   * - ``ring_in``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ``clk_ring``
+     - south
+     - input 12.5 ns
+     - register ring in
+   * - ``ring_out``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ``clk_ring``
+     - south
+     - output 12.5 ns
+     - register ring out
+   * - ``clk_dsp``
+     - in
+     - 1
+     - 
+     - south
+     - 
+     - 133 MHz
+   * - ``clk_ring``
+     - in
+     - 1
+     - 
+     - south
+     - 
+     - 40 MHz, asynchronous to ``clk_dsp``
+   * - ``rst_dsp_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - 
+     - south
+     - asynchronous
+     - active-low resets of the two domains
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - input 3.0 ns
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - input 3.0 ns
+     - chain inputs, 0 to 6 on ``clk_dsp``, 7 on ``clk_ring``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - output 3.0 ns
+     - chain outputs
+
+In mode ``shift`` every port has 16 ns each way against the 40 ns shift
+clocks.
+
+Sample streams
+--------------
+
+A sample is taken in each cycle in which its valid is high. Data must be
+stable in that cycle only. ``tx_valid`` must come every 4 or 5 cycles and
+``rx_valid`` every 8 or 9, with two transmit samples for every receive
+sample on average. Other patterns are legal, and the block counts them as
+slips and re-locks (see the specification, pair alignment).
+
+Each receive sample leaves on ``out_i``/``out_q`` with ``out_valid`` exactly
+two cycles after its ``rx_valid``, whatever the state of the block.
+
+After ``rst_dsp_n`` rises, a valid is accepted from the fourth rising edge of
+``clk_dsp`` after the edge that first samples ``rst_dsp_n`` high. After
+``rst_dsp_n`` falls, valids sampled from the third rising edge on are
+ignored, and ``out_valid`` is low from then until samples are accepted again.
+A sample taken closer to either edge of the reset may or may not pass.
+
+A ring access is served once both domains have been out of reset for six
+``clk_ring`` cycles. An access of a frame that arrives earlier is served if
+it completes before the frame's header leaves, and otherwise leaves with the
+done bit clear.
+
+Ring frames
+-----------
+
+The ring carries frames of six bytes, with ``ring_in_frame`` high on each
+byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - header: bit 7 write, bit 6 done, bits 5:0 node id
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, most significant byte first
+
+The node copies ``ring_in`` and ``ring_in_frame`` to ``ring_out`` and
+``ring_out_frame`` exactly 14 ``clk_ring`` cycles later. It changes only
+frames whose node id equals ``NODE_ID`` (5) and whose done bit is clear:
+
+- Write: the data is written into the register once the last byte has
+  arrived. If the write has completed when the header leaves, the header
+  leaves with the done bit set, else clear.
+- Read: the register is read once the address byte has arrived. If the read
+  has completed when the header leaves, the header leaves with the done bit
+  set and bytes 2 to 5 leave with the register's value. Otherwise the frame
+  leaves unchanged.
+
+Framing rules:
+
+- Frames may follow each other with no gap. The byte after a frame's sixth
+  starts the next frame if ``ring_in_frame`` is still high.
+- A short frame (``ring_in_frame`` falls before the sixth byte) is forwarded
+  unchanged and makes no access.
+- A frame for another node, or with the done bit already set, is forwarded
+  unchanged.
+- After ``rst_ring_n`` is released, the node forwards at once but decodes no
+  frame until ``ring_in_frame`` has been low for at least one cycle.
+- While either domain is in reset, no access is made, and frames for this
+  node leave with the done bit clear.
+- A write followed at once by a read in the next frame is always answered:
+  the read sees the written value.
+
+Register map
+------------
+
+Registers are 32 bits wide and addressed by word. Reserved bits read 0 and
+ignore writes. An address not listed reads 0 and ignores writes, and the
+frame still leaves with the done bit set. Reset values apply after
+``rst_dsp_n``.
+
+Fields marked "boundary" take effect at the next boundary pair, the pair that
+starts a step (see the specification, step schedule), so their effect on
+the sample stream starts at a known sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Takes effect
+     - Function
+   * - 0x00
+     - ``CONTROL``
+     - 0
+     - rw
+     - 1
+     - boundary
+     - cancel enable
+   * - 
+     - 
+     - 1
+     - rw
+     - 1
+     - boundary
+     - adapt enable
+   * - 
+     - 
+     - 2
+     - w, reads 0
+     - 0
+     - boundary
+     - restart: a write of 1 requests one restart
+   * - 0x01
+     - ``STEP_INTERVAL``
+     - 15:0
+     - rw
+     - 80
+     - boundary
+     - pairs between steps. A write below ceil(2.5 N^2 / 8) stores
+       that minimum
+   * - 0x02
+     - ``ALIGN_OFFSET``
+     - 3:0
+     - rw
+     - 3
+     - next lock
+     - smallest d at which an unlocked pair completes
+   * - 0x03
+     - ``DC_SHIFT``
+     - 3:0
+     - rw
+     - 8
+     - boundary
+     - K of the DC removal. A write of 0 stores 1
+   * - 0x04
+     - ``INIT_SCALE``
+     - 5:0
+     - rw
+     - 8
+     - boundary
+     - P0 = 2^INIT_SCALE I, signed (-32 to 31)
+   * - 0x05
+     - ``REINIT_INTERVAL``
+     - 15:0
+     - rw
+     - 4096
+     - boundary
+     - steps between automatic re-initializations, 0 for never
+   * - 0x08
+     - ``STATUS``
+     - 0
+     - r
+     - 0
+     - 
+     - locked
+   * - 
+     - 
+     - 1
+     - r
+     - 0
+     - 
+     - idle: adaptation stopped and no step running
+   * - 
+     - 
+     - 2
+     - r
+     - 1
+     - 
+     - downdates held off (fewer than 64 steps since restart or
+       re-initialization)
+   * - 0x09
+     - ``SLIP_COUNT``
+     - 15:0
+     - r
+     - 0
+     - 
+     - slips, saturating
+   * - 0x0A
+     - ``SKIP_COUNT``
+     - 15:0
+     - r
+     - 0
+     - 
+     - downdates skipped at the pivot floor, saturating
+   * - 0x0B
+     - ``STEP_COUNT``
+     - 31:0
+     - r
+     - 0
+     - 
+     - steps since the last restart, wrapping
+   * - 0x0C
+     - ``RESIDUAL_POWER``
+     - 30:0
+     - r
+     - 0
+     - 
+     - sum over the window of rnd(c_I^2 + c_Q^2, 8)
+   * - 0x0D
+     - ``REINIT_COUNT``
+     - 15:0
+     - r
+     - 0
+     - 
+     - matrix re-initializations other than restarts, saturating
+   * - 0x0E
+     - ``REJECT_COUNT``
+     - 15:0
+     - r
+     - 0
+     - 
+     - kernel writes refused because the solver was not idle, saturating
+   * - 0x0F
+     - ``STEP_CYCLES``
+     - 15:0
+     - r
+     - 0
+     - 
+     - longest step since the DSP reset, in ``clk_dsp`` cycles from the
+       capturing ``rx_valid`` until the new kernel waits in the shadow bank
+   * - 0x40 + k
+     - ``KERNEL_I[k]``
+     - 23:0
+     - rw
+     - 0
+     - boundary
+     - weight k of the I kernel, Q4.20, reads sign-extended to 32 bits
+   * - 0x60 + k
+     - ``KERNEL_Q[k]``
+     - 23:0
+     - rw
+     - 0
+     - boundary
+     - weight k of the Q kernel
+
+Kernel reads and writes reach the shadow kernel, which holds the solver's
+working weights. Writes are accepted only while ``STATUS.idle`` is 1, and
+otherwise counted in ``REJECT_COUNT``. A written weight takes force at the
+next boundary pair, with the rest of the shadow kernel.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Kernel write while a step runs or adaptation is enabled
+     - Refused and counted. The shadow kernel keeps the step's result.
+   * - Kernel write in the cycle of a boundary pair's hand-over
+     - The hand-over copies the shadow kernel as it was before the write.
+       The write takes force at the following boundary.
+   * - Adapt enable cleared while a step runs
+     - The step finishes and its kernel takes force at the next boundary,
+       where the cleared enable latches. ``STATUS.idle`` rises when the step
+       has ended and the latch has happened.
+   * - Kernel read during a step
+     - Returns the shadow weight as it is in that cycle. The order against
+       the step's weight updates is free.
+   * - Restart written while a step runs
+     - The running step finishes. The restart latches at the next boundary,
+       and the step captured there is the first after the restart.
+   * - Control write in the cycle of a boundary
+     - The order is free: the field applies from this boundary or the next.
+   * - Two ring accesses in a row
+     - Served in order. The second starts when the first is done.

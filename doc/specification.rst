@@ -1,0 +1,588 @@
+Almandine-IM2C specification
+============================
+
+Almandine-IM2C removes the second-order intermodulation (IM2) product that
+transmit leakage leaves in the direct-conversion receiver of a 10 MHz FDD LTE
+transceiver. It rebuilds the product from the transmit samples, fits it to the
+receive samples with a sliding-window recursive least-squares (RLS) solver,
+and subtracts the fitted replica from every receive sample. The block is one
+flat hard macro on IHP SG13G2, clocked at 133 MHz, with four SRAM macros.
+
+This page is the plan of the block: its function, number formats, pipelines,
+schedules, clocking, floorplan and the main sizes. Ports, the ring frame and
+the register map are in the interface description (``interface.rst``). The
+reference model in ``model/`` implements every rule on this page, and the RTL
+must match it sample by sample.
+
+Overview
+--------
+
+Transmit I/Q (Q1.11) arrives on the north edge at 30.72 MS/s, so ``tx_valid``
+comes every 4 or 5 cycles of ``clk_dsp``. Receive I/Q (Q1.15) arrives on the
+west edge at 15.36 MS/s, every 8 or 9 cycles. Both streams come from one
+reference, so on average two transmit samples fall between two receive
+samples.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Product former
+     - ``product_former``
+     - TX capture, lags 0 to 3, 15 products on four 12x12 multipliers
+   * - Branch decimators
+     - ``branch_decimator``
+     - Four datapaths. CIC of order 2 by 2 and DC removal for each term
+   * - Replica filter
+     - ``replica_filter``
+     - Active and shadow kernels, 32 MACs per pair on four 16x24
+       multipliers, replica queue, pair alignment, the cancel path
+   * - RLS lanes
+     - ``rls_lane`` (two)
+     - One matrix bank each. u = P x and the rank-1 update of its columns
+   * - Reciprocal
+     - ``rls_reciprocal``
+     - 1/(1 + x'Px) and 1/(1 - x'Px)
+   * - Gain and weights
+     - ``rls_gain``
+     - alpha, gain vector, a-priori errors, weight update
+   * - Sequencer
+     - ``rls_sequencer``
+     - Step schedule, window slot, shared exponent, warm-up, restart,
+       re-initialization, idle status
+   * - Register ring
+     - ``ring_node``, ``register_block``
+     - Ring node on ``clk_ring``, registers on ``clk_dsp``, toggle
+       handshake between them
+
+SRAMs, clock gates and synchronizers are instantiated through the wrappers
+``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
+
+The number of terms ``NUM_TERMS`` (N) is a parameter of ``im2c``. Terms
+0 to N-2 are products in the order of the term table, and term N-1 is the
+bias. N is 16 unless the first synthesis sets it lower (12 to 16 are legal).
+
+Rounding and saturation
+-----------------------
+
+Every narrowing rounds half up and saturates. In the rules below,
+``rnd(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)`` for k > 0, and ``v * 2^-k``
+for k <= 0 (an exact left shift). ``satW(v)`` clamps v to the W-bit two's
+complement range. ``lead(v)`` is the position of the highest bit in which v
+differs from its sign bit, and -1 for 0 and -1. All other arithmetic is exact.
+
+Transmit path
+-------------
+
+Products
+^^^^^^^^
+
+The product former keeps I and Q of the current transmit sample n and of the
+three before it. On each ``tx_valid`` it forms the products below from
+12-bit integers and narrows each to a 16-bit term,
+``term = sat16(rnd(a * b, 7))``. Only (-2048)(-2048) saturates.
+
+.. list-table:: Terms
+   :header-rows: 1
+
+   * - Index
+     - Term
+     - Index
+     - Term
+   * - 0
+     - I(n) I(n)
+     - 8
+     - Q(n) Q(n-2)
+   * - 1
+     - Q(n) Q(n)
+     - 9
+     - I(n) Q(n-2)
+   * - 2
+     - I(n) Q(n)
+     - 10
+     - Q(n) I(n-2)
+   * - 3
+     - I(n) I(n-1)
+     - 11
+     - I(n) I(n-3)
+   * - 4
+     - Q(n) Q(n-1)
+     - 12
+     - Q(n) Q(n-3)
+   * - 5
+     - I(n) Q(n-1)
+     - 13
+     - I(n) Q(n-3)
+   * - 6
+     - Q(n) I(n-1)
+     - 14
+     - Q(n) I(n-3)
+   * - 7
+     - I(n) I(n-2)
+     - N-1
+     - bias, the constant 16384 (0.5)
+
+The lag registers and the term states start at zero after a DSP reset.
+
+Decimation
+^^^^^^^^^^
+
+Each product term k keeps its last two values, p1 (the previous transmit
+sample) and p2 (the one before). On every ``tx_valid`` the state shifts
+(p2 takes p1, p1 takes the new product p0). On a transmit sample that
+completes a pair, the term is also decimated:
+
+.. code-block:: text
+
+   c     = rnd(p0 + 2*p1 + p2, 2)              16 bits, cannot overflow
+   mean  = rnd(A_k, K)                         K = DC_SHIFT, 1 to 15
+   e     = c - mean
+   x_k   = sat16(e)                            the decimated term
+   A_k   = A_k + e                             32 bits, cannot overflow
+
+A_k is the leaky mean of term k scaled by 2^K, and starts at zero. The bias
+term skips both steps. The decimated terms x_0 to x_N-1 of pair j form the
+regressor x(j).
+
+Pair alignment
+^^^^^^^^^^^^^^
+
+The decimation phase follows the receive stream. ``d`` is the number of
+cycles since the last ``rx_valid`` (0 when ``rx_valid`` comes in the same
+cycle as the ``tx_valid``). A cycle in which both are high counts the
+``rx_valid`` first.
+
+- Unlocked (after a DSP reset, and after a slip): a pair completes on the
+  first ``tx_valid`` with d >= ``ALIGN_OFFSET`` that follows at least one
+  ``rx_valid``. Its d becomes the reference d0, and the block is locked.
+- Locked: a pair completes on every second ``tx_valid``. If the completing
+  sample's d lies outside d0 - 2 to d0 + 2, that is a slip. The replica
+  queue is emptied, ``SLIP_COUNT`` counts it, and the block is unlocked
+  again, so this very ``tx_valid`` is judged by the unlocked rule.
+- A receive sample that finds the queue empty while locked is also a slip
+  (the transmit stream has stopped or lost a sample).
+
+One-cycle jitter of either stream moves d by at most two, so it is never
+taken for a slip. A real slip moves the completion by a whole transmit period
+(4 or 5 cycles). ``ALIGN_OFFSET`` (reset value 3) keeps d0 away from the
+receive sample, so that d0 - 2 stays at or above 1.
+
+Replica filter
+^^^^^^^^^^^^^^
+
+For each pair j the replica filter forms
+
+.. code-block:: text
+
+   replica_I(j) = sat16(rnd(sum_k W_I[k] * x_k(j), 20))
+   replica_Q(j) = sat16(rnd(sum_k W_Q[k] * x_k(j), 20))
+
+with the active kernel. Weights are 24-bit Q4.20. The sum is exact before the
+single rounding. Both replicas are written into the replica queue exactly
+``TX_LATENCY`` = 18 cycles after the ``tx_valid`` that completed the pair,
+so a ``tx_valid`` in cycle t gives a queue entry that a ``rx_valid`` in cycle
+t + 18 or later can use.
+
+Replica queue and the cancel path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Replicas are matched to receive samples by order, not by arrival time. The
+queue holds four entries.
+
+- After a lock, the first pair's replica is taken by the first ``rx_valid``
+  that comes at least ``TX_LATENCY + LOCK_MARGIN`` cycles (18 + 4) after the
+  ``tx_valid`` that completed the pair. Receive samples before it pass
+  unchanged and take nothing.
+- From then on every ``rx_valid`` takes the oldest queue entry.
+
+The margin covers the completion's own window of plus or minus two cycles
+and one cycle of receive jitter, so the queue never runs empty in locked
+operation. Each receive sample n that takes the replica of pair j is paired
+with it: x(j) is the regressor for the desired sample d(n) = rx(n).
+
+The cancel path is one stage, from the west input register to the east
+output register:
+
+.. code-block:: text
+
+   out_I = cancel ? sat16(rx_I - replica_I) : rx_I        (same for Q)
+
+``cancel`` is the cancel enable latched at the pair's boundary (see the step
+schedule) and travels with the queue entry, so it changes between two known
+samples.
+
+``out_valid`` follows ``rx_valid`` by exactly two cycles. A receive sample
+that takes no replica (not yet locked, or a slip) passes unchanged. While
+the DSP domain is in reset, ``rx_valid`` and ``tx_valid`` are ignored and
+``out_valid`` is low.
+
+Latencies
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Design
+   * - TX tap to replica
+     - 24 cycles at most, constant
+     - 18 cycles
+   * - RX in to cancelled out
+     - 5 cycles at most, constant
+     - 2 cycles
+
+The transmit latency, cycle by cycle, from the completing ``tx_valid`` in
+cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - ``tx_valid`` and data at the north port
+   * - t+1
+     - capture register, lag shift
+   * - t+2 to t+5
+     - product groups 0 to 3 (four products a cycle)
+   * - t+3 to t+6
+     - CIC sums of groups 0 to 3
+   * - t+4 to t+7
+     - DC removal, decimated terms of groups 0 to 3
+   * - t+8 to t+15
+     - 32 MACs on four multipliers, four a cycle
+   * - t+16 to t+17
+     - accumulate, round and saturate
+   * - t+18
+     - queue entry usable
+
+The bench measures the transmit latency at the ports from the lock rule: the
+first replica is taken by a ``rx_valid`` exactly when it comes 22 or more
+cycles after the completing ``tx_valid``.
+
+RLS solver
+----------
+
+The fit
+^^^^^^^
+
+The solver keeps the inverse correlation matrix P of the last 64 regressors,
+regularized at each (re-)initialization by P0 = 2^INIT_SCALE I, and two
+weight vectors W_I and W_Q. A step adds the newest pair (x, d) and removes
+the pair that leaves the 64-step window (x_o, d_o):
+
+.. code-block:: text
+
+   update:    u = P x;   r = 1/(1 + x'u);   g = r u
+              W  = W + g e      with e = d - W'x   (a-priori, I and Q)
+              P  = P - g u'
+   downdate:  u = P x_o; r = 1/(1 - x_o'u); g = r u
+              W  = W - g e_o    with e_o = d_o - W'x_o
+              P  = P + g u'
+
+Block floating point
+^^^^^^^^^^^^^^^^^^^^
+
+P is held as 32-bit mantissas M with one shared exponent E, P = M 2^E. Before
+each half-step reads the matrix, the mantissas are normalized by one shift n
+for the whole matrix, so that the largest lies in [2^28, 2^29):
+
+.. code-block:: text
+
+   L  = max over the page of lead(M)      (tracked while the page was written)
+   n  = clamp(28 - L, -2, 28)
+   M' = n >= 0 ? M * 2^n : rnd(M, -n)     for every element as it is read
+   E' = E - n
+
+The two bits above bit 28 are headroom. An update never grows the largest
+element, and a downdate grows it by at most 1/(1 - x'Px), which the pivot
+floor below limits to four.
+
+A (re-)initialized matrix is read as if M = 2^28 on the diagonal and 0
+elsewhere, with E' = INIT_SCALE - 28 and n = 0. No pass writes it.
+
+Half-step arithmetic
+^^^^^^^^^^^^^^^^^^^^
+
+Each half-step (update with x, or downdate with x_o) runs as follows, with x
+as 16-bit integers (Q1.15).
+
+.. code-block:: text
+
+   Px pass (lanes):   acc_j = sum_i M'[i][j] * x_i          exact, 49 bits
+   alpha (gain):      A     = sum_j x_j * acc_j             exact, 68 bits
+                      a     = sat40(rnd(A, 6 - E'))          Q.24
+                      dd    = 2^24 + a    (update)
+                            = 2^24 - a    (downdate)
+   pivot floor:       skip the half-step if dd <= 2^22       (0.25)
+   reciprocal:        p     = lead(dd)                       22 to 40
+                      m     = p <= 31 ? dd * 2^(31-p)
+                                      : min(rnd(dd, p-31), 2^32 - 1)
+                      y     = T[(m >> 25) & 63]
+                      twice:  t = rnd(m * y, 31)
+                              y = min(rnd(y * (2^32 - t), 31), 2^31)
+   u normalization:   Lu    = max_j lead(acc_j)
+                      su    = clamp(Lu - 29, -29, 19)
+                      u_j   = rnd(acc_j, su)                 32 bits
+   gain:              sg    = E' + 2 su - p - 9
+                      g_i   = sat32(rnd(y * u_i, -sg))
+   update pass:       M[i][j] = sat32(M'[i][j] -/+ rnd(g_i * u_j, 28))
+                      (minus in the update, plus in the downdate)
+                      E = E'
+   weights:           see below
+
+The seed table is ``T[i] = rnd(2^39 / (129 + 2i), 1)`` in integer division
+(``T[i] = (2^39 div (129 + 2i) + 1) div 2``), i = 0 to 63. y approximates
+2^62/m, and r = y 2^(-7-p).
+
+These rules follow from P = M' 2^E', u = acc 2^(E'-15) = u_j 2^(E'-15+su),
+alpha = A 2^(E'-30) and g = g_i 2^(-13-su). The scale of g puts the rank-1
+term in the page's own units at a fixed shift of 28 in the lanes.
+
+A-priori errors and weights
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   eps   = d * 2^20 - sum_k W[k] * x_k                     exact
+   e     = sat24(rnd(eps, 13))                             Q2.22
+   dW_i  = sat32(rnd(g_i * e, 15 + su))
+   W[i]  = sat24(W[i] + dW_i)     (update)
+         = sat24(W[i] - dW_i)     (downdate)
+
+The update's errors use the weights at the start of the step. The downdate's
+use the weights after the update. I and Q are handled alike with the same g.
+
+Pivot floor and re-initialization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A downdate whose 1 - x'Px is not above 0.25 (dd <= 2^22) is skipped and
+counted in ``SKIP_COUNT``. A skipped downdate leaves a regressor in P that can
+never be removed, so the matrix is then re-initialized: the next step reads
+P0 in place of the page, and downdates are held off for the next 64 steps.
+The weights are kept. The same re-initialization runs every
+``REINIT_INTERVAL`` steps (reset value 4096, 0 turns it off), which bounds the
+drift that rounding leaves in P, since nothing else removes it. An update
+half-step that fails the floor is skipped and re-initializes the matrix the
+same way. It cannot happen with a positive definite P.
+
+The floor of 0.25 is also what bounds the growth of a downdate to four, the
+headroom of the normalized mantissas.
+
+Step schedule
+^^^^^^^^^^^^^
+
+Pairs are counted modulo ``STEP_INTERVAL`` from the DSP reset. A pair whose
+count is zero is a boundary pair.
+
+- When a boundary pair completes, the shadow kernel is copied into the
+  active kernel before the pair's replica is formed, and the control fields
+  latch (``CONTROL``, ``STEP_INTERVAL``, ``DC_SHIFT``, ``INIT_SCALE``,
+  ``REINIT_INTERVAL``). The latched values apply to the boundary pair itself
+  (its decimation, its replica and its queue entry) and to every later pair
+  up to the next boundary. A restart latched here clears the step count, the
+  window and the residual power, and re-initializes the matrix.
+- If adaptation is enabled after that latch, the receive sample that takes
+  the boundary pair's replica captures the step: its regressor x, its receive
+  sample d and its cancelled output c. A boundary pair whose replica is
+  flushed by a slip captures nothing.
+- The step runs. Its new weights stay in the shadow kernel, and take force
+  at the next boundary pair.
+
+A step reads the leaving regressor and receive sample from window slot
+``s mod 64`` (s counts steps since the last restart), writes the new ones
+into the same slot, and then runs the update and, when downdates are not
+held off, the downdate. Downdates are held off for 64 steps after a restart
+or a re-initialization.
+
+The residual power register holds the sum over the window of
+``rnd(c_I^2 + c_Q^2, 8)``: a step adds the new sample's term and, once the
+window is full, subtracts the leaving one's.
+
+Step cycle budget
+^^^^^^^^^^^^^^^^^
+
+A lane pass over the ceil(N/2) columns of its bank takes ceil(N/2) N cycles,
+and a step makes four. The rest (pipeline fill, the reciprocal, the u
+normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - 2.5 N^2
+     - four passes
+     - left for the rest
+     - minimum STEP_INTERVAL, ceil(2.5 N^2 / 8)
+   * - 12
+     - 360
+     - 288
+     - 72
+     - 45
+   * - 13
+     - 422
+     - 364
+     - 58
+     - 53
+   * - 14
+     - 490
+     - 392
+     - 98
+     - 62
+   * - 15
+     - 562
+     - 480
+     - 82
+     - 71
+   * - 16
+     - 640
+     - 512
+     - 128
+     - 80
+
+A step is counted from the capturing ``rx_valid`` until the new kernel waits
+in the shadow bank. ``STEP_INTERVAL`` is clamped to its minimum, so the next
+boundary never arrives before a step ends (eight cycles a sample at the least).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_bank0``, ``u_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Lane l holds columns l ceil(N/2) onward. Page p at address
+       128 p + 16 c + i holds M[i][j] of its local column c
+   * - ``u_history``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Slot s at addresses 4 s to 4 s + 3, terms 4w to 4w+3 in word w,
+       term 4w in bits 15:0
+   * - ``u_rx_window``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Slot s: rx_I, rx_Q, c_I, c_Q from bit 63 down
+
+A write pass reads page p on port A and writes page p+1 on port B, so a
+read and a write never meet on one address. Every read port feeds a register
+directly, because the macros' clock-to-output is about 5.3 ns at the slow
+corner. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs inactive.
+
+Register ring
+-------------
+
+The ring node forwards every byte ``RING_DELAY`` = 14 ``clk_ring`` cycles
+after it arrives, and answers frames addressed to its node id (``NODE_ID``,
+a parameter, 5 by default). The frame format and the register map are in the
+interface description.
+
+A write requests its access after the frame's last byte and a read after its
+address byte. The toggle handshake takes at most six ``clk_ring`` cycles from
+request to done (request register, two ``clk_dsp`` synchronizer stages, the
+access, the acknowledge register, two ``clk_ring`` stages and the done
+register, with both clocks at their nominal periods). The delay follows from
+the worst case, a write followed at once by a read in the next frame, with
+frame 1 starting at cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 5
+     - last byte of the write
+   * - 6
+     - write requested
+   * - 12
+     - write done at the latest, read of frame 2 requested
+   * - 18
+     - read done at the latest
+   * - 6 + D
+     - frame 2's header leaves with its done bit
+
+D = 14 leaves two cycles to spare. The read's data bytes leave from cycle
+22 on, after the header.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_dsp``
+     - 7.518 ns (133 MHz)
+     - everything but the ring node
+   * - ``clk_ring``
+     - 25 ns (40 MHz), asynchronous to ``clk_dsp``
+     - the ring node
+
+Mode ``func`` times both clocks as above. Mode ``shift`` is scan shift with
+both clocks at 40 ns and ``scan_en`` at 1. Setup uncertainty is 0.22 ns and
+hold uncertainty 0.05 ns in both modes.
+
+Each reset port enters its domain through ``reset_sync`` and then acts
+synchronously. Every clock gate's enable is ORed with its domain's reset, so
+gated state resets too.
+
+- DSP reset alone: all DSP state returns to its reset value, including
+  weights, matrix and the alignment. ``rx_valid`` and ``tx_valid`` are
+  ignored and ``out_valid`` stays low. The ring keeps forwarding, and frames
+  for this node leave with the done bit clear.
+- Ring reset alone: the ring output is idle (zero, frame low) and the DSP
+  keeps cancelling. After the reset ends, the node forwards at once but
+  decodes no frame until ``ring_in_frame`` has been low for a cycle, so a
+  reset released in the middle of a frame cannot take a data byte for a
+  header.
+- Handshake: each domain's reset state is synchronized into the other. The
+  request, acknowledge and their synchronizers are held in reset while either
+  side is in reset, and each side stays cleared after its own reset ends
+  until it has seen the other side cleared too. A short reset of one side can
+  therefore never leave a stale toggle that the other takes for a request.
+  An access pending at a reset is dropped and leaves with the done bit clear.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with the long side east-west, sized for 53 %
+utilization of the core after scan flops are swapped in. The macros sit in
+the corners, flush with the core edge, with a 20 um keep-out. The matrix
+banks are in the south-west and south-east corners, mirrored (MX) so that
+their pins face north, and each lane is placed along its bank's pin edge.
+The history and window memories sit in the north-west and north-east corners
+(R0, pins facing south). The transmit pins sit in the north gap above the
+transmit capture registers, the receive pins at mid-height on the west edge
+and the output pins at mid-height on the east edge, on the row of the cancel
+path. Clocks, resets, scan and ring pins are on the south edge.
+
+Signals route on Metal1 to Metal5, and only Metal5 crosses the macros. The
+power grid has Metal1 followpins, TopMetal1 straps that are the block's
+supply pins, and Metal5 straps over each macro to join its Metal4 supply
+pins. TopMetal2 belongs to the chip.
+
+Sizes and margins
+-----------------
+
+The sizes below are the plan. Measured figures replace them at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Standard cells
+     - 0.95 mm2
+   * - Macros
+     - 0.336 mm2
+   * - Core at 53 %
+     - about 2.43 mm2
+   * - Die
+     - about 2000 x 1250 um

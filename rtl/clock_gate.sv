@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_en,
+    output logic gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK (clk),
+        .GATE(enable),
+        .SCE (test_en),
+        .GCLK(gated_clk)
+    );
+
+endmodule
