@@ -366,7 +366,11 @@ never be removed, so the matrix is then re-initialized: the next step reads
 P0 in place of the page, and downdates are held off for the next 64 steps.
 The weights are kept. The same re-initialization runs every
 ``REINIT_INTERVAL`` steps (reset value 4096, 0 turns it off), which bounds the
-drift that rounding leaves in P, since nothing else removes it. An update
+drift that rounding leaves in P, since nothing else removes it. Rounding
+adds about 0.3 LSB rms to an element at each write. After 4096 steps of two
+writes the drift is about 0.3 sqrt(8192), or 27 LSB, against a largest
+element of at least 2^28, so even after P has shrunk by 60 dB across the
+window the drift stays below a tenth of it. An update
 half-step that fails the floor is skipped and re-initializes the matrix the
 same way. It cannot happen with a positive definite P.
 

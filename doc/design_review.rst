@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each fault they could show is listed
+below with its failing case, its severity, the change it caused in the plan,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``, data in ``tests/cases/NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One shared decimator datapath walked the 15 term states one a cycle.
+       15 cycles of work arrive every 8.66 cycles, so the backlog grows by
+       6.3 cycles a sample and the second pair misses the TX latency.
+     - high
+     - Four datapaths, one behind each product multiplier, each stepping
+       through four term groups per TX sample.
+     - ``test=workload`` at the fastest cadence (TX 4, 4, 5), bit-exact,
+       and the ``tx_latency_cycles`` figure of ``test=latency``.
+   * - R2
+     - Four lane passes take 2 N^2 cycles. 78 cycles of fixed overhead
+       missed the 2.5 N^2 budget at N = 12 (366 against 360), and an 8/8
+       column split missed at N = 13 and 14.
+     - high
+     - alpha accumulated during the Px pass, the write pass started from
+       g_0, columns split ceil(N/2) and floor(N/2), and a budget table for
+       N = 12 to 16 in the specification (Step cycle budget).
+     - ``step_cycles`` figure of ``test=workload`` against 2.5 N^2.
+   * - R3
+     - The new kernel took force a fixed number of cycles after capture,
+       which is 68 or 69 RX samples depending on the cadence, so no
+       sample-indexed model matches it. A kernel write after adapt was
+       cleared could be overwritten by the running step.
+     - high
+     - The kernel takes force at the next boundary pair, and adapt enable
+       and kernel writes act at that boundary. Kernel writes are refused
+       unless the solver is idle.
+     - ``test=workload`` (bit-exact across many hand-overs, warm-up
+       included), ``test=adapt`` (adapt cleared mid-step, then a write),
+       ``test=skip``.
+   * - R4
+     - Pair parity came from counting ``tx_valid`` after reset. Two resets
+       one TX sample apart paired samples differently and shifted the
+       replica by 32.55 ns, limiting cancellation to about -14 dB at 1 MHz.
+     - high
+     - The pair completes on the first ``tx_valid`` at least
+       ``ALIGN_OFFSET`` cycles after an ``rx_valid``. A slip is counted and
+       re-locks.
+     - ``test=latency`` (resets released at different TX phases, bit-exact)
+       and ``test=align`` (slips and re-lock).
+   * - R5
+     - With request and acknowledge both at 1, a DSP reset cleared the
+       acknowledge and the DSP replayed the last write, or not, depending on
+       the parity of earlier accesses. A ring reset flipped the request and
+       the DSP took a torn access.
+     - high
+     - Each domain's reset state is synchronized into the other, and the
+       whole handshake is held in reset while either side is. A pending
+       access is dropped with the done bit clear.
+     - ``test=resets``: each reset alone in mid-traffic, after an odd and
+       an even number of accesses, then an access right after release.
+   * - R6
+     - A write completes about cycle 10 or 11, after its header has left at
+       D = 6. A read in the next frame waits for it and is answered about
+       cycle 16, after its data bytes have left.
+     - high
+     - D derived from that case with two cycles to spare, D = 14
+       (specification, Register ring).
+     - ``test=ring``: back-to-back write and read-back frames.
+   * - R7
+     - While the DSP was in reset, clock gates enabled by the branch select
+       or the hand-over stayed closed, so gated state kept its old value and
+       the output after reset differed from the model.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset.
+     - ``test=resets``: a mid-traffic DSP reset followed by bit-exact
+       comparison from the first sample.
+   * - R8
+     - With no adder or Booth cell in the kit, an operand bit of a 32x32
+       multiplier reaches 32 to 34 partial-product gates.
+     - high
+     - Multipliers wider than 16 bits are built from 16-bit-wide blocks fed
+       by their own operand copies, and every operand register is cloned.
+     - The fanout report after routing (no register above 24 loads).
+   * - R9
+     - A subtract register in the middle of the die left the last cancel
+       stage as wire only (about 0.8 ns) against 2.8 ns for the one before.
+     - high
+     - One stage from the west input register, through subtract and
+       saturate, to the east output register. The RX latency is 2 cycles.
+     - The stage report, and ``rx_latency_cycles`` in every bench run.
+   * - R10
+     - About 4,400 scan flops and 6,000 partial-product bits already
+       exceeded the 0.74 mm2 cell estimate, and 1800 x 1125 um was given as
+       the die where 53 % needs it as the core.
+     - medium
+     - 0.95 mm2 of cells, a core of about 2.43 mm2 and a die near
+       2000 x 1250 um, with the outline fixed from the measured area at RTL
+       freeze.
+     - The utilization check on the placed floorplan.
+
+Second review
+-------------
+
+The cases below were found later by reading the plan, and each held for the
+plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan fixed both latencies but not which replica belongs to which
+       RX sample. With legal 8/9 patterns (RX at 0, 9, 18, 26, 35 and
+       completions at 3, 12, 20, 29) about every third sample took the
+       previous replica.
+     - high
+     - Replicas are queued and taken by order. After a lock the first is
+       taken by the first ``rx_valid`` at least 22 cycles after its
+       completion, which absorbs the jitter of both streams.
+     - ``test=align`` with that very pattern, bit-exact.
+   * - S2
+     - A skipped downdate leaves its regressor in P for good. After a 30 dB
+       drop of TX power the gain stays about 15,600 times too small until
+       software restarts the solver.
+     - high
+     - A skipped downdate re-initializes the matrix, keeps the weights and
+       holds downdates off for 64 steps. The floor is 0.25.
+     - ``test=skip`` with a 30 dB power drop, ``SKIP_COUNT`` and the
+       bit-exact output after the re-initialization.
+   * - S3
+     - Updates and downdates only add and remove rank-1 terms, so rounding
+       error in P grows without limit (about 1e-5 of an element after an
+       hour) and dominates after a large power change.
+     - medium
+     - The matrix is re-initialized every ``REINIT_INTERVAL`` steps (4096
+       after reset), keeping the weights.
+     - ``test=skip`` with a short interval, ``REINIT_COUNT``.
+   * - S4
+     - After an odd number of accesses a four-cycle DSP reset cleared the
+       DSP's view of the request toggle long before the ring side cleared,
+       so the DSP took the old toggle as a new request and repeated the
+       last write.
+     - high
+     - Each side stays cleared after its own reset until it has seen the
+       other side cleared too.
+     - ``test=resets``: a four-cycle DSP reset after an odd number of
+       accesses ending with a write.
+   * - S5
+     - Sampled by ``clk_dsp``, two TX samples per RX interval holds only on
+       average. A TX sample 0.3 cycle before its RX sample was counted as
+       two false slips and moved the decimation phase.
+     - high
+     - Once locked, every second ``tx_valid`` completes a pair, and a slip
+       is counted only when the completion moves more than two cycles from
+       its place relative to RX.
+     - ``test=align`` with that pattern: no slip, bit-exact.
+   * - S6
+     - With back-to-back frames nothing marks a first byte. A ring reset
+       released inside a frame let the node take a data byte for a header
+       and write a wrong register.
+     - high
+     - After a ring reset the node decodes no frame until
+       ``ring_in_frame`` has been low for a cycle.
+     - ``test=ringreset``: release at every byte position.
