@@ -184,8 +184,10 @@ Framing rules:
   unchanged and makes no access.
 - A frame for another node, or with the done bit already set, is forwarded
   unchanged.
-- After ``rst_ring_n`` is released, the node forwards at once but decodes no
-  frame until ``ring_in_frame`` has been low for at least one cycle.
+- While ``rst_ring_n`` is low, and up to the second rising edge of
+  ``clk_ring`` after it rises, bytes are dropped. The node forwards the
+  bytes sampled from the third edge on, but decodes no frame until it has
+  sampled ``ring_in_frame`` low at least once from that edge on.
 - While either domain is in reset, no access is made, and frames for this
   node leave with the done bit clear.
 - A write followed at once by a read in the next frame is always answered:

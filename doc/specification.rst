@@ -160,10 +160,13 @@ cycle as the ``tx_valid``). A cycle in which both are high counts the
   ``rx_valid``. Its d becomes the reference d0, and the block is locked.
 - Locked: a pair completes on every second ``tx_valid``. If the completing
   sample's d lies outside d0 - 2 to d0 + 2, that is a slip. The replica
-  queue is emptied, ``SLIP_COUNT`` counts it, and the block is unlocked
-  again, so this very ``tx_valid`` is judged by the unlocked rule.
-- A receive sample that finds the queue empty while locked is also a slip
-  (the transmit stream has stopped or lost a sample).
+  queue is emptied, the replicas still in the pipeline are dropped with it,
+  ``SLIP_COUNT`` counts it, and the block is unlocked again, so this very
+  ``tx_valid`` is judged by the unlocked rule.
+- A receive sample that finds no usable replica in the queue, once the first
+  replica after a lock has been taken, is also a slip (the transmit stream
+  has stopped or lost a sample). Receive samples that wait for the first
+  replica after a lock are not slips.
 
 One-cycle jitter of either stream moves d by at most two, so it is never
 taken for a slip. A real slip moves the completion by a whole transmit period
@@ -260,9 +263,13 @@ cycle t:
    * - t+18
      - queue entry usable
 
-The bench measures the transmit latency at the ports from the lock rule: the
-first replica is taken by a ``rx_valid`` exactly when it comes 22 or more
-cycles after the completing ``tx_valid``.
+The bench measures the transmit latency at the ports from the lock rule. With
+a fixed nonzero kernel, the transmit stream is stopped and restarted at
+several offsets before a receive sample, so that each restart slips and
+locks again on its first sample. The first replica after each lock is taken
+exactly by the first ``rx_valid`` that comes 22 or more cycles after the
+locking ``tx_valid``, which shows as the first output that differs from its
+input.
 
 RLS solver
 ----------
@@ -372,7 +379,15 @@ writes the drift is about 0.3 sqrt(8192), or 27 LSB, against a largest
 element of at least 2^28, so even after P has shrunk by 60 dB across the
 window the drift stays below a tenth of it. An update
 half-step that fails the floor is skipped and re-initializes the matrix the
-same way. It cannot happen with a positive definite P.
+same way, and the step's downdate does not run. It cannot happen with a
+positive definite P, and it is not counted in ``SKIP_COUNT``.
+
+A periodic re-initialization happens at the step that finds
+``REINIT_INTERVAL`` steps run since the last (re-)initialization. A step
+runs its downdate once at least 64 steps have run since the last
+(re-)initialization. ``REINIT_COUNT`` counts every step that reads P0 for a
+reason other than a restart or a DSP reset, so a skipped downdate counts
+once there and once in ``SKIP_COUNT``.
 
 The floor of 0.25 is also what bounds the growth of a downdate to four, the
 headroom of the normalized mantissas.
@@ -392,7 +407,9 @@ count is zero is a boundary pair.
   window and the residual power, and re-initializes the matrix.
 - If adaptation is enabled after that latch, the receive sample that takes
   the boundary pair's replica captures the step: its regressor x, its receive
-  sample d and its cancelled output c. A boundary pair whose replica is
+  sample d and its output c as it leaves on ``out_i`` and ``out_q`` (equal to
+  d when cancel is off). A restart latched at a boundary applies whether or
+  not adaptation is enabled there. A boundary pair whose replica is
   flushed by a slip captures nothing.
 - The step runs. Its new weights stay in the shadow kernel, and take force
   at the next boundary pair.

@@ -1,0 +1,168 @@
+Reference model
+===============
+
+The reference model (``model/im2c_model.py``) computes what leaves the block
+for a given trace of port events, sample by sample and bit by bit. It is
+written in plain Python 3.11 with the standard library only, because Python
+integers keep every product and sum exact. The RTL must match it on every
+cancelled sample and on every ring frame.
+
+Numeric core
+------------
+
+The arithmetic of the specification is available as plain functions, so you
+can unit-test a datapath against it without running the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``rnd(v, k)``, ``sat(v, width)``, ``lead(v)``
+     - rounding, saturation and leading-bit position as in the rounding
+       rules
+   * - ``product_term(a, b)``
+     - one 16-bit product term
+   * - ``decimate(p0, p1, p2, acc, k)``
+     - decimated term and new leaky-mean accumulator
+   * - ``seed_table()``, ``reciprocal(dd)``
+     - the 64 seeds, and ``p``, ``m``, ``y0``, ``y1``, ``y`` of one
+       reciprocal
+   * - ``half_step(M, E, lead_max, reinit, init_scale, x, d_i, d_q, w_i,
+       w_q, downdate)``
+     - every intermediate of one update or downdate (``n``, ``e_prime``,
+       ``m_prime``, ``acc``, ``alpha_acc``, ``a``, ``dd``, ``skipped``,
+       ``p``, ``m``, ``y``, ``lu``, ``su``, ``u``, ``sg``, ``g``, ``eps_i``,
+       ``eps_q``, ``e_i``, ``e_q``, ``dw_i``, ``dw_q``, ``w_i``, ``w_q``,
+       ``m_new``, ``e_new``, ``lead_new``)
+   * - ``replica(w, x)``
+     - one 16-bit replica
+
+A skipped half-step returns ``None`` for the values after the pivot floor
+and leaves the page and the weights as they were.
+
+Block model
+-----------
+
+``Im2cModel(size).run(events, frames)`` plays a list of
+``(cycle, kind, payload)`` events in the kinds of the bench case format and
+returns the cancelled samples, the pair flags of every transmit sample and
+the frames that leave the ring. The transmit path, the pair alignment, the
+replica queue, the step schedule and the solver follow the specification
+cycle by cycle on the valid trace. The solver runs a whole step at its
+capturing receive sample, and its weights wait in the shadow kernel until
+the next boundary pair.
+
+The ring side is modelled at ``clk_ring`` edges with fixed landing times in
+``clk_dsp`` (a write 28 cycles after its frame starts, a read 15), because the
+handshake between the clocks is not cycle-exact. The case generator keeps
+every access clear of anything it could race with. The case page in
+``tests/cases`` lists these rules and the other readings the cases rely on.
+
+You rebuild every case with ``python3 model/gen_cases.py``.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the readings
+below. The RTL must take the same ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Topic
+     - Reading
+   * - Slip flush
+     - A slip empties the queue and also drops the replicas still in the
+       pipeline, so that no replica from before the slip is taken
+   * - Empty queue
+     - A receive sample finds the queue empty when no replica has become
+       usable by its cycle. Receive samples that wait for the first pair
+       after a lock never count as a slip
+   * - Update at the floor
+     - The step ends after a skipped update. Its downdate does not run, and
+       the next step re-initializes the matrix. It is not counted in
+       ``SKIP_COUNT``
+   * - ``REINIT_COUNT``
+     - Counts every step that reads P0 for a reason other than a restart or
+       a DSP reset, so a skipped downdate counts once in ``SKIP_COUNT`` and
+       once here
+   * - Periodic re-initialization
+     - A step re-initializes when ``REINIT_INTERVAL`` steps have run since
+       the last (re-)initialization
+   * - Hold-off
+     - A step runs its downdate when at least 64 steps have run since the
+       last (re-)initialization. ``STATUS`` bit 2 is 1 while fewer than 64
+       have run, and rises at a restart latch or a skip
+   * - Idle
+     - ``STATUS.idle`` is 1 when the latched adapt enable is 0 and no step
+       runs. After a DSP reset the latched enable is 1, so kernel writes
+       are refused until the first boundary pair has latched a cleared
+       enable
+   * - Captured output
+     - The captured sample c is the value that leaves ``out_i`` and
+       ``out_q``, which equals rx when cancel is off
+   * - Restart
+     - A restart also applies when adaptation is off at that boundary. It
+       is not counted in ``REINIT_COUNT``
+
+Reference scenario
+------------------
+
+The ``workload`` case is the reference run. It uses the fastest cadence
+(transmit 4, 4, 5 and receive 8, 9, 9 cycles), the reset values of every
+register, and 100 steps. The receive samples are the IM2 product of the
+transmit samples through a fixed kernel, plus a DC offset, a wanted tone and
+noise.
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Transmit signal
+     - complex Gaussian, seed 11, low-pass 31 taps at 4.5 MHz, -12 dBFS rms
+   * - IM2 kernel, I
+     - 0.55, 0.50, 0.08, 0.20, 0.18, 0.05, -0.04, 0.06, 0.05, 0, 0.02,
+       0.02, 0.015, 0, 0 (terms 0 to 14)
+   * - IM2 kernel, Q
+     - 0.12, -0.10, 0.45, 0.03, -0.02, 0.15, 0.12, 0.01, -0.01, 0.04, 0.03,
+       0, 0, 0.01, 0.01
+   * - DC offset
+     - 300 (I), -200 (Q) LSB
+   * - Wanted signal
+     - tone at 1.1 MHz, -55 dBFS
+   * - Noise
+     - complex Gaussian, seed 12, -70 dBFS
+
+The interference is the IM2 product with the DC offset, about -23 dBFS.
+The residual is what is left in the output once the wanted tone and the
+noise are taken away. Both are averaged over the samples of each step.
+
+.. list-table:: Cancellation in the reference run
+   :header-rows: 1
+
+   * - Step
+     - Residual against uncancelled
+     - Residual
+   * - 0
+     - 0.0 dB
+     - -24.7 dBFS
+   * - 16
+     - -8.6 dB
+     - -29.8 dBFS
+   * - 32
+     - -19.3 dB
+     - -43.2 dBFS
+   * - 64
+     - -25.4 dB
+     - -48.5 dBFS
+   * - 64 to 99 (mean)
+     - -24.8 dB
+     - -47.6 dBFS
+
+The product is cancelled by about 25 dB once the 64-step window has filled,
+and by 20 dB from about step 33 on. The depth is set by the short window.
+With 16 weights fitted to 64 samples, the weight noise from the wanted tone
+and the noise leaves the residual near -48 dBFS, some 7 dB above the wanted
+tone. These figures come from ``python3 model/gen_cases.py workload``.
