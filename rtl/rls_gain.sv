@@ -1,0 +1,843 @@
+// RLS gain and weights
+
+module rls_gain #(
+    parameter int NUM_TERMS = 16
+) (
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic                     test_en,
+
+    input  logic                     px_start,
+    input  logic                     downdate,
+    input  logic signed [9:0]        exponent,
+    input  logic [16*NUM_TERMS-1:0]  regressor,
+    input  logic signed [15:0]       desired_i,
+    input  logic signed [15:0]       desired_q,
+
+    input  logic                     acc0_valid,
+    input  logic [48:0]              acc0,
+    input  logic                     acc1_valid,
+    input  logic [48:0]              acc1,
+    output logic                     u_start,
+    output logic signed [5:0]        u_shift,
+    input  logic                     u0_valid,
+    input  logic [31:0]              u0,
+    input  logic                     u1_valid,
+    input  logic [31:0]              u1,
+    output logic                     write_start,
+    output logic [31:0]              gain_clone0,
+    output logic [31:0]              gain_clone1,
+
+    output logic                     pivot_start,
+    output logic                     pivot_skip,
+    output logic [40:0]              pivot,
+    input  logic                     estimate_valid,
+    input  logic [31:0]              estimate,
+    input  logic [5:0]               pivot_lead,
+
+    output logic                     weights_done,
+    output logic [4:0]               kern_rd_index,
+    input  logic [23:0]              kern_rd_i,
+    input  logic [23:0]              kern_rd_q,
+    output logic                     kern_wr_en,
+    output logic [4:0]               kern_wr_index,
+    output logic [23:0]              kern_wr_i,
+    output logic [23:0]              kern_wr_q
+);
+
+    localparam int N = NUM_TERMS;
+    localparam int HALF = (N + 1) / 2;
+
+    // Lead of a 49-bit accumulator
+    function automatic logic signed [6:0] lead49(input logic [48:0] value);
+        logic [47:0] differs;
+        lead49 = -7'sd1;
+        differs = value[47:0] ^ {48{value[48]}};
+        for (int k = 0; k < 48; k++) begin
+            if (differs[k]) begin
+                lead49 = 7'(k);
+            end
+        end
+    endfunction
+
+    function automatic logic signed [15:0] term(input logic [16*NUM_TERMS-1:0] terms, input logic [3:0] index);
+        term = $signed(terms[16*index +: 16]);
+    endfunction
+
+    // Local reset copies
+    logic rst_clone0;
+    logic rst_clone1;
+    logic rst_clone2;
+
+    always_ff @(posedge clk) begin
+        rst_clone0 <= rst;
+        rst_clone1 <= rst;
+        rst_clone2 <= rst;
+    end
+
+    // u_i, then g_i once the gain is formed
+    logic [31:0] vector [N];
+    logic [N-1:0] vector_load;
+    logic [31:0] vector_next [N];
+
+    // A-priori error pass: W[k] x_k for I and Q, one index a cycle
+    logic       error_active;
+    logic [3:0] error_index;
+    logic       error_fetch;
+    logic [3:0] error_fetch_index;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            error_active <= 1'b0;
+            error_fetch <= 1'b0;
+        end else begin
+            error_fetch <= error_active;
+            if (px_start) begin
+                error_active <= 1'b1;
+            end else if (error_index == 4'(N - 1)) begin
+                error_active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_fetch_index <= error_index;
+        if (px_start) begin
+            error_index <= '0;
+        end else begin
+            error_index <= error_index + 4'd1;
+        end
+    end
+
+    // Weight update jobs: two a weight (I, then Q), from g_i and e
+    logic       weight_active;
+    logic [4:0] weight_count;
+    logic [3:0] weight_index;
+    logic       weight_second;
+    logic       weight_begin;
+
+    assign weight_index = weight_count[4:1];
+    assign weight_second = weight_count[0];
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            weight_active <= 1'b0;
+        end else if (weight_begin) begin
+            weight_active <= 1'b1;
+        end else if (weight_count == 5'(2 * N - 1)) begin
+            weight_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (weight_begin) begin
+            weight_count <= '0;
+        end else begin
+            weight_count <= weight_count + 5'd1;
+        end
+    end
+
+    // Error multiplier operands, 16-bit blocks
+    logic signed [23:0] error_i;
+    logic signed [23:0] error_q;
+    logic signed [15:0] error_term;
+    logic [31:0]        weight_gain;
+    logic [23:0]        weight_error;
+    logic [16:0]        error_block0_a;
+    logic [16:0]        error_block1_a;
+    logic [16:0]        error_block2_a;
+    logic [16:0]        error_block3_a;
+    logic [16:0]        error_block0_b;
+    logic [8:0]         error_block1_b;
+    logic [16:0]        error_block2_b;
+    logic [8:0]         error_block3_b;
+    logic               error_operand_valid;
+    logic               error_operand_weight;
+    logic               error_operand_second;
+    logic [3:0]         error_operand_index;
+
+    assign error_term = term(regressor, error_fetch_index);
+    assign weight_gain = vector[weight_index];
+    assign weight_error = weight_second ? error_q : error_i;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            error_operand_valid <= 1'b0;
+            error_operand_weight <= 1'b0;
+        end else begin
+            error_operand_valid <= error_fetch || weight_active;
+            error_operand_weight <= weight_active;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_operand_second <= weight_second;
+        error_operand_index <= weight_index;
+        if (weight_active) begin
+            error_block0_a <= {1'b0, weight_gain[15:0]};
+            error_block1_a <= {1'b0, weight_gain[15:0]};
+            error_block2_a <= {weight_gain[31], weight_gain[31:16]};
+            error_block3_a <= {weight_gain[31], weight_gain[31:16]};
+            error_block0_b <= {1'b0, weight_error[15:0]};
+            error_block1_b <= {weight_error[23], weight_error[23:16]};
+            error_block2_b <= {1'b0, weight_error[15:0]};
+            error_block3_b <= {weight_error[23], weight_error[23:16]};
+        end else begin
+            error_block0_a <= 17'(error_term);
+            error_block1_a <= 17'(error_term);
+            error_block2_a <= 17'(error_term);
+            error_block3_a <= 17'(error_term);
+            error_block0_b <= {1'b0, kern_rd_i[15:0]};
+            error_block1_b <= {kern_rd_i[23], kern_rd_i[23:16]};
+            error_block2_b <= {1'b0, kern_rd_q[15:0]};
+            error_block3_b <= {kern_rd_q[23], kern_rd_q[23:16]};
+        end
+    end
+
+    // Error multiplier blocks
+    logic signed [33:0] error_product0;
+    logic signed [25:0] error_product1;
+    logic signed [33:0] error_product2;
+    logic signed [25:0] error_product3;
+    logic               error_product_valid;
+    logic               error_product_weight;
+    logic               error_product_second;
+    logic [3:0]         error_product_index;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            error_product_valid <= 1'b0;
+        end else begin
+            error_product_valid <= error_operand_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_product_weight <= error_operand_weight;
+        error_product_second <= error_operand_second;
+        error_product_index <= error_operand_index;
+        error_product0 <= $signed(error_block0_a) * $signed(error_block0_b);
+        error_product1 <= $signed(error_block1_a) * $signed(error_block1_b);
+        error_product2 <= $signed(error_block2_a) * $signed(error_block2_b);
+        error_product3 <= $signed(error_block3_a) * $signed(error_block3_b);
+    end
+
+    // Error sums W'x for I and Q, exact
+    logic signed [43:0] error_sum_i;
+    logic signed [43:0] error_sum_q;
+    logic [4:0]         error_sum_count;
+    logic               error_sum_done;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            error_sum_done <= 1'b0;
+        end else begin
+            error_sum_done <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (px_start) begin
+            error_sum_i <= '0;
+            error_sum_q <= '0;
+            error_sum_count <= '0;
+        end else if (error_product_valid && !error_product_weight) begin
+            error_sum_i <= error_sum_i + 44'(error_product0) + (44'(error_product1) <<< 16);
+            error_sum_q <= error_sum_q + 44'(error_product2) + (44'(error_product3) <<< 16);
+            error_sum_count <= error_sum_count + 5'd1;
+        end
+    end
+
+    // e = sat24(rnd(d 2^20 - W'x, 13))
+    logic signed [45:0] eps_i;
+    logic signed [45:0] eps_q;
+    logic signed [33:0] eps_rounded_i;
+    logic signed [33:0] eps_rounded_q;
+
+    assign eps_i = (46'(desired_i) <<< 20) - 46'(error_sum_i);
+    assign eps_q = (46'(desired_q) <<< 20) - 46'(error_sum_q);
+    assign eps_rounded_i = 34'((eps_i + 46'sd4096) >>> 13);
+    assign eps_rounded_q = 34'((eps_q + 46'sd4096) >>> 13);
+
+    function automatic logic signed [23:0] sat24_34(input logic signed [33:0] value);
+        if (value > 34'sd8388607) begin
+            sat24_34 = 24'sh7FFFFF;
+        end else if (value < -34'sd8388608) begin
+            sat24_34 = -24'sh800000;
+        end else begin
+            sat24_34 = value[23:0];
+        end
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (error_sum_done) begin
+            error_i <= sat24_34(eps_rounded_i);
+            error_q <= sat24_34(eps_rounded_q);
+        end
+    end
+
+    // Weight step dW = sat32(rnd(g e, 15 + su))
+    logic signed [57:0] weight_product;
+    logic signed [57:0] weight_sum;
+    logic               weight_sum_valid;
+    logic               weight_sum_second;
+    logic [3:0]         weight_sum_index;
+    logic [5:0]         weight_shift;
+
+    assign weight_shift = 6'(u_shift + 6'sd29);
+
+    assign weight_product = 58'(error_product0) + (58'(error_product1) <<< 16) + (58'(error_product2) <<< 16) + (58'(error_product3) <<< 32);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            weight_sum_valid <= 1'b0;
+        end else begin
+            weight_sum_valid <= error_product_valid && error_product_weight;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        weight_sum <= weight_product;
+        weight_sum_second <= error_product_second;
+        weight_sum_index <= error_product_index;
+    end
+
+    // rnd(P, 15 + su) as rnd(P 2^14, su + 29); su + 29 lies in 0 to 48
+    logic signed [72:0] weight_shifted;
+    logic signed [33:0] weight_clipped;
+    logic signed [33:0] weight_scaled;
+    logic               weight_scaled_valid;
+    logic               weight_scaled_second;
+    logic [3:0]         weight_scaled_index;
+
+    assign weight_shifted = (73'(weight_sum) <<< 15) >>> weight_shift;
+
+    // Clip to a width that still rounds to the same saturated result
+    always_comb begin
+        if (weight_shifted > 73'sh1_0000_0000) begin
+            weight_clipped = 34'sh1_0000_0000;
+        end else if (weight_shifted < -73'sh1_0000_0002) begin
+            weight_clipped = -34'sh1_0000_0002;
+        end else begin
+            weight_clipped = weight_shifted[33:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            weight_scaled_valid <= 1'b0;
+        end else begin
+            weight_scaled_valid <= weight_sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        weight_scaled <= weight_clipped;
+        weight_scaled_second <= weight_sum_second;
+        weight_scaled_index <= weight_sum_index;
+    end
+
+    logic signed [33:0] weight_rounded;
+    logic signed [31:0] weight_delta;
+    logic signed [31:0] weight_delta_first;
+    logic               weight_delta_valid;
+    logic               weight_delta_second;
+    logic [3:0]         weight_delta_index;
+
+    assign weight_rounded = (weight_scaled + 34'sd1) >>> 1;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            weight_delta_valid <= 1'b0;
+        end else begin
+            weight_delta_valid <= weight_scaled_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        weight_delta_second <= weight_scaled_second;
+        weight_delta_index <= weight_scaled_index;
+        weight_delta_first <= weight_delta;
+        if (weight_rounded > 34'sh7FFF_FFFF) begin
+            weight_delta <= 32'sh7FFF_FFFF;
+        end else if (weight_rounded < -34'sh8000_0000) begin
+            weight_delta <= -32'sh8000_0000;
+        end else begin
+            weight_delta <= weight_rounded[31:0];
+        end
+    end
+
+    // Kernel read: error pass index, or the weight in flight one cycle ahead of its write
+    assign kern_rd_index = 5'(weight_scaled_valid ? weight_scaled_index : error_index);
+
+    // W = sat24(W +/- dW), I and Q written together
+    function automatic logic [23:0] weight_step(input logic signed [23:0] weight, input logic signed [31:0] delta, input logic subtract);
+        logic signed [32:0] sum;
+        if (subtract) begin
+            sum = 33'(weight) - 33'(delta);
+        end else begin
+            sum = 33'(weight) + 33'(delta);
+        end
+        if (sum > 33'sd8388607) begin
+            weight_step = 24'h7FFFFF;
+        end else if (sum < -33'sd8388608) begin
+            weight_step = 24'h800000;
+        end else begin
+            weight_step = sum[23:0];
+        end
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            kern_wr_en <= 1'b0;
+            weights_done <= 1'b0;
+        end else begin
+            kern_wr_en <= weight_delta_valid && weight_delta_second;
+            weights_done <= weight_delta_valid && weight_delta_second && weight_delta_index == 4'(N - 1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        kern_wr_index <= 5'(weight_delta_index);
+        kern_wr_i <= weight_step($signed(kern_rd_i), weight_delta_first, downdate);
+        kern_wr_q <= weight_step($signed(kern_rd_q), weight_delta, downdate);
+    end
+
+    // Alpha: A = sum x_j acc_j on the gain multiplier, lane 1 one cycle behind lane 0
+    logic [3:0]         alpha_column;
+    logic               alpha_held;
+    logic [48:0]        alpha_held_acc;
+    logic signed [15:0] alpha_held_term;
+    logic [48:0]        alpha_acc;
+    logic signed [15:0] alpha_term;
+    logic signed [6:0]  lead_max;
+    logic signed [6:0]  lead0;
+    logic signed [6:0]  lead1;
+
+    assign alpha_acc = acc0_valid ? acc0 : alpha_held_acc;
+    assign alpha_term = acc0_valid ? term(regressor, alpha_column) : alpha_held_term;
+    assign lead0 = acc0_valid ? lead49(acc0) : -7'sd1;
+    assign lead1 = acc1_valid ? lead49(acc1) : -7'sd1;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            alpha_held <= 1'b0;
+        end else begin
+            alpha_held <= acc1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        alpha_held_acc <= acc1;
+        alpha_held_term <= term(regressor, 4'(HALF) + alpha_column);
+        if (px_start) begin
+            alpha_column <= '0;
+            lead_max <= -7'sd1;
+        end else if (acc0_valid) begin
+            alpha_column <= alpha_column + 4'd1;
+            if (lead0 >= lead1 && lead0 > lead_max) begin
+                lead_max <= lead0;
+            end else if (lead1 > lead0 && lead1 > lead_max) begin
+                lead_max <= lead1;
+            end
+        end
+    end
+
+    // Gain multiplier operands: (x_j, acc_j) for alpha, (y, u_i) for the gain
+    logic       gain_active;
+    logic [3:0] gain_index;
+    logic [31:0] gain_u;
+    logic [16:0] gain_block0_a;
+    logic [16:0] gain_block1_a;
+    logic [16:0] gain_block2_a;
+    logic [16:0] gain_block3_a;
+    logic [16:0] gain_block0_b;
+    logic [16:0] gain_block1_b;
+    logic [16:0] gain_block2_b;
+    logic [16:0] gain_block3_b;
+    logic        gain_operand_alpha;
+    logic        gain_operand_gain;
+    logic [3:0]  gain_operand_index;
+
+    assign gain_u = vector[gain_index];
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            gain_active <= 1'b0;
+        end else if (estimate_valid) begin
+            gain_active <= 1'b1;
+        end else if (gain_index == 4'(N - 1)) begin
+            gain_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (estimate_valid) begin
+            gain_index <= '0;
+        end else begin
+            gain_index <= gain_index + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            gain_operand_alpha <= 1'b0;
+            gain_operand_gain <= 1'b0;
+        end else begin
+            gain_operand_alpha <= acc0_valid || alpha_held;
+            gain_operand_gain <= gain_active;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        gain_operand_index <= gain_index;
+        if (gain_active) begin
+            gain_block0_a <= {1'b0, estimate[15:0]};
+            gain_block1_a <= {1'b0, estimate[15:0]};
+            gain_block2_a <= {1'b0, estimate[31:16]};
+            gain_block3_a <= {1'b0, estimate[31:16]};
+            gain_block0_b <= {1'b0, gain_u[15:0]};
+            gain_block1_b <= {gain_u[31], gain_u[31:16]};
+            gain_block2_b <= {1'b0, gain_u[15:0]};
+            gain_block3_b <= {gain_u[31], gain_u[31:16]};
+        end else begin
+            gain_block0_a <= 17'(alpha_term);
+            gain_block1_a <= 17'(alpha_term);
+            gain_block2_a <= '0;
+            gain_block3_a <= 17'(alpha_term);
+            gain_block0_b <= {1'b0, alpha_acc[15:0]};
+            gain_block1_b <= {1'b0, alpha_acc[31:16]};
+            gain_block2_b <= '0;
+            gain_block3_b <= alpha_acc[48:32];
+        end
+    end
+
+    // Gain multiplier blocks
+    logic signed [33:0] gain_product0;
+    logic signed [33:0] gain_product1;
+    logic signed [33:0] gain_product2;
+    logic signed [33:0] gain_product3;
+    logic               gain_product_alpha;
+    logic               gain_product_gain;
+    logic [3:0]         gain_product_index;
+    logic signed [65:0] gain_product;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            gain_product_alpha <= 1'b0;
+            gain_product_gain <= 1'b0;
+        end else begin
+            gain_product_alpha <= gain_operand_alpha;
+            gain_product_gain <= gain_operand_gain;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        gain_product_index <= gain_operand_index;
+        gain_product0 <= $signed(gain_block0_a) * $signed(gain_block0_b);
+        gain_product1 <= $signed(gain_block1_a) * $signed(gain_block1_b);
+        gain_product2 <= $signed(gain_block2_a) * $signed(gain_block2_b);
+        gain_product3 <= $signed(gain_block3_a) * $signed(gain_block3_b);
+    end
+
+    assign gain_product = 66'(gain_product0) + (66'(gain_product1) <<< 16) + (66'(gain_product2) <<< 16) + (66'(gain_product3) <<< 32);
+
+    // Alpha sum, exact
+    logic signed [67:0] alpha_sum;
+    logic [4:0]         alpha_count;
+    logic               alpha_done;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            alpha_done <= 1'b0;
+        end else begin
+            alpha_done <= gain_product_alpha && alpha_count == 5'(N - 1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (px_start) begin
+            alpha_sum <= '0;
+            alpha_count <= '0;
+        end else if (gain_product_alpha) begin
+            alpha_sum <= alpha_sum + 68'(gain_product);
+            alpha_count <= alpha_count + 5'd1;
+        end
+    end
+
+    // su = clamp(Lu - 29, -29, 19), then the lanes turn acc_j into u_j
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            u_start <= 1'b0;
+        end else begin
+            u_start <= alpha_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alpha_done) begin
+            if (lead_max < 7'sd0) begin
+                u_shift <= -6'sd29;
+            end else begin
+                u_shift <= 6'(lead_max - 7'sd29);
+            end
+        end
+    end
+
+    // a = sat40(rnd(A, 6 - E')) as rnd(A 2^41, 47 - E') with the shift held to 0..110
+    logic signed [10:0] alpha_shift_full;
+    logic [6:0]         alpha_shift;
+    logic signed [109:0] alpha_shifted;
+    logic signed [41:0]  alpha_clipped;
+    logic signed [41:0]  alpha_scaled;
+    logic               alpha_scaled_valid;
+
+    assign alpha_shift_full = 11'sd47 - 11'(exponent);
+
+    always_comb begin
+        if (alpha_shift_full < 11'sd0) begin
+            alpha_shift = 7'd0;
+        end else if (alpha_shift_full > 11'sd110) begin
+            alpha_shift = 7'd110;
+        end else begin
+            alpha_shift = alpha_shift_full[6:0];
+        end
+    end
+
+    assign alpha_shifted = (110'(alpha_sum) <<< 42) >>> alpha_shift;
+
+    always_comb begin
+        if (alpha_shifted > 110'sh100_0000_0000) begin
+            alpha_clipped = 42'sh100_0000_0000;
+        end else if (alpha_shifted < -110'sh100_0000_0002) begin
+            alpha_clipped = -42'sh100_0000_0002;
+        end else begin
+            alpha_clipped = alpha_shifted[41:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            alpha_scaled_valid <= 1'b0;
+        end else begin
+            alpha_scaled_valid <= alpha_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        alpha_scaled <= alpha_clipped;
+    end
+
+    logic signed [41:0]  alpha_rounded;
+    logic signed [39:0]  alpha;
+    logic                alpha_valid;
+
+    assign alpha_rounded = (alpha_scaled + 42'sd1) >>> 1;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            alpha_valid <= 1'b0;
+        end else begin
+            alpha_valid <= alpha_scaled_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alpha_rounded > 42'sh7F_FFFF_FFFF) begin
+            alpha <= 40'sh7F_FFFF_FFFF;
+        end else if (alpha_rounded < -42'sh80_0000_0000) begin
+            alpha <= -40'sh80_0000_0000;
+        end else begin
+            alpha <= alpha_rounded[39:0];
+        end
+    end
+
+    // dd = 2^24 +/- a, and the pivot floor dd <= 2^22
+    logic signed [40:0] pivot_next;
+
+    assign pivot_next = downdate ? 41'sh100_0000 - 41'(alpha) : 41'sh100_0000 + 41'(alpha);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            pivot_start <= 1'b0;
+            pivot_skip <= 1'b0;
+        end else begin
+            pivot_start <= alpha_valid && pivot_next > 41'sh40_0000;
+            pivot_skip <= alpha_valid && pivot_next <= 41'sh40_0000;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alpha_valid) begin
+            pivot <= pivot_next;
+        end
+    end
+
+    // g_i = sat32(rnd(y u_i, -sg)), sg = E' + 2 su - p - 9, as rnd(P 2^33, 33 - sg) held to 0..97
+    logic signed [11:0] gain_shift_full;
+    logic [6:0]         gain_shift;
+
+    assign gain_shift_full = 12'(pivot_lead) + 12'sd42 - 12'(exponent) - (12'(u_shift) <<< 1);
+
+    always_ff @(posedge clk) begin
+        if (estimate_valid) begin
+            if (gain_shift_full < 12'sd0) begin
+                gain_shift <= 7'd0;
+            end else if (gain_shift_full > 12'sd97) begin
+                gain_shift <= 7'd97;
+            end else begin
+                gain_shift <= gain_shift_full[6:0];
+            end
+        end
+    end
+
+    logic signed [65:0] gain_sum;
+    logic               gain_sum_valid;
+    logic [3:0]         gain_sum_index;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            gain_sum_valid <= 1'b0;
+        end else begin
+            gain_sum_valid <= gain_product_gain;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        gain_sum <= gain_product;
+        gain_sum_index <= gain_product_index;
+    end
+
+    logic signed [99:0] gain_shifted;
+    logic signed [33:0] gain_clipped;
+    logic signed [33:0] gain_scaled;
+    logic               gain_scaled_valid;
+    logic [3:0]         gain_scaled_index;
+
+    assign gain_shifted = (100'(gain_sum) <<< 34) >>> gain_shift;
+
+    always_comb begin
+        if (gain_shifted > 100'sh1_0000_0000) begin
+            gain_clipped = 34'sh1_0000_0000;
+        end else if (gain_shifted < -100'sh1_0000_0002) begin
+            gain_clipped = -34'sh1_0000_0002;
+        end else begin
+            gain_clipped = gain_shifted[33:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            gain_scaled_valid <= 1'b0;
+        end else begin
+            gain_scaled_valid <= gain_sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        gain_scaled <= gain_clipped;
+        gain_scaled_index <= gain_sum_index;
+    end
+
+    logic signed [33:0] gain_rounded;
+    logic [31:0]        gain_value;
+
+    assign gain_rounded = (gain_scaled + 34'sd1) >>> 1;
+
+    always_comb begin
+        if (gain_rounded > 34'sh7FFF_FFFF) begin
+            gain_value = 32'h7FFF_FFFF;
+        end else if (gain_rounded < -34'sh8000_0000) begin
+            gain_value = 32'h8000_0000;
+        end else begin
+            gain_value = gain_rounded[31:0];
+        end
+    end
+
+    // g_0 written at cycle X: the lanes start reading at X - 1 and the
+    // broadcast and weight jobs start reading the vector at X
+    logic       broadcast_active;
+    logic [3:0] broadcast_index;
+    logic [3:0] broadcast_column;
+
+    assign weight_begin = gain_scaled_valid && gain_scaled_index == 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            write_start <= 1'b0;
+        end else begin
+            write_start <= gain_product_gain && gain_product_index == 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            broadcast_active <= 1'b0;
+        end else if (weight_begin) begin
+            broadcast_active <= 1'b1;
+        end else if (broadcast_index == 4'(N - 1) && broadcast_column == 4'(HALF - 1)) begin
+            broadcast_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (weight_begin) begin
+            broadcast_index <= '0;
+            broadcast_column <= '0;
+        end else if (broadcast_index == 4'(N - 1)) begin
+            broadcast_index <= '0;
+            broadcast_column <= broadcast_column + 4'd1;
+        end else begin
+            broadcast_index <= broadcast_index + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (broadcast_active) begin
+            gain_clone0 <= vector[broadcast_index];
+            gain_clone1 <= vector[broadcast_index];
+        end
+    end
+
+    // Vector entries: u_j from the lanes, then g_i in place
+    logic [N-1:0] vector_clock;
+    logic [3:0]   u_index;
+
+    always_ff @(posedge clk) begin
+        if (u_start) begin
+            u_index <= '0;
+        end else if (u0_valid) begin
+            u_index <= u_index + 4'd1;
+        end
+    end
+
+    for (genvar k = 0; k < N; k++) begin : g_vector
+        if (k < HALF) begin : g_lane0
+            assign vector_load[k] = (u0_valid && u_index == 4'(k)) || (gain_scaled_valid && gain_scaled_index == 4'(k));
+            assign vector_next[k] = gain_scaled_valid ? gain_value : u0;
+        end else begin : g_lane1
+            assign vector_load[k] = (u1_valid && u_index == 4'(k - HALF)) || (gain_scaled_valid && gain_scaled_index == 4'(k));
+            assign vector_next[k] = gain_scaled_valid ? gain_value : u1;
+        end
+
+        clock_gate u_vector_gate (
+            .clk      (clk),
+            .enable   (vector_load[k] || rst_clone2),
+            .test_en  (test_en),
+            .gated_clk(vector_clock[k])
+        );
+
+        logic [31:0] entry;
+
+        always_ff @(posedge vector_clock[k]) begin
+            entry <= vector_next[k];
+        end
+
+        assign vector[k] = entry;
+    end
+
+    // The error pass shares the kernel read port with the weight jobs
+    kernel_port_single_use: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        !(error_active && weight_active));
+
+endmodule

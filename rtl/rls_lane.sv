@@ -1,0 +1,447 @@
+// RLS matrix lane
+
+module rls_lane #(
+    parameter int NUM_TERMS = 16,
+    parameter int LANE = 0
+) (
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic                     test_en,
+
+    input  logic                     px_start,
+    input  logic                     write_start,
+    input  logic                     page,
+    input  logic                     virtual_page,
+    input  logic                     downdate,
+    input  logic signed [5:0]        norm_shift,
+    input  logic [16*NUM_TERMS-1:0]  regressor,
+    input  logic [31:0]              gain,
+
+    input  logic                     u_start,
+    input  logic signed [5:0]        u_shift,
+
+    output logic                     acc_valid,
+    output logic [48:0]              acc,
+    output logic                     u_valid,
+    output logic [31:0]              u,
+    output logic                     write_done,
+    output logic signed [5:0]        write_lead,
+
+    output logic                     bank_a_en,
+    output logic [7:0]               bank_a_addr,
+    input  logic [31:0]              bank_a_rdata,
+    output logic                     bank_b_en,
+    output logic [7:0]               bank_b_addr,
+    output logic [31:0]              bank_b_wdata
+);
+
+    localparam int N = NUM_TERMS;
+    localparam int HALF = (N + 1) / 2;
+    localparam int COLUMNS = (LANE == 0) ? HALF : N - HALF;
+    localparam int FIRST_COLUMN = LANE * HALF;
+
+    // Lead of a 32-bit word
+    function automatic logic signed [5:0] lead32(input logic [31:0] value);
+        logic [30:0] differs;
+        lead32 = -6'sd1;
+        differs = value[30:0] ^ {31{value[31]}};
+        for (int k = 0; k < 31; k++) begin
+            if (differs[k]) begin
+                lead32 = 6'(k);
+            end
+        end
+    endfunction
+
+    // Local reset copy
+    logic rst_clone0;
+
+    always_ff @(posedge clk) begin
+        rst_clone0 <= rst;
+    end
+
+    // Element issue
+    logic       issue_active;
+    logic       issue_write;
+    logic [2:0] issue_column;
+    logic [3:0] issue_row;
+    logic       issue_last_row;
+    logic       issue_final;
+
+    assign issue_last_row = issue_row == 4'(N - 1);
+    assign issue_final = issue_last_row && issue_column == 3'(COLUMNS - 1);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            issue_active <= 1'b0;
+        end else if (px_start || write_start) begin
+            issue_active <= 1'b1;
+        end else if (issue_final) begin
+            issue_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (px_start || write_start) begin
+            issue_write <= write_start;
+            issue_column <= '0;
+            issue_row <= '0;
+        end else if (issue_last_row) begin
+            issue_column <= issue_column + 3'd1;
+            issue_row <= '0;
+        end else begin
+            issue_row <= issue_row + 4'd1;
+        end
+    end
+
+    // Page p reads on port A; the virtual P0 needs no read
+    assign bank_a_en = issue_active && !virtual_page;
+    assign bank_a_addr = {page, issue_column, issue_row};
+
+    // Flags beside the macro access
+    logic       access_valid;
+    logic       access_write;
+    logic [2:0] access_column;
+    logic [3:0] access_row;
+    logic       access_last_row;
+    logic       access_final;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            access_valid <= 1'b0;
+        end else begin
+            access_valid <= issue_active;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        access_write <= issue_write;
+        access_column <= issue_column;
+        access_row <= issue_row;
+        access_last_row <= issue_last_row;
+        access_final <= issue_final;
+    end
+
+    // Stage 1: bank read
+    logic        stage1_valid;
+    logic        stage1_write;
+    logic [2:0]  stage1_column;
+    logic [3:0]  stage1_row;
+    logic        stage1_last_row;
+    logic        stage1_final;
+    logic [31:0] stage1_read;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= access_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage1_write <= access_write;
+        stage1_column <= access_column;
+        stage1_row <= access_row;
+        stage1_last_row <= access_last_row;
+        stage1_final <= access_final;
+        stage1_read <= bank_a_rdata;
+    end
+
+    // Read normalization
+    logic signed [31:0] stored;
+    logic signed [32:0] halved;
+    logic signed [31:0] rounded;
+    logic signed [31:0] normalized;
+    logic               diagonal;
+
+    assign stored = $signed(stage1_read);
+    assign halved = norm_shift[0] ? 33'(stored) : 33'(stored >>> 1);
+    assign rounded = 32'((halved + 33'sd1) >>> 1);
+    assign diagonal = 5'(stage1_row) == 5'(FIRST_COLUMN) + 5'(stage1_column);
+
+    always_comb begin
+        if (virtual_page) begin
+            normalized = diagonal ? 32'sh1000_0000 : 32'sh0;
+        end else if (norm_shift < 0) begin
+            normalized = rounded;
+        end else begin
+            normalized = stored <<< norm_shift;
+        end
+    end
+
+    // Multiplier operands: M' and x_i in the Px pass, g_i and u_j in the write pass
+    logic [48:0]        vector [COLUMNS];
+    logic signed [15:0] term;
+    logic [31:0]        operand_a;
+    logic [31:0]        operand_b;
+
+    assign term = $signed(regressor[16*stage1_row +: 16]);
+    assign operand_a = stage1_write ? gain : normalized;
+    assign operand_b = stage1_write ? vector[0][31:0] : 32'(term);
+
+    // Stage 2: normalized element and operand copies
+    logic              stage2_valid;
+    logic              stage2_write;
+    logic              stage2_first_row;
+    logic              stage2_last_row;
+    logic              stage2_final;
+    logic [6:0]        stage2_address;
+    logic signed [31:0] stage2_matrix;
+    logic [16:0]       stage2_a_low_clone0;
+    logic [16:0]       stage2_a_low_clone1;
+    logic [16:0]       stage2_a_high_clone0;
+    logic [16:0]       stage2_a_high_clone1;
+    logic [16:0]       stage2_b_low_clone0;
+    logic [16:0]       stage2_b_low_clone1;
+    logic [16:0]       stage2_b_high_clone0;
+    logic [16:0]       stage2_b_high_clone1;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            stage2_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage2_write <= stage1_write;
+        stage2_first_row <= stage1_row == 4'd0;
+        stage2_last_row <= stage1_last_row;
+        stage2_final <= stage1_final;
+        stage2_address <= {stage1_column, stage1_row};
+        stage2_matrix <= normalized;
+        stage2_a_low_clone0 <= {1'b0, operand_a[15:0]};
+        stage2_a_low_clone1 <= {1'b0, operand_a[15:0]};
+        stage2_a_high_clone0 <= {operand_a[31], operand_a[31:16]};
+        stage2_a_high_clone1 <= {operand_a[31], operand_a[31:16]};
+        stage2_b_low_clone0 <= {1'b0, operand_b[15:0]};
+        stage2_b_low_clone1 <= {1'b0, operand_b[15:0]};
+        stage2_b_high_clone0 <= {operand_b[31], operand_b[31:16]};
+        stage2_b_high_clone1 <= {operand_b[31], operand_b[31:16]};
+    end
+
+    // Stage 3: 16-bit block products
+    logic               stage3_valid;
+    logic               stage3_write;
+    logic               stage3_first_row;
+    logic               stage3_last_row;
+    logic               stage3_final;
+    logic [6:0]         stage3_address;
+    logic signed [31:0] stage3_matrix;
+    logic signed [33:0] stage3_block_ll;
+    logic signed [33:0] stage3_block_lh;
+    logic signed [33:0] stage3_block_hl;
+    logic signed [33:0] stage3_block_hh;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            stage3_valid <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage3_write <= stage2_write;
+        stage3_first_row <= stage2_first_row;
+        stage3_last_row <= stage2_last_row;
+        stage3_final <= stage2_final;
+        stage3_address <= stage2_address;
+        stage3_matrix <= stage2_matrix;
+        stage3_block_ll <= $signed(stage2_a_low_clone0) * $signed(stage2_b_low_clone0);
+        stage3_block_lh <= $signed(stage2_a_low_clone1) * $signed(stage2_b_high_clone0);
+        stage3_block_hl <= $signed(stage2_a_high_clone0) * $signed(stage2_b_low_clone1);
+        stage3_block_hh <= $signed(stage2_a_high_clone1) * $signed(stage2_b_high_clone1);
+    end
+
+    // Block sum. The update negates the product as ~b + 1 per block and folds
+    // the ones into the constant, with the rounding of rnd(g u, 28):
+    // M - rnd(P, 28) = floor((M 2^28 - P + 2^27 - 1) / 2^28).
+    logic               stage4_valid;
+    logic               stage4_write;
+    logic               stage4_last_row;
+    logic               stage4_final;
+    logic [6:0]         stage4_address;
+    logic signed [63:0] stage4_sum;
+    logic               negate;
+    logic signed [63:0] block_ll;
+    logic signed [63:0] block_lh;
+    logic signed [63:0] block_hl;
+    logic signed [63:0] block_hh;
+    logic signed [63:0] addend;
+    logic signed [63:0] sum;
+
+    assign negate = stage3_write && !downdate;
+    assign block_ll = 64'($signed(stage3_block_ll ^ {34{negate}}));
+    assign block_lh = 64'($signed(stage3_block_lh ^ {34{negate}})) <<< 16;
+    assign block_hl = 64'($signed(stage3_block_hl ^ {34{negate}})) <<< 16;
+    assign block_hh = 64'($signed(stage3_block_hh ^ {34{negate}})) <<< 32;
+
+    always_comb begin
+        if (!stage3_write) begin
+            addend = stage3_first_row ? 64'sd0 : stage4_sum;
+        end else if (downdate) begin
+            addend = (64'(stage3_matrix) <<< 28) + 64'sh0800_0000;
+        end else begin
+            addend = (64'(stage3_matrix) <<< 28) + 64'sh1_0802_0000;
+        end
+    end
+
+    assign sum = block_ll + block_lh + block_hl + block_hh + addend;
+
+    // Stage 4: accumulator of the Px pass, unrounded element of the write pass
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            stage4_valid <= 1'b0;
+        end else begin
+            stage4_valid <= stage3_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage4_write <= stage3_write;
+        stage4_last_row <= stage3_last_row;
+        stage4_final <= stage3_final;
+        stage4_address <= stage3_address;
+        stage4_sum <= sum;
+    end
+
+    assign acc_valid = stage4_valid && !stage4_write && stage4_last_row;
+    assign acc = stage4_sum[48:0];
+
+    // Round, saturate and write page p+1 on port B
+    logic signed [35:0] scaled;
+    logic [31:0]        saturated;
+    logic               write_enable;
+    logic               write_final;
+    logic [7:0]         write_address;
+    logic [31:0]        write_data;
+
+    assign scaled = stage4_sum[63:28];
+
+    always_comb begin
+        if (scaled > 36'sh0_7FFF_FFFF) begin
+            saturated = 32'h7FFF_FFFF;
+        end else if (scaled < -36'sh0_8000_0000) begin
+            saturated = 32'h8000_0000;
+        end else begin
+            saturated = scaled[31:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            write_enable <= 1'b0;
+            write_final <= 1'b0;
+        end else begin
+            write_enable <= stage4_valid && stage4_write;
+            write_final <= stage4_valid && stage4_write && stage4_final;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_address <= {!page, stage4_address};
+        write_data <= saturated;
+    end
+
+    assign bank_b_en = write_enable;
+    assign bank_b_addr = write_address;
+    assign bank_b_wdata = write_data;
+
+    // Lead of the written page
+    logic signed [5:0] written_lead;
+
+    assign written_lead = lead32(write_data);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            write_lead <= -6'sd1;
+            write_done <= 1'b0;
+        end else begin
+            write_done <= write_final;
+            if (write_start) begin
+                write_lead <= -6'sd1;
+            end else if (write_enable && written_lead > write_lead) begin
+                write_lead <= written_lead;
+            end
+        end
+    end
+
+    // u normalization, u_j = rnd(acc_j, su) as rnd(acc_j 2^29, su + 29)
+    logic       convert_active;
+    logic [2:0] convert_count;
+    logic [5:0] convert_shift;
+    logic signed [78:0] widened;
+    logic signed [78:0] shifted;
+    logic signed [48:0] converted;
+
+    assign convert_shift = 6'(u_shift + 6'sd29);
+    assign widened = 79'($signed(vector[0])) <<< 30;
+    assign shifted = widened >>> convert_shift;
+    assign converted = 49'((shifted + 79'sd1) >>> 1);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            convert_active <= 1'b0;
+            u_valid <= 1'b0;
+        end else begin
+            u_valid <= convert_active;
+            if (u_start) begin
+                convert_active <= 1'b1;
+            end else if (convert_count == 3'(COLUMNS - 1)) begin
+                convert_active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (u_start) begin
+            convert_count <= '0;
+        end else begin
+            convert_count <= convert_count + 3'd1;
+        end
+    end
+
+    assign u = vector[COLUMNS-1][31:0];
+
+    // Column vector: acc_j shift in, u_j convert, and rotate once per write column
+    logic        vector_shift;
+    logic        vector_clock;
+    logic [48:0] vector_tail;
+
+    assign vector_shift = acc_valid || convert_active || (stage1_valid && stage1_write && stage1_last_row);
+
+    always_comb begin
+        if (acc_valid) begin
+            vector_tail = acc;
+        end else if (convert_active) begin
+            vector_tail = converted;
+        end else begin
+            vector_tail = vector[0];
+        end
+    end
+
+    clock_gate u_vector_gate (
+        .clk      (clk),
+        .enable   (vector_shift || rst_clone0),
+        .test_en  (test_en),
+        .gated_clk(vector_clock)
+    );
+
+    always_ff @(posedge vector_clock) begin
+        for (int k = 0; k < COLUMNS - 1; k++) begin
+            vector[k] <= vector[k+1];
+        end
+        vector[COLUMNS-1] <= vector_tail;
+    end
+
+    // A read and a write never meet on one address
+    bank_ports_apart: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        !(bank_a_en && bank_b_en && bank_a_addr == bank_b_addr));
+
+    // Accumulate, convert and rotate never overlap
+    vector_single_use: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        !(acc_valid && convert_active) && !((acc_valid || convert_active) && stage1_valid && stage1_write));
+
+endmodule

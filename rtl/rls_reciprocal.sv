@@ -1,0 +1,219 @@
+// RLS pivot reciprocal
+
+module rls_reciprocal (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        start,
+    input  logic [40:0] pivot,
+
+    output logic        valid,
+    output logic [31:0] estimate,
+    output logic [5:0]  pivot_lead
+);
+
+    // Local reset copy
+    logic rst_clone0;
+
+    always_ff @(posedge clk) begin
+        rst_clone0 <= rst;
+    end
+
+    // Phase of the single result in flight
+    logic [9:0] phase;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            phase <= '0;
+        end else begin
+            phase <= {phase[8:0], start};
+        end
+    end
+
+    assign valid = phase[9];
+
+    // Lead of the pivot, 22 to 39 once past the floor
+    logic [5:0]  lead;
+    logic [32:0] aligned;
+
+    always_comb begin
+        lead = 6'd0;
+        for (int k = 0; k < 41; k++) begin
+            if (pivot[k]) begin
+                lead = 6'(k);
+            end
+        end
+    end
+
+    assign aligned = 33'((pivot << (6'd40 - lead)) >> 8);
+
+    // Stage 1: pivot aligned to bit 32 with one bit below for the rounding
+    logic [5:0]  stage1_lead;
+    logic [32:0] stage1_aligned;
+
+    always_ff @(posedge clk) begin
+        stage1_lead <= lead;
+        stage1_aligned <= aligned;
+    end
+
+    assign pivot_lead = stage1_lead;
+
+    // Mantissa m in [2^31, 2^32) and seed
+    logic [32:0] halved;
+    logic [31:0] mantissa;
+    logic [31:0] seed;
+
+    assign halved = 33'((34'(stage1_aligned) + 34'd1) >> 1);
+    assign mantissa = halved[32] ? 32'hFFFF_FFFF : halved[31:0];
+
+    // Seed T[i] = rnd(2^39 / (129 + 2i), 1), written out by integer division
+    always_comb begin
+        case (mantissa[30:25])
+            6'd0: seed = 32'd2130836488;
+            6'd1: seed = 32'd2098304633;
+            6'd2: seed = 32'd2066751180;
+            6'd3: seed = 32'd2036132644;
+            6'd4: seed = 32'd2006408080;
+            6'd5: seed = 32'd1977538899;
+            6'd6: seed = 32'd1949488702;
+            6'd7: seed = 32'd1922223125;
+            6'd8: seed = 32'd1895709703;
+            6'd9: seed = 32'd1869917734;
+            6'd10: seed = 32'd1844818167;
+            6'd11: seed = 32'd1820383490;
+            6'd12: seed = 32'd1796587627;
+            6'd13: seed = 32'd1773405851;
+            6'd14: seed = 32'd1750814694;
+            6'd15: seed = 32'd1728791868;
+            6'd16: seed = 32'd1707316192;
+            6'd17: seed = 32'd1686367527;
+            6'd18: seed = 32'd1665926709;
+            6'd19: seed = 32'd1645975491;
+            6'd20: seed = 32'd1626496491;
+            6'd21: seed = 32'd1607473140;
+            6'd22: seed = 32'd1588889636;
+            6'd23: seed = 32'd1570730897;
+            6'd24: seed = 32'd1552982525;
+            6'd25: seed = 32'd1535630765;
+            6'd26: seed = 32'd1518662469;
+            6'd27: seed = 32'd1502065065;
+            6'd28: seed = 32'd1485826524;
+            6'd29: seed = 32'd1469935331;
+            6'd30: seed = 32'd1454380460;
+            6'd31: seed = 32'd1439151345;
+            6'd32: seed = 32'd1424237860;
+            6'd33: seed = 32'd1409630292;
+            6'd34: seed = 32'd1395319325;
+            6'd35: seed = 32'd1381296015;
+            6'd36: seed = 32'd1367551776;
+            6'd37: seed = 32'd1354078359;
+            6'd38: seed = 32'd1340867839;
+            6'd39: seed = 32'd1327912594;
+            6'd40: seed = 32'd1315205296;
+            6'd41: seed = 32'd1302738895;
+            6'd42: seed = 32'd1290506605;
+            6'd43: seed = 32'd1278501893;
+            6'd44: seed = 32'd1266718465;
+            6'd45: seed = 32'd1255150260;
+            6'd46: seed = 32'd1243791434;
+            6'd47: seed = 32'd1232636354;
+            6'd48: seed = 32'd1221679586;
+            6'd49: seed = 32'd1210915890;
+            6'd50: seed = 32'd1200340205;
+            6'd51: seed = 32'd1189947649;
+            6'd52: seed = 32'd1179733506;
+            6'd53: seed = 32'd1169693221;
+            6'd54: seed = 32'd1159822392;
+            6'd55: seed = 32'd1150116765;
+            6'd56: seed = 32'd1140572228;
+            6'd57: seed = 32'd1131184802;
+            6'd58: seed = 32'd1121950641;
+            6'd59: seed = 32'd1112866020;
+            6'd60: seed = 32'd1103927337;
+            6'd61: seed = 32'd1095131103;
+            6'd62: seed = 32'd1086473940;
+            6'd63: seed = 32'd1077952576;
+            default: seed = 32'd0;
+        endcase
+    end
+
+    // Newton-Raphson results from the block sum: t' = 2^32 - rnd(P, 31)
+    // folded into one subtraction, and y' = min(rnd(P, 31), 2^31)
+    logic [63:0] product;
+    logic [32:0] rounded;
+    logic [31:0] correction;
+    logic [31:0] refined;
+
+    assign correction = 32'((64'h8000_0000_3FFF_FFFF - product) >> 31);
+    assign rounded = 33'((product + 64'h4000_0000) >> 31);
+    assign refined = (rounded > 33'h0_8000_0000) ? 32'h8000_0000 : rounded[31:0];
+
+    // Stage 2: multiplier operands (m, y0), (y0, t1), (m, y1), (y1, t2)
+    logic [31:0] next_a;
+    logic [31:0] next_b;
+    logic [31:0] stage2_mantissa;
+    logic [31:0] stage2_estimate;
+    logic [15:0] stage2_a_low_clone0;
+    logic [15:0] stage2_a_low_clone1;
+    logic [15:0] stage2_a_high_clone0;
+    logic [15:0] stage2_a_high_clone1;
+    logic [15:0] stage2_b_low_clone0;
+    logic [15:0] stage2_b_low_clone1;
+    logic [15:0] stage2_b_high_clone0;
+    logic [15:0] stage2_b_high_clone1;
+
+    always_comb begin
+        if (phase[0]) begin
+            next_a = mantissa;
+            next_b = seed;
+        end else if (phase[4]) begin
+            next_a = stage2_mantissa;
+            next_b = refined;
+        end else begin
+            next_a = stage2_estimate;
+            next_b = correction;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage2_a_low_clone0 <= next_a[15:0];
+        stage2_a_low_clone1 <= next_a[15:0];
+        stage2_a_high_clone0 <= next_a[31:16];
+        stage2_a_high_clone1 <= next_a[31:16];
+        stage2_b_low_clone0 <= next_b[15:0];
+        stage2_b_low_clone1 <= next_b[15:0];
+        stage2_b_high_clone0 <= next_b[31:16];
+        stage2_b_high_clone1 <= next_b[31:16];
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            stage2_mantissa <= mantissa;
+            stage2_estimate <= seed;
+        end else if (phase[4]) begin
+            stage2_estimate <= refined;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase[8]) begin
+            estimate <= refined;
+        end
+    end
+
+    // Stage 3: 16-bit block products
+    logic [31:0] stage3_block_ll;
+    logic [31:0] stage3_block_lh;
+    logic [31:0] stage3_block_hl;
+    logic [31:0] stage3_block_hh;
+
+    always_ff @(posedge clk) begin
+        stage3_block_ll <= stage2_a_low_clone0 * stage2_b_low_clone0;
+        stage3_block_lh <= stage2_a_low_clone1 * stage2_b_high_clone0;
+        stage3_block_hl <= stage2_a_high_clone0 * stage2_b_low_clone1;
+        stage3_block_hh <= stage2_a_high_clone1 * stage2_b_high_clone1;
+    end
+
+    assign product = 64'(stage3_block_ll) + (64'(stage3_block_lh) << 16) + (64'(stage3_block_hl) << 16) + (64'(stage3_block_hh) << 32);
+
+endmodule

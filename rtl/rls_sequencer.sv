@@ -1,0 +1,430 @@
+// RLS step sequencer
+
+module rls_sequencer #(
+    parameter int NUM_TERMS = 16
+) (
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic                     test_en,
+
+    input  logic                     boundary,
+    input  logic                     restart,
+    input  logic signed [5:0]        init_scale,
+    input  logic [15:0]              reinit_interval,
+
+    input  logic                     step_start,
+    input  logic [16*NUM_TERMS-1:0]  step_x,
+    input  logic [15:0]              step_d_i,
+    input  logic [15:0]              step_d_q,
+    input  logic [15:0]              step_c_i,
+    input  logic [15:0]              step_c_q,
+
+    output logic                     px_start,
+    output logic                     page,
+    output logic                     virtual_page,
+    output logic                     downdate,
+    output logic signed [5:0]        norm_shift,
+    output logic signed [9:0]        exponent,
+    output logic [16*NUM_TERMS-1:0]  regressor,
+    output logic signed [15:0]       desired_i,
+    output logic signed [15:0]       desired_q,
+
+    input  logic                     pivot_skip,
+    input  logic                     weights_done,
+    input  logic                     lane0_write_done,
+    input  logic                     lane1_write_done,
+    input  logic signed [5:0]        lane0_write_lead,
+    input  logic signed [5:0]        lane1_write_lead,
+
+    output logic                     step_busy,
+    output logic                     holdoff,
+    output logic                     skip_event,
+    output logic                     reinit_event,
+    output logic [31:0]              step_count,
+    output logic [30:0]              residual_power,
+
+    output logic                     hist_en,
+    output logic                     hist_we,
+    output logic [7:0]               hist_addr,
+    output logic [63:0]              hist_wdata,
+    input  logic [63:0]              hist_rdata,
+    output logic                     win_en,
+    output logic                     win_we,
+    output logic [5:0]               win_addr,
+    output logic [63:0]              win_wdata,
+    input  logic [63:0]              win_rdata
+);
+
+    localparam int N = NUM_TERMS;
+    localparam int WINDOW = 64;
+
+    // Local reset copies
+    logic rst_clone0;
+    logic rst_clone1;
+    logic rst_clone2;
+
+    always_ff @(posedge clk) begin
+        rst_clone0 <= rst;
+        rst_clone1 <= rst;
+        rst_clone2 <= rst;
+    end
+
+    // Restart, latched at a boundary and taken once, the cycle after it
+    logic boundary_seen;
+    logic restart_now;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            boundary_seen <= 1'b0;
+        end else begin
+            boundary_seen <= boundary;
+        end
+    end
+
+    assign restart_now = boundary_seen && restart;
+
+    // Step phases
+    typedef enum logic [2:0] {
+        IDLE,
+        UPDATE,
+        DOWNDATE_BEGIN,
+        DOWNDATE,
+        FINISH
+    } phase_t;
+
+    phase_t phase;
+    logic   lane0_written;
+    logic   lane1_written;
+    logic   weights_written;
+    logic   half_complete;
+
+    assign half_complete = (lane0_written || lane0_write_done) && (lane1_written || lane1_write_done) && (weights_written || weights_done);
+
+    // Re-initialization state
+    logic        init_pending;
+    logic        init_restart;
+    logic [15:0] since_init;
+    logic        reinit;
+    logic        run_downdate;
+
+    assign reinit = init_pending || (reinit_interval != 16'd0 && since_init >= reinit_interval);
+
+    // Page state: shared exponent, lead of the current page, page pointer
+    logic signed [9:0]  page_exponent;
+    logic signed [5:0]  page_lead;
+    logic signed [6:0]  shift_full;
+    logic signed [5:0]  shift_next;
+    logic signed [5:0]  lead_next;
+
+    assign shift_full = 7'sd28 - 7'(page_lead);
+    assign lead_next = (lane0_write_lead > lane1_write_lead) ? lane0_write_lead : lane1_write_lead;
+
+    always_comb begin
+        if (shift_full < -7'sd2) begin
+            shift_next = -6'sd2;
+        end else if (shift_full > 7'sd28) begin
+            shift_next = 6'sd28;
+        end else begin
+            shift_next = shift_full[5:0];
+        end
+    end
+
+    // Step control
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            phase <= IDLE;
+            px_start <= 1'b0;
+            step_busy <= 1'b0;
+            skip_event <= 1'b0;
+            reinit_event <= 1'b0;
+            lane0_written <= 1'b0;
+            lane1_written <= 1'b0;
+            weights_written <= 1'b0;
+        end else begin
+            px_start <= 1'b0;
+            skip_event <= 1'b0;
+            reinit_event <= 1'b0;
+            case (phase)
+                IDLE: begin
+                    if (step_start) begin
+                        phase <= UPDATE;
+                        px_start <= 1'b1;
+                        step_busy <= 1'b1;
+                        reinit_event <= reinit && !init_restart;
+                    end
+                end
+                UPDATE: begin
+                    lane0_written <= lane0_written || lane0_write_done;
+                    lane1_written <= lane1_written || lane1_write_done;
+                    weights_written <= weights_written || weights_done;
+                    if (weights_done && !run_downdate) begin
+                        step_busy <= 1'b0;
+                    end
+                    if (pivot_skip) begin
+                        phase <= FINISH;
+                        step_busy <= 1'b0;
+                    end else if (half_complete) begin
+                        lane0_written <= 1'b0;
+                        lane1_written <= 1'b0;
+                        weights_written <= 1'b0;
+                        phase <= run_downdate ? DOWNDATE_BEGIN : FINISH;
+                    end
+                end
+                DOWNDATE_BEGIN: begin
+                    phase <= DOWNDATE;
+                    px_start <= 1'b1;
+                end
+                DOWNDATE: begin
+                    lane0_written <= lane0_written || lane0_write_done;
+                    lane1_written <= lane1_written || lane1_write_done;
+                    weights_written <= weights_written || weights_done;
+                    if (weights_done) begin
+                        step_busy <= 1'b0;
+                    end
+                    if (pivot_skip) begin
+                        phase <= FINISH;
+                        step_busy <= 1'b0;
+                        skip_event <= 1'b1;
+                    end else if (half_complete) begin
+                        lane0_written <= 1'b0;
+                        lane1_written <= 1'b0;
+                        weights_written <= 1'b0;
+                        phase <= FINISH;
+                    end
+                end
+                default: begin
+                    phase <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Half-step parameters
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            page <= 1'b0;
+            page_exponent <= '0;
+            page_lead <= -6'sd1;
+        end else if ((phase == UPDATE || phase == DOWNDATE) && !pivot_skip && half_complete) begin
+            page <= !page;
+            page_exponent <= exponent;
+            page_lead <= lead_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == IDLE && step_start) begin
+            downdate <= 1'b0;
+            virtual_page <= reinit;
+            if (reinit) begin
+                norm_shift <= '0;
+                exponent <= 10'(init_scale) - 10'sd28;
+            end else begin
+                norm_shift <= shift_next;
+                exponent <= page_exponent - 10'(shift_next);
+            end
+        end else if (phase == DOWNDATE_BEGIN) begin
+            downdate <= 1'b1;
+            virtual_page <= 1'b0;
+            norm_shift <= shift_next;
+            exponent <= page_exponent - 10'(shift_next);
+        end
+    end
+
+    // Re-initialization and hold-off
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            init_pending <= 1'b1;
+            init_restart <= 1'b1;
+            since_init <= '0;
+            run_downdate <= 1'b0;
+        end else if (restart_now) begin
+            init_pending <= 1'b1;
+            init_restart <= 1'b1;
+            since_init <= '0;
+        end else if (phase == IDLE && step_start) begin
+            init_restart <= 1'b0;
+            if (reinit) begin
+                init_pending <= 1'b0;
+                since_init <= '0;
+                run_downdate <= 1'b0;
+            end else begin
+                run_downdate <= since_init >= 16'(WINDOW);
+            end
+        end else if ((phase == UPDATE || phase == DOWNDATE) && pivot_skip) begin
+            init_pending <= 1'b1;
+            since_init <= '0;
+        end else if (phase == FINISH && !init_pending && since_init != 16'hFFFF) begin
+            since_init <= since_init + 16'd1;
+        end
+    end
+
+    assign holdoff = since_init < 16'(WINDOW);
+
+    // Step count, cleared by reset or restart
+    logic count_clear;
+    logic window_full;
+
+    assign count_clear = rst_clone2 || restart_now;
+
+    always_ff @(posedge clk) begin
+        if (count_clear) begin
+            step_count <= '0;
+        end else if (phase == FINISH) begin
+            step_count <= step_count + 32'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == IDLE && step_start) begin
+            window_full <= step_count >= 32'(WINDOW);
+        end
+    end
+
+    // Half-step regressor and desired sample
+    logic [255:0] leaving;
+    logic [63:0]  leaving_sample;
+
+    assign regressor = downdate ? leaving[16*N-1:0] : step_x;
+    assign desired_i = downdate ? leaving_sample[63:48] : step_d_i;
+    assign desired_q = downdate ? leaving_sample[47:32] : step_d_q;
+
+    // Window memories: read the leaving slot, then write the new one
+    logic [3:0]   window_cycle;
+    logic [5:0]   slot;
+    logic [255:0] entering;
+    logic [1:0]   window_word;
+
+    assign entering = 256'(step_x);
+    assign window_word = window_cycle[1:0] - 2'd1;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone2) begin
+            window_cycle <= '0;
+        end else if (phase == IDLE && step_start) begin
+            window_cycle <= 4'd1;
+        end else if (window_cycle != 4'd0) begin
+            window_cycle <= window_cycle + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == IDLE && step_start) begin
+            slot <= step_count[5:0];
+        end
+    end
+
+    // Cycle 1 to 4 read words 0 to 3, cycle 5 to 8 write them
+    always_ff @(posedge clk) begin
+        if (rst_clone2) begin
+            hist_en <= 1'b0;
+            hist_we <= 1'b0;
+            win_en <= 1'b0;
+            win_we <= 1'b0;
+        end else begin
+            hist_en <= window_cycle >= 4'd1 && window_cycle <= 4'd8;
+            hist_we <= window_cycle >= 4'd5 && window_cycle <= 4'd8;
+            win_en <= window_cycle == 4'd1 || window_cycle == 4'd2;
+            win_we <= window_cycle == 4'd2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        hist_addr <= {slot, window_word};
+        win_addr <= slot;
+    end
+
+    // Write data comes straight from the held step inputs
+    assign hist_wdata = entering[64*hist_addr[1:0] +: 64];
+    assign win_wdata = {step_d_i, step_d_q, step_c_i, step_c_q};
+
+    // Leaving regressor and sample, straight from the read ports
+    logic [3:0] leaving_load;
+    logic [3:0] leaving_clock;
+
+    for (genvar w = 0; w < 4; w++) begin : g_leaving
+        assign leaving_load[w] = window_cycle == 4'(w + 3);
+
+        clock_gate u_leaving_gate (
+            .clk      (clk),
+            .enable   (leaving_load[w] || rst_clone2),
+            .test_en  (test_en),
+            .gated_clk(leaving_clock[w])
+        );
+
+        logic [63:0] word;
+
+        always_ff @(posedge leaving_clock[w]) begin
+            word <= hist_rdata;
+        end
+
+        assign leaving[64*w +: 64] = word;
+    end
+
+    always_ff @(posedge clk) begin
+        if (window_cycle == 4'd3) begin
+            leaving_sample <= win_rdata;
+        end
+    end
+
+    // Residual power: rnd(c_I^2 + c_Q^2, 8) in, the leaving one out once the window is full
+    logic [15:0]        square_clone0;
+    logic [15:0]        square_clone1;
+    logic signed [31:0] square;
+    logic signed [32:0] power_sum;
+    logic [30:0]        power_term;
+
+    always_ff @(posedge clk) begin
+        case (window_cycle)
+            4'd1: begin
+                square_clone0 <= step_c_i;
+                square_clone1 <= step_c_i;
+            end
+            4'd2: begin
+                square_clone0 <= step_c_q;
+                square_clone1 <= step_c_q;
+            end
+            4'd4: begin
+                square_clone0 <= leaving_sample[31:16];
+                square_clone1 <= leaving_sample[31:16];
+            end
+            default: begin
+                square_clone0 <= leaving_sample[15:0];
+                square_clone1 <= leaving_sample[15:0];
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        square <= $signed(square_clone0) * $signed(square_clone1);
+    end
+
+    // Squares of c_I, c_Q land at cycles 3 and 4, of the leaving pair at 6 and 7
+    always_ff @(posedge clk) begin
+        if (window_cycle == 4'd3 || window_cycle == 4'd6) begin
+            power_sum <= 33'(square);
+        end else if (window_cycle == 4'd4 || window_cycle == 4'd7) begin
+            power_sum <= power_sum + 33'(square);
+        end
+    end
+
+    assign power_term = 31'((power_sum + 33'd128) >> 8);
+
+    always_ff @(posedge clk) begin
+        if (count_clear) begin
+            residual_power <= '0;
+        end else if (window_cycle == 4'd5) begin
+            residual_power <= residual_power + power_term;
+        end else if (window_cycle == 4'd8 && window_full) begin
+            residual_power <= residual_power - power_term;
+        end
+    end
+
+    // A step or restart never meets a step in flight
+    step_start_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        step_start |-> phase == IDLE);
+
+    restart_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        restart_now |-> phase == IDLE);
+
+endmodule
