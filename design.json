@@ -33,7 +33,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=ring",
+      "+test=align",
+      "+test=adapt",
+      "+test=skip",
+      "+test=saturation",
+      "+test=latency",
+      "+test=ringreset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/im2c_model.py",

@@ -225,6 +225,8 @@ class Scenario:
                 payload |= flags.get(n, 0)
             lines.append("%016x" % ((kind << 60) | (cycle << 32) |
                                     (payload & 0xFFFFFFFF)))
+        # End after the last event, with room for the last frame to leave
+        self.end_cycle = max(self.end_cycle, events[-1][0] + 300)
         lines.append("%016x" % ((m.EV_END << 60) | (self.end_cycle << 32)))
         write_hex(folder, "events.hex", lines)
 
@@ -539,7 +541,9 @@ def scenario_align():
     rx = until(2408, 6000, (8, 9, 9))
     tx = until(2413, 6000, (4, 4, 5))
     tx.remove(tx[300])
-    tx.append(tx[700] + 2)
+    # Add a sample four cycles after another and shift the rest, so the
+    # stream keeps the interface's minimum spacing of four cycles
+    tx = tx[:701] + [tx[700] + 4] + [c + 4 for c in tx[701:] if c + 4 < 6000]
     s.add_rx(rx)
     s.add_tx(sorted(tx), transmit_signal(len(tx), -12.0, rng))
     s.build(receiver)
