@@ -105,6 +105,10 @@ module rls_core #(
     logic                    estimate_valid;
     logic [31:0]             estimate;
     logic [5:0]              pivot_lead;
+    logic                    multiply;
+    logic [31:0]             multiply_a;
+    logic [31:0]             multiply_b;
+    logic [63:0]             product;
     logic                    weights_done;
 
     // Step sequencer
@@ -228,7 +232,11 @@ module rls_core #(
         .pivot     (pivot),
         .valid     (estimate_valid),
         .estimate  (estimate),
-        .pivot_lead(pivot_lead)
+        .pivot_lead(pivot_lead),
+        .multiply  (multiply),
+        .multiply_a(multiply_a),
+        .multiply_b(multiply_b),
+        .product   (product)
     );
 
     // Gain, errors and weights
@@ -263,6 +271,10 @@ module rls_core #(
         .estimate_valid(estimate_valid),
         .estimate      (estimate),
         .pivot_lead    (pivot_lead),
+        .multiply      (multiply),
+        .multiply_a    (multiply_a),
+        .multiply_b    (multiply_b),
+        .product       (product),
         .weights_done  (weights_done),
         .kern_rd_index (kern_rd_index),
         .kern_rd_i     (kern_rd_i),

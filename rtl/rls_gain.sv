@@ -34,6 +34,10 @@ module rls_gain #(
     input  logic                     estimate_valid,
     input  logic [31:0]              estimate,
     input  logic [5:0]               pivot_lead,
+    input  logic                     multiply,
+    input  logic [31:0]              multiply_a,
+    input  logic [31:0]              multiply_b,
+    output logic [63:0]              product,
 
     output logic                     weights_done,
     output logic [4:0]               kern_rd_index,
@@ -443,7 +447,7 @@ module rls_gain #(
         end
     end
 
-    // Gain multiplier operands: (x_j, acc_j) for alpha, (y, u_i) for the gain
+    // Gain multiplier operands: (x_j, acc_j) for alpha, the reciprocal's own, (y, u_i) for the gain
     logic       gain_active;
     logic [3:0] gain_index;
     logic [31:0] gain_u;
@@ -500,6 +504,15 @@ module rls_gain #(
             gain_block1_b <= {gain_u[31], gain_u[31:16]};
             gain_block2_b <= {1'b0, gain_u[15:0]};
             gain_block3_b <= {gain_u[31], gain_u[31:16]};
+        end else if (multiply) begin
+            gain_block0_a <= {1'b0, multiply_a[15:0]};
+            gain_block1_a <= {1'b0, multiply_a[15:0]};
+            gain_block2_a <= {1'b0, multiply_a[31:16]};
+            gain_block3_a <= {1'b0, multiply_a[31:16]};
+            gain_block0_b <= {1'b0, multiply_b[15:0]};
+            gain_block1_b <= {1'b0, multiply_b[31:16]};
+            gain_block2_b <= {1'b0, multiply_b[15:0]};
+            gain_block3_b <= {1'b0, multiply_b[31:16]};
         end else begin
             gain_block0_a <= 17'(alpha_term);
             gain_block1_a <= 17'(alpha_term);
@@ -541,6 +554,7 @@ module rls_gain #(
     end
 
     assign gain_product = 66'(gain_product0) + (66'(gain_product1) <<< 16) + (66'(gain_product2) <<< 16) + (66'(gain_product3) <<< 32);
+    assign product = gain_product[63:0];
 
     // Alpha sum, exact
     logic signed [67:0] alpha_sum;

@@ -147,25 +147,45 @@ module rls_lane #(
         stage1_read <= bank_a_rdata;
     end
 
-    // Read normalization
+    // Local copies of the pass settings, steady from px_start on
+    logic [4:0] norm_left_clone0;
+    logic [4:0] norm_left_clone1;
+    logic       norm_round_clone0;
+    logic       norm_round_clone1;
+    logic       norm_quarter;
+    logic       norm_virtual;
+
+    always_ff @(posedge clk) begin
+        norm_left_clone0 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
+        norm_left_clone1 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
+        norm_round_clone0 <= norm_shift[5];
+        norm_round_clone1 <= norm_shift[5];
+        norm_quarter <= !norm_shift[0];
+        norm_virtual <= virtual_page;
+    end
+
+    // Read normalization: n >= 0 shifts left, n = -1 and -2 round right
     logic signed [31:0] stored;
     logic signed [32:0] halved;
     logic signed [31:0] rounded;
+    logic [15:0]        widened_low;
+    logic [15:0]        widened_high;
     logic signed [31:0] normalized;
     logic               diagonal;
 
     assign stored = $signed(stage1_read);
-    assign halved = norm_shift[0] ? 33'(stored) : 33'(stored >>> 1);
+    assign halved = norm_quarter ? 33'(stored >>> 1) : 33'(stored);
     assign rounded = 32'((halved + 33'sd1) >>> 1);
+    assign widened_low = stage1_read[15:0] << norm_left_clone0;
+    assign widened_high = 16'((stage1_read << norm_left_clone1) >> 16);
     assign diagonal = 5'(stage1_row) == 5'(FIRST_COLUMN) + 5'(stage1_column);
 
     always_comb begin
-        if (virtual_page) begin
+        if (norm_virtual) begin
             normalized = diagonal ? 32'sh1000_0000 : 32'sh0;
-        end else if (norm_shift < 0) begin
-            normalized = rounded;
         end else begin
-            normalized = stored <<< norm_shift;
+            normalized[15:0] = norm_round_clone0 ? rounded[15:0] : widened_low;
+            normalized[31:16] = norm_round_clone1 ? rounded[31:16] : widened_high;
         end
     end
 
@@ -179,22 +199,26 @@ module rls_lane #(
     assign operand_a = stage1_write ? gain : normalized;
     assign operand_b = stage1_write ? vector[0][31:0] : 32'(term);
 
-    // Stage 2: normalized element and operand copies
-    logic              stage2_valid;
-    logic              stage2_write;
-    logic              stage2_first_row;
-    logic              stage2_last_row;
-    logic              stage2_final;
-    logic [6:0]        stage2_address;
+    // Stage 2: normalized element and operand copies, 16-bit slices of a and bytes of b
+    logic               stage2_valid;
+    logic               stage2_write;
+    logic               stage2_first_row;
+    logic               stage2_last_row;
+    logic               stage2_final;
+    logic [6:0]         stage2_address;
     logic signed [31:0] stage2_matrix;
-    logic [16:0]       stage2_a_low_clone0;
-    logic [16:0]       stage2_a_low_clone1;
-    logic [16:0]       stage2_a_high_clone0;
-    logic [16:0]       stage2_a_high_clone1;
-    logic [16:0]       stage2_b_low_clone0;
-    logic [16:0]       stage2_b_low_clone1;
-    logic [16:0]       stage2_b_high_clone0;
-    logic [16:0]       stage2_b_high_clone1;
+    logic [16:0]        stage2_a_low_clone0;
+    logic [16:0]        stage2_a_low_clone1;
+    logic [16:0]        stage2_a_high_clone0;
+    logic [16:0]        stage2_a_high_clone1;
+    logic [8:0]         stage2_b0_clone0;
+    logic [8:0]         stage2_b0_clone1;
+    logic [8:0]         stage2_b1_clone0;
+    logic [8:0]         stage2_b1_clone1;
+    logic [8:0]         stage2_b2_clone0;
+    logic [8:0]         stage2_b2_clone1;
+    logic [8:0]         stage2_b3_clone0;
+    logic [8:0]         stage2_b3_clone1;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -215,13 +239,17 @@ module rls_lane #(
         stage2_a_low_clone1 <= {1'b0, operand_a[15:0]};
         stage2_a_high_clone0 <= {operand_a[31], operand_a[31:16]};
         stage2_a_high_clone1 <= {operand_a[31], operand_a[31:16]};
-        stage2_b_low_clone0 <= {1'b0, operand_b[15:0]};
-        stage2_b_low_clone1 <= {1'b0, operand_b[15:0]};
-        stage2_b_high_clone0 <= {operand_b[31], operand_b[31:16]};
-        stage2_b_high_clone1 <= {operand_b[31], operand_b[31:16]};
+        stage2_b0_clone0 <= {1'b0, operand_b[7:0]};
+        stage2_b0_clone1 <= {1'b0, operand_b[7:0]};
+        stage2_b1_clone0 <= {1'b0, operand_b[15:8]};
+        stage2_b1_clone1 <= {1'b0, operand_b[15:8]};
+        stage2_b2_clone0 <= {1'b0, operand_b[23:16]};
+        stage2_b2_clone1 <= {1'b0, operand_b[23:16]};
+        stage2_b3_clone0 <= {operand_b[31], operand_b[31:24]};
+        stage2_b3_clone1 <= {operand_b[31], operand_b[31:24]};
     end
 
-    // Stage 3: 16-bit block products
+    // Stage 3: 17x9 partial products
     logic               stage3_valid;
     logic               stage3_write;
     logic               stage3_first_row;
@@ -229,10 +257,14 @@ module rls_lane #(
     logic               stage3_final;
     logic [6:0]         stage3_address;
     logic signed [31:0] stage3_matrix;
-    logic signed [33:0] stage3_block_ll;
-    logic signed [33:0] stage3_block_lh;
-    logic signed [33:0] stage3_block_hl;
-    logic signed [33:0] stage3_block_hh;
+    logic signed [25:0] stage3_part_low0;
+    logic signed [25:0] stage3_part_low1;
+    logic signed [25:0] stage3_part_low2;
+    logic signed [25:0] stage3_part_low3;
+    logic signed [25:0] stage3_part_high0;
+    logic signed [25:0] stage3_part_high1;
+    logic signed [25:0] stage3_part_high2;
+    logic signed [25:0] stage3_part_high3;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -249,48 +281,36 @@ module rls_lane #(
         stage3_final <= stage2_final;
         stage3_address <= stage2_address;
         stage3_matrix <= stage2_matrix;
-        stage3_block_ll <= $signed(stage2_a_low_clone0) * $signed(stage2_b_low_clone0);
-        stage3_block_lh <= $signed(stage2_a_low_clone1) * $signed(stage2_b_high_clone0);
-        stage3_block_hl <= $signed(stage2_a_high_clone0) * $signed(stage2_b_low_clone1);
-        stage3_block_hh <= $signed(stage2_a_high_clone1) * $signed(stage2_b_high_clone1);
+        stage3_part_low0 <= $signed(stage2_a_low_clone0) * $signed(stage2_b0_clone0);
+        stage3_part_low1 <= $signed(stage2_a_low_clone0) * $signed(stage2_b1_clone0);
+        stage3_part_low2 <= $signed(stage2_a_low_clone1) * $signed(stage2_b2_clone0);
+        stage3_part_low3 <= $signed(stage2_a_low_clone1) * $signed(stage2_b3_clone0);
+        stage3_part_high0 <= $signed(stage2_a_high_clone0) * $signed(stage2_b0_clone1);
+        stage3_part_high1 <= $signed(stage2_a_high_clone0) * $signed(stage2_b1_clone1);
+        stage3_part_high2 <= $signed(stage2_a_high_clone1) * $signed(stage2_b2_clone1);
+        stage3_part_high3 <= $signed(stage2_a_high_clone1) * $signed(stage2_b3_clone1);
     end
 
-    // Block sum. The update negates the product as ~b + 1 per block and folds
-    // the ones into the constant, with the rounding of rnd(g u, 28):
-    // M - rnd(P, 28) = floor((M 2^28 - P + 2^27 - 1) / 2^28).
+    // Stage 4: product of the partial sums
     logic               stage4_valid;
     logic               stage4_write;
+    logic               stage4_first_row;
     logic               stage4_last_row;
     logic               stage4_final;
     logic [6:0]         stage4_address;
-    logic signed [63:0] stage4_sum;
-    logic               negate;
-    logic signed [63:0] block_ll;
-    logic signed [63:0] block_lh;
-    logic signed [63:0] block_hl;
-    logic signed [63:0] block_hh;
-    logic signed [63:0] addend;
-    logic signed [63:0] sum;
+    logic signed [31:0] stage4_matrix;
+    logic signed [63:0] stage4_product;
+    logic signed [63:0] product;
 
-    assign negate = stage3_write && !downdate;
-    assign block_ll = 64'($signed(stage3_block_ll ^ {34{negate}}));
-    assign block_lh = 64'($signed(stage3_block_lh ^ {34{negate}})) <<< 16;
-    assign block_hl = 64'($signed(stage3_block_hl ^ {34{negate}})) <<< 16;
-    assign block_hh = 64'($signed(stage3_block_hh ^ {34{negate}})) <<< 32;
+    assign product = 64'(stage3_part_low0)
+                   + (64'(stage3_part_low1) <<< 8)
+                   + (64'(stage3_part_low2) <<< 16)
+                   + (64'(stage3_part_low3) <<< 24)
+                   + (64'(stage3_part_high0) <<< 16)
+                   + (64'(stage3_part_high1) <<< 24)
+                   + (64'(stage3_part_high2) <<< 32)
+                   + (64'(stage3_part_high3) <<< 40);
 
-    always_comb begin
-        if (!stage3_write) begin
-            addend = stage3_first_row ? 64'sd0 : stage4_sum;
-        end else if (downdate) begin
-            addend = (64'(stage3_matrix) <<< 28) + 64'sh0800_0000;
-        end else begin
-            addend = (64'(stage3_matrix) <<< 28) + 64'sh1_0802_0000;
-        end
-    end
-
-    assign sum = block_ll + block_lh + block_hl + block_hh + addend;
-
-    // Stage 4: accumulator of the Px pass, unrounded element of the write pass
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
             stage4_valid <= 1'b0;
@@ -301,24 +321,42 @@ module rls_lane #(
 
     always_ff @(posedge clk) begin
         stage4_write <= stage3_write;
+        stage4_first_row <= stage3_first_row;
         stage4_last_row <= stage3_last_row;
         stage4_final <= stage3_final;
         stage4_address <= stage3_address;
-        stage4_sum <= sum;
+        stage4_matrix <= stage3_matrix;
+        stage4_product <= product;
     end
 
-    assign acc_valid = stage4_valid && !stage4_write && stage4_last_row;
-    assign acc = stage4_sum[48:0];
-
-    // Round, saturate and write page p+1 on port B
+    // Accumulate, or form the element. The update negates the product as
+    // ~P + 1 and folds the one into the rounding of rnd(g u, 28), so both
+    // passes add 2^27: M - rnd(P, 28) = floor((M 2^28 - P + 2^27 - 1) / 2^28).
+    logic               stage5_valid;
+    logic               stage5_write;
+    logic               stage5_last_row;
+    logic               stage5_final;
+    logic [7:0]         stage5_address;
+    logic signed [63:0] stage5_sum;
+    logic [31:0]        stage5_data;
+    logic               negate;
+    logic signed [63:0] addend;
+    logic signed [63:0] sum;
     logic signed [35:0] scaled;
     logic [31:0]        saturated;
-    logic               write_enable;
-    logic               write_final;
-    logic [7:0]         write_address;
-    logic [31:0]        write_data;
 
-    assign scaled = stage4_sum[63:28];
+    assign negate = stage4_write && !downdate;
+
+    always_comb begin
+        if (stage4_write) begin
+            addend = (64'(stage4_matrix) <<< 28) + 64'sh0800_0000;
+        end else begin
+            addend = stage4_first_row ? 64'sd0 : stage5_sum;
+        end
+    end
+
+    assign sum = (stage4_product ^ {64{negate}}) + addend;
+    assign scaled = sum[63:28];
 
     always_comb begin
         if (scaled > 36'sh0_7FFF_FFFF) begin
@@ -330,24 +368,38 @@ module rls_lane #(
         end
     end
 
+    // Stage 5: accumulator of the Px pass, saturated element of the write pass
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
-            write_enable <= 1'b0;
-            write_final <= 1'b0;
+            stage5_valid <= 1'b0;
         end else begin
-            write_enable <= stage4_valid && stage4_write;
-            write_final <= stage4_valid && stage4_write && stage4_final;
+            stage5_valid <= stage4_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        write_address <= {!page, stage4_address};
-        write_data <= saturated;
+        stage5_write <= stage4_write;
+        stage5_last_row <= stage4_last_row;
+        stage5_final <= stage4_final;
+        stage5_address <= {!page, stage4_address};
+        stage5_sum <= sum;
+        stage5_data <= saturated;
     end
 
+    assign acc_valid = stage5_valid && !stage5_write && stage5_last_row;
+    assign acc = stage5_sum[48:0];
+
+    // Page p+1 is written on port B
+    logic write_enable;
+    logic write_final;
+    logic [31:0] write_data;
+
+    assign write_enable = stage5_valid && stage5_write;
+    assign write_final = write_enable && stage5_final;
+    assign write_data = stage5_data;
     assign bank_b_en = write_enable;
-    assign bank_b_addr = write_address;
-    assign bank_b_wdata = write_data;
+    assign bank_b_addr = stage5_address;
+    assign bank_b_wdata = stage5_data;
 
     // Lead of the written page
     logic signed [5:0] written_lead;

@@ -9,7 +9,12 @@ module rls_reciprocal (
 
     output logic        valid,
     output logic [31:0] estimate,
-    output logic [5:0]  pivot_lead
+    output logic [5:0]  pivot_lead,
+
+    output logic        multiply,
+    output logic [31:0] multiply_a,
+    output logic [31:0] multiply_b,
+    input  logic [63:0] product
 );
 
     // Local reset copy
@@ -137,9 +142,8 @@ module rls_reciprocal (
         endcase
     end
 
-    // Newton-Raphson results from the block sum: t' = 2^32 - rnd(P, 31)
+    // Newton-Raphson results from the gain unit's multiplier: t' = 2^32 - rnd(P, 31)
     // folded into one subtraction, and y' = min(rnd(P, 31), 2^31)
-    logic [63:0] product;
     logic [32:0] rounded;
     logic [31:0] correction;
     logic [31:0] refined;
@@ -148,42 +152,23 @@ module rls_reciprocal (
     assign rounded = 33'((product + 64'h4000_0000) >> 31);
     assign refined = (rounded > 33'h0_8000_0000) ? 32'h8000_0000 : rounded[31:0];
 
-    // Stage 2: multiplier operands (m, y0), (y0, t1), (m, y1), (y1, t2)
-    logic [31:0] next_a;
-    logic [31:0] next_b;
+    // Stage 2: multiplier operands (m, y0), (y0, t1), (m, y1), (y1, t2), two cycles apart
     logic [31:0] stage2_mantissa;
     logic [31:0] stage2_estimate;
-    logic [15:0] stage2_a_low_clone0;
-    logic [15:0] stage2_a_low_clone1;
-    logic [15:0] stage2_a_high_clone0;
-    logic [15:0] stage2_a_high_clone1;
-    logic [15:0] stage2_b_low_clone0;
-    logic [15:0] stage2_b_low_clone1;
-    logic [15:0] stage2_b_high_clone0;
-    logic [15:0] stage2_b_high_clone1;
+
+    assign multiply = phase[0] || phase[2] || phase[4] || phase[6];
 
     always_comb begin
         if (phase[0]) begin
-            next_a = mantissa;
-            next_b = seed;
+            multiply_a = mantissa;
+            multiply_b = seed;
         end else if (phase[4]) begin
-            next_a = stage2_mantissa;
-            next_b = refined;
+            multiply_a = stage2_mantissa;
+            multiply_b = refined;
         end else begin
-            next_a = stage2_estimate;
-            next_b = correction;
+            multiply_a = stage2_estimate;
+            multiply_b = correction;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        stage2_a_low_clone0 <= next_a[15:0];
-        stage2_a_low_clone1 <= next_a[15:0];
-        stage2_a_high_clone0 <= next_a[31:16];
-        stage2_a_high_clone1 <= next_a[31:16];
-        stage2_b_low_clone0 <= next_b[15:0];
-        stage2_b_low_clone1 <= next_b[15:0];
-        stage2_b_high_clone0 <= next_b[31:16];
-        stage2_b_high_clone1 <= next_b[31:16];
     end
 
     always_ff @(posedge clk) begin
@@ -200,20 +185,5 @@ module rls_reciprocal (
             estimate <= refined;
         end
     end
-
-    // Stage 3: 16-bit block products
-    logic [31:0] stage3_block_ll;
-    logic [31:0] stage3_block_lh;
-    logic [31:0] stage3_block_hl;
-    logic [31:0] stage3_block_hh;
-
-    always_ff @(posedge clk) begin
-        stage3_block_ll <= stage2_a_low_clone0 * stage2_b_low_clone0;
-        stage3_block_lh <= stage2_a_low_clone1 * stage2_b_high_clone0;
-        stage3_block_hl <= stage2_a_high_clone0 * stage2_b_low_clone1;
-        stage3_block_hh <= stage2_a_high_clone1 * stage2_b_high_clone1;
-    end
-
-    assign product = 64'(stage3_block_ll) + (64'(stage3_block_lh) << 16) + (64'(stage3_block_hl) << 16) + (64'(stage3_block_hh) << 32);
 
 endmodule

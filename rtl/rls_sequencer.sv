@@ -119,10 +119,9 @@ module rls_sequencer #(
     assign shift_full = 7'sd28 - 7'(page_lead);
     assign lead_next = (lane0_write_lead > lane1_write_lead) ? lane0_write_lead : lane1_write_lead;
 
+    // A 32-bit lead is at most 30, so n never falls below -2 and only the top clamp is built
     always_comb begin
-        if (shift_full < -7'sd2) begin
-            shift_next = -6'sd2;
-        end else if (shift_full > 7'sd28) begin
+        if (shift_full > 7'sd28) begin
             shift_next = 6'sd28;
         end else begin
             shift_next = shift_full[5:0];
@@ -423,6 +422,9 @@ module rls_sequencer #(
     // A step or restart never meets a step in flight
     step_start_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         step_start |-> phase == IDLE);
+
+    page_lead_range: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        page_lead <= 6'sd30);
 
     restart_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         restart_now |-> phase == IDLE);
