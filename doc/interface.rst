@@ -374,9 +374,12 @@ Requests that meet
      - Outcome
    * - Kernel write while a step runs or adaptation is enabled
      - Refused and counted. The shadow kernel keeps the step's result.
-   * - Kernel write in the cycle of a boundary pair's hand-over
-     - The hand-over copies the shadow kernel as it was before the write.
-       The write takes force at the following boundary.
+   * - Kernel write near a boundary pair's hand-over
+     - The hand-over copies the shadow kernel seven cycles after the
+       ``tx_valid`` that completes the boundary pair. A write that lands
+       up to that cycle takes force at this boundary, a later one at the
+       next. A write in the cycle of the copy is copied as it was before
+       the write.
    * - Adapt enable cleared while a step runs
      - The step finishes and its kernel takes force at the next boundary,
        where the cleared enable latches. ``STATUS.idle`` rises when the step

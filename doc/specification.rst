@@ -213,6 +213,10 @@ output register:
 
    out_I = cancel ? sat16(rx_I - replica_I) : rx_I        (same for Q)
 
+Transmit samples must come at least four cycles apart, because each one
+occupies the four product groups. A closer pair is outside the interface.
+The distance d saturates at 65535 cycles, which no legal stream reaches.
+
 ``cancel`` is the cancel enable latched at the pair's boundary (see the step
 schedule) and travels with the queue entry, so it changes between two known
 samples.
@@ -251,15 +255,19 @@ cycle t:
    * - t+1
      - capture register, lag shift
    * - t+2 to t+5
-     - product groups 0 to 3 (four products a cycle)
+     - operand registers of product groups 0 to 3
    * - t+3 to t+6
-     - CIC sums of groups 0 to 3
-   * - t+4 to t+7
-     - DC removal, decimated terms of groups 0 to 3
+     - products of groups 0 to 3 (four products a cycle)
+   * - t+4 to t+9
+     - CIC sum, mean and DC removal, decimated terms of groups 0 to 3 from
+       t+6 to t+9
+   * - t+7
+     - shadow-to-active kernel copy, on a boundary pair
    * - t+8 to t+15
-     - 32 MACs on four multipliers, four a cycle
+     - MACs on four multipliers, four a cycle, each group as its terms
+       arrive
    * - t+16 to t+17
-     - accumulate, round and saturate
+     - accumulate, round and saturate, queue write
    * - t+18
      - queue entry usable
 
