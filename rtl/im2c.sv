@@ -1,7 +1,7 @@
 // IM2 canceller top
 
 module im2c #(
-    parameter int NUM_TERMS = 16,
+    parameter int NUM_TERMS = 12,
     parameter int NODE_ID = 5
 ) (
     input  logic        clk_dsp,
