@@ -139,30 +139,41 @@ The interference is the IM2 product with the DC offset, about -23 dBFS.
 The residual is what is left in the output once the wanted tone and the
 noise are taken away. Both are averaged over the samples of each step.
 
-.. list-table:: Cancellation in the reference run
+.. list-table:: Cancellation in the reference run, N = 12
    :header-rows: 1
 
    * - Step
      - Residual against uncancelled
+     - Uncancelled
      - Residual
    * - 0
      - 0.0 dB
      - -24.7 dBFS
+     - -24.7 dBFS
    * - 16
-     - -8.6 dB
-     - -29.8 dBFS
+     - -9.6 dB
+     - -21.3 dBFS
+     - -30.9 dBFS
    * - 32
-     - -19.3 dB
-     - -43.2 dBFS
+     - -20.7 dB
+     - -24.0 dBFS
+     - -44.7 dBFS
    * - 64
-     - -25.4 dB
-     - -48.5 dBFS
-   * - 64 to 99 (mean)
-     - -24.8 dB
-     - -47.6 dBFS
+     - -26.0 dB
+     - -23.1 dBFS
+     - -49.1 dBFS
+   * - 80
+     - -25.3 dB
+     - -24.6 dBFS
+     - -49.9 dBFS
+   * - 99
+     - -23.9 dB
+     - -21.6 dBFS
+     - -45.5 dBFS
 
-The product is cancelled by about 25 dB once the 64-step window has filled,
-and by 20 dB from about step 33 on. The depth is set by the short window.
-With 16 weights fitted to 64 samples, the weight noise from the wanted tone
-and the noise leaves the residual near -48 dBFS, some 7 dB above the wanted
-tone. These figures come from ``python3 model/gen_cases.py workload``.
+The product is cancelled by 20 dB from about step 32 on, and by 23 to 26 dB
+once the 64-step window has filled. The depth is set by the short window:
+with 12 weights fitted to 64 samples, the weight noise from the wanted tone
+and the noise leaves the residual near -46 to -50 dBFS. The lag-3 terms,
+which N = 12 drops, carry little of this kernel (0.02 and below).
+These figures come from ``python3 model/gen_cases.py`` at N = 12 (``SIZE`` in the generator), which prints the table every eight steps.

@@ -63,7 +63,11 @@ SRAMs, clock gates and synchronizers are instantiated through the wrappers
 
 The number of terms ``NUM_TERMS`` (N) is a parameter of ``im2c``. Terms
 0 to N-2 are products in the order of the term table, and term N-1 is the
-bias. N is 16 unless the first synthesis sets it lower (12 to 16 are legal).
+bias. Sizes 12 to 16 are legal, and the block is built with N = 12. The
+first synthesis gave 75,622 cells at N = 16 and 68,480 at N = 12 (buffers,
+ties and macros aside) against the estimate of 31,000, so the smallest size
+was chosen. It drops the lag-3 terms. The reference model's cancellation at
+N = 12 is in the model description (``model.rst``).
 
 Rounding and saturation
 -----------------------
