@@ -1,0 +1,131 @@
+# Almandine-IM2C build
+
+include flow/config.mk
+include tools/tools.mk
+
+export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT
+export SCAN_FLOP_MAP SCAN_CHAINS_DSP SCAN_CHAINS_RING SYNC_FIRST_STAGE SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+export GRID_FOLLOWPIN_WIDTH GRID_STRAP_WIDTH GRID_STRAP_PITCH GRID_STRAP_OFFSET GRID_MACRO_STRAP_WIDTH GRID_MACRO_STRAP_PITCH
+export PLACE_DENSITY PLACE_SEED
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+export SYNTH_DIR FLOW_DIR
+
+.PHONY: report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+all: place
+
+# Stage inputs by content: a stage reruns when the sum of its inputs and
+# settings changes, whatever the files' dates say.
+# $(1) stage, $(2) input files, $(3) setting names
+define content_sum
+$(FLOW_DIR)/$(1).sum: FORCE $(2) | $(FLOW_DIR)
+	@{ md5sum $(2) | cut -c1-32; $(foreach v,$(3),echo '$(v)=$($(v))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(FLOW_DIR) $(SYNTH_DIR):
+	mkdir -p $@
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_NETLIST
+$(eval $(call content_sum,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC),DONT_USE_CELLS SLOW_LIB_FILES))
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum | $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
+	@python3 scripts/count_cells.py $(SYNTH_DIR)/cells.rpt
+synth: $(SYNTH_NETLIST)
+
+# Layout stages, each saving its database
+STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_place_global 5_scan_stitch 6_place_detail
+STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
+STAGE_SCRIPT_2_scan_swap := flow/scan_swap.tcl
+STAGE_SCRIPT_3_power_grid := flow/power_grid.tcl
+STAGE_SCRIPT_4_place_global := flow/place_global.tcl
+STAGE_SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
+STAGE_SCRIPT_6_place_detail := flow/place_detail.tcl
+STAGE_INPUT_1_floorplan := $(SYNTH_NETLIST)
+STAGE_INPUT_2_scan_swap := $(FLOW_DIR)/1_floorplan.odb
+STAGE_INPUT_3_power_grid := $(FLOW_DIR)/2_scan_swap.odb
+STAGE_INPUT_4_place_global := $(FLOW_DIR)/3_power_grid.odb
+STAGE_INPUT_5_scan_stitch := $(FLOW_DIR)/4_place_global.odb
+STAGE_INPUT_6_place_detail := $(FLOW_DIR)/5_scan_stitch.odb
+STAGE_SETTINGS_1_floorplan := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP
+STAGE_SETTINGS_2_scan_swap := SCAN_FLOP_MAP
+STAGE_SETTINGS_3_power_grid := GRID_FOLLOWPIN_WIDTH GRID_STRAP_WIDTH GRID_STRAP_PITCH GRID_STRAP_OFFSET GRID_MACRO_STRAP_WIDTH GRID_MACRO_STRAP_PITCH
+STAGE_SETTINGS_4_place_global := PLACE_DENSITY PLACE_SEED
+STAGE_SETTINGS_5_scan_stitch := SCAN_CHAINS_DSP SCAN_CHAINS_RING SYNC_FIRST_STAGE SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+STAGE_SETTINGS_6_place_detail :=
+COMMON_INPUTS := flow/open.tcl $(SDC_FUNC)
+
+define layout_stage
+$(eval $(call content_sum,$(1),$(STAGE_SCRIPT_$(1)) $(STAGE_INPUT_$(1)) $(COMMON_INPUTS),$(STAGE_SETTINGS_$(1)) SLOW_LIB_FILES MACRO_LEFS))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@echo "running $(1)"
+	@STAGE_INPUT=$(STAGE_INPUT_$(1)) STAGE_OUTPUT=$$@ STAGE_NAME=$(1) $$(call run_layout,$(STAGE_SCRIPT_$(1)),$(FLOW_DIR)/$(1).log)
+endef
+$(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/6_place_detail.odb
+
+# Placed checks: unconstrained endpoints, unmatched constraints, illegal
+# memories and open supplies, on the legalized placement
+check-placed: $(FLOW_DIR)/6_place_detail.odb
+	@STAGE_INPUT=$< $(call run_layout,flow/check_placed.tcl,$(FLOW_DIR)/check_placed.log)
+	@grep -E "^(memory|open supply|supply|placed checks)" $(FLOW_DIR)/check_placed.log
+	@$(call find_unmatched,$(FLOW_DIR)/check_placed.log)
+	@$(call find_gaps,$(FLOW_DIR)/check_placed.log)
+	@echo "no unmatched constraint, no unconstrained endpoint"
+
+# Constraints and taps of the placed layout, by the sign-off command
+PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
+early: $(FLOW_DIR)/6_place_detail.odb
+	signoff run signoff/im2c.toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early
+
+# Floorplan and scan targets of the placed layout
+CHECK_LEFS := $(SC_LEF) $(MACRO_LEFS)
+check-floorplan: $(FLOW_DIR)/6_place_detail.odb
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOW_DIR)/2_scan_swap.def --lef $(CHECK_LEFS)
+
+# The floorplan check must fail on a known bad layout
+test-check-floorplan:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def --lef $(CHECK_LEFS) > $(FLOW_DIR)/floorplan_bad.log; then \
+	    cat $(FLOW_DIR)/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
+	@grep -q "FAIL  u_bank0 south-west corner" $(FLOW_DIR)/floorplan_bad.log
+	@grep -q "FAIL  1 pins tx_" $(FLOW_DIR)/floorplan_bad.log
+	@grep -q "FAIL  1 chains" $(FLOW_DIR)/floorplan_bad.log
+	@echo "floorplan check fails on the bad layout as it should"
+
+ci: check-placed early check-floorplan test-check-floorplan
+
+# Equivalence of the placed netlist with the RTL
+EQ_DIR := build/eq
+$(FLOW_DIR)/6_place_detail.v: $(FLOW_DIR)/6_place_detail.odb
+	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call run_layout,flow/write_netlist.tcl,$(FLOW_DIR)/write_netlist.log)
+equivalence: $(FLOW_DIR)/6_place_detail.v
+	$(call equivalence,$(EQ_DIR),$<)
+
+# Placed timing by unit and pipeline stage
+report-placed: $(FLOW_DIR)/6_place_detail.odb
+	@STAGE_INPUT=$< $(call run_layout,flow/report_placed.tcl,$(FLOW_DIR)/report_placed.log)
+	@grep -A6 -E "^(unit|stage) " $(FLOW_DIR)/report_placed.log | grep -E "^(unit|stage) |MET|VIOLATED"
+
+# Power feeds of the sign-off configuration, from the placed layout
+power-sources: $(FLOW_DIR)/6_place_detail.odb
+	python3 scripts/power_sources.py $(PLACED_DEF) signoff/im2c.toml 100
+
+# Pictures of the floorplan and the placement
+images: $(FLOW_DIR)/3_power_grid.odb $(FLOW_DIR)/6_place_detail.odb
+	@IMAGE_DEF=$(FLOW_DIR)/3_power_grid.def IMAGE_PNG=$(FLOW_DIR)/floorplan.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_floorplan.log)
+	@IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_DIR)/placement.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_placement.log)
+	@ls $(FLOW_DIR)/*.png
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.log
+
+FORCE:
