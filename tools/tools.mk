@@ -54,3 +54,9 @@ define equivalence
 	cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml
 endef
 comma := ,
+
+# Simulation in four states from X, the kit's models in their functional form
+SIM_TOOL := poppy
+simulate = $(SIM_TOOL) sim +define+FUNCTIONAL -f $(1) --top $(2) --threads 4 --cache $(dir $(3))sim_cache $(4) > $(3) 2>&1
+# Gate level, with the cells' specify blocks off
+simulate_netlist = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify -f $(1) --top $(2) --threads 4 --cache $(dir $(3))sim_cache $(4) > $(3) 2>&1
