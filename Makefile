@@ -12,6 +12,7 @@ export PLACE_DENSITY PLACE_SEED
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
 .PHONY: report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE

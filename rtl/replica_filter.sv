@@ -681,8 +681,8 @@ module replica_filter #(
     assign step_x = {BIAS, step_terms};
 
     // Checks on the rules above
-    kernel_writes_apart: assert property (@(posedge clk) disable iff (rst[8]) !(kern_wr_en && reg_kern_wr_en));
-    queue_never_overflows: assert property (@(posedge clk) disable iff (rst[8]) !(push && !take && queue_count == 3'd4));
-    mac_restart_only_dead: assert property (@(posedge clk) disable iff (rst[8]) !(mac_start && mac_run && mac_phase != 3'd7 && mac_alive));
+    kernel_writes_apart: assert property (@(posedge clk) disable iff (rst[8] !== 1'b0) !(kern_wr_en && reg_kern_wr_en));
+    queue_never_overflows: assert property (@(posedge clk) disable iff (rst[8] !== 1'b0) !(push && !take && queue_count == 3'd4));
+    mac_restart_only_dead: assert property (@(posedge clk) disable iff (rst[8] !== 1'b0) !(mac_start && mac_run && mac_phase != 3'd7 && mac_alive));
 
 endmodule

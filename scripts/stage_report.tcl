@@ -66,7 +66,6 @@ proc worst_delay {from to} {
     report_checks -path_delay max -from $from -to $to -group_path_count 1000000 -endpoint_path_count 1 -format json
     set text [sta::redirect_string_end]
     set worst {}
-    set paths 0
     foreach check [lrange [split [string map [list {"type": "check"} \x01] $text] \x01] 1 end] {
         set launch [string first {"source_clock_path"} $check]
         set data [string first {"source_path"} $check]
@@ -81,7 +80,6 @@ proc worst_delay {from to} {
             fail_run "cannot read a path of the timer's listing: [string range $check 0 200]"
         }
         set delay [expr {1e9 * ([lindex $data_arrivals end] - [lindex $clock_arrivals end])}]
-        incr paths
         if {![llength $worst] || $delay > [lindex $worst 0]} {
             set worst [list $delay $start $end]
         }
@@ -105,7 +103,7 @@ puts "[llength $registers] registers, [llength $memories] memories"
 # Find the cancel path's input and output registers from the ports
 set output_registers [get_fanin -to [get_ports -quiet {out_i[*] out_q[*] out_valid}] -startpoints_only -only_cells]
 set input_registers [get_fanout -from [get_ports -quiet {rx_i[*] rx_q[*] rx_valid}] -endpoints_only -only_cells]
-set output_registers [lsearch -all -inline -not -exact [lmap cell $output_registers {get_full_name $cell}] {}]
+set output_registers [lmap cell $output_registers {get_full_name $cell}]
 set input_registers [lmap cell $input_registers {get_full_name $cell}]
 puts "cancel path: [llength $input_registers] input and [llength $output_registers] output registers"
 

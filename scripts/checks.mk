@@ -1,0 +1,154 @@
+# Project checks beside the sign-off command
+
+CHECKS_DIR := build/checks
+
+# Layouts under check: the placed database until the routed one exists
+CHECK_DB ?= $(FLOW_DIR)/6_place_detail.odb
+CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/2_scan_swap.odb
+CHECK_SPEF ?=
+STITCH_LOG ?= $(FLOW_DIR)/5_scan_stitch.log
+
+# Targets of the requirements
+FANOUT_LIMIT := 24
+STAGE_SPREAD := 1.5
+UTILIZATION_TARGET := 53
+ASPECT_TARGET := 1.6
+
+# Pipelines of the stage report, by label and instance pattern
+# The cancel path has no instance of its own and is found from the ports.
+PIPELINES := lane0 *u_lane0 lane1 *u_lane1 reciprocal *u_recip* replica *u_replica* cancel -
+
+# Kit simulation models
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_MEMORY_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+                     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+export CHECK_SPEF FANOUT_LIMIT STAGE_SPREAD UTILIZATION_TARGET ASPECT_TARGET PIPELINES
+export SCAN_CHAINS_DSP SCAN_CHAINS_RING RC_FILE
+
+CHECKS := fanout stages scan xcheck utilization
+.PHONY: checks test-checks $(foreach c,$(CHECKS),check-$(c) test-check-$(c))
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# Print a check's verdict from its log, failing where the log has none
+# $(1) log, $(2) verdict word
+# A failed layout run prints the end of its log, verdict included.
+show_verdict = grep -E '^$(2) (PASS|FAIL)' $(1) | tail -1 | grep . || { echo "$(2) FAIL no verdict in $(1)"; exit 2; }
+
+# Print the verdict and pass only on PASS
+judge = { $(call show_verdict,$(1),$(2)); } | tee $(1).verdict; grep -q '^$(2) PASS' $(1).verdict
+
+# Stop where no simulator command is set
+need_simulator = test -n '$(value simulate)' || { echo "$(1) FAIL cannot run: no simulate command in the tool include"; exit 2; }
+
+# Fanout of every register
+check-fanout: $(CHECK_DB) | $(CHECKS_DIR)
+	@echo "fanout report on $<"
+	@(CHECK_INPUT=$< CHECK_REPORT=$(CHECKS_DIR)/fanout.rpt $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout.log)) || exit 1
+	@sed -n '/^top ten/,/^FANOUT/{/^FANOUT/!p}' $(CHECKS_DIR)/fanout.log
+	@$(call judge,$(CHECKS_DIR)/fanout.log,FANOUT)
+
+# Stage balance of the pipelines
+check-stages: $(CHECK_DB) | $(CHECKS_DIR)
+	@echo "stage report on $< $(if $(CHECK_SPEF),with $(CHECK_SPEF),with estimated parasitics)"
+	@(CHECK_INPUT=$< CHECK_SDC=$(SDC_FUNC) CHECK_REPORT=$(CHECKS_DIR)/stages.rpt $(call run_layout,scripts/stage_report.tcl,$(CHECKS_DIR)/stages.log)) || exit 1
+	@grep -E '^  ' $(CHECKS_DIR)/stages.log
+	@$(call judge,$(CHECKS_DIR)/stages.log,STAGES)
+
+# Scan shift through every chain of the stitched netlist
+check-scan: $(CHECK_DB) | $(CHECKS_DIR)
+	@$(call need_simulator,SCAN)
+	@echo "tracing the scan chains of $<"
+	@(CHECK_INPUT=$< CHAIN_FILE=$(CHECKS_DIR)/scan_chains.hex NETLIST_OUTPUT=$(CHECKS_DIR)/scan_netlist.v STITCH_LOG=$(STITCH_LOG) \
+	    $(call run_layout,scripts/scan_shift_sim.tcl,$(CHECKS_DIR)/scan_trace.log)) || exit 1
+	@grep -E '^chain [0-9]+:' $(CHECKS_DIR)/scan_trace.log
+	@printf '%s\n' scripts/scan_shift_sim.sv $(CHECKS_DIR)/scan_netlist.v $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/scan_files.txt
+	@echo "simulating scan shift"
+	@$(call simulate_netlist,$(CHECKS_DIR)/scan_files.txt,scan_shift_tb,$(CHECKS_DIR)/scan_sim.log,+chains=$(CHECKS_DIR)/scan_chains.hex) || \
+	    { grep -E '^chain [0-9]+: FAIL' $(CHECKS_DIR)/scan_sim.log; $(call show_verdict,$(CHECKS_DIR)/scan_sim.log,SCAN); exit 1; }
+	@$(call judge,$(CHECKS_DIR)/scan_sim.log,SCAN)
+
+# Unknown outputs after reset, on the RTL in four states
+check-xcheck: | $(CHECKS_DIR)
+	@$(call need_simulator,XCHECK)
+	@printf '%s\n' scripts/xcheck_sim.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_files.txt
+	@echo "simulating the RTL from unknown state"
+	@$(call simulate,$(CHECKS_DIR)/xcheck_files.txt,xcheck_tb,$(CHECKS_DIR)/xcheck.log,) || \
+	    { grep -E '^unknown ' $(CHECKS_DIR)/xcheck.log; $(call show_verdict,$(CHECKS_DIR)/xcheck.log,XCHECK); echo "XCHECK FAIL the simulation exited with an error, see $(CHECKS_DIR)/xcheck.log"; exit 1; }
+	@$(call judge,$(CHECKS_DIR)/xcheck.log,XCHECK)
+
+# Outline and utilization, the starting utilization judged at the floorplan
+check-utilization: $(CHECK_FLOORPLAN_DB) $(CHECK_DB) | $(CHECKS_DIR)
+	@(CHECK_INPUT=$(CHECK_DB) CHECK_STAGE=placed CHECK_REPORT=$(CHECKS_DIR)/utilization_placed.rpt \
+	    $(call run_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization_placed.log)) || exit 1
+	@(CHECK_INPUT=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan CHECK_REPORT=$(CHECKS_DIR)/utilization_floorplan.rpt \
+	    $(call run_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization_floorplan.log)) || exit 1
+	@cat $(CHECKS_DIR)/utilization_floorplan.rpt
+	@echo "placed: $$($(call show_verdict,$(CHECKS_DIR)/utilization_placed.log,UTILIZATION))"
+	@$(call judge,$(CHECKS_DIR)/utilization_floorplan.log,UTILIZATION)
+
+# Run every check and keep each verdict
+checks: | $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/verdicts.txt
+	@for check in $(CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_DIR)/check-$$check.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	    cat $(CHECKS_DIR)/check-$$check.out; \
+	    echo "$$check $$result: $$(grep -E '^[A-Z]+ (PASS|FAIL)' $(CHECKS_DIR)/check-$$check.out | tail -1)" >> $(CHECKS_DIR)/verdicts.txt; \
+	done
+	@echo "checks:"
+	@cat $(CHECKS_DIR)/verdicts.txt
+	@! grep -q '^[a-z]* FAIL' $(CHECKS_DIR)/verdicts.txt
+
+# Each check must fail on its bad input
+CASES := tests/cases
+
+test-check-fanout: | $(CHECKS_DIR)
+	@if (CHECK_TOP=fanout_case CHECK_INPUT=$(CASES)/fanout_over/netlist.v CHECK_REPORT=$(CHECKS_DIR)/fanout_bad.rpt \
+	    $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout_bad.log)) > /dev/null; then \
+	    echo "fanout report passed a register with 26 loads"; exit 1; fi
+	@grep -q '^FANOUT FAIL largest fanout 26 loads (hub_reg), 1 of 4 registers over 24' $(CHECKS_DIR)/fanout_bad.log
+	@grep -q '^22 .* sel$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@echo "fanout report fails on the bad netlist as it should"
+
+test-check-stages: | $(CHECKS_DIR)
+	@if (CHECK_TOP=stage_case PIPELINES='reciprocal *u_reciprocal' CHECK_SDC=$(CASES)/stage_unbalanced/case.sdc CHECK_SPEF= \
+	    CHECK_INPUT=$(CASES)/stage_unbalanced/netlist.v CHECK_REPORT=$(CHECKS_DIR)/stages_bad.rpt \
+	    $(call run_layout,scripts/stage_report.tcl,$(CHECKS_DIR)/stages_bad.log)) > /dev/null; then \
+	    echo "stage report passed an unbalanced pipeline"; exit 1; fi
+	@grep -q '^miss: reciprocal stage3 ' $(CHECKS_DIR)/stages_bad.log
+	@grep -q '^STAGES FAIL 3 stages, 2 more than 1.5 ns below' $(CHECKS_DIR)/stages_bad.log
+	@echo "stage report fails on the unbalanced pipeline as it should"
+
+test-check-scan: | $(CHECKS_DIR)
+	@$(call need_simulator,SCAN)
+	@printf '%s\n' scripts/scan_shift_sim.sv $(CASES)/scan_chain_cut/netlist.v $(KIT_CELL_MODELS) > $(CHECKS_DIR)/scan_bad_files.txt
+	@if $(call simulate_netlist,$(CHECKS_DIR)/scan_bad_files.txt,scan_shift_tb,$(CHECKS_DIR)/scan_bad.log,+chains=$(CASES)/scan_chain_cut/chains.hex); then \
+	    echo "scan shift passed a cut chain"; exit 1; fi
+	@grep -q '^chain 3: FAIL' $(CHECKS_DIR)/scan_bad.log
+	@grep -q '^SCAN FAIL 1 of 8 chains' $(CHECKS_DIR)/scan_bad.log
+	@echo "scan shift fails on the cut chain as it should"
+
+test-check-xcheck: | $(CHECKS_DIR)
+	@$(call need_simulator,XCHECK)
+	@rm -rf $(CHECKS_DIR)/xcheck_bad && mkdir -p $(CHECKS_DIR)/xcheck_bad
+	@cp -r rtl $(CHECKS_DIR)/xcheck_bad/
+	@patch -s -d $(CHECKS_DIR)/xcheck_bad -p1 < $(CASES)/xcheck_no_reset/ring_node.patch
+	@printf '%s\n' scripts/xcheck_sim.sv $(addprefix $(CHECKS_DIR)/xcheck_bad/,$(RTL_FILES)) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_bad_files.txt
+	@if $(call simulate,$(CHECKS_DIR)/xcheck_bad_files.txt,xcheck_tb,$(CHECKS_DIR)/xcheck_bad.log,); then \
+	    echo "four-state simulation passed a register without reset"; exit 1; fi
+	@grep -q '^unknown ring_out ' $(CHECKS_DIR)/xcheck_bad.log
+	@grep -q '^XCHECK FAIL [0-9]* unknown output values after reset' $(CHECKS_DIR)/xcheck_bad.log
+	@echo "four-state simulation fails on the register without reset as it should"
+
+test-check-utilization: | $(CHECKS_DIR)
+	@if (CHECK_INPUT=$(CASES)/utilization_square/floorplan.def CHECK_STAGE=floorplan CHECK_REPORT=$(CHECKS_DIR)/utilization_bad.rpt \
+	    $(call run_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization_bad.log)) > /dev/null; then \
+	    echo "utilization check passed a square outline"; exit 1; fi
+	@grep -q '^UTILIZATION FAIL .*aspect 1.000 is 37.5 % off 1.6; starting utilization 5.46 %' $(CHECKS_DIR)/utilization_bad.log
+	@echo "utilization check fails on the square outline as it should"
+
+test-checks: $(foreach c,$(CHECKS),test-check-$(c))
