@@ -93,10 +93,12 @@ module rls_core #(
     logic                    u1_valid;
     logic [31:0]             u0;
     logic [31:0]             u1;
+    logic                    lane0_write_ending;
+    logic                    lane1_write_ending;
     logic                    lane0_write_done;
     logic                    lane1_write_done;
-    logic signed [5:0]       lane0_write_lead;
-    logic signed [5:0]       lane1_write_lead;
+    logic [30:0]             lane0_write_bits;
+    logic [30:0]             lane1_write_bits;
 
     // Pivot and reciprocal
     logic                    pivot_start;
@@ -139,10 +141,12 @@ module rls_core #(
         .desired_q       (desired_q),
         .pivot_skip      (pivot_skip),
         .weights_done    (weights_done),
+        .lane0_write_ending(lane0_write_ending),
+        .lane1_write_ending(lane1_write_ending),
         .lane0_write_done(lane0_write_done),
         .lane1_write_done(lane1_write_done),
-        .lane0_write_lead(lane0_write_lead),
-        .lane1_write_lead(lane1_write_lead),
+        .lane0_write_bits(lane0_write_bits),
+        .lane1_write_bits(lane1_write_bits),
         .step_busy       (step_busy),
         .holdoff         (holdoff),
         .skip_event      (skip_event),
@@ -183,8 +187,9 @@ module rls_core #(
         .acc         (acc0),
         .u_valid     (u0_valid),
         .u           (u0),
+        .write_ending(lane0_write_ending),
         .write_done  (lane0_write_done),
-        .write_lead  (lane0_write_lead),
+        .write_bits  (lane0_write_bits),
         .bank_a_en   (bank0_a_en),
         .bank_a_addr (bank0_a_addr),
         .bank_a_rdata(bank0_a_rdata),
@@ -214,8 +219,9 @@ module rls_core #(
         .acc         (acc1),
         .u_valid     (u1_valid),
         .u           (u1),
+        .write_ending(lane1_write_ending),
         .write_done  (lane1_write_done),
-        .write_lead  (lane1_write_lead),
+        .write_bits  (lane1_write_bits),
         .bank_a_en   (bank1_a_en),
         .bank_a_addr (bank1_a_addr),
         .bank_a_rdata(bank1_a_rdata),

@@ -79,6 +79,72 @@ module rls_gain #(
         rst_clone2 <= rst;
     end
 
+    // Downdate flag of the half-step, one copy per group of selects
+    logic downdate_clone0;
+    logic downdate_clone1;
+    logic downdate_clone2;
+    logic downdate_clone3;
+    logic downdate_clone4;
+    logic downdate_clone5;
+
+    always_ff @(posedge clk) begin
+        if (px_start) begin
+            downdate_clone0 <= downdate;
+            downdate_clone1 <= downdate;
+            downdate_clone2 <= downdate;
+            downdate_clone3 <= downdate;
+            downdate_clone4 <= downdate;
+            downdate_clone5 <= downdate;
+        end
+    end
+
+    // Baugh-Wooley 17x9 block in carry-save form: every row is non-negative, so
+    // the block is sum + carry - BLOCK_BIAS exactly, and the carry out of bit 25
+    // is always zero
+    localparam logic [33:0] BLOCK_BIAS = 34'd33488640;
+    localparam logic [33:0] WIDE_BIAS = BLOCK_BIAS * 34'd257;
+
+    function automatic logic [51:0] compress(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
+        logic [24:0] majority;
+        majority = (x[24:0] & y[24:0]) | (x[24:0] & z[24:0]) | (y[24:0] & z[24:0]);
+        compress = {x ^ y ^ z, majority, 1'b0};
+    endfunction
+
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b);
+        logic [25:0] row [9];
+        logic [51:0] level1 [3];
+        logic [51:0] level2 [2];
+        logic [51:0] level3;
+        for (int j = 0; j < 8; j++) begin
+            row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
+        end
+        row[8] = 26'({a[16] & b[8], ~(a[15:0] & {16{b[8]}})}) << 8;
+        for (int k = 0; k < 3; k++) begin
+            level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
+        end
+        level2[0] = compress(level1[0][51:26], level1[0][25:0], level1[1][51:26]);
+        level2[1] = compress(level1[1][25:0], level1[2][51:26], level1[2][25:0]);
+        level3 = compress(level2[0][51:26], level2[0][25:0], level2[1][51:26]);
+        block_rows = compress(level3[51:26], level3[25:0], level2[1][25:0]);
+    endfunction
+
+    // A 17x17 block as two 17x9 blocks a byte apart, which sum to less than 2^34
+    function automatic logic [67:0] compress34(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+        logic [32:0] majority;
+        majority = (x[32:0] & y[32:0]) | (x[32:0] & z[32:0]) | (y[32:0] & z[32:0]);
+        compress34 = {x ^ y ^ z, majority, 1'b0};
+    endfunction
+
+    function automatic logic [67:0] wide_rows(input logic [16:0] a, input logic [16:0] b);
+        logic [51:0] low;
+        logic [51:0] high;
+        logic [67:0] level1;
+        low = block_rows(a, {1'b0, b[7:0]});
+        high = block_rows(a, b[16:8]);
+        level1 = compress34(34'(low[51:26]), 34'(low[25:0]), {high[51:26], 8'd0});
+        wide_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
+    endfunction
+
     // u_i, then g_i once the gain is formed
     logic [31:0] vector [N];
     logic [N-1:0] vector_load;
@@ -198,7 +264,38 @@ module rls_gain #(
         end
     end
 
-    // Error multiplier blocks
+    // Error multiplier blocks, carry-save first, then each block's own add
+    logic [33:0]        error_sum0;
+    logic [33:0]        error_carry0;
+    logic [25:0]        error_sum1;
+    logic [25:0]        error_carry1;
+    logic [33:0]        error_sum2;
+    logic [33:0]        error_carry2;
+    logic [25:0]        error_sum3;
+    logic [25:0]        error_carry3;
+    logic               error_partial_valid;
+    logic               error_partial_weight;
+    logic               error_partial_second;
+    logic [3:0]         error_partial_index;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            error_partial_valid <= 1'b0;
+        end else begin
+            error_partial_valid <= error_operand_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_partial_weight <= error_operand_weight;
+        error_partial_second <= error_operand_second;
+        error_partial_index <= error_operand_index;
+        {error_sum0, error_carry0} <= wide_rows(error_block0_a, error_block0_b);
+        {error_sum1, error_carry1} <= block_rows(error_block1_a, error_block1_b);
+        {error_sum2, error_carry2} <= wide_rows(error_block2_a, error_block2_b);
+        {error_sum3, error_carry3} <= block_rows(error_block3_a, error_block3_b);
+    end
+
     logic signed [33:0] error_product0;
     logic signed [25:0] error_product1;
     logic signed [33:0] error_product2;
@@ -212,31 +309,40 @@ module rls_gain #(
         if (rst_clone0) begin
             error_product_valid <= 1'b0;
         end else begin
-            error_product_valid <= error_operand_valid;
+            error_product_valid <= error_partial_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        error_product_weight <= error_operand_weight;
-        error_product_second <= error_operand_second;
-        error_product_index <= error_operand_index;
-        error_product0 <= $signed(error_block0_a) * $signed(error_block0_b);
-        error_product1 <= $signed(error_block1_a) * $signed(error_block1_b);
-        error_product2 <= $signed(error_block2_a) * $signed(error_block2_b);
-        error_product3 <= $signed(error_block3_a) * $signed(error_block3_b);
+        error_product_weight <= error_partial_weight;
+        error_product_second <= error_partial_second;
+        error_product_index <= error_partial_index;
+        error_product0 <= error_sum0 + error_carry0 - WIDE_BIAS;
+        error_product1 <= error_sum1 + error_carry1 - BLOCK_BIAS[25:0];
+        error_product2 <= error_sum2 + error_carry2 - WIDE_BIAS;
+        error_product3 <= error_sum3 + error_carry3 - BLOCK_BIAS[25:0];
     end
 
     // Error sums W'x for I and Q, exact
     logic signed [43:0] error_sum_i;
     logic signed [43:0] error_sum_q;
     logic [4:0]         error_sum_count;
-    logic               error_sum_done;
+    logic               error_load_clone0;
+    logic               error_load_clone1;
+    logic               error_load_clone2;
+    logic               error_load_clone3;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
-            error_sum_done <= 1'b0;
+            error_load_clone0 <= 1'b0;
+            error_load_clone1 <= 1'b0;
+            error_load_clone2 <= 1'b0;
+            error_load_clone3 <= 1'b0;
         end else begin
-            error_sum_done <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone0 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone1 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone2 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone3 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
         end
     end
 
@@ -273,10 +379,24 @@ module rls_gain #(
         end
     endfunction
 
+    logic signed [23:0] error_next_i;
+    logic signed [23:0] error_next_q;
+
+    assign error_next_i = sat24_34(eps_rounded_i);
+    assign error_next_q = sat24_34(eps_rounded_q);
+
     always_ff @(posedge clk) begin
-        if (error_sum_done) begin
-            error_i <= sat24_34(eps_rounded_i);
-            error_q <= sat24_34(eps_rounded_q);
+        if (error_load_clone0) begin
+            error_i[11:0] <= error_next_i[11:0];
+        end
+        if (error_load_clone1) begin
+            error_i[23:12] <= error_next_i[23:12];
+        end
+        if (error_load_clone2) begin
+            error_q[11:0] <= error_next_q[11:0];
+        end
+        if (error_load_clone3) begin
+            error_q[23:12] <= error_next_q[23:12];
         end
     end
 
@@ -335,8 +455,11 @@ module rls_gain #(
         end
     end
 
+    // -sat32(rnd(x, 1)) and sat32(rnd(~x, 1)) give the same saturated weight, so
+    // the downdate complements here and the kernel step always adds
     always_ff @(posedge clk) begin
-        weight_scaled <= weight_clipped;
+        weight_scaled[16:0] <= downdate_clone4 ? ~weight_clipped[16:0] : weight_clipped[16:0];
+        weight_scaled[33:17] <= downdate_clone5 ? ~weight_clipped[33:17] : weight_clipped[33:17];
         weight_scaled_second <= weight_sum_second;
         weight_scaled_index <= weight_sum_index;
     end
@@ -374,14 +497,10 @@ module rls_gain #(
     // Kernel read: error pass index, or the weight in flight one cycle ahead of its write
     assign kern_rd_index = 5'(weight_scaled_valid ? weight_scaled_index : error_index);
 
-    // W = sat24(W +/- dW), I and Q written together
-    function automatic logic [23:0] weight_step(input logic signed [23:0] weight, input logic signed [31:0] delta, input logic subtract);
+    // W = sat24(W + dW), I and Q written together
+    function automatic logic [23:0] weight_step(input logic signed [23:0] weight, input logic signed [31:0] delta);
         logic signed [32:0] sum;
-        if (subtract) begin
-            sum = 33'(weight) - 33'(delta);
-        end else begin
-            sum = 33'(weight) + 33'(delta);
-        end
+        sum = 33'(weight) + 33'(delta);
         if (sum > 33'sd8388607) begin
             weight_step = 24'h7FFFFF;
         end else if (sum < -33'sd8388608) begin
@@ -403,8 +522,8 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         kern_wr_index <= 5'(weight_delta_index);
-        kern_wr_i <= weight_step($signed(kern_rd_i), weight_delta_first, downdate);
-        kern_wr_q <= weight_step($signed(kern_rd_q), weight_delta, downdate);
+        kern_wr_i <= weight_step($signed(kern_rd_i), weight_delta_first);
+        kern_wr_q <= weight_step($signed(kern_rd_q), weight_delta);
     end
 
     // Alpha: A = sum x_j acc_j on the gain multiplier, lane 1 one cycle behind lane 0
@@ -417,6 +536,9 @@ module rls_gain #(
     logic signed [6:0]  lead_max;
     logic signed [6:0]  lead0;
     logic signed [6:0]  lead1;
+    logic               lead_pair_valid;
+    logic signed [6:0]  lead_pair0;
+    logic signed [6:0]  lead_pair1;
 
     assign alpha_acc = acc0_valid ? acc0 : alpha_held_acc;
     assign alpha_term = acc0_valid ? term(regressor, alpha_column) : alpha_held_term;
@@ -436,20 +558,40 @@ module rls_gain #(
         alpha_held_term <= term(regressor, 4'(HALF) + alpha_column);
         if (px_start) begin
             alpha_column <= '0;
-            lead_max <= -7'sd1;
         end else if (acc0_valid) begin
             alpha_column <= alpha_column + 4'd1;
-            if (lead0 >= lead1 && lead0 > lead_max) begin
-                lead_max <= lead0;
-            end else if (lead1 > lead0 && lead1 > lead_max) begin
-                lead_max <= lead1;
+        end
+    end
+
+    // Leads of a column pair, then the running maximum a cycle later
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            lead_pair_valid <= 1'b0;
+        end else begin
+            lead_pair_valid <= acc0_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lead_pair0 <= lead0;
+        lead_pair1 <= lead1;
+        if (px_start) begin
+            lead_max <= -7'sd1;
+        end else if (lead_pair_valid) begin
+            if (lead_pair0 >= lead_pair1 && lead_pair0 > lead_max) begin
+                lead_max <= lead_pair0;
+            end else if (lead_pair1 > lead_pair0 && lead_pair1 > lead_max) begin
+                lead_max <= lead_pair1;
             end
         end
     end
 
     // Gain multiplier operands: (x_j, acc_j) for alpha, the reciprocal's own, (y, u_i) for the gain
     logic       gain_active;
+    logic       gain_load;
     logic [3:0] gain_index;
+    logic [31:0] gain_estimate;
+    logic [31:0] gain_y;
     logic [31:0] gain_u;
     logic [16:0] gain_block0_a;
     logic [16:0] gain_block1_a;
@@ -463,23 +605,29 @@ module rls_gain #(
     logic        gain_operand_gain;
     logic [3:0]  gain_operand_index;
 
+    // y_0 goes in as it leaves the reciprocal, the later ones from the held copy
+    assign gain_load = estimate_valid || gain_active;
+    assign gain_y = estimate_valid ? estimate : gain_estimate;
     assign gain_u = vector[gain_index];
 
     always_ff @(posedge clk) begin
-        if (rst_clone1) begin
-            gain_active <= 1'b0;
-        end else if (estimate_valid) begin
-            gain_active <= 1'b1;
-        end else if (gain_index == 4'(N - 1)) begin
-            gain_active <= 1'b0;
+        if (estimate_valid) begin
+            gain_estimate <= estimate;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (estimate_valid) begin
+        if (rst_clone1) begin
+            gain_active <= 1'b0;
             gain_index <= '0;
-        end else begin
-            gain_index <= gain_index + 4'd1;
+        end else if (gain_load) begin
+            if (gain_index == 4'(N - 1)) begin
+                gain_active <= 1'b0;
+                gain_index <= '0;
+            end else begin
+                gain_active <= 1'b1;
+                gain_index <= gain_index + 4'd1;
+            end
         end
     end
 
@@ -489,17 +637,17 @@ module rls_gain #(
             gain_operand_gain <= 1'b0;
         end else begin
             gain_operand_alpha <= acc0_valid || alpha_held;
-            gain_operand_gain <= gain_active;
+            gain_operand_gain <= gain_load;
         end
     end
 
     always_ff @(posedge clk) begin
         gain_operand_index <= gain_index;
-        if (gain_active) begin
-            gain_block0_a <= {1'b0, estimate[15:0]};
-            gain_block1_a <= {1'b0, estimate[15:0]};
-            gain_block2_a <= {1'b0, estimate[31:16]};
-            gain_block3_a <= {1'b0, estimate[31:16]};
+        if (gain_load) begin
+            gain_block0_a <= {1'b0, gain_y[15:0]};
+            gain_block1_a <= {1'b0, gain_y[15:0]};
+            gain_block2_a <= {1'b0, gain_y[31:16]};
+            gain_block3_a <= {1'b0, gain_y[31:16]};
             gain_block0_b <= {1'b0, gain_u[15:0]};
             gain_block1_b <= {gain_u[31], gain_u[31:16]};
             gain_block2_b <= {1'b0, gain_u[15:0]};
@@ -598,27 +746,44 @@ module rls_gain #(
         end
     end
 
-    // a = sat40(rnd(A, 6 - E')) as rnd(A 2^41, 47 - E') with the shift held to 0..110
+    // a = sat40(rnd(A, 6 - E')) as rnd(A 2^41, 47 - E') with the shift held to 0..110.
+    // The shift is taken from the exponent long before alpha is done.
     logic signed [10:0] alpha_shift_full;
-    logic [6:0]         alpha_shift;
+    logic [6:0]         alpha_shift_next;
     logic signed [109:0] alpha_shifted;
     logic signed [41:0]  alpha_clipped;
     logic signed [41:0]  alpha_scaled;
     logic               alpha_scaled_valid;
+    logic               pivot_load_clone0;
+    logic               pivot_load_clone1;
+    logic               pivot_load_clone2;
+    logic               pivot_load_clone3;
 
     assign alpha_shift_full = 11'sd47 - 11'(exponent);
 
     always_comb begin
         if (alpha_shift_full < 11'sd0) begin
-            alpha_shift = 7'd0;
+            alpha_shift_next = 7'd0;
         end else if (alpha_shift_full > 11'sd110) begin
-            alpha_shift = 7'd110;
+            alpha_shift_next = 7'd110;
         end else begin
-            alpha_shift = alpha_shift_full[6:0];
+            alpha_shift_next = alpha_shift_full[6:0];
         end
     end
 
-    assign alpha_shifted = (110'(alpha_sum) <<< 42) >>> alpha_shift;
+    // One copy of the shift per slice of 7 result bits
+    for (genvar k = 0; k < 16; k++) begin : g_alpha_slice
+        localparam int LOW = 7 * k;
+        localparam int WIDTH = (k == 15) ? 5 : 7;
+
+        logic [6:0] shift_clone0;
+
+        always_ff @(posedge clk) begin
+            shift_clone0 <= alpha_shift_next;
+        end
+
+        assign alpha_shifted[LOW +: WIDTH] = WIDTH'(((110'(alpha_sum) <<< 42) >>> shift_clone0) >> LOW);
+    end
 
     always_comb begin
         if (alpha_shifted > 110'sh100_0000_0000) begin
@@ -633,57 +798,71 @@ module rls_gain #(
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             alpha_scaled_valid <= 1'b0;
+            pivot_load_clone0 <= 1'b0;
+            pivot_load_clone1 <= 1'b0;
+            pivot_load_clone2 <= 1'b0;
+            pivot_load_clone3 <= 1'b0;
         end else begin
             alpha_scaled_valid <= alpha_done;
+            pivot_load_clone0 <= alpha_done;
+            pivot_load_clone1 <= alpha_done;
+            pivot_load_clone2 <= alpha_done;
+            pivot_load_clone3 <= alpha_done;
         end
     end
 
+    // The downdate stores ~s in place of s, for the pivot below
     always_ff @(posedge clk) begin
-        alpha_scaled <= alpha_clipped;
+        alpha_scaled[20:0] <= downdate_clone0 ? ~alpha_clipped[20:0] : alpha_clipped[20:0];
+        alpha_scaled[41:21] <= downdate_clone1 ? ~alpha_clipped[41:21] : alpha_clipped[41:21];
     end
 
-    logic signed [41:0]  alpha_rounded;
-    logic signed [39:0]  alpha;
-    logic                alpha_valid;
-
-    assign alpha_rounded = (alpha_scaled + 42'sd1) >>> 1;
-
-    always_ff @(posedge clk) begin
-        if (rst_clone1) begin
-            alpha_valid <= 1'b0;
-        end else begin
-            alpha_valid <= alpha_scaled_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (alpha_rounded > 42'sh7F_FFFF_FFFF) begin
-            alpha <= 40'sh7F_FFFF_FFFF;
-        end else if (alpha_rounded < -42'sh80_0000_0000) begin
-            alpha <= -40'sh80_0000_0000;
-        end else begin
-            alpha <= alpha_rounded[39:0];
-        end
-    end
-
-    // dd = 2^24 +/- a, and the pivot floor dd <= 2^22
+    // dd = 2^24 +/- a with a = sat40(rnd(s, 1)), formed in one add as
+    // (2^25 + 1 + t) / 2 with t = s or ~s, the low bit of t as carry in. The
+    // clamps of a and the floor dd <= 2^22 are compares on t, beside the add.
+    logic signed [40:0] pivot_sum;
+    logic               alpha_high;
+    logic               alpha_low;
+    logic               pivot_clear;
     logic signed [40:0] pivot_next;
 
-    assign pivot_next = downdate ? 41'sh100_0000 - 41'(alpha) : 41'sh100_0000 + 41'(alpha);
+    assign pivot_sum = 41'(alpha_scaled >>> 1) + 41'sd16777216 + 41'(alpha_scaled[0]);
+    assign alpha_high = downdate_clone2 ? alpha_scaled < -42'sd1099511627775 : alpha_scaled > 42'sd1099511627774;
+    assign alpha_low = downdate_clone3 ? alpha_scaled > 42'sd1099511627776 : alpha_scaled < -42'sd1099511627777;
+    assign pivot_clear = alpha_scaled > -42'sd25165824;
+
+    always_comb begin
+        if (alpha_high) begin
+            pivot_next = downdate_clone2 ? -41'sd549739036671 : 41'sd549772591103;
+        end else if (alpha_low) begin
+            pivot_next = downdate_clone3 ? 41'sd549772591104 : -41'sd549739036672;
+        end else begin
+            pivot_next = pivot_sum;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             pivot_start <= 1'b0;
             pivot_skip <= 1'b0;
         end else begin
-            pivot_start <= alpha_valid && pivot_next > 41'sh40_0000;
-            pivot_skip <= alpha_valid && pivot_next <= 41'sh40_0000;
+            pivot_start <= alpha_scaled_valid && pivot_clear;
+            pivot_skip <= alpha_scaled_valid && !pivot_clear;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (alpha_valid) begin
-            pivot <= pivot_next;
+        if (pivot_load_clone0) begin
+            pivot[9:0] <= pivot_next[9:0];
+        end
+        if (pivot_load_clone1) begin
+            pivot[19:10] <= pivot_next[19:10];
+        end
+        if (pivot_load_clone2) begin
+            pivot[29:20] <= pivot_next[29:20];
+        end
+        if (pivot_load_clone3) begin
+            pivot[40:30] <= pivot_next[40:30];
         end
     end
 
@@ -768,9 +947,10 @@ module rls_gain #(
         end
     end
 
-    // g_0 written at cycle X: the lanes start reading at X - 1 and the
-    // broadcast and weight jobs start reading the vector at X
+    // g_i reaches the lanes as it is formed, so they start reading three
+    // cycles ahead, once y_0 enters the multiplier
     logic       broadcast_active;
+    logic       broadcast_fresh;
     logic [3:0] broadcast_index;
     logic [3:0] broadcast_column;
 
@@ -780,7 +960,7 @@ module rls_gain #(
         if (rst_clone1) begin
             write_start <= 1'b0;
         end else begin
-            write_start <= gain_product_gain && gain_product_index == 4'd0;
+            write_start <= gain_operand_gain && gain_operand_index == 4'd0;
         end
     end
 
@@ -796,7 +976,7 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         if (weight_begin) begin
-            broadcast_index <= '0;
+            broadcast_index <= 4'd1;
             broadcast_column <= '0;
         end else if (broadcast_index == 4'(N - 1)) begin
             broadcast_index <= '0;
@@ -806,10 +986,18 @@ module rls_gain #(
         end
     end
 
+    // Column 0 takes g_i on its way into the vector, later columns read it back
+    assign broadcast_fresh = !broadcast_active || broadcast_column == 4'd0;
+
     always_ff @(posedge clk) begin
-        if (broadcast_active) begin
-            gain_clone0 <= vector[broadcast_index];
-            gain_clone1 <= vector[broadcast_index];
+        if (weight_begin || broadcast_active) begin
+            if (broadcast_fresh) begin
+                gain_clone0 <= gain_value;
+                gain_clone1 <= gain_value;
+            end else begin
+                gain_clone0 <= vector[broadcast_index];
+                gain_clone1 <= vector[broadcast_index];
+            end
         end
     end
 
@@ -849,6 +1037,10 @@ module rls_gain #(
 
         assign vector[k] = entry;
     end
+
+    // The held alpha shift is current when the sum is shifted
+    alpha_shift_current: assert property (@(posedge clk) disable iff (rst_clone1 !== 1'b0)
+        alpha_done |-> g_alpha_slice[0].shift_clone0 == alpha_shift_next);
 
     // The error pass shares the kernel read port with the weight jobs
     kernel_port_single_use: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)

@@ -24,8 +24,9 @@ module rls_lane #(
     output logic [48:0]              acc,
     output logic                     u_valid,
     output logic [31:0]              u,
+    output logic                     write_ending,
     output logic                     write_done,
-    output logic signed [5:0]        write_lead,
+    output logic [30:0]              write_bits,
 
     output logic                     bank_a_en,
     output logic [7:0]               bank_a_addr,
@@ -39,18 +40,6 @@ module rls_lane #(
     localparam int HALF = (N + 1) / 2;
     localparam int COLUMNS = (LANE == 0) ? HALF : N - HALF;
     localparam int FIRST_COLUMN = LANE * HALF;
-
-    // Lead of a 32-bit word
-    function automatic logic signed [5:0] lead32(input logic [31:0] value);
-        logic [30:0] differs;
-        lead32 = -6'sd1;
-        differs = value[30:0] ^ {31{value[31]}};
-        for (int k = 0; k < 31; k++) begin
-            if (differs[k]) begin
-                lead32 = 6'(k);
-            end
-        end
-    endfunction
 
     // Local reset copy
     logic rst_clone0;
@@ -93,9 +82,27 @@ module rls_lane #(
         end
     end
 
+    // Pages and sign held per pass, so the next pass can be issued while this one drains
+    logic pass_page;
+    logic write_page;
+    logic write_negate;
+
+    always_ff @(posedge clk) begin
+        if (px_start) begin
+            pass_page <= page;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_start) begin
+            write_page <= !pass_page;
+            write_negate <= !downdate;
+        end
+    end
+
     // Page p reads on port A; the virtual P0 needs no read
     assign bank_a_en = issue_active && !virtual_page;
-    assign bank_a_addr = {page, issue_column, issue_row};
+    assign bank_a_addr = {pass_page, issue_column, issue_row};
 
     // Flags beside the macro access
     logic       access_valid;
@@ -249,7 +256,51 @@ module rls_lane #(
         stage2_b3_clone1 <= {operand_b[31], operand_b[31:24]};
     end
 
-    // Stage 3: 17x9 partial products
+    // Stage 3: 17x9 blocks in carry-save form, two blocks a byte apart per pair.
+    // The Baugh-Wooley rows are all non-negative, so a pair is sum + carry less a
+    // bias exactly in 34 bits and the vectors need no sign extension.
+    localparam logic [63:0] BLOCK_BIAS = 64'd33488640;
+    localparam logic [63:0] PRODUCT_BIAS = BLOCK_BIAS * 64'h0000_0101_0202_0101;
+    localparam int PAIR_SHIFT [4] = '{0, 16, 16, 32};
+
+    // The carry out of the top bit is always zero, since the rows sum to less than 2^26
+    function automatic logic [51:0] compress(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
+        logic [24:0] majority;
+        majority = (x[24:0] & y[24:0]) | (x[24:0] & z[24:0]) | (y[24:0] & z[24:0]);
+        compress = {x ^ y ^ z, majority, 1'b0};
+    endfunction
+
+    // A pair sums to less than 2^34
+    function automatic logic [67:0] compress34(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+        logic [32:0] majority;
+        majority = (x[32:0] & y[32:0]) | (x[32:0] & z[32:0]) | (y[32:0] & z[32:0]);
+        compress34 = {x ^ y ^ z, majority, 1'b0};
+    endfunction
+
+    function automatic logic [67:0] pair_rows(input logic [51:0] low, input logic [51:0] high);
+        logic [67:0] level1;
+        level1 = compress34(34'(low[51:26]), 34'(low[25:0]), {high[51:26], 8'd0});
+        pair_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
+    endfunction
+
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b);
+        logic [25:0] row [9];
+        logic [51:0] level1 [3];
+        logic [51:0] level2 [2];
+        logic [51:0] level3;
+        for (int j = 0; j < 8; j++) begin
+            row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
+        end
+        row[8] = 26'({a[16] & b[8], ~(a[15:0] & {16{b[8]}})}) << 8;
+        for (int k = 0; k < 3; k++) begin
+            level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
+        end
+        level2[0] = compress(level1[0][51:26], level1[0][25:0], level1[1][51:26]);
+        level2[1] = compress(level1[1][25:0], level1[2][51:26], level1[2][25:0]);
+        level3 = compress(level2[0][51:26], level2[0][25:0], level2[1][51:26]);
+        block_rows = compress(level3[51:26], level3[25:0], level2[1][25:0]);
+    endfunction
+
     logic               stage3_valid;
     logic               stage3_write;
     logic               stage3_first_row;
@@ -257,14 +308,15 @@ module rls_lane #(
     logic               stage3_final;
     logic [6:0]         stage3_address;
     logic signed [31:0] stage3_matrix;
-    logic signed [25:0] stage3_part_low0;
-    logic signed [25:0] stage3_part_low1;
-    logic signed [25:0] stage3_part_low2;
-    logic signed [25:0] stage3_part_low3;
-    logic signed [25:0] stage3_part_high0;
-    logic signed [25:0] stage3_part_high1;
-    logic signed [25:0] stage3_part_high2;
-    logic signed [25:0] stage3_part_high3;
+    logic [33:0]        stage3_sum [4];
+    logic [33:0]        stage3_carry [4];
+    logic [16:0]        block_a [8];
+    logic [8:0]         block_b [8];
+
+    assign block_a = '{stage2_a_low_clone0, stage2_a_low_clone0, stage2_a_low_clone1, stage2_a_low_clone1,
+                       stage2_a_high_clone0, stage2_a_high_clone0, stage2_a_high_clone1, stage2_a_high_clone1};
+    assign block_b = '{stage2_b0_clone0, stage2_b1_clone0, stage2_b2_clone0, stage2_b3_clone0,
+                       stage2_b0_clone1, stage2_b1_clone1, stage2_b2_clone1, stage2_b3_clone1};
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -281,17 +333,12 @@ module rls_lane #(
         stage3_final <= stage2_final;
         stage3_address <= stage2_address;
         stage3_matrix <= stage2_matrix;
-        stage3_part_low0 <= $signed(stage2_a_low_clone0) * $signed(stage2_b0_clone0);
-        stage3_part_low1 <= $signed(stage2_a_low_clone0) * $signed(stage2_b1_clone0);
-        stage3_part_low2 <= $signed(stage2_a_low_clone1) * $signed(stage2_b2_clone0);
-        stage3_part_low3 <= $signed(stage2_a_low_clone1) * $signed(stage2_b3_clone0);
-        stage3_part_high0 <= $signed(stage2_a_high_clone0) * $signed(stage2_b0_clone1);
-        stage3_part_high1 <= $signed(stage2_a_high_clone0) * $signed(stage2_b1_clone1);
-        stage3_part_high2 <= $signed(stage2_a_high_clone1) * $signed(stage2_b2_clone1);
-        stage3_part_high3 <= $signed(stage2_a_high_clone1) * $signed(stage2_b3_clone1);
+        for (int k = 0; k < 4; k++) begin
+            {stage3_sum[k], stage3_carry[k]} <= pair_rows(block_rows(block_a[2*k], block_b[2*k]), block_rows(block_a[2*k+1], block_b[2*k+1]));
+        end
     end
 
-    // Stage 4: product of the partial sums
+    // Stage 4: product of the eight vectors, the biases taken off as one constant
     logic               stage4_valid;
     logic               stage4_write;
     logic               stage4_first_row;
@@ -302,14 +349,12 @@ module rls_lane #(
     logic signed [63:0] stage4_product;
     logic signed [63:0] product;
 
-    assign product = 64'(stage3_part_low0)
-                   + (64'(stage3_part_low1) <<< 8)
-                   + (64'(stage3_part_low2) <<< 16)
-                   + (64'(stage3_part_low3) <<< 24)
-                   + (64'(stage3_part_high0) <<< 16)
-                   + (64'(stage3_part_high1) <<< 24)
-                   + (64'(stage3_part_high2) <<< 32)
-                   + (64'(stage3_part_high3) <<< 40);
+    always_comb begin
+        product = -PRODUCT_BIAS;
+        for (int k = 0; k < 4; k++) begin
+            product = product + (64'(stage3_sum[k]) << PAIR_SHIFT[k]) + (64'(stage3_carry[k]) << PAIR_SHIFT[k]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -345,7 +390,7 @@ module rls_lane #(
     logic signed [35:0] scaled;
     logic [31:0]        saturated;
 
-    assign negate = stage4_write && !downdate;
+    assign negate = stage4_write && write_negate;
 
     always_comb begin
         if (stage4_write) begin
@@ -381,7 +426,7 @@ module rls_lane #(
         stage5_write <= stage4_write;
         stage5_last_row <= stage4_last_row;
         stage5_final <= stage4_final;
-        stage5_address <= {!page, stage4_address};
+        stage5_address <= {write_page, stage4_address};
         stage5_sum <= sum;
         stage5_data <= saturated;
     end
@@ -391,32 +436,29 @@ module rls_lane #(
 
     // Page p+1 is written on port B
     logic write_enable;
-    logic write_final;
-    logic [31:0] write_data;
 
     assign write_enable = stage5_valid && stage5_write;
-    assign write_final = write_enable && stage5_final;
-    assign write_data = stage5_data;
     assign bank_b_en = write_enable;
     assign bank_b_addr = stage5_address;
     assign bank_b_wdata = stage5_data;
 
-    // Lead of the written page
-    logic signed [5:0] written_lead;
+    // The last element is three stages from its write, so the next pass can be issued now
+    assign write_ending = stage2_valid && stage2_write && stage2_final;
 
-    assign written_lead = lead32(write_data);
+    // Bits that differ from the sign, ORed over the written page and the element
+    // on the port; the highest one is the page lead
+    logic [30:0] written_bits;
+    logic [30:0] bits_held;
+
+    assign written_bits = write_enable ? stage5_data[30:0] ^ {31{stage5_data[31]}} : 31'd0;
+    assign write_done = write_enable && stage5_final;
+    assign write_bits = bits_held | written_bits;
 
     always_ff @(posedge clk) begin
-        if (rst_clone0) begin
-            write_lead <= -6'sd1;
-            write_done <= 1'b0;
+        if (rst_clone0 || write_start) begin
+            bits_held <= '0;
         end else begin
-            write_done <= write_final;
-            if (write_start) begin
-                write_lead <= -6'sd1;
-            end else if (write_enable && written_lead > write_lead) begin
-                write_lead <= written_lead;
-            end
+            bits_held <= write_bits;
         end
     end
 

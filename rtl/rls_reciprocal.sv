@@ -25,17 +25,17 @@ module rls_reciprocal (
     end
 
     // Phase of the single result in flight
-    logic [9:0] phase;
+    logic [8:0] phase;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
             phase <= '0;
         end else begin
-            phase <= {phase[8:0], start};
+            phase <= {phase[7:0], start};
         end
     end
 
-    assign valid = phase[9];
+    assign valid = phase[8];
 
     // Lead of the pivot, 22 to 39 once past the floor
     logic [5:0]  lead;
@@ -152,6 +152,9 @@ module rls_reciprocal (
     assign rounded = 33'((product + 64'h4000_0000) >> 31);
     assign refined = (rounded > 33'h0_8000_0000) ? 32'h8000_0000 : rounded[31:0];
 
+    // The estimate is passed on as it leaves the multiplier, and the gain unit holds it
+    assign estimate = refined;
+
     // Stage 2: multiplier operands (m, y0), (y0, t1), (m, y1), (y1, t2), two cycles apart
     logic [31:0] stage2_mantissa;
     logic [31:0] stage2_estimate;
@@ -177,12 +180,6 @@ module rls_reciprocal (
             stage2_estimate <= seed;
         end else if (phase[4]) begin
             stage2_estimate <= refined;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (phase[8]) begin
-            estimate <= refined;
         end
     end
 

@@ -31,10 +31,12 @@ module rls_sequencer #(
 
     input  logic                     pivot_skip,
     input  logic                     weights_done,
+    input  logic                     lane0_write_ending,
+    input  logic                     lane1_write_ending,
     input  logic                     lane0_write_done,
     input  logic                     lane1_write_done,
-    input  logic signed [5:0]        lane0_write_lead,
-    input  logic signed [5:0]        lane1_write_lead,
+    input  logic [30:0]              lane0_write_bits,
+    input  logic [30:0]              lane1_write_bits,
 
     output logic                     step_busy,
     output logic                     holdoff,
@@ -87,7 +89,7 @@ module rls_sequencer #(
     typedef enum logic [2:0] {
         IDLE,
         UPDATE,
-        DOWNDATE_BEGIN,
+        HANDOVER,
         DOWNDATE,
         FINISH
     } phase_t;
@@ -97,8 +99,12 @@ module rls_sequencer #(
     logic   lane1_written;
     logic   weights_written;
     logic   half_complete;
+    logic   lane0_ended;
+    logic   lane1_ended;
+    logic   half_ending;
 
     assign half_complete = (lane0_written || lane0_write_done) && (lane1_written || lane1_write_done) && (weights_written || weights_done);
+    assign half_ending = (lane0_ended || lane0_write_ending) && (lane1_ended || lane1_write_ending) && (weights_written || weights_done);
 
     // Re-initialization state
     logic        init_pending;
@@ -109,24 +115,52 @@ module rls_sequencer #(
 
     assign reinit = init_pending || (reinit_interval != 16'd0 && since_init >= reinit_interval);
 
+    // The step ends with its kernel; a boundary may come while the matrix pass drains
+    logic busy_last;
+    logic step_finished;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            busy_last <= 1'b0;
+        end else begin
+            busy_last <= step_busy;
+        end
+    end
+
+    assign step_finished = busy_last && !step_busy;
+
     // Page state: shared exponent, lead of the current page, page pointer
     logic signed [9:0]  page_exponent;
     logic signed [5:0]  page_lead;
-    logic signed [6:0]  shift_full;
     logic signed [5:0]  shift_next;
+    logic signed [5:0]  shift_handover;
     logic signed [5:0]  lead_next;
-
-    assign shift_full = 7'sd28 - 7'(page_lead);
-    assign lead_next = (lane0_write_lead > lane1_write_lead) ? lane0_write_lead : lane1_write_lead;
+    logic [30:0]        lead_bits;
 
     // A 32-bit lead is at most 30, so n never falls below -2 and only the top clamp is built
-    always_comb begin
-        if (shift_full > 7'sd28) begin
-            shift_next = 6'sd28;
+    function automatic logic signed [5:0] page_shift(input logic signed [5:0] lead);
+        logic signed [6:0] full;
+        full = 7'sd28 - 7'(lead);
+        if (full > 7'sd28) begin
+            page_shift = 6'sd28;
         end else begin
-            shift_next = shift_full[5:0];
+            page_shift = full[5:0];
+        end
+    endfunction
+
+    // Page lead: highest bit of the lanes' bits
+    always_comb begin
+        lead_bits = lane0_write_bits | lane1_write_bits;
+        lead_next = -6'sd1;
+        for (int k = 0; k < 31; k++) begin
+            if (lead_bits[k]) begin
+                lead_next = 6'(k);
+            end
         end
     end
+
+    assign shift_next = page_shift(page_lead);
+    assign shift_handover = page_shift(lead_next);
 
     // Step control
     always_ff @(posedge clk) begin
@@ -139,6 +173,8 @@ module rls_sequencer #(
             lane0_written <= 1'b0;
             lane1_written <= 1'b0;
             weights_written <= 1'b0;
+            lane0_ended <= 1'b0;
+            lane1_ended <= 1'b0;
         end else begin
             px_start <= 1'b0;
             skip_event <= 1'b0;
@@ -156,22 +192,37 @@ module rls_sequencer #(
                     lane0_written <= lane0_written || lane0_write_done;
                     lane1_written <= lane1_written || lane1_write_done;
                     weights_written <= weights_written || weights_done;
+                    lane0_ended <= lane0_ended || lane0_write_ending;
+                    lane1_ended <= lane1_ended || lane1_write_ending;
                     if (weights_done && !run_downdate) begin
                         step_busy <= 1'b0;
                     end
                     if (pivot_skip) begin
                         phase <= FINISH;
                         step_busy <= 1'b0;
-                    end else if (half_complete) begin
+                    end else if (run_downdate && half_ending) begin
+                        lane0_ended <= 1'b0;
+                        lane1_ended <= 1'b0;
+                        phase <= HANDOVER;
+                        px_start <= 1'b1;
+                    end else if (!run_downdate && half_complete) begin
                         lane0_written <= 1'b0;
                         lane1_written <= 1'b0;
                         weights_written <= 1'b0;
-                        phase <= run_downdate ? DOWNDATE_BEGIN : FINISH;
+                        lane0_ended <= 1'b0;
+                        lane1_ended <= 1'b0;
+                        phase <= FINISH;
                     end
                 end
-                DOWNDATE_BEGIN: begin
-                    phase <= DOWNDATE;
-                    px_start <= 1'b1;
+                HANDOVER: begin
+                    lane0_written <= lane0_written || lane0_write_done;
+                    lane1_written <= lane1_written || lane1_write_done;
+                    if (half_complete) begin
+                        lane0_written <= 1'b0;
+                        lane1_written <= 1'b0;
+                        weights_written <= 1'b0;
+                        phase <= DOWNDATE;
+                    end
                 end
                 DOWNDATE: begin
                     lane0_written <= lane0_written || lane0_write_done;
@@ -198,35 +249,80 @@ module rls_sequencer #(
         end
     end
 
-    // Half-step parameters
+    // Half-step parameters. At the hand-over the downdate is issued while the
+    // update still writes its last elements: the lanes hold their own page and
+    // sign, and take the new shift straight from the finished page lead.
+    logic handover_start;
+    logic handover_shift;
+    logic handover_exponent;
+    logic signed [5:0] norm_shift_held;
+
+    assign handover_start = phase == UPDATE && !pivot_skip && run_downdate && half_ending;
+    assign handover_shift = phase == HANDOVER && half_complete;
+    assign norm_shift = handover_shift ? shift_handover : norm_shift_held;
+
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             page <= 1'b0;
+        end else if (handover_start || ((phase == UPDATE || phase == DOWNDATE) && !pivot_skip && half_complete)) begin
+            page <= !page;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
             page_exponent <= '0;
             page_lead <= -6'sd1;
-        end else if ((phase == UPDATE || phase == DOWNDATE) && !pivot_skip && half_complete) begin
-            page <= !page;
+        end else if ((phase == UPDATE || phase == HANDOVER || phase == DOWNDATE) && !pivot_skip && half_complete) begin
             page_exponent <= exponent;
             page_lead <= lead_next;
         end
     end
 
+    // Downdate flag, with one copy per regressor term and per desired sample for the selects
+    logic downdate_load;
+    logic desired_clone0;
+    logic desired_clone1;
+    logic desired_clone2;
+    logic desired_clone3;
+
+    assign downdate_load = (phase == IDLE && step_start) || handover_start;
+
+    always_ff @(posedge clk) begin
+        if (downdate_load) begin
+            downdate <= handover_start;
+            desired_clone0 <= handover_start;
+            desired_clone1 <= handover_start;
+            desired_clone2 <= handover_start;
+            desired_clone3 <= handover_start;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (phase == IDLE && step_start) begin
-            downdate <= 1'b0;
             virtual_page <= reinit;
             if (reinit) begin
-                norm_shift <= '0;
+                norm_shift_held <= '0;
                 exponent <= 10'(init_scale) - 10'sd28;
             end else begin
-                norm_shift <= shift_next;
+                norm_shift_held <= shift_next;
                 exponent <= page_exponent - 10'(shift_next);
             end
-        end else if (phase == DOWNDATE_BEGIN) begin
-            downdate <= 1'b1;
+        end else if (handover_start) begin
             virtual_page <= 1'b0;
-            norm_shift <= shift_next;
-            exponent <= page_exponent - 10'(shift_next);
+        end else if (handover_shift) begin
+            norm_shift_held <= shift_handover;
+        end else if (handover_exponent) begin
+            exponent <= exponent - 10'(norm_shift_held);
+        end
+    end
+
+    // The downdate's exponent follows a cycle after its shift, long before alpha needs it
+    always_ff @(posedge clk) begin
+        if (rst_clone1) begin
+            handover_exponent <= 1'b0;
+        end else begin
+            handover_exponent <= handover_shift;
         end
     end
 
@@ -253,7 +349,7 @@ module rls_sequencer #(
         end else if ((phase == UPDATE || phase == DOWNDATE) && pivot_skip) begin
             init_pending <= 1'b1;
             since_init <= '0;
-        end else if (phase == FINISH && !init_pending && since_init != 16'hFFFF) begin
+        end else if (step_finished && !init_pending && since_init != 16'hFFFF) begin
             since_init <= since_init + 16'd1;
         end
     end
@@ -266,11 +362,22 @@ module rls_sequencer #(
 
     assign count_clear = rst_clone2 || restart_now;
 
+    // The upper half takes its carry from a flag registered a cycle ahead; steps
+    // end hundreds of cycles apart, so the flag is always current (see step_carry_current)
+    logic low_full;
+
+    always_ff @(posedge clk) begin
+        low_full <= step_count[15:0] == 16'hFFFF;
+    end
+
     always_ff @(posedge clk) begin
         if (count_clear) begin
             step_count <= '0;
-        end else if (phase == FINISH) begin
-            step_count <= step_count + 32'd1;
+        end else if (step_finished) begin
+            step_count[15:0] <= step_count[15:0] + 16'd1;
+            if (low_full) begin
+                step_count[31:16] <= step_count[31:16] + 16'd1;
+            end
         end
     end
 
@@ -281,12 +388,28 @@ module rls_sequencer #(
     end
 
     // Half-step regressor and desired sample
-    logic [255:0] leaving;
+    logic [16*N-1:0] leaving;
     logic [63:0]  leaving_sample;
 
-    assign regressor = downdate ? leaving[16*N-1:0] : step_x;
-    assign desired_i = downdate ? leaving_sample[63:48] : step_d_i;
-    assign desired_q = downdate ? leaving_sample[47:32] : step_d_q;
+    for (genvar k = 0; k < N; k++) begin : g_term
+        logic downdate_clone0;
+        logic downdate_clone1;
+
+        always_ff @(posedge clk) begin
+            if (downdate_load) begin
+                downdate_clone0 <= handover_start;
+                downdate_clone1 <= handover_start;
+            end
+        end
+
+        assign regressor[16*k +: 8] = downdate_clone0 ? leaving[16*k +: 8] : step_x[16*k +: 8];
+        assign regressor[16*k+8 +: 8] = downdate_clone1 ? leaving[16*k+8 +: 8] : step_x[16*k+8 +: 8];
+    end
+
+    assign desired_i[7:0] = desired_clone0 ? leaving_sample[55:48] : step_d_i[7:0];
+    assign desired_i[15:8] = desired_clone1 ? leaving_sample[63:56] : step_d_i[15:8];
+    assign desired_q[7:0] = desired_clone2 ? leaving_sample[39:32] : step_d_q[7:0];
+    assign desired_q[15:8] = desired_clone3 ? leaving_sample[47:40] : step_d_q[15:8];
 
     // Window memories: read the leaving slot, then write the new one
     logic [3:0]   window_cycle;
@@ -337,11 +460,16 @@ module rls_sequencer #(
     assign hist_wdata = entering[64*hist_addr[1:0] +: 64];
     assign win_wdata = {step_d_i, step_d_q, step_c_i, step_c_q};
 
-    // Leaving regressor and sample, straight from the read ports
-    logic [3:0] leaving_load;
-    logic [3:0] leaving_clock;
+    // Leaving regressor and sample, straight from the read ports; only the
+    // words and bits that hold terms are kept
+    localparam int WORDS = (N + 3) / 4;
 
-    for (genvar w = 0; w < 4; w++) begin : g_leaving
+    logic [WORDS-1:0] leaving_load;
+    logic [WORDS-1:0] leaving_clock;
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_leaving
+        localparam int WIDTH = (16 * N - 64 * w < 64) ? 16 * N - 64 * w : 64;
+
         assign leaving_load[w] = window_cycle == 4'(w + 3);
 
         clock_gate u_leaving_gate (
@@ -351,13 +479,13 @@ module rls_sequencer #(
             .gated_clk(leaving_clock[w])
         );
 
-        logic [63:0] word;
+        logic [WIDTH-1:0] word;
 
         always_ff @(posedge leaving_clock[w]) begin
-            word <= hist_rdata;
+            word <= hist_rdata[WIDTH-1:0];
         end
 
-        assign leaving[64*w +: 64] = word;
+        assign leaving[64*w +: WIDTH] = word;
     end
 
     always_ff @(posedge clk) begin
@@ -368,65 +496,85 @@ module rls_sequencer #(
 
     // Residual power: rnd(c_I^2 + c_Q^2, 8) in, the leaving one out once the window is full
     logic [15:0]        square_clone0;
-    logic [15:0]        square_clone1;
+    logic [8:0]         square_clone1;
+    logic [15:0]        square_clone2;
+    logic [7:0]         square_clone3;
+    logic signed [24:0] square_low;
+    logic signed [24:0] square_high;
+    logic [15:0]        square_sign;
     logic signed [31:0] square;
     logic signed [32:0] power_sum;
     logic [30:0]        power_term;
+    logic [15:0]        square_next;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         case (window_cycle)
             4'd1: begin
-                square_clone0 <= step_c_i;
-                square_clone1 <= step_c_i;
+                square_next = step_c_i;
             end
             4'd2: begin
-                square_clone0 <= step_c_q;
-                square_clone1 <= step_c_q;
+                square_next = step_c_q;
             end
             4'd4: begin
-                square_clone0 <= leaving_sample[31:16];
-                square_clone1 <= leaving_sample[31:16];
+                square_next = leaving_sample[31:16];
             end
             default: begin
-                square_clone0 <= leaving_sample[15:0];
-                square_clone1 <= leaving_sample[15:0];
+                square_next = leaving_sample[15:0];
             end
         endcase
     end
 
+    // Copies: low operand, low byte with the sign, high operand, high byte
     always_ff @(posedge clk) begin
-        square <= $signed(square_clone0) * $signed(square_clone1);
+        square_clone0 <= square_next;
+        square_clone1 <= {square_next[15], square_next[7:0]};
+        square_clone2 <= square_next;
+        square_clone3 <= square_next[15:8];
     end
 
-    // Squares of c_I, c_Q land at cycles 3 and 4, of the leaving pair at 6 and 7
+    // Square by unsigned bytes; the weight -2^15 of the sign bit comes back in
+    // the sum as a row of its own
     always_ff @(posedge clk) begin
-        if (window_cycle == 4'd3 || window_cycle == 4'd6) begin
+        square_low <= $signed(square_clone0) * $signed({1'b0, square_clone1[7:0]});
+        square_high <= $signed(square_clone2) * $signed({1'b0, square_clone3});
+        square_sign <= square_clone1[8] ? square_clone2 : 16'd0;
+        square <= 32'(square_low) + (32'(square_high) <<< 8) - (32'($signed(square_sign)) <<< 16);
+    end
+
+    // Squares of c_I, c_Q land at cycles 4 and 5, of the leaving pair at 7 and 8
+    always_ff @(posedge clk) begin
+        if (window_cycle == 4'd4 || window_cycle == 4'd7) begin
             power_sum <= 33'(square);
-        end else if (window_cycle == 4'd4 || window_cycle == 4'd7) begin
+        end else if (window_cycle == 4'd5 || window_cycle == 4'd8) begin
             power_sum <= power_sum + 33'(square);
         end
     end
 
-    assign power_term = 31'((power_sum + 33'd128) >> 8);
+    always_ff @(posedge clk) begin
+        power_term <= 31'((power_sum + 33'd128) >> 8);
+    end
 
     always_ff @(posedge clk) begin
         if (count_clear) begin
             residual_power <= '0;
-        end else if (window_cycle == 4'd5) begin
+        end else if (window_cycle == 4'd7) begin
             residual_power <= residual_power + power_term;
-        end else if (window_cycle == 4'd8 && window_full) begin
+        end else if (window_cycle == 4'd10 && window_full) begin
             residual_power <= residual_power - power_term;
         end
     end
 
-    // A step or restart never meets a step in flight
+    // A step never meets a step in flight, a restart never meets an unfinished kernel
     step_start_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         step_start |-> phase == IDLE);
 
     page_lead_range: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         page_lead <= 6'sd30);
 
-    restart_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
-        restart_now |-> phase == IDLE);
+    step_carry_current: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        step_finished |-> low_full == (step_count[15:0] == 16'hFFFF));
+
+    restart_after_kernel: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        restart_now |-> !step_busy && !busy_last);
 
 endmodule
