@@ -478,7 +478,11 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
      - 80
 
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
-in the shadow bank. ``STEP_INTERVAL`` is clamped to its minimum, so the next
+in the shadow bank. At N = 12 the RTL writes the last weight at cycle 300
+after ``step_start`` and the last matrix element at cycle 345, both within
+the 360 cycles before the next step can start (unit comparison with the
+model at N = 12 to 16). The downdate is issued while the update's last
+elements drain from the lane pipeline. ``STEP_INTERVAL`` is clamped to its minimum, so the next
 boundary never arrives before a step ends (eight cycles a sample at the least).
 
 Memories
