@@ -15,7 +15,7 @@ FLOW_DIR := build/flow
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.PHONY: function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
 all: place
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
@@ -102,7 +102,11 @@ test-check-floorplan:
 	@grep -q "FAIL  1 chains" $(FLOW_DIR)/floorplan_bad.log
 	@echo "floorplan check fails on the bad layout as it should"
 
-ci: check-placed early check-floorplan test-check-floorplan
+# Function checks of the sign-off command on the RTL and the bench
+function:
+	signoff run signoff/im2c.toml --only lock,design,bench,mutants --out build/signoff/function
+
+ci: function check-placed early check-floorplan test-check-floorplan equivalence
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := build/eq

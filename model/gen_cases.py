@@ -382,7 +382,8 @@ def start_up(s, dsp_hold=8):
 
 
 def scenario_resets():
-    s = Scenario("resets", "each reset alone in mid-traffic")
+    s = Scenario("resets", "each reset alone in mid-traffic, a write "
+                 "dropped in a reset")
     start_up(s)
     stop = 9000
     streams(s, 24, stop, seed=21)
@@ -422,6 +423,14 @@ def scenario_resets():
     first = m.ring_edge_after(ring_at) + 7 - 1 + 3
     s.read(edge_to_cycle(first), m.ALIGN_OFFSET)
     s.read(edge_to_cycle(first) + 40, m.SLIP_COUNT)
+
+    # A write that leaves during a DSP reset is dropped and must not land
+    # once the reset is over. Send nothing else until the read-back, because
+    # a newer request would take its place in the ring node.
+    reset = reset_before(s, 4000, 150)
+    s.dsp_reset(reset, 150)
+    s.write(reset + 20, m.ALIGN_OFFSET, 10)
+    s.read(reset + 500, m.ALIGN_OFFSET)
     s.end(stop + 100)
     s.build(receiver)
     return s
@@ -450,7 +459,8 @@ def edge_to_cycle(edge):
 
 
 def scenario_ring():
-    s = Scenario("ring", "frame handling and register access")
+    s = Scenario("ring", "frame handling and register access, every "
+                 "kernel weight")
     start_up(s)
     s.write(40, m.CONTROL, 0b001)
     stop = 6000
@@ -513,6 +523,10 @@ def scenario_ring():
     c = quiet_write(s.model, c + 80)
     s.write(c, m.KERNEL_Q + SIZE - 1, 0x007FFFFF, idle=0)
     s.read(c, m.KERNEL_Q + SIZE - 1)
+
+    # Sweep every weight: a Q write must leave its I weight alone, and an
+    # I write its Q weight, so each side is read after the other is written
+    c = kernel_sweep(s, c + 80)
     c = quiet_read(s.model, c + 80)
     for addr in range(m.STATUS, m.STEP_CYCLES + 1):
         s.read(c, addr)
@@ -520,6 +534,34 @@ def scenario_ring():
     s.end(stop + 100)
     s.build(receiver)
     return s
+
+
+def sweep_weight(k, offset):
+    """Small distinct weight, negative on odd terms."""
+    value = 0x000400 * (k + 1) + offset
+    return -value if k % 2 else value
+
+
+def kernel_sweep(s, after):
+    c = after
+    for base, offset in ((m.KERNEL_I, 0x00), (m.KERNEL_Q, 0x40)):
+        for k in range(SIZE):
+            c = quiet_write(s.model, c)
+            s.write(c, base + k, sweep_weight(k, offset))
+            c += 30
+    for k in range(SIZE):
+        c = quiet_read(s.model, c)
+        s.read(c, m.KERNEL_I + k)
+        c += 30
+    for k in range(SIZE):
+        c = quiet_write(s.model, c)
+        s.write(c, m.KERNEL_I + k, sweep_weight(k, 0x80))
+        c += 30
+    for k in range(SIZE):
+        c = quiet_read(s.model, c)
+        s.read(c, m.KERNEL_Q + k)
+        c += 30
+    return c
 
 
 def scenario_align():
@@ -602,7 +644,8 @@ def gap_read(model, after):
 
 
 def scenario_adapt():
-    s = Scenario("adapt", "adapt off mid-step, kernel writes, restart")
+    s = Scenario("adapt", "adapt off mid-step, kernel writes, restart "
+                 "with INIT_SCALE 16")
     start_up(s)
     stop = 53500
     streams(s, 24, stop, seed=51)
@@ -624,9 +667,12 @@ def scenario_adapt():
     s.read(c + 60, m.STATUS)
     s.write(c + 100, m.KERNEL_Q + SIZE - 1, 0xF00000)
 
-    # Adapt and restart latch at boundary 6, then a refused write
+    # Adapt and restart latch at boundary 6, then a refused write. The
+    # restart takes P0 = 2^16, the largest whose first alpha stays below the
+    # clamp, so alpha is rounded by few bits and its low bits reach the weights.
     c = quiet_write(model, model.boundaries[5] + 100)
     s.write(c, m.CONTROL, 0b111)
+    s.write(quiet_write(model, c + 40), m.INIT_SCALE, 16)
     s.build(receiver)
     model = s.model
     b6 = model.boundaries[6]
@@ -648,11 +694,18 @@ def scenario_adapt():
     step = model.steps[index + 65]
     s.read(gap_read(model, step["cycle"] + 600), m.STEP_COUNT)
     c = model.steps[index + 66]["cycle"] + 600
-    for addr in (m.RESIDUAL_POWER, m.SKIP_COUNT, m.REINIT_COUNT,
-                 m.KERNEL_I + 0, m.KERNEL_Q + SIZE - 1):
+    for addr in (m.RESIDUAL_POWER, m.SKIP_COUNT, m.REINIT_COUNT):
         c = gap_read(model, c)
         s.read(c, addr)
         c += 100
+
+    # Read every weight, since an error in the low bits of the solver seldom
+    # reaches the replica
+    for k in range(SIZE):
+        for base in (m.KERNEL_I, m.KERNEL_Q):
+            c = gap_read(model, c)
+            s.read(c, base + k)
+            c += 30
     s.end(stop + 300)
     s.build(receiver)
     return s
@@ -868,7 +921,7 @@ Bench cases
 
 Every folder here holds one scenario for the top-level testbench, made by
 the reference model. You rebuild them all with ``python3 model/gen_cases.py``
-(about a minute, standard library only). Give scenario names as arguments to
+(about 20 seconds, standard library only). Give scenario names as arguments to
 rebuild only those, which leaves this page as it is.
 
 Files
@@ -946,6 +999,63 @@ scenario breaks one of these rules:
 carry. Its data bytes are compared only while no step has run since the DSP
 reset (then it reads 0), and masked otherwise.
 
+Testbench timing
+----------------
+
+The testbench plays a case cycle by cycle from ``clk_dsp`` edge 0 and reads
+the outputs in the middle of each cycle. You need the rules below when you
+write a case by hand or read a failure.
+
+Both resets are held low from time 0 until the case's first reset events
+release them, so the block starts from its reset state whatever the initial
+value of its flops. Outputs must be known from cycle 5 of each clock on,
+once the synchronized resets have acted. A high ``out_valid`` without its
+receive sample fails from cycle 3 on, the third edge with ``rst_dsp_n``
+low.
+
+``clk_ring`` rises 1 ps before the times the generator assumes (0 ns and
+every 25 ns after, counted from ``clk_dsp`` edge 0). The two periods are
+even numbers of picoseconds, so the odd offset keeps every ``clk_ring`` edge
+off every ``clk_dsp`` edge, and both sides count the same edges.
+
+A DSP reset of H cycles that starts at cycle F drives ``rst_dsp_n`` low from
+cycle F and releases it at cycle R = F + H. The bench reads the cycles around
+it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Receive sample
+     - ``out_valid``
+   * - F and F + 1
+     - may or may not pass
+     - not judged
+   * - F + 2 to R - 1
+     - ignored
+     - low from F + 3
+   * - R to R + 3
+     - may or may not pass
+     - low up to R + 1
+   * - from R + 4
+     - accepted
+     - follows ``rx_valid``
+
+A receive sample in an uncertain cycle must lie in a pause window, which the
+generator opens from F - 4 to R + 3. Around a ring reset the bench
+does not compare ``ring_out`` byte by byte with what was sent for the bytes
+sent from 17 ``clk_ring`` cycles (RING_DELAY + 3) before ``rst_ring_n`` falls to
+six cycles after it rises, nor the frame starts of any run of bytes that
+meets that span. Their departures are still compared with
+``ring_expect.hex``.
+
+After the events of ``workload`` the bench sends frames of its own, which
+leave after all frames of the case. It reads ``STEP_CYCLES``, ``STEP_COUNT``,
+``SLIP_COUNT`` and ``STATUS``. With ``STATUS.idle`` set it then writes and
+reads back ``KERNEL_I[k]`` from k = 0 on. The first k that does not read back
+is the number of terms, which must equal word 0 of ``figures.hex``. The run
+fails when ``STEP_CYCLES`` is 0 or above 2.5 N^2.
+
 Transmit latency
 ----------------
 
@@ -964,6 +1074,11 @@ TX_LATENCY + LOCK_MARGIN from above by the first distance and from below by
 the second distance plus one. The intersection over the trials is the
 single value 22, and the transmit latency is that value less LOCK_MARGIN
 (4), that is 18 cycles.
+
+A lock whose first replica is zero, because no kernel weight has been
+written yet, changes no output until a later pair. The bench therefore
+leaves out every lock that shows no changed output within 64 cycles, and
+reports how many it left out.
 """
 
 

@@ -21,9 +21,7 @@ module im2c_tb;
     localparam real DRIVE_DELAY_NS = 1.0;
     localparam real RING_HALF_NS = 12.5;
 
-    // The case generator puts a clk_ring edge on clk_dsp edge 0 and every
-    // 25 ns after. The ring clock runs 1 ps ahead of that, an odd offset, so
-    // no clk_ring edge ever meets a clk_dsp rising edge at 7.518 ns.
+    // Lead the ring clock by an odd 1 ps, so that no edge meets clk_dsp
     localparam real RING_LEAD_NS = 0.001;
 
     // Event kinds
@@ -659,7 +657,7 @@ module im2c_tb;
                     next_progress += PROGRESS_SAMPLES;
                 end
             end
-        end else if (out_valid === 1'b1) begin
+        end else if (out_valid === 1'b1 && cycle >= 3) begin
             fail($sformatf("out_valid at cycle %0d without rx_valid at cycle %0d", cycle, source));
         end
 
@@ -670,9 +668,7 @@ module im2c_tb;
         end
     endtask
 
-    // Take a lock's bounds on the threshold. A lock whose first replica is
-    // zero (kernel not yet written) shows no take until a later pair, so a
-    // lock with no changed output within LOCK_VISIBLE cycles is left out.
+    // Take a lock's bounds on the threshold
     task automatic commit_lock(input int passed, input int taken);
         if (taken > LOCK_VISIBLE) begin
             unseen_count++;
@@ -1113,8 +1109,7 @@ module im2c_tb;
         latency_run = (test_name == "latency");
         load_case();
 
-        // Both resets are held from time 0 until the case's first reset
-        // events release them. Outputs are judged from cycle 5 on.
+        // Hold both resets until the case releases them
         dsp_fall[0] = -10;
         dsp_rise[0] = FAR;
         ring_fall[0] = 2;
