@@ -70,6 +70,7 @@ module rls_core #(
 
     // Half-step parameters
     logic                    px_start;
+    logic [9:0]              px_start_copy;
     logic                    page;
     logic                    virtual_page;
     logic                    downdate;
@@ -105,6 +106,7 @@ module rls_core #(
     logic                    pivot_skip;
     logic [40:0]             pivot;
     logic                    estimate_valid;
+    logic [5:0]              estimate_valid_copy;
     logic [31:0]             estimate;
     logic [5:0]              pivot_lead;
     logic                    multiply;
@@ -131,6 +133,7 @@ module rls_core #(
         .step_c_i        (step_c_i),
         .step_c_q        (step_c_q),
         .px_start        (px_start),
+        .px_start_copy   (px_start_copy),
         .page            (page),
         .virtual_page    (virtual_page),
         .downdate        (downdate),
@@ -237,6 +240,7 @@ module rls_core #(
         .start     (pivot_start),
         .pivot     (pivot),
         .valid     (estimate_valid),
+        .valid_copy(estimate_valid_copy),
         .estimate  (estimate),
         .pivot_lead(pivot_lead),
         .multiply  (multiply),
@@ -252,7 +256,7 @@ module rls_core #(
         .clk           (clk),
         .rst           (rst_stage1),
         .test_en       (test_en),
-        .px_start      (px_start),
+        .px_start_copy (px_start_copy),
         .downdate      (downdate),
         .exponent      (exponent),
         .regressor     (regressor),
@@ -275,6 +279,7 @@ module rls_core #(
         .pivot_skip    (pivot_skip),
         .pivot         (pivot),
         .estimate_valid(estimate_valid),
+        .estimate_valid_copy(estimate_valid_copy),
         .estimate      (estimate),
         .pivot_lead    (pivot_lead),
         .multiply      (multiply),

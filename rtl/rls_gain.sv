@@ -7,7 +7,7 @@ module rls_gain #(
     input  logic                     rst,
     input  logic                     test_en,
 
-    input  logic                     px_start,
+    input  logic [9:0]               px_start_copy,
     input  logic                     downdate,
     input  logic signed [9:0]        exponent,
     input  logic [16*NUM_TERMS-1:0]  regressor,
@@ -32,6 +32,7 @@ module rls_gain #(
     output logic                     pivot_skip,
     output logic [40:0]              pivot,
     input  logic                     estimate_valid,
+    input  logic [5:0]               estimate_valid_copy,
     input  logic [31:0]              estimate,
     input  logic [5:0]               pivot_lead,
     input  logic                     multiply,
@@ -68,6 +69,10 @@ module rls_gain #(
         term = $signed(terms[16*index +: 16]);
     endfunction
 
+    function automatic logic [3:0] term_slice(input logic [16*NUM_TERMS-1:0] terms, input logic [3:0] index, input int slice);
+        term_slice = terms[16*index + 4*slice +: 4];
+    endfunction
+
     // Local reset copies
     logic rst_clone0;
     logic rst_clone1;
@@ -88,7 +93,7 @@ module rls_gain #(
     logic downdate_clone5;
 
     always_ff @(posedge clk) begin
-        if (px_start) begin
+        if (px_start_copy[0]) begin
             downdate_clone0 <= downdate;
             downdate_clone1 <= downdate;
             downdate_clone2 <= downdate;
@@ -162,7 +167,7 @@ module rls_gain #(
             error_fetch <= 1'b0;
         end else begin
             error_fetch <= error_active;
-            if (px_start) begin
+            if (px_start_copy[0]) begin
                 error_active <= 1'b1;
             end else if (error_index == 4'(N - 1)) begin
                 error_active <= 1'b0;
@@ -172,7 +177,7 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         error_fetch_index <= error_index;
-        if (px_start) begin
+        if (px_start_copy[0]) begin
             error_index <= '0;
         end else begin
             error_index <= error_index + 4'd1;
@@ -181,6 +186,23 @@ module rls_gain #(
 
     // Weight update jobs: two a weight (I, then Q), from g_i and e
     logic       weight_active;
+    logic       weight_active_clone0;
+    logic       weight_active_clone1;
+    logic       weight_active_clone2;
+    logic       weight_active_clone3;
+    logic       weight_active_clone4;
+    logic       weight_active_clone5;
+    logic       weight_active_clone6;
+    logic       weight_active_clone7;
+    logic       weight_active_clone8;
+    logic       weight_active_clone9;
+    logic       weight_active_clone10;
+    logic       weight_active_clone11;
+    logic       weight_active_clone12;
+    logic       weight_active_clone13;
+    logic       weight_second_clone0;
+    logic       weight_second_clone1;
+    logic       weight_second_clone2;
     logic [4:0] weight_count;
     logic [3:0] weight_index;
     logic       weight_second;
@@ -189,14 +211,64 @@ module rls_gain #(
     assign weight_index = weight_count[4:1];
     assign weight_second = weight_count[0];
 
+    // Copies of the active flag, one per operand slice of the error multiplier
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
             weight_active <= 1'b0;
+            weight_active_clone0 <= 1'b0;
+            weight_active_clone1 <= 1'b0;
+            weight_active_clone2 <= 1'b0;
+            weight_active_clone3 <= 1'b0;
+            weight_active_clone4 <= 1'b0;
+            weight_active_clone5 <= 1'b0;
+            weight_active_clone6 <= 1'b0;
+            weight_active_clone7 <= 1'b0;
+            weight_active_clone8 <= 1'b0;
+            weight_active_clone9 <= 1'b0;
+            weight_active_clone10 <= 1'b0;
+            weight_active_clone11 <= 1'b0;
+            weight_active_clone12 <= 1'b0;
+            weight_active_clone13 <= 1'b0;
         end else if (weight_begin) begin
             weight_active <= 1'b1;
+            weight_active_clone0 <= 1'b1;
+            weight_active_clone1 <= 1'b1;
+            weight_active_clone2 <= 1'b1;
+            weight_active_clone3 <= 1'b1;
+            weight_active_clone4 <= 1'b1;
+            weight_active_clone5 <= 1'b1;
+            weight_active_clone6 <= 1'b1;
+            weight_active_clone7 <= 1'b1;
+            weight_active_clone8 <= 1'b1;
+            weight_active_clone9 <= 1'b1;
+            weight_active_clone10 <= 1'b1;
+            weight_active_clone11 <= 1'b1;
+            weight_active_clone12 <= 1'b1;
+            weight_active_clone13 <= 1'b1;
         end else if (weight_count == 5'(2 * N - 1)) begin
             weight_active <= 1'b0;
+            weight_active_clone0 <= 1'b0;
+            weight_active_clone1 <= 1'b0;
+            weight_active_clone2 <= 1'b0;
+            weight_active_clone3 <= 1'b0;
+            weight_active_clone4 <= 1'b0;
+            weight_active_clone5 <= 1'b0;
+            weight_active_clone6 <= 1'b0;
+            weight_active_clone7 <= 1'b0;
+            weight_active_clone8 <= 1'b0;
+            weight_active_clone9 <= 1'b0;
+            weight_active_clone10 <= 1'b0;
+            weight_active_clone11 <= 1'b0;
+            weight_active_clone12 <= 1'b0;
+            weight_active_clone13 <= 1'b0;
         end
+    end
+
+    // Copies of the I/Q job bit for the error select
+    always_ff @(posedge clk) begin
+        weight_second_clone0 <= weight_begin ? 1'b0 : !weight_count[0];
+        weight_second_clone1 <= weight_begin ? 1'b0 : !weight_count[0];
+        weight_second_clone2 <= weight_begin ? 1'b0 : !weight_count[0];
     end
 
     always_ff @(posedge clk) begin
@@ -227,8 +299,45 @@ module rls_gain #(
     logic [3:0]         error_operand_index;
 
     assign error_term = term(regressor, error_fetch_index);
+
+    // Operands of the weight jobs and of the error pass, selected by slices
+    logic [16:0] error_block0_a_weight;
+    logic [16:0] error_block0_a_error;
+    logic [16:0] error_block0_b_weight;
+    logic [16:0] error_block0_b_error;
+    logic [16:0] error_block1_a_weight;
+    logic [16:0] error_block1_a_error;
+    logic [8:0]  error_block1_b_weight;
+    logic [8:0]  error_block1_b_error;
+    logic [16:0] error_block2_a_weight;
+    logic [16:0] error_block2_a_error;
+    logic [16:0] error_block2_b_weight;
+    logic [16:0] error_block2_b_error;
+    logic [16:0] error_block3_a_weight;
+    logic [16:0] error_block3_a_error;
+    logic [8:0]  error_block3_b_weight;
+    logic [8:0]  error_block3_b_error;
+
+    assign error_block0_a_weight = {1'b0, weight_gain[15:0]};
+    assign error_block0_a_error = 17'(error_term);
+    assign error_block0_b_weight = {1'b0, weight_error[15:0]};
+    assign error_block0_b_error = {1'b0, kern_rd_i[15:0]};
+    assign error_block1_a_weight = {1'b0, weight_gain[15:0]};
+    assign error_block1_a_error = 17'(error_term);
+    assign error_block1_b_weight = {weight_error[23], weight_error[23:16]};
+    assign error_block1_b_error = {kern_rd_i[23], kern_rd_i[23:16]};
+    assign error_block2_a_weight = {weight_gain[31], weight_gain[31:16]};
+    assign error_block2_a_error = 17'(error_term);
+    assign error_block2_b_weight = {1'b0, weight_error[15:0]};
+    assign error_block2_b_error = {1'b0, kern_rd_q[15:0]};
+    assign error_block3_a_weight = {weight_gain[31], weight_gain[31:16]};
+    assign error_block3_a_error = 17'(error_term);
+    assign error_block3_b_weight = {weight_error[23], weight_error[23:16]};
+    assign error_block3_b_error = {kern_rd_q[23], kern_rd_q[23:16]};
     assign weight_gain = vector[weight_index];
-    assign weight_error = weight_second ? error_q : error_i;
+    assign weight_error[7:0] = weight_second_clone0 ? error_q[7:0] : error_i[7:0];
+    assign weight_error[15:8] = weight_second_clone1 ? error_q[15:8] : error_i[15:8];
+    assign weight_error[23:16] = weight_second_clone2 ? error_q[23:16] : error_i[23:16];
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -243,24 +352,75 @@ module rls_gain #(
     always_ff @(posedge clk) begin
         error_operand_second <= weight_second;
         error_operand_index <= weight_index;
-        if (weight_active) begin
-            error_block0_a <= {1'b0, weight_gain[15:0]};
-            error_block1_a <= {1'b0, weight_gain[15:0]};
-            error_block2_a <= {weight_gain[31], weight_gain[31:16]};
-            error_block3_a <= {weight_gain[31], weight_gain[31:16]};
-            error_block0_b <= {1'b0, weight_error[15:0]};
-            error_block1_b <= {weight_error[23], weight_error[23:16]};
-            error_block2_b <= {1'b0, weight_error[15:0]};
-            error_block3_b <= {weight_error[23], weight_error[23:16]};
+        if (weight_active_clone0) begin
+            error_block0_a[10:0] <= error_block0_a_weight[10:0];
         end else begin
-            error_block0_a <= 17'(error_term);
-            error_block1_a <= 17'(error_term);
-            error_block2_a <= 17'(error_term);
-            error_block3_a <= 17'(error_term);
-            error_block0_b <= {1'b0, kern_rd_i[15:0]};
-            error_block1_b <= {kern_rd_i[23], kern_rd_i[23:16]};
-            error_block2_b <= {1'b0, kern_rd_q[15:0]};
-            error_block3_b <= {kern_rd_q[23], kern_rd_q[23:16]};
+            error_block0_a[10:0] <= error_block0_a_error[10:0];
+        end
+        if (weight_active_clone1) begin
+            error_block0_a[16:11] <= error_block0_a_weight[16:11];
+        end else begin
+            error_block0_a[16:11] <= error_block0_a_error[16:11];
+        end
+        if (weight_active_clone2) begin
+            error_block0_b[10:0] <= error_block0_b_weight[10:0];
+        end else begin
+            error_block0_b[10:0] <= error_block0_b_error[10:0];
+        end
+        if (weight_active_clone3) begin
+            error_block0_b[16:11] <= error_block0_b_weight[16:11];
+        end else begin
+            error_block0_b[16:11] <= error_block0_b_error[16:11];
+        end
+        if (weight_active_clone4) begin
+            error_block1_a[10:0] <= error_block1_a_weight[10:0];
+        end else begin
+            error_block1_a[10:0] <= error_block1_a_error[10:0];
+        end
+        if (weight_active_clone5) begin
+            error_block1_a[16:11] <= error_block1_a_weight[16:11];
+        end else begin
+            error_block1_a[16:11] <= error_block1_a_error[16:11];
+        end
+        if (weight_active_clone6) begin
+            error_block1_b[8:0] <= error_block1_b_weight[8:0];
+        end else begin
+            error_block1_b[8:0] <= error_block1_b_error[8:0];
+        end
+        if (weight_active_clone7) begin
+            error_block2_a[10:0] <= error_block2_a_weight[10:0];
+        end else begin
+            error_block2_a[10:0] <= error_block2_a_error[10:0];
+        end
+        if (weight_active_clone8) begin
+            error_block2_a[16:11] <= error_block2_a_weight[16:11];
+        end else begin
+            error_block2_a[16:11] <= error_block2_a_error[16:11];
+        end
+        if (weight_active_clone9) begin
+            error_block2_b[10:0] <= error_block2_b_weight[10:0];
+        end else begin
+            error_block2_b[10:0] <= error_block2_b_error[10:0];
+        end
+        if (weight_active_clone10) begin
+            error_block2_b[16:11] <= error_block2_b_weight[16:11];
+        end else begin
+            error_block2_b[16:11] <= error_block2_b_error[16:11];
+        end
+        if (weight_active_clone11) begin
+            error_block3_a[10:0] <= error_block3_a_weight[10:0];
+        end else begin
+            error_block3_a[10:0] <= error_block3_a_error[10:0];
+        end
+        if (weight_active_clone12) begin
+            error_block3_a[16:11] <= error_block3_a_weight[16:11];
+        end else begin
+            error_block3_a[16:11] <= error_block3_a_error[16:11];
+        end
+        if (weight_active_clone13) begin
+            error_block3_b[8:0] <= error_block3_b_weight[8:0];
+        end else begin
+            error_block3_b[8:0] <= error_block3_b_error[8:0];
         end
     end
 
@@ -331,6 +491,8 @@ module rls_gain #(
     logic               error_load_clone1;
     logic               error_load_clone2;
     logic               error_load_clone3;
+    logic               error_load_clone4;
+    logic               error_load_clone5;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -338,23 +500,52 @@ module rls_gain #(
             error_load_clone1 <= 1'b0;
             error_load_clone2 <= 1'b0;
             error_load_clone3 <= 1'b0;
+            error_load_clone4 <= 1'b0;
+            error_load_clone5 <= 1'b0;
         end else begin
             error_load_clone0 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
             error_load_clone1 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
             error_load_clone2 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
             error_load_clone3 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone4 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
+            error_load_clone5 <= error_product_valid && !error_product_weight && error_sum_count == 5'(N - 1);
         end
     end
 
+    logic signed [43:0] error_sum_i_next;
+    logic signed [43:0] error_sum_q_next;
+    logic               error_sum_enable;
+
+    assign error_sum_i_next = error_sum_i + 44'(error_product0) + (44'(error_product1) <<< 16);
+    assign error_sum_q_next = error_sum_q + 44'(error_product2) + (44'(error_product3) <<< 16);
+    assign error_sum_enable = error_product_valid && !error_product_weight;
+
+    // Clear the sums by halves, each from its own start copy
     always_ff @(posedge clk) begin
-        if (px_start) begin
-            error_sum_i <= '0;
-            error_sum_q <= '0;
+        if (px_start_copy[0]) begin
             error_sum_count <= '0;
-        end else if (error_product_valid && !error_product_weight) begin
-            error_sum_i <= error_sum_i + 44'(error_product0) + (44'(error_product1) <<< 16);
-            error_sum_q <= error_sum_q + 44'(error_product2) + (44'(error_product3) <<< 16);
+        end else if (error_sum_enable) begin
             error_sum_count <= error_sum_count + 5'd1;
+        end
+        if (px_start_copy[1]) begin
+            error_sum_i[21:0] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_i[21:0] <= error_sum_i_next[21:0];
+        end
+        if (px_start_copy[2]) begin
+            error_sum_i[43:22] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_i[43:22] <= error_sum_i_next[43:22];
+        end
+        if (px_start_copy[3]) begin
+            error_sum_q[21:0] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_q[21:0] <= error_sum_q_next[21:0];
+        end
+        if (px_start_copy[4]) begin
+            error_sum_q[43:22] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_q[43:22] <= error_sum_q_next[43:22];
         end
     end
 
@@ -387,16 +578,22 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         if (error_load_clone0) begin
-            error_i[11:0] <= error_next_i[11:0];
+            error_i[7:0] <= error_next_i[7:0];
         end
         if (error_load_clone1) begin
-            error_i[23:12] <= error_next_i[23:12];
+            error_i[15:8] <= error_next_i[15:8];
         end
         if (error_load_clone2) begin
-            error_q[11:0] <= error_next_q[11:0];
+            error_i[23:16] <= error_next_i[23:16];
         end
         if (error_load_clone3) begin
-            error_q[23:12] <= error_next_q[23:12];
+            error_q[7:0] <= error_next_q[7:0];
+        end
+        if (error_load_clone4) begin
+            error_q[15:8] <= error_next_q[15:8];
+        end
+        if (error_load_clone5) begin
+            error_q[23:16] <= error_next_q[23:16];
         end
     end
 
@@ -528,6 +725,17 @@ module rls_gain #(
 
     // Alpha: A = sum x_j acc_j on the gain multiplier, lane 1 one cycle behind lane 0
     logic [3:0]         alpha_column;
+    logic [3:0]         alpha_column_next;
+    logic [3:0]         alpha_column_clone0;
+    logic [3:0]         alpha_column_clone1;
+    logic [3:0]         alpha_column_clone2;
+    logic [3:0]         alpha_column_clone3;
+    logic [3:0]         alpha_column_clone4;
+    logic [3:0]         alpha_column_clone5;
+    logic [3:0]         alpha_column_clone6;
+    logic [3:0]         alpha_column_clone7;
+    logic [15:0]        alpha_term_read;
+    logic [15:0]        alpha_held_read;
     logic               alpha_held;
     logic [48:0]        alpha_held_acc;
     logic signed [15:0] alpha_held_term;
@@ -541,7 +749,7 @@ module rls_gain #(
     logic signed [6:0]  lead_pair1;
 
     assign alpha_acc = acc0_valid ? acc0 : alpha_held_acc;
-    assign alpha_term = acc0_valid ? term(regressor, alpha_column) : alpha_held_term;
+    assign alpha_term = acc0_valid ? $signed(alpha_term_read) : alpha_held_term;
     assign lead0 = acc0_valid ? lead49(acc0) : -7'sd1;
     assign lead1 = acc1_valid ? lead49(acc1) : -7'sd1;
 
@@ -553,14 +761,41 @@ module rls_gain #(
         end
     end
 
+    // Column copies, one per nibble of each term select
+    always_comb begin
+        if (px_start_copy[9]) begin
+            alpha_column_next = '0;
+        end else if (acc0_valid) begin
+            alpha_column_next = alpha_column + 4'd1;
+        end else begin
+            alpha_column_next = alpha_column;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        alpha_column <= alpha_column_next;
+        alpha_column_clone0 <= alpha_column_next;
+        alpha_column_clone1 <= alpha_column_next;
+        alpha_column_clone2 <= alpha_column_next;
+        alpha_column_clone3 <= alpha_column_next;
+        alpha_column_clone4 <= alpha_column_next;
+        alpha_column_clone5 <= alpha_column_next;
+        alpha_column_clone6 <= alpha_column_next;
+        alpha_column_clone7 <= alpha_column_next;
+    end
+
+    assign alpha_term_read[3:0] = term_slice(regressor, alpha_column_clone0, 0);
+    assign alpha_term_read[7:4] = term_slice(regressor, alpha_column_clone1, 1);
+    assign alpha_term_read[11:8] = term_slice(regressor, alpha_column_clone2, 2);
+    assign alpha_term_read[15:12] = term_slice(regressor, alpha_column_clone3, 3);
+    assign alpha_held_read[3:0] = term_slice(regressor, 4'(HALF) + alpha_column_clone4, 0);
+    assign alpha_held_read[7:4] = term_slice(regressor, 4'(HALF) + alpha_column_clone5, 1);
+    assign alpha_held_read[11:8] = term_slice(regressor, 4'(HALF) + alpha_column_clone6, 2);
+    assign alpha_held_read[15:12] = term_slice(regressor, 4'(HALF) + alpha_column_clone7, 3);
+
     always_ff @(posedge clk) begin
         alpha_held_acc <= acc1;
-        alpha_held_term <= term(regressor, 4'(HALF) + alpha_column);
-        if (px_start) begin
-            alpha_column <= '0;
-        end else if (acc0_valid) begin
-            alpha_column <= alpha_column + 4'd1;
-        end
+        alpha_held_term <= $signed(alpha_held_read);
     end
 
     // Leads of a column pair, then the running maximum a cycle later
@@ -575,7 +810,7 @@ module rls_gain #(
     always_ff @(posedge clk) begin
         lead_pair0 <= lead0;
         lead_pair1 <= lead1;
-        if (px_start) begin
+        if (px_start_copy[9]) begin
             lead_max <= -7'sd1;
         end else if (lead_pair_valid) begin
             if (lead_pair0 >= lead_pair1 && lead_pair0 > lead_max) begin
@@ -607,12 +842,22 @@ module rls_gain #(
 
     // y_0 goes in as it leaves the reciprocal, the later ones from the held copy
     assign gain_load = estimate_valid || gain_active;
-    assign gain_y = estimate_valid ? estimate : gain_estimate;
+    assign gain_y[15:0] = estimate_valid_copy[0] ? estimate[15:0] : gain_estimate[15:0];
+    assign gain_y[31:16] = estimate_valid_copy[1] ? estimate[31:16] : gain_estimate[31:16];
     assign gain_u = vector[gain_index];
 
     always_ff @(posedge clk) begin
-        if (estimate_valid) begin
-            gain_estimate <= estimate;
+        if (estimate_valid_copy[2]) begin
+            gain_estimate[7:0] <= estimate[7:0];
+        end
+        if (estimate_valid_copy[3]) begin
+            gain_estimate[15:8] <= estimate[15:8];
+        end
+        if (estimate_valid_copy[4]) begin
+            gain_estimate[23:16] <= estimate[23:16];
+        end
+        if (estimate_valid_copy[5]) begin
+            gain_estimate[31:24] <= estimate[31:24];
         end
     end
 
@@ -679,26 +924,49 @@ module rls_gain #(
     logic signed [33:0] gain_product2;
     logic signed [33:0] gain_product3;
     logic               gain_product_alpha;
+    logic               gain_product_alpha_clone0;
+    logic               gain_product_alpha_clone1;
+    logic               gain_product_alpha_clone2;
+    logic               gain_product_alpha_clone3;
     logic               gain_product_gain;
     logic [3:0]         gain_product_index;
     logic signed [65:0] gain_product;
+    logic [67:0]        gain_rows0;
+    logic [67:0]        gain_rows1;
+    logic [67:0]        gain_rows2;
+    logic [67:0]        gain_rows3;
+
+    // Build the blocks from explicit partial products, so that an operand bit
+    // reaches one gate per row rather than a recoded multiplier's wider fanout
+    assign gain_rows0 = wide_rows(gain_block0_a, gain_block0_b);
+    assign gain_rows1 = wide_rows(gain_block1_a, gain_block1_b);
+    assign gain_rows2 = wide_rows(gain_block2_a, gain_block2_b);
+    assign gain_rows3 = wide_rows(gain_block3_a, gain_block3_b);
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             gain_product_alpha <= 1'b0;
+            gain_product_alpha_clone0 <= 1'b0;
+            gain_product_alpha_clone1 <= 1'b0;
+            gain_product_alpha_clone2 <= 1'b0;
+            gain_product_alpha_clone3 <= 1'b0;
             gain_product_gain <= 1'b0;
         end else begin
             gain_product_alpha <= gain_operand_alpha;
+            gain_product_alpha_clone0 <= gain_operand_alpha;
+            gain_product_alpha_clone1 <= gain_operand_alpha;
+            gain_product_alpha_clone2 <= gain_operand_alpha;
+            gain_product_alpha_clone3 <= gain_operand_alpha;
             gain_product_gain <= gain_operand_gain;
         end
     end
 
     always_ff @(posedge clk) begin
         gain_product_index <= gain_operand_index;
-        gain_product0 <= $signed(gain_block0_a) * $signed(gain_block0_b);
-        gain_product1 <= $signed(gain_block1_a) * $signed(gain_block1_b);
-        gain_product2 <= $signed(gain_block2_a) * $signed(gain_block2_b);
-        gain_product3 <= $signed(gain_block3_a) * $signed(gain_block3_b);
+        gain_product0 <= gain_rows0[67:34] + gain_rows0[33:0] - WIDE_BIAS;
+        gain_product1 <= gain_rows1[67:34] + gain_rows1[33:0] - WIDE_BIAS;
+        gain_product2 <= gain_rows2[67:34] + gain_rows2[33:0] - WIDE_BIAS;
+        gain_product3 <= gain_rows3[67:34] + gain_rows3[33:0] - WIDE_BIAS;
     end
 
     assign gain_product = 66'(gain_product0) + (66'(gain_product1) <<< 16) + (66'(gain_product2) <<< 16) + (66'(gain_product3) <<< 32);
@@ -706,6 +974,7 @@ module rls_gain #(
 
     // Alpha sum, exact
     logic signed [67:0] alpha_sum;
+    logic signed [67:0] alpha_sum_next;
     logic [4:0]         alpha_count;
     logic               alpha_done;
 
@@ -717,13 +986,34 @@ module rls_gain #(
         end
     end
 
+    assign alpha_sum_next = alpha_sum + 68'(gain_product);
+
+    // Clear and load the sum by quarters, each from its own copies
     always_ff @(posedge clk) begin
-        if (px_start) begin
-            alpha_sum <= '0;
+        if (px_start_copy[9]) begin
             alpha_count <= '0;
         end else if (gain_product_alpha) begin
-            alpha_sum <= alpha_sum + 68'(gain_product);
             alpha_count <= alpha_count + 5'd1;
+        end
+        if (px_start_copy[5]) begin
+            alpha_sum[16:0] <= '0;
+        end else if (gain_product_alpha_clone0) begin
+            alpha_sum[16:0] <= alpha_sum_next[16:0];
+        end
+        if (px_start_copy[6]) begin
+            alpha_sum[33:17] <= '0;
+        end else if (gain_product_alpha_clone1) begin
+            alpha_sum[33:17] <= alpha_sum_next[33:17];
+        end
+        if (px_start_copy[7]) begin
+            alpha_sum[50:34] <= '0;
+        end else if (gain_product_alpha_clone2) begin
+            alpha_sum[50:34] <= alpha_sum_next[50:34];
+        end
+        if (px_start_copy[8]) begin
+            alpha_sum[67:51] <= '0;
+        end else if (gain_product_alpha_clone3) begin
+            alpha_sum[67:51] <= alpha_sum_next[67:51];
         end
     end
 
@@ -771,19 +1061,29 @@ module rls_gain #(
         end
     end
 
-    // One copy of the shift per slice of 7 result bits
-    for (genvar k = 0; k < 16; k++) begin : g_alpha_slice
-        localparam int LOW = 7 * k;
-        localparam int WIDTH = (k == 15) ? 5 : 7;
+    // Shift in seven stages, ten result bits to a slice, each slice with its
+    // own copy of the shift
+    logic [109:0] alpha_level [8];
 
+    assign alpha_level[0] = 110'(alpha_sum) << 42;
+
+    for (genvar g = 0; g < 11; g++) begin : g_alpha_slice
         logic [6:0] shift_clone0;
 
         always_ff @(posedge clk) begin
             shift_clone0 <= alpha_shift_next;
         end
 
-        assign alpha_shifted[LOW +: WIDTH] = WIDTH'(((110'(alpha_sum) <<< 42) >>> shift_clone0) >> LOW);
+        for (genvar k = 0; k < 7; k++) begin : g_stage
+            for (genvar i = 10 * g; i < 10 * g + 10; i++) begin : g_bit
+                localparam int SOURCE = (i + 2 ** k > 109) ? 109 : i + 2 ** k;
+
+                assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_level[k][SOURCE] : alpha_level[k][i];
+            end
+        end
     end
+
+    assign alpha_shifted = $signed(alpha_level[7]);
 
     always_comb begin
         if (alpha_shifted > 110'sh100_0000_0000) begin
@@ -905,9 +1205,41 @@ module rls_gain #(
     logic signed [33:0] gain_clipped;
     logic signed [33:0] gain_scaled;
     logic               gain_scaled_valid;
+    logic               gain_scaled_valid_clone0;
+    logic               gain_scaled_valid_clone1;
+    logic               gain_scaled_valid_clone2;
+    logic               gain_scaled_valid_clone3;
+    logic               gain_scaled_valid_clone4;
+    logic               gain_scaled_valid_clone5;
     logic [3:0]         gain_scaled_index;
 
-    assign gain_shifted = (100'(gain_sum) <<< 34) >>> gain_shift;
+    // Shift in seven stages, ten result bits to a group, each group with its
+    // own copy of the shift; the copies trail gain_shift by one cycle, which
+    // the sum is always later than (see gain_shift_current)
+    logic [99:0] gain_level [8];
+
+    assign gain_level[0] = 100'(gain_sum) << 34;
+
+    for (genvar g = 0; g < 10; g++) begin : g_gain_group
+        logic [6:0] shift_clone0;
+
+        always_ff @(posedge clk) begin
+            shift_clone0 <= gain_shift;
+        end
+
+        for (genvar k = 0; k < 7; k++) begin : g_stage
+            for (genvar i = 10 * g; i < 10 * g + 10; i++) begin : g_bit
+                localparam int SOURCE = (i + 2 ** k > 99) ? 99 : i + 2 ** k;
+
+                assign gain_level[k+1][i] = shift_clone0[k] ? gain_level[k][SOURCE] : gain_level[k][i];
+            end
+        end
+
+        gain_shift_current: assert property (@(posedge clk) disable iff (rst_clone1 !== 1'b0)
+            gain_sum_valid |-> shift_clone0 == gain_shift);
+    end
+
+    assign gain_shifted = $signed(gain_level[7]);
 
     always_comb begin
         if (gain_shifted > 100'sh1_0000_0000) begin
@@ -922,8 +1254,20 @@ module rls_gain #(
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             gain_scaled_valid <= 1'b0;
+            gain_scaled_valid_clone0 <= 1'b0;
+            gain_scaled_valid_clone1 <= 1'b0;
+            gain_scaled_valid_clone2 <= 1'b0;
+            gain_scaled_valid_clone3 <= 1'b0;
+            gain_scaled_valid_clone4 <= 1'b0;
+            gain_scaled_valid_clone5 <= 1'b0;
         end else begin
             gain_scaled_valid <= gain_sum_valid;
+            gain_scaled_valid_clone0 <= gain_sum_valid;
+            gain_scaled_valid_clone1 <= gain_sum_valid;
+            gain_scaled_valid_clone2 <= gain_sum_valid;
+            gain_scaled_valid_clone3 <= gain_sum_valid;
+            gain_scaled_valid_clone4 <= gain_sum_valid;
+            gain_scaled_valid_clone5 <= gain_sum_valid;
         end
     end
 
@@ -1013,13 +1357,24 @@ module rls_gain #(
         end
     end
 
+    // Entry data per lane half, each slice selected by its own copy
+    logic [31:0] vector_next_lane0;
+    logic [31:0] vector_next_lane1;
+
+    assign vector_next_lane0[10:0] = gain_scaled_valid_clone0 ? gain_value[10:0] : u0[10:0];
+    assign vector_next_lane0[21:11] = gain_scaled_valid_clone1 ? gain_value[21:11] : u0[21:11];
+    assign vector_next_lane0[31:22] = gain_scaled_valid_clone2 ? gain_value[31:22] : u0[31:22];
+    assign vector_next_lane1[10:0] = gain_scaled_valid_clone3 ? gain_value[10:0] : u1[10:0];
+    assign vector_next_lane1[21:11] = gain_scaled_valid_clone4 ? gain_value[21:11] : u1[21:11];
+    assign vector_next_lane1[31:22] = gain_scaled_valid_clone5 ? gain_value[31:22] : u1[31:22];
+
     for (genvar k = 0; k < N; k++) begin : g_vector
         if (k < HALF) begin : g_lane0
             assign vector_load[k] = (u0_valid && u_index == 4'(k)) || (gain_scaled_valid && gain_scaled_index == 4'(k));
-            assign vector_next[k] = gain_scaled_valid ? gain_value : u0;
+            assign vector_next[k] = vector_next_lane0;
         end else begin : g_lane1
             assign vector_load[k] = (u1_valid && u_index == 4'(k - HALF)) || (gain_scaled_valid && gain_scaled_index == 4'(k));
-            assign vector_next[k] = gain_scaled_valid ? gain_value : u1;
+            assign vector_next[k] = vector_next_lane1;
         end
 
         clock_gate u_vector_gate (

@@ -131,6 +131,12 @@ module rls_lane #(
     // Stage 1: bank read
     logic        stage1_valid;
     logic        stage1_write;
+    logic        stage1_write_clone0;
+    logic        stage1_write_clone1;
+    logic        stage1_write_clone2;
+    logic        stage1_write_clone3;
+    logic        stage1_write_clone4;
+    logic        stage1_write_clone5;
     logic [2:0]  stage1_column;
     logic [3:0]  stage1_row;
     logic        stage1_last_row;
@@ -147,6 +153,12 @@ module rls_lane #(
 
     always_ff @(posedge clk) begin
         stage1_write <= access_write;
+        stage1_write_clone0 <= access_write;
+        stage1_write_clone1 <= access_write;
+        stage1_write_clone2 <= access_write;
+        stage1_write_clone3 <= access_write;
+        stage1_write_clone4 <= access_write;
+        stage1_write_clone5 <= access_write;
         stage1_column <= access_column;
         stage1_row <= access_row;
         stage1_last_row <= access_last_row;
@@ -157,17 +169,25 @@ module rls_lane #(
     // Local copies of the pass settings, steady from px_start on
     logic [4:0] norm_left_clone0;
     logic [4:0] norm_left_clone1;
+    logic [4:0] norm_left_clone2;
+    logic [4:0] norm_left_clone3;
     logic       norm_round_clone0;
     logic       norm_round_clone1;
-    logic       norm_quarter;
+    logic       norm_quarter_clone0;
+    logic       norm_quarter_clone1;
+    logic       norm_quarter_clone2;
     logic       norm_virtual;
 
     always_ff @(posedge clk) begin
         norm_left_clone0 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
         norm_left_clone1 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
+        norm_left_clone2 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
+        norm_left_clone3 <= norm_shift[5] ? 5'd0 : norm_shift[4:0];
         norm_round_clone0 <= norm_shift[5];
         norm_round_clone1 <= norm_shift[5];
-        norm_quarter <= !norm_shift[0];
+        norm_quarter_clone0 <= !norm_shift[0];
+        norm_quarter_clone1 <= !norm_shift[0];
+        norm_quarter_clone2 <= !norm_shift[0];
         norm_virtual <= virtual_page;
     end
 
@@ -181,10 +201,29 @@ module rls_lane #(
     logic               diagonal;
 
     assign stored = $signed(stage1_read);
-    assign halved = norm_quarter ? 33'(stored >>> 1) : 33'(stored);
+    assign halved[10:0] = norm_quarter_clone0 ? stored[11:1] : stored[10:0];
+    assign halved[21:11] = norm_quarter_clone1 ? stored[22:12] : stored[21:11];
+    assign halved[32:22] = norm_quarter_clone2 ? 11'(stored >>> 23) : 11'(stored >>> 22);
     assign rounded = 32'((halved + 33'sd1) >>> 1);
-    assign widened_low = stage1_read[15:0] << norm_left_clone0;
-    assign widened_high = 16'((stage1_read << norm_left_clone1) >> 16);
+    // Shift left in five stages, a byte of the result to each copy of the shift
+    logic [4:0]  norm_left_copy [4];
+    logic [31:0] widened_level [6];
+
+    assign norm_left_copy = '{norm_left_clone0, norm_left_clone1, norm_left_clone2, norm_left_clone3};
+    assign widened_level[0] = stage1_read;
+
+    for (genvar k = 0; k < 5; k++) begin : g_widen_stage
+        for (genvar i = 0; i < 32; i++) begin : g_bit
+            if (i < 2 ** k) begin : g_fill
+                assign widened_level[k+1][i] = norm_left_copy[i / 8][k] ? 1'b0 : widened_level[k][i];
+            end else begin : g_move
+                assign widened_level[k+1][i] = norm_left_copy[i / 8][k] ? widened_level[k][i-2**k] : widened_level[k][i];
+            end
+        end
+    end
+
+    assign widened_low = widened_level[5][15:0];
+    assign widened_high = widened_level[5][31:16];
     assign diagonal = 5'(stage1_row) == 5'(FIRST_COLUMN) + 5'(stage1_column);
 
     always_comb begin
@@ -203,8 +242,16 @@ module rls_lane #(
     logic [31:0]        operand_b;
 
     assign term = $signed(regressor[16*stage1_row +: 16]);
-    assign operand_a = stage1_write ? gain : normalized;
-    assign operand_b = stage1_write ? vector[0][31:0] : 32'(term);
+    // Operand selects by slices, each from its own copy of the write flag
+    logic [31:0] operand_b_read;
+
+    assign operand_b_read = 32'(term);
+    assign operand_a[10:0] = stage1_write_clone0 ? gain[10:0] : normalized[10:0];
+    assign operand_a[21:11] = stage1_write_clone1 ? gain[21:11] : normalized[21:11];
+    assign operand_a[31:22] = stage1_write_clone2 ? gain[31:22] : normalized[31:22];
+    assign operand_b[10:0] = stage1_write_clone3 ? vector[0][10:0] : operand_b_read[10:0];
+    assign operand_b[21:11] = stage1_write_clone4 ? vector[0][21:11] : operand_b_read[21:11];
+    assign operand_b[31:22] = stage1_write_clone5 ? vector[0][31:22] : operand_b_read[31:22];
 
     // Stage 2: normalized element and operand copies, 16-bit slices of a and bytes of b
     logic               stage2_valid;
@@ -341,6 +388,9 @@ module rls_lane #(
     // Stage 4: product of the eight vectors, the biases taken off as one constant
     logic               stage4_valid;
     logic               stage4_write;
+    logic               stage4_write_clone0;
+    logic               stage4_write_clone1;
+    logic               stage4_write_clone2;
     logic               stage4_first_row;
     logic               stage4_last_row;
     logic               stage4_final;
@@ -366,6 +416,9 @@ module rls_lane #(
 
     always_ff @(posedge clk) begin
         stage4_write <= stage3_write;
+        stage4_write_clone0 <= stage3_write;
+        stage4_write_clone1 <= stage3_write;
+        stage4_write_clone2 <= stage3_write;
         stage4_first_row <= stage3_first_row;
         stage4_last_row <= stage3_last_row;
         stage4_final <= stage3_final;
@@ -392,13 +445,14 @@ module rls_lane #(
 
     assign negate = stage4_write && write_negate;
 
-    always_comb begin
-        if (stage4_write) begin
-            addend = (64'(stage4_matrix) <<< 28) + 64'sh0800_0000;
-        end else begin
-            addend = stage4_first_row ? 64'sd0 : stage5_sum;
-        end
-    end
+    logic signed [63:0] addend_write;
+    logic signed [63:0] addend_read;
+
+    assign addend_write = (64'(stage4_matrix) <<< 28) + 64'sh0800_0000;
+    assign addend_read = stage4_first_row ? 64'sd0 : stage5_sum;
+    assign addend[31:0] = stage4_write_clone0 ? addend_write[31:0] : addend_read[31:0];
+    assign addend[47:32] = stage4_write_clone1 ? addend_write[47:32] : addend_read[47:32];
+    assign addend[63:48] = stage4_write_clone2 ? addend_write[63:48] : addend_read[63:48];
 
     assign sum = (stage4_product ^ {64{negate}}) + addend;
     assign scaled = sum[63:28];

@@ -8,6 +8,7 @@ module rls_reciprocal (
     input  logic [40:0] pivot,
 
     output logic        valid,
+    output logic [5:0]  valid_copy,
     output logic [31:0] estimate,
     output logic [5:0]  pivot_lead,
 
@@ -36,6 +37,65 @@ module rls_reciprocal (
     end
 
     assign valid = phase[8];
+
+    // Copies of the first phase, one per half-word of the operand selects
+    // and held operands, and copies of the result flag for the gain unit
+    logic phase_first_clone0;
+    logic phase_first_clone1;
+    logic phase_first_clone2;
+    logic phase_first_clone3;
+    logic phase_first_clone4;
+    logic phase_first_clone5;
+    logic phase_first_clone6;
+    logic phase_first_clone7;
+    logic phase_first_clone8;
+    logic phase_first_clone9;
+    logic valid_clone0;
+    logic valid_clone1;
+    logic valid_clone2;
+    logic valid_clone3;
+    logic valid_clone4;
+    logic valid_clone5;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            phase_first_clone0 <= 1'b0;
+            phase_first_clone1 <= 1'b0;
+            phase_first_clone2 <= 1'b0;
+            phase_first_clone3 <= 1'b0;
+            phase_first_clone4 <= 1'b0;
+            phase_first_clone5 <= 1'b0;
+            phase_first_clone6 <= 1'b0;
+            phase_first_clone7 <= 1'b0;
+            phase_first_clone8 <= 1'b0;
+            phase_first_clone9 <= 1'b0;
+            valid_clone0 <= 1'b0;
+            valid_clone1 <= 1'b0;
+            valid_clone2 <= 1'b0;
+            valid_clone3 <= 1'b0;
+            valid_clone4 <= 1'b0;
+            valid_clone5 <= 1'b0;
+        end else begin
+            phase_first_clone0 <= start;
+            phase_first_clone1 <= start;
+            phase_first_clone2 <= start;
+            phase_first_clone3 <= start;
+            phase_first_clone4 <= start;
+            phase_first_clone5 <= start;
+            phase_first_clone6 <= start;
+            phase_first_clone7 <= start;
+            phase_first_clone8 <= start;
+            phase_first_clone9 <= start;
+            valid_clone0 <= phase[7];
+            valid_clone1 <= phase[7];
+            valid_clone2 <= phase[7];
+            valid_clone3 <= phase[7];
+            valid_clone4 <= phase[7];
+            valid_clone5 <= phase[7];
+        end
+    end
+
+    assign valid_copy = {valid_clone5, valid_clone4, valid_clone3, valid_clone2, valid_clone1, valid_clone0};
 
     // Lead of the pivot, 22 to 39 once past the floor
     logic [5:0]  lead;
@@ -162,24 +222,60 @@ module rls_reciprocal (
     assign multiply = phase[0] || phase[2] || phase[4] || phase[6];
 
     always_comb begin
-        if (phase[0]) begin
-            multiply_a = mantissa;
-            multiply_b = seed;
+        if (phase_first_clone0) begin
+            multiply_a[15:0] = mantissa[15:0];
         end else if (phase[4]) begin
-            multiply_a = stage2_mantissa;
-            multiply_b = refined;
+            multiply_a[15:0] = stage2_mantissa[15:0];
         end else begin
-            multiply_a = stage2_estimate;
-            multiply_b = correction;
+            multiply_a[15:0] = stage2_estimate[15:0];
+        end
+        if (phase_first_clone1) begin
+            multiply_a[31:16] = mantissa[31:16];
+        end else if (phase[4]) begin
+            multiply_a[31:16] = stage2_mantissa[31:16];
+        end else begin
+            multiply_a[31:16] = stage2_estimate[31:16];
+        end
+        if (phase_first_clone2) begin
+            multiply_b[15:0] = seed[15:0];
+        end else if (phase[4]) begin
+            multiply_b[15:0] = refined[15:0];
+        end else begin
+            multiply_b[15:0] = correction[15:0];
+        end
+        if (phase_first_clone3) begin
+            multiply_b[31:16] = seed[31:16];
+        end else if (phase[4]) begin
+            multiply_b[31:16] = refined[31:16];
+        end else begin
+            multiply_b[31:16] = correction[31:16];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (phase[0]) begin
-            stage2_mantissa <= mantissa;
-            stage2_estimate <= seed;
+        if (phase_first_clone4) begin
+            stage2_mantissa[10:0] <= mantissa[10:0];
+        end
+        if (phase_first_clone5) begin
+            stage2_mantissa[21:11] <= mantissa[21:11];
+        end
+        if (phase_first_clone6) begin
+            stage2_mantissa[31:22] <= mantissa[31:22];
+        end
+        if (phase_first_clone7) begin
+            stage2_estimate[10:0] <= seed[10:0];
         end else if (phase[4]) begin
-            stage2_estimate <= refined;
+            stage2_estimate[10:0] <= refined[10:0];
+        end
+        if (phase_first_clone8) begin
+            stage2_estimate[21:11] <= seed[21:11];
+        end else if (phase[4]) begin
+            stage2_estimate[21:11] <= refined[21:11];
+        end
+        if (phase_first_clone9) begin
+            stage2_estimate[31:22] <= seed[31:22];
+        end else if (phase[4]) begin
+            stage2_estimate[31:22] <= refined[31:22];
         end
     end
 

@@ -20,6 +20,7 @@ module rls_sequencer #(
     input  logic [15:0]              step_c_q,
 
     output logic                     px_start,
+    output logic [9:0]               px_start_copy,
     output logic                     page,
     output logic                     virtual_page,
     output logic                     downdate,
@@ -287,6 +288,48 @@ module rls_sequencer #(
     logic desired_clone3;
 
     assign downdate_load = (phase == IDLE && step_start) || handover_start;
+
+    // Copies of the pass start for the gain unit's clears; px_start rises
+    // exactly on a downdate load
+    logic px_start_clone0;
+    logic px_start_clone1;
+    logic px_start_clone2;
+    logic px_start_clone3;
+    logic px_start_clone4;
+    logic px_start_clone5;
+    logic px_start_clone6;
+    logic px_start_clone7;
+    logic px_start_clone8;
+    logic px_start_clone9;
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            px_start_clone0 <= 1'b0;
+            px_start_clone1 <= 1'b0;
+            px_start_clone2 <= 1'b0;
+            px_start_clone3 <= 1'b0;
+            px_start_clone4 <= 1'b0;
+            px_start_clone5 <= 1'b0;
+            px_start_clone6 <= 1'b0;
+            px_start_clone7 <= 1'b0;
+            px_start_clone8 <= 1'b0;
+            px_start_clone9 <= 1'b0;
+        end else begin
+            px_start_clone0 <= downdate_load;
+            px_start_clone1 <= downdate_load;
+            px_start_clone2 <= downdate_load;
+            px_start_clone3 <= downdate_load;
+            px_start_clone4 <= downdate_load;
+            px_start_clone5 <= downdate_load;
+            px_start_clone6 <= downdate_load;
+            px_start_clone7 <= downdate_load;
+            px_start_clone8 <= downdate_load;
+            px_start_clone9 <= downdate_load;
+        end
+    end
+
+    assign px_start_copy = {px_start_clone9, px_start_clone8, px_start_clone7, px_start_clone6, px_start_clone5,
+                            px_start_clone4, px_start_clone3, px_start_clone2, px_start_clone1, px_start_clone0};
 
     always_ff @(posedge clk) begin
         if (downdate_load) begin
@@ -573,6 +616,9 @@ module rls_sequencer #(
 
     step_carry_current: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         step_finished |-> low_full == (step_count[15:0] == 16'hFFFF));
+
+    px_start_copies_equal: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        px_start_clone0 == px_start);
 
     restart_after_kernel: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         restart_now |-> !step_busy && !busy_last);
