@@ -60,3 +60,7 @@ SIM_TOOL := poppy
 simulate = $(SIM_TOOL) sim +define+FUNCTIONAL -f $(1) --top $(2) --threads 4 --cache $(dir $(3))sim_cache $(4) > $(3) 2>&1
 # Gate level, with the cells' specify blocks off
 simulate_netlist = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify -f $(1) --top $(2) --threads 4 --cache $(dir $(3))sim_cache $(4) > $(3) 2>&1
+
+# Tree builder's own options: bound the skew, which it otherwise spends on data paths
+CTS_TOOL_OPTIONS := -max_skew 0.25
+export CTS_TOOL_OPTIONS
