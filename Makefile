@@ -15,7 +15,7 @@ FLOW_DIR := build/flow
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.PHONY: signoff function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
 all: place
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
@@ -70,6 +70,8 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@STAGE_INPUT=$(STAGE_INPUT_$(1)) STAGE_OUTPUT=$$@ STAGE_NAME=$(1) $$(call run_layout,$(STAGE_SCRIPT_$(1)),$(FLOW_DIR)/$(1).log)
 endef
 $(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
+
+include flow/back.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place_detail.odb
@@ -134,3 +136,18 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.log
 
 FORCE:
+
+# Whole sign-off: every result from the RTL to the GDS and the views, the
+# sign-off command, and the project's own checks on the routed layout. Both
+# always run to the end, and the target fails unless both pass.
+SIGNOFF_DIR := build/signoff/im2c
+SIGNOFF_LOG := build/signoff/im2c.log
+ROUTED_CHECKS := CHECK_DB=$(FLOW_DIR)/12_finish.odb CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).slow.spef
+signoff: back
+	-$(MAKE) checks $(ROUTED_CHECKS)
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_LOG)
+	@echo "sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_LOG) | tail -1)"
+	@echo "own checks:"
+	@cat $(CHECKS_DIR)/verdicts.txt
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt

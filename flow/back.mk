@@ -1,7 +1,5 @@
 # Layout after placement
 
-include Makefile
-
 # Clock tree
 MACRO_CLOCK_LEAD := 0.7
 MACRO_TAP_REACH := 700
@@ -28,8 +26,8 @@ export MACRO_CLOCK_LEAD MACRO_TAP_REACH SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN
 export RCX_RULES ECO_ROUNDS FILL_CELLS
 
-.PHONY: cts route finish gds views back
-back: gds views
+.PHONY: cts route finish gds views image back
+back: gds views image
 
 # Layout stages after placement
 # Timing repair reads the shift constraints as well, for hold on the chains.
@@ -97,3 +95,9 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/12_finish.odb $(VIEW_SDC) flow/views.tcl
 	@touch $@
 views: $(VIEW_DIR)/layout.done $(VIEW_DIR)/slow.done $(VIEW_DIR)/fast.done
 	@ls $(VIEW_DIR)
+
+# Picture of the routed layout
+ROUTED_PNG := $(FLOW_DIR)/routed.png
+$(ROUTED_PNG): $(FINAL_DEF) flow/image.tcl
+	@IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_routed.log)
+image: $(ROUTED_PNG)

@@ -4,8 +4,8 @@ source flow/open.tcl
 
 # Build both trees
 # Leaves take at most eight sinks, the fanout limit of the library. The
-# skew bound keeps the builder from spending skew on data paths, so that
-# the port budgets, which count from the mean arrival, hold at every register.
+# builder's own options come with the tool settings and must bound the skew,
+# because the port budgets count from the mean arrival at the registers.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     {*}$::env(CTS_TOOL_OPTIONS)
@@ -47,6 +47,7 @@ set lead $::env(MACRO_CLOCK_LEAD)
 set ::clock_tree_built 1
 set leaf_mean [mean_clock_arrival clk_dsp]
 set tap_master [$db findMaster sg13g2_buf_8]
+set taps {}
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
     set tap [odb::dbInst_create $block $tap_master $name]
     $tap setLocation $pin_x $tap_y
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block $name]
+    set tap_net [odb::dbNet_create $block "clk_macro_[string map {. _} [$inst getName]]"]
     $tap_net setSigType CLOCK
     [$tap findITerm X] connect $tap_net
     foreach iterm $pins {
@@ -96,6 +97,9 @@ foreach inst [$block getInsts] {
             lappend ranked [list $arrival $net]
         }
     }
+    if {![llength $ranked]} {
+        error "no net of the clk_dsp tree within $::env(MACRO_TAP_REACH) um of [$inst getName]"
+    }
     set best {}
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
         set net [lindex $candidate 1]
@@ -110,8 +114,8 @@ foreach inst [$block getInsts] {
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect [lindex $best 1]
     set_dont_touch $name
-    puts [format "memory %s tapped from %s, %.2f ns ahead of the register mean" \
-        [$inst getName] [[lindex $best 1] getName] [lindex $best 0]]
+    lappend taps $inst [lindex $pins 0]
+    puts "memory [$inst getName] tapped from [[lindex $best 1] getName]"
 }
 
 # Legalize the new cells
@@ -119,12 +123,16 @@ detailed_placement
 check_placement -verbose
 
 # Read the budgets again against the built tree
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# Report the trees
+# Report the trees and the memories' lead
 estimate_parasitics -placement
+set leaf_mean [mean_clock_arrival clk_dsp]
+foreach {inst iterm} $taps {
+    puts [format "memory %s clocked %.2f ns ahead of the register mean of %.2f ns" [$inst getName] \
+        [expr {$leaf_mean - [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]}] $leaf_mean]
+}
 report_clock_latency
 report_clock_skew
 report_worst_slack -max

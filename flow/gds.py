@@ -1,6 +1,4 @@
 # Layout stream
-#
-# Run as: klayout -zz -r flow/gds.py -rd def=DEF -rd out=GDS -rd map=MAP -rd lefs="..." -rd cells="..."
 
 import sys
 

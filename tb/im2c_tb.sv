@@ -824,8 +824,10 @@ module im2c_tb;
             end
         end
 
-        // Match each departing frame to the next expectation
-        if (ring_out_frame === 1'b1) begin
+        // Match each departing frame to the next expectation, once the start
+        // reset has acted: a netlist from a random start may show any value
+        // before that
+        if (cycle >= 5 && ring_out_frame === 1'b1) begin
             if (!departing || depart_position == 6) begin
                 departing = 1'b1;
                 depart_position = 0;
