@@ -29,6 +29,9 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 
 # Floorplan
 CORE_UTILIZATION := 53
+# Core outline fixed at RTL freeze; empty sizes it from the utilization
+CORE_WIDTH :=
+CORE_HEIGHT :=
 CORE_ASPECT := 1.6
 CORE_MARGIN := 10
 MACRO_HALO := 20

@@ -42,14 +42,14 @@ module dsp_front #(
     input  logic [23:0]             kern_wr_q,
 
     input  logic                    reg_kern_wr_en,
-    input  logic                    reg_kern_sel_q,
+    input  logic [3:0]              reg_kern_sel_q,
     input  logic [4:0]              reg_kern_index,
     input  logic [23:0]             reg_kern_wdata,
     output logic [23:0]             reg_kern_rdata
 );
 
-    localparam int RESET_CLONES = 30;
-    localparam int RESET_SPLIT = 15;
+    localparam int RESET_CLONES = 32;
+    localparam int RESET_SPLIT = 16;
 
     // Registered reset tree, two levels
     logic [1:0]              reset_first_clone;
@@ -86,7 +86,7 @@ module dsp_front #(
         .NUM_TERMS(NUM_TERMS)
     ) u_products (
         .clk            (clk),
-        .rst            (reset_clone[4:0]),
+        .rst            ({reset_clone[31:30], reset_clone[4:0]}),
         .test_en        (test_en),
         .tx_i           (tx_i),
         .tx_q           (tx_q),

@@ -85,7 +85,7 @@ module im2c #(
 
     // Shadow kernel, register port
     logic        reg_kern_wr_en;
-    logic        reg_kern_sel_q;
+    logic [3:0]  reg_kern_sel_q;
     logic [4:0]  reg_kern_index;
     logic [23:0] reg_kern_wdata;
     logic [23:0] reg_kern_rdata;

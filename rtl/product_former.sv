@@ -4,7 +4,7 @@ module product_former #(
     parameter int NUM_TERMS = 16
 ) (
     input  logic             clk,
-    input  logic [4:0]       rst,
+    input  logic [6:0]       rst,
     input  logic             test_en,
     input  logic [11:0]      tx_i,
     input  logic [11:0]      tx_q,
@@ -62,9 +62,17 @@ module product_former #(
 
     always_ff @(posedge lag_clk) begin
         if (rst[0]) begin
-            lag_i[1:0] <= '0;
+            lag_i[0] <= '0;
         end else begin
-            lag_i[1:0] <= {lag_i[0], capture_i};
+            lag_i[0] <= capture_i;
+        end
+    end
+
+    always_ff @(posedge lag_clk) begin
+        if (rst[5]) begin
+            lag_i[1] <= '0;
+        end else begin
+            lag_i[1] <= lag_i[0];
         end
     end
 
@@ -78,9 +86,17 @@ module product_former #(
 
     always_ff @(posedge lag_clk) begin
         if (rst[2]) begin
-            lag_q[1:0] <= '0;
+            lag_q[0] <= '0;
         end else begin
-            lag_q[1:0] <= {lag_q[0], capture_q};
+            lag_q[0] <= capture_q;
+        end
+    end
+
+    always_ff @(posedge lag_clk) begin
+        if (rst[6]) begin
+            lag_q[1] <= '0;
+        end else begin
+            lag_q[1] <= lag_q[0];
         end
     end
 

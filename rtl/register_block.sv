@@ -38,7 +38,7 @@ module register_block #(
     output logic [15:0] reinit_interval,
 
     output logic        reg_kern_wr_en,
-    output logic        reg_kern_sel_q,
+    output logic [3:0]  reg_kern_sel_q,
     output logic [4:0]  reg_kern_index,
     output logic [23:0] reg_kern_wdata,
     input  logic [23:0] reg_kern_rdata
@@ -144,19 +144,27 @@ module register_block #(
     logic        acc_write;
     logic [7:0]  acc_addr;
     logic [23:0] acc_wdata;
-    logic [5:0]  kern_addr;
+    logic [4:0]  kern_addr;
+    logic        kern_sel_q_clone0;
+    logic        kern_sel_q_clone1;
+    logic        kern_sel_q_clone2;
+    logic        kern_sel_q_clone3;
 
     always_ff @(posedge clk) begin
         if (req_event) begin
             acc_write <= req_write;
             acc_addr  <= req_addr;
             acc_wdata <= req_wdata[23:0];
-            kern_addr <= req_addr[5:0];
+            kern_addr <= req_addr[4:0];
+            kern_sel_q_clone0 <= req_addr[5];
+            kern_sel_q_clone1 <= req_addr[5];
+            kern_sel_q_clone2 <= req_addr[5];
+            kern_sel_q_clone3 <= req_addr[5];
         end
     end
 
-    assign reg_kern_index = kern_addr[4:0];
-    assign reg_kern_sel_q = kern_addr[5];
+    assign reg_kern_index = kern_addr;
+    assign reg_kern_sel_q = {kern_sel_q_clone3, kern_sel_q_clone2, kern_sel_q_clone1, kern_sel_q_clone0};
     assign reg_kern_wdata = acc_wdata;
 
     // Access steps: capture, decode, perform

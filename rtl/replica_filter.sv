@@ -43,7 +43,7 @@ module replica_filter #(
     input  logic [23:0]           kern_wr_q,
 
     input  logic                  reg_kern_wr_en,
-    input  logic                  reg_kern_sel_q,
+    input  logic [3:0]            reg_kern_sel_q,
     input  logic [4:0]            reg_kern_index,
     input  logic [23:0]           reg_kern_wdata,
     output logic [23:0]           reg_kern_rdata
@@ -253,14 +253,14 @@ module replica_filter #(
 
         clock_gate u_shadow_i_gate (
             .clk      (clk),
-            .enable   (solver_hit | (ring_hit & ~reg_kern_sel_q) | rst[2]),
+            .enable   (solver_hit | (ring_hit & ~reg_kern_sel_q[0]) | rst[2]),
             .test_en  (test_en),
             .gated_clk(weight_i_clk)
         );
 
         clock_gate u_shadow_q_gate (
             .clk      (clk),
-            .enable   (solver_hit | (ring_hit & reg_kern_sel_q) | rst[3]),
+            .enable   (solver_hit | (ring_hit & reg_kern_sel_q[1]) | rst[3]),
             .test_en  (test_en),
             .gated_clk(weight_q_clk)
         );
@@ -280,21 +280,29 @@ module replica_filter #(
     // Shadow read ports
     logic [23:0] solver_read_i;
     logic [23:0] solver_read_q;
+    logic [23:0] ring_read_i;
+    logic [23:0] ring_read_q;
 
     always_comb begin
         solver_read_i  = '0;
         solver_read_q  = '0;
-        reg_kern_rdata = '0;
+        ring_read_i    = '0;
+        ring_read_q    = '0;
         for (int k = 0; k < N; k++) begin
             if (kern_rd_index == 5'(k)) begin
                 solver_read_i = solver_read_i | shadow_i[k];
                 solver_read_q = solver_read_q | shadow_q[k];
             end
             if (reg_kern_index == 5'(k)) begin
-                reg_kern_rdata = reg_kern_rdata | (reg_kern_sel_q ? shadow_q[k] : shadow_i[k]);
+                ring_read_i = ring_read_i | shadow_i[k];
+                ring_read_q = ring_read_q | shadow_q[k];
             end
         end
     end
+
+    // Select I or Q once, each half of the word from its own copy of the select
+    assign reg_kern_rdata[11:0] = reg_kern_sel_q[2] ? ring_read_q[11:0] : ring_read_i[11:0];
+    assign reg_kern_rdata[23:12] = reg_kern_sel_q[3] ? ring_read_q[23:12] : ring_read_i[23:12];
 
     always_ff @(posedge clk) begin
         kern_rd_i <= solver_read_i;

@@ -85,11 +85,14 @@ module rls_core #(
     logic [31:0]             gain_clone0;
     logic [31:0]             gain_clone1;
     logic                    u_start;
-    logic signed [5:0]       u_shift;
+    logic signed [5:0]       u_shift_clone0;
+    logic signed [5:0]       u_shift_clone1;
     logic                    acc0_valid;
     logic                    acc1_valid;
     logic [48:0]             acc0;
     logic [48:0]             acc1;
+    logic [2:0]              acc0_sign;
+    logic [2:0]              acc1_sign;
     logic                    u0_valid;
     logic                    u1_valid;
     logic [31:0]             u0;
@@ -185,9 +188,10 @@ module rls_core #(
         .regressor   (regressor),
         .gain        (gain_clone0),
         .u_start     (u_start),
-        .u_shift     (u_shift),
+        .u_shift     (u_shift_clone0),
         .acc_valid   (acc0_valid),
         .acc         (acc0),
+        .acc_sign    (acc0_sign),
         .u_valid     (u0_valid),
         .u           (u0),
         .write_ending(lane0_write_ending),
@@ -217,9 +221,10 @@ module rls_core #(
         .regressor   (regressor),
         .gain        (gain_clone1),
         .u_start     (u_start),
-        .u_shift     (u_shift),
+        .u_shift     (u_shift_clone1),
         .acc_valid   (acc1_valid),
         .acc         (acc1),
+        .acc_sign    (acc1_sign),
         .u_valid     (u1_valid),
         .u           (u1),
         .write_ending(lane1_write_ending),
@@ -264,10 +269,13 @@ module rls_core #(
         .desired_q     (desired_q),
         .acc0_valid    (acc0_valid),
         .acc0          (acc0),
+        .acc0_sign     (acc0_sign),
         .acc1_valid    (acc1_valid),
         .acc1          (acc1),
+        .acc1_sign     (acc1_sign),
         .u_start       (u_start),
-        .u_shift       (u_shift),
+        .u_shift_clone0(u_shift_clone0),
+        .u_shift_clone1(u_shift_clone1),
         .u0_valid      (u0_valid),
         .u0            (u0),
         .u1_valid      (u1_valid),

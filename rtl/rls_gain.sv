@@ -16,10 +16,13 @@ module rls_gain #(
 
     input  logic                     acc0_valid,
     input  logic [48:0]              acc0,
+    input  logic [2:0]               acc0_sign,
     input  logic                     acc1_valid,
     input  logic [48:0]              acc1,
+    input  logic [2:0]               acc1_sign,
     output logic                     u_start,
-    output logic signed [5:0]        u_shift,
+    output logic signed [5:0]        u_shift_clone0,
+    output logic signed [5:0]        u_shift_clone1,
     input  logic                     u0_valid,
     input  logic [31:0]              u0,
     input  logic                     u1_valid,
@@ -53,11 +56,13 @@ module rls_gain #(
     localparam int N = NUM_TERMS;
     localparam int HALF = (N + 1) / 2;
 
-    // Lead of a 49-bit accumulator
-    function automatic logic signed [6:0] lead49(input logic [48:0] value);
+    // Lead of a 49-bit accumulator, given its low 48 bits and three copies of its sign
+    function automatic logic signed [6:0] lead49(input logic [47:0] value, input logic [2:0] sign);
         logic [47:0] differs;
         lead49 = -7'sd1;
-        differs = value[47:0] ^ {48{value[48]}};
+        differs[15:0] = value[15:0] ^ {16{sign[0]}};
+        differs[31:16] = value[31:16] ^ {16{sign[1]}};
+        differs[47:32] = value[47:32] ^ {16{sign[2]}};
         for (int k = 0; k < 48; k++) begin
             if (differs[k]) begin
                 lead49 = 7'(k);
@@ -115,7 +120,8 @@ module rls_gain #(
         compress = {x ^ y ^ z, majority, 1'b0};
     endfunction
 
-    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b);
+    // The sign row takes its upper half from a second copy of b[8]
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b, input logic b_top_copy);
         logic [25:0] row [9];
         logic [51:0] level1 [3];
         logic [51:0] level2 [2];
@@ -123,7 +129,7 @@ module rls_gain #(
         for (int j = 0; j < 8; j++) begin
             row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
         end
-        row[8] = 26'({a[16] & b[8], ~(a[15:0] & {16{b[8]}})}) << 8;
+        row[8] = 26'({a[16] & b_top_copy, ~(a[15:8] & {8{b_top_copy}}), ~(a[7:0] & {8{b[8]}})}) << 8;
         for (int k = 0; k < 3; k++) begin
             level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
         end
@@ -140,12 +146,12 @@ module rls_gain #(
         compress34 = {x ^ y ^ z, majority, 1'b0};
     endfunction
 
-    function automatic logic [67:0] wide_rows(input logic [16:0] a, input logic [16:0] b);
+    function automatic logic [67:0] wide_rows(input logic [16:0] a, input logic [16:0] b, input logic b_top_copy);
         logic [51:0] low;
         logic [51:0] high;
         logic [67:0] level1;
-        low = block_rows(a, {1'b0, b[7:0]});
-        high = block_rows(a, b[16:8]);
+        low = block_rows(a, {1'b0, b[7:0]}, 1'b0);
+        high = block_rows(a, b[16:8], b_top_copy);
         level1 = compress34(34'(low[51:26]), 34'(low[25:0]), {high[51:26], 8'd0});
         wide_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
     endfunction
@@ -291,8 +297,10 @@ module rls_gain #(
     logic [16:0]        error_block3_a;
     logic [16:0]        error_block0_b;
     logic [8:0]         error_block1_b;
+    logic               error_block1_sign_clone0;
     logic [16:0]        error_block2_b;
     logic [8:0]         error_block3_b;
+    logic               error_block3_sign_clone0;
     logic               error_operand_valid;
     logic               error_operand_weight;
     logic               error_operand_second;
@@ -384,8 +392,10 @@ module rls_gain #(
         end
         if (weight_active_clone6) begin
             error_block1_b[8:0] <= error_block1_b_weight[8:0];
+            error_block1_sign_clone0 <= error_block1_b_weight[8];
         end else begin
             error_block1_b[8:0] <= error_block1_b_error[8:0];
+            error_block1_sign_clone0 <= error_block1_b_error[8];
         end
         if (weight_active_clone7) begin
             error_block2_a[10:0] <= error_block2_a_weight[10:0];
@@ -419,8 +429,10 @@ module rls_gain #(
         end
         if (weight_active_clone13) begin
             error_block3_b[8:0] <= error_block3_b_weight[8:0];
+            error_block3_sign_clone0 <= error_block3_b_weight[8];
         end else begin
             error_block3_b[8:0] <= error_block3_b_error[8:0];
+            error_block3_sign_clone0 <= error_block3_b_error[8];
         end
     end
 
@@ -450,10 +462,10 @@ module rls_gain #(
         error_partial_weight <= error_operand_weight;
         error_partial_second <= error_operand_second;
         error_partial_index <= error_operand_index;
-        {error_sum0, error_carry0} <= wide_rows(error_block0_a, error_block0_b);
-        {error_sum1, error_carry1} <= block_rows(error_block1_a, error_block1_b);
-        {error_sum2, error_carry2} <= wide_rows(error_block2_a, error_block2_b);
-        {error_sum3, error_carry3} <= block_rows(error_block3_a, error_block3_b);
+        {error_sum0, error_carry0} <= wide_rows(error_block0_a, error_block0_b, error_block0_b[16]);
+        {error_sum1, error_carry1} <= block_rows(error_block1_a, error_block1_b, error_block1_sign_clone0);
+        {error_sum2, error_carry2} <= wide_rows(error_block2_a, error_block2_b, error_block2_b[16]);
+        {error_sum3, error_carry3} <= block_rows(error_block3_a, error_block3_b, error_block3_sign_clone0);
     end
 
     logic signed [33:0] error_product0;
@@ -603,6 +615,7 @@ module rls_gain #(
     logic               weight_sum_valid;
     logic               weight_sum_second;
     logic [3:0]         weight_sum_index;
+    logic signed [5:0]  u_shift;
     logic [5:0]         weight_shift;
 
     assign weight_shift = 6'(u_shift + 6'sd29);
@@ -631,7 +644,36 @@ module rls_gain #(
     logic               weight_scaled_second;
     logic [3:0]         weight_scaled_index;
 
-    assign weight_shifted = (73'(weight_sum) <<< 15) >>> weight_shift;
+    // Shift in six stages, ten result bits to a group, each group with its
+    // own copy of the shift; the copies trail u_shift by one cycle, which the
+    // sum is always later than (see weight_shift_current)
+    logic [72:0] weight_level [7];
+
+    assign weight_level[0] = 73'(weight_sum) << 15;
+
+    for (genvar g = 0; g < 8; g++) begin : g_weight_group
+        logic [5:0] shift_clone0;
+
+        always_ff @(posedge clk) begin
+            shift_clone0 <= weight_shift;
+        end
+
+        for (genvar k = 0; k < 6; k++) begin : g_stage
+            for (genvar j = 0; j < 10; j++) begin : g_bit
+                localparam int POSITION = 10 * g + j;
+                localparam int SOURCE = (POSITION + 2 ** k > 72) ? 72 : POSITION + 2 ** k;
+
+                if (POSITION < 73) begin : g_used
+                    assign weight_level[k+1][POSITION] = shift_clone0[k] ? weight_level[k][SOURCE] : weight_level[k][POSITION];
+                end
+            end
+        end
+
+        weight_shift_current: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+            weight_sum_valid |-> shift_clone0 == weight_shift);
+    end
+
+    assign weight_shifted = $signed(weight_level[6]);
 
     // Clip to a width that still rounds to the same saturated result
     always_comb begin
@@ -750,8 +792,8 @@ module rls_gain #(
 
     assign alpha_acc = acc0_valid ? acc0 : alpha_held_acc;
     assign alpha_term = acc0_valid ? $signed(alpha_term_read) : alpha_held_term;
-    assign lead0 = acc0_valid ? lead49(acc0) : -7'sd1;
-    assign lead1 = acc1_valid ? lead49(acc1) : -7'sd1;
+    assign lead0 = acc0_valid ? lead49(acc0[47:0], acc0_sign) : -7'sd1;
+    assign lead1 = acc1_valid ? lead49(acc1[47:0], acc1_sign) : -7'sd1;
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
@@ -832,10 +874,12 @@ module rls_gain #(
     logic [16:0] gain_block1_a;
     logic [16:0] gain_block2_a;
     logic [16:0] gain_block3_a;
-    logic [16:0] gain_block0_b;
+    logic [15:0] gain_block0_b;
     logic [16:0] gain_block1_b;
-    logic [16:0] gain_block2_b;
+    logic        gain_block1_sign_clone0;
+    logic [15:0] gain_block2_b;
     logic [16:0] gain_block3_b;
+    logic        gain_block3_sign_clone0;
     logic        gain_operand_alpha;
     logic        gain_operand_gain;
     logic [3:0]  gain_operand_index;
@@ -893,28 +937,34 @@ module rls_gain #(
             gain_block1_a <= {1'b0, gain_y[15:0]};
             gain_block2_a <= {1'b0, gain_y[31:16]};
             gain_block3_a <= {1'b0, gain_y[31:16]};
-            gain_block0_b <= {1'b0, gain_u[15:0]};
+            gain_block0_b <= gain_u[15:0];
             gain_block1_b <= {gain_u[31], gain_u[31:16]};
-            gain_block2_b <= {1'b0, gain_u[15:0]};
+            gain_block1_sign_clone0 <= gain_u[31];
+            gain_block2_b <= gain_u[15:0];
             gain_block3_b <= {gain_u[31], gain_u[31:16]};
+            gain_block3_sign_clone0 <= gain_u[31];
         end else if (multiply) begin
             gain_block0_a <= {1'b0, multiply_a[15:0]};
             gain_block1_a <= {1'b0, multiply_a[15:0]};
             gain_block2_a <= {1'b0, multiply_a[31:16]};
             gain_block3_a <= {1'b0, multiply_a[31:16]};
-            gain_block0_b <= {1'b0, multiply_b[15:0]};
+            gain_block0_b <= multiply_b[15:0];
             gain_block1_b <= {1'b0, multiply_b[31:16]};
-            gain_block2_b <= {1'b0, multiply_b[15:0]};
+            gain_block1_sign_clone0 <= 1'b0;
+            gain_block2_b <= multiply_b[15:0];
             gain_block3_b <= {1'b0, multiply_b[31:16]};
+            gain_block3_sign_clone0 <= 1'b0;
         end else begin
             gain_block0_a <= 17'(alpha_term);
             gain_block1_a <= 17'(alpha_term);
             gain_block2_a <= '0;
             gain_block3_a <= 17'(alpha_term);
-            gain_block0_b <= {1'b0, alpha_acc[15:0]};
+            gain_block0_b <= alpha_acc[15:0];
             gain_block1_b <= {1'b0, alpha_acc[31:16]};
+            gain_block1_sign_clone0 <= 1'b0;
             gain_block2_b <= '0;
             gain_block3_b <= alpha_acc[48:32];
+            gain_block3_sign_clone0 <= alpha_acc[48];
         end
     end
 
@@ -928,6 +978,8 @@ module rls_gain #(
     logic               gain_product_alpha_clone1;
     logic               gain_product_alpha_clone2;
     logic               gain_product_alpha_clone3;
+    logic               gain_product_alpha_clone4;
+    logic               gain_product_alpha_clone5;
     logic               gain_product_gain;
     logic [3:0]         gain_product_index;
     logic signed [65:0] gain_product;
@@ -938,10 +990,11 @@ module rls_gain #(
 
     // Build the blocks from explicit partial products, so that an operand bit
     // reaches one gate per row rather than a recoded multiplier's wider fanout
-    assign gain_rows0 = wide_rows(gain_block0_a, gain_block0_b);
-    assign gain_rows1 = wide_rows(gain_block1_a, gain_block1_b);
-    assign gain_rows2 = wide_rows(gain_block2_a, gain_block2_b);
-    assign gain_rows3 = wide_rows(gain_block3_a, gain_block3_b);
+    // Blocks 0 and 2 take the unsigned low half of b, so their top b bit is tied to zero
+    assign gain_rows0 = wide_rows(gain_block0_a, {1'b0, gain_block0_b}, 1'b0);
+    assign gain_rows1 = wide_rows(gain_block1_a, gain_block1_b, gain_block1_sign_clone0);
+    assign gain_rows2 = wide_rows(gain_block2_a, {1'b0, gain_block2_b}, 1'b0);
+    assign gain_rows3 = wide_rows(gain_block3_a, gain_block3_b, gain_block3_sign_clone0);
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
@@ -950,6 +1003,8 @@ module rls_gain #(
             gain_product_alpha_clone1 <= 1'b0;
             gain_product_alpha_clone2 <= 1'b0;
             gain_product_alpha_clone3 <= 1'b0;
+            gain_product_alpha_clone4 <= 1'b0;
+            gain_product_alpha_clone5 <= 1'b0;
             gain_product_gain <= 1'b0;
         end else begin
             gain_product_alpha <= gain_operand_alpha;
@@ -957,6 +1012,8 @@ module rls_gain #(
             gain_product_alpha_clone1 <= gain_operand_alpha;
             gain_product_alpha_clone2 <= gain_operand_alpha;
             gain_product_alpha_clone3 <= gain_operand_alpha;
+            gain_product_alpha_clone4 <= gain_operand_alpha;
+            gain_product_alpha_clone5 <= gain_operand_alpha;
             gain_product_gain <= gain_operand_gain;
         end
     end
@@ -974,15 +1031,20 @@ module rls_gain #(
 
     // Alpha sum, exact
     logic signed [67:0] alpha_sum;
+    logic               alpha_sum_sign_clone0;
+    logic               alpha_sum_sign_clone1;
     logic signed [67:0] alpha_sum_next;
     logic [4:0]         alpha_count;
     logic               alpha_done;
+    logic               alpha_done_clone0;
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
             alpha_done <= 1'b0;
+            alpha_done_clone0 <= 1'b0;
         end else begin
             alpha_done <= gain_product_alpha && alpha_count == 5'(N - 1);
+            alpha_done_clone0 <= gain_product_alpha && alpha_count == 5'(N - 1);
         end
     end
 
@@ -997,13 +1059,23 @@ module rls_gain #(
         end
         if (px_start_copy[5]) begin
             alpha_sum[16:0] <= '0;
-        end else if (gain_product_alpha_clone0) begin
-            alpha_sum[16:0] <= alpha_sum_next[16:0];
+        end else begin
+            if (gain_product_alpha_clone0) begin
+                alpha_sum[8:0] <= alpha_sum_next[8:0];
+            end
+            if (gain_product_alpha_clone4) begin
+                alpha_sum[16:9] <= alpha_sum_next[16:9];
+            end
         end
         if (px_start_copy[6]) begin
             alpha_sum[33:17] <= '0;
-        end else if (gain_product_alpha_clone1) begin
-            alpha_sum[33:17] <= alpha_sum_next[33:17];
+        end else begin
+            if (gain_product_alpha_clone1) begin
+                alpha_sum[25:17] <= alpha_sum_next[25:17];
+            end
+            if (gain_product_alpha_clone5) begin
+                alpha_sum[33:26] <= alpha_sum_next[33:26];
+            end
         end
         if (px_start_copy[7]) begin
             alpha_sum[50:34] <= '0;
@@ -1012,8 +1084,12 @@ module rls_gain #(
         end
         if (px_start_copy[8]) begin
             alpha_sum[67:51] <= '0;
+            alpha_sum_sign_clone0 <= 1'b0;
+            alpha_sum_sign_clone1 <= 1'b0;
         end else if (gain_product_alpha_clone3) begin
             alpha_sum[67:51] <= alpha_sum_next[67:51];
+            alpha_sum_sign_clone0 <= alpha_sum_next[67];
+            alpha_sum_sign_clone1 <= alpha_sum_next[67];
         end
     end
 
@@ -1032,6 +1108,15 @@ module rls_gain #(
                 u_shift <= -6'sd29;
             end else begin
                 u_shift <= 6'(lead_max - 7'sd29);
+            end
+        end
+        if (alpha_done_clone0) begin
+            if (lead_max < 7'sd0) begin
+                u_shift_clone0 <= -6'sd29;
+                u_shift_clone1 <= -6'sd29;
+            end else begin
+                u_shift_clone0 <= 6'(lead_max - 7'sd29);
+                u_shift_clone1 <= 6'(lead_max - 7'sd29);
             end
         end
     end
@@ -1065,7 +1150,8 @@ module rls_gain #(
     // own copy of the shift
     logic [109:0] alpha_level [8];
 
-    assign alpha_level[0] = 110'(alpha_sum) << 42;
+    // The sign copy feeds the shifter, so bit 67 itself only feeds the sum
+    assign alpha_level[0] = {alpha_sum_sign_clone0, alpha_sum[66:0], 42'd0};
 
     for (genvar g = 0; g < 11; g++) begin : g_alpha_slice
         logic [6:0] shift_clone0;
@@ -1078,7 +1164,12 @@ module rls_gain #(
             for (genvar i = 10 * g; i < 10 * g + 10; i++) begin : g_bit
                 localparam int SOURCE = (i + 2 ** k > 109) ? 109 : i + 2 ** k;
 
-                assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_level[k][SOURCE] : alpha_level[k][i];
+                // Fill the lower slices from the second sign copy
+                if (g < 9 && i + 2 ** k > 109) begin : g_fill
+                    assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_sum_sign_clone1 : alpha_level[k][i];
+                end else begin : g_move
+                    assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_level[k][SOURCE] : alpha_level[k][i];
+                end
             end
         end
     end

@@ -22,6 +22,7 @@ module rls_lane #(
 
     output logic                     acc_valid,
     output logic [48:0]              acc,
+    output logic [2:0]               acc_sign,
     output logic                     u_valid,
     output logic [31:0]              u,
     output logic                     write_ending,
@@ -261,18 +262,24 @@ module rls_lane #(
     logic               stage2_final;
     logic [6:0]         stage2_address;
     logic signed [31:0] stage2_matrix;
-    logic [16:0]        stage2_a_low_clone0;
-    logic [16:0]        stage2_a_low_clone1;
+    logic [15:0]        stage2_a_low_clone0;
+    logic [15:0]        stage2_a_low_clone1;
+    logic [15:0]        stage2_a_low_clone2;
+    logic [15:0]        stage2_a_low_clone3;
     logic [16:0]        stage2_a_high_clone0;
     logic [16:0]        stage2_a_high_clone1;
-    logic [8:0]         stage2_b0_clone0;
-    logic [8:0]         stage2_b0_clone1;
-    logic [8:0]         stage2_b1_clone0;
-    logic [8:0]         stage2_b1_clone1;
-    logic [8:0]         stage2_b2_clone0;
-    logic [8:0]         stage2_b2_clone1;
+    logic [16:0]        stage2_a_high_clone2;
+    logic [16:0]        stage2_a_high_clone3;
+    logic [7:0]         stage2_b0_clone0;
+    logic [7:0]         stage2_b0_clone1;
+    logic [7:0]         stage2_b1_clone0;
+    logic [7:0]         stage2_b1_clone1;
+    logic [7:0]         stage2_b2_clone0;
+    logic [7:0]         stage2_b2_clone1;
     logic [8:0]         stage2_b3_clone0;
     logic [8:0]         stage2_b3_clone1;
+    logic               stage2_b3_sign_clone0;
+    logic               stage2_b3_sign_clone1;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -289,18 +296,24 @@ module rls_lane #(
         stage2_final <= stage1_final;
         stage2_address <= {stage1_column, stage1_row};
         stage2_matrix <= normalized;
-        stage2_a_low_clone0 <= {1'b0, operand_a[15:0]};
-        stage2_a_low_clone1 <= {1'b0, operand_a[15:0]};
+        stage2_a_low_clone0 <= operand_a[15:0];
+        stage2_a_low_clone1 <= operand_a[15:0];
+        stage2_a_low_clone2 <= operand_a[15:0];
+        stage2_a_low_clone3 <= operand_a[15:0];
         stage2_a_high_clone0 <= {operand_a[31], operand_a[31:16]};
         stage2_a_high_clone1 <= {operand_a[31], operand_a[31:16]};
-        stage2_b0_clone0 <= {1'b0, operand_b[7:0]};
-        stage2_b0_clone1 <= {1'b0, operand_b[7:0]};
-        stage2_b1_clone0 <= {1'b0, operand_b[15:8]};
-        stage2_b1_clone1 <= {1'b0, operand_b[15:8]};
-        stage2_b2_clone0 <= {1'b0, operand_b[23:16]};
-        stage2_b2_clone1 <= {1'b0, operand_b[23:16]};
+        stage2_a_high_clone2 <= {operand_a[31], operand_a[31:16]};
+        stage2_a_high_clone3 <= {operand_a[31], operand_a[31:16]};
+        stage2_b0_clone0 <= operand_b[7:0];
+        stage2_b0_clone1 <= operand_b[7:0];
+        stage2_b1_clone0 <= operand_b[15:8];
+        stage2_b1_clone1 <= operand_b[15:8];
+        stage2_b2_clone0 <= operand_b[23:16];
+        stage2_b2_clone1 <= operand_b[23:16];
         stage2_b3_clone0 <= {operand_b[31], operand_b[31:24]};
         stage2_b3_clone1 <= {operand_b[31], operand_b[31:24]};
+        stage2_b3_sign_clone0 <= operand_b[31];
+        stage2_b3_sign_clone1 <= operand_b[31];
     end
 
     // Stage 3: 17x9 blocks in carry-save form, two blocks a byte apart per pair.
@@ -330,7 +343,8 @@ module rls_lane #(
         pair_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
     endfunction
 
-    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b);
+    // The sign row takes its upper half from a second copy of b[8]
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b, input logic b_top_copy);
         logic [25:0] row [9];
         logic [51:0] level1 [3];
         logic [51:0] level2 [2];
@@ -338,7 +352,7 @@ module rls_lane #(
         for (int j = 0; j < 8; j++) begin
             row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
         end
-        row[8] = 26'({a[16] & b[8], ~(a[15:0] & {16{b[8]}})}) << 8;
+        row[8] = 26'({a[16] & b_top_copy, ~(a[15:8] & {8{b_top_copy}}), ~(a[7:0] & {8{b[8]}})}) << 8;
         for (int k = 0; k < 3; k++) begin
             level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
         end
@@ -359,11 +373,14 @@ module rls_lane #(
     logic [33:0]        stage3_carry [4];
     logic [16:0]        block_a [8];
     logic [8:0]         block_b [8];
+    logic               block_b_top [8];
 
-    assign block_a = '{stage2_a_low_clone0, stage2_a_low_clone0, stage2_a_low_clone1, stage2_a_low_clone1,
-                       stage2_a_high_clone0, stage2_a_high_clone0, stage2_a_high_clone1, stage2_a_high_clone1};
-    assign block_b = '{stage2_b0_clone0, stage2_b1_clone0, stage2_b2_clone0, stage2_b3_clone0,
-                       stage2_b0_clone1, stage2_b1_clone1, stage2_b2_clone1, stage2_b3_clone1};
+    // The low slices are unsigned, so their top operand bits are tied to zero
+    assign block_a = '{{1'b0, stage2_a_low_clone0}, {1'b0, stage2_a_low_clone1}, {1'b0, stage2_a_low_clone2}, {1'b0, stage2_a_low_clone3},
+                       stage2_a_high_clone0, stage2_a_high_clone1, stage2_a_high_clone2, stage2_a_high_clone3};
+    assign block_b = '{{1'b0, stage2_b0_clone0}, {1'b0, stage2_b1_clone0}, {1'b0, stage2_b2_clone0}, stage2_b3_clone0,
+                       {1'b0, stage2_b0_clone1}, {1'b0, stage2_b1_clone1}, {1'b0, stage2_b2_clone1}, stage2_b3_clone1};
+    assign block_b_top = '{1'b0, 1'b0, 1'b0, stage2_b3_sign_clone0, 1'b0, 1'b0, 1'b0, stage2_b3_sign_clone1};
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -381,7 +398,7 @@ module rls_lane #(
         stage3_address <= stage2_address;
         stage3_matrix <= stage2_matrix;
         for (int k = 0; k < 4; k++) begin
-            {stage3_sum[k], stage3_carry[k]} <= pair_rows(block_rows(block_a[2*k], block_b[2*k]), block_rows(block_a[2*k+1], block_b[2*k+1]));
+            {stage3_sum[k], stage3_carry[k]} <= pair_rows(block_rows(block_a[2*k], block_b[2*k], block_b_top[2*k]), block_rows(block_a[2*k+1], block_b[2*k+1], block_b_top[2*k+1]));
         end
     end
 
@@ -436,7 +453,12 @@ module rls_lane #(
     logic               stage5_final;
     logic [7:0]         stage5_address;
     logic signed [63:0] stage5_sum;
+    logic               stage5_sign_clone0;
+    logic               stage5_sign_clone1;
+    logic               stage5_sign_clone2;
     logic [31:0]        stage5_data;
+    logic               stage5_data_sign_clone0;
+    logic               stage5_data_sign_clone1;
     logic               negate;
     logic signed [63:0] addend;
     logic signed [63:0] sum;
@@ -482,11 +504,17 @@ module rls_lane #(
         stage5_final <= stage4_final;
         stage5_address <= {write_page, stage4_address};
         stage5_sum <= sum;
+        stage5_sign_clone0 <= sum[48];
+        stage5_sign_clone1 <= sum[48];
+        stage5_sign_clone2 <= sum[48];
         stage5_data <= saturated;
+        stage5_data_sign_clone0 <= saturated[31];
+        stage5_data_sign_clone1 <= saturated[31];
     end
 
     assign acc_valid = stage5_valid && !stage5_write && stage5_last_row;
     assign acc = stage5_sum[48:0];
+    assign acc_sign = {stage5_sign_clone2, stage5_sign_clone1, stage5_sign_clone0};
 
     // Page p+1 is written on port B
     logic write_enable;
@@ -504,7 +532,8 @@ module rls_lane #(
     logic [30:0] written_bits;
     logic [30:0] bits_held;
 
-    assign written_bits = write_enable ? stage5_data[30:0] ^ {31{stage5_data[31]}} : 31'd0;
+    assign written_bits[15:0] = write_enable ? stage5_data[15:0] ^ {16{stage5_data_sign_clone0}} : 16'd0;
+    assign written_bits[30:16] = write_enable ? stage5_data[30:16] ^ {15{stage5_data_sign_clone1}} : 15'd0;
     assign write_done = write_enable && stage5_final;
     assign write_bits = bits_held | written_bits;
 
@@ -526,7 +555,37 @@ module rls_lane #(
 
     assign convert_shift = 6'(u_shift + 6'sd29);
     assign widened = 79'($signed(vector[0])) <<< 30;
-    assign shifted = widened >>> convert_shift;
+
+    // Shift in six stages, ten result bits to a group, each group with its
+    // own copy of the shift. The copies trail u_shift by one cycle, and the
+    // first conversion comes a cycle after u_start (see convert_shift_current).
+    logic [78:0] convert_level [7];
+
+    assign convert_level[0] = widened;
+
+    for (genvar g = 0; g < 8; g++) begin : g_convert_group
+        logic [5:0] shift_clone0;
+
+        always_ff @(posedge clk) begin
+            shift_clone0 <= convert_shift;
+        end
+
+        for (genvar k = 0; k < 6; k++) begin : g_stage
+            for (genvar j = 0; j < 10; j++) begin : g_bit
+                localparam int POSITION = 10 * g + j;
+                localparam int SOURCE = (POSITION + 2 ** k > 78) ? 78 : POSITION + 2 ** k;
+
+                if (POSITION < 79) begin : g_used
+                    assign convert_level[k+1][POSITION] = shift_clone0[k] ? convert_level[k][SOURCE] : convert_level[k][POSITION];
+                end
+            end
+        end
+
+        convert_shift_current: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+            convert_active |-> shift_clone0 == convert_shift);
+    end
+
+    assign shifted = $signed(convert_level[6]);
     assign converted = 49'((shifted + 79'sd1) >>> 1);
 
     always_ff @(posedge clk) begin
