@@ -105,6 +105,12 @@ set output_registers [get_fanin -to [get_ports -quiet {out_i[*] out_q[*] out_val
 set input_registers [get_fanout -from [get_ports -quiet {rx_i[*] rx_q[*] rx_valid}] -endpoints_only -only_cells]
 set output_registers [lmap cell $output_registers {get_full_name $cell}]
 set input_registers [lmap cell $input_registers {get_full_name $cell}]
+
+# Registers that launch into the output registers belong to the cancel path,
+# which is a pipeline of its own: the queue head launches the replica there
+set output_pins [get_pins -quiet -of_objects [get_cells $output_registers] -filter "direction==input && name==D"]
+set cancel_sources [get_fanin -to $output_pins -startpoints_only -only_cells]
+set cancel_sources [lsort -unique [lmap cell $cancel_sources {get_full_name $cell}]]
 puts "cancel path: [llength $input_registers] input and [llength $output_registers] output registers"
 
 # Measure each pipeline, rank by rank
@@ -128,7 +134,7 @@ foreach {label pattern} $::env(PIPELINES) {
         }
     }
     if {$label eq "cancel"} {
-        set stage [worst_delay [get_cells $input_registers] [data_pins [get_cells $output_registers]]]
+        set stage [worst_delay [get_cells $cancel_sources] [data_pins [get_cells $output_registers]]]
         if {[llength $stage]} {
             lappend stages [list "input to output" {*}$stage]
         } else {
@@ -145,7 +151,7 @@ foreach {label pattern} $::env(PIPELINES) {
         set ranks [dict create]
         foreach cell [get_cells -quiet -filter "is_sequential==true" "${prefix}.stage*_*"] {
             set name [get_full_name $cell]
-            if {$name in $output_registers || ![regexp "^[string map {. \\.} $prefix]\\.stage(\[0-9\]+)_" $name -> rank]} {
+            if {$name in $output_registers || $name in $cancel_sources || ![regexp "^[string map {. \\.} $prefix]\\.stage(\[0-9\]+)_" $name -> rank]} {
                 continue
             }
             dict lappend ranks $rank $cell
