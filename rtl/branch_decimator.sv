@@ -5,7 +5,7 @@ module branch_decimator #(
     parameter int LANE = 0
 ) (
     input  logic        clk,
-    input  logic [3:0]  rst,
+    input  logic [4:0]  rst,
     input  logic        test_en,
     input  logic [3:0]  multiply_select,
     input  logic        multiply_complete,
@@ -69,20 +69,20 @@ module branch_decimator #(
     // Shift the CIC state, zero in reset
     logic [33:0] write_cic;
 
-    assign write_cic[21:0]  = rst[0] ? 22'd0 : {next_partial[5:0], product};
-    assign write_cic[33:22] = rst[1] ? 12'd0 : next_partial[17:6];
+    assign write_cic[16:0]  = rst[0] ? 17'd0 : {next_partial[0], product};
+    assign write_cic[33:17] = rst[1] ? 17'd0 : next_partial[17:1];
 
     // Mean stage
     logic signed [15:0] mean_cic;
-    logic [1:0][3:0]    mean_select_clone;
+    logic [2:0][3:0]    mean_select_clone;
     logic               mean_complete;
-    logic [8:0][3:0]    shift_clone;
+    logic [13:0][3:0]   shift_clone;
 
     always_ff @(posedge clk) begin
         mean_cic          <= cic_rounded;
-        mean_select_clone <= {2{cic_select_clone[0]}};
+        mean_select_clone <= {3{cic_select_clone[0]}};
         mean_complete     <= cic_complete;
-        shift_clone       <= {9{dc_shift}};
+        shift_clone       <= {14{dc_shift}};
     end
 
     logic signed [31:0] mean_accumulator;
@@ -91,21 +91,26 @@ module branch_decimator #(
         mean_accumulator = '0;
         for (int b = 0; b < 32; b++) begin
             for (int g = 0; g < 4; g++) begin
-                mean_accumulator[b] = mean_accumulator[b] | (mean_select_clone[b / 16][g] & accumulator[g][b]);
+                mean_accumulator[b] = mean_accumulator[b] | (mean_select_clone[b / 11][g] & accumulator[g][b]);
             end
         end
     end
 
-    // Leaky mean rnd(A, K), each nibble of the shift on its own copy of K to stay within the load limit
-    logic [7:0][3:0]    mean_shifted;
+    // Leaky mean rnd(A, K). Each two bits of the low 20 and each nibble above
+    // take their own copy of K to stay within the load limit.
+    logic [31:0]        mean_shifted;
     logic               mean_round;
     logic signed [31:0] mean;
 
-    for (genvar j = 0; j < 8; j++) begin : gen_shift
-        assign mean_shifted[j] = 4'((mean_accumulator >>> shift_clone[j]) >>> (4 * j));
+    for (genvar j = 0; j < 10; j++) begin : gen_shift_low
+        assign mean_shifted[2 * j +: 2] = 2'((mean_accumulator >>> shift_clone[j]) >>> (2 * j));
     end
 
-    assign mean_round = (shift_clone[8] == 4'd0) ? 1'b0 : mean_accumulator[5'(shift_clone[8]) - 5'd1];
+    for (genvar j = 0; j < 3; j++) begin : gen_shift_high
+        assign mean_shifted[20 + 4 * j +: 4] = 4'((mean_accumulator >>> shift_clone[10 + j]) >>> (20 + 4 * j));
+    end
+
+    assign mean_round = (shift_clone[13] == 4'd0) ? 1'b0 : mean_accumulator[5'(shift_clone[13]) - 5'd1];
     assign mean       = mean_shifted + 32'(mean_round);
 
     // Update stage
@@ -150,8 +155,8 @@ module branch_decimator #(
 
     assign error             = 33'(update_cic) - 33'(update_mean);
     assign next_accumulator  = update_accumulator + 32'(update_cic) - update_mean;
-    assign write_accumulator[9:0]   = rst[1] ? 10'd0 : next_accumulator[9:0];
-    assign write_accumulator[31:10] = rst[2] ? 22'd0 : next_accumulator[31:10];
+    assign write_accumulator[15:0]  = rst[2] ? 16'd0 : next_accumulator[15:0];
+    assign write_accumulator[31:16] = rst[4] ? 16'd0 : next_accumulator[31:16];
 
     always_comb begin
         if (error > 33'sd32767) begin

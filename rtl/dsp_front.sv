@@ -48,8 +48,8 @@ module dsp_front #(
     output logic [23:0]             reg_kern_rdata
 );
 
-    localparam int RESET_CLONES = 32;
-    localparam int RESET_SPLIT = 16;
+    localparam int RESET_CLONES = 36;
+    localparam int RESET_SPLIT = 18;
 
     // Registered reset tree, two levels
     logic [1:0]              reset_first_clone;
@@ -68,11 +68,11 @@ module dsp_front #(
     // Clearing the kernels and term states in reset needs at least two reset cycles
     reset_lasts_two_cycles: assert property (@(posedge clk) (reset_first_clone[0] && !reset_clone[0]) |=> reset_first_clone[0]);
 
-    // Local copies of the DC shift, each feeding two decimators
-    logic [1:0][3:0] dc_shift_clone;
+    // Local copies of the DC shift, one per decimator
+    logic [3:0][3:0] dc_shift_clone;
 
     always_ff @(posedge clk) begin
-        dc_shift_clone <= {2{dc_shift}};
+        dc_shift_clone <= {4{dc_shift}};
     end
 
     // Products
@@ -86,7 +86,7 @@ module dsp_front #(
         .NUM_TERMS(NUM_TERMS)
     ) u_products (
         .clk            (clk),
-        .rst            ({reset_clone[31:30], reset_clone[4:0]}),
+        .rst            ({reset_clone[35:34], reset_clone[4:0]}),
         .test_en        (test_en),
         .tx_i           (tx_i),
         .tx_q           (tx_q),
@@ -108,12 +108,12 @@ module dsp_front #(
             .LANE     (m)
         ) u_decimator (
             .clk            (clk),
-            .rst            (reset_clone[5 + 4 * m +: 4]),
+            .rst            (reset_clone[5 + 5 * m +: 5]),
             .test_en        (test_en),
             .multiply_select  (multiply_select),
             .multiply_complete(multiply_complete),
             .product        (product[m]),
-            .dc_shift       (dc_shift_clone[m / 2]),
+            .dc_shift       (dc_shift_clone[m]),
             .term_write     (term_write[m]),
             .term_x         (term_x[m])
         );
@@ -124,7 +124,7 @@ module dsp_front #(
         .NUM_TERMS(NUM_TERMS)
     ) u_replica (
         .clk           (clk),
-        .rst           (reset_clone[29:21]),
+        .rst           (reset_clone[33:25]),
         .test_en       (test_en),
         .rx_i          (rx_i),
         .rx_q          (rx_q),

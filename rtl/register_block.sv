@@ -75,6 +75,7 @@ module register_block #(
     logic rst_q2_clone9;
     logic rst_q2_clone10;
     logic rst_q2_clone11;
+    logic rst_q2_clone12;
 
     always_ff @(posedge clk) begin
         rst_q1         <= rst;
@@ -90,6 +91,7 @@ module register_block #(
         rst_q2_clone9  <= rst_q1;
         rst_q2_clone10 <= rst_q1;
         rst_q2_clone11 <= rst_q1;
+        rst_q2_clone12 <= rst_q1;
     end
 
     // Reset state exchange
@@ -273,7 +275,7 @@ module register_block #(
     assign write_restart = perform && wr_control && acc_wdata[2];
 
     always_ff @(posedge clk) begin
-        if (rst_q2_clone0) begin
+        if (rst_q2_clone12) begin
             cancel_field     <= 1'b1;
             adapt_field      <= 1'b1;
             align_offset     <= 4'd3;

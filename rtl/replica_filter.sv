@@ -442,8 +442,8 @@ module replica_filter #(
     logic            acc_cancel;
     logic            acc_capture;
     logic            acc_seed;
-    logic [1:0]      acc_use_i_clone;
-    logic [1:0]      acc_use_q_clone;
+    logic [2:0]      acc_use_i_clone;
+    logic [2:0]      acc_use_q_clone;
     logic            sum_i_clk;
     logic            sum_q_clk;
     logic signed [43:0] stage2_sum_i;
@@ -466,15 +466,15 @@ module replica_filter #(
         acc_cancel      <= mac_cancel;
         acc_capture     <= mac_capture;
         acc_seed        <= mac_phase[1:0] == 2'd0;
-        acc_use_i_clone <= {2{(mac_phase[1:0] != 2'd0) & ~mac_phase[2]}};
-        acc_use_q_clone <= {2{(mac_phase[1:0] != 2'd0) & mac_phase[2]}};
+        acc_use_i_clone <= {3{(mac_phase[1:0] != 2'd0) & ~mac_phase[2]}};
+        acc_use_q_clone <= {3{(mac_phase[1:0] != 2'd0) & mac_phase[2]}};
     end
 
     always_comb begin
         acc_operand = '0;
         acc_operand[19] = acc_seed;
         for (int b = 0; b < 44; b++) begin
-            acc_operand[b] = acc_operand[b] | (acc_use_i_clone[b / 22] & stage2_sum_i[b]) | (acc_use_q_clone[b / 22] & stage2_sum_q[b]);
+            acc_operand[b] = acc_operand[b] | (acc_use_i_clone[b / 15] & stage2_sum_i[b]) | (acc_use_q_clone[b / 15] & stage2_sum_q[b]);
         end
         acc_total = acc_operand;
         for (int m = 0; m < 4; m++) begin

@@ -70,7 +70,7 @@ module rls_core #(
 
     // Half-step parameters
     logic                    px_start;
-    logic [9:0]              px_start_copy;
+    logic [12:0]             px_start_copy;
     logic                    page;
     logic                    virtual_page;
     logic                    downdate;

@@ -7,7 +7,7 @@ module rls_gain #(
     input  logic                     rst,
     input  logic                     test_en,
 
-    input  logic [9:0]               px_start_copy,
+    input  logic [12:0]              px_start_copy,
     input  logic                     downdate,
     input  logic signed [9:0]        exponent,
     input  logic [16*NUM_TERMS-1:0]  regressor,
@@ -96,15 +96,19 @@ module rls_gain #(
     logic downdate_clone3;
     logic downdate_clone4;
     logic downdate_clone5;
+    logic downdate_clone6;
+    logic downdate_clone7;
 
     always_ff @(posedge clk) begin
-        if (px_start_copy[0]) begin
+        if (px_start_copy[12]) begin
             downdate_clone0 <= downdate;
             downdate_clone1 <= downdate;
             downdate_clone2 <= downdate;
             downdate_clone3 <= downdate;
             downdate_clone4 <= downdate;
             downdate_clone5 <= downdate;
+            downdate_clone6 <= downdate;
+            downdate_clone7 <= downdate;
         end
     end
 
@@ -120,16 +124,16 @@ module rls_gain #(
         compress = {x ^ y ^ z, majority, 1'b0};
     endfunction
 
-    // The sign row takes its upper half from a second copy of b[8]
-    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b, input logic b_top_copy);
+    // Each row takes its low byte from one copy of b and its upper nine bits from another
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b_low, input logic [8:0] b_high);
         logic [25:0] row [9];
         logic [51:0] level1 [3];
         logic [51:0] level2 [2];
         logic [51:0] level3;
         for (int j = 0; j < 8; j++) begin
-            row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
+            row[j] = 26'({~(a[16] & b_high[j]), a[15:8] & {8{b_high[j]}}, a[7:0] & {8{b_low[j]}}}) << j;
         end
-        row[8] = 26'({a[16] & b_top_copy, ~(a[15:8] & {8{b_top_copy}}), ~(a[7:0] & {8{b[8]}})}) << 8;
+        row[8] = 26'({a[16] & b_high[8], ~(a[15:8] & {8{b_high[8]}}), ~(a[7:0] & {8{b_low[8]}})}) << 8;
         for (int k = 0; k < 3; k++) begin
             level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
         end
@@ -146,12 +150,14 @@ module rls_gain #(
         compress34 = {x ^ y ^ z, majority, 1'b0};
     endfunction
 
-    function automatic logic [67:0] wide_rows(input logic [16:0] a, input logic [16:0] b, input logic b_top_copy);
+    // Each half takes its own copy of a
+    function automatic logic [67:0] wide_rows(input logic [16:0] a_low, input logic [16:0] a_high, input logic [16:0] b_low,
+                                              input logic [16:0] b_high);
         logic [51:0] low;
         logic [51:0] high;
         logic [67:0] level1;
-        low = block_rows(a, {1'b0, b[7:0]}, 1'b0);
-        high = block_rows(a, b[16:8], b_top_copy);
+        low = block_rows(a_low, {1'b0, b_low[7:0]}, {1'b0, b_high[7:0]});
+        high = block_rows(a_high, b_low[16:8], b_high[16:8]);
         level1 = compress34(34'(low[51:26]), 34'(low[25:0]), {high[51:26], 8'd0});
         wide_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
     endfunction
@@ -206,6 +212,14 @@ module rls_gain #(
     logic       weight_active_clone11;
     logic       weight_active_clone12;
     logic       weight_active_clone13;
+    logic       weight_active_clone14;
+    logic       weight_active_clone15;
+    logic       weight_active_clone16;
+    logic       weight_active_clone17;
+    logic       weight_active_clone18;
+    logic       weight_active_clone19;
+    logic       weight_active_clone20;
+    logic       weight_active_clone21;
     logic       weight_second_clone0;
     logic       weight_second_clone1;
     logic       weight_second_clone2;
@@ -235,6 +249,14 @@ module rls_gain #(
             weight_active_clone11 <= 1'b0;
             weight_active_clone12 <= 1'b0;
             weight_active_clone13 <= 1'b0;
+            weight_active_clone14 <= 1'b0;
+            weight_active_clone15 <= 1'b0;
+            weight_active_clone16 <= 1'b0;
+            weight_active_clone17 <= 1'b0;
+            weight_active_clone18 <= 1'b0;
+            weight_active_clone19 <= 1'b0;
+            weight_active_clone20 <= 1'b0;
+            weight_active_clone21 <= 1'b0;
         end else if (weight_begin) begin
             weight_active <= 1'b1;
             weight_active_clone0 <= 1'b1;
@@ -251,6 +273,14 @@ module rls_gain #(
             weight_active_clone11 <= 1'b1;
             weight_active_clone12 <= 1'b1;
             weight_active_clone13 <= 1'b1;
+            weight_active_clone14 <= 1'b1;
+            weight_active_clone15 <= 1'b1;
+            weight_active_clone16 <= 1'b1;
+            weight_active_clone17 <= 1'b1;
+            weight_active_clone18 <= 1'b1;
+            weight_active_clone19 <= 1'b1;
+            weight_active_clone20 <= 1'b1;
+            weight_active_clone21 <= 1'b1;
         end else if (weight_count == 5'(2 * N - 1)) begin
             weight_active <= 1'b0;
             weight_active_clone0 <= 1'b0;
@@ -267,6 +297,14 @@ module rls_gain #(
             weight_active_clone11 <= 1'b0;
             weight_active_clone12 <= 1'b0;
             weight_active_clone13 <= 1'b0;
+            weight_active_clone14 <= 1'b0;
+            weight_active_clone15 <= 1'b0;
+            weight_active_clone16 <= 1'b0;
+            weight_active_clone17 <= 1'b0;
+            weight_active_clone18 <= 1'b0;
+            weight_active_clone19 <= 1'b0;
+            weight_active_clone20 <= 1'b0;
+            weight_active_clone21 <= 1'b0;
         end
     end
 
@@ -285,22 +323,27 @@ module rls_gain #(
         end
     end
 
-    // Error multiplier operands, 16-bit blocks
+    // Error multiplier operands, 16-bit blocks. A 17x17 block has a copy of a
+    // per half of its rows, and every block a copy of b per half-row.
     logic signed [23:0] error_i;
     logic signed [23:0] error_q;
     logic signed [15:0] error_term;
     logic [31:0]        weight_gain;
     logic [23:0]        weight_error;
-    logic [16:0]        error_block0_a;
+    logic [16:0]        error_block0_a_clone0;
+    logic [16:0]        error_block0_a_clone1;
+    logic [15:0]        error_block0_b_clone0;
+    logic [15:0]        error_block0_b_clone1;
     logic [16:0]        error_block1_a;
-    logic [16:0]        error_block2_a;
+    logic [8:0]         error_block1_b_clone0;
+    logic [8:0]         error_block1_b_clone1;
+    logic [16:0]        error_block2_a_clone0;
+    logic [16:0]        error_block2_a_clone1;
+    logic [15:0]        error_block2_b_clone0;
+    logic [15:0]        error_block2_b_clone1;
     logic [16:0]        error_block3_a;
-    logic [16:0]        error_block0_b;
-    logic [8:0]         error_block1_b;
-    logic               error_block1_sign_clone0;
-    logic [16:0]        error_block2_b;
-    logic [8:0]         error_block3_b;
-    logic               error_block3_sign_clone0;
+    logic [8:0]         error_block3_b_clone0;
+    logic [8:0]         error_block3_b_clone1;
     logic               error_operand_valid;
     logic               error_operand_weight;
     logic               error_operand_second;
@@ -311,33 +354,41 @@ module rls_gain #(
     // Operands of the weight jobs and of the error pass, selected by slices
     logic [16:0] error_block0_a_weight;
     logic [16:0] error_block0_a_error;
-    logic [16:0] error_block0_b_weight;
-    logic [16:0] error_block0_b_error;
+    logic [16:0] error_block0_a_next;
+    logic [15:0] error_block0_b_weight;
+    logic [15:0] error_block0_b_error;
+    logic [15:0] error_block0_b_next;
     logic [16:0] error_block1_a_weight;
     logic [16:0] error_block1_a_error;
+    logic [16:0] error_block1_a_next;
     logic [8:0]  error_block1_b_weight;
     logic [8:0]  error_block1_b_error;
+    logic [8:0]  error_block1_b_next;
     logic [16:0] error_block2_a_weight;
     logic [16:0] error_block2_a_error;
-    logic [16:0] error_block2_b_weight;
-    logic [16:0] error_block2_b_error;
+    logic [16:0] error_block2_a_next;
+    logic [15:0] error_block2_b_weight;
+    logic [15:0] error_block2_b_error;
+    logic [15:0] error_block2_b_next;
     logic [16:0] error_block3_a_weight;
     logic [16:0] error_block3_a_error;
+    logic [16:0] error_block3_a_next;
     logic [8:0]  error_block3_b_weight;
     logic [8:0]  error_block3_b_error;
+    logic [8:0]  error_block3_b_next;
 
     assign error_block0_a_weight = {1'b0, weight_gain[15:0]};
     assign error_block0_a_error = 17'(error_term);
-    assign error_block0_b_weight = {1'b0, weight_error[15:0]};
-    assign error_block0_b_error = {1'b0, kern_rd_i[15:0]};
+    assign error_block0_b_weight = weight_error[15:0];
+    assign error_block0_b_error = kern_rd_i[15:0];
     assign error_block1_a_weight = {1'b0, weight_gain[15:0]};
     assign error_block1_a_error = 17'(error_term);
     assign error_block1_b_weight = {weight_error[23], weight_error[23:16]};
     assign error_block1_b_error = {kern_rd_i[23], kern_rd_i[23:16]};
     assign error_block2_a_weight = {weight_gain[31], weight_gain[31:16]};
     assign error_block2_a_error = 17'(error_term);
-    assign error_block2_b_weight = {1'b0, weight_error[15:0]};
-    assign error_block2_b_error = {1'b0, kern_rd_q[15:0]};
+    assign error_block2_b_weight = weight_error[15:0];
+    assign error_block2_b_error = kern_rd_q[15:0];
     assign error_block3_a_weight = {weight_gain[31], weight_gain[31:16]};
     assign error_block3_a_error = 17'(error_term);
     assign error_block3_b_weight = {weight_error[23], weight_error[23:16]};
@@ -346,6 +397,30 @@ module rls_gain #(
     assign weight_error[7:0] = weight_second_clone0 ? error_q[7:0] : error_i[7:0];
     assign weight_error[15:8] = weight_second_clone1 ? error_q[15:8] : error_i[15:8];
     assign weight_error[23:16] = weight_second_clone2 ? error_q[23:16] : error_i[23:16];
+
+    // Select each slice with its own copy of the active flag
+    assign error_block0_a_next[5:0] = weight_active_clone0 ? error_block0_a_weight[5:0] : error_block0_a_error[5:0];
+    assign error_block0_a_next[11:6] = weight_active_clone1 ? error_block0_a_weight[11:6] : error_block0_a_error[11:6];
+    assign error_block0_a_next[16:12] = weight_active_clone2 ? error_block0_a_weight[16:12] : error_block0_a_error[16:12];
+    assign error_block0_b_next[5:0] = weight_active_clone3 ? error_block0_b_weight[5:0] : error_block0_b_error[5:0];
+    assign error_block0_b_next[10:6] = weight_active_clone4 ? error_block0_b_weight[10:6] : error_block0_b_error[10:6];
+    assign error_block0_b_next[15:11] = weight_active_clone5 ? error_block0_b_weight[15:11] : error_block0_b_error[15:11];
+    assign error_block1_a_next[5:0] = weight_active_clone6 ? error_block1_a_weight[5:0] : error_block1_a_error[5:0];
+    assign error_block1_a_next[11:6] = weight_active_clone7 ? error_block1_a_weight[11:6] : error_block1_a_error[11:6];
+    assign error_block1_a_next[16:12] = weight_active_clone8 ? error_block1_a_weight[16:12] : error_block1_a_error[16:12];
+    assign error_block1_b_next[4:0] = weight_active_clone9 ? error_block1_b_weight[4:0] : error_block1_b_error[4:0];
+    assign error_block1_b_next[8:5] = weight_active_clone10 ? error_block1_b_weight[8:5] : error_block1_b_error[8:5];
+    assign error_block2_a_next[5:0] = weight_active_clone11 ? error_block2_a_weight[5:0] : error_block2_a_error[5:0];
+    assign error_block2_a_next[11:6] = weight_active_clone12 ? error_block2_a_weight[11:6] : error_block2_a_error[11:6];
+    assign error_block2_a_next[16:12] = weight_active_clone13 ? error_block2_a_weight[16:12] : error_block2_a_error[16:12];
+    assign error_block2_b_next[5:0] = weight_active_clone14 ? error_block2_b_weight[5:0] : error_block2_b_error[5:0];
+    assign error_block2_b_next[10:6] = weight_active_clone15 ? error_block2_b_weight[10:6] : error_block2_b_error[10:6];
+    assign error_block2_b_next[15:11] = weight_active_clone16 ? error_block2_b_weight[15:11] : error_block2_b_error[15:11];
+    assign error_block3_a_next[5:0] = weight_active_clone17 ? error_block3_a_weight[5:0] : error_block3_a_error[5:0];
+    assign error_block3_a_next[11:6] = weight_active_clone18 ? error_block3_a_weight[11:6] : error_block3_a_error[11:6];
+    assign error_block3_a_next[16:12] = weight_active_clone19 ? error_block3_a_weight[16:12] : error_block3_a_error[16:12];
+    assign error_block3_b_next[4:0] = weight_active_clone20 ? error_block3_b_weight[4:0] : error_block3_b_error[4:0];
+    assign error_block3_b_next[8:5] = weight_active_clone21 ? error_block3_b_weight[8:5] : error_block3_b_error[8:5];
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -360,80 +435,20 @@ module rls_gain #(
     always_ff @(posedge clk) begin
         error_operand_second <= weight_second;
         error_operand_index <= weight_index;
-        if (weight_active_clone0) begin
-            error_block0_a[10:0] <= error_block0_a_weight[10:0];
-        end else begin
-            error_block0_a[10:0] <= error_block0_a_error[10:0];
-        end
-        if (weight_active_clone1) begin
-            error_block0_a[16:11] <= error_block0_a_weight[16:11];
-        end else begin
-            error_block0_a[16:11] <= error_block0_a_error[16:11];
-        end
-        if (weight_active_clone2) begin
-            error_block0_b[10:0] <= error_block0_b_weight[10:0];
-        end else begin
-            error_block0_b[10:0] <= error_block0_b_error[10:0];
-        end
-        if (weight_active_clone3) begin
-            error_block0_b[16:11] <= error_block0_b_weight[16:11];
-        end else begin
-            error_block0_b[16:11] <= error_block0_b_error[16:11];
-        end
-        if (weight_active_clone4) begin
-            error_block1_a[10:0] <= error_block1_a_weight[10:0];
-        end else begin
-            error_block1_a[10:0] <= error_block1_a_error[10:0];
-        end
-        if (weight_active_clone5) begin
-            error_block1_a[16:11] <= error_block1_a_weight[16:11];
-        end else begin
-            error_block1_a[16:11] <= error_block1_a_error[16:11];
-        end
-        if (weight_active_clone6) begin
-            error_block1_b[8:0] <= error_block1_b_weight[8:0];
-            error_block1_sign_clone0 <= error_block1_b_weight[8];
-        end else begin
-            error_block1_b[8:0] <= error_block1_b_error[8:0];
-            error_block1_sign_clone0 <= error_block1_b_error[8];
-        end
-        if (weight_active_clone7) begin
-            error_block2_a[10:0] <= error_block2_a_weight[10:0];
-        end else begin
-            error_block2_a[10:0] <= error_block2_a_error[10:0];
-        end
-        if (weight_active_clone8) begin
-            error_block2_a[16:11] <= error_block2_a_weight[16:11];
-        end else begin
-            error_block2_a[16:11] <= error_block2_a_error[16:11];
-        end
-        if (weight_active_clone9) begin
-            error_block2_b[10:0] <= error_block2_b_weight[10:0];
-        end else begin
-            error_block2_b[10:0] <= error_block2_b_error[10:0];
-        end
-        if (weight_active_clone10) begin
-            error_block2_b[16:11] <= error_block2_b_weight[16:11];
-        end else begin
-            error_block2_b[16:11] <= error_block2_b_error[16:11];
-        end
-        if (weight_active_clone11) begin
-            error_block3_a[10:0] <= error_block3_a_weight[10:0];
-        end else begin
-            error_block3_a[10:0] <= error_block3_a_error[10:0];
-        end
-        if (weight_active_clone12) begin
-            error_block3_a[16:11] <= error_block3_a_weight[16:11];
-        end else begin
-            error_block3_a[16:11] <= error_block3_a_error[16:11];
-        end
-        if (weight_active_clone13) begin
-            error_block3_b[8:0] <= error_block3_b_weight[8:0];
-            error_block3_sign_clone0 <= error_block3_b_weight[8];
-        end else begin
-            error_block3_b[8:0] <= error_block3_b_error[8:0];
-            error_block3_sign_clone0 <= error_block3_b_error[8];
-        end
+        error_block0_a_clone0 <= error_block0_a_next;
+        error_block0_a_clone1 <= error_block0_a_next;
+        error_block0_b_clone0 <= error_block0_b_next;
+        error_block0_b_clone1 <= error_block0_b_next;
+        error_block1_a <= error_block1_a_next;
+        error_block1_b_clone0 <= error_block1_b_next;
+        error_block1_b_clone1 <= error_block1_b_next;
+        error_block2_a_clone0 <= error_block2_a_next;
+        error_block2_a_clone1 <= error_block2_a_next;
+        error_block2_b_clone0 <= error_block2_b_next;
+        error_block2_b_clone1 <= error_block2_b_next;
+        error_block3_a <= error_block3_a_next;
+        error_block3_b_clone0 <= error_block3_b_next;
+        error_block3_b_clone1 <= error_block3_b_next;
     end
 
     // Error multiplier blocks, carry-save first, then each block's own add
@@ -462,10 +477,12 @@ module rls_gain #(
         error_partial_weight <= error_operand_weight;
         error_partial_second <= error_operand_second;
         error_partial_index <= error_operand_index;
-        {error_sum0, error_carry0} <= wide_rows(error_block0_a, error_block0_b, error_block0_b[16]);
-        {error_sum1, error_carry1} <= block_rows(error_block1_a, error_block1_b, error_block1_sign_clone0);
-        {error_sum2, error_carry2} <= wide_rows(error_block2_a, error_block2_b, error_block2_b[16]);
-        {error_sum3, error_carry3} <= block_rows(error_block3_a, error_block3_b, error_block3_sign_clone0);
+        {error_sum0, error_carry0} <= wide_rows(error_block0_a_clone0, error_block0_a_clone1,
+                                                {1'b0, error_block0_b_clone0}, {1'b0, error_block0_b_clone1});
+        {error_sum1, error_carry1} <= block_rows(error_block1_a, error_block1_b_clone0, error_block1_b_clone1);
+        {error_sum2, error_carry2} <= wide_rows(error_block2_a_clone0, error_block2_a_clone1,
+                                                {1'b0, error_block2_b_clone0}, {1'b0, error_block2_b_clone1});
+        {error_sum3, error_carry3} <= block_rows(error_block3_a, error_block3_b_clone0, error_block3_b_clone1);
     end
 
     logic signed [33:0] error_product0;
@@ -532,7 +549,7 @@ module rls_gain #(
     assign error_sum_q_next = error_sum_q + 44'(error_product2) + (44'(error_product3) <<< 16);
     assign error_sum_enable = error_product_valid && !error_product_weight;
 
-    // Clear the sums by halves, each from its own start copy
+    // Clear the sums by thirds, each from its own start copy
     always_ff @(posedge clk) begin
         if (px_start_copy[0]) begin
             error_sum_count <= '0;
@@ -540,24 +557,34 @@ module rls_gain #(
             error_sum_count <= error_sum_count + 5'd1;
         end
         if (px_start_copy[1]) begin
-            error_sum_i[21:0] <= '0;
+            error_sum_i[14:0] <= '0;
         end else if (error_sum_enable) begin
-            error_sum_i[21:0] <= error_sum_i_next[21:0];
+            error_sum_i[14:0] <= error_sum_i_next[14:0];
         end
         if (px_start_copy[2]) begin
-            error_sum_i[43:22] <= '0;
+            error_sum_i[29:15] <= '0;
         end else if (error_sum_enable) begin
-            error_sum_i[43:22] <= error_sum_i_next[43:22];
+            error_sum_i[29:15] <= error_sum_i_next[29:15];
+        end
+        if (px_start_copy[10]) begin
+            error_sum_i[43:30] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_i[43:30] <= error_sum_i_next[43:30];
         end
         if (px_start_copy[3]) begin
-            error_sum_q[21:0] <= '0;
+            error_sum_q[14:0] <= '0;
         end else if (error_sum_enable) begin
-            error_sum_q[21:0] <= error_sum_q_next[21:0];
+            error_sum_q[14:0] <= error_sum_q_next[14:0];
         end
         if (px_start_copy[4]) begin
-            error_sum_q[43:22] <= '0;
+            error_sum_q[29:15] <= '0;
         end else if (error_sum_enable) begin
-            error_sum_q[43:22] <= error_sum_q_next[43:22];
+            error_sum_q[29:15] <= error_sum_q_next[29:15];
+        end
+        if (px_start_copy[11]) begin
+            error_sum_q[43:30] <= '0;
+        end else if (error_sum_enable) begin
+            error_sum_q[43:30] <= error_sum_q_next[43:30];
         end
     end
 
@@ -612,6 +639,7 @@ module rls_gain #(
     // Weight step dW = sat32(rnd(g e, 15 + su))
     logic signed [57:0] weight_product;
     logic signed [57:0] weight_sum;
+    logic               weight_sum_sign_clone0;
     logic               weight_sum_valid;
     logic               weight_sum_second;
     logic [3:0]         weight_sum_index;
@@ -632,6 +660,7 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         weight_sum <= weight_product;
+        weight_sum_sign_clone0 <= weight_product[57];
         weight_sum_second <= error_product_second;
         weight_sum_index <= error_product_index;
     end
@@ -644,14 +673,14 @@ module rls_gain #(
     logic               weight_scaled_second;
     logic [3:0]         weight_scaled_index;
 
-    // Shift in six stages, ten result bits to a group, each group with its
+    // Shift in six stages, eight result bits to a group, each group with its
     // own copy of the shift; the copies trail u_shift by one cycle, which the
     // sum is always later than (see weight_shift_current)
     logic [72:0] weight_level [7];
 
     assign weight_level[0] = 73'(weight_sum) << 15;
 
-    for (genvar g = 0; g < 8; g++) begin : g_weight_group
+    for (genvar g = 0; g < 10; g++) begin : g_weight_group
         logic [5:0] shift_clone0;
 
         always_ff @(posedge clk) begin
@@ -659,11 +688,14 @@ module rls_gain #(
         end
 
         for (genvar k = 0; k < 6; k++) begin : g_stage
-            for (genvar j = 0; j < 10; j++) begin : g_bit
-                localparam int POSITION = 10 * g + j;
+            for (genvar j = 0; j < 8; j++) begin : g_bit
+                localparam int POSITION = 8 * g + j;
                 localparam int SOURCE = (POSITION + 2 ** k > 72) ? 72 : POSITION + 2 ** k;
 
-                if (POSITION < 73) begin : g_used
+                // Fill the lower bits from the sign copy
+                if (POSITION < 60 && POSITION + 2 ** k > 72) begin : g_fill
+                    assign weight_level[k+1][POSITION] = shift_clone0[k] ? weight_sum_sign_clone0 : weight_level[k][POSITION];
+                end else if (POSITION < 73) begin : g_used
                     assign weight_level[k+1][POSITION] = shift_clone0[k] ? weight_level[k][SOURCE] : weight_level[k][POSITION];
                 end
             end
@@ -697,8 +729,9 @@ module rls_gain #(
     // -sat32(rnd(x, 1)) and sat32(rnd(~x, 1)) give the same saturated weight, so
     // the downdate complements here and the kernel step always adds
     always_ff @(posedge clk) begin
-        weight_scaled[16:0] <= downdate_clone4 ? ~weight_clipped[16:0] : weight_clipped[16:0];
-        weight_scaled[33:17] <= downdate_clone5 ? ~weight_clipped[33:17] : weight_clipped[33:17];
+        weight_scaled[11:0] <= downdate_clone4 ? ~weight_clipped[11:0] : weight_clipped[11:0];
+        weight_scaled[22:12] <= downdate_clone5 ? ~weight_clipped[22:12] : weight_clipped[22:12];
+        weight_scaled[33:23] <= downdate_clone7 ? ~weight_clipped[33:23] : weight_clipped[33:23];
         weight_scaled_second <= weight_sum_second;
         weight_scaled_index <= weight_sum_index;
     end
@@ -870,16 +903,30 @@ module rls_gain #(
     logic [31:0] gain_estimate;
     logic [31:0] gain_y;
     logic [31:0] gain_u;
-    logic [16:0] gain_block0_a;
-    logic [16:0] gain_block1_a;
-    logic [16:0] gain_block2_a;
-    logic [16:0] gain_block3_a;
-    logic [15:0] gain_block0_b;
-    logic [16:0] gain_block1_b;
-    logic        gain_block1_sign_clone0;
-    logic [15:0] gain_block2_b;
-    logic [16:0] gain_block3_b;
-    logic        gain_block3_sign_clone0;
+    logic [16:0] gain_block0_a_next;
+    logic [16:0] gain_block1_a_next;
+    logic [16:0] gain_block2_a_next;
+    logic [16:0] gain_block3_a_next;
+    logic [15:0] gain_block0_b_next;
+    logic [16:0] gain_block1_b_next;
+    logic [15:0] gain_block2_b_next;
+    logic [16:0] gain_block3_b_next;
+    logic [16:0] gain_block0_a_clone0;
+    logic [16:0] gain_block0_a_clone1;
+    logic [16:0] gain_block1_a_clone0;
+    logic [16:0] gain_block1_a_clone1;
+    logic [16:0] gain_block2_a_clone0;
+    logic [16:0] gain_block2_a_clone1;
+    logic [16:0] gain_block3_a_clone0;
+    logic [16:0] gain_block3_a_clone1;
+    logic [15:0] gain_block0_b_clone0;
+    logic [15:0] gain_block0_b_clone1;
+    logic [16:0] gain_block1_b_clone0;
+    logic [16:0] gain_block1_b_clone1;
+    logic [15:0] gain_block2_b_clone0;
+    logic [15:0] gain_block2_b_clone1;
+    logic [16:0] gain_block3_b_clone0;
+    logic [16:0] gain_block3_b_clone1;
     logic        gain_operand_alpha;
     logic        gain_operand_gain;
     logic [3:0]  gain_operand_index;
@@ -930,42 +977,56 @@ module rls_gain #(
         end
     end
 
+    always_comb begin
+        if (gain_load) begin
+            gain_block0_a_next = {1'b0, gain_y[15:0]};
+            gain_block1_a_next = {1'b0, gain_y[15:0]};
+            gain_block2_a_next = {1'b0, gain_y[31:16]};
+            gain_block3_a_next = {1'b0, gain_y[31:16]};
+            gain_block0_b_next = gain_u[15:0];
+            gain_block1_b_next = {gain_u[31], gain_u[31:16]};
+            gain_block2_b_next = gain_u[15:0];
+            gain_block3_b_next = {gain_u[31], gain_u[31:16]};
+        end else if (multiply) begin
+            gain_block0_a_next = {1'b0, multiply_a[15:0]};
+            gain_block1_a_next = {1'b0, multiply_a[15:0]};
+            gain_block2_a_next = {1'b0, multiply_a[31:16]};
+            gain_block3_a_next = {1'b0, multiply_a[31:16]};
+            gain_block0_b_next = multiply_b[15:0];
+            gain_block1_b_next = {1'b0, multiply_b[31:16]};
+            gain_block2_b_next = multiply_b[15:0];
+            gain_block3_b_next = {1'b0, multiply_b[31:16]};
+        end else begin
+            gain_block0_a_next = 17'(alpha_term);
+            gain_block1_a_next = 17'(alpha_term);
+            gain_block2_a_next = '0;
+            gain_block3_a_next = 17'(alpha_term);
+            gain_block0_b_next = alpha_acc[15:0];
+            gain_block1_b_next = {1'b0, alpha_acc[31:16]};
+            gain_block2_b_next = '0;
+            gain_block3_b_next = alpha_acc[48:32];
+        end
+    end
+
+    // Copy a per half of the rows and b per half-row
     always_ff @(posedge clk) begin
         gain_operand_index <= gain_index;
-        if (gain_load) begin
-            gain_block0_a <= {1'b0, gain_y[15:0]};
-            gain_block1_a <= {1'b0, gain_y[15:0]};
-            gain_block2_a <= {1'b0, gain_y[31:16]};
-            gain_block3_a <= {1'b0, gain_y[31:16]};
-            gain_block0_b <= gain_u[15:0];
-            gain_block1_b <= {gain_u[31], gain_u[31:16]};
-            gain_block1_sign_clone0 <= gain_u[31];
-            gain_block2_b <= gain_u[15:0];
-            gain_block3_b <= {gain_u[31], gain_u[31:16]};
-            gain_block3_sign_clone0 <= gain_u[31];
-        end else if (multiply) begin
-            gain_block0_a <= {1'b0, multiply_a[15:0]};
-            gain_block1_a <= {1'b0, multiply_a[15:0]};
-            gain_block2_a <= {1'b0, multiply_a[31:16]};
-            gain_block3_a <= {1'b0, multiply_a[31:16]};
-            gain_block0_b <= multiply_b[15:0];
-            gain_block1_b <= {1'b0, multiply_b[31:16]};
-            gain_block1_sign_clone0 <= 1'b0;
-            gain_block2_b <= multiply_b[15:0];
-            gain_block3_b <= {1'b0, multiply_b[31:16]};
-            gain_block3_sign_clone0 <= 1'b0;
-        end else begin
-            gain_block0_a <= 17'(alpha_term);
-            gain_block1_a <= 17'(alpha_term);
-            gain_block2_a <= '0;
-            gain_block3_a <= 17'(alpha_term);
-            gain_block0_b <= alpha_acc[15:0];
-            gain_block1_b <= {1'b0, alpha_acc[31:16]};
-            gain_block1_sign_clone0 <= 1'b0;
-            gain_block2_b <= '0;
-            gain_block3_b <= alpha_acc[48:32];
-            gain_block3_sign_clone0 <= alpha_acc[48];
-        end
+        gain_block0_a_clone0 <= gain_block0_a_next;
+        gain_block0_a_clone1 <= gain_block0_a_next;
+        gain_block0_b_clone0 <= gain_block0_b_next;
+        gain_block0_b_clone1 <= gain_block0_b_next;
+        gain_block1_a_clone0 <= gain_block1_a_next;
+        gain_block1_a_clone1 <= gain_block1_a_next;
+        gain_block1_b_clone0 <= gain_block1_b_next;
+        gain_block1_b_clone1 <= gain_block1_b_next;
+        gain_block2_a_clone0 <= gain_block2_a_next;
+        gain_block2_a_clone1 <= gain_block2_a_next;
+        gain_block2_b_clone0 <= gain_block2_b_next;
+        gain_block2_b_clone1 <= gain_block2_b_next;
+        gain_block3_a_clone0 <= gain_block3_a_next;
+        gain_block3_a_clone1 <= gain_block3_a_next;
+        gain_block3_b_clone0 <= gain_block3_b_next;
+        gain_block3_b_clone1 <= gain_block3_b_next;
     end
 
     // Gain multiplier blocks
@@ -980,6 +1041,8 @@ module rls_gain #(
     logic               gain_product_alpha_clone3;
     logic               gain_product_alpha_clone4;
     logic               gain_product_alpha_clone5;
+    logic               gain_product_alpha_clone6;
+    logic               gain_product_alpha_clone7;
     logic               gain_product_gain;
     logic [3:0]         gain_product_index;
     logic signed [65:0] gain_product;
@@ -991,10 +1054,10 @@ module rls_gain #(
     // Build the blocks from explicit partial products, so that an operand bit
     // reaches one gate per row rather than a recoded multiplier's wider fanout
     // Blocks 0 and 2 take the unsigned low half of b, so their top b bit is tied to zero
-    assign gain_rows0 = wide_rows(gain_block0_a, {1'b0, gain_block0_b}, 1'b0);
-    assign gain_rows1 = wide_rows(gain_block1_a, gain_block1_b, gain_block1_sign_clone0);
-    assign gain_rows2 = wide_rows(gain_block2_a, {1'b0, gain_block2_b}, 1'b0);
-    assign gain_rows3 = wide_rows(gain_block3_a, gain_block3_b, gain_block3_sign_clone0);
+    assign gain_rows0 = wide_rows(gain_block0_a_clone0, gain_block0_a_clone1, {1'b0, gain_block0_b_clone0}, {1'b0, gain_block0_b_clone1});
+    assign gain_rows1 = wide_rows(gain_block1_a_clone0, gain_block1_a_clone1, gain_block1_b_clone0, gain_block1_b_clone1);
+    assign gain_rows2 = wide_rows(gain_block2_a_clone0, gain_block2_a_clone1, {1'b0, gain_block2_b_clone0}, {1'b0, gain_block2_b_clone1});
+    assign gain_rows3 = wide_rows(gain_block3_a_clone0, gain_block3_a_clone1, gain_block3_b_clone0, gain_block3_b_clone1);
 
     always_ff @(posedge clk) begin
         if (rst_clone1) begin
@@ -1005,6 +1068,8 @@ module rls_gain #(
             gain_product_alpha_clone3 <= 1'b0;
             gain_product_alpha_clone4 <= 1'b0;
             gain_product_alpha_clone5 <= 1'b0;
+            gain_product_alpha_clone6 <= 1'b0;
+            gain_product_alpha_clone7 <= 1'b0;
             gain_product_gain <= 1'b0;
         end else begin
             gain_product_alpha <= gain_operand_alpha;
@@ -1014,6 +1079,8 @@ module rls_gain #(
             gain_product_alpha_clone3 <= gain_operand_alpha;
             gain_product_alpha_clone4 <= gain_operand_alpha;
             gain_product_alpha_clone5 <= gain_operand_alpha;
+            gain_product_alpha_clone6 <= gain_operand_alpha;
+            gain_product_alpha_clone7 <= gain_operand_alpha;
             gain_product_gain <= gain_operand_gain;
         end
     end
@@ -1033,6 +1100,7 @@ module rls_gain #(
     logic signed [67:0] alpha_sum;
     logic               alpha_sum_sign_clone0;
     logic               alpha_sum_sign_clone1;
+    logic               alpha_sum_sign_clone2;
     logic signed [67:0] alpha_sum_next;
     logic [4:0]         alpha_count;
     logic               alpha_done;
@@ -1079,17 +1147,29 @@ module rls_gain #(
         end
         if (px_start_copy[7]) begin
             alpha_sum[50:34] <= '0;
-        end else if (gain_product_alpha_clone2) begin
-            alpha_sum[50:34] <= alpha_sum_next[50:34];
+        end else begin
+            if (gain_product_alpha_clone2) begin
+                alpha_sum[42:34] <= alpha_sum_next[42:34];
+            end
+            if (gain_product_alpha_clone6) begin
+                alpha_sum[50:43] <= alpha_sum_next[50:43];
+            end
         end
         if (px_start_copy[8]) begin
             alpha_sum[67:51] <= '0;
             alpha_sum_sign_clone0 <= 1'b0;
             alpha_sum_sign_clone1 <= 1'b0;
-        end else if (gain_product_alpha_clone3) begin
-            alpha_sum[67:51] <= alpha_sum_next[67:51];
-            alpha_sum_sign_clone0 <= alpha_sum_next[67];
-            alpha_sum_sign_clone1 <= alpha_sum_next[67];
+            alpha_sum_sign_clone2 <= 1'b0;
+        end else begin
+            if (gain_product_alpha_clone3) begin
+                alpha_sum[59:51] <= alpha_sum_next[59:51];
+            end
+            if (gain_product_alpha_clone7) begin
+                alpha_sum[67:60] <= alpha_sum_next[67:60];
+                alpha_sum_sign_clone0 <= alpha_sum_next[67];
+                alpha_sum_sign_clone1 <= alpha_sum_next[67];
+                alpha_sum_sign_clone2 <= alpha_sum_next[67];
+            end
         end
     end
 
@@ -1133,6 +1213,8 @@ module rls_gain #(
     logic               pivot_load_clone1;
     logic               pivot_load_clone2;
     logic               pivot_load_clone3;
+    logic               pivot_load_clone4;
+    logic               pivot_load_clone5;
 
     assign alpha_shift_full = 11'sd47 - 11'(exponent);
 
@@ -1146,14 +1228,14 @@ module rls_gain #(
         end
     end
 
-    // Shift in seven stages, ten result bits to a slice, each slice with its
+    // Shift in seven stages, eight result bits to a slice, each slice with its
     // own copy of the shift
     logic [109:0] alpha_level [8];
 
     // The sign copy feeds the shifter, so bit 67 itself only feeds the sum
     assign alpha_level[0] = {alpha_sum_sign_clone0, alpha_sum[66:0], 42'd0};
 
-    for (genvar g = 0; g < 11; g++) begin : g_alpha_slice
+    for (genvar g = 0; g < 14; g++) begin : g_alpha_slice
         logic [6:0] shift_clone0;
 
         always_ff @(posedge clk) begin
@@ -1161,12 +1243,14 @@ module rls_gain #(
         end
 
         for (genvar k = 0; k < 7; k++) begin : g_stage
-            for (genvar i = 10 * g; i < 10 * g + 10; i++) begin : g_bit
+            for (genvar i = 8 * g; i < 8 * g + 8 && i < 110; i++) begin : g_bit
                 localparam int SOURCE = (i + 2 ** k > 109) ? 109 : i + 2 ** k;
 
-                // Fill the lower slices from the second sign copy
-                if (g < 9 && i + 2 ** k > 109) begin : g_fill
+                // Fill the lower bits from the second and third sign copies
+                if (i < 90 && i + 2 ** k > 109) begin : g_fill_low
                     assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_sum_sign_clone1 : alpha_level[k][i];
+                end else if (i < 100 && i + 2 ** k > 109) begin : g_fill_high
+                    assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_sum_sign_clone2 : alpha_level[k][i];
                 end else begin : g_move
                     assign alpha_level[k+1][i] = shift_clone0[k] ? alpha_level[k][SOURCE] : alpha_level[k][i];
                 end
@@ -1193,19 +1277,24 @@ module rls_gain #(
             pivot_load_clone1 <= 1'b0;
             pivot_load_clone2 <= 1'b0;
             pivot_load_clone3 <= 1'b0;
+            pivot_load_clone4 <= 1'b0;
+            pivot_load_clone5 <= 1'b0;
         end else begin
             alpha_scaled_valid <= alpha_done;
             pivot_load_clone0 <= alpha_done;
             pivot_load_clone1 <= alpha_done;
             pivot_load_clone2 <= alpha_done;
             pivot_load_clone3 <= alpha_done;
+            pivot_load_clone4 <= alpha_done;
+            pivot_load_clone5 <= alpha_done;
         end
     end
 
     // The downdate stores ~s in place of s, for the pivot below
     always_ff @(posedge clk) begin
-        alpha_scaled[20:0] <= downdate_clone0 ? ~alpha_clipped[20:0] : alpha_clipped[20:0];
-        alpha_scaled[41:21] <= downdate_clone1 ? ~alpha_clipped[41:21] : alpha_clipped[41:21];
+        alpha_scaled[13:0] <= downdate_clone0 ? ~alpha_clipped[13:0] : alpha_clipped[13:0];
+        alpha_scaled[27:14] <= downdate_clone1 ? ~alpha_clipped[27:14] : alpha_clipped[27:14];
+        alpha_scaled[41:28] <= downdate_clone6 ? ~alpha_clipped[41:28] : alpha_clipped[41:28];
     end
 
     // dd = 2^24 +/- a with a = sat40(rnd(s, 1)), formed in one add as
@@ -1244,16 +1333,22 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         if (pivot_load_clone0) begin
-            pivot[9:0] <= pivot_next[9:0];
+            pivot[6:0] <= pivot_next[6:0];
         end
         if (pivot_load_clone1) begin
-            pivot[19:10] <= pivot_next[19:10];
+            pivot[13:7] <= pivot_next[13:7];
         end
         if (pivot_load_clone2) begin
-            pivot[29:20] <= pivot_next[29:20];
+            pivot[20:14] <= pivot_next[20:14];
         end
         if (pivot_load_clone3) begin
-            pivot[40:30] <= pivot_next[40:30];
+            pivot[27:21] <= pivot_next[27:21];
+        end
+        if (pivot_load_clone4) begin
+            pivot[34:28] <= pivot_next[34:28];
+        end
+        if (pivot_load_clone5) begin
+            pivot[40:35] <= pivot_next[40:35];
         end
     end
 
@@ -1276,6 +1371,8 @@ module rls_gain #(
     end
 
     logic signed [65:0] gain_sum;
+    logic               gain_sum_sign_clone0;
+    logic               gain_sum_sign_clone1;
     logic               gain_sum_valid;
     logic [3:0]         gain_sum_index;
 
@@ -1289,6 +1386,8 @@ module rls_gain #(
 
     always_ff @(posedge clk) begin
         gain_sum <= gain_product;
+        gain_sum_sign_clone0 <= gain_product[65];
+        gain_sum_sign_clone1 <= gain_product[65];
         gain_sum_index <= gain_product_index;
     end
 
@@ -1302,16 +1401,18 @@ module rls_gain #(
     logic               gain_scaled_valid_clone3;
     logic               gain_scaled_valid_clone4;
     logic               gain_scaled_valid_clone5;
+    logic               gain_scaled_valid_clone6;
+    logic               gain_scaled_valid_clone7;
     logic [3:0]         gain_scaled_index;
 
-    // Shift in seven stages, ten result bits to a group, each group with its
+    // Shift in seven stages, eight result bits to a group, each group with its
     // own copy of the shift; the copies trail gain_shift by one cycle, which
     // the sum is always later than (see gain_shift_current)
     logic [99:0] gain_level [8];
 
     assign gain_level[0] = 100'(gain_sum) << 34;
 
-    for (genvar g = 0; g < 10; g++) begin : g_gain_group
+    for (genvar g = 0; g < 13; g++) begin : g_gain_group
         logic [6:0] shift_clone0;
 
         always_ff @(posedge clk) begin
@@ -1319,10 +1420,17 @@ module rls_gain #(
         end
 
         for (genvar k = 0; k < 7; k++) begin : g_stage
-            for (genvar i = 10 * g; i < 10 * g + 10; i++) begin : g_bit
+            for (genvar i = 8 * g; i < 8 * g + 8 && i < 100; i++) begin : g_bit
                 localparam int SOURCE = (i + 2 ** k > 99) ? 99 : i + 2 ** k;
 
-                assign gain_level[k+1][i] = shift_clone0[k] ? gain_level[k][SOURCE] : gain_level[k][i];
+                // Fill the lower bits from the sign copies
+                if (i < 88 && i + 2 ** k > 99) begin : g_fill_low
+                    assign gain_level[k+1][i] = shift_clone0[k] ? gain_sum_sign_clone0 : gain_level[k][i];
+                end else if (i < 96 && i + 2 ** k > 99) begin : g_fill_high
+                    assign gain_level[k+1][i] = shift_clone0[k] ? gain_sum_sign_clone1 : gain_level[k][i];
+                end else begin : g_move
+                    assign gain_level[k+1][i] = shift_clone0[k] ? gain_level[k][SOURCE] : gain_level[k][i];
+                end
             end
         end
 
@@ -1351,6 +1459,8 @@ module rls_gain #(
             gain_scaled_valid_clone3 <= 1'b0;
             gain_scaled_valid_clone4 <= 1'b0;
             gain_scaled_valid_clone5 <= 1'b0;
+            gain_scaled_valid_clone6 <= 1'b0;
+            gain_scaled_valid_clone7 <= 1'b0;
         end else begin
             gain_scaled_valid <= gain_sum_valid;
             gain_scaled_valid_clone0 <= gain_sum_valid;
@@ -1359,6 +1469,8 @@ module rls_gain #(
             gain_scaled_valid_clone3 <= gain_sum_valid;
             gain_scaled_valid_clone4 <= gain_sum_valid;
             gain_scaled_valid_clone5 <= gain_sum_valid;
+            gain_scaled_valid_clone6 <= gain_sum_valid;
+            gain_scaled_valid_clone7 <= gain_sum_valid;
         end
     end
 
@@ -1452,12 +1564,14 @@ module rls_gain #(
     logic [31:0] vector_next_lane0;
     logic [31:0] vector_next_lane1;
 
-    assign vector_next_lane0[10:0] = gain_scaled_valid_clone0 ? gain_value[10:0] : u0[10:0];
-    assign vector_next_lane0[21:11] = gain_scaled_valid_clone1 ? gain_value[21:11] : u0[21:11];
-    assign vector_next_lane0[31:22] = gain_scaled_valid_clone2 ? gain_value[31:22] : u0[31:22];
-    assign vector_next_lane1[10:0] = gain_scaled_valid_clone3 ? gain_value[10:0] : u1[10:0];
-    assign vector_next_lane1[21:11] = gain_scaled_valid_clone4 ? gain_value[21:11] : u1[21:11];
-    assign vector_next_lane1[31:22] = gain_scaled_valid_clone5 ? gain_value[31:22] : u1[31:22];
+    assign vector_next_lane0[7:0] = gain_scaled_valid_clone0 ? gain_value[7:0] : u0[7:0];
+    assign vector_next_lane0[15:8] = gain_scaled_valid_clone1 ? gain_value[15:8] : u0[15:8];
+    assign vector_next_lane0[23:16] = gain_scaled_valid_clone2 ? gain_value[23:16] : u0[23:16];
+    assign vector_next_lane0[31:24] = gain_scaled_valid_clone3 ? gain_value[31:24] : u0[31:24];
+    assign vector_next_lane1[7:0] = gain_scaled_valid_clone4 ? gain_value[7:0] : u1[7:0];
+    assign vector_next_lane1[15:8] = gain_scaled_valid_clone5 ? gain_value[15:8] : u1[15:8];
+    assign vector_next_lane1[23:16] = gain_scaled_valid_clone6 ? gain_value[23:16] : u1[23:16];
+    assign vector_next_lane1[31:24] = gain_scaled_valid_clone7 ? gain_value[31:24] : u1[31:24];
 
     for (genvar k = 0; k < N; k++) begin : g_vector
         if (k < HALF) begin : g_lane0

@@ -138,6 +138,7 @@ module rls_lane #(
     logic        stage1_write_clone3;
     logic        stage1_write_clone4;
     logic        stage1_write_clone5;
+    logic        stage1_write_clone6;
     logic [2:0]  stage1_column;
     logic [3:0]  stage1_row;
     logic        stage1_last_row;
@@ -160,6 +161,7 @@ module rls_lane #(
         stage1_write_clone3 <= access_write;
         stage1_write_clone4 <= access_write;
         stage1_write_clone5 <= access_write;
+        stage1_write_clone6 <= access_write;
         stage1_column <= access_column;
         stage1_row <= access_row;
         stage1_last_row <= access_last_row;
@@ -177,6 +179,7 @@ module rls_lane #(
     logic       norm_quarter_clone0;
     logic       norm_quarter_clone1;
     logic       norm_quarter_clone2;
+    logic       norm_quarter_clone3;
     logic       norm_virtual;
 
     always_ff @(posedge clk) begin
@@ -189,11 +192,14 @@ module rls_lane #(
         norm_quarter_clone0 <= !norm_shift[0];
         norm_quarter_clone1 <= !norm_shift[0];
         norm_quarter_clone2 <= !norm_shift[0];
+        norm_quarter_clone3 <= !norm_shift[0];
         norm_virtual <= virtual_page;
     end
 
     // Read normalization: n >= 0 shifts left, n = -1 and -2 round right
     logic signed [31:0] stored;
+    logic signed [32:0] stored_wide;
+    logic signed [32:0] stored_half;
     logic signed [32:0] halved;
     logic signed [31:0] rounded;
     logic [15:0]        widened_low;
@@ -202,9 +208,12 @@ module rls_lane #(
     logic               diagonal;
 
     assign stored = $signed(stage1_read);
-    assign halved[10:0] = norm_quarter_clone0 ? stored[11:1] : stored[10:0];
-    assign halved[21:11] = norm_quarter_clone1 ? stored[22:12] : stored[21:11];
-    assign halved[32:22] = norm_quarter_clone2 ? 11'(stored >>> 23) : 11'(stored >>> 22);
+    assign stored_wide = 33'(stored);
+    assign stored_half = 33'(stored >>> 1);
+    assign halved[7:0] = norm_quarter_clone0 ? stored_half[7:0] : stored_wide[7:0];
+    assign halved[15:8] = norm_quarter_clone1 ? stored_half[15:8] : stored_wide[15:8];
+    assign halved[23:16] = norm_quarter_clone2 ? stored_half[23:16] : stored_wide[23:16];
+    assign halved[32:24] = norm_quarter_clone3 ? stored_half[32:24] : stored_wide[32:24];
     assign rounded = 32'((halved + 33'sd1) >>> 1);
     // Shift left in five stages, a byte of the result to each copy of the shift
     logic [4:0]  norm_left_copy [4];
@@ -247,14 +256,15 @@ module rls_lane #(
     logic [31:0] operand_b_read;
 
     assign operand_b_read = 32'(term);
-    assign operand_a[10:0] = stage1_write_clone0 ? gain[10:0] : normalized[10:0];
-    assign operand_a[21:11] = stage1_write_clone1 ? gain[21:11] : normalized[21:11];
-    assign operand_a[31:22] = stage1_write_clone2 ? gain[31:22] : normalized[31:22];
-    assign operand_b[10:0] = stage1_write_clone3 ? vector[0][10:0] : operand_b_read[10:0];
-    assign operand_b[21:11] = stage1_write_clone4 ? vector[0][21:11] : operand_b_read[21:11];
-    assign operand_b[31:22] = stage1_write_clone5 ? vector[0][31:22] : operand_b_read[31:22];
+    assign operand_a[7:0] = stage1_write_clone0 ? gain[7:0] : normalized[7:0];
+    assign operand_a[15:8] = stage1_write_clone1 ? gain[15:8] : normalized[15:8];
+    assign operand_a[23:16] = stage1_write_clone2 ? gain[23:16] : normalized[23:16];
+    assign operand_a[31:24] = stage1_write_clone3 ? gain[31:24] : normalized[31:24];
+    assign operand_b[10:0] = stage1_write_clone4 ? vector[0][10:0] : operand_b_read[10:0];
+    assign operand_b[21:11] = stage1_write_clone5 ? vector[0][21:11] : operand_b_read[21:11];
+    assign operand_b[31:22] = stage1_write_clone6 ? vector[0][31:22] : operand_b_read[31:22];
 
-    // Stage 2: normalized element and operand copies, 16-bit slices of a and bytes of b
+    // Stage 2: normalized element and operand copies, 16-bit slices of a and bytes of b per half-row
     logic               stage2_valid;
     logic               stage2_write;
     logic               stage2_first_row;
@@ -272,14 +282,20 @@ module rls_lane #(
     logic [16:0]        stage2_a_high_clone3;
     logic [7:0]         stage2_b0_clone0;
     logic [7:0]         stage2_b0_clone1;
+    logic [7:0]         stage2_b0_clone2;
+    logic [7:0]         stage2_b0_clone3;
     logic [7:0]         stage2_b1_clone0;
     logic [7:0]         stage2_b1_clone1;
+    logic [7:0]         stage2_b1_clone2;
+    logic [7:0]         stage2_b1_clone3;
     logic [7:0]         stage2_b2_clone0;
     logic [7:0]         stage2_b2_clone1;
+    logic [7:0]         stage2_b2_clone2;
+    logic [7:0]         stage2_b2_clone3;
     logic [8:0]         stage2_b3_clone0;
     logic [8:0]         stage2_b3_clone1;
-    logic               stage2_b3_sign_clone0;
-    logic               stage2_b3_sign_clone1;
+    logic [8:0]         stage2_b3_clone2;
+    logic [8:0]         stage2_b3_clone3;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -306,22 +322,28 @@ module rls_lane #(
         stage2_a_high_clone3 <= {operand_a[31], operand_a[31:16]};
         stage2_b0_clone0 <= operand_b[7:0];
         stage2_b0_clone1 <= operand_b[7:0];
+        stage2_b0_clone2 <= operand_b[7:0];
+        stage2_b0_clone3 <= operand_b[7:0];
         stage2_b1_clone0 <= operand_b[15:8];
         stage2_b1_clone1 <= operand_b[15:8];
+        stage2_b1_clone2 <= operand_b[15:8];
+        stage2_b1_clone3 <= operand_b[15:8];
         stage2_b2_clone0 <= operand_b[23:16];
         stage2_b2_clone1 <= operand_b[23:16];
+        stage2_b2_clone2 <= operand_b[23:16];
+        stage2_b2_clone3 <= operand_b[23:16];
         stage2_b3_clone0 <= {operand_b[31], operand_b[31:24]};
         stage2_b3_clone1 <= {operand_b[31], operand_b[31:24]};
-        stage2_b3_sign_clone0 <= operand_b[31];
-        stage2_b3_sign_clone1 <= operand_b[31];
+        stage2_b3_clone2 <= {operand_b[31], operand_b[31:24]};
+        stage2_b3_clone3 <= {operand_b[31], operand_b[31:24]};
     end
 
-    // Stage 3: 17x9 blocks in carry-save form, two blocks a byte apart per pair.
+    // Stage 3: 17x9 blocks in carry-save form, two blocks a byte apart per pair,
+    // and the two middle pairs merged.
     // The Baugh-Wooley rows are all non-negative, so a pair is sum + carry less a
     // bias exactly in 34 bits and the vectors need no sign extension.
     localparam logic [63:0] BLOCK_BIAS = 64'd33488640;
     localparam logic [63:0] PRODUCT_BIAS = BLOCK_BIAS * 64'h0000_0101_0202_0101;
-    localparam int PAIR_SHIFT [4] = '{0, 16, 16, 32};
 
     // The carry out of the top bit is always zero, since the rows sum to less than 2^26
     function automatic logic [51:0] compress(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
@@ -337,22 +359,30 @@ module rls_lane #(
         compress34 = {x ^ y ^ z, majority, 1'b0};
     endfunction
 
+    // Pairs 1 and 2 share their weight and sum to less than 2^35, so they merge
+    // to one sum and carry here without a carry out of the top bit
+    function automatic logic [69:0] compress35(input logic [34:0] x, input logic [34:0] y, input logic [34:0] z);
+        logic [33:0] majority;
+        majority = (x[33:0] & y[33:0]) | (x[33:0] & z[33:0]) | (y[33:0] & z[33:0]);
+        compress35 = {x ^ y ^ z, majority, 1'b0};
+    endfunction
+
     function automatic logic [67:0] pair_rows(input logic [51:0] low, input logic [51:0] high);
         logic [67:0] level1;
         level1 = compress34(34'(low[51:26]), 34'(low[25:0]), {high[51:26], 8'd0});
         pair_rows = compress34(level1[67:34], level1[33:0], {high[25:0], 8'd0});
     endfunction
 
-    // The sign row takes its upper half from a second copy of b[8]
-    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b, input logic b_top_copy);
+    // Each row takes its low byte from one copy of b and its upper nine bits from another
+    function automatic logic [51:0] block_rows(input logic [16:0] a, input logic [8:0] b_low, input logic [8:0] b_high);
         logic [25:0] row [9];
         logic [51:0] level1 [3];
         logic [51:0] level2 [2];
         logic [51:0] level3;
         for (int j = 0; j < 8; j++) begin
-            row[j] = 26'({~(a[16] & b[j]), a[15:0] & {16{b[j]}}}) << j;
+            row[j] = 26'({~(a[16] & b_high[j]), a[15:8] & {8{b_high[j]}}, a[7:0] & {8{b_low[j]}}}) << j;
         end
-        row[8] = 26'({a[16] & b_top_copy, ~(a[15:8] & {8{b_top_copy}}), ~(a[7:0] & {8{b[8]}})}) << 8;
+        row[8] = 26'({a[16] & b_high[8], ~(a[15:8] & {8{b_high[8]}}), ~(a[7:0] & {8{b_low[8]}})}) << 8;
         for (int k = 0; k < 3; k++) begin
             level1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
         end
@@ -369,18 +399,35 @@ module rls_lane #(
     logic               stage3_final;
     logic [6:0]         stage3_address;
     logic signed [31:0] stage3_matrix;
-    logic [33:0]        stage3_sum [4];
-    logic [33:0]        stage3_carry [4];
+    logic [33:0]        pair_sum [4];
+    logic [33:0]        pair_carry [4];
+    logic [69:0]        middle_level1;
+    logic [69:0]        middle_rows;
+    logic [33:0]        stage3_low_sum;
+    logic [33:0]        stage3_low_carry;
+    logic [34:0]        stage3_middle_sum;
+    logic [34:0]        stage3_middle_carry;
+    logic [33:0]        stage3_high_sum;
+    logic [33:0]        stage3_high_carry;
     logic [16:0]        block_a [8];
-    logic [8:0]         block_b [8];
-    logic               block_b_top [8];
+    logic [8:0]         block_b_low [8];
+    logic [8:0]         block_b_high [8];
 
     // The low slices are unsigned, so their top operand bits are tied to zero
     assign block_a = '{{1'b0, stage2_a_low_clone0}, {1'b0, stage2_a_low_clone1}, {1'b0, stage2_a_low_clone2}, {1'b0, stage2_a_low_clone3},
                        stage2_a_high_clone0, stage2_a_high_clone1, stage2_a_high_clone2, stage2_a_high_clone3};
-    assign block_b = '{{1'b0, stage2_b0_clone0}, {1'b0, stage2_b1_clone0}, {1'b0, stage2_b2_clone0}, stage2_b3_clone0,
-                       {1'b0, stage2_b0_clone1}, {1'b0, stage2_b1_clone1}, {1'b0, stage2_b2_clone1}, stage2_b3_clone1};
-    assign block_b_top = '{1'b0, 1'b0, 1'b0, stage2_b3_sign_clone0, 1'b0, 1'b0, 1'b0, stage2_b3_sign_clone1};
+    assign block_b_low = '{{1'b0, stage2_b0_clone0}, {1'b0, stage2_b1_clone0}, {1'b0, stage2_b2_clone0}, stage2_b3_clone0,
+                           {1'b0, stage2_b0_clone1}, {1'b0, stage2_b1_clone1}, {1'b0, stage2_b2_clone1}, stage2_b3_clone1};
+    assign block_b_high = '{{1'b0, stage2_b0_clone2}, {1'b0, stage2_b1_clone2}, {1'b0, stage2_b2_clone2}, stage2_b3_clone2,
+                            {1'b0, stage2_b0_clone3}, {1'b0, stage2_b1_clone3}, {1'b0, stage2_b2_clone3}, stage2_b3_clone3};
+
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+        assign {pair_sum[k], pair_carry[k]} = pair_rows(block_rows(block_a[2*k], block_b_low[2*k], block_b_high[2*k]),
+                                                        block_rows(block_a[2*k+1], block_b_low[2*k+1], block_b_high[2*k+1]));
+    end
+
+    assign middle_level1 = compress35(35'(pair_sum[1]), 35'(pair_carry[1]), 35'(pair_sum[2]));
+    assign middle_rows = compress35(middle_level1[69:35], middle_level1[34:0], 35'(pair_carry[2]));
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -397,12 +444,15 @@ module rls_lane #(
         stage3_final <= stage2_final;
         stage3_address <= stage2_address;
         stage3_matrix <= stage2_matrix;
-        for (int k = 0; k < 4; k++) begin
-            {stage3_sum[k], stage3_carry[k]} <= pair_rows(block_rows(block_a[2*k], block_b[2*k], block_b_top[2*k]), block_rows(block_a[2*k+1], block_b[2*k+1], block_b_top[2*k+1]));
-        end
+        stage3_low_sum <= pair_sum[0];
+        stage3_low_carry <= pair_carry[0];
+        stage3_middle_sum <= middle_rows[69:35];
+        stage3_middle_carry <= middle_rows[34:0];
+        stage3_high_sum <= pair_sum[3];
+        stage3_high_carry <= pair_carry[3];
     end
 
-    // Stage 4: product of the eight vectors, the biases taken off as one constant
+    // Stage 4: product of the six vectors, the biases taken off as one constant
     logic               stage4_valid;
     logic               stage4_write;
     logic               stage4_write_clone0;
@@ -417,10 +467,9 @@ module rls_lane #(
     logic signed [63:0] product;
 
     always_comb begin
-        product = -PRODUCT_BIAS;
-        for (int k = 0; k < 4; k++) begin
-            product = product + (64'(stage3_sum[k]) << PAIR_SHIFT[k]) + (64'(stage3_carry[k]) << PAIR_SHIFT[k]);
-        end
+        product = -PRODUCT_BIAS + 64'(stage3_low_sum) + 64'(stage3_low_carry);
+        product = product + (64'(stage3_middle_sum) << 16) + (64'(stage3_middle_carry) << 16);
+        product = product + (64'(stage3_high_sum) << 32) + (64'(stage3_high_carry) << 32);
     end
 
     always_ff @(posedge clk) begin
@@ -556,14 +605,14 @@ module rls_lane #(
     assign convert_shift = 6'(u_shift + 6'sd29);
     assign widened = 79'($signed(vector[0])) <<< 30;
 
-    // Shift in six stages, ten result bits to a group, each group with its
+    // Shift in six stages, eight result bits to a group, each group with its
     // own copy of the shift. The copies trail u_shift by one cycle, and the
     // first conversion comes a cycle after u_start (see convert_shift_current).
     logic [78:0] convert_level [7];
 
     assign convert_level[0] = widened;
 
-    for (genvar g = 0; g < 8; g++) begin : g_convert_group
+    for (genvar g = 0; g < 10; g++) begin : g_convert_group
         logic [5:0] shift_clone0;
 
         always_ff @(posedge clk) begin
@@ -571,8 +620,8 @@ module rls_lane #(
         end
 
         for (genvar k = 0; k < 6; k++) begin : g_stage
-            for (genvar j = 0; j < 10; j++) begin : g_bit
-                localparam int POSITION = 10 * g + j;
+            for (genvar j = 0; j < 8; j++) begin : g_bit
+                localparam int POSITION = 8 * g + j;
                 localparam int SOURCE = (POSITION + 2 ** k > 78) ? 78 : POSITION + 2 ** k;
 
                 if (POSITION < 79) begin : g_used

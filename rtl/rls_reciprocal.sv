@@ -39,7 +39,8 @@ module rls_reciprocal (
     assign valid = phase[8];
 
     // Copies of the first phase, one per half-word of the operand selects
-    // and held operands, and copies of the result flag for the gain unit
+    // and one per byte of the held operands, copies of the third product's
+    // phase for the same selects, and copies of the result flag for the gain unit
     logic phase_first_clone0;
     logic phase_first_clone1;
     logic phase_first_clone2;
@@ -50,6 +51,12 @@ module rls_reciprocal (
     logic phase_first_clone7;
     logic phase_first_clone8;
     logic phase_first_clone9;
+    logic phase_first_clone10;
+    logic phase_first_clone11;
+    logic phase_third_clone0;
+    logic phase_third_clone1;
+    logic phase_third_clone2;
+    logic phase_third_clone3;
     logic valid_clone0;
     logic valid_clone1;
     logic valid_clone2;
@@ -69,6 +76,12 @@ module rls_reciprocal (
             phase_first_clone7 <= 1'b0;
             phase_first_clone8 <= 1'b0;
             phase_first_clone9 <= 1'b0;
+            phase_first_clone10 <= 1'b0;
+            phase_first_clone11 <= 1'b0;
+            phase_third_clone0 <= 1'b0;
+            phase_third_clone1 <= 1'b0;
+            phase_third_clone2 <= 1'b0;
+            phase_third_clone3 <= 1'b0;
             valid_clone0 <= 1'b0;
             valid_clone1 <= 1'b0;
             valid_clone2 <= 1'b0;
@@ -86,6 +99,12 @@ module rls_reciprocal (
             phase_first_clone7 <= start;
             phase_first_clone8 <= start;
             phase_first_clone9 <= start;
+            phase_first_clone10 <= start;
+            phase_first_clone11 <= start;
+            phase_third_clone0 <= phase[3];
+            phase_third_clone1 <= phase[3];
+            phase_third_clone2 <= phase[3];
+            phase_third_clone3 <= phase[3];
             valid_clone0 <= phase[7];
             valid_clone1 <= phase[7];
             valid_clone2 <= phase[7];
@@ -224,28 +243,28 @@ module rls_reciprocal (
     always_comb begin
         if (phase_first_clone0) begin
             multiply_a[15:0] = mantissa[15:0];
-        end else if (phase[4]) begin
+        end else if (phase_third_clone0) begin
             multiply_a[15:0] = stage2_mantissa[15:0];
         end else begin
             multiply_a[15:0] = stage2_estimate[15:0];
         end
         if (phase_first_clone1) begin
             multiply_a[31:16] = mantissa[31:16];
-        end else if (phase[4]) begin
+        end else if (phase_third_clone0) begin
             multiply_a[31:16] = stage2_mantissa[31:16];
         end else begin
             multiply_a[31:16] = stage2_estimate[31:16];
         end
         if (phase_first_clone2) begin
             multiply_b[15:0] = seed[15:0];
-        end else if (phase[4]) begin
+        end else if (phase_third_clone1) begin
             multiply_b[15:0] = refined[15:0];
         end else begin
             multiply_b[15:0] = correction[15:0];
         end
         if (phase_first_clone3) begin
             multiply_b[31:16] = seed[31:16];
-        end else if (phase[4]) begin
+        end else if (phase_third_clone1) begin
             multiply_b[31:16] = refined[31:16];
         end else begin
             multiply_b[31:16] = correction[31:16];
@@ -254,28 +273,36 @@ module rls_reciprocal (
 
     always_ff @(posedge clk) begin
         if (phase_first_clone4) begin
-            stage2_mantissa[10:0] <= mantissa[10:0];
+            stage2_mantissa[7:0] <= mantissa[7:0];
         end
         if (phase_first_clone5) begin
-            stage2_mantissa[21:11] <= mantissa[21:11];
+            stage2_mantissa[15:8] <= mantissa[15:8];
         end
         if (phase_first_clone6) begin
-            stage2_mantissa[31:22] <= mantissa[31:22];
+            stage2_mantissa[23:16] <= mantissa[23:16];
         end
         if (phase_first_clone7) begin
-            stage2_estimate[10:0] <= seed[10:0];
-        end else if (phase[4]) begin
-            stage2_estimate[10:0] <= refined[10:0];
+            stage2_mantissa[31:24] <= mantissa[31:24];
         end
         if (phase_first_clone8) begin
-            stage2_estimate[21:11] <= seed[21:11];
-        end else if (phase[4]) begin
-            stage2_estimate[21:11] <= refined[21:11];
+            stage2_estimate[7:0] <= seed[7:0];
+        end else if (phase_third_clone2) begin
+            stage2_estimate[7:0] <= refined[7:0];
         end
         if (phase_first_clone9) begin
-            stage2_estimate[31:22] <= seed[31:22];
-        end else if (phase[4]) begin
-            stage2_estimate[31:22] <= refined[31:22];
+            stage2_estimate[15:8] <= seed[15:8];
+        end else if (phase_third_clone2) begin
+            stage2_estimate[15:8] <= refined[15:8];
+        end
+        if (phase_first_clone10) begin
+            stage2_estimate[23:16] <= seed[23:16];
+        end else if (phase_third_clone3) begin
+            stage2_estimate[23:16] <= refined[23:16];
+        end
+        if (phase_first_clone11) begin
+            stage2_estimate[31:24] <= seed[31:24];
+        end else if (phase_third_clone3) begin
+            stage2_estimate[31:24] <= refined[31:24];
         end
     end
 

@@ -20,7 +20,7 @@ module rls_sequencer #(
     input  logic [15:0]              step_c_q,
 
     output logic                     px_start,
-    output logic [9:0]               px_start_copy,
+    output logic [12:0]              px_start_copy,
     output logic                     page,
     output logic                     virtual_page,
     output logic                     downdate,
@@ -65,11 +65,13 @@ module rls_sequencer #(
     logic rst_clone0;
     logic rst_clone1;
     logic rst_clone2;
+    logic rst_clone3;
 
     always_ff @(posedge clk) begin
         rst_clone0 <= rst;
         rst_clone1 <= rst;
         rst_clone2 <= rst;
+        rst_clone3 <= rst;
     end
 
     // Restart, latched at a boundary and taken once, the cycle after it
@@ -271,7 +273,7 @@ module rls_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst_clone1) begin
+        if (rst_clone3) begin
             page_exponent <= '0;
             page_lead <= -6'sd1;
         end else if ((phase == UPDATE || phase == HANDOVER || phase == DOWNDATE) && !pivot_skip && half_complete) begin
@@ -301,6 +303,9 @@ module rls_sequencer #(
     logic px_start_clone7;
     logic px_start_clone8;
     logic px_start_clone9;
+    logic px_start_clone10;
+    logic px_start_clone11;
+    logic px_start_clone12;
 
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -314,6 +319,9 @@ module rls_sequencer #(
             px_start_clone7 <= 1'b0;
             px_start_clone8 <= 1'b0;
             px_start_clone9 <= 1'b0;
+            px_start_clone10 <= 1'b0;
+            px_start_clone11 <= 1'b0;
+            px_start_clone12 <= 1'b0;
         end else begin
             px_start_clone0 <= downdate_load;
             px_start_clone1 <= downdate_load;
@@ -325,11 +333,15 @@ module rls_sequencer #(
             px_start_clone7 <= downdate_load;
             px_start_clone8 <= downdate_load;
             px_start_clone9 <= downdate_load;
+            px_start_clone10 <= downdate_load;
+            px_start_clone11 <= downdate_load;
+            px_start_clone12 <= downdate_load;
         end
     end
 
-    assign px_start_copy = {px_start_clone9, px_start_clone8, px_start_clone7, px_start_clone6, px_start_clone5,
-                            px_start_clone4, px_start_clone3, px_start_clone2, px_start_clone1, px_start_clone0};
+    assign px_start_copy = {px_start_clone12, px_start_clone11, px_start_clone10, px_start_clone9, px_start_clone8,
+                            px_start_clone7, px_start_clone6, px_start_clone5, px_start_clone4, px_start_clone3,
+                            px_start_clone2, px_start_clone1, px_start_clone0};
 
     always_ff @(posedge clk) begin
         if (downdate_load) begin
