@@ -104,9 +104,10 @@ test-check-floorplan:
 	@grep -q "FAIL  1 chains" $(FLOW_DIR)/floorplan_bad.log
 	@echo "floorplan check fails on the bad layout as it should"
 
-# Function checks of the sign-off command on the RTL and the bench
+# Function checks of the sign-off command on the RTL and the bench, with
+# coverage from RTL freeze on
 function:
-	signoff run signoff/im2c.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: function check-placed early check-floorplan test-check-floorplan equivalence
 
@@ -142,11 +143,13 @@ FORCE:
 # always run to the end, and the target fails unless both pass.
 SIGNOFF_DIR := build/signoff/im2c
 SIGNOFF_LOG := build/signoff/im2c.log
+# --record renews runs/signoff.csv from the run
+SIGNOFF_OPTIONS ?=
 ROUTED_CHECKS := CHECK_DB=$(FLOW_DIR)/12_finish.odb CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).slow.spef
 signoff: back
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_LOG)
+	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_LOG)
 	@echo "sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_LOG) | tail -1)"
 	@echo "own checks:"
 	@cat $(CHECKS_DIR)/verdicts.txt

@@ -608,18 +608,39 @@ pins. TopMetal2 belongs to the chip.
 Sizes and margins
 -----------------
 
-The sizes below are the plan. Measured figures replace them at RTL freeze.
+The outline was fixed at RTL freeze (RTL of commit ``a4cee6a``) from the
+measured area. The core is sized so that the standard cells, with every
+register on its scan twin, and the macros fill 53 % of it, at 1.6:1 on whole
+sites and rows. A 10 um margin on each side holds the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Plan
-   * - Standard cells
+     - At RTL freeze
+   * - Standard cells (scan flops in)
      - 0.95 mm2
+     - 1.325 mm2
    * - Macros
      - 0.336 mm2
-   * - Core at 53 %
+     - 0.336 mm2
+   * - Core
      - about 2.43 mm2
+     - 2239.68 x 1402.38 um, 3.141 mm2
    * - Die
      - about 2000 x 1250 um
+     - 2259.84 x 1425.06 um, 3.220 mm2
+   * - Utilization at the floorplan
+     - 53 %
+     - 52.9 %
+
+The cells exceed the plan because every multiplier is built from
+partial-product arrays (the kit has no adder or Booth cell), and every
+operand and broadcast register is copied so that none drives more than 24
+loads. Clock trees, repair buffers and antenna diodes add about three
+points of utilization after placement.
+
+The supply straps are TopMetal1, 2.2 um wide at a pitch of 75.6 um. The
+static IR drop is judged with feeds where the chip's TopMetal2 straps cross
+them, at a pitch of 100 um (integration notes).

@@ -29,9 +29,10 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 
 # Floorplan
 CORE_UTILIZATION := 53
-# Core outline fixed at RTL freeze; empty sizes it from the utilization
-CORE_WIDTH :=
-CORE_HEIGHT :=
+# Core outline fixed at RTL freeze (RTL of commit a4cee6a), where cells with
+# scan flops and macros fill 53 % of it; empty sizes it from the utilization
+CORE_WIDTH := 2239.68
+CORE_HEIGHT := 1402.38
 CORE_ASPECT := 1.6
 CORE_MARGIN := 10
 MACRO_HALO := 20
