@@ -129,8 +129,8 @@ power-sources: $(FLOW_DIR)/6_place_detail.odb
 
 # Pictures of the floorplan and the placement
 images: $(FLOW_DIR)/3_power_grid.odb $(FLOW_DIR)/6_place_detail.odb
-	@IMAGE_DEF=$(FLOW_DIR)/3_power_grid.def IMAGE_PNG=$(FLOW_DIR)/floorplan.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_floorplan.log)
-	@IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_DIR)/placement.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_placement.log)
+	@IMAGE_RESOLUTION=2.0 IMAGE_DEF=$(FLOW_DIR)/3_power_grid.def IMAGE_PNG=$(FLOW_DIR)/floorplan.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_floorplan.log)
+	@IMAGE_RESOLUTION=2.0 IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_DIR)/placement.png $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_placement.log)
 	@ls $(FLOW_DIR)/*.png
 
 clean-flow:

@@ -26,7 +26,7 @@ export MACRO_CLOCK_LEAD MACRO_TAP_REACH SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN
 export RCX_RULES ECO_ROUNDS FILL_CELLS
 
-.PHONY: cts route finish gds views image back
+.PHONY: cts route finish gds views image readme-image back
 back: gds views image
 
 # Layout stages after placement
@@ -99,5 +99,12 @@ views: $(VIEW_DIR)/layout.done $(VIEW_DIR)/slow.done $(VIEW_DIR)/fast.done
 # Picture of the routed layout
 ROUTED_PNG := $(FLOW_DIR)/routed.png
 $(ROUTED_PNG): $(FINAL_DEF) flow/image.tcl
-	@IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_routed.log)
+	@IMAGE_RESOLUTION=2.0 IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_routed.log)
 image: $(ROUTED_PNG)
+
+# Small picture of the routed layout for the README, committed
+readme-image: $(FINAL_DEF) flow/image.tcl
+	@mkdir -p doc/images
+	@IMAGE_RESOLUTION=3.0 IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=doc/images/layout.png \
+	    $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_readme.log)
+	@ls -l doc/images/layout.png

@@ -15,4 +15,4 @@ gui::set_display_controls "Pin Markers" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
-save_image -resolution 2.0 $::env(IMAGE_PNG)
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
