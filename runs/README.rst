@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slacks are the worst over the
+modes at the slow corner (setup) and the fast corner (hold), in ns. Area is
+the die. The records of the runs are beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - ``d9434a8``
+     - synthesis, N = 16 and 12
+     - -1.14 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1.505 mm2 cells and macros (N = 16)
+   * - 02
+     - ``d9434a8``
+     - detailed placement
+     - +0.74
+     - 0
+     - -0.56 (no tree)
+     - 
+     - 
+     - 2.922 mm2
+   * - 03
+     - ``d9434a8`` with solver edits
+     - whole sign-off
+     - +0.631
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 2.922 mm2
+   * - 04
+     - ``35bbaad``
+     - sign-off without DRC
+     - +0.747
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - 3.172 mm2
+   * - 05
+     - ``94c53b7``
+     - whole sign-off, SIGNOFF PASS
+     - +0.541
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 3.220 mm2
