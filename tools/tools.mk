@@ -23,8 +23,10 @@ find_gaps = ! grep -E -A5 '$(CONSTRAINT_GAP)' $(1)
 # Equivalence of the placed netlist with the RTL
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down. Scan is off (scan_en 0)
-# and the scan outputs are left out of both sides. With two clocks the pulse
-# rule is off, so glitches and crossings are not judged here.
+# and the scan outputs are left out of both sides. Synthesis keeps every
+# register by name, so registers are paired one to one and each next state
+# is proved, which is the strict claim. With two clocks the pulse rule is
+# off, so glitches and crossings are not judged here.
 EQ_TOOL := eqcheck
 define equivalence
 	mkdir -p $(1)/in
@@ -32,22 +34,18 @@ define equivalence
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	python3 scripts/drop_port.py $(2) $(1)/in/net.v scan_out
 	rm -rf $(1)/in/stages && cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(DESIGN_TOP)"; \
 	  echo "verilog_design2_top: $(DESIGN_TOP)"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIB_FILES)))]"; \
-	  echo "mode: replace"; \
+	  echo "registers: paired"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_dsp, clk_ring]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_dsp_n: 0, rst_ring_n: 0}"; \
-	  echo "reset_cycles: 4"; \
 	  echo "hints: [in/stages]"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: 1800"; \
 	  echo "threads: 8"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
