@@ -7,16 +7,19 @@ module reset_sync (
 );
 
     logic meta;
+    logic released;
 
-    // Assert at once, release on the second clock edge
+    // Clear at once, release on the second clock edge
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
-            meta    <= 1'b1;
-            rst_out <= 1'b1;
+            meta     <= 1'b0;
+            released <= 1'b0;
         end else begin
-            meta    <= 1'b0;
-            rst_out <= meta;
+            meta     <= 1'b1;
+            released <= meta;
         end
     end
+
+    assign rst_out = ~released;
 
 endmodule

@@ -70,12 +70,17 @@ module rls_gain #(
         end
     endfunction
 
+    // Read terms from a 16-entry copy, so that an index past N reads zero
     function automatic logic signed [15:0] term(input logic [16*NUM_TERMS-1:0] terms, input logic [3:0] index);
-        term = $signed(terms[16*index +: 16]);
+        logic [255:0] padded;
+        padded = 256'(terms);
+        term = $signed(padded[16*index +: 16]);
     endfunction
 
     function automatic logic [3:0] term_slice(input logic [16*NUM_TERMS-1:0] terms, input logic [3:0] index, input int slice);
-        term_slice = terms[16*index + 4*slice +: 4];
+        logic [255:0] padded;
+        padded = 256'(terms);
+        term_slice = padded[16*index + 4*slice +: 4];
     endfunction
 
     // Local reset copies
@@ -393,7 +398,8 @@ module rls_gain #(
     assign error_block3_a_error = 17'(error_term);
     assign error_block3_b_weight = {weight_error[23], weight_error[23:16]};
     assign error_block3_b_error = {kern_rd_q[23], kern_rd_q[23:16]};
-    assign weight_gain = vector[weight_index];
+    // Read zero past the last term rather than an undefined entry
+    assign weight_gain = (weight_index < 4'(NUM_TERMS)) ? vector[weight_index] : '0;
     assign weight_error[7:0] = weight_second_clone0 ? error_q[7:0] : error_i[7:0];
     assign weight_error[15:8] = weight_second_clone1 ? error_q[15:8] : error_i[15:8];
     assign weight_error[23:16] = weight_second_clone2 ? error_q[23:16] : error_i[23:16];
@@ -935,7 +941,7 @@ module rls_gain #(
     assign gain_load = estimate_valid || gain_active;
     assign gain_y[15:0] = estimate_valid_copy[0] ? estimate[15:0] : gain_estimate[15:0];
     assign gain_y[31:16] = estimate_valid_copy[1] ? estimate[31:16] : gain_estimate[31:16];
-    assign gain_u = vector[gain_index];
+    assign gain_u = (gain_index < 4'(NUM_TERMS)) ? vector[gain_index] : '0;
 
     always_ff @(posedge clk) begin
         if (estimate_valid_copy[2]) begin
@@ -1536,14 +1542,19 @@ module rls_gain #(
     // Column 0 takes g_i on its way into the vector, later columns read it back
     assign broadcast_fresh = !broadcast_active || broadcast_column == 4'd0;
 
+    // Read zero past the last term rather than an undefined entry
+    logic [31:0] broadcast_entry;
+
+    assign broadcast_entry = (broadcast_index < 4'(NUM_TERMS)) ? vector[broadcast_index] : '0;
+
     always_ff @(posedge clk) begin
         if (weight_begin || broadcast_active) begin
             if (broadcast_fresh) begin
                 gain_clone0 <= gain_value;
                 gain_clone1 <= gain_value;
             end else begin
-                gain_clone0 <= vector[broadcast_index];
-                gain_clone1 <= vector[broadcast_index];
+                gain_clone0 <= broadcast_entry;
+                gain_clone1 <= broadcast_entry;
             end
         end
     end

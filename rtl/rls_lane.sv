@@ -251,7 +251,11 @@ module rls_lane #(
     logic [31:0]        operand_a;
     logic [31:0]        operand_b;
 
-    assign term = $signed(regressor[16*stage1_row +: 16]);
+    // Read the term from a 16-entry copy, so that a row past N reads zero
+    logic [255:0] regressor_padded;
+
+    assign regressor_padded = 256'(regressor);
+    assign term = $signed(regressor_padded[16*stage1_row +: 16]);
     // Operand selects by slices, each from its own copy of the write flag
     logic [31:0] operand_b_read;
 
