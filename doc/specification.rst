@@ -66,8 +66,9 @@ The number of terms ``NUM_TERMS`` (N) is a parameter of ``im2c``. Terms
 bias. Sizes 12 to 16 are legal, and the block is built with N = 12. The
 first synthesis gave 75,622 cells at N = 16 and 68,480 at N = 12 (buffers,
 ties and macros aside) against the estimate of 31,000, so the smallest size
-was chosen. It drops the lag-3 terms. The reference model's cancellation at
-N = 12 is in the model description (``model.rst``).
+was chosen. It drops the lag-3 terms. On its reference scenario the model
+cancels the IM2 product by 20 dB from about step 32 and by 23 to 26 dB once
+the 64-step window has filled (model description, reference scenario).
 
 Rounding and saturation
 -----------------------
@@ -544,7 +545,10 @@ frame 1 starting at cycle 0:
      - frame 2's header leaves with its done bit
 
 D = 14 leaves two cycles to spare. The read's data bytes leave from cycle
-22 on, after the header.
+22 on, after the header. The ring node holds 308 flip-flops: the 126 of the
+delay line, a one-deep queue that keeps a whole write while the handshake
+recovers from a reset, the request, and the read data with its output
+shift.
 
 Clocks, resets and modes
 ------------------------
@@ -643,4 +647,7 @@ points of utilization after placement.
 
 The supply straps are TopMetal1, 2.2 um wide at a pitch of 75.6 um. The
 static IR drop is judged with feeds where the chip's TopMetal2 straps cross
-them, at a pitch of 100 um (integration notes).
+them, at a pitch of 100 um (integration notes). The block draws about
+81 mW on the reference workload at the typical corner (README, run table),
+which at that feed pitch drops about 0.1 % of the supply, well inside the
+3 % that the chip and the block share.
