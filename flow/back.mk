@@ -58,15 +58,17 @@ cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/10_route_detail.odb
 finish: $(FLOW_DIR)/12_finish.odb
 
-# Final layout for sign-off
+# Final layout for sign-off, written beside the last stage's database.
+# Rules below depend on the database, which make remakes, and not on the
+# DEF, which has no recipe of its own and so would keep its old date.
 FINAL_DEF := $(FLOW_DIR)/12_finish.def
-$(FINAL_DEF): $(FLOW_DIR)/12_finish.odb
+FINAL_DB := $(FLOW_DIR)/12_finish.odb
 
 # Layout stream: the routed DEF merged with the cells' and memories' GDS
 GDS_FILE := $(FLOW_DIR)/$(DESIGN_TOP).gds
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(call kit_view,gds/$(m).gds))
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
-$(GDS_FILE): $(FINAL_DEF) flow/gds.py
+$(GDS_FILE): $(FINAL_DB) flow/gds.py
 	@echo "streaming $@"
 	@klayout -zz -r flow/gds.py -rd def=$(FINAL_DEF) -rd out=$@ -rd map=$(LAYER_MAP) \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" > $(FLOW_DIR)/gds.log 2>&1 \
@@ -98,12 +100,12 @@ views: $(VIEW_DIR)/layout.done $(VIEW_DIR)/slow.done $(VIEW_DIR)/fast.done
 
 # Picture of the routed layout
 ROUTED_PNG := $(FLOW_DIR)/routed.png
-$(ROUTED_PNG): $(FINAL_DEF) flow/image.tcl
+$(ROUTED_PNG): $(FINAL_DB) flow/image.tcl
 	@IMAGE_RESOLUTION=2.0 IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_routed.log)
 image: $(ROUTED_PNG)
 
 # Small picture of the routed layout for the README, committed
-readme-image: $(FINAL_DEF) flow/image.tcl
+readme-image: $(FINAL_DB) flow/image.tcl
 	@mkdir -p doc/images
 	@IMAGE_RESOLUTION=3.0 IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=doc/images/layout.png \
 	    $(call run_view,flow/image.tcl,$(FLOW_DIR)/image_readme.log)
