@@ -62,3 +62,21 @@ the die. The records of the runs are beside this page.
      - 0
      - 0
      - 3.220 mm2
+   * - 06
+     - ``02169e7``
+     - equivalence of the placed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 07
+     - ``252622c``
+     - whole sign-off, SIGNOFF PASS
+     - +1.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 3.220 mm2

@@ -5,19 +5,19 @@ im2c,bench_samples,8144
 im2c,bench_step_cycles,301
 im2c,bench_terms,12
 im2c,bench_tx_latency_cycles,18
-im2c,cell_area_um2,1.42709e+06
+im2c,cell_area_um2,1.42992e+06
 im2c,core_area_um2,3.14088e+06
 im2c,die_area_um2,3.22041e+06
 im2c,excepted_endpoints,328
 im2c,exceptions,14
-im2c,hold_slack_ns,0.074715
+im2c,hold_slack_ns,0.084154
 im2c,max_delays_ns,7.5
 im2c,period_ns,7.518
-im2c,power_mw,81.0629
+im2c,power_mw,81.4389
 im2c,rx_latency_spread_cycles,0
-im2c,setup_slack_ns,0.541331
+im2c,setup_slack_ns,1.0893
 im2c,step_cycles_over_budget,0.836111
-im2c,synth_cells,78749
+im2c,synth_cells,78763
 im2c,timed_endpoints,43808
 im2c,tx_latency_spread_cycles,0
-im2c,wire_length_um,3.945e+06
+im2c,wire_length_um,3.95598e+06
