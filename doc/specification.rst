@@ -639,6 +639,10 @@ sites and rows. A 10 um margin on each side holds the pins.
      - 53 %
      - 52.9 %
 
+The outline is locked from RTL freeze on. Sign-off holds the die to at most
+3,220,500 um2 (2259.84 x 1425.06 um gives 3,220,408 um2), so a later run that
+grows the outline fails.
+
 The cells exceed the plan because every multiplier is built from
 partial-product arrays (the kit has no adder or Booth cell), and every
 operand and broadcast register is copied so that none drives more than 24

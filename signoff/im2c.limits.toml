@@ -98,3 +98,9 @@ max = 0
 figure = "rx_latency_spread_cycles"
 value = "bench_max_rx_latency_cycles - bench_min_rx_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 2259.84 x 1425.06 um, 1.6:1, long side
+# east-west, cells with scan flops and macros at 53 % of the core
+[[goal]]
+figure = "die_area_um2"
+max = 3220500
