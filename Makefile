@@ -35,7 +35,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_NETLIST
 $(eval $(call content_sum,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC),DONT_USE_CELLS SLOW_LIB_FILES))
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum | $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR))
+	@start=$$(date +%s); $(call synthesize,$(SYNTH_DIR)); echo "synthesis $$(( $$(date +%s) - start ))" > $(FLOW_DIR)/synth.seconds
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 	@python3 scripts/count_cells.py $(SYNTH_DIR)/cells.rpt
 synth: $(SYNTH_NETLIST)
@@ -67,7 +67,9 @@ define layout_stage
 $(eval $(call content_sum,$(1),$(STAGE_SCRIPT_$(1)) $(STAGE_INPUT_$(1)) $(COMMON_INPUTS),$(STAGE_SETTINGS_$(1)) SLOW_LIB_FILES MACRO_LEFS))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@echo "running $(1)"
-	@STAGE_INPUT=$(STAGE_INPUT_$(1)) STAGE_OUTPUT=$$@ STAGE_NAME=$(1) $$(call run_layout,$(STAGE_SCRIPT_$(1)),$(FLOW_DIR)/$(1).log)
+	@start=$$$$(date +%s); \
+	STAGE_INPUT=$(STAGE_INPUT_$(1)) STAGE_OUTPUT=$$@ STAGE_NAME=$(1) $$(call run_layout,$(STAGE_SCRIPT_$(1)),$(FLOW_DIR)/$(1).log); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(FLOW_DIR)/$(1).seconds
 endef
 $(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
 
