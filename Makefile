@@ -15,7 +15,7 @@ FLOW_DIR := build/flow
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: signoff function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.PHONY: signoff release function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
 all: place
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
@@ -152,7 +152,12 @@ signoff: back
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_LOG)
+	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
 	@echo "sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_LOG) | tail -1)"
 	@echo "own checks:"
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
+
+# Release run: the sign-off command's release bars, nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_OPTIONS=--release
