@@ -34,6 +34,20 @@ CHECKS := fanout stages scan xcheck utilization
 $(CHECKS_DIR):
 	mkdir -p $@
 
+# Commit of the layout under check: the last one that changed a design or
+# flow file, marked dirty where one differs from it. Later commits of other
+# files keep the stamp, so a release run renews the reports unchanged.
+LAYOUT_SOURCES := rtl constraints flow tools Makefile
+layout_commit = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)$(shell git diff --quiet HEAD -- $(LAYOUT_SOURCES) 2>/dev/null || echo -dirty)
+
+# Delivered reports, renewed only from the finished layout
+# $(1) report, $(2) delivered name, $(3) reason to keep the delivered copy
+REPORTS_DIR := reports
+not_finished = $(if $(filter $(abspath $(FINAL_DB)),$(abspath $(CHECK_DB))),,$(CHECK_DB) is not the finished layout)
+deliver = if [ -n '$(3)' ]; then echo "$(REPORTS_DIR)/$(2) not renewed: $(3)"; \
+    elif [ -f $(1) ]; then mkdir -p $(REPORTS_DIR) && cp $(1) $(REPORTS_DIR)/$(2) && echo "renewed $(REPORTS_DIR)/$(2)"; \
+    else echo "$(REPORTS_DIR)/$(2) not renewed: no report written"; false; fi
+
 # Print a check's verdict from its log, failing where the log has none
 # $(1) log, $(2) verdict word
 # A failed layout run prints the end of its log, verdict included.
@@ -48,14 +62,20 @@ need_simulator = test -n '$(value simulate)' || { echo "$(1) FAIL cannot run: no
 # Fanout of every register
 check-fanout: $(CHECK_DB) | $(CHECKS_DIR)
 	@echo "fanout report on $<"
-	@(CHECK_INPUT=$< CHECK_REPORT=$(CHECKS_DIR)/fanout.rpt $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout.log)) || exit 1
+	@rm -f $(CHECKS_DIR)/fanout.rpt
+	@status=0; (CHECK_INPUT=$< CHECK_REPORT=$(CHECKS_DIR)/fanout.rpt CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' \
+	    $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout.log)) || status=1; \
+	    $(call deliver,$(CHECKS_DIR)/fanout.rpt,fanout.rpt,$(not_finished)) || status=1; exit $$status
 	@sed -n '/^top ten/,/^FANOUT/{/^FANOUT/!p}' $(CHECKS_DIR)/fanout.log
 	@$(call judge,$(CHECKS_DIR)/fanout.log,FANOUT)
 
 # Stage balance of the pipelines
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)
 	@echo "stage report on $< $(if $(CHECK_SPEF),with $(CHECK_SPEF),with estimated parasitics)"
-	@(CHECK_INPUT=$< CHECK_SDC=$(SDC_FUNC) CHECK_REPORT=$(CHECKS_DIR)/stages.rpt $(call run_layout,scripts/stage_report.tcl,$(CHECKS_DIR)/stages.log)) || exit 1
+	@rm -f $(CHECKS_DIR)/stages.rpt
+	@status=0; (CHECK_INPUT=$< CHECK_SDC=$(SDC_FUNC) CHECK_REPORT=$(CHECKS_DIR)/stages.rpt CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' \
+	    $(call run_layout,scripts/stage_report.tcl,$(CHECKS_DIR)/stages.log)) || status=1; \
+	    $(call deliver,$(CHECKS_DIR)/stages.rpt,stages.rpt,$(or $(not_finished),$(if $(CHECK_SPEF),,no extracted parasitics))) || status=1; exit $$status
 	@grep -E '^  ' $(CHECKS_DIR)/stages.log
 	@$(call judge,$(CHECKS_DIR)/stages.log,STAGES)
 
@@ -108,19 +128,33 @@ CASES := tests/cases
 
 test-check-fanout: | $(CHECKS_DIR)
 	@if (CHECK_TOP=fanout_case CHECK_INPUT=$(CASES)/fanout_over/netlist.v CHECK_REPORT=$(CHECKS_DIR)/fanout_bad.rpt \
+	    RTL_FILES=$(CASES)/fanout_over/copies.sv CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' \
 	    $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout_bad.log)) > /dev/null; then \
 	    echo "fanout report passed a register with 26 loads"; exit 1; fi
-	@grep -q '^FANOUT FAIL largest fanout 26 loads (hub_reg), 1 of 4 registers over 24' $(CHECKS_DIR)/fanout_bad.log
-	@grep -q '^22 .* sel$$' $(CHECKS_DIR)/fanout_bad.rpt
-	@echo "fanout report fails on the bad netlist as it should"
+	@grep -q '^FANOUT FAIL largest fanout 26 loads (hub_reg), 1 of 10 registers over 24, 4 clone groups$$' $(CHECKS_DIR)/fanout_bad.log
+	@grep -q '^FANOUT FAIL largest fanout 26 loads (hub_reg)' $(CHECKS_DIR)/fanout_bad.rpt
+	@grep -q '^# Database: $(CASES)/fanout_over/netlist.v$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@grep -q '^22 *2 *12 *sel$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@grep -q '^9 *2 *7 *g_copy\[\*\]\.mode$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@grep -q '^10 *2 *6 *pair\[1\]$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@grep -q '^8 *2 *5 *pair\[0\]$$' $(CHECKS_DIR)/fanout_bad.rpt
+	@if (CHECK_TOP=fanout_case CHECK_INPUT=$(CASES)/fanout_over/netlist.v CHECK_REPORT=$(CHECKS_DIR)/fanout_bad.rpt \
+	    RTL_FILES=$(CASES)/fanout_over/copies.sv CHECK_TARGET=$@ CHECK_COMMIT=-dirty \
+	    $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout_no_commit.log)) > /dev/null; then \
+	    echo "fanout report ran without the commit of its layout"; exit 1; fi
+	@grep -q '^FANOUT FAIL cannot run: no commit of the layout' $(CHECKS_DIR)/fanout_no_commit.log
+	@echo "fanout report fails on the bad netlist and on a missing commit as it should"
 
 test-check-stages: | $(CHECKS_DIR)
 	@if (CHECK_TOP=stage_case PIPELINES='reciprocal *u_reciprocal' CHECK_SDC=$(CASES)/stage_unbalanced/case.sdc CHECK_SPEF= \
-	    CHECK_INPUT=$(CASES)/stage_unbalanced/netlist.v CHECK_REPORT=$(CHECKS_DIR)/stages_bad.rpt \
+	    CHECK_INPUT=$(CASES)/stage_unbalanced/netlist.v CHECK_REPORT=$(CHECKS_DIR)/stages_bad.rpt CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' \
 	    $(call run_layout,scripts/stage_report.tcl,$(CHECKS_DIR)/stages_bad.log)) > /dev/null; then \
 	    echo "stage report passed an unbalanced pipeline"; exit 1; fi
 	@grep -q '^miss: reciprocal stage3 ' $(CHECKS_DIR)/stages_bad.log
 	@grep -q '^STAGES FAIL 3 stages, 2 more than 1.5 ns below' $(CHECKS_DIR)/stages_bad.log
+	@grep -q '^STAGES FAIL 3 stages, 2 more than 1.5 ns below' $(CHECKS_DIR)/stages_bad.rpt
+	@grep -q '^# Database: $(CASES)/stage_unbalanced/netlist.v$$' $(CHECKS_DIR)/stages_bad.rpt
+	@grep -q '^reciprocal *stage3 .* FAIL .*stage3_[a-z_]*.*/D$$' $(CHECKS_DIR)/stages_bad.rpt
 	@echo "stage report fails on the unbalanced pipeline as it should"
 
 test-check-scan: | $(CHECKS_DIR)
@@ -152,3 +186,4 @@ test-check-utilization: | $(CHECKS_DIR)
 	@echo "utilization check fails on the square outline as it should"
 
 test-checks: $(foreach c,$(CHECKS),test-check-$(c))
+

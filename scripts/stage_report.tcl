@@ -6,7 +6,7 @@ proc fail_run {message} {
 }
 
 # Read the kit and the design
-foreach name {TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES CHECK_INPUT CHECK_SDC CHECK_REPORT STAGE_SPREAD PIPELINES} {
+foreach name {TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES CHECK_INPUT CHECK_SDC CHECK_REPORT CHECK_TARGET CHECK_COMMIT STAGE_SPREAD PIPELINES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail_run "$name is not set"
     }
@@ -14,6 +14,9 @@ foreach name {TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES CHECK_INPUT CHECK_SDC CH
 set input $::env(CHECK_INPUT)
 if {![file exists $input]} {
     fail_run "no design $input"
+}
+if {![regexp {^[0-9a-f]{7,40}(-dirty)?$} $::env(CHECK_COMMIT)]} {
+    fail_run "no commit of the layout, got '$::env(CHECK_COMMIT)'"
 }
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(MACRO_LEFS)] {
     read_lef $lef
@@ -57,7 +60,8 @@ puts "parasitics: $parasitics"
 # Find the worst data-path delay into a set of pins
 # The timer's path listing gives the clock arrival at the launching pin (a
 # register's or a memory port's clock pin) and the data arrival at D. The
-# worst path of each endpoint is taken. Times in the listing are in seconds.
+# worst path of each endpoint is taken, and its slack is kept beside its
+# delay. Times in the listing are in seconds.
 proc worst_delay {from to} {
     if {![llength $from] || ![llength $to]} {
         return {}
@@ -76,12 +80,13 @@ proc worst_delay {from to} {
         set clock_arrivals [regexp -all -inline {"arrival": ([-+0-9.e]+)} [string range $check $launch $data]]
         set data_arrivals [regexp -all -inline {"arrival": ([-+0-9.e]+)} [string range $check $data $capture]]
         if {$launch < 0 || $data < 0 || ![llength $clock_arrivals] || ![llength $data_arrivals] ||
-            ![regexp {"startpoint": "([^"]+)"} $check -> start] || ![regexp {"endpoint": "([^"]+)"} $check -> end]} {
+            ![regexp {"startpoint": "([^"]+)"} $check -> start] || ![regexp {"endpoint": "([^"]+)"} $check -> end] ||
+            ![regexp {"slack": ([-+0-9.e]+)} $check -> slack]} {
             fail_run "cannot read a path of the timer's listing: [string range $check 0 200]"
         }
         set delay [expr {1e9 * ([lindex $data_arrivals end] - [lindex $clock_arrivals end])}]
         if {![llength $worst] || $delay > [lindex $worst 0]} {
-            set worst [list $delay $start $end]
+            set worst [list $delay $start $end [expr {1e9 * $slack}]]
         }
     }
     return $worst
@@ -115,10 +120,11 @@ puts "cancel path: [llength $input_registers] input and [llength $output_registe
 
 # Measure each pipeline, rank by rank
 set spread_limit $::env(STAGE_SPREAD)
-set lines [list "Pipeline stages, $input" "" "Parasitics: $parasitics." \
+set lines [list "Parasitics: $parasitics." \
     "A stage's figure is the worst data-path delay into its rank, from the launching clock pin to the capturing D pin." \
+    "Slack is that path's setup slack. Below is the stage's distance from its pipeline's slowest stage." \
     "A stage fails when it is more than $spread_limit ns faster than its pipeline's slowest stage." ""]
-lappend lines [format "%-22s %-26s %9s %9s  %-6s %s" pipeline rank "delay ns" "below ns" result "worst path"]
+lappend lines [format "%-12s %-22s %9s %9s %9s  %-6s %s" pipeline rank "delay ns" "slack ns" "below ns" result "worst path"]
 set misses {}
 set measured 0
 set unmeasured {}
@@ -182,14 +188,14 @@ foreach {label pattern} $::env(PIPELINES) {
     # Compare every stage with the slowest
     set slowest [tcl::mathfunc::max {*}[lmap stage $stages {lindex $stage 1}]]
     foreach stage $stages {
-        lassign $stage rank delay start end
+        lassign $stage rank delay start end slack
         set below [expr {$slowest - $delay}]
         set result [expr {$below > $spread_limit ? "FAIL" : "ok"}]
         if {$result eq "FAIL"} {
             lappend misses [format "%s %s %.2f ns, %.2f ns below %.2f ns" $label $rank $delay $below $slowest]
         }
         incr measured
-        lappend lines [format "%-22s %-26s %9.3f %9.3f  %-6s %s -> %s" $label $rank $delay $below $result $start $end]
+        lappend lines [format "%-12s %-22s %9.3f %9.3f %9.3f  %-6s %s -> %s" $label $rank $delay $slack $below $result $start $end]
         puts [format "  %-12s %-26s %7.3f ns  %s" $label $rank $delay $result]
     }
 }
@@ -200,19 +206,27 @@ if {[llength $unmeasured]} {
         puts "not measured: $item"
     }
 }
-set out [open $::env(CHECK_REPORT) w]
-puts $out [join $lines \n]
-close $out
-puts "wrote $::env(CHECK_REPORT)"
 
 # Judge
 # A pipeline that was not found fails, and so does any stage without a path.
 set figure "$measured stages, [llength $misses] more than $spread_limit ns below their pipeline's slowest, [llength $unmeasured] not measured"
+set failed [expr {[llength $misses] || [llength $unmeasured] || !$measured}]
+set verdict [expr {$failed ? "STAGES FAIL $figure" : "STAGES PASS $figure"}]
+
+# Write the report
+set header [list "# Pipeline stage report" \
+    "# Generated by make $::env(CHECK_TARGET) (scripts/stage_report.tcl), do not edit" \
+    "# Database: $input" \
+    "# Layout commit: $::env(CHECK_COMMIT)" "" $verdict ""]
+set out [open $::env(CHECK_REPORT) w]
+puts $out [join [concat $header $lines] \n]
+close $out
+puts "wrote $::env(CHECK_REPORT)"
+
 foreach miss $misses {
     puts "miss: $miss"
 }
-if {[llength $misses] || [llength $unmeasured] || !$measured} {
-    puts "STAGES FAIL $figure"
+puts $verdict
+if {$failed} {
     exit 1
 }
-puts "STAGES PASS $figure"

@@ -13,6 +13,12 @@ module fanout_case (
     wire sel0;
     wire sel1;
     wire gated;
+    wire pair0;
+    wire pair1;
+    wire pair2;
+    wire pair3;
+    wire mode0;
+    wire mode1;
 
     // Register over the limit: 26 loads behind two buffers and an inverter, and one clock pin that does not count
     sg13g2_dfrbpq_1 hub_reg (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(hub));
@@ -73,5 +79,42 @@ module fanout_case (
     sg13g2_nor2_1 sel1_load9 (.A(sel1), .B(d), .Y());
     sg13g2_nor2_1 sel1_load10 (.A(sel1), .B(d), .Y());
     sg13g2_nor2_1 sel1_load11 (.A(sel1), .B(d), .Y());
+
+    // Vector of copies, flattened: bit 0 has 3 and 5 loads, bit 1 has 4 and 6
+    sg13g2_dfrbpq_1 \pair_clone[0]  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(pair0));
+    sg13g2_dfrbpq_1 \pair_clone[1]  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(pair1));
+    sg13g2_dfrbpq_1 \pair_clone[2]  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(pair2));
+    sg13g2_dfrbpq_1 \pair_clone[3]  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(pair3));
+    sg13g2_nand2_1 pair0_load0 (.A(pair0), .B(d), .Y());
+    sg13g2_nand2_1 pair0_load1 (.A(pair0), .B(d), .Y());
+    sg13g2_nand2_1 pair0_load2 (.A(pair0), .B(d), .Y());
+    sg13g2_nand2_1 pair1_load0 (.A(pair1), .B(d), .Y());
+    sg13g2_nand2_1 pair1_load1 (.A(pair1), .B(d), .Y());
+    sg13g2_nand2_1 pair1_load2 (.A(pair1), .B(d), .Y());
+    sg13g2_nand2_1 pair1_load3 (.A(pair1), .B(d), .Y());
+    sg13g2_nand2_1 pair2_load0 (.A(pair2), .B(d), .Y());
+    sg13g2_nand2_1 pair2_load1 (.A(pair2), .B(d), .Y());
+    sg13g2_nand2_1 pair2_load2 (.A(pair2), .B(d), .Y());
+    sg13g2_nand2_1 pair2_load3 (.A(pair2), .B(d), .Y());
+    sg13g2_nand2_1 pair2_load4 (.A(pair2), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load0 (.A(pair3), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load1 (.A(pair3), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load2 (.A(pair3), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load3 (.A(pair3), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load4 (.A(pair3), .B(d), .Y());
+    sg13g2_nand2_1 pair3_load5 (.A(pair3), .B(d), .Y());
+
+    // One copy in each iteration of a generate loop: 2 and 7 loads
+    sg13g2_dfrbpq_1 \g_copy[0].mode_clone0  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(mode0));
+    sg13g2_dfrbpq_1 \g_copy[1].mode_clone0  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(mode1));
+    sg13g2_nand2_1 mode0_load0 (.A(mode0), .B(d), .Y());
+    sg13g2_nand2_1 mode0_load1 (.A(mode0), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load0 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load1 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load2 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load3 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load4 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load5 (.A(mode1), .B(d), .Y());
+    sg13g2_nand2_1 mode1_load6 (.A(mode1), .B(d), .Y());
 
 endmodule
