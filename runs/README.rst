@@ -80,3 +80,12 @@ the die. The records of the runs are beside this page.
      - 0
      - 0
      - 3.220 mm2
+   * - 08
+     - ``42ade48``, layout of ``6878f74``
+     - limiting paths of the final layout, own extraction
+     - +1.033
+     - 0
+     - +0.077
+     - 
+     - 
+     - 3.220 mm2

@@ -187,3 +187,45 @@ test-check-utilization: | $(CHECKS_DIR)
 
 test-checks: $(foreach c,$(CHECKS),test-check-$(c))
 
+# Limiting paths and clock trees of the final layout
+# Each mode and corner is timed in a session of its own, on parasitics
+# extracted there. The sessions fail on a group without its path or a
+# listing line they cannot read, and leave the slack to the sign-off.
+PATHS_DIR := build/paths
+PATHS_DB ?= $(FLOW_DIR)/12_finish.odb
+PATHS_SESSIONS := func:slow func:fast shift:slow shift:fast
+.PHONY: paths test-paths
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) Liberty files, $(5) output folder
+run_paths = (PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_SDC=$(3) PATHS_LIB_FILES="$(4)" PATHS_DB=$(PATHS_DB) PATHS_DIR=$(5) \
+    $(call run_layout,scripts/limiting_paths.tcl,$(5)/$(1)_$(2).log))
+
+$(PATHS_DIR):
+	mkdir -p $@
+
+paths: $(PATHS_DB) | $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/*.log $(PATHS_DIR)/*.rpt $(PATHS_DIR)/*.spef $(PATHS_DIR)/clock_trees*.txt $(PATHS_DIR)/verdicts.txt
+	@for session in $(PATHS_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    sdc=$(SDC_FUNC); if [ $$mode = shift ]; then sdc=$(SDC_SHIFT); fi; \
+	    libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
+	    echo "timing $$mode at the $$corner corner"; \
+	    $(call run_paths,$${mode},$${corner},$$sdc,$$libs,$(PATHS_DIR)); \
+	    grep -E '^(setup|hold|missing|unparsed|clock|memory clock) ' $(PATHS_DIR)/$${mode}_$${corner}.log; \
+	    grep -E '^PATHS (DONE|FAIL)' $(PATHS_DIR)/$${mode}_$${corner}.log | tail -1 | grep . >> $(PATHS_DIR)/verdicts.txt || \
+	        echo "PATHS FAIL $${mode}_$${corner}: no verdict" >> $(PATHS_DIR)/verdicts.txt; \
+	done
+	@{ cat $(PATHS_DIR)/clock_trees_slow.txt && echo && cat $(PATHS_DIR)/clock_trees_fast.txt; } > $(PATHS_DIR)/clock_trees.txt
+	@echo "wrote $(PATHS_DIR)/clock_trees.txt and a table per session in $(PATHS_DIR)"
+	@cat $(PATHS_DIR)/verdicts.txt
+	@test "$$(grep -c '^PATHS DONE' $(PATHS_DIR)/verdicts.txt)" = $(words $(PATHS_SESSIONS))
+
+# The path report must fail where a group has lost its path
+test-paths: $(PATHS_DB) | $(PATHS_DIR)
+	@mkdir -p $(PATHS_DIR)/bad
+	@grep -v 'tx_ports' $(SDC_FUNC) > $(PATHS_DIR)/bad/func_without_tx.sdc
+	@if $(call run_paths,func,slow,$(PATHS_DIR)/bad/func_without_tx.sdc,$(SLOW_LIB_FILES),$(PATHS_DIR)/bad) > /dev/null; then \
+	    echo "path report passed constraints that leave the tx inputs untimed"; exit 1; fi
+	@grep -q '^problem: tx inputs setup: no path$$' $(PATHS_DIR)/bad/func_slow.log
+	@grep -q '^PATHS FAIL func_slow: 1 problems' $(PATHS_DIR)/bad/func_slow.log
+	@echo "path report fails on the constraints without tx input delays as it should"
