@@ -62,3 +62,7 @@ simulate_netlist = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify -f $(1) --top $
 # Tree builder's own options: bound the skew, which it otherwise spends on data paths
 CTS_TOOL_OPTIONS := -max_skew 0.25
 export CTS_TOOL_OPTIONS
+
+# Header line that the layout tool writes at the top of every view, naming
+# its build; make views replaces it with a plain note
+WRITER_HEADER := generated-by
