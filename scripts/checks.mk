@@ -28,7 +28,7 @@ KIT_MEMORY_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
 export CHECK_SPEF FANOUT_LIMIT STAGE_SPREAD UTILIZATION_TARGET ASPECT_TARGET PIPELINES
 export SCAN_CHAINS_DSP SCAN_CHAINS_RING RC_FILE
 
-CHECKS := fanout stages scan xcheck utilization
+CHECKS := fanout stages scan xcheck utilization timing_model
 .PHONY: checks test-checks $(foreach c,$(CHECKS),check-$(c) test-check-$(c))
 
 $(CHECKS_DIR):
@@ -111,17 +111,32 @@ check-utilization: $(CHECK_FLOORPLAN_DB) $(CHECK_DB) | $(CHECKS_DIR)
 	@echo "placed: $$($(call show_verdict,$(CHECKS_DIR)/utilization_placed.log,UTILIZATION))"
 	@$(call judge,$(CHECKS_DIR)/utilization_floorplan.log,UTILIZATION)
 
+# Timing views against the routed block, each corner on its own parasitics
+# $(1) corner, $(2) block figures written, $(3) log
+TIMING_MODEL_CORNERS := slow fast
+time_ports = (CHECK_CORNER=$(1) CHECK_LIB_FILES="$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
+    CHECK_INPUT=$(FINAL_DB) CHECK_SDC=$(VIEW_SDC) CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).$(1).spef CHECK_FIGURES=$(2) \
+    $(call run_layout,scripts/check_timing_model.tcl,$(3)))
+check-timing_model: | $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/timing_model*
+	@$(foreach c,$(TIMING_MODEL_CORNERS),echo "timing the ports of $(FINAL_DB) at the $(c) corner"; \
+	    $(call time_ports,$(c),$(CHECKS_DIR)/timing_model_$(c).txt,$(CHECKS_DIR)/timing_model_$(c).log) || exit 1;)
+	@python3 scripts/check_timing_model.py $(foreach c,$(TIMING_MODEL_CORNERS),--corner $(c) $(VIEW_DIR)/$(DESIGN_TOP).$(c).lib $(CHECKS_DIR)/timing_model_$(c).txt) \
+	    > $(CHECKS_DIR)/timing_model.log 2>&1 || true
+	@grep -v '^TIMING_MODEL ' $(CHECKS_DIR)/timing_model.log || true
+	@$(call judge,$(CHECKS_DIR)/timing_model.log,TIMING_MODEL)
+
 # Run every check and keep each verdict
 checks: | $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/verdicts.txt
 	@for check in $(CHECKS); do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_DIR)/check-$$check.out 2>&1; then result=PASS; else result=FAIL; fi; \
 	    cat $(CHECKS_DIR)/check-$$check.out; \
-	    echo "$$check $$result: $$(grep -E '^[A-Z]+ (PASS|FAIL)' $(CHECKS_DIR)/check-$$check.out | tail -1)" >> $(CHECKS_DIR)/verdicts.txt; \
+	    echo "$$check $$result: $$(grep -E '^[A-Z_]+ (PASS|FAIL)' $(CHECKS_DIR)/check-$$check.out | tail -1)" >> $(CHECKS_DIR)/verdicts.txt; \
 	done
 	@echo "checks:"
 	@cat $(CHECKS_DIR)/verdicts.txt
-	@! grep -q '^[a-z]* FAIL' $(CHECKS_DIR)/verdicts.txt
+	@! grep -q '^[a-z_]* FAIL' $(CHECKS_DIR)/verdicts.txt
 
 # Each check must fail on its bad input
 CASES := tests/cases
@@ -184,6 +199,22 @@ test-check-utilization: | $(CHECKS_DIR)
 	    echo "utilization check passed a square outline"; exit 1; fi
 	@grep -q '^UTILIZATION FAIL .*aspect 1.000 is 37.5 % off 1.6; starting utilization 5.46 %' $(CHECKS_DIR)/utilization_bad.log
 	@echo "utilization check fails on the square outline as it should"
+
+# The bad views are made from the built slow view: one setup table shifted
+# by 0.1 ns, the tx arcs dropped, and one arc of a type without a reading.
+test-check-timing_model: | $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/timing_model_bad*
+	@$(call time_ports,slow,$(CHECKS_DIR)/timing_model_bad_slow.txt,$(CHECKS_DIR)/timing_model_bad_slow.log)
+	@for edit in shift drop retype; do \
+	    python3 $(CASES)/timing_model_bad/edit_view.py $$edit $(VIEW_DIR)/$(DESIGN_TOP).slow.lib $(CHECKS_DIR)/timing_model_bad_$$edit.lib || exit 1; \
+	    if python3 scripts/check_timing_model.py --corner slow $(CHECKS_DIR)/timing_model_bad_$$edit.lib $(CHECKS_DIR)/timing_model_bad_slow.txt \
+	        > $(CHECKS_DIR)/timing_model_bad_$$edit.log; then echo "timing model check passed the $$edit view"; exit 1; fi; \
+	done
+	@grep -q '^TIMING_MODEL FAIL 1 misses .*: slow setup rx_i\[3\] clk_dsp rise differs by +100.0 ps' $(CHECKS_DIR)/timing_model_bad_shift.log
+	@grep -q '^miss: slow group tx has no arc to compare$$' $(CHECKS_DIR)/timing_model_bad_drop.log
+	@grep -q '^TIMING_MODEL FAIL .*: slow hold tx_i\[0\] clk_dsp fall is missing from the view' $(CHECKS_DIR)/timing_model_bad_drop.log
+	@grep -q '^TIMING_MODEL FAIL cannot run: slow: out_valid falling_edge clk_dsp: no reading' $(CHECKS_DIR)/timing_model_bad_retype.log
+	@echo "timing model check fails on the shifted arc, the dropped group and the unread arc as it should"
 
 test-checks: $(foreach c,$(CHECKS),test-check-$(c))
 
