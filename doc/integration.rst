@@ -1,91 +1,526 @@
 Integration notes
 =================
 
-Almandine-IM2C is delivered as one hard macro for the chip's top level. This
-page gives what you need to place it, power it, clock it and time it. The
-ports and registers are described in ``interface.rst``.
+Almandine-IM2C is delivered to the chip as one hard macro, ``im2c``, of
+2259.84 x 1425.06 um on IHP SG13G2. It takes the transmit tap on its north
+edge and the receive samples on its west edge, and it sends the cancelled
+samples out on its east edge. Its registers are reached over the register
+ring on the south edge. This page gives you what you need to place, power,
+clock, reset and test the block. What the ports and registers do is in the
+interface description.
 
-Outline and pins
-----------------
+Unless a figure names another source, it comes from the layout of run 08
+(Run 08: limiting paths and clock trees of the final layout), which
+``make back`` rebuilt from the sources of commit ``6878f74``. Its RTL,
+constraints and flow are those of run 07, the signed-off run at commit
+``252622c``.
 
-The outline is a 1.6:1 rectangle with the long side east-west. Its size is
-fixed at RTL freeze and stated in the README's target table, which names the
-run it comes from. Signals use Metal1 to Metal5. Only Metal5 crosses the
-memories, and TopMetal2 is free for the chip over the whole block.
+The package
+-----------
+
+``make views`` writes every view from the final database
+(``build/flow/12_finish.odb``) into ``build/flow/views/``, and
+``make views-commit`` copies the abstract and the two timing views into
+``views/``, where they are committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Layer
-   * - North, in the gap between the two upper memories
-     - ``tx_i``, ``tx_q``, ``tx_valid``
-     - Metal2
-   * - West, 200 um around mid-height
-     - ``rx_i``, ``rx_q``, ``rx_valid``
-     - Metal3
-   * - East, 200 um around mid-height
-     - ``out_i``, ``out_q``, ``out_valid``
-     - Metal3
-   * - South, in the gap between the two lower memories
-     - ``ring_*``, ``clk_dsp``, ``clk_ring``, ``rst_*``, ``scan_*``
-     - Metal2
+   * - View
+     - File
+     - Written by
+     - Corners
+   * - Layout (GDS)
+     - ``build/flow/im2c.gds``
+     - ``make gds``
+     - 
+   * - Abstract (LEF)
+     - ``views/im2c.lef``
+     - ``make views``
+     - 
+   * - Timing model (Liberty)
+     - ``views/im2c.slow.lib``, ``views/im2c.fast.lib``
+     - ``make views``
+     - slow, fast
+   * - Netlist
+     - ``build/flow/views/im2c.v``
+     - ``make views``
+     - 
+   * - Parasitics (SPEF)
+     - ``build/flow/views/im2c.slow.spef``, ``build/flow/views/im2c.fast.spef``
+     - ``make views``
+     - slow, fast
+   * - Block constraints, mode ``func``
+     - ``build/flow/views/im2c.sdc``
+     - ``make views``
+     - 
+   * - Register map
+     - Interface description, Register map
+     - 
+     - 
+   * - Stage report
+     - ``reports/stages.rpt``
+     - ``make checks``
+     - slow
+   * - Fanout report
+     - ``reports/fanout.rpt``
+     - ``make checks``
+     - 
+   * - Power feeds assumed by the IR figure
+     - ``signoff/im2c.toml``, table ``[power]``
+     - ``make power-sources``
+     - 
 
-The receive pins face the abutting receive decimator and the output pins the
-channel filter. The transmit tap is routed across the die from the transmit
-front end and has the larger input budget (4.1 ns) for that reason.
+Each Liberty view and each SPEF file is written in a session of its own at
+its corner. The SPEF files come from the kit's nominal extraction rules,
+with every capacitance scaled by 1.12 (slow) or 0.88 (fast) through the
+``*C_UNIT`` line, as the sign-off timing does. The Liberty views are
+written in mode ``func`` from the block constraints without their driving
+cells, so ``scan_en``, which that mode holds at 0, has no arc in them.
+``make check-timing_model`` times every port of the routed block at both
+corners and compares it with the views. On the layout of run 08 it found
+all 1020 setup, hold, clock-to-output and insertion arcs within 1 % or
+5 ps of the block, the largest difference being 2.88 ps.
+
+The netlist holds every cell of the layout, fill cells included. The
+stage and fanout reports are renewed only from the finished layout, and
+each names its database and commit in its header.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Memories
+     - Used for
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup and hold, the slow views, the stage report
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - power and IR drop
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold, the fast views
+
+The sign-off command uses the kit's three standard corners, since the
+locked limits name none. The kit has no fast memory view at -40 C, so the
+flow and the fast views use the -55 C one. Every timing corner has 5 %
+on-chip variation (derates of 0.95 and 1.05 on cells and wires), a setup
+uncertainty of 0.22 ns and a hold uncertainty of 0.05 ns.
+
+Outline, pins and blockages
+---------------------------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner, 2259.84 um wide (east-west) and 1425.06 um high. The memories sit
+in the four corners. The north and south pins use the gaps between them.
+Signal pins are 0.2 um wide and 0.72 um deep, at a pitch of 0.96 um on
+Metal2 and 0.84 um on Metal3.
+
+The tables of this section and the strap table of the next one are
+generated from ``views/im2c.lef`` of run 08 by
+``python3 scripts/lef_summary.py views/im2c.lef``.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - North
+     - Metal2
+     - 25
+     - x = 815.42 to 838.66
+     - ``tx_i[11:0]``, ``tx_q[11:0]``, ``tx_valid``
+   * - West
+     - Metal3
+     - 33
+     - y = 784.88 to 811.96
+     - ``rx_i[15:0]``, ``rx_q[15:0]``, ``rx_valid``
+   * - East
+     - Metal3
+     - 33
+     - y = 784.88 to 811.96
+     - ``out_i[15:0]``, ``out_q[15:0]``, ``out_valid``
+   * - South
+     - Metal2
+     - 4
+     - x = 732.86 to 735.94
+     - ``scan_in[3:0]``
+   * - South
+     - Metal2
+     - 1
+     - x = 964.22 to 964.42
+     - ``rst_dsp_n``
+   * - South
+     - Metal2
+     - 1
+     - x = 1057.34 to 1057.54
+     - ``scan_en``
+   * - South
+     - Metal2
+     - 1
+     - x = 1182.14 to 1182.34
+     - ``clk_dsp``
+   * - South
+     - Metal2
+     - 8
+     - x = 1312.70 to 1323.46
+     - ``scan_out[7:0]``
+   * - South
+     - Metal2
+     - 24
+     - x = 1504.70 to 1526.98
+     - ``clk_ring``, ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``, ``ring_out_frame``, ``rst_ring_n``, ``scan_in[7:4]``
+
+.. list-table:: Blockages
+   :header-rows: 1
+
+   * - Layer
+     - Blockage shapes
+     - Share of the block
+   * - Metal1
+     - 1
+     - 100.0 %
+   * - Metal2
+     - 1
+     - 100.0 %
+   * - Metal3
+     - 1
+     - 100.0 %
+   * - Metal4
+     - 1
+     - 100.0 %
+   * - Metal5
+     - 1
+     - 100.0 %
+   * - TopMetal1
+     - 1
+     - 100.0 %
+
+Every layer from Metal1 to TopMetal1 is blocked over the whole outline, so
+you can route across the block on TopMetal2 only. The signal pins are
+reached from outside the outline on their own layer. The receive pins face
+the abutting receive decimator and the output pins the channel filter, at
+the same height, so both can abut with straight Metal3 wires. The transmit
+tap is routed across the die from the transmit front end and has the
+larger input budget (4.1 ns) for that reason.
 
 Power
 -----
 
-The supply pins are vertical TopMetal1 straps, 2.2 um wide at a pitch of
-75.6 um, alternating VDD and VSS. Connect them from horizontal TopMetal2
-straps of the chip grid. The block's static IR drop is judged with feeds at
-every crossing of a TopMetal1 pin with a TopMetal2 strap at a pitch of
-100 um, so the chip grid must provide straps at 100 um or closer, over the
-whole block. The specification allows 3 % of the supply per rail in total.
-The block's own share is its measured drop at these feeds (README, target
-table), and the chip's grid down to the feeds must stay within the rest.
+The block's supply pins are vertical TopMetal1 straps over the full
+height. They are drawn by the power grid stage from the flow settings
+``GRID_STRAP_WIDTH``, ``GRID_STRAP_PITCH`` and ``GRID_STRAP_OFFSET``
+(``flow/config.mk``). VSS and VDD alternate 37.8 um apart.
 
-Clocks and resets
------------------
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First center x (um)
+     - Length (um)
+   * - ``VDD``
+     - TopMetal1
+     - 29
+     - 2.2
+     - 75.6
+     - 61.48
+     - 1425.06
+   * - ``VSS``
+     - TopMetal1
+     - 30
+     - 2.2
+     - 75.6
+     - 23.68
+     - 1425.06
+
+Inside the block, Metal1 followpins 0.44 um wide feed the cell rows, and
+Metal5 straps 2.0 um wide at a pitch of 20 um join each memory's Metal4
+supply pins to the TopMetal1 straps.
+
+You connect the block from horizontal TopMetal2 straps of the chip grid,
+with a TopVia2 array at every crossing of a TopMetal2 strap with a
+TopMetal1 strap of its net. The block's IR drop was judged with a feed at
+each such crossing, every 100 um from y = 50 um to y = 1350 um, which
+gives 406 feeds on VDD and 420 on VSS. These are the ``[power]`` sources of
+the sign-off configuration, generated by ``scripts/power_sources.py``
+(``make power-sources``). Your grid must therefore cross the block with
+TopMetal2 straps of each net at a pitch of 100 um or less.
+
+The specification allows a static drop of 3 % of the supply on each rail,
+shared between the block and the chip, since the two drops add. The
+table gives the block's part and what is left for your grid from the
+supply to the feeds. The drops come from the sign-off command's power and
+IR checks run on the layout of run 08 at the typical corner
+(``signoff run signoff/im2c.toml --only power,ir``). They equal those of
+run 07 (81.4 mW, 1.23 mV on VDD). The IR check loads each rail with the
+whole power of the workload below, so the current per rail is derived as
+81.44 mW / 1.20 V.
+
+.. list-table:: Static drop per rail at 1.20 V
+   :header-rows: 1
+
+   * - Rail
+     - Current (mA)
+     - Block drop (mV)
+     - Block drop (%)
+     - Left for the chip (%)
+     - Left for the chip (mV)
+   * - ``VDD``
+     - 67.9
+     - 1.23
+     - 0.10
+     - 2.90
+     - 34.8
+   * - ``VSS``
+     - 67.9
+     - 1.13
+     - 0.09
+     - 2.91
+     - 34.9
+
+The worst drop on both rails lies at the output buffers on the east edge
+(x = 2248.8 um, y = 805 to 809 um). The figures are static and average
+over the workload. Dynamic drop, the slow corner's supply and glitch power
+were not analyzed.
+
+Clocks
+------
+
+The block has two clocks, each with its own tree from its south pin.
+``clk_dsp`` runs at 133 MHz (7.518 ns) and clocks everything but the ring
+node. ``clk_ring`` runs at 40 MHz (25 ns), is asynchronous to ``clk_dsp``
+and clocks the ring node only. The two meet only at the ring handshake,
+through synchronizers inside the block.
+
+Insertion delay below is the clock arrival at the register clock pins from
+the block's clock pin, midway between early and late, as ``make paths``
+reports it in ``build/paths/clock_trees.txt`` (run 08). It is timed with
+the ``sg13g2_buf_4`` driver that the block constraints put on every input,
+clock pins included, whereas the Liberty views assume no driver. Register
+skew is the most less the least.
+
+.. list-table:: Register insertion delay, mode func (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register sinks
+     - Least
+     - Mean
+     - Most
+     - Register skew
+   * - ``clk_dsp``
+     - slow
+     - 10,494
+     - 1.327
+     - 1.428
+     - 1.540
+     - 0.213
+   * - ``clk_dsp``
+     - fast
+     - 10,494
+     - 0.551
+     - 0.594
+     - 0.640
+     - 0.089
+   * - ``clk_ring``
+     - slow
+     - 294
+     - 0.742
+     - 0.750
+     - 0.755
+     - 0.013
+   * - ``clk_ring``
+     - fast
+     - 294
+     - 0.308
+     - 0.312
+     - 0.314
+     - 0.007
+
+The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, indexed by the transition
+at the pin. At zero transition the rising-edge values are as below. The
+timing-model check (``make check-timing_model``) read them on the layout
+of run 08 and found them equal to the block's own.
+
+.. list-table:: Liberty insertion delay, rising edge, zero transition (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, least to most
+     - Fast, least to most
+   * - ``clk_dsp``
+     - 0.580 to 1.465
+     - 0.256 to 0.614
+   * - ``clk_ring``
+     - 0.658 to 0.672
+     - 0.280 to 0.287
+
+The least ``clk_dsp`` arrival in the views is well below that of the
+registers because it is the memories' clock pins. The tree clocks them
+ahead of the register leaves on purpose (0.35 to 0.77 ns at the slow
+corner in run 08), which buys setup on the memory read paths. For the same
+reason the timer's path skew on ``clk_dsp`` is larger than the register
+skew: 0.980 ns for setup and -0.897 ns for hold at the slow corner.
+
+Of the ``clk_dsp`` registers, 3,930 (37.4 %) are clocked through one of
+95 clock gates (``sg13g2_slgcp_1``). Each gate's test enable is
+``scan_en``, so every gate is open during scan shift. No ``clk_ring``
+register is gated. The gates are inside the block and need nothing from
+you.
+
+The port budgets (Interface description, Ports) count from the mean clock
+arrival at the block's registers, not from its clock pins. The port
+registers lay within 0.091 ns of that mean in run 07. Your registers that
+talk to the block must therefore be clocked in step with the block's
+register mean, that is, your tree must balance each block clock pin as a
+sink with an insertion delay of 1.428 ns (slow) or 0.594 ns (fast) for
+``clk_dsp``, and 0.750 ns or 0.312 ns for ``clk_ring``. Do not balance
+against the least or most value of the Liberty views, which span the
+early memory pins. Timing the chip with the Liberty views needs no extra
+latency on the block's clock pins, because their port arcs already hold
+the insertion delay.
+
+Resets
+------
+
+``rst_dsp_n`` and ``rst_ring_n`` are active low and asynchronous. Each
+enters its own domain through a synchronizer (``reset_sync``, two flops
+cleared at once and released on the second clock edge), behind which the
+reset acts synchronously. Both clocks must therefore run while a reset is
+low and after it rises. You need no reset synchronizer of your own. The
+reset wires are bounded to 7.5 ns in the block constraints and have no
+hold check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Period
-     - Notes
-   * - ``clk_dsp``
-     - 7.518 ns
-     - one tree from the south pin. The memory clock pins are tapped ahead
-       of the register leaves
-   * - ``clk_ring``
-     - 25 ns
-     - asynchronous to ``clk_dsp``, a small tree by the ring node
+   * - Reset
+     - While low
+     - After it rises
+   * - ``rst_dsp_n``
+     - Valids sampled from the third rising edge of ``clk_dsp`` after the
+       fall are ignored, and ``out_valid`` is low. Weights, matrix and
+       alignment return to their reset values. The ring keeps forwarding,
+       and frames for this node leave with the done bit clear.
+     - A valid is accepted from the fourth rising edge of ``clk_dsp`` after
+       the edge that first samples ``rst_dsp_n`` high.
+   * - ``rst_ring_n``
+     - The ring output is idle (zero, frame low), bytes are dropped, and the
+       DSP keeps cancelling.
+     - Bytes are forwarded from the third rising edge of ``clk_ring``. No
+       frame is decoded until ``ring_in_frame`` has been sampled low once.
 
-Port budgets count from the mean clock arrival at the block's port
-registers, so the chip times the block's ports against its own clock pin
-arrival plus the block's insertion delay, which the Liberty views carry.
-The two resets are asynchronous and active low. Each is synchronized inside
-the block, so the chip needs no reset synchronizer of its own, and only the
-assertion is asynchronous.
+The first register access that is sure to be served is one whose frame
+arrives once both domains have been out of reset for six ``clk_ring``
+cycles. A frame that arrives earlier is served only if its access
+completes before its header leaves, and otherwise leaves with the done bit
+clear. Your ring master must check the done bit and repeat an access that
+returns it clear. The full rules are in the interface description (Sample
+streams, Ring frames) and the specification (Clocks, resets and modes).
 
-Scan
+Test
 ----
 
 Every register is a scan flop. There are eight chains, ``scan_in[k]`` to
-``scan_out[k]``: chains 0 to 6 on ``clk_dsp``, balanced within 5 %, and
-chain 7 on ``clk_ring``. In shift mode both clocks run at 25 MHz and
-``scan_en`` is 1. The clock gates open while ``scan_en`` is 1. The chain
-lengths are printed by the scan check (``make check-scan``).
+``scan_out[k]``, with the lengths that the scan stitch stage of run 08
+logged (``build/flow/5_scan_stitch.log``). The ``clk_dsp`` chains are
+balanced within one flop. No chain mixes the two clocks, and none ends on
+the first stage of a synchronizer. In run 07 the scan check
+(``make check-scan``) shifted a pattern through all eight chains on the
+routed netlist and read back exactly their lengths.
 
-Views
------
+.. list-table:: Scan chains
+   :header-rows: 1
 
-``make views`` builds the hand-off views from the final database: the GDS,
-an abstract LEF, Liberty at the slow (1.08 V, 125 C) and fast (1.32 V,
--40 C) corners, the final netlist, SPEF for each corner and the SDC of each
-mode. Each Liberty view is written in a session of its own, from an SDC
-without the driving-cell lines, so the fast view carries fast delays.
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk_dsp``
+     - 1,500
+   * - 1 to 6
+     - ``clk_dsp``
+     - 1,499 each
+   * - 7
+     - ``clk_ring``
+     - 294
+
+In shift mode (``constraints/shift.sdc``) both clocks run at 25 MHz
+(40 ns), ``scan_en`` is held at 1, and every port has 16 ns each way. In
+functional mode ``scan_en`` must be 0. ``scan_en`` reaches the flops
+through its own tree of ``sg13g2_buf_4`` buffers with at most 8 loads each.
+The Liberty views cover mode ``func`` only, so you time the scan ports in
+shift mode from the netlist and SPEF or against the 16 ns budgets. No
+capture mode is constrained and no test patterns were generated for this
+release.
+
+The memories have no test access in this release. The memory wrappers
+(``rtl/sram_2p_256x32.sv``, ``rtl/sram_1p_256x64.sv``,
+``rtl/sram_1p_64x64.sv``) tie every BIST input of the macros inactive
+(``BIST_EN``, the BIST clock, enables, address, data and mask at 0), so
+scan reaches no memory array, and the macros are black boxes to scan. A
+later release would need the following:
+
+- A BIST controller, shared or one per memory, that drives the macros'
+  own BIST ports (``A_BIST_*``, and ``B_BIST_*`` on the two matrix banks)
+  with a march test and reports done and fail per memory.
+- A way to start it and read its result, either through new registers on
+  the ring (no new pins, but the ring and ``clk_ring`` must work in test)
+  or through new pins on the south edge (``mbist_start``, ``mbist_done``
+  and ``mbist_fail``, three pins).
+- A test mode of the memory wrappers that bypasses each macro from its
+  inputs to its read data, so that scan covers the logic around the
+  memories. It takes one more pin (``test_mode``), because a register
+  bit would itself be shifted by scan.
+
+Power on the reference workload
+-------------------------------
+
+The block draws 81.4 mW at the typical corner on the reference workload.
+Run 07 gave that figure, and the power run on the layout of run 08 named
+under Power gave 81.44 mW. The workload is the testbench run
+``test=workload`` listed in ``design.json``, 100 window steps at the
+fastest cadence (Verification, Runs). The sign-off configuration sets only
+the feeds under ``[power]``, so the command takes its defaults for the
+rest: the first mode (``func``), the typical corner and the bench run named
+``workload``. It runs the workload on the final netlist with ``clk_dsp`` at
+7.518 ns and ``clk_ring`` at 25 ns, takes the activity of the whole run
+(0.55 ms, every pin annotated) and uses the extracted parasitics. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+.. list-table:: Power by part (mW)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Internal
+     - 59.25
+   * - Switching
+     - 22.17
+   * - Leakage
+     - 0.02
+   * - Total
+     - 81.44
+   * - of which clock network
+     - 17.38
+   * - of which registers
+     - 46.94
+   * - of which combinational logic
+     - 16.33
+   * - of which memories
+     - 0.79
