@@ -42,7 +42,8 @@
       "+test=skip",
       "+test=saturation",
       "+test=latency",
-      "+test=ringreset"
+      "+test=ringreset",
+      "+test=dcshift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -363,6 +363,31 @@ These rules follow from P = M' 2^E', u = acc 2^(E'-15) = u_j 2^(E'-15+su),
 alpha = A 2^(E'-30) and g = g_i 2^(-13-su). The scale of g puts the rank-1
 term in the page's own units at a fixed shift of 28 in the lanes.
 
+Range of the gain shift
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The gain is formed by shifting y u_i right by 33 - sg, a shift held to 0 to
+97. A half-step that reads a positive semidefinite page, with alpha not
+clamped, has a shift of 60 or more. The largest eigenvalue of such a page,
+with elements below 2^29, is below N 2^29, or 2^33 at N = 12. Hence
+acc_j^2 <= 2^33 A for every j, and 2 su <= lead(A) - 25.
+
+- An update whose alpha is not clamped has p >= lead(A) + E' - 6, so
+  sg <= -28.
+- A half-step with a below 2^24 (every downdate that passes the floor, and
+  an update with p = 24) has lead(A) + E' <= 29 and p >= 22, so sg <= -27.
+
+Alpha clamps when x'Px reaches 2^15. The bias term alone gives
+x'P0x >= 2^(INIT_SCALE - 2), so this happens at the first step whenever
+``INIT_SCALE`` is 17 or more. With alpha clamped, p = 39 and
+sg = E' + 2 su - 48. On P0, E' = INIT_SCALE - 28 <= 3 and su = 13 (no
+lead(x_j) exceeds 14, and the bias has lead 14), so the shift is at least 52
+there. With alpha clamped, r is no longer 1/(1 + x'Px), and at the larger
+scales the gain and the page elements saturate too. The page then need not
+stay positive semidefinite, and an update that passes the floor can raise E'
+by 2. The bound above does not cover that case, and no bound is derived for
+it.
+
 A-priori errors and weights
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

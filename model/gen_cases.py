@@ -870,10 +870,103 @@ def scenario_ringreset():
     return s
 
 
+# Signs of the product terms' means when I is positive and Q negative
+TERM_SIGNS = [1, 1, -1, 1, 1, -1, -1, 1, 1, -1, -1]
+
+
+def random_receive(seed):
+    """Receive samples drawn uniformly within 4000 LSB of zero."""
+    rng = random.Random(seed)
+    return lambda cycle, index: (rng.randrange(-4000, 4000),
+                                 rng.randrange(-4000, 4000))
+
+
+def mean_crossings(model, shifts):
+    """First pair at each shift K at which each product term's mean is 0.5
+    or more, that is |A| >= 2^(14 + K), replayed from the CIC outputs.
+    shifts(entry) gives the K that applied to a pair."""
+    sums = [0] * (SIZE - 1)
+    crossings = {}
+    for entry in model.pair_log:
+        shift = shifts(entry)
+        found = crossings.setdefault(shift, [None] * (SIZE - 1))
+        for k, c in enumerate(entry["raw"]):
+            sums[k] += c - m.rnd(sums[k], shift)
+            if found[k] is None and abs(sums[k]) >= 1 << (14 + shift):
+                found[k] = entry["pair"]
+    return crossings
+
+
+def scenario_dcshift():
+    s = Scenario("dcshift", "DC_SHIFT 7, then 15, with every term mean "
+                 "above 0.5")
+    start_up(s)
+    s.write(40, m.CONTROL, 0b001)
+    s.write(80, m.DC_SHIFT, 7)
+
+    # Near full scale with I positive and Q negative, so that every product
+    # term has a mean above 0.5 of one sign or the other. The fastest legal
+    # cadence (a pair every 8 cycles) shortens the climb of the mean at
+    # K = 15, which takes about 23,000 pairs.
+    stop = 188000
+    rng = random.Random(101)
+    rx = until(300, stop, (8,))
+    tx = until(305, stop, (4,))
+    values = [(2047 - rng.randrange(16), -2047 + rng.randrange(16))
+              for _ in tx]
+    s.add_rx(rx)
+    s.add_tx(tx, values)
+
+    s.build(fixed_rx=random_receive(102))
+
+    # Every product term reaches the I replica with weight 1/16 and the
+    # sign of its mean, and terms 0 to 3 reach the Q replica with 1/4
+    c = quiet_write(s.model, s.model.boundaries[0] + 60)
+    for k, sign in enumerate(TERM_SIGNS):
+        c = quiet_write(s.model, c)
+        s.write(c, m.KERNEL_I + k, sign << 16)
+        c += 30
+    for k in range(4):
+        c = quiet_write(s.model, c)
+        s.write(c, m.KERNEL_Q + k, TERM_SIGNS[k] << 18)
+        c += 30
+
+    # The largest shift from the third boundary on, once the means have
+    # passed 0.5 at K = 7 with the kernel in force
+    c = quiet_write(s.model, s.model.boundaries[2] + 60)
+    s.write(c, m.DC_SHIFT, 15)
+    s.end(stop + 100)
+    s.build(fixed_rx=random_receive(102))
+
+    switch = min(b for b in s.model.boundaries if b > c + 68)
+    first = next(e["pair"] for e in s.model.pair_log
+                 if e["tx_cycle"] >= switch)
+    crossings = mean_crossings(
+        s.model, lambda entry: 7 if entry["pair"] < first else 15)
+    for shift, found in sorted(crossings.items()):
+        if None in found:
+            raise SystemExit("dcshift: term %d never reaches a mean of 0.5 "
+                             "at K = %d" % (found.index(None), shift))
+    early, late = crossings[7], crossings[15]
+    if first - max(early) < 50:
+        raise SystemExit("dcshift: only %d pairs at K = 7 after the means "
+                         "pass 0.5" % (first - max(early)))
+    after = len(s.model.pair_log) - 1 - max(late)
+    if after < 200:
+        raise SystemExit("dcshift: only %d pairs after the last mean "
+                         "passes 0.5" % after)
+    s.notes.append("K = 7 up to pair %d, means pass 0.5 from pair %d to %d"
+                   % (first - 1, min(early), max(early)))
+    s.notes.append("K = 15 from pair %d, means pass 0.5 from pair %d to %d "
+                   "of %d" % (first, min(late), max(late),
+                              len(s.model.pair_log)))
+    return s
+
+
 SCENARIOS = [
     scenario_workload, scenario_resets, scenario_ring, scenario_align,
     scenario_adapt, scenario_skip, scenario_saturation, scenario_latency,
-    scenario_ringreset,
+    scenario_ringreset, scenario_dcshift,
 ]
 
 
@@ -889,6 +982,8 @@ def main():
         scenario.write_files()
         line = scenario.summary()
         print("  " + line, flush=True)
+        for note in scenario.notes:
+            print("  " + note, flush=True)
         summaries.append((scenario, line))
         if name == "workload":
             print("  step  residual/uncancelled  uncancelled  residual")
@@ -921,7 +1016,7 @@ Bench cases
 
 Every folder here holds one scenario for the top-level testbench, made by
 the reference model. You rebuild them all with ``python3 model/gen_cases.py``
-(about 20 seconds, standard library only). Give scenario names as arguments to
+(about 30 seconds, standard library only). Give scenario names as arguments to
 rebuild only those, which leaves this page as it is.
 
 Files
@@ -1079,6 +1174,32 @@ A lock whose first replica is zero, because no kernel weight has been
 written yet, changes no output until a later pair. The bench therefore
 leaves out every lock that shows no changed output within 64 cycles, and
 reports how many it left out.
+
+DC removal at large means
+-------------------------
+
+The ``dcshift`` case drives every product term's mean above 0.5, where the
+upper bits of the mean ``rnd(A, K)`` are more than sign extension. Its
+transmit samples stay within 16 LSB of full scale, I positive and Q
+negative, so every product term sits near +1 or -1 (about 32,500 in
+magnitude). Adaptation is off. The I kernel takes every product term with a
+weight of 1/16 and the sign of its mean, and the Q kernel takes terms 0 to 3,
+one from each decimator datapath, with 1/4. Every decimated term therefore
+reaches the output.
+
+A term mean of 0.5 at shift K means that A reaches 2^(14 + K) in
+magnitude. From zero, A moves towards c 2^K by c - rnd(A, K) each pair, so
+it gets there after about 0.70 2^K pairs at c = 32,500.
+
+- ``DC_SHIFT`` is 7 for the first 240 pairs, and the means pass 0.5 by pair
+  91. The kernel is in force from pair 80.
+- From pair 240 on, ``DC_SHIFT`` is 15. A pair adds at most 32,767 to A, so
+  2^29 takes at least 2^14 pairs, and at c = 32,500 it takes about 22,900.
+  The means pass 0.5 by pair 23,119, and the case runs 342 pairs beyond.
+
+The case uses the fastest legal cadence (a transmit sample every 4 cycles
+and a receive sample every 8), so its 23,462 pairs take 188,000 cycles. It
+is the longest run of the bench.
 """
 
 
