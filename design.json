@@ -43,7 +43,8 @@
       "+test=saturation",
       "+test=latency",
       "+test=ringreset",
-      "+test=dcshift"
+      "+test=dcshift",
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -963,10 +963,139 @@ def scenario_dcshift():
     return s
 
 
+# Transmit windows of the clamp case, one per step, oldest sample first.
+# Samples n - 4, n - 2 and n (n completes the boundary pair) carry I and
+# samples n - 3 and n - 1 carry Q, the other component being zero, so the
+# terms IQ0, II1, QQ1, IQ2 and QI2 stay zero. The values were chosen with the
+# reference model so that E' + 2 su grows from step to step.
+CLAMP_WINDOWS = [
+    [1582, 1784, 1478, 232, 891],
+    [1687, 1701, -209, -1647, 1524],
+    [924, -2017, 1932, 1971, 403],
+    [1926, -2032, -269, 1873, -2044],
+    [1602, 1519, -541, -1934, 43],
+    [-1785, 211, 1626, 1673, -2043],
+    [-2011, 1901, 1759, -1926, -1668],
+    [1612, 45, 2000, 1907, -1683],
+    [1834, -1402, 1684, 1974, 1078],
+]
+CLAMP_ZERO_TERMS = [2, 3, 4, 9, 10]
+CLAMP_LOWEST_SHIFT = 36
+
+
+def update_trace(s, init_scale):
+    """Replay the update half-steps of a run without downdates and return
+    one (alpha clamped, gain shift, u_i = 0 terms, saturated gains) per
+    step, or None for a skipped update."""
+    xs = {e["pair"]: e["x"] for e in s.model.pair_log}
+    outputs = {o["cycle"]: o for o in s.result["outputs"]}
+    matrix = [[0] * SIZE for _ in range(SIZE)]
+    exponent, lead_max = 0, -1
+    w_i, w_q = [0] * SIZE, [0] * SIZE
+    trace = []
+    for step in s.model.steps:
+        if step["downdate"]:
+            raise SystemExit("%s: step %d runs a downdate" %
+                             (s.name, step["step"]))
+        out = outputs[step["cycle"]]
+        r = m.half_step(matrix, exponent, lead_max, step["reinit"],
+                        init_scale, xs[out["pair"]], out["rx"][0],
+                        out["rx"][1], w_i, w_q, False)
+        if r["skipped"]:
+            trace.append(None)
+        else:
+            matrix, exponent, lead_max = r["m_new"], r["e_new"], r["lead_new"]
+            w_i, w_q = r["w_i"], r["w_q"]
+            top = (1 << 31) - 1
+            trace.append((r["p"] == 39, gain_shift(r["sg"]),
+                          [k for k, v in enumerate(r["u"]) if v == 0],
+                          sum(1 for v in r["g"] if v in (top, -top - 1))))
+        if (w_i, w_q) != (step["w_i"], step["w_q"]):
+            raise SystemExit("%s: replay of step %d gives other weights" %
+                             (s.name, step["step"]))
+    return trace
+
+
+def gain_shift(sg):
+    return max(0, min(97, 33 - sg))
+
+
+def scenario_clamp():
+    s = Scenario("clamp", "INIT_SCALE 31, alpha clamped and the gain "
+                 "saturated for nine updates")
+    start_up(s)
+
+    # Adaptation starts at the second boundary, so that the DC removal has
+    # completed pairs ahead of the first window
+    s.write(20, m.CONTROL, 0b001)
+    s.write(40, m.STEP_INTERVAL, 45)
+    s.write(80, m.INIT_SCALE, 31)
+    s.write(120, m.DC_SHIFT, 3)
+    steps = len(CLAMP_WINDOWS) + 4
+    stop = 300 + 400 * (steps + 2)
+    tx = until(100, stop, (4, 4, 5))
+    rx = until(300, stop, (8, 9, 9))
+    s.add_rx(rx)
+    s.add_tx(tx, [(0, 0)] * len(tx))
+    s.build(fixed_rx=random_receive(111))
+    c = quiet_write(s.model, s.model.boundaries[0] + 60)
+    s.write(c, m.CONTROL, 0b011)
+    s.build(fixed_rx=random_receive(111))
+
+    # Place each window on the samples up to its boundary pair, then end
+    # with full-scale samples on both components
+    values = {cycle: (0, 0) for cycle in tx}
+    boundaries = s.model.boundaries[1:]
+    for window, boundary in zip(CLAMP_WINDOWS, boundaries):
+        n = tx.index(boundary)
+        for back, value in zip(range(4, -1, -1), window):
+            values[tx[n - back]] = (value, 0) if back % 2 == 0 else (0, value)
+    rng = random.Random(112)
+    tail = tx.index(boundaries[len(CLAMP_WINDOWS) - 1]) + 1
+    for cycle in tx[tail:]:
+        values[cycle] = (rng.randrange(-2048, 2048),
+                         rng.randrange(-2048, 2048))
+    s.tx = []
+    s.add_tx(tx, [values[cycle] for cycle in tx])
+    s.build(fixed_rx=random_receive(111))
+
+    # Read the counters and every weight after the last step
+    model = s.model
+    c = gap_read(model, model.steps[-1]["cycle"] + 600)
+    for addr in (m.STEP_COUNT, m.SKIP_COUNT, m.REINIT_COUNT, m.STATUS):
+        s.read(c, addr)
+        c = gap_read(model, c + 30)
+    for k in range(SIZE):
+        for base in (m.KERNEL_I, m.KERNEL_Q):
+            s.read(c, base + k)
+            c = gap_read(model, c + 30)
+    s.end(c + 300)
+    s.build(fixed_rx=random_receive(111))
+
+    # Check that every window's update clamps alpha and saturates every
+    # nonzero gain, and that the shift comes down as far as before
+    trace = update_trace(s, 31)
+    chain = trace[:len(CLAMP_WINDOWS)]
+    for index, entry in enumerate(chain):
+        if entry is None or not entry[0] or entry[2] != CLAMP_ZERO_TERMS or \
+                entry[3] != SIZE - len(CLAMP_ZERO_TERMS):
+            raise SystemExit("clamp: step %d is %s" % (index, entry))
+    shifts = [entry[1] for entry in chain]
+    if min(shifts) != CLAMP_LOWEST_SHIFT:
+        raise SystemExit("clamp: lowest gain shift %d, not %d" %
+                         (min(shifts), CLAMP_LOWEST_SHIFT))
+    s.notes.append("gain shift %s with u_i = 0 on terms %s" %
+                   (" ".join(str(v) for v in shifts),
+                    ", ".join(str(k) for k in CLAMP_ZERO_TERMS)))
+    s.notes.append("tail: %s" % " ".join("skip" if e is None else str(e[1])
+                                         for e in trace[len(chain):]))
+    return s
+
+
 SCENARIOS = [
     scenario_workload, scenario_resets, scenario_ring, scenario_align,
     scenario_adapt, scenario_skip, scenario_saturation, scenario_latency,
-    scenario_ringreset, scenario_dcshift,
+    scenario_ringreset, scenario_dcshift, scenario_clamp,
 ]
 
 
@@ -1200,6 +1329,20 @@ it gets there after about 0.70 2^K pairs at c = 32,500.
 The case uses the fastest legal cadence (a transmit sample every 4 cycles
 and a receive sample every 8), so its 23,462 pairs take 188,000 cycles. It
 is the longest run of the bench.
+
+Clamped alpha
+-------------
+
+The ``clamp`` case sets ``INIT_SCALE`` to 31, so alpha clamps from the first
+step on and every gain whose u_i is not 0 saturates. ``STEP_INTERVAL`` is 45,
+the minimum at N = 12, ``DC_SHIFT`` is 3, and adaptation starts at the second
+boundary. Each of the first nine steps takes a window of five transmit
+samples that alternate between I and Q, and the other samples of those steps
+are zero. The terms IQ0, II1, QQ1, IQ2 and QI2 therefore stay zero, and
+their u_i is 0 at every step. The windows keep alpha positive while the page
+exponent E' rises by 2 a step, and the gain shift 33 - sg falls from 52 to
+36. The steps after them take full-scale samples on both components, and
+their updates alternate between a skipped update and a step from P0.
 """
 
 
