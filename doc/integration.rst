@@ -11,9 +11,11 @@ interface description.
 
 Unless a figure names another source, it comes from the layout of run 08
 (Run 08: limiting paths and clock trees of the final layout), which
-``make back`` rebuilt from the sources of commit ``6878f74``. Its RTL,
-constraints and flow are those of run 07, the signed-off run at commit
-``252622c``.
+``make back`` rebuilt from the sources of commit ``6878f74``. Release 1.0
+is commit ``83dc9f9``. Its release run (run 10) rebuilt the same layout
+from an empty build folder, with a routed DEF equal byte for byte to that
+of run 08, and gave SIGNOFF PASS with the timing-view check passing on it,
+so the figures hold for the release.
 
 The package
 -----------
@@ -264,7 +266,7 @@ table gives the block's part and what is left for your grid from the
 supply to the feeds. The drops come from the sign-off command's power and
 IR checks run on the layout of run 08 at the typical corner
 (``signoff run signoff/im2c.toml --only power,ir``). They equal those of
-run 07 (81.4 mW, 1.23 mV on VDD). The IR check loads each rail with the
+runs 07 and 10 (81.4 mW, 1.23 mV on VDD). The IR check loads each rail with the
 whole power of the workload below, so the current per rail is derived as
 81.44 mW / 1.20 V.
 
@@ -384,7 +386,7 @@ you.
 
 The port budgets (Interface description, Ports) count from the mean clock
 arrival at the block's registers, not from its clock pins. The port
-registers lay within 0.091 ns of that mean in run 07. Your registers that
+registers lay within 0.091 ns of that mean in run 10. Your registers that
 talk to the block must therefore be clocked in step with the block's
 register mean, that is, your tree must balance each block clock pin as a
 sink with an insertion delay of 1.428 ns (slow) or 0.594 ns (fast) for
@@ -439,7 +441,7 @@ Every register is a scan flop. There are eight chains, ``scan_in[k]`` to
 ``scan_out[k]``, with the lengths that the scan stitch stage of run 08
 logged (``build/flow/5_scan_stitch.log``). The ``clk_dsp`` chains are
 balanced within one flop. No chain mixes the two clocks, and none ends on
-the first stage of a synchronizer. In run 07 the scan check
+the first stage of a synchronizer. In run 10 the scan check
 (``make check-scan``) shifted a pattern through all eight chains on the
 routed netlist and read back exactly their lengths.
 
