@@ -89,6 +89,15 @@ the die. The records of the runs are beside this page.
      - 
      - 
      - 3.220 mm2
+   * - 09
+     - ``4e56c6c``
+     - whole sign-off, SIGNOFF PASS, record check applied
+     - +1.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 3.220 mm2
    * - 10
      - ``83dc9f9``
      - release 1.0, SIGNOFF PASS with the release bars

@@ -131,7 +131,7 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules, which the command leaves out of a release of
-  over 10,000 cells. Run 07 ran them on a GDS of the same sources.
+  over 10,000 cells. Run 09 ran them on the same routed layout and passed.
 - The density rules, which the block's DRC does not run, and metal fill,
   which is left to the chip.
 - The insides of the SRAM macros, which DRC and LVS take as black boxes.
