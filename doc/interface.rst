@@ -3,7 +3,7 @@ Almandine-IM2C interface
 
 This page describes what you see at the ports and registers of ``im2c``, in
 enough detail to verify the block from outside. The function behind it is in
-the specification (``specification.rst``).
+the specification.
 
 Ports
 -----

@@ -10,7 +10,7 @@ flat hard macro on IHP SG13G2, clocked at 133 MHz, with four SRAM macros.
 
 This page is the plan of the block: its function, number formats, pipelines,
 schedules, clocking, floorplan and the main sizes. Ports, the ring frame and
-the register map are in the interface description (``interface.rst``). The
+the register map are in the interface description. The
 reference model in ``model/`` implements every rule on this page, and the RTL
 must match it sample by sample.
 
