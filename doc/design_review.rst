@@ -179,3 +179,64 @@ plan as it then stood.
      - After a ring reset the node decodes no frame until
        ``ring_in_frame`` has been low for a cycle.
      - ``test=ringreset``: release at every byte position.
+
+Review of the memory test
+-------------------------
+
+The plan for release 1.1 (Memory test in the specification) was read against
+the requirements, the released RTL and the memories' datasheets and models.
+The memory test's runs are phases of ``test=mbist`` of the patched bench
+(``eco/mbist``), since the bench allows twelve runs and the eleven of release
+1.0 stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A bank's read of address k overlapped the write of k - 1 with no gap
+       between elements. At the turn from up(r1,w0) to down(r0,w1) port B
+       writes address 255 in the cycle in which port A reads it, and the
+       model returns the old word, so a good bank fails at 255. A final
+       read element run upward meets the last write at address 0 the same
+       way. The datasheet has no conflict handling.
+     - high
+     - Port A waits one cycle at the up-to-down turn, the final read element
+       runs down, and an assertion checks that the ports never address one
+       word in the same cycle.
+     - ``test=mbist`` phase a: the fault-free test passes on both banks. The
+       engine's assertion and the bench memory models' port check are on in
+       every run.
+   * - E2
+     - Only the start was checked. A write of adapt 1 just before a start
+       left the idle status set until the next boundary, so the start was
+       accepted, and an adapt write during the test was not held. At the
+       next boundary a step started on march patterns and its kernel took
+       force.
+     - high
+     - A start is accepted only with the adapt field and enable both 0 and
+       the sequencer idle. The adapt enable takes its field at a boundary
+       only while no test runs, and again at the boundary where the test's
+       restart latches.
+     - ``test=mbist`` phase b: a start in the frame after adapt 1, a start
+       while a step runs, and an adapt write during a test, with bit-exact
+       output throughout; phase c: the restart and its first step
+       bit-exact.
+   * - E3
+     - The datasheets allow no access in the cycle before or after a change
+       of ``BIST_EN``, but the plan kept only the cycle of the change idle.
+       A normal end, a DSP reset in mid-test and scan shift all broke the
+       rule, and neither the Liberty views nor the kit's models show it.
+     - medium
+     - The wrapper masks the functional enables one cycle each side of the
+       change, the engine keeps its enables low one cycle each side, on
+       reset the enables clear one edge before ``BIST_EN``, and ``BIST_EN``
+       is gated by the inverse of ``scan_en``.
+     - The bench memory models assert the rule at every macro in every run
+       (start, normal end, DSP reset in mid-test in phase d, and the eleven
+       functional runs).

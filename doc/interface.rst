@@ -344,6 +344,69 @@ the sample stream starts at a known sample.
      - 
      - longest step since the DSP reset, in ``clk_dsp`` cycles from the
        capturing ``rx_valid`` until the new kernel waits in the shadow bank
+   * - 0x10
+     - ``MBIST_CONTROL``
+     - 0
+     - w, reads 0
+     - 0
+     - at once
+     - start: a write of 1 requests a memory test of the selected memories
+   * - 
+     - 
+     - 7:4
+     - rw
+     - 1111
+     - next start
+     - select: bit 4 + k selects memory k (0 ``u_bank0``, 1 ``u_bank1``, 2 ``u_history``, 3 ``u_rx_window``). Stored by every write
+   * - 0x11
+     - ``MBIST_STATUS``
+     - 0
+     - r
+     - 0
+     - 
+     - busy: from an accepted start until done
+   * - 
+     - 
+     - 1
+     - r
+     - 0
+     - 
+     - done: the last test has ended
+   * - 
+     - 
+     - 2
+     - r
+     - 0
+     - 
+     - refused: a start was refused since the last accepted one
+   * - 
+     - 
+     - 7:4
+     - r
+     - 0
+     - 
+     - fail: bit 4 + k, memory k had a mismatch in the last test
+   * - 
+     - 
+     - 23:8
+     - r
+     - 0
+     - 
+     - first failure of memory k in bits 11 + 4k to 8 + 4k: the background in the top bit (0 solid, 1 alternating) and the element (0 to 5) below it
+   * - 0x12
+     - ``MBIST_FAIL_ADDRESS``
+     - 31:0
+     - r
+     - 0
+     - 
+     - first failing address of memory k in bits 7 + 8k to 8k (memory 3 uses 29:24, bits 31:30 read 0)
+   * - 0x13
+     - ``MBIST_CYCLES``
+     - 15:0
+     - r
+     - 0
+     - 
+     - ``clk_dsp`` cycles from the accepted start to done of the last test
    * - 0x40 + k
      - ``KERNEL_I[k]``
      - 23:0
@@ -363,6 +426,13 @@ Kernel reads and writes reach the shadow kernel, which holds the solver's
 working weights. Writes are accepted only while ``STATUS.idle`` is 1, and
 otherwise counted in ``REJECT_COUNT``. A written weight takes force at the
 next boundary pair, with the rest of the shadow kernel.
+
+The memory test registers (0x10 to 0x13) exist from release 1.1 and read 0
+in release 1.0. Fail, the failure fields, ``MBIST_FAIL_ADDRESS`` and
+``MBIST_CYCLES`` read 0 while busy and hold the last test's result after done,
+until the next accepted start or a DSP reset. A memory that passed, or that was
+not selected, reads 0 in all its fields. The specification (Memory test) gives
+the algorithm, the test time and the faults each field reports.
 
 Requests that meet
 ------------------
@@ -392,5 +462,17 @@ Requests that meet
        and the step captured there is the first after the restart.
    * - Control write in the cycle of a boundary
      - The order is free: the field applies from this boundary or the next.
+   * - Memory test start while ``CONTROL`` adapt is 1, the adapt enable is still latched, a step runs, a test is busy or ``SELECT`` is 0
+     - Refused: nothing starts and ``MBIST_STATUS.refused`` is set. ``SELECT`` is stored.
+   * - ``CONTROL`` write of adapt 1 during a memory test
+     - Stored. The adapt enable takes it at the boundary at which the test's restart latches, so the first step is a step after a restart.
+   * - ``CONTROL`` restart written during a memory test
+     - Latches at its boundary as usual. The test's own restart follows after done.
+   * - Kernel write during a memory test
+     - Accepted, since the solver is idle, and taken at the next boundary.
+   * - DSP reset during a memory test
+     - The test is aborted and every memory test register is reset. The memories' contents are undefined.
+   * - Ring reset during a memory test
+     - The test runs on. The result is read after the ring reset.
    * - Two ring accesses in a row
      - Served in order. The second starts when the first is done.

@@ -615,6 +615,245 @@ gated state resets too.
   therefore never leave a stale toggle that the other takes for a request.
   An access pending at a reset is dropped and leaves with the done bit clear.
 
+Memory test
+-----------
+
+Release 1.1 adds an at-speed march test of all four memory arrays, built as
+a functional ECO on the layout of release 1.0. With no test started the
+block behaves exactly as release 1.0. The chip's test starts the test and
+reads its result over the ring, with the registers ``MBIST_CONTROL``,
+``MBIST_STATUS``, ``MBIST_FAIL_ADDRESS`` and ``MBIST_CYCLES`` (interface
+description, register map).
+
+Engines
+^^^^^^^
+
+Each memory has its own engine, ``memory_bist``, inside its wrapper, so that
+it is placed beside its macro. Memory index k numbers the memories in every
+register field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Engine
+     - Macro ports under test
+     - Words A
+     - March cycles C
+   * - 0
+     - ``u_bank0.u_bist``
+     - port A reads, port B writes
+     - 256
+     - 3074
+   * - 1
+     - ``u_bank1.u_bist``
+     - port A reads, port B writes
+     - 256
+     - 3074
+   * - 2
+     - ``u_history.u_bist``
+     - port A reads and writes
+     - 256
+     - 5120
+   * - 3
+     - ``u_rx_window.u_bist``
+     - port A reads and writes
+     - 64
+     - 1280
+
+An engine drives the macro's own BIST inputs (``A_BIST_*``, and ``B_BIST_*``
+on the banks), which the macro selects over its functional inputs while
+``BIST_EN`` is high. Each ``BIST_CLK`` is tied to the net of the macro's
+functional clock pin, so the macro's internal clock select sees one clock on
+both inputs and cannot glitch when ``BIST_EN`` changes. Each ``BIST_EN`` pin
+is the engine's enable flop ANDed with the inverse of ``scan_en``, so scan
+shift never hands a port to the engine. The bit mask ``BIST_BM`` is held at
+all ones, as in functional writes.
+
+The memory's clock-to-output takes 5.56 ns of the 7.518 ns cycle at the slow
+corner, so nothing is added to a ``DOUT`` net but one capture flop a bit,
+placed beside the macro. The engine compares the captured word with the
+expected word one cycle later.
+
+Every signal between the register block and the engines is registered at
+both ends, since they are up to 2 mm apart. All engines are in the
+``clk_dsp`` domain and every new flop is a scan flop in one of the existing
+``clk_dsp`` chains.
+
+Algorithm
+^^^^^^^^^
+
+The test runs March C- twice, first with a solid background (b = 0) and then
+with an alternating one (b = 1). D0 is all zeros for b = 0 and 0x55..55 (bit
+i set for even i) for b = 1, and D1 is the inverse of D0. Up runs from address
+0 to A - 1, down from A - 1 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - 0
+     - up
+     - write D0
+   * - 1
+     - up
+     - read D0, write D1
+   * - 2
+     - up
+     - read D1, write D0
+   * - 3
+     - down
+     - read D0, write D1
+   * - 4
+     - down
+     - read D1, write D0
+   * - 5
+     - down
+     - read D0
+
+Each port is tested in the direction in which it is used. On the history and
+window memories, elements 0 and 5 take one cycle an address and elements 1 to
+4 take two (the read, then the write of the same address). The elements and
+the two backgrounds follow each other without a gap, so C = 20 A.
+
+On a bank, port A reads and port B writes. In elements 1 to 4, port A reads
+address a in one cycle and port B writes a in the next, in which port A reads
+the next address, so each element takes one cycle an address. The datasheet
+has no conflict handling, so the two ports must never address one word in
+the same cycle. Where element 2 (up) turns into element 3 (down), port B
+writes address 255 in the cycle in which port A would read it, so port A
+waits one cycle there. Element 5 runs down, so its first read (address 255)
+meets element 4's last write (address 0). A background therefore takes
+6 x 256 + 1 = 1537 cycles and C = 3074. An assertion in the engine checks
+every cycle that the ports address different words.
+
+Sequence
+^^^^^^^^
+
+Cycles below are rising edges of ``clk_dsp``. S is the edge at which the
+register block performs the write that starts the test, and L = S + 4 + C is
+an engine's last access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - S
+     - ``BUSY`` set, results cleared, one request flop for each selected
+       memory set for one cycle
+   * - S + 1
+     - the engine's start flop set
+   * - S + 2
+     - the engine's mask flop set. The wrapper ANDs every functional enable
+       of the macro with the inverse of the mask, so no functional access
+       happens from edge S + 3 on
+   * - S + 3
+     - ``BIST_EN`` flop set
+   * - S + 5 to L
+     - the march, one access or one pair of accesses at each edge
+   * - L
+     - the engine's access enables cleared
+   * - L + 1
+     - ``BIST_EN`` flop cleared
+   * - L + 2
+     - mask cleared, so functional accesses are possible from L + 3. The
+       last read (at L) has been compared, and the engine's done flop is set
+   * - L + 3
+     - the register block's input flops take the engine's result
+   * - S + 8 + max C
+     - ``DONE`` set, ``BUSY`` cleared, results shown, ``MBIST_CYCLES``
+       written, the solver's restart requested
+
+``BIST_EN`` changes between edges S + 3 and S + 4 and between L + 1 and
+L + 2, and no access (functional or test) is made at any of those four
+edges, as the datasheet demands one idle cycle before and after each change.
+A test of all four memories takes 8 + 5120 = 5128 cycles, 38.55 us at
+133 MHz. A test of one bank takes 3082 cycles, of the history memory 5128 and
+of the window memory 1288. All selected engines run at once.
+
+Results
+^^^^^^^
+
+Every read's captured word is compared with its expected word. The first
+mismatch in test order (background, element, address) sets the engine's fail
+flag and keeps the address, the element and the background. Later
+mismatches change nothing, and the test always runs to its end.
+
+The first failure that the march gives for single faults, in a memory of A
+words, with the fault at address a, bit i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failing address
+     - Element
+   * - bit stuck at 0
+     - a
+     - 2
+   * - bit stuck at 1
+     - a
+     - 1
+   * - bit that cannot rise from 0 to 1 (transition fault)
+     - a
+     - 2
+   * - addresses a1 < a2 on the word of a1 (address fault)
+     - a2
+     - 1
+   * - a rise of bit i of word g sets bit i of word v (coupling fault)
+     - v
+     - 1 if g < v, 3 if g > v
+
+All of these show in the solid background (b = 0).
+
+Start, adaptation and restart
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A start is accepted only while the adapt field of ``CONTROL`` is 0, the
+latched adapt enable is 0, no step runs (``STATUS.idle`` is 1), no test is
+busy, and the written ``SELECT`` is not zero. Any other start is ignored and
+sets ``REFUSED``. A start written in the cycle after adapt is set therefore
+finds the field at 1, and a start while a step finishes finds the sequencer
+busy.
+
+While a test runs, the adapt enable does not take its field at a boundary,
+so no step can start on memories that the engines own. The cancel path goes
+on with the kernel it holds, and kernel and control writes are taken as
+usual. The test overwrites the matrix, the history and the window, so
+``DONE`` requests one restart, exactly like a write of ``CONTROL.restart``.
+The restart latches at the first boundary after ``DONE`` (a boundary at the
+same edge as ``DONE`` does not count), and the adapt enable takes its field
+again at that same boundary. The first step after adaptation is enabled
+again is therefore the model's first step after a restart. A restart by
+itself makes no memory access, so a restart written during a test latches at
+its boundary as usual.
+
+Resets and scan
+^^^^^^^^^^^^^^^
+
+A DSP reset during a test aborts it. At the first edge R at which an engine
+sees its synchronous reset, it clears its access enables. ``BIST_EN`` clears
+at R + 1 and the mask at R + 2, whether the reset has ended or not, so the
+datasheet's idle cycles hold. Every memory test register returns to its
+reset value and no restart is requested, since the DSP reset restarts the
+solver anyway. A ring reset during a test does not touch it, and its result
+can be read once the ring is out of reset.
+
+During scan shift ``scan_en`` holds every ``BIST_EN`` low, and the engines'
+state is shifted like any other. Memory contents are lost across scan, as in
+release 1.0.
+
+Not covered
+^^^^^^^^^^^
+
+The test leaves the byte mask (held at all ones), the unused port directions
+(writes on a bank's port A and reads on its port B), retention and faults
+that only other data backgrounds show. The logic around the memories is
+tested by scan.
+
 Floorplan
 ---------
 
