@@ -34,10 +34,13 @@ CHECKS := fanout stages scan xcheck utilization timing_model
 $(CHECKS_DIR):
 	mkdir -p $@
 
-# Commit of the layout under check: the last one that changed a design or
-# flow file, marked dirty where one differs from it. Later commits of other
-# files keep the stamp, so a release run renews the reports unchanged.
-LAYOUT_SOURCES := rtl constraints flow tools Makefile
+# Commit of the layout under check: the last one that changed a file that
+# its stages read (RTL, constraints, the synthesis script, the tool include,
+# the flow settings and the stage scripts), marked dirty where one differs
+# from it. Commits of any other file keep the stamp, so a release run renews
+# the reports unchanged. The Makefile's rules only pass these files on.
+LAYOUT_SOURCES = $(RTL_FILES) $(SDC_FUNC) $(SDC_SHIFT) tools/synth.tcl tools/tools.mk flow/config.mk flow/back.mk flow/open.tcl \
+    $(foreach s,$(STAGES) $(BACK_STAGES),$(STAGE_SCRIPT_$(s)))
 layout_commit = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)$(shell git diff --quiet HEAD -- $(LAYOUT_SOURCES) 2>/dev/null || echo -dirty)
 
 # Delivered reports, renewed only from the finished layout
