@@ -673,7 +673,12 @@ all ones, as in functional writes.
 The memory's clock-to-output takes 5.56 ns of the 7.518 ns cycle at the slow
 corner, so nothing is added to a ``DOUT`` net but one capture flop a bit,
 placed beside the macro. The engine compares the captured word with the
-expected word one cycle later.
+expected word one cycle later. The capture flops have no reset, since a reset
+gate in front of them would sit on the read path. They are compared only
+behind a valid flag that is reset.
+
+The BIST inputs of a port direction that is not tested are tied inactive:
+``A_BIST_WEN`` and ``A_BIST_DIN`` and ``B_BIST_REN`` on the banks.
 
 Every signal between the register block and the engines is registered at
 both ends, since they are up to 2 mm apart. All engines are in the
@@ -819,6 +824,12 @@ sets ``REFUSED``. A start written in the cycle after adapt is set therefore
 finds the field at 1, and a start while a step finishes finds the sequencer
 busy.
 
+``STATUS.idle`` rises when the step's kernel is ready, while the lanes may
+still write the last matrix column for up to 44 cycles. A start accepted in
+that window masks those writes. This is harmless, because the test
+overwrites the matrix and the restart that follows it makes the next step
+read P0.
+
 While a test runs, the adapt enable does not take its field at a boundary,
 so no step can start on memories that the engines own. The cancel path goes
 on with the kernel it holds, and kernel and control writes are taken as
@@ -835,7 +846,8 @@ Resets and scan
 ^^^^^^^^^^^^^^^
 
 A DSP reset during a test aborts it. At the first edge R at which an engine
-sees its synchronous reset, it clears its access enables. ``BIST_EN`` clears
+sees its synchronous reset, the third rising edge of ``clk_dsp`` after
+``rst_dsp_n`` falls, it clears its access enables. ``BIST_EN`` clears
 at R + 1 and the mask at R + 2, whether the reset has ended or not, so the
 datasheet's idle cycles hold. Every memory test register returns to its
 reset value and no restart is requested, since the DSP reset restarts the
