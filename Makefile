@@ -74,6 +74,7 @@ endef
 $(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
 
 include flow/back.mk
+include flow/eco_mbist.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place_detail.odb

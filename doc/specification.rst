@@ -812,7 +812,11 @@ words, with the fault at address a, bit i:
      - v
      - 1 if g < v, 3 if g > v
 
-All of these show in the solid background (b = 0).
+All of these show in the solid background (b = 0). On a bank the address
+and coupling predictions need the two addresses at least two apart. With
+adjacent addresses the read of one overlaps the write of the other in the
+same cycle, the read sees the word from before the write, and the march
+finds nothing.
 
 Start, adaptation and restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
