@@ -11,7 +11,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CASES := mbist
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-function
+.PHONY: eco-source eco-synth eco-function eco-patch test-eco-netlist test-eco-insert
 $(ECO_DIR) $(ECO_DIR)/synth:
 	mkdir -p $@
 
@@ -44,3 +44,42 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Function checks of the sign-off command on the patched RTL and bench
 eco-function: $(ECO_DESIGN)
 	signoff run signoff/im2c_mbist.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_mbist
+
+# Netlist difference: new registers, the changed endpoints and their new
+# cones, as insertion data for the database. New cones reuse logic of the
+# finished layout where it is equal by structure, which a netlist written
+# from that database shows.
+ECO_START_DB := $(FLOW_DIR)/12_finish.odb
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH := $(ECO_PATCH_DIR)/eco_patch.tcl
+$(ECO_PATCH_DIR):
+	mkdir -p $@
+$(ECO_PATCH_DIR)/start.v: $(ECO_START_DB) | $(ECO_PATCH_DIR)
+	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call run_layout,flow/write_netlist.tcl,$(ECO_PATCH_DIR)/start_netlist.log)
+$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_PATCH_DIR)/start.v scripts/eco_netlist.py
+	@start=$$(date +%s); \
+	python3 scripts/eco_netlist.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --liberty $(SLOW_LIB_FILES) --scan-map "$(SCAN_FLOP_MAP)" --start-netlist $(ECO_PATCH_DIR)/start.v \
+	    --out $@ --report $(ECO_PATCH_DIR)/eco_netlist.rpt > $(ECO_PATCH_DIR)/eco_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_PATCH_DIR)/eco_netlist.log; exit 1; }; \
+	echo "netlist difference $$(( $$(date +%s) - start ))" > $(ECO_DIR)/patch.seconds
+	@tail -8 $(ECO_PATCH_DIR)/eco_netlist.log
+eco-patch: $(ECO_PATCH)
+
+# The netlist difference must fail on a netlist with an unknown cell
+test-eco-netlist: | $(ECO_DIR)
+	@if python3 scripts/eco_netlist.py --released tests/cases/eco_unknown_cell/released.v \
+	    --patched tests/cases/eco_unknown_cell/patched.v --liberty $(SLOW_LIB_FILES) --scan-map "$(SCAN_FLOP_MAP)" \
+	    --out $(ECO_DIR)/eco_unknown_cell.tcl > $(ECO_DIR)/eco_unknown_cell.log 2>&1; then \
+	    cat $(ECO_DIR)/eco_unknown_cell.log; echo "netlist difference passed a netlist with an unknown cell"; exit 1; fi
+	@grep -q "unknown cell sg13g2_mystery_1" $(ECO_DIR)/eco_unknown_cell.log
+	@echo "netlist difference fails on the unknown cell as it should"
+
+# The insertion must refuse data that names a cell the database lacks
+test-eco-insert: $(ECO_START_DB) | $(ECO_DIR)
+	@if (STAGE_INPUT=$(ECO_START_DB) STAGE_OUTPUT=$(ECO_DIR)/bad_reference.odb ECO_PATCH=tests/cases/eco_bad_reference/eco_patch.tcl \
+	    $(call run_layout,flow/eco_mbist/insert.tcl,$(ECO_DIR)/bad_reference.log)) > /dev/null; then \
+	    echo "insertion took data with a missing cell"; exit 1; fi
+	@grep -q 'leaf cell u_regs.no_such_register$$_DFF_P_ is missing' $(ECO_DIR)/bad_reference.log
+	@test ! -e $(ECO_DIR)/bad_reference.odb
+	@echo "insertion refuses the missing cell as it should"
