@@ -10,15 +10,16 @@ STAGES = ["synth", "1_floorplan", "2_scan_swap", "3_power_grid", "4_place_global
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: run_times.py FLOW_DIR SIGNOFF_REPORT_JSON")
+    if len(sys.argv) < 3:
+        sys.exit("usage: run_times.py FLOW_DIR SIGNOFF_REPORT_JSON [STAGE ...]")
     flow = pathlib.Path(sys.argv[1])
     report = pathlib.Path(sys.argv[2])
+    stages = sys.argv[3:] or STAGES
     missing = []
 
     # Layout stages, from the time each stage kept
     print("stage seconds")
-    for stage in STAGES:
+    for stage in stages:
         path = flow / f"{stage}.seconds"
         if not path.exists():
             missing.append(str(path))
