@@ -15,7 +15,7 @@ FLOW_DIR := build/flow
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: signoff release function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.PHONY: signoff signoff-im2c signoff-im2c_mbist release function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
 all: place
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
@@ -149,7 +149,7 @@ SIGNOFF_LOG := build/signoff/im2c.log
 # --record renews runs/signoff.csv from the run
 SIGNOFF_OPTIONS ?=
 ROUTED_CHECKS := CHECK_DB=$(FLOW_DIR)/12_finish.odb CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).slow.spef
-signoff: back
+signoff-im2c: back
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_LOG)
@@ -158,6 +158,16 @@ signoff: back
 	@echo "own checks:"
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
+
+# Both levels: release 1.0's layout and the memory test ECO on it. Each
+# level runs to its end, and the target fails unless both pass.
+signoff:
+	-$(MAKE) signoff-im2c
+	-$(MAKE) signoff-im2c_mbist
+	@echo "sign-off of both levels:"
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) | tail -2 || true
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
+	    ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt
 
 # Release run: the sign-off command's release bars, nothing may be open
 release:
