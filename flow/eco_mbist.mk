@@ -226,9 +226,9 @@ test-check-eco: $(ECO_FINAL_DB) | $(ECO_DIR)
 ECO_CHECKS_DIR := build/checks_mbist
 ECO_LAYOUT_SOURCES = $(LAYOUT_SOURCES) $(ECO_PATCHES) flow/eco_mbist.mk $(sort $(wildcard flow/eco_mbist/*.tcl)) \
     scripts/eco_netlist.py scripts/eco_design.py
-ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_FINAL_DB) FINAL_DB=$(ECO_FINAL_DB) VIEW_DIR=$(ECO_VIEW_DIR) \
+ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_FINAL_DB) CHECK_FINAL_DB=$(ECO_FINAL_DB) CHECK_VIEW_DIR=$(ECO_VIEW_DIR) \
     CHECK_SPEF=$(ECO_VIEW_DIR)/$(DESIGN_TOP).slow.spef CHECKS_DIR=$(ECO_CHECKS_DIR) REPORTS_DIR=reports/im2c_mbist \
-    RTL_FILES="$(ECO_RTL_FILES)" STITCH_LOG=$(ECO_FLOW_DIR)/4_scan.log LAYOUT_SOURCES="$(ECO_LAYOUT_SOURCES)" \
+    CHECK_RTL_FILES="$(ECO_RTL_FILES)" STITCH_LOG=$(ECO_FLOW_DIR)/4_scan.log LAYOUT_SOURCES="$(ECO_LAYOUT_SOURCES)" \
     CHECKS="$(CHECKS) eco"
 eco-checks: eco-back eco-source
 	$(MAKE) checks $(ECO_CHECK_SETTINGS)

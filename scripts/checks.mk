@@ -8,6 +8,13 @@ CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/2_scan_swap.odb
 CHECK_SPEF ?=
 STITCH_LOG ?= $(FLOW_DIR)/5_scan_stitch.log
 
+# Design under check: release 1.0 unless a caller names another. These are
+# the checks' own names, so that naming another design never changes the
+# inputs of the release's synthesis and layout stages.
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_FINAL_DB ?= $(FINAL_DB)
+CHECK_VIEW_DIR ?= $(VIEW_DIR)
+
 # Targets of the requirements
 FANOUT_LIMIT := 24
 STAGE_SPREAD := 1.5
@@ -46,7 +53,7 @@ layout_commit = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)
 # Delivered reports, renewed only from the finished layout
 # $(1) report, $(2) delivered name, $(3) reason to keep the delivered copy
 REPORTS_DIR := reports
-not_finished = $(if $(filter $(abspath $(FINAL_DB)),$(abspath $(CHECK_DB))),,$(CHECK_DB) is not the finished layout)
+not_finished = $(if $(filter $(abspath $(CHECK_FINAL_DB)),$(abspath $(CHECK_DB))),,$(CHECK_DB) is not the finished layout)
 deliver = if [ -n '$(3)' ]; then echo "$(REPORTS_DIR)/$(2) not renewed: $(3)"; \
     elif [ -f $(1) ]; then mkdir -p $(REPORTS_DIR) && cp $(1) $(REPORTS_DIR)/$(2) && echo "renewed $(REPORTS_DIR)/$(2)"; \
     else echo "$(REPORTS_DIR)/$(2) not renewed: no report written"; false; fi
@@ -66,7 +73,7 @@ need_simulator = test -n '$(value simulate)' || { echo "$(1) FAIL cannot run: no
 check-fanout: $(CHECK_DB) | $(CHECKS_DIR)
 	@echo "fanout report on $<"
 	@rm -f $(CHECKS_DIR)/fanout.rpt
-	@status=0; (CHECK_INPUT=$< CHECK_REPORT=$(CHECKS_DIR)/fanout.rpt CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' \
+	@status=0; (CHECK_INPUT=$< CHECK_REPORT=$(CHECKS_DIR)/fanout.rpt CHECK_TARGET=$@ CHECK_COMMIT='$(layout_commit)' RTL_FILES='$(CHECK_RTL_FILES)' \
 	    $(call run_layout,scripts/fanout_report.tcl,$(CHECKS_DIR)/fanout.log)) || status=1; \
 	    $(call deliver,$(CHECKS_DIR)/fanout.rpt,fanout.rpt,$(not_finished)) || status=1; exit $$status
 	@sed -n '/^top ten/,/^FANOUT/{/^FANOUT/!p}' $(CHECKS_DIR)/fanout.log
@@ -98,7 +105,7 @@ check-scan: $(CHECK_DB) | $(CHECKS_DIR)
 # Unknown outputs after reset, on the RTL in four states
 check-xcheck: | $(CHECKS_DIR)
 	@$(call need_simulator,XCHECK)
-	@printf '%s\n' scripts/xcheck_sim.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_files.txt
+	@printf '%s\n' scripts/xcheck_sim.sv $(CHECK_RTL_FILES) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_files.txt
 	@echo "simulating the RTL from unknown state"
 	@$(call simulate,$(CHECKS_DIR)/xcheck_files.txt,xcheck_tb,$(CHECKS_DIR)/xcheck.log,) || \
 	    { grep -E '^unknown ' $(CHECKS_DIR)/xcheck.log; $(call show_verdict,$(CHECKS_DIR)/xcheck.log,XCHECK); echo "XCHECK FAIL the simulation exited with an error, see $(CHECKS_DIR)/xcheck.log"; exit 1; }
@@ -118,13 +125,13 @@ check-utilization: $(CHECK_FLOORPLAN_DB) $(CHECK_DB) | $(CHECKS_DIR)
 # $(1) corner, $(2) block figures written, $(3) log
 TIMING_MODEL_CORNERS := slow fast
 time_ports = (CHECK_CORNER=$(1) CHECK_LIB_FILES="$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
-    CHECK_INPUT=$(FINAL_DB) CHECK_SDC=$(VIEW_SDC) CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).$(1).spef CHECK_FIGURES=$(2) \
+    CHECK_INPUT=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_VIEW_DIR)/func_without_drivers.sdc CHECK_SPEF=$(CHECK_VIEW_DIR)/$(DESIGN_TOP).$(1).spef CHECK_FIGURES=$(2) \
     $(call run_layout,scripts/check_timing_model.tcl,$(3)))
 check-timing_model: | $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/timing_model*
-	@$(foreach c,$(TIMING_MODEL_CORNERS),echo "timing the ports of $(FINAL_DB) at the $(c) corner"; \
+	@$(foreach c,$(TIMING_MODEL_CORNERS),echo "timing the ports of $(CHECK_FINAL_DB) at the $(c) corner"; \
 	    $(call time_ports,$(c),$(CHECKS_DIR)/timing_model_$(c).txt,$(CHECKS_DIR)/timing_model_$(c).log) || exit 1;)
-	@python3 scripts/check_timing_model.py $(foreach c,$(TIMING_MODEL_CORNERS),--corner $(c) $(VIEW_DIR)/$(DESIGN_TOP).$(c).lib $(CHECKS_DIR)/timing_model_$(c).txt) \
+	@python3 scripts/check_timing_model.py $(foreach c,$(TIMING_MODEL_CORNERS),--corner $(c) $(CHECK_VIEW_DIR)/$(DESIGN_TOP).$(c).lib $(CHECKS_DIR)/timing_model_$(c).txt) \
 	    > $(CHECKS_DIR)/timing_model.log 2>&1 || true
 	@grep -v '^TIMING_MODEL ' $(CHECKS_DIR)/timing_model.log || true
 	@$(call judge,$(CHECKS_DIR)/timing_model.log,TIMING_MODEL)

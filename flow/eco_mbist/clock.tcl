@@ -24,17 +24,6 @@ proc mean {values} {
     expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}
 }
 
-# Time a clock pin on placement estimates
-# Insertion is the rise arrival at a clock pin, midway between early and
-# late, as the release's clock tree report gives it.
-proc insertion {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
-    if {![regexp {\(clk_dsp \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rise arrival of clk_dsp at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
 # Walk the ungated clk_dsp tree from its port through buffers
 # Nets behind clock gates and the memory taps are left out: a new register
 # may hang only on a free-running net of the register tree.
@@ -263,11 +252,12 @@ foreach iterm $sinks {
 # group. A wire from a released branch out to the leaves would slow every
 # register below that branch, so the leaves hang on a tap buffer of the
 # branches' master beside the branch's driver, eight leaves at most within
-# 600 um of each other. Of the nearest branches with room that arrive 0.15 to
-# 0.6 ns ahead of the released mean, the tap takes the first that brings its
-# registers near that mean at the slow corner and keeps them and the released
-# registers below the branch in range, else the closest to the mean among
-# those that keep the range.
+# 800 um of each other. A tap and a leaf take about 0.4 ns, so of the nearest
+# branches with room that arrive 0.3 to 0.6 ns ahead of the released mean,
+# and then of those nearest that lead, the tap takes the first that brings
+# its registers near the mean at the slow corner and keeps them and the
+# released registers below the branch in range, else the closest to the mean
+# among those that keep the range.
 proc split_group {pins limit span} {
     set xs [lmap pin $pins { lindex [center [$pin getInst]] 0 }]
     set ys [lmap pin $pins { lindex [center [$pin getInst]] 1 }]
@@ -339,13 +329,13 @@ proc build_tap {inputs} {
         }
         set arrival [dict get $::branch_arrival $net]
         set span [distance $place [center [[$net getFirstOutput] getInst]]]
-        if {$arrival >= $target - 0.6 && $arrival <= $target - 0.15 && [headroom $net] >= $::least_room} {
+        if {$arrival >= $target - 0.6 && $arrival <= $target - 0.3 && [headroom $net] >= $::least_room} {
             lappend candidates [list $span $net]
         } else {
-            lappend others [list $span $net]
+            lappend others [list [expr {abs($arrival - $target + 0.4)}] $net]
         }
     }
-    set candidates [lrange [concat [lsort -integer -index 0 $candidates] [lsort -integer -index 0 $others]] 0 11]
+    set candidates [lrange [concat [lsort -integer -index 0 $candidates] [lsort -real -index 0 $others]] 0 11]
     if {![llength $candidates]} {
         error "no branch of the clk_dsp tree has room for a new tap"
     }
@@ -414,7 +404,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach group [split_group [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $unplaced] 8 $reach] {
         lappend inputs [build_leaf $group]
     }
-    foreach group [split_group $inputs 8 [expr {600 * $dbu}]] {
+    foreach group [split_group $inputs 8 [expr {800 * $dbu}]] {
         build_tap $group
     }
     set unplaced {}

@@ -123,7 +123,8 @@ proc record_routed {nets} {
 }
 
 # Report the cells added, removed, resized and moved and the nets rerouted,
-# against the stage input and against the release, with the worst slacks
+# against the stage input and against the release, with the worst slacks,
+# and refuse a released cell that moved or changed its master
 proc stage_summary {before} {
     lassign $before cells wires
     set block [ord::get_db_block]
@@ -199,7 +200,9 @@ proc stage_summary {before} {
         puts [format "%s corner: worst setup slack %.3f, worst hold slack %.3f" $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
-    return $release
+    if {[dict get $release moved] || [dict get $release resized]} {
+        error "released cells moved or resized"
+    }
 }
 
 # Reserve room for the detailed router as the released global route did

@@ -194,12 +194,9 @@ if {[llength $new_cells]} {
         [expr {$total / [llength $new_cells]}] $largest $farthest]
 }
 
-# Report and refuse a released cell that moved
+# Report the stage
 estimate_parasitics -placement
-set release [stage_summary $before]
-if {[dict get $release moved] || [dict get $release resized]} {
-    error "released cells moved or resized"
-}
+stage_summary $before
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
