@@ -112,7 +112,7 @@ test-check-floorplan:
 function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: function check-placed early check-floorplan test-check-floorplan equivalence
+ci: function check-placed early check-floorplan test-check-floorplan equivalence eco-function test-eco-netlist
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := build/eq
@@ -159,13 +159,28 @@ signoff-im2c: back
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
 
-# Both levels: release 1.0's layout and the memory test ECO on it. Each
-# level runs to its end, and the target fails unless both pass.
+# Both levels: release 1.0's layout and the memory test ECO on it. Both
+# layouts and both sets of own checks are made first, one after the other,
+# then the sign-off command runs on the two levels side by side. Each runs
+# to its end, and the target fails unless both levels give SIGNOFF PASS and
+# every own check passes.
 signoff:
-	-$(MAKE) signoff-im2c
-	-$(MAKE) signoff-im2c_mbist
+	$(MAKE) back eco-back eco-source eco-synth eco-netlist
+	-$(MAKE) checks $(ROUTED_CHECKS)
+	-$(MAKE) eco-checks
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1 & \
+	    signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1 & \
+	    wait
+	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
+	-python3 scripts/run_times.py $(ECO_FLOW_DIR) $(ECO_SIGNOFF_DIR)/report.json synth patch $(ECO_STAGES) > build/signoff/run_times_mbist.txt 2>&1
+	@cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
+	@echo "own checks, im2c:"
+	@cat $(CHECKS_DIR)/verdicts.txt
+	@echo "own checks, im2c_mbist:"
+	@cat $(ECO_CHECKS_DIR)/verdicts.txt
 	@echo "sign-off of both levels:"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) | tail -2 || true
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
 	    ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt
 

@@ -11,7 +11,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CASES := mbist
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-function eco-patch test-eco-netlist test-eco-insert eco-layout eco-gds eco-views eco-views-commit eco-image eco-back
+.PHONY: eco-source eco-synth eco-function eco-patch test-eco-netlist test-eco-insert eco-netlist eco-equivalence eco-layout eco-gds eco-views eco-views-commit eco-image eco-back
 $(ECO_DIR) $(ECO_DIR)/synth:
 	mkdir -p $@
 
@@ -65,6 +65,38 @@ $(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_PATCH_DIR)/start.v scr
 	mkdir -p $(ECO_DIR)/flow; echo "patch $$(( $$(date +%s) - start ))" > $(ECO_DIR)/flow/patch.seconds
 	@tail -8 $(ECO_PATCH_DIR)/eco_netlist.log
 eco-patch: $(ECO_PATCH)
+
+# Reference netlist of the ECO's layout: the released synthesis with the
+# same logic change, new cones from the patched synthesis. The patched
+# synthesis restructures unchanged multipliers, whose equality with the
+# layout's the sign-off's equivalence cannot decide within its limits, so
+# the layout is compared with this netlist, and the patched RTL with both.
+ECO_NETLIST_DIR := $(ECO_DIR)/netlist
+ECO_NETLIST := $(ECO_NETLIST_DIR)/$(DESIGN_TOP).v
+$(ECO_NETLIST_DIR):
+	mkdir -p $@
+$(ECO_NETLIST_DIR)/eco_patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_netlist.py | $(ECO_NETLIST_DIR)
+	@python3 scripts/eco_netlist.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --liberty $(SLOW_LIB_FILES) --scan-map "$(SCAN_FLOP_MAP)" --start-netlist $(SYNTH_NETLIST) \
+	    --out $@ --report $(ECO_NETLIST_DIR)/eco_netlist.rpt > $(ECO_NETLIST_DIR)/eco_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_NETLIST_DIR)/eco_netlist.log; exit 1; }
+	@tail -7 $(ECO_NETLIST_DIR)/eco_netlist.log
+$(ECO_NETLIST_DIR)/eco.odb: $(SYNTH_NETLIST) $(ECO_NETLIST_DIR)/eco_patch.tcl flow/eco_mbist/insert.tcl
+	@STAGE_INPUT=$(SYNTH_NETLIST) STAGE_OUTPUT=$@ ECO_PATCH=$(ECO_NETLIST_DIR)/eco_patch.tcl \
+	    $(call run_layout,flow/eco_mbist/insert.tcl,$(ECO_NETLIST_DIR)/insert.log)
+	@grep -E "^(added|released cells)" $(ECO_NETLIST_DIR)/insert.log
+$(ECO_NETLIST): $(ECO_NETLIST_DIR)/eco.odb flow/eco_mbist/netlist.tcl
+	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call run_layout,flow/eco_mbist/netlist.tcl,$(ECO_NETLIST_DIR)/netlist.log)
+eco-netlist: $(ECO_NETLIST)
+
+# Equivalence of the ECO's final netlist with the patched RTL, as for the
+# release's placed netlist
+$(ECO_FLOW_DIR)/7_finish.v: $(ECO_FINAL_DB)
+	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call run_layout,flow/write_netlist.tcl,$(ECO_FLOW_DIR)/write_netlist.log)
+eco-equivalence: private RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence: $(ECO_FLOW_DIR)/7_finish.v $(ECO_SYNTH_NETLIST)
+	$(call equivalence,$(ECO_DIR)/eq,$<)
 
 # The netlist difference must fail on a netlist with an unknown cell
 test-eco-netlist: | $(ECO_DIR)
@@ -237,7 +269,7 @@ eco-checks: eco-back eco-source
 # sign-off command and the project's checks on the ECO's layout
 ECO_SIGNOFF_DIR := build/signoff/im2c_mbist
 ECO_SIGNOFF_LOG := build/signoff/im2c_mbist.log
-signoff-im2c_mbist: back eco-back eco-source eco-synth
+signoff-im2c_mbist: back eco-back eco-source eco-synth eco-netlist
 	-$(MAKE) eco-checks
 	mkdir -p $(dir $(ECO_SIGNOFF_LOG))
 	-signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) 2>&1 | tee $(ECO_SIGNOFF_LOG)

@@ -327,8 +327,10 @@ foreach name [lrange $dead_cells 0 9] {
 
 # Connect the supplies of the new cells
 global_connect
+# A synthesized netlist has no supply nets yet, so only a layout is checked
 set open_supplies 0
-foreach name [dict keys $new_insts] {
+set supplied [expr {[$block findNet VDD] ne "NULL"}]
+foreach name [expr {$supplied ? [dict keys $new_insts] : {}}] {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
             incr open_supplies
