@@ -136,14 +136,16 @@ endef
 
 # Layout stages, each saving its database: the logic change, placement of
 # the new cells, their clock, the scan chains, repair with routing, the
-# routed checks and the finish
-ECO_STAGES := 1_logic 2_place 3_clock 4_scan 5_repair 6_route 7_finish
+# routed checks, the trim of the new clock buffers on routed wires and the
+# finish
+ECO_STAGES := 1_logic 2_place 3_clock 4_scan 5_repair 6_route 6_clock_trim 7_finish
 ECO_SCRIPT_1_logic := flow/eco_mbist/insert.tcl
 ECO_SCRIPT_2_place := flow/eco_mbist/place.tcl
 ECO_SCRIPT_3_clock := flow/eco_mbist/clock.tcl
 ECO_SCRIPT_4_scan := flow/eco_mbist/scan.tcl
 ECO_SCRIPT_5_repair := flow/eco_mbist/repair.tcl
 ECO_SCRIPT_6_route := flow/eco_mbist/route.tcl
+ECO_SCRIPT_6_clock_trim := flow/eco_mbist/clock_trim.tcl
 ECO_SCRIPT_7_finish := flow/eco_mbist/finish.tcl
 ECO_INPUT_1_logic := $(ECO_START_DB)
 ECO_INPUT_2_place := $(ECO_FLOW_DIR)/1_logic.odb
@@ -151,7 +153,8 @@ ECO_INPUT_3_clock := $(ECO_FLOW_DIR)/2_place.odb
 ECO_INPUT_4_scan := $(ECO_FLOW_DIR)/3_clock.odb
 ECO_INPUT_5_repair := $(ECO_FLOW_DIR)/4_scan.odb
 ECO_INPUT_6_route := $(ECO_FLOW_DIR)/5_repair.odb
-ECO_INPUT_7_finish := $(ECO_FLOW_DIR)/6_route.odb
+ECO_INPUT_6_clock_trim := $(ECO_FLOW_DIR)/6_route.odb
+ECO_INPUT_7_finish := $(ECO_FLOW_DIR)/6_clock_trim.odb
 ECO_SETTINGS_1_logic :=
 ECO_SETTINGS_2_place := SCAN_FLOP_MAP FILL_CELLS
 ECO_SETTINGS_3_clock :=
@@ -159,6 +162,8 @@ ECO_SETTINGS_4_scan := SCAN_CHAINS_DSP SCAN_CHAINS_RING SYNC_FIRST_STAGE SCAN_EN
 ECO_SETTINGS_5_repair := RCX_RULES ECO_ROUNDS SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 \
     ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
 ECO_SETTINGS_6_route := RCX_RULES ANTENNA_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
+ECO_SETTINGS_6_clock_trim := RCX_RULES ANTENNA_MARGIN HOLD_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 \
+    ROUTE_ADJUST_UPPER
 ECO_SETTINGS_7_finish := RCX_RULES FILL_CELLS SCAN_ENABLE_FANOUT
 ECO_COMMON_INPUTS := flow/eco_mbist/open.tcl flow/eco_mbist/keys.tcl $(ECO_RELEASED) $(SDC_FUNC) $(SDC_SHIFT)
 ECO_EXTRA_INPUTS_1_logic := $(ECO_PATCH)
