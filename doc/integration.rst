@@ -470,24 +470,95 @@ shift mode from the netlist and SPEF or against the 16 ns budgets. No
 capture mode is constrained and no test patterns were generated for this
 release.
 
-The memories have no test access in this release. The memory wrappers
-(``rtl/sram_2p_256x32.sv``, ``rtl/sram_1p_256x64.sv``,
-``rtl/sram_1p_64x64.sv``) tie every BIST input of the macros inactive
-(``BIST_EN``, the BIST clock, enables, address, data and mask at 0), so
-scan reaches no memory array, and the macros are black boxes to scan. A
-later release would need the following:
+Memory test (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- A BIST controller, shared or one per memory, that drives the macros'
-  own BIST ports (``A_BIST_*``, and ``B_BIST_*`` on the two matrix banks)
-  with a march test and reports done and fail per memory.
-- A way to start it and read its result, either through new registers on
-  the ring (no new pins, but the ring and ``clk_ring`` must work in test)
-  or through new pins on the south edge (``mbist_start``, ``mbist_done``
-  and ``mbist_fail``, three pins).
-- A test mode of the memory wrappers that bypasses each macro from its
-  inputs to its read data, so that scan covers the logic around the
-  memories. It takes one more pin (``test_mode``), because a register
-  bit would itself be shifted by scan.
+Release 1.1 tests every memory array at speed with its own march engine
+(specification, Memory test). Your test program runs it over the ring
+with ``clk_dsp`` at 133 MHz and ``clk_ring`` running, ``scan_en`` at 0 and
+both resets released. The registers are in the interface description
+(Register map, 0x10 to 0x13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ring frame
+     - Why
+   * - 1
+     - write ``CONTROL`` (0x00) with 0x1: cancel on, adapt off
+     - a start is refused while adaptation is on
+   * - 2
+     - read ``STATUS`` (0x08) until bit 1 (idle) is 1
+     - the adapt enable latches at the next boundary pair, at most
+       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value)
+   * - 3
+     - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
+     - the test takes 5128 cycles of ``clk_dsp`` (38.55 us)
+   * - 4
+     - read ``MBIST_STATUS`` (0x11) until bit 1 (done) is 1
+     - a read while the test runs returns busy (bit 0)
+   * - 5
+     - read ``MBIST_STATUS``, ``MBIST_FAIL_ADDRESS`` (0x12) and
+       ``MBIST_CYCLES`` (0x13)
+     - the block passes when bits 7:4 of ``MBIST_STATUS`` are 0 and
+       ``MBIST_CYCLES`` reads 5128
+   * - 6
+     - write ``CONTROL`` with 0x3 to adapt again
+     - the solver restarts at the first boundary after done
+
+If ``MBIST_STATUS`` bit 2 (refused) is set after step 3, the start came
+while adaptation was still on, and nothing ran. A failing memory k sets
+bit 4 + k and gives its first failing address in bits 7 + 8k to 8k of
+``MBIST_FAIL_ADDRESS``, with the march element and background of that
+read in ``MBIST_STATUS``. The specification lists which first failure
+each kind of fault gives, so a diagnosis can start from those three
+fields. The cancel path keeps running on its last kernel during the test.
+The test overwrites the matrix, history and window memories, and the
+solver restarts from P0 after it, so the cancellation needs about 32 steps
+to recover, as after a DSP reset.
+
+The test covers every cell of the four arrays for stuck-at, transition,
+address decoder and coupling faults between words, in the solid and the
+alternating background, on each port in the direction in which the block
+uses it. It leaves untested:
+
+- the byte mask, which is held at all ones as in functional writes,
+- the unused port directions: writes on a bank's port A and reads on its
+  port B,
+- the logic around the memories under scan. The macros stay black boxes to
+  scan, since no bypass from a memory's inputs to its read data exists,
+  and the memory test checks the paths to and from the arrays only as far
+  as the engines drive and capture them,
+- retention and faults that only other data backgrounds show.
+
+A DSP reset aborts a test, and every memory test register returns to its
+reset value. A ring reset leaves it running, and you read the result once
+the ring is out of reset. During scan shift ``scan_en`` holds every
+``BIST_EN`` low, and the engines' flops shift with the rest.
+
+Changes from release 1.0 to release 1.1
+---------------------------------------
+
+Release 1.1 is release 1.0's layout with the memory test added by a
+functional ECO. For the chip:
+
+- The outline, the pins, their order and shapes, and the abstract are
+  unchanged. ``views/im2c_mbist/im2c.lef`` equals ``views/im2c.lef`` byte
+  for byte, and the macro keeps its name, ``im2c``.
+- No pin, clock, reset or clock domain crossing is added. The memory test is
+  reached over the ring, and its flops are on ``clk_dsp``.
+- The register map gains 0x10 to 0x13 (Interface description, Register
+  map). Address 0x10 read 0 in release 1.0 and reads ``MBIST_CONTROL``
+  (reset value 0xF0) now.
+- The timing views are those of ``views/im2c_mbist``. Their port arcs
+  differ from release 1.0's by a few picoseconds, and the timing-view check
+  passed on them (run 12).
+- The block draws more power on the reference workload (run 12), mostly
+  the new flops' clock, although the engines are idle in that run.
+- The scan chains 0 to 6 are longer (Test), chain 7 is unchanged.
+- The GDS, the netlist and the SPEF are the ECO's (``make eco-back`` into
+  ``build/eco/mbist/flow/``).
 
 Power on the reference workload
 -------------------------------

@@ -862,6 +862,54 @@ During scan shift ``scan_en`` holds every ``BIST_EN`` low, and the engines'
 state is shifted like any other. Memory contents are lost across scan, as in
 release 1.0.
 
+ECO and its targets
+^^^^^^^^^^^^^^^^^^^
+
+The memory test is built into the finished layout of release 1.0 as a
+functional ECO, so the chip keeps the outline, the pins and their order,
+the abstract and the place of every released cell. The released RTL, bench,
+constraints and flow scripts stay as they are. The changes are patches in
+``eco/mbist`` that make applies to a copy, and the ECO's stages
+(``flow/eco_mbist``) synthesize the patched RTL with the released settings,
+replace the changed cones in the released database, place the new cells
+beside their macros with every released cell locked, clock the new flops
+from the ``clk_dsp`` tree within the fanout limit of 8, stitch them into
+chains 0 to 6, repair, route and fill. The level ``im2c_mbist`` has its own
+sign-off configuration with the same locked limits, and the targets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Checked by
+   * - Test time, every memory selected
+     - 5128 cycles of ``clk_dsp``
+     - goal ``bench_mbist_cycles`` of ``signoff/im2c_mbist.toml``
+   * - Injected faults found
+     - all five, each at the predicted memory, element and address, the
+       other memories passing
+     - ``test=mbist`` phases d and e
+   * - Released cells
+     - none moved or resized; removed only where the patch replaces a cone
+       or a tie
+     - frozen check (placement), ``make check-eco``
+   * - Abstract
+     - size and every pin (name, direction, use, shapes) equal to release
+       1.0's
+     - frozen check (pins, pin order, outline), ``make check-eco``
+   * - Added cells
+     - counted and named by unit
+     - ``make check-eco`` (``build/checks_mbist/eco.rpt``)
+   * - ``clk_dsp`` register insertion
+     - within release 1.0's range, 1.327 to 1.540 ns slow and 0.551 to
+       0.640 ns fast
+     - ``make check-eco``, from the finish stage's extracted timing
+   * - Scan chains
+     - chains 0 to 6 within one flop of each other, chain 7 unchanged
+     - the scan stage's chain lengths, which ``make check-scan`` shifts
+       through on the ECO's layout
+
 Not covered
 ^^^^^^^^^^^
 
