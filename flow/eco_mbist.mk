@@ -248,7 +248,7 @@ check-eco: | $(CHECKS_DIR)
 # did not replace and a changed pin shape
 test-check-eco: $(ECO_FINAL_DB) | $(ECO_DIR)
 	@awk '/^    - ANTENNA_1 /{sub(/\( [0-9]+ /, "( 0 ")} /^    - ANTENNA_10 /{next} {print}' $(ECO_FINAL_DEF) > $(ECO_DIR)/eco_bad.def
-	@awk '/^  PIN clk_dsp/{pin=1} pin && /RECT/{sub(/RECT [0-9.]+/, "RECT 0.000"); pin=0} {print}' views/im2c.lef > $(ECO_DIR)/eco_bad.lef
+	@awk '/^  PIN clk_dsp/{pin=1} pin && /^ +RECT /{sub(/RECT +[0-9.]+/, "RECT 0.000"); pin=0} {print}' views/im2c.lef > $(ECO_DIR)/eco_bad.lef
 	@if python3 scripts/eco_compare.py --released $(RELEASED_DEF) --eco $(ECO_DIR)/eco_bad.def --released-lef views/im2c.lef \
 	    --eco-lef $(ECO_DIR)/eco_bad.lef --replaced $(ECO_REPLACED) --report $(ECO_DIR)/eco_bad.rpt \
 	    --finish-log $(ECO_FLOW_DIR)/7_finish.log > $(ECO_DIR)/eco_bad.log 2>&1; then \

@@ -15,7 +15,8 @@ import re
 import sys
 
 UNITS = ["u_bank0", "u_bank1", "u_history", "u_rx_window", "u_regs"]
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?)(?:\+ (PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\S+))?.*;\s*$")
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)")
+PLACE = re.compile(r"\+ (?:PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
 def components(path):
@@ -37,7 +38,9 @@ def components(path):
             match = COMPONENT.match(pending)
             if not match:
                 sys.exit(f"eco_compare: cannot read the component line '{pending.strip()}' in {path}")
-            name, master, _, _, x, y, orient = match.groups()
+            name, master = match.groups()
+            place = PLACE.search(pending)
+            x, y, orient = place.groups() if place else (None, None, None)
             cells[name] = (master, x, y, orient)
             pending = ""
     if not cells:
