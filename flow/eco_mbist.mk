@@ -261,8 +261,7 @@ test-check-eco: $(ECO_FINAL_DB) | $(ECO_DIR)
 # Project checks on the ECO's finished layout, with the patched RTL, the
 # ECO's views and chains, and reports delivered to reports/im2c_mbist
 ECO_CHECKS_DIR := build/checks_mbist
-ECO_LAYOUT_SOURCES = $(LAYOUT_SOURCES) $(ECO_PATCHES) flow/eco_mbist.mk $(sort $(wildcard flow/eco_mbist/*.tcl)) \
-    scripts/eco_netlist.py scripts/eco_design.py
+ECO_LAYOUT_SOURCES = $(LAYOUT_SOURCES) $(ECO_PATCHES) $(sort $(wildcard flow/eco_mbist/*.tcl)) scripts/eco_netlist.py
 ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_FINAL_DB) CHECK_FINAL_DB=$(ECO_FINAL_DB) CHECK_VIEW_DIR=$(ECO_VIEW_DIR) \
     CHECK_SPEF=$(ECO_VIEW_DIR)/$(DESIGN_TOP).slow.spef CHECKS_DIR=$(ECO_CHECKS_DIR) REPORTS_DIR=reports/im2c_mbist \
     CHECK_RTL_FILES="$(ECO_RTL_FILES)" STITCH_LOG=$(ECO_FLOW_DIR)/4_scan.log LAYOUT_SOURCES="$(ECO_LAYOUT_SOURCES)" \
