@@ -450,16 +450,29 @@ routed netlist and read back exactly their lengths.
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
    * - 0
      - ``clk_dsp``
      - 1,500
-   * - 1 to 6
+     - 1,588
+   * - 1 to 4
      - ``clk_dsp``
      - 1,499 each
+     - 1,588 each
+   * - 5 and 6
+     - ``clk_dsp``
+     - 1,499 each
+     - 1,587 each
    * - 7
      - ``clk_ring``
      - 294
+     - 294
+
+Release 1.1's 620 new flops were spliced into chains 0 to 6 by the ECO's
+scan stage (``build/eco/mbist/flow/4_scan.log``), near the memories whose
+engines they belong to, and ``make eco-checks`` shifted through all eight
+chains of the ECO's routed netlist (run 12).
 
 In shift mode (``constraints/shift.sdc``) both clocks run at 25 MHz
 (40 ns), ``scan_en`` is held at 1, and every port has 16 ns each way. In

@@ -21,3 +21,26 @@ im2c,synth_cells,78763
 im2c,timed_endpoints,43808
 im2c,tx_latency_spread_cycles,0
 im2c,wire_length_um,3.95598e+06
+im2c_mbist,bench_cycles,71235
+im2c_mbist,bench_mbist_cycles,5128
+im2c_mbist,bench_rx_latency_cycles,2
+im2c_mbist,bench_samples,8144
+im2c_mbist,bench_step_cycles,301
+im2c_mbist,bench_terms,12
+im2c_mbist,bench_tx_latency_cycles,18
+im2c_mbist,cell_area_um2,1.49002e+06
+im2c_mbist,core_area_um2,3.14088e+06
+im2c_mbist,die_area_um2,3.22041e+06
+im2c_mbist,excepted_endpoints,328
+im2c_mbist,exceptions,14
+im2c_mbist,hold_slack_ns,0.076203
+im2c_mbist,max_delays_ns,7.5
+im2c_mbist,period_ns,7.518
+im2c_mbist,power_mw,87.7797
+im2c_mbist,rx_latency_spread_cycles,0
+im2c_mbist,setup_slack_ns,0.684281
+im2c_mbist,step_cycles_over_budget,0.836111
+im2c_mbist,synth_cells,81189
+im2c_mbist,timed_endpoints,46792
+im2c_mbist,tx_latency_spread_cycles,0
+im2c_mbist,wire_length_um,4.40571e+06
