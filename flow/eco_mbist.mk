@@ -4,6 +4,8 @@
 # eco/mbist apply to a copy under build/, from which the patched design is
 # simulated, synthesized and put into the finished layout.
 ECO_DIR := build/eco/mbist
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FINAL_DB := $(ECO_FLOW_DIR)/7_finish.odb
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/mbist/*.patch))
 ECO_COPIED := rtl tb model tests design.json
@@ -117,7 +119,6 @@ test-eco-insert: $(ECO_START_DB) | $(ECO_DIR)
 	@echo "insertion refuses the missing cell as it should"
 
 # Released cells and nets, which tell the ECO's changes from the release
-ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_RELEASED := $(ECO_FLOW_DIR)/released.txt
 export ECO_RELEASED
 $(ECO_FLOW_DIR):
@@ -179,7 +180,6 @@ $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).sum
 endef
 $(foreach s,$(ECO_STAGES),$(eval $(call eco_stage,$(s))))
 
-ECO_FINAL_DB := $(ECO_FLOW_DIR)/7_finish.odb
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/7_finish.def
 eco-layout: $(ECO_FINAL_DB)
 
