@@ -17,6 +17,11 @@ from an empty build folder, with a routed DEF equal byte for byte to that
 of run 08, and gave SIGNOFF PASS with the timing-view check passing on it,
 so the figures hold for the release.
 
+Release 1.1 is commit ``f9764ad``: the same layout with the memory test
+added by a functional ECO (Changes from release 1.0 to release 1.1). Its
+figures name runs 12 and 13, and where a section gives none for it,
+release 1.0's figure holds for it too.
+
 The package
 -----------
 
@@ -72,6 +77,18 @@ The package
      - ``signoff/im2c.toml``, table ``[power]``
      - ``make power-sources``
      - 
+   * - Release 1.1: layout, netlist, SPEF, SDC
+     - ``build/eco/mbist/flow/im2c.gds``, ``build/eco/mbist/flow/views/``
+     - ``make eco-back``
+     - slow, fast
+   * - Release 1.1: abstract and timing models
+     - ``views/im2c_mbist/im2c.lef``, ``.slow.lib``, ``.fast.lib``
+     - ``make eco-views-commit``
+     - slow, fast
+   * - Release 1.1: stage and fanout reports
+     - ``reports/im2c_mbist/``
+     - ``make eco-checks``
+     - slow
 
 Each Liberty view and each SPEF file is written in a session of its own at
 its corner. The SPEF files come from the kit's nominal extraction rules,
@@ -567,8 +584,15 @@ functional ECO. For the chip:
 - The timing views are those of ``views/im2c_mbist``. Their port arcs
   differ from release 1.0's by a few picoseconds, and the timing-view check
   passed on them (run 12).
-- The block draws more power on the reference workload (run 12), mostly
-  the new flops' clock, although the engines are idle in that run.
+- The block draws 87.8 mW on the reference workload against 81.4 mW
+  (run 13), mostly the clock of the 620 new flops, although the engines
+  are idle in that run. The static IR drop is 0.105 % (1.26 mV) against
+  0.10 %.
+- The clock arrival at the registers moved: ``clk_dsp``'s mean at the slow
+  corner is 1.502 ns against 1.483 ns (sign-off's figure), and 65 register
+  clock pins lie up to 14 ps outside release 1.0's range (run 12). Balance
+  the block's clock pin for release 1.1 with the figures of run 13's
+  sign-off report.
 - The scan chains 0 to 6 are longer (Test), chain 7 is unchanged.
 - The GDS, the netlist and the SPEF are the ECO's (``make eco-back`` into
   ``build/eco/mbist/flow/``).

@@ -13,7 +13,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CASES := mbist
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-function eco-patch test-eco-netlist test-eco-insert eco-netlist eco-equivalence eco-layout eco-gds eco-views eco-views-commit eco-image eco-back
+.PHONY: eco-readme-image eco-source eco-synth eco-function eco-patch test-eco-netlist test-eco-insert eco-netlist eco-equivalence eco-layout eco-gds eco-views eco-views-commit eco-image eco-back
 $(ECO_DIR) $(ECO_DIR)/synth:
 	mkdir -p $@
 
@@ -287,3 +287,10 @@ signoff-im2c_mbist: back eco-back eco-source eco-synth eco-netlist
 # its logic stage removed
 frozen-except: $(ECO_FLOW_DIR)/1_logic.odb
 	python3 scripts/frozen_except.py $(ECO_REPLACED) signoff/im2c_mbist.toml
+
+# Small picture of the ECO's routed layout for the README, committed
+eco-readme-image: $(ECO_FINAL_DB) flow/image.tcl
+	@mkdir -p doc/images
+	@IMAGE_RESOLUTION=3.0 IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_PNG=doc/images/layout_mbist.png \
+	    $(call run_view,flow/image.tcl,$(ECO_FLOW_DIR)/image_readme.log)
+	@ls -l doc/images/layout_mbist.png

@@ -107,3 +107,30 @@ the die. The records of the runs are beside this page.
      - 0
      - 0
      - 3.220 mm2
+   * - 11
+     - ``169667d``
+     - memory test ECO, sign-off without DRC
+     - +0.235
+     - 0
+     - +0.089
+     - 0
+     - not run
+     - 3.220 mm2
+   * - 12
+     - ``636b336``
+     - ECO clock attempts, recorded sign-off figures
+     - +0.684
+     - 0
+     - +0.076
+     - 0
+     - not run
+     - 3.220 mm2
+   * - 13
+     - ``f9764ad``
+     - release 1.1, both levels
+     - +0.684 (im2c_mbist), +1.089 (im2c)
+     - 0
+     - +0.076 (im2c_mbist), +0.084 (im2c)
+     - 0
+     - 0
+     - 3.220 mm2

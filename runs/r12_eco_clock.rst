@@ -105,6 +105,11 @@ on the clock insertion alone.
      - 3.956
      - 4.406
 
+``make eco-equivalence`` then proved the final layout's netlist equal to
+the patched RTL with the project's equivalence setup (``scan_en`` at 0,
+registers paired by name, each next state proved): EQUIVALENT in 2 min 12
+s.
+
 The worst setup path is no longer the replica multiply of release 1.0 but
 a new one in the history engine, and the hold minimum fell by 8 ps, on a
 released path. Not checked in this run: DRC, LVS, gatesim, equiv with the
