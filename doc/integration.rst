@@ -549,8 +549,8 @@ solver restarts from P0 after it, so the cancellation needs about 32 steps
 to recover, as after a DSP reset.
 
 The test covers every cell of the four arrays for stuck-at, transition,
-address decoder and coupling faults between words, in the solid and the
-alternating background, on each port in the direction in which the block
+address decoder and coupling faults between words (on a bank, words at
+least two addresses apart), in the solid and the alternating background, on each port in the direction in which the block
 uses it. It leaves untested:
 
 - the byte mask, which is held at all ones as in functional writes,
@@ -561,6 +561,13 @@ uses it. It leaves untested:
   and the memory test checks the paths to and from the arrays only as far
   as the engines drive and capture them,
 - retention and faults that only other data backgrounds show.
+- coupling between consecutive addresses of a bank. In march elements 1
+  to 4 port A reads address a+1 in the cycle in which port B writes
+  address a, and a+1 is rewritten in the next cycle, so a write that
+  disturbs the next word is never read back. With the two-way column mux
+  consecutive words are neighbouring cells of one row, so release 1.1
+  misses every coupling fault between them (specification, Memory test,
+  Results).
 
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once
