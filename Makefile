@@ -75,6 +75,8 @@ $(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
 
 include flow/back.mk
 include flow/eco_mbist.mk
+include flow/eco_mbist2.mk
+include flow/eco_mbist2_checks.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place_detail.odb

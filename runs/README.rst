@@ -134,3 +134,12 @@ the die. The records of the runs are beside this page.
      - 0
      - 0
      - 3.220 mm2
+   * - 14
+     - ``636b336``
+     - power of release 1.1 against 1.0 by part, from run 12's sign-off outputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
