@@ -240,3 +240,98 @@ The memory test's runs are phases of ``test=mbist`` of the patched bench
      - The bench memory models assert the rule at every macro in every run
        (start, normal end, DSP reset in mid-test in phase d, and the eleven
        functional runs).
+
+Review of release 1.2 and the derivative
+----------------------------------------
+
+The plan for release 1.2 (Memory test in the specification) and for the
+derivative ``im2c_n16`` was read against the requirements, release 1.1's
+RTL, its layout and its sign-off figures. D2 to D4 concern the derivative,
+which is a later layout, so they have no test yet. Release 1.2's runs are
+phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In release 1.1 port A reads address a + 1 in the cycle in which
+       port B writes a, and a + 1 is written in the next cycle. A write to
+       a that disturbs a + 1 is never read back, in each of the four
+       read-and-write elements in its direction, so every coupling fault
+       between consecutive words escapes. With the two-way column mux
+       these are neighbouring cells of one row.
+     - high
+     - The banks' elements 1 to 4 take two cycles an address, C = 5120,
+       and the test of all four memories still takes 5128 cycles.
+     - Release 1.2's ``test=mbist``: coupling faults between consecutive
+       bank addresses, aggressor rising and falling, victim above and
+       below, in both backgrounds, each found at its predicted address and
+       element. The same cases on release 1.1's engine miss them (run 15).
+   * - D2
+     - The derivative would inherit release 1.0's outline as a goal, and
+       its cells would fill release 1.0's core to about 58 %.
+     - high
+     - The derivative's limits take every goal but the outline, which is
+       fixed from its own area at its RTL freeze, and add goals on the
+       number of terms (16) and the memory test time.
+     - Derivative, not started: no test yet.
+   * - D3
+     - The basis of the outline estimate was unclear: the routed cell area
+       gives 56.2 %, not the 52.9 % on record.
+     - low
+     - The 52.9 % is taken on the floorplan after the scan swap and before
+       clock and repair buffers, and the derivative is sized on that basis.
+     - Derivative, not started: no test yet.
+   * - D4
+     - With only ``NUM_TERMS`` changed, the derivative's netlist, SPEF and
+       SDC would carry the top ``im2c`` while its GDS cell and LEF macro
+       are ``im2c_n16``.
+     - low
+     - The derivative's top module is ``im2c_n16``, and every view carries
+       that name.
+     - Derivative, not started: no test yet.
+   * - F1
+     - About 620 new flops cannot explain all of release 1.1's 6.4 mW of
+       extra power, so gating them alone might leave release 1.2 above
+       83.0 mW.
+     - high
+     - The difference is broken down by part first, and the fix goes where
+       the power is: one clock gate per engine.
+     - Run 14 (the breakdown), the ``power_mw`` goal of
+       ``signoff/im2c_mbist2.toml`` and ``make power-breakdown``.
+   * - F2
+     - A gate with two buffer levels hung below a leaf adds about 0.5 ns,
+       which moves the mean register arrival by about 15 ps, and an engine
+       flop at a chain end moves a scan port arc by the whole amount.
+     - high
+     - Each gate is fed from the tree level of the released gates, so that
+       the gated flops keep release 1.1's arrival, and no engine flop ends
+       a chain.
+     - ``make check-eco2``: the gated flops' arrival range, the mean
+       arrival and every port arc of the timing views against release
+       1.1's at both corners.
+   * - F3
+     - The two-cycle bank march alone never enables both ports in one
+       cycle, while a functional pass uses both in every cycle, so a
+       fault that needs both ports at once escapes.
+     - high
+     - In each port B write cycle of address a, port A reads a XOR 128 and
+       compares it with its known value.
+     - Release 1.2's ``test=mbist``: a port B write disturbing a port A
+       read in the same column, found at its predicted address and
+       element; the engine's port assertion and the memory models' port
+       check in every run.
+   * - F4
+     - A start written while a test runs might reach the engines in
+       mid-march.
+     - low
+     - None needed: release 1.1 already refuses a start while a test is
+       busy and sets ``REFUSED``.
+     - Release 1.2's ``test=mbist``: a start in mid-test leaves the test
+       and its result unchanged and sets ``REFUSED``.

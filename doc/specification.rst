@@ -625,6 +625,14 @@ reads its result over the ring, with the registers ``MBIST_CONTROL``,
 ``MBIST_STATUS``, ``MBIST_FAIL_ADDRESS`` and ``MBIST_CYCLES`` (interface
 description, register map).
 
+Release 1.2 is a second functional ECO, on the layout of release 1.1. It
+changes the banks' march, so that coupling between consecutive words and a
+write on one port disturbing a read on the other are found, and it stops
+each engine's clock while its test is idle. The registers, the sequence at
+the register block and the test time stay as in release 1.1. The sections
+below describe release 1.2 and name release 1.1's behaviour where it
+differs.
+
 Engines
 ^^^^^^^
 
@@ -644,12 +652,12 @@ register field.
      - ``u_bank0.u_bist``
      - port A reads, port B writes
      - 256
-     - 3074
+     - 5120 (release 1.1: 3074)
    * - 1
      - ``u_bank1.u_bist``
      - port A reads, port B writes
      - 256
-     - 3074
+     - 5120 (release 1.1: 3074)
    * - 2
      - ``u_history.u_bist``
      - port A reads and writes
@@ -723,16 +731,43 @@ window memories, elements 0 and 5 take one cycle an address and elements 1 to
 4 take two (the read, then the write of the same address). The elements and
 the two backgrounds follow each other without a gap, so C = 20 A.
 
-On a bank, port A reads and port B writes. In elements 1 to 4, port A reads
-address a in one cycle and port B writes a in the next, in which port A reads
-the next address, so each element takes one cycle an address. The datasheet
-has no conflict handling, so the two ports must never address one word in
-the same cycle. Where element 2 (up) turns into element 3 (down), port B
-writes address 255 in the cycle in which port A would read it, so port A
-waits one cycle there. Element 5 runs down, so its first read (address 255)
-meets element 4's last write (address 0). A background therefore takes
-6 x 256 + 1 = 1537 cycles and C = 3074. An assertion in the engine checks
-every cycle that the ports address different words.
+On a bank, port A reads and port B writes. Elements 1 to 4 take two cycles
+an address, as on the single-port memories: port A reads address a, port B
+writes a in the next cycle, and port A reads the next address only after
+that write. Elements 0 and 5 take one cycle an address, so C = 20 A = 5120
+on a bank as on the history memory.
+
+In every cycle in which port B writes address a (each address of element 0
+and the second cycle of each address of elements 1 to 4), port A reads
+a XOR 128, the word of the other page in the same column, and the engine
+compares it with the value that word holds at that point of the march:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word a XOR 128
+     - Expected value
+   * - already visited by this element (up elements: a >= 128, down
+       elements: a < 128)
+     - the element's new value (D0 in element 0)
+   * - not yet visited, element 1 to 4
+     - the previous element's value
+   * - not yet visited, element 0 of background 1
+     - D0 of background 0, which element 4 of background 0 left
+   * - not yet visited, element 0 of background 0
+     - none, the word is not compared
+
+So both ports work in the same cycle in half of the march's cycles, as in a
+functional pass, and the two ports never address one word in one cycle.
+Element 5 reads on port A alone. An assertion in the engine checks in every
+cycle that the ports address different words, and another in the bench's
+memory models checks the same at the macro.
+
+In release 1.1, port A read address a + 1 in the cycle in which port B wrote
+a, so each element took one cycle an address, with one wait cycle at the
+turn from element 2 to element 3, and C = 3074. A write that disturbed the
+next word was never read back before that word was written itself, and the
+two ports never worked in one column at once.
 
 Sequence
 ^^^^^^^^
@@ -776,8 +811,71 @@ an engine's last access.
 L + 2, and no access (functional or test) is made at any of those four
 edges, as the datasheet demands one idle cycle before and after each change.
 A test of all four memories takes 8 + 5120 = 5128 cycles, 38.55 us at
-133 MHz. A test of one bank takes 3082 cycles, of the history memory 5128 and
-of the window memory 1288. All selected engines run at once.
+133 MHz. A test of one bank or of the history memory takes 5128 cycles and
+of the window memory 1288 (release 1.1: one bank 3082). All selected
+engines run at once.
+
+Clock gate
+^^^^^^^^^^
+
+Each engine's flops, its capture flops and result flops included, are
+clocked through one clock gate of their own (``clock_gate``, the kit's
+``sg13g2_slgcp_1``) in the memory wrapper. Its test enable is ``scan_en``,
+so every engine flop shifts during scan. Its enable is the OR of three
+terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - High
+   * - request
+     - the register block's request flop for this memory, for one cycle
+       after edge S
+   * - busy
+     - from the engine's start flop at S + 1 until its access enables,
+       mask and ``BIST_EN`` are cleared and its result is posted at L + 2
+   * - reset
+     - while the engine's reset input is high, and until its local copies
+       of the reset have cleared
+
+The gate's latch takes the enable while ``clk_dsp`` is low, so a term that
+rises after an edge opens the gate for the next edge. Edge by edge, for a
+selected engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Enable before the edge
+     - At the edge
+   * - up to S
+     - 0
+     - no edge reaches the engine
+   * - S
+     - 0
+     - the register block performs the start write and sets the request
+       flop
+   * - S + 1
+     - request
+     - the first edge through the gate: the start flop is set
+   * - S + 2 to L + 2
+     - busy
+     - mask, ``BIST_EN``, the march, the compares, the clearing of the
+       enables, ``BIST_EN`` and the mask, and at L + 2 the done flop
+   * - L + 3 on
+     - 0
+     - no edge reaches the engine. Its result flops hold the result, and
+       the register block's input flops take it at L + 3
+
+An engine that is not selected sees no edge. With no test running, every
+engine flop is stopped, and release 1.2 draws at most 83.0 mW on the
+reference workload, within 2 % of release 1.0's power. The gate sits beside
+its engine and is fed from the level of the free-running ``clk_dsp`` tree at
+which release 1.0's clock gates sit, and at most 8 sinks hang on each leaf
+below it, so the engine's flops keep the clock arrival of release 1.1's
+leaves.
+
 
 Results
 ^^^^^^^
@@ -788,7 +886,10 @@ flag and keeps the address, the element and the background. Later
 mismatches change nothing, and the test always runs to its end.
 
 The first failure that the march gives for single faults, in a memory of A
-words, with the fault at address a, bit i:
+words, with the fault at address a, bit i. Values are the bit's stored
+values, so each fault shows in background 0. A fault that arises only later,
+or that the solid background cannot excite, is found in background 1 at the
+same address and element.
 
 .. list-table::
    :header-rows: 1
@@ -811,12 +912,34 @@ words, with the fault at address a, bit i:
    * - a rise of bit i of word g sets bit i of word v (coupling fault)
      - v
      - 1 if g < v, 3 if g > v
+   * - a rise of bit i of word g clears bit i of word v
+     - v
+     - 4 if g < v (bank: 3 where v >= 128 and v - 128 < g), 2 if g > v
+       (bank: 1 where v < 128 and v + 128 > g)
+   * - a fall of bit i of word g sets bit i of word v
+     - v
+     - 5 if g < v (bank: 4 where v >= 128 and v - 128 < g), 3 if g > v
+       (bank: 2 where v < 128 and v + 128 > g)
+   * - a fall of bit i of word g clears bit i of word v
+     - v
+     - 2 if g < v, 4 if g > v
+   * - on a bank, a port B write of bit i to a word of column c forces bit
+       i of a port A read of the other word of column c in the same cycle
+       to the written value
+     - 128 + c
+     - 1
 
-All of these show in the solid background (b = 0). On a bank the address
-and coupling predictions need the two addresses at least two apart. With
-adjacent addresses the read of one overlaps the write of the other in the
-same cycle, the read sees the word from before the write, and the march
-finds nothing.
+The coupling rows hold for every pair of addresses g and v on every memory,
+consecutive ones included. On a bank the element in parentheses applies
+where the read of v in the write cycle of v XOR 128 comes after the write
+that excites the fault in the same element, so the fault is found in that
+element rather than in the next one. Column c is the column-mux select,
+address bit 0, so words a and a XOR 128 share a column.
+
+Release 1.1's bank march finds none of the coupling faults between
+consecutive addresses and none of the faults in one column, and its
+address and coupling predictions need the two addresses at least two
+apart.
 
 Start, adaptation and restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -849,18 +972,22 @@ its boundary as usual.
 Resets and scan
 ^^^^^^^^^^^^^^^
 
-A DSP reset during a test aborts it. At the first edge R at which an engine
-sees its synchronous reset, the third rising edge of ``clk_dsp`` after
-``rst_dsp_n`` falls, it clears its access enables. ``BIST_EN`` clears
+A DSP reset during a test aborts it. The engine's gate is open while its
+reset input is high and until its local copies of the reset have cleared,
+so every engine resets as in release 1.1, selected or not. At the first edge
+R at which an engine sees its synchronous reset, the third rising edge of
+``clk_dsp`` after ``rst_dsp_n`` falls, it clears its access enables. ``BIST_EN`` clears
 at R + 1 and the mask at R + 2, whether the reset has ended or not, so the
 datasheet's idle cycles hold. Every memory test register returns to its
 reset value and no restart is requested, since the DSP reset restarts the
 solver anyway. A ring reset during a test does not touch it, and its result
 can be read once the ring is out of reset.
 
-During scan shift ``scan_en`` holds every ``BIST_EN`` low, and the engines'
-state is shifted like any other. Memory contents are lost across scan, as in
-release 1.0.
+During scan shift ``scan_en`` holds every ``BIST_EN`` low, opens every
+engine's gate through its test enable, and the engines' state is shifted
+like any other. A test interrupted by scan shift has no defined result, and
+the chip resets the block before it starts another. Memory contents are lost
+across scan, as in release 1.0.
 
 ECO and its targets
 ^^^^^^^^^^^^^^^^^^^
@@ -909,6 +1036,67 @@ sign-off configuration with the same locked limits, and the targets below.
      - chains 0 to 6 within one flop of each other, chain 7 unchanged
      - the scan stage's chain lengths, which ``make check-scan`` shifts
        through on the ECO's layout
+
+Release 1.2, ECO on release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 is built into the finished layout of release 1.1 by the same
+rules. The chip keeps the outline, the pins and their order, the abstract
+and the place of every cell of release 1.1. The patches are in
+``eco/mbist2`` and make applies them after those of ``eco/mbist``. The
+ECO's stages (``flow/eco_mbist2``) start from release 1.1's finished
+database as make rebuilds it, synthesize the patched RTL with the released
+settings, replace the engines' changed cones, place the gates and the new
+cells beside their engines with every cell of release 1.1 locked, hang the
+engines' flops on new leaves under each gate, remove the leaves of release
+1.1 left empty, repair, route incrementally and fill. The chip balances its
+clock tree against the block's mean register clock arrival, so that mean
+and the timing views' port arcs must not move. The level ``im2c_mbist2``
+has its own sign-off configuration with the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Checked by
+   * - Test time, every memory selected
+     - 5128 cycles of ``clk_dsp``
+     - goal ``bench_mbist_cycles`` of ``signoff/im2c_mbist2.toml``
+   * - Injected faults found
+     - every one, at the predicted memory, element and address, the other
+       memories passing
+     - ``test=mbist`` of release 1.2's bench, ``make check-eco2``
+   * - Power, test idle, reference workload
+     - at most 83.0 mW, and its breakdown against releases 1.0 and 1.1
+     - goal ``power_mw``, ``make power-breakdown``, ``make check-eco2``
+   * - Cells of release 1.1
+     - none moved or resized; removed only where an engine cone is
+       replaced or a clock leaf is left empty
+     - frozen check (placement), ``make check-eco2``
+   * - Abstract
+     - LEF byte for byte equal to release 1.0's
+     - frozen check, ``make check-eco2``
+   * - Added and removed cells
+     - counted by unit
+     - ``make check-eco2``
+   * - Gated engine flops' clock arrival
+     - within release 1.1's range of register arrivals, at the slow and
+       the fast corner
+     - ``make check-eco2``
+   * - Mean register clock arrival of ``clk_dsp``
+     - within 10 ps of release 1.1's at both corners
+     - ``make check-eco2``
+   * - Port arcs of the timing views
+     - every arc within 10 ps of release 1.1's at both corners
+     - ``make check-eco2``
+   * - Leaves under a gate
+     - at most 8 sinks each
+     - the tree's fanout limit, sign-off's electrical check
+   * - Scan chains
+     - engine flops stay in their chains, none first or last in a chain,
+       chains 0 to 6 within one flop of each other, chain 7 unchanged
+     - the scan stage's log, ``make check-scan`` on the ECO's layout
 
 Not covered
 ^^^^^^^^^^^
