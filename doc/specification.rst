@@ -885,11 +885,9 @@ mismatch in test order (background, element, address) sets the engine's fail
 flag and keeps the address, the element and the background. Later
 mismatches change nothing, and the test always runs to its end.
 
-The first failure that the march gives for single faults, in a memory of A
-words, with the fault at address a, bit i. Values are the bit's stored
-values, so each fault shows in background 0. A fault that arises only later,
-or that the solid background cannot excite, is found in background 1 at the
-same address and element.
+The first failure that the march gives for single faults present from the
+start, in a memory of A words, with the fault at address a, bit i. Values
+are the bit's stored values. Every such fault shows in background 0.
 
 .. list-table::
    :header-rows: 1
@@ -899,13 +897,16 @@ same address and element.
      - Element
    * - bit stuck at 0
      - a
-     - 2
+     - 2 (bank: 1 where a < 128)
    * - bit stuck at 1
      - a
-     - 1
+     - 1 (bank: 0 where a < 128)
    * - bit that cannot rise from 0 to 1 (transition fault)
      - a
-     - 2
+     - 2 (bank: 1 where a < 128)
+   * - bit that cannot fall from 1 to 0
+     - a
+     - 3 (bank: 2 where a < 128)
    * - addresses a1 < a2 on the word of a1 (address fault)
      - a2
      - 1
@@ -931,10 +932,18 @@ same address and element.
 
 The coupling rows hold for every pair of addresses g and v on every memory,
 consecutive ones included. On a bank the element in parentheses applies
-where the read of v in the write cycle of v XOR 128 comes after the write
-that excites the fault in the same element, so the fault is found in that
-element rather than in the next one. Column c is the column-mux select,
-address bit 0, so words a and a XOR 128 share a column.
+where the read of a word in the write cycle of its partner a XOR 128 comes
+before that word's own read, so the fault is found one element earlier.
+Column c is the column-mux select, address bit 0, so words a and a XOR 128
+share a column.
+
+A fault that arises during background 1 is found in background 1. On odd
+bits, whose values are the same in both backgrounds, the table applies as
+it stands. On even bits D0 and D1 exchange their bit values in background
+1, so the rows apply with 0 and 1 exchanged, and on a bank the reads of
+element 0 that expect background 0's D0 find some of these faults in
+element 0. The reference model's march gives the first failure of each
+injected fault, and the bench compares the engine's result with it.
 
 Release 1.1's bank march finds none of the coupling faults between
 consecutive addresses and none of the faults in one column, and its
