@@ -263,9 +263,11 @@ phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
      - In release 1.1 port A reads address a + 1 in the cycle in which
        port B writes a, and a + 1 is written in the next cycle. A write to
        a that disturbs a + 1 is never read back, in each of the four
-       read-and-write elements in its direction, so every coupling fault
-       between consecutive words escapes. With the two-way column mux
-       these are neighbouring cells of one row.
+       read-and-write elements in its direction, so a coupling fault
+       between consecutive words escapes where the write of the word
+       visited first sets (on a rise) or clears (on a fall) the next one.
+       With the two-way column mux these are neighbouring cells of one
+       row.
      - high
      - The banks' elements 1 to 4 take two cycles an address, C = 5120,
        and the test of all four memories still takes 5128 cycles.

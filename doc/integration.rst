@@ -561,13 +561,15 @@ uses it. It leaves untested:
   and the memory test checks the paths to and from the arrays only as far
   as the engines drive and capture them,
 - retention and faults that only other data backgrounds show.
-- coupling between consecutive addresses of a bank. In march elements 1
-  to 4 port A reads address a+1 in the cycle in which port B writes
-  address a, and a+1 is rewritten in the next cycle, so a write that
-  disturbs the next word is never read back. With the two-way column mux
-  consecutive words are neighbouring cells of one row, so release 1.1
-  misses every coupling fault between them (specification, Memory test,
-  Results).
+- coupling between consecutive addresses of a bank where a rise of one
+  word sets the next word the march visits, or a fall clears it. In march
+  elements 1 to 4 port A reads address a+1 in the cycle in which port B
+  writes address a, and a+1 is rewritten in the next cycle, so that
+  disturbance is never read back. With the two-way column mux consecutive
+  words are neighbouring cells of one row. The other two kinds of
+  coupling between them are found (specification, Memory test, Results),
+- a write on port B disturbing a read on port A in the same column, since
+  release 1.1 never enables both ports in one column at once.
 
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once

@@ -934,8 +934,9 @@ The coupling rows hold for every pair of addresses g and v on every memory,
 consecutive ones included. On a bank the element in parentheses applies
 where the read of a word in the write cycle of its partner a XOR 128 comes
 before that word's own read, so the fault is found one element earlier.
-Column c is the column-mux select, address bit 0, so words a and a XOR 128
-share a column.
+Column c is the address modulo 128, so words c and c + 128 share a
+column. For a falling aggressor the rows assume the aggressor bit holds 0
+before the test. From 1, the write of element 0 already excites the fault.
 
 A fault that arises during background 1 is found in background 1. On odd
 bits, whose values are the same in both backgrounds, the table applies as
@@ -945,10 +946,11 @@ element 0 that expect background 0's D0 find some of these faults in
 element 0. The reference model's march gives the first failure of each
 injected fault, and the bench compares the engine's result with it.
 
-Release 1.1's bank march finds none of the coupling faults between
-consecutive addresses and none of the faults in one column, and its
-address and coupling predictions need the two addresses at least two
-apart.
+Release 1.1's bank march misses the coupling faults between consecutive
+addresses in which a rise sets or a fall clears the word visited next, and
+every fault in one column, since its two ports never work in one column at
+once. Its address and coupling predictions need the two addresses at least
+two apart.
 
 Start, adaptation and restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
