@@ -143,3 +143,12 @@ the die. The records of the runs are beside this page.
      - 
      - 
      - 
+   * - 15
+     - ``3f97fc5``
+     - release 1.2's memory test cases on release 1.1's engine: 8 of 16 coupling and 2 of 2 column faults missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
