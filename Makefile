@@ -114,7 +114,7 @@ test-check-floorplan:
 function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: function check-placed early check-floorplan test-check-floorplan equivalence eco-function test-eco-netlist
+ci: function check-placed early check-floorplan test-check-floorplan equivalence eco2-function test-eco-netlist test-power-breakdown
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := build/eq
@@ -161,30 +161,41 @@ signoff-im2c: back
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
 
-# Both levels: release 1.0's layout and the memory test ECO on it. Both
-# layouts and both sets of own checks are made first, one after the other,
-# then the sign-off command runs on the two levels side by side. Each runs
-# to its end, and the target fails unless both levels give SIGNOFF PASS and
-# every own check passes.
+# All three levels: release 1.0's layout, the memory test ECO of release 1.1
+# on it and the second ECO of release 1.2 on that. The three layouts and the
+# own checks of releases 1.0 and 1.1 are made first, then the sign-off
+# command runs on the three levels side by side, and release 1.2's own
+# checks follow, since its ECO check reads that level's sign-off power and
+# bench log. Each runs to its end, and the target fails unless every level
+# gives SIGNOFF PASS and every own check passes.
+SIGNOFF_LEVELS := im2c im2c_mbist im2c_mbist2
 signoff:
 	$(MAKE) back eco-back eco-source eco-synth eco-netlist
+	$(MAKE) eco2-back eco2-source eco2-synth eco2-netlist
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	-$(MAKE) eco-checks
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1 & \
 	    signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1 & \
+	    signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1 & \
 	    wait
+	-$(MAKE) eco2-checks
+	-$(MAKE) power-breakdown
 	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
 	-python3 scripts/run_times.py $(ECO_FLOW_DIR) $(ECO_SIGNOFF_DIR)/report.json synth patch $(ECO_STAGES) > build/signoff/run_times_mbist.txt 2>&1
-	@cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
+	-python3 scripts/run_times.py $(ECO2_FLOW_DIR) $(ECO2_SIGNOFF_DIR)/report.json synth patch $(ECO2_STAGES) > build/signoff/run_times_mbist2.txt 2>&1
+	@cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG)
 	@echo "own checks, im2c:"
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@echo "own checks, im2c_mbist:"
 	@cat $(ECO_CHECKS_DIR)/verdicts.txt
-	@echo "sign-off of both levels:"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
+	@echo "own checks, im2c_mbist2:"
+	@cat $(ECO2_CHECKS_DIR)/verdicts.txt
+	@echo "sign-off of the three levels:"
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG)
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
-	    ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt
+	    grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && \
+	    ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt
 
 # Release run: the sign-off command's release bars, nothing may be open
 release:

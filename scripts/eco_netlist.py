@@ -685,12 +685,16 @@ def unit_of(name):
     return name.split(".")[0].split("/")[0]
 
 
-def classify(released, patched, cells, seed):
+def classify(released, patched, cells, seed, gated_clocks=False, replace_registers=False):
     report = []
     released_kept = released.kept
     patched_kept = patched.kept
     new_kept = sorted(set(patched_kept) - set(released_kept))
     gone_kept = sorted(set(released_kept) - set(patched_kept))
+    gone_registers = []
+    if replace_registers:
+        gone_registers = [name for name in gone_kept if cells[released_kept[name]].kind == "register"]
+        gone_kept = [name for name in gone_kept if name not in gone_registers]
     if gone_kept:
         raise EcoError(f"{len(gone_kept)} registers or macros of the released netlist are missing from the patched one, "
                        f"such as {', '.join(gone_kept[:5])}; removing registers is not handled")
@@ -754,11 +758,18 @@ def classify(released, patched, cells, seed):
             decided["exhaustive"] += 1
         else:
             changed.append((key, "exhaustive"))
-    for key, how in changed:
+    new_gates = {name for name in new_kept if cells[patched_kept[name]].kind == "clock_gate"}
+    for index, (key, how) in enumerate(changed):
         if key.startswith("port:"):
             raise EcoError(f"output port {key[5:]} changed; changes of output ports are not handled")
         instance = key.split("/")[0]
         if (key in released.clock_endpoints or key in patched.clock_endpoints) and cells[patched_kept[instance]].kind != "macro":
+            # A register may move behind a new clock gate, whose output then clocks it
+            source = patched.net_source(patched.endpoints[key])
+            if gated_clocks and source[0] == "leaf" and source[1].startswith("out:") \
+                    and source[1][4:].rsplit("/", 1)[0] in new_gates:
+                changed[index] = (key, "gated clock")
+                continue
             raise EcoError(f"the clock of {key} changed; clock changes of registers are not handled")
     new_endpoints = sorted(k for k in patched.endpoints if k not in released.endpoints)
     unmatched = sorted(k for k in new_endpoints if k.split("/")[0] not in new_kept)
@@ -770,7 +781,11 @@ def classify(released, patched, cells, seed):
                   f"equal by structure {decided['structure']}, "
                   f"equal by exhaustive simulation {decided['exhaustive']}, equal by simulation only {decided['simulation only']} "
                   f"({decided['leaves differ']} of them with other leaves)")
-    return new_kept, changed, new_endpoints, simulated_only, structure, patched_numbers, report
+    if gated_clocks:
+        report.append(f"registers moved behind new clock gates {sum(1 for c in changed if c[1] == 'gated clock')}")
+    if replace_registers:
+        report.append(f"released registers replaced {len(gone_registers)}")
+    return new_kept, changed, new_endpoints, simulated_only, structure, patched_numbers, report, gone_registers
 
 
 # Patch building
@@ -782,7 +797,8 @@ def tcl_word(text):
 
 
 class Patch:
-    def __init__(self, released, patched, cells, scan_map):
+    def __init__(self, released, patched, cells, scan_map, prefix="eco"):
+        self.prefix = prefix
         self.released = released
         self.patched = patched
         self.cells = cells
@@ -799,6 +815,7 @@ class Patch:
         self.cell_count = 0
         self.net_count = 0
         self.reuse = {}
+        self.replaced = None
         ties = {}
         for cell in cells.values():
             if cell.constant is not None and len(cell.outputs) == 1 and not cell.inputs:
@@ -850,7 +867,7 @@ class Patch:
         identifier = f"n{self.net_count}"
         self.nets[key] = identifier
         if reference[0] == "new":
-            label = name if name and not GENERATED_NET.match(name) else f"{unit}.eco_net_{self.net_count}"
+            label = name if name and not GENERATED_NET.match(name) else f"{unit}.{self.prefix}_net_{self.net_count}"
             self.net_records.append((identifier, "new", label))
         else:
             self.net_records.append((identifier,) + reference)
@@ -865,7 +882,7 @@ class Patch:
             return identifier
         self.tie_count += 1
         master, pin = self.ties[value]
-        name = f"{unit}.eco_tie_{self.tie_count}"
+        name = f"{unit}.{self.prefix}_tie_{self.tie_count}"
         identifier = self.net_id(("new", name), unit, f"{name}_net")
         self.new_cells.append((name, master, unit, [(pin, identifier)]))
         self.unit_counts[unit]["ties"] += 1
@@ -914,7 +931,7 @@ class Patch:
                 else:
                     connections.append((pin, self.net_id(("new", pins[pin]), unit, pins[pin])))
         self.cell_count += 1
-        self.new_cells.append((f"{unit}.eco_{self.cell_count}", cell.name, unit, connections))
+        self.new_cells.append((f"{unit}.{self.prefix}_{self.cell_count}", cell.name, unit, connections))
         self.unit_counts[unit]["logic"] += 1
         return identifier
 
@@ -935,7 +952,7 @@ class Patch:
             self.registers.append([instance, cell_name, unit, outputs, kind])
             self.unit_counts[unit]["registers" if kind == "register" else "clock gates"] += 1
         for key, how in changed:
-            self.connect(key, patched_numbers, "changed")
+            self.connect(key, patched_numbers, "clock" if how == "gated clock" else "changed")
         for key in new_endpoints:
             self.connect(key, patched_numbers, "new")
 
@@ -946,6 +963,9 @@ class Patch:
         macro_pin = self.cells[self.patched.kept[instance]].kind == "macro"
         identifier = self.signal(net, unit, (instance, pin), patched_numbers, macro_pin)
         self.endpoints.append((instance, pin, identifier, unit, kind))
+
+    def replace(self, names):
+        self.replaced = [(name, unit_of(name)) for name in names]
 
     def write(self, path, header):
         lines = [f"# Generated by scripts/eco_netlist.py; do not edit"]
@@ -972,6 +992,12 @@ class Patch:
         for instance, pin, identifier, unit, change in self.endpoints:
             lines.append(f"    {{{tcl_word(instance)} {{{pin}}} {identifier} {unit} {change}}}")
         lines.append("}")
+        if self.replaced is not None:
+            lines.append("")
+            lines.append("set eco_replaced_registers {")
+            for name, unit in self.replaced:
+                lines.append(f"    {{{tcl_word(name)} {unit}}}")
+            lines.append("}")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
@@ -986,6 +1012,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--gated-clocks", action="store_true",
+                        help="let registers move behind new clock gates, whose outputs then clock them")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets within their unit")
+    parser.add_argument("--replace-registers", action="store_true",
+                        help="list released registers that the patched netlist lacks for removal")
     args = parser.parse_args()
     started = time.time()
     # Cones of wide adders are deep, and the cone builder recurses once a cell
@@ -1005,9 +1036,11 @@ def main():
             registers = sum(1 for c in model.kept.values() if cells[c].kind == "register")
             progress(f"{label}: {len(model.netlist.instances)} cells, {registers} registers, {len(model.logic)} logic cells, "
                      f"{len(model.endpoints)} endpoints")
-        new_kept, changed, new_endpoints, simulated_only, structure, patched_numbers, report = \
-            classify(released, patched, cells, args.seed)
-        patch = Patch(released, patched, cells, scan_map)
+        new_kept, changed, new_endpoints, simulated_only, structure, patched_numbers, report, gone_registers = \
+            classify(released, patched, cells, args.seed, args.gated_clocks, args.replace_registers)
+        patch = Patch(released, patched, cells, scan_map, args.prefix)
+        if args.replace_registers:
+            patch.replace(gone_registers)
         if args.start_netlist:
             progress(f"reading {args.start_netlist}")
             start = Model(read_verilog(args.start_netlist, cells), cells)
@@ -1028,6 +1061,8 @@ def main():
     print("\n".join(report))
     details = ["changed endpoints:"] + [f"  {key} (by {how})" for key, how in changed]
     details += ["equal by simulation only:"] + [f"  {key}" for key in simulated_only]
+    if args.replace_registers:
+        details += ["replaced registers:"] + [f"  {name}" for name in gone_registers]
     header = [f"released {args.released}", f"patched {args.patched}"] + report
     patch.write(args.out, header)
     if args.report:
