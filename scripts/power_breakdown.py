@@ -20,8 +20,9 @@ REPAIR = re.compile(r"(rebuffer|hold|load_slew|fanout|max_cap|split|wire|remap)\
 PARTS = [
     "engines' flops",
     "engines' logic",
-    "engines' clock gates",
-    "clock tree below the engines",
+    "engines' clock gates and their feeds",
+    "ECO clock buffers: leaves, taps, gated trees",
+    "leaves of the port registers",
     "released clock tree, load of the ECO's clock cells",
     "register block's additions",
     "repair and hold buffers",
@@ -97,10 +98,14 @@ def new_part(name):
     unit = name.split(".", 1)[0]
     if unit in ENGINE_UNITS and ".u_bist." in name:
         return "engines' flops" if "DFF" in name else "engines' logic"
-    if unit in ENGINE_UNITS and "gate" in name.split(".")[1]:
-        return "engines' clock gates"
+    if unit in ENGINE_UNITS and re.match(r"(u_bist_gate|clk_gated_feed)", name.split(".")[1]):
+        return "engines' clock gates and their feeds"
+    if unit in ENGINE_UNITS and re.match(r"clk_gated_(leaf|branch)", name.split(".")[1]):
+        return "ECO clock buffers: leaves, taps, gated trees"
+    if re.match(r"clk_dsp_eco\d*_port_", name):
+        return "leaves of the port registers"
     if name.startswith("clk_dsp_eco"):
-        return "clock tree below the engines"
+        return "ECO clock buffers: leaves, taps, gated trees"
     if unit == "u_regs":
         return "register block's additions"
     if REPAIR.match(name):
@@ -115,8 +120,10 @@ def new_part(name):
 def removed_part(name):
     if re.match(r"u_\w+\.u_mem_\d+$", name):
         return "removed tie cells of the BIST pins"
+    if re.match(r"clk_dsp_eco\d*_port_", name) or re.match(r"clkbuf_leaf_\d+_clk_dsp$", name):
+        return "leaves of the port registers"
     if name.startswith("clk_dsp_eco"):
-        return "clock tree below the engines"
+        return "ECO clock buffers: leaves, taps, gated trees"
     if REPAIR.match(name):
         return "repair and hold buffers"
     return "removed cells of replaced cones"
@@ -157,6 +164,8 @@ def main():
         change = [values[i] - old_values[i] for i in range(4)]
         if cell.startswith("RM_"):
             add("macros' BIST pins", 0, change)
+        elif ".u_bist." in name:
+            add("engines' flops" if "DFF" in name else "engines' logic", 0, change)
         elif "clk" in name and re.search(r"_(buf|inv)_", cell):
             add("released clock tree, load of the ECO's clock cells", 0, change)
         else:
