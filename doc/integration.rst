@@ -469,27 +469,45 @@ routed netlist and read back exactly their lengths.
      - Clock
      - Flops, release 1.0
      - Flops, release 1.1
+     - Flops, release 1.2
    * - 0
      - ``clk_dsp``
      - 1,500
      - 1,588
-   * - 1 to 4
+     - 1,588
+   * - 1 to 3
      - ``clk_dsp``
      - 1,499 each
      - 1,588 each
-   * - 5 and 6
+     - 1,589 each
+   * - 4
      - ``clk_dsp``
-     - 1,499 each
-     - 1,587 each
+     - 1,499
+     - 1,588
+     - 1,588
+   * - 5
+     - ``clk_dsp``
+     - 1,499
+     - 1,587
+     - 1,589
+   * - 6
+     - ``clk_dsp``
+     - 1,499
+     - 1,587
+     - 1,588
    * - 7
      - ``clk_ring``
+     - 294
      - 294
      - 294
 
 Release 1.1's 620 new flops were spliced into chains 0 to 6 by the ECO's
 scan stage (``build/eco/mbist/flow/4_scan.log``), near the memories whose
 engines they belong to, and ``make eco-checks`` shifted through all eight
-chains of the ECO's routed netlist (run 12).
+chains of the ECO's routed netlist (run 12). Release 1.2 adds six engine
+flops, spliced into chains 1, 2, 3, 5 and 6 by its own scan stage
+(``build/eco/mbist2/flow/4_scan.log``). No engine flop is the first or last
+flop of a chain, so the scan ports keep their timing.
 
 In shift mode (``constraints/shift.sdc``) both clocks run at 25 MHz
 (40 ns), ``scan_en`` is held at 1, and every port has 16 ns each way. In
@@ -500,10 +518,10 @@ shift mode from the netlist and SPEF or against the 16 ns budgets. No
 capture mode is constrained and no test patterns were generated for this
 release.
 
-Memory test (release 1.1)
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Memory test
+^^^^^^^^^^^
 
-Release 1.1 tests every memory array at speed with its own march engine
+Releases 1.1 and 1.2 test every memory array at speed with its own march engine
 (specification, Memory test). Your test program runs it over the ring
 with ``clk_dsp`` at 133 MHz and ``clk_ring`` running, ``scan_en`` at 0 and
 both resets released. The registers are in the interface description
@@ -548,10 +566,15 @@ The test overwrites the matrix, history and window memories, and the
 solver restarts from P0 after it, so the cancellation needs about 32 steps
 to recover, as after a DSP reset.
 
-The test covers every cell of the four arrays for stuck-at, transition,
-address decoder and coupling faults between words (on a bank, words at
-least two addresses apart), in the solid and the alternating background, on each port in the direction in which the block
-uses it. It leaves untested:
+Release 1.2's test covers every cell of the four arrays for stuck-at,
+transition, address decoder and coupling faults between any two words,
+consecutive words of a bank included, in the solid and the alternating
+background, on each port in the direction in which the block uses it. On a
+bank it also works both ports in one cycle, reading the other page's word
+of the column that port B writes, so a write that disturbs a read in the
+same column is found. The specification gives the first failure of each
+kind of fault (Memory test, Results). The test still takes 5128 cycles. It
+leaves untested:
 
 - the byte mask, which is held at all ones as in functional writes,
 - the unused port directions: writes on a bank's port A and reads on its
@@ -560,21 +583,28 @@ uses it. It leaves untested:
   scan, since no bypass from a memory's inputs to its read data exists,
   and the memory test checks the paths to and from the arrays only as far
   as the engines drive and capture them,
-- retention and faults that only other data backgrounds show.
-- coupling between consecutive addresses of a bank where a rise of one
-  word sets the next word the march visits, or a fall clears it. In march
-  elements 1 to 4 port A reads address a+1 in the cycle in which port B
-  writes address a, and a+1 is rewritten in the next cycle, so that
-  disturbance is never read back. With the two-way column mux consecutive
-  words are neighbouring cells of one row. The other two kinds of
-  coupling between them are found (specification, Memory test, Results),
+- retention and faults that only other data backgrounds show,
+- a read on port A disturbing a write on port B, and any pairing of the
+  two ports other than a word and the word 128 addresses away.
+
+Release 1.1's test also leaves untested on the banks:
+
+- coupling between consecutive addresses where a rise of one word sets the
+  next word the march visits, or a fall clears it. In march elements 1 to
+  4 port A reads address a+1 in the cycle in which port B writes address
+  a, and a+1 is rewritten in the next cycle, so that disturbance is never
+  read back. With the two-way column mux consecutive words are neighbouring
+  cells of one row. The other two kinds of coupling between them are found,
 - a write on port B disturbing a read on port A in the same column, since
   release 1.1 never enables both ports in one column at once.
 
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once
 the ring is out of reset. During scan shift ``scan_en`` holds every
-``BIST_EN`` low, and the engines' flops shift with the rest.
+``BIST_EN`` low, and the engines' flops shift with the rest. In release
+1.2 each engine's clock gate opens for scan shift through its test enable
+and otherwise only from the start request to the posted result, so an idle
+engine's flops get no clock edge.
 
 Changes from release 1.0 to release 1.1
 ---------------------------------------
