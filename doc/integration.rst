@@ -20,7 +20,9 @@ so the figures hold for the release.
 Release 1.1 is commit ``f9764ad``: the same layout with the memory test
 added by a functional ECO (Changes from release 1.0 to release 1.1). Its
 figures name runs 12 and 13, and where a section gives none for it,
-release 1.0's figure holds for it too.
+release 1.0's figure holds for it too. Release 1.2 is commit ``29cd99f``:
+release 1.1's layout with a second ECO (Changes from release 1.1 to
+release 1.2), whose figures name runs 16 to 18.
 
 The package
 -----------
@@ -88,6 +90,18 @@ The package
    * - Release 1.1: stage and fanout reports
      - ``reports/im2c_mbist/``
      - ``make eco-checks``
+     - slow
+   * - Release 1.2: layout, netlist, SPEF, SDC
+     - ``build/eco/mbist2/flow/im2c.gds``, ``build/eco/mbist2/flow/views/``
+     - ``make eco2-back``
+     - slow, fast
+   * - Release 1.2: abstract and timing models
+     - ``views/im2c_mbist2/im2c.lef``, ``.slow.lib``, ``.fast.lib``
+     - ``make eco2-views-commit``
+     - slow, fast
+   * - Release 1.2: stage and fanout reports
+     - ``reports/im2c_mbist2/``
+     - ``make eco2-checks``
      - slow
 
 Each Liberty view and each SPEF file is written in a session of its own at
@@ -635,6 +649,48 @@ functional ECO. For the chip:
 - The scan chains 0 to 6 are longer (Test), chain 7 is unchanged.
 - The GDS, the netlist and the SPEF are the ECO's (``make eco-back`` into
   ``build/eco/mbist/flow/``).
+
+Changes from release 1.1 to release 1.2
+---------------------------------------
+
+Release 1.2 is release 1.1's layout with a second functional ECO: the
+banks' two-cycle march with the read of the other page's word, and one
+clock gate per memory test engine. For the chip:
+
+- The outline, the pins, their order and shapes, and the abstract are
+  unchanged. ``views/im2c_mbist2/im2c.lef`` equals ``views/im2c.lef`` byte
+  for byte, and the macro keeps its name, ``im2c``. No cell of release 1.1
+  moved or changed size.
+- The register map, the ring protocol and the test sequence are those of
+  release 1.1, and a test still takes 5128 cycles. ``MBIST_STATUS`` and
+  ``MBIST_FAIL_ADDRESS`` report release 1.2's first failures, which differ
+  from release 1.1's for some faults on the banks (specification, Memory
+  test, Results).
+- Power on the reference workload with the test idle is 82.999 mW against
+  87.780 mW in release 1.1 and 81.439 mW in release 1.0 (run 17). The
+  engines' flops and the clock leaves under their gates no longer switch.
+  What stays above release 1.0 is mostly the register block's memory test
+  flops (0.59 mW), the ECO's clock buffers that still run (0.42 mW), the
+  gates and their feeds (0.14 mW), the released tree's extra load
+  (0.18 mW) and the rerouted nets (0.16 mW) (``make power-breakdown``).
+- The clock balance point: the mean register arrival of ``clk_dsp`` moved
+  by +6.2 ps at the slow corner and +3.0 ps at the fast corner against
+  release 1.1 (``make check-eco2``), within the 10 ps that the chip's tree
+  allows for. The latest gated engine flop arrives 21 ps (slow) and 14 ps
+  (fast) after release 1.1's latest register.
+- The timing views are those of ``views/im2c_mbist2``. 129 of their 710
+  port arc tables at the slow corner and 15 at the fast one differ from
+  release 1.1's by more than 10 ps, the largest by 32.5 ps (``rx_i[14]``
+  hold at the slow corner), because the released registers below the
+  leaves that release 1.1's engine flops left arrive earlier. Time the
+  block with release 1.2's views, and do not reuse release 1.1's margins
+  on the receive and scan ports. The timing-view check passed on them
+  (1020 arcs within 2.87 ps of the block).
+- Worst setup slack at the slow corner is +0.340 ns (a bank engine's
+  path), hold at the fast corner +0.082 ns. The static IR drop is 0.103 %.
+- Six flops were added to the scan chains, none at a chain end (Test).
+- The GDS, the netlist and the SPEF are the second ECO's (``make eco2-back``
+  into ``build/eco/mbist2/flow/``).
 
 Power on the reference workload
 -------------------------------

@@ -301,3 +301,11 @@ signoff-im2c_mbist2: back eco-back eco-source eco-synth eco-netlist eco2-back ec
 	@echo "own checks on the second ECO's layout:"
 	@cat $(ECO2_CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt
+
+# Small picture of release 1.2's routed layout for the README, committed
+.PHONY: eco2-readme-image
+eco2-readme-image: $(ECO2_FINAL_DB) flow/image.tcl
+	@mkdir -p doc/images
+	@IMAGE_RESOLUTION=3.0 IMAGE_DEF=$(ECO2_FINAL_DEF) IMAGE_PNG=doc/images/layout_mbist2.png \
+	    $(call run_view,flow/image.tcl,$(ECO2_FLOW_DIR)/image_readme.log)
+	@ls -l doc/images/layout_mbist2.png
