@@ -164,10 +164,11 @@ signoff-im2c: back
 # All three levels: release 1.0's layout, the memory test ECO of release 1.1
 # on it and the second ECO of release 1.2 on that. The three layouts and the
 # own checks of releases 1.0 and 1.1 are made first, then the sign-off
-# command runs on the three levels side by side, and release 1.2's own
+# command runs on the three levels, two at a time, and release 1.2's own
 # checks follow, since its ECO check reads that level's sign-off power and
-# bench log. Each runs to its end, and the target fails unless every level
-# gives SIGNOFF PASS and every own check passes.
+# bench log. Three levels at once ran a 47 GB machine out of memory (run
+# 18). Each runs to its end, and the target fails unless every level gives
+# SIGNOFF PASS and every own check passes.
 SIGNOFF_LEVELS := im2c im2c_mbist im2c_mbist2
 signoff:
 	$(MAKE) back eco-back eco-source eco-synth eco-netlist
@@ -176,9 +177,9 @@ signoff:
 	-$(MAKE) eco-checks
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1 & \
-	    signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1 & \
 	    signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1 & \
 	    wait
+	-signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1
 	-$(MAKE) eco2-checks
 	-$(MAKE) power-breakdown
 	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
