@@ -152,3 +152,30 @@ the die. The records of the runs are beside this page.
      - 
      - 
      - 
+   * - 16
+     - ``0db54e8``
+     - release 1.2's ECO layout, three clock attempts
+     - +0.278
+     - 0
+     - +0.082
+     - 0
+     - not run
+     - 3.220 mm2
+   * - 17
+     - ``0db54e8``
+     - sign-off of release 1.2's layout, figures recorded
+     - +0.340
+     - 0
+     - +0.082
+     - 0
+     - 0 (with the extra rules)
+     - 3.220 mm2
+   * - 18
+     - ``29cd99f``
+     - release 1.2, three levels (two sign-offs rerun after running out of memory)
+     - +0.340 (im2c_mbist2), +0.684 (im2c_mbist), +1.089 (im2c)
+     - 0
+     - +0.082 (im2c_mbist2), +0.076 (im2c_mbist), +0.084 (im2c)
+     - 0
+     - 0
+     - 3.220 mm2
