@@ -1,6 +1,10 @@
 # Almandine-IM2C build
 
-include flow/config.mk
+# Settings of the layout under build: release 1.0's, unless LEVEL_CONFIG
+# names the derivative's (flow/n16/config.mk), which takes release 1.0's and
+# overrides what differs
+LEVEL_CONFIG ?= flow/config.mk
+include $(LEVEL_CONFIG)
 include tools/tools.mk
 
 export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
@@ -12,6 +16,7 @@ export PLACE_DENSITY PLACE_SEED
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+SIGNOFF_CONFIG := signoff/im2c.toml
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
@@ -77,6 +82,7 @@ include flow/back.mk
 include flow/eco_mbist.mk
 include flow/eco_mbist2.mk
 include flow/eco_mbist2_checks.mk
+include flow/n16.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place_detail.odb
@@ -93,7 +99,7 @@ check-placed: $(FLOW_DIR)/6_place_detail.odb
 # Constraints and taps of the placed layout, by the sign-off command
 PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
 early: $(FLOW_DIR)/6_place_detail.odb
-	signoff run signoff/im2c.toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_DIR)/early
 
 # Floorplan and scan targets of the placed layout
 CHECK_LEFS := $(SC_LEF) $(MACRO_LEFS)
@@ -130,7 +136,7 @@ report-placed: $(FLOW_DIR)/6_place_detail.odb
 
 # Power feeds of the sign-off configuration, from the placed layout
 power-sources: $(FLOW_DIR)/6_place_detail.odb
-	python3 scripts/power_sources.py $(PLACED_DEF) signoff/im2c.toml 100
+	python3 scripts/power_sources.py $(PLACED_DEF) $(SIGNOFF_CONFIG) 100
 
 # Pictures of the floorplan and the placement
 images: $(FLOW_DIR)/3_power_grid.odb $(FLOW_DIR)/6_place_detail.odb
