@@ -37,3 +37,45 @@ $(N16_DESIGN): $(N16_DIR)/source.sum
 	    test $$status = 0 || { echo "a case failed to build, see $(N16_DIR)/cases_logs"; exit 1; }
 	python3 scripts/eco_design.py $(N16_SRC)/design.json $(N16_SRC) $@
 n16-source: $(N16_DESIGN)
+
+# The derivative's layout and checks: release 1.0's targets under the
+# derivative's settings, for example make n16-place, n16-back, n16-checks
+N16_MAKE := $(MAKE) --no-print-directory LEVEL_CONFIG=$(N16_CONFIG)
+N16_FLOW_DIR := $(N16_DIR)/flow
+N16_ROUTED_CHECKS := CHECK_DB=$(N16_FLOW_DIR)/12_finish.odb CHECK_FLOORPLAN_DB=$(N16_FLOW_DIR)/2_scan_swap.odb \
+    CHECK_SPEF=$(N16_FLOW_DIR)/views/im2c_n16.slow.spef
+.PHONY: n16-readme-image signoff-im2c_n16
+n16-%: $(N16_DESIGN)
+	$(N16_MAKE) $*
+
+# Function checks of the sign-off command on the derivative's RTL and bench
+n16-function: $(N16_DESIGN)
+	signoff run signoff/im2c_n16.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_n16
+
+# Benches of the project's checks, on the derivative's top
+$(N16_DIR)/benches/%.sv: scripts/%.sv
+	@mkdir -p $(dir $@)
+	sed -e 's/^\( *\)im2c dut\b/\1im2c_n16 dut/' $< > $@
+	@grep -q 'im2c_n16 dut' $@ || { echo "no im2c dut in $<"; exit 1; }
+
+# Small picture of the derivative's routed layout for the README, committed
+n16-readme-image: $(N16_DESIGN)
+	$(N16_MAKE) $(N16_FLOW_DIR)/12_finish.odb
+	@mkdir -p doc/images
+	@IMAGE_RESOLUTION=3.0 IMAGE_DEF=$(N16_FLOW_DIR)/12_finish.def IMAGE_PNG=doc/images/layout_n16.png \
+	    $(call run_view,flow/image.tcl,$(N16_FLOW_DIR)/image_readme.log)
+	@ls -l doc/images/layout_n16.png
+
+# Whole sign-off of the derivative: its layout, the project's own checks on
+# it and the sign-off command. Both run to the end, and the target fails
+# unless both pass.
+signoff-im2c_n16: $(N16_DESIGN)
+	$(N16_MAKE) back
+	-$(N16_MAKE) checks $(N16_ROUTED_CHECKS)
+	mkdir -p $(dir $(N16_SIGNOFF_LOG))
+	-signoff run signoff/im2c_n16.toml --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1
+	-python3 scripts/run_times.py $(N16_FLOW_DIR) $(N16_SIGNOFF_DIR)/report.json > build/signoff/run_times_n16.txt 2>&1
+	@echo "sign-off: $$(grep '^SIGNOFF' $(N16_SIGNOFF_LOG) | tail -1)"
+	@echo "own checks:"
+	@cat $(N16_DIR)/checks/verdicts.txt
+	@grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt

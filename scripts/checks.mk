@@ -14,6 +14,8 @@ STITCH_LOG ?= $(FLOW_DIR)/5_scan_stitch.log
 CHECK_RTL_FILES ?= $(RTL_FILES)
 CHECK_FINAL_DB ?= $(FINAL_DB)
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
+SCAN_BENCH ?= scripts/scan_shift_sim.sv
+XCHECK_BENCH ?= scripts/xcheck_sim.sv
 
 # Targets of the requirements
 FANOUT_LIMIT := 24
@@ -90,22 +92,22 @@ check-stages: $(CHECK_DB) | $(CHECKS_DIR)
 	@$(call judge,$(CHECKS_DIR)/stages.log,STAGES)
 
 # Scan shift through every chain of the stitched netlist
-check-scan: $(CHECK_DB) | $(CHECKS_DIR)
+check-scan: $(CHECK_DB) $(SCAN_BENCH) | $(CHECKS_DIR)
 	@$(call need_simulator,SCAN)
 	@echo "tracing the scan chains of $<"
 	@(CHECK_INPUT=$< CHAIN_FILE=$(CHECKS_DIR)/scan_chains.hex NETLIST_OUTPUT=$(CHECKS_DIR)/scan_netlist.v STITCH_LOG=$(STITCH_LOG) \
 	    $(call run_layout,scripts/scan_shift_sim.tcl,$(CHECKS_DIR)/scan_trace.log)) || exit 1
 	@grep -E '^chain [0-9]+:' $(CHECKS_DIR)/scan_trace.log
-	@printf '%s\n' scripts/scan_shift_sim.sv $(CHECKS_DIR)/scan_netlist.v $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/scan_files.txt
+	@printf '%s\n' $(SCAN_BENCH) $(CHECKS_DIR)/scan_netlist.v $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/scan_files.txt
 	@echo "simulating scan shift"
 	@$(call simulate_netlist,$(CHECKS_DIR)/scan_files.txt,scan_shift_tb,$(CHECKS_DIR)/scan_sim.log,+chains=$(CHECKS_DIR)/scan_chains.hex) || \
 	    { grep -E '^chain [0-9]+: FAIL' $(CHECKS_DIR)/scan_sim.log; $(call show_verdict,$(CHECKS_DIR)/scan_sim.log,SCAN); exit 1; }
 	@$(call judge,$(CHECKS_DIR)/scan_sim.log,SCAN)
 
 # Unknown outputs after reset, on the RTL in four states
-check-xcheck: | $(CHECKS_DIR)
+check-xcheck: $(XCHECK_BENCH) | $(CHECKS_DIR)
 	@$(call need_simulator,XCHECK)
-	@printf '%s\n' scripts/xcheck_sim.sv $(CHECK_RTL_FILES) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_files.txt
+	@printf '%s\n' $(XCHECK_BENCH) $(CHECK_RTL_FILES) $(KIT_CELL_MODELS) $(KIT_MEMORY_MODELS) > $(CHECKS_DIR)/xcheck_files.txt
 	@echo "simulating the RTL from unknown state"
 	@$(call simulate,$(CHECKS_DIR)/xcheck_files.txt,xcheck_tb,$(CHECKS_DIR)/xcheck.log,) || \
 	    { grep -E '^unknown ' $(CHECKS_DIR)/xcheck.log; $(call show_verdict,$(CHECKS_DIR)/xcheck.log,XCHECK); echo "XCHECK FAIL the simulation exited with an error, see $(CHECKS_DIR)/xcheck.log"; exit 1; }

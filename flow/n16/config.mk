@@ -21,3 +21,7 @@ override SIGNOFF_CONFIG := signoff/im2c_n16.toml
 # Sized from the utilization until the derivative's RTL freeze
 override CORE_WIDTH :=
 override CORE_HEIGHT :=
+
+# Project checks
+override SCAN_BENCH := build/n16/benches/scan_shift_sim.sv
+override XCHECK_BENCH := build/n16/benches/xcheck_sim.sv
