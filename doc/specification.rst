@@ -66,7 +66,8 @@ The number of terms ``NUM_TERMS`` (N) is a parameter of ``im2c``. Terms
 bias. Sizes 12 to 16 are legal, and the block is built with N = 12. The
 first synthesis gave 75,622 cells at N = 16 and 68,480 at N = 12 (buffers,
 ties and macros aside) against the estimate of 31,000, so the smallest size
-was chosen. It drops the lag-3 terms. On its reference scenario the model
+was chosen. It drops the lag-3 terms, which the derivative ``im2c_n16``
+keeps (Derivative im2c_n16). On its reference scenario the model
 cancels the IM2 product by 20 dB from about step 32 and by 23 to 26 dB once
 the 64-step window has filled (model description, reference scenario).
 
@@ -1182,3 +1183,225 @@ them, at a pitch of 100 um (integration notes). The block draws about
 81 mW on the reference workload at the typical corner (README, run table),
 which at that feed pitch drops about 0.1 % of the supply, well inside the
 3 % that the chip and the block share.
+
+Derivative im2c_n16
+-------------------
+
+``im2c_n16`` is the canceller of release 1.2 built at N = 16, the planned
+size, so that it keeps the four lag-3 terms that release 1.x drops. It is
+meant for chips whose duplexer leaves leakage with memory beyond two lags.
+The derivative is a layout of its own with its own outline, not an ECO, and
+release 1.x still builds from the same checkout exactly as before.
+
+Its RTL is release 1.2's, both memory test patches included, with the top
+module renamed and ``NUM_TERMS`` at 16 by default. You build these sources
+in ``build/n16/src`` with ``make n16-source``. The ports, their names, widths,
+edges and order, the register map and the ring protocol are those of
+``im2c``. Every number format, rounding rule and latency rule on this page
+applies unchanged, and the output must be bit-exact to the reference model
+at N = 16.
+
+Terms and kernel registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At N = 16 terms 0 to 14 are all the products of the term table and term 15
+is the bias. The product former and the replica filter place term 4g + m on
+multiplier m in group g, so group 3 now carries terms 12 to 14 and the bias.
+Weight k of each kernel stays at ``KERNEL_I[k]`` (0x40 + k) and
+``KERNEL_Q[k]`` (0x60 + k), and the solver's regressor has the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - ``im2c_n16``
+     - Release 1.x (N = 12)
+   * - 0 to 10
+     - products 0 to 10
+     - products 0 to 10
+   * - 11
+     - I(n) I(n-3)
+     - bias
+   * - 12
+     - Q(n) Q(n-3)
+     - not a register, reads 0
+   * - 13
+     - I(n) Q(n-3)
+     - not a register, reads 0
+   * - 14
+     - Q(n) I(n-3)
+     - not a register, reads 0
+   * - 15
+     - bias
+     - not a register, reads 0
+
+Note that the bias weight moves from k = 11 to k = 15, and the lag-3
+weights take k = 11 to 14. If you load a fixed kernel written for release
+1.x, move its bias weight to k = 15 before you write it to the derivative.
+
+The eigenvalue bound in Range of the gain shift still holds at N = 16,
+where N 2^29 is exactly 2^33.
+
+Rates
+^^^^^
+
+The plan's rates were set for N = 16, so no unit gets faster hardware.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``im2c_n16``
+     - Release 1.x (N = 12)
+   * - Product former
+     - 15 products per TX sample on four 12x12 multipliers, four groups
+     - 11 products, group 3 and the last multiplier of group 2 idle
+   * - Branch decimators
+     - the branch select steps through all four term groups per TX sample
+     - the same four steps, group 3 without terms
+   * - Replica filter
+     - 32 MACs per RX sample on four 16x24 multipliers in 8 cycles
+     - the same eight MAC cycles, 8 of the 32 MACs on zero operands
+   * - RLS lanes
+     - 8 columns each, a pass of 8 x 16 = 128 cycles
+     - 6 columns each, a pass of 72 cycles
+
+A step takes four lane passes, 512 cycles, and the rest (pipeline fill,
+the reciprocal and the u normalization), which the plan holds to at most 50
+cycles. The plan therefore comes to at most 562 cycles against the 640 that
+2.5 N^2 allows. The step is measured as in release 1.x, from the capturing
+``rx_valid`` until the new kernel waits in the shadow bank, and the bench's
+workload run (``test=workload`` at N = 16) reports the longest step as
+``FIGURE step_cycles``, which must not exceed 640. That figure has not been
+measured yet.
+
+``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
+minimum, ceil(640 / 8). A write below 80 stores 80. Because 80 receive
+samples take at least 640 cycles, a step always ends before the next
+boundary, as the step schedule requires.
+
+Latencies
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Measured by
+   * - TX tap to replica
+     - 24 cycles at most, constant
+     - ``FIGURE tx_latency_cycles`` of ``test=latency`` at N = 16
+   * - RX in to cancelled out
+     - 5 cycles at most, constant
+     - ``FIGURE rx_latency_cycles`` of every bench run at N = 16
+
+The RX-to-output path is one stage from the west input register to the
+east output register and does not depend on N, so it stays at 2 cycles. In
+the RTL the transmit schedule of the Latencies table has no step whose
+length depends on N either, because the product former always steps
+through four groups and the MAC sequence always has eight cycles. At
+N = 16 the extra terms only turn zero operands into live ones. Neither
+figure has been measured at N = 16 yet, and the derivative's sign-off
+holds both to their limits with a spread of zero.
+
+Memories at 16 terms
+^^^^^^^^^^^^^^^^^^^^
+
+The four macros are those of release 1.x, now used to their full depth.
+The address rules of Memories apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents at N = 16
+     - Release 1.x (N = 12)
+   * - ``u_bank0``
+     - columns 0 to 7. Page p holds M[i][j] of local column c at
+       128 p + 16 c + i, rows 0 to 15, so each page has 128 words and the
+       two pages fill all 256
+     - columns 0 to 5, rows 0 to 11, 72 words a page
+   * - ``u_bank1``
+     - columns 8 to 15, the same map
+     - columns 6 to 11, 72 words a page
+   * - ``u_history``
+     - 64 slots of four words, terms 4w to 4w + 3 in word w. Word 3 holds
+       terms 12 to 14 and the bias, so all 256 words hold terms
+     - word 3 of every slot written with zeros
+   * - ``u_rx_window``
+     - unchanged, one word a step in 64 slots
+     - the same
+
+The memory test is release 1.2's and covers every address whatever N is,
+so a test of all four memories still takes 5128 cycles.
+
+Top name and views
+^^^^^^^^^^^^^^^^^^
+
+The top module is ``im2c_n16``, so that a chip library can never mix the
+derivative's views with those of ``im2c``. The bench instantiates it with no
+parameter, so N = 16 is the default of the top. Every view names it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where the name stands
+   * - Netlist, synthesized and routed
+     - the one module that no other module instantiates
+   * - DEF
+     - ``DESIGN``
+   * - GDS
+     - the top cell
+   * - LEF
+     - the ``MACRO`` of ``CLASS BLOCK``
+   * - Liberty, slow and fast
+     - the cell, in the libraries ``im2c_n16_slow`` and ``im2c_n16_fast``
+   * - SPEF, slow and fast
+     - ``*DESIGN``
+   * - SDC of the views
+     - ``current_design``
+
+You check the names with ``make check-top-names
+LEVEL_CONFIG=flow/n16/config.mk``, which reads every view of the
+derivative's build and fails when one is missing, cannot be read or names
+another top. The derivative's sign-off also runs LVS on the same GDS.
+
+Outline
+^^^^^^^
+
+Release 1.0's first synthesis counted 75,622 cells at N = 16 against 68,480
+at N = 12, so the derivative is planned at about 90,000 cells with the
+memory test. Every register that the RTL clones by load count is sized
+from ``NUM_TERMS``, so that none drives more than 24 loads at N = 16.
+
+The derivative keeps release 1.0's floorplan arrangement (Floorplan),
+scaled to an outline of its own. The outline is a 1.6:1 rectangle, sized
+for 53 % utilization on the same basis as release 1.0, which is the
+floorplan after the scan flops are swapped in and before any clock or
+repair buffer. The first estimate is 1.5 mm2 of cells and 0.336 mm2 of
+macros, which needs a core of about 3.5 mm2 and a die near
+2400 x 1500 um. The outline is fixed at the derivative's RTL freeze from
+its measured area, and only then joins its locked limits as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - At RTL freeze
+   * - Standard cells, floorplan basis
+     - about 1.5 mm2
+     - set at RTL freeze
+   * - Die width
+     - near 2400 um
+     - set at RTL freeze
+   * - Die height
+     - near 1500 um
+     - set at RTL freeze
+
+The power grid, the layer rules, the feed pitch for IR drop and the clock
+structure are release 1.0's, in flow settings of the derivative's own
+(``flow/n16``), so that releases 1.0 to 1.2 still rebuild to the same
+routed layouts.
