@@ -247,8 +247,9 @@ Review of release 1.2 and the derivative
 The plan for release 1.2 (Memory test in the specification) and for the
 derivative ``im2c_n16`` was read against the requirements, release 1.1's
 RTL, its layout and its sign-off figures. D2 to D4 concern the derivative,
-which is a later layout, so they have no test yet. Release 1.2's runs are
-phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
+and the table after this one names what covers D1 to D4 in it. Release
+1.2's runs are phases of ``test=mbist`` of its own bench patch
+(``eco/mbist2``).
 
 .. list-table::
    :header-rows: 1
@@ -282,14 +283,14 @@ phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
      - The derivative's limits take every goal but the outline, which is
        fixed from its own area at its RTL freeze, and add goals on the
        number of terms (16) and the memory test time.
-     - Derivative, not started: no test yet.
+     - The derivative's own coverage, in the table below.
    * - D3
      - The basis of the outline estimate was unclear: the routed cell area
        gives 56.2 %, not the 52.9 % on record.
      - low
      - The 52.9 % is taken on the floorplan after the scan swap and before
        clock and repair buffers, and the derivative is sized on that basis.
-     - Derivative, not started: no test yet.
+     - The derivative's own coverage, in the table below.
    * - D4
      - With only ``NUM_TERMS`` changed, the derivative's netlist, SPEF and
        SDC would carry the top ``im2c`` while its GDS cell and LEF macro
@@ -297,7 +298,7 @@ phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
      - low
      - The derivative's top module is ``im2c_n16``, and every view carries
        that name.
-     - Derivative, not started: no test yet.
+     - The derivative's own coverage, in the table below.
    * - F1
      - About 620 new flops cannot explain all of release 1.1's 6.4 mW of
        extra power, so gating them alone might leave release 1.2 above
@@ -337,3 +338,45 @@ phases of ``test=mbist`` of its own bench patch (``eco/mbist2``).
        busy and sets ``REFUSED``.
      - Release 1.2's ``test=mbist``: a start in mid-test leaves the test
        and its result unchanged and sets ``REFUSED``.
+
+The derivative ``im2c_n16`` has release 1.2's memory test and a layout of
+its own, so each of D1 to D4 is covered again in it. None of these tests
+has run on the derivative yet, and the last column names the run that
+covers each finding once it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 70 26
+
+   * - Id
+     - Covered in the derivative by
+     - Run
+   * - D1
+     - ``test=mbist`` of the derivative's bench, with release 1.2's memory
+       test cases built by the model at N = 16: coupling faults between
+       consecutive bank addresses, aggressor rising and falling, victim
+       above and below, in both backgrounds, each found at its predicted
+       address and element. It runs in the bench checks of
+       ``signoff/im2c_n16.toml``.
+     - not run yet
+   * - D2
+     - ``signoff validate`` of ``signoff/im2c_n16.limits.toml``, whose goals
+       hold no outline until RTL freeze, and the utilization check on the
+       derivative's floorplan (``make check-utilization
+       LEVEL_CONFIG=flow/n16/config.mk``), which holds the starting
+       utilization within one point of 53 % and the aspect within 2 % of
+       1.6.
+     - not run yet
+   * - D3
+     - The same utilization check. Its floorplan report states the basis
+       it measures: the database right after the scan swap
+       (``2_scan_swap.odb``), standard cells and macros over the core, with
+       fill, decap and tap cells left out.
+     - not run yet
+   * - D4
+     - LVS in the derivative's sign-off, and ``make check-top-names
+       LEVEL_CONFIG=flow/n16/config.mk``, which fails unless the netlist,
+       DEF, GDS, LEF, Liberty, SPEF and SDC all name ``im2c_n16``. The
+       check's own test, ``make test-check-top-names``, has this finding's
+       case among its bad views.
+     - not run yet
