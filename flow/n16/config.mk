@@ -25,3 +25,4 @@ override CORE_HEIGHT :=
 # Project checks
 override SCAN_BENCH := build/n16/benches/scan_shift_sim.sv
 override XCHECK_BENCH := build/n16/benches/xcheck_sim.sv
+override CHECKS := fanout stages scan xcheck utilization timing_model floorplan top-names
