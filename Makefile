@@ -104,15 +104,18 @@ early: $(FLOW_DIR)/6_place_detail.odb
 # Floorplan and scan targets of the placed layout
 CHECK_LEFS := $(SC_LEF) $(MACRO_LEFS)
 check-floorplan: $(FLOW_DIR)/6_place_detail.odb
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOW_DIR)/2_scan_swap.def --lef $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOW_DIR)/2_scan_swap.def --config $(LEVEL_CONFIG) --lef $(CHECK_LEFS)
 
 # The floorplan check must fail on a known bad layout
 test-check-floorplan:
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def --lef $(CHECK_LEFS) > $(FLOW_DIR)/floorplan_bad.log; then \
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def --lef $(CHECK_LEFS) \
+	    --pin-order tests/cases/floorplan_bad/pin_order.txt > $(FLOW_DIR)/floorplan_bad.log; then \
 	    cat $(FLOW_DIR)/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
 	@grep -q "FAIL  u_bank0 south-west corner" $(FLOW_DIR)/floorplan_bad.log
 	@grep -q "FAIL  1 pins tx_" $(FLOW_DIR)/floorplan_bad.log
 	@grep -q "FAIL  1 chains" $(FLOW_DIR)/floorplan_bad.log
+	@grep -q "FAIL  0 pins on the north edge in the order of .*, first difference at position 0: none where" $(FLOW_DIR)/floorplan_bad.log
+	@grep -q "FAIL  4 pins on the south edge in the order of .*, first difference at position 0: tx_i\[0\] where" $(FLOW_DIR)/floorplan_bad.log
 	@echo "floorplan check fails on the bad layout as it should"
 
 # Function checks of the sign-off command on the RTL and the bench, with
