@@ -21,3 +21,14 @@ override SIGNOFF_CONFIG := signoff/im2c_n16.toml
 # Sized from the utilization until the derivative's RTL freeze
 override CORE_WIDTH :=
 override CORE_HEIGHT :=
+
+# The floorplan keeps release 1.0's pin order on every edge
+override STAGE_SCRIPT_1_floorplan := flow/n16/floorplan.tcl
+PIN_ORDER := flow/n16/pin_order.txt
+PIN_ORDER_SUM := $(firstword $(shell md5sum $(PIN_ORDER)))
+override STAGE_SETTINGS_1_floorplan := CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP PIN_ORDER PIN_ORDER_SUM
+export PIN_ORDER
+
+# Clock tree: the memory taps print every candidate net with the lead it gives
+override STAGE_SCRIPT_7_cts := flow/n16/cts.tcl
