@@ -108,7 +108,7 @@ check-floorplan: $(FLOW_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOW_DIR)/2_scan_swap.def --config $(LEVEL_CONFIG) --lef $(CHECK_LEFS)
 
 # The floorplan check must fail on a known bad layout
-test-check-floorplan:
+test-check-floorplan: | $(FLOW_DIR)
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def --lef $(CHECK_LEFS) \
 	    --pin-order tests/cases/floorplan_bad/pin_order.txt > $(FLOW_DIR)/floorplan_bad.log; then \
 	    cat $(FLOW_DIR)/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
