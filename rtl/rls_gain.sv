@@ -398,8 +398,9 @@ module rls_gain #(
     assign error_block3_a_error = 17'(error_term);
     assign error_block3_b_weight = {weight_error[23], weight_error[23:16]};
     assign error_block3_b_error = {kern_rd_q[23], kern_rd_q[23:16]};
-    // Read zero past the last term rather than an undefined entry
-    assign weight_gain = (weight_index < 4'(NUM_TERMS)) ? vector[weight_index] : '0;
+    // Read zero past the last term rather than an undefined entry. The index
+    // is widened for the compare, since 4'(16) would be zero.
+    assign weight_gain = (5'(weight_index) < 5'(NUM_TERMS)) ? vector[weight_index] : '0;
     assign weight_error[7:0] = weight_second_clone0 ? error_q[7:0] : error_i[7:0];
     assign weight_error[15:8] = weight_second_clone1 ? error_q[15:8] : error_i[15:8];
     assign weight_error[23:16] = weight_second_clone2 ? error_q[23:16] : error_i[23:16];
@@ -941,7 +942,7 @@ module rls_gain #(
     assign gain_load = estimate_valid || gain_active;
     assign gain_y[15:0] = estimate_valid_copy[0] ? estimate[15:0] : gain_estimate[15:0];
     assign gain_y[31:16] = estimate_valid_copy[1] ? estimate[31:16] : gain_estimate[31:16];
-    assign gain_u = (gain_index < 4'(NUM_TERMS)) ? vector[gain_index] : '0;
+    assign gain_u = (5'(gain_index) < 5'(NUM_TERMS)) ? vector[gain_index] : '0;
 
     always_ff @(posedge clk) begin
         if (estimate_valid_copy[2]) begin
@@ -1545,7 +1546,7 @@ module rls_gain #(
     // Read zero past the last term rather than an undefined entry
     logic [31:0] broadcast_entry;
 
-    assign broadcast_entry = (broadcast_index < 4'(NUM_TERMS)) ? vector[broadcast_index] : '0;
+    assign broadcast_entry = (5'(broadcast_index) < 5'(NUM_TERMS)) ? vector[broadcast_index] : '0;
 
     always_ff @(posedge clk) begin
         if (weight_begin || broadcast_active) begin
