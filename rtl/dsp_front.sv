@@ -48,8 +48,11 @@ module dsp_front #(
     output logic [23:0]             reg_kern_rdata
 );
 
-    localparam int RESET_CLONES = 36;
-    localparam int RESET_SPLIT = 18;
+    // Reset copies: seven for the product former, two more once the lag-3
+    // terms exist, five per decimator and nine for the replica filter
+    localparam int PRODUCT_RESETS = (NUM_TERMS > 12) ? 9 : 7;
+    localparam int RESET_CLONES = PRODUCT_RESETS + 29;
+    localparam int RESET_SPLIT = (RESET_CLONES + 1) / 2;
 
     // Registered reset tree, two levels
     logic [1:0]              reset_first_clone;
@@ -86,7 +89,7 @@ module dsp_front #(
         .NUM_TERMS(NUM_TERMS)
     ) u_products (
         .clk            (clk),
-        .rst            ({reset_clone[35:34], reset_clone[4:0]}),
+        .rst            ({reset_clone[RESET_CLONES-1:34], reset_clone[4:0]}),
         .test_en        (test_en),
         .tx_i           (tx_i),
         .tx_q           (tx_q),

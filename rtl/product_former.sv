@@ -4,7 +4,7 @@ module product_former #(
     parameter int NUM_TERMS = 16
 ) (
     input  logic             clk,
-    input  logic [6:0]       rst,
+    input  logic [(NUM_TERMS > 12 ? 8 : 6):0] rst,
     input  logic             test_en,
     input  logic [11:0]      tx_i,
     input  logic [11:0]      tx_q,
@@ -48,7 +48,12 @@ module product_former #(
         end
     end
 
-    // Lag registers, shifted once per sample
+    // Lag registers, shifted once per sample. Lag 3 is used only above 12
+    // terms, and then takes reset copies of its own to stay within the load
+    // limit. At 12 terms it shares the copies of lag 2 and has no loads.
+    localparam int LAG3_RESET_I = (N > 12) ? 7 : 1;
+    localparam int LAG3_RESET_Q = (N > 12) ? 8 : 3;
+
     logic             lag_clk;
     logic [3:0][11:0] lag_i;
     logic [3:0][11:0] lag_q;
@@ -78,9 +83,17 @@ module product_former #(
 
     always_ff @(posedge lag_clk) begin
         if (rst[1]) begin
-            lag_i[3:2] <= '0;
+            lag_i[2] <= '0;
         end else begin
-            lag_i[3:2] <= lag_i[2:1];
+            lag_i[2] <= lag_i[1];
+        end
+    end
+
+    always_ff @(posedge lag_clk) begin
+        if (rst[LAG3_RESET_I]) begin
+            lag_i[3] <= '0;
+        end else begin
+            lag_i[3] <= lag_i[2];
         end
     end
 
@@ -102,9 +115,17 @@ module product_former #(
 
     always_ff @(posedge lag_clk) begin
         if (rst[3]) begin
-            lag_q[3:2] <= '0;
+            lag_q[2] <= '0;
         end else begin
-            lag_q[3:2] <= lag_q[2:1];
+            lag_q[2] <= lag_q[1];
+        end
+    end
+
+    always_ff @(posedge lag_clk) begin
+        if (rst[LAG3_RESET_Q]) begin
+            lag_q[3] <= '0;
+        end else begin
+            lag_q[3] <= lag_q[2];
         end
     end
 
