@@ -21,7 +21,7 @@ $(N16_DIR):
 
 # Patched copy, redone when a patch or a copied file changes
 $(N16_DIR)/source.sum: FORCE | $(N16_DIR)
-	@{ md5sum $(N16_PATCHES) scripts/eco_design.py | cut -c1-32; find $(ECO_COPIED) -type f | sort | xargs md5sum | cut -c1-32; } > $@.new
+	@{ md5sum $(N16_PATCHES) scripts/eco_design.py | cut -c1-32; find $(ECO_COPIED) -type f | sort | xargs md5sum | cut -c1-32; echo 'N16_CASES=$(N16_CASES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the derivative's copy changed"; fi
 $(N16_DESIGN): $(N16_DIR)/source.sum
 	@test -n "$(wildcard derivative/n16/*.patch)" || { echo "no patch in derivative/n16"; exit 1; }
