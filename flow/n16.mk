@@ -79,3 +79,26 @@ signoff-im2c_n16: $(N16_DESIGN)
 	@echo "own checks:"
 	@cat $(N16_DIR)/checks/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt
+
+# Cells and registers by unit, of release 1.2 at 12 terms and of the
+# derivative at 16, from a synthesis that keeps the units apart
+COUNT_UNITS := product_former branch_decimator replica_filter dsp_front rls_lane rls_reciprocal rls_gain rls_sequencer \
+    rls_core register_block ring_node memory_bist sram_2p_256x32 sram_1p_256x64 sram_1p_64x64
+export COUNT_UNITS
+.PHONY: count-units
+count-units: $(N16_DESIGN) $(ECO2_DESIGN)
+	@mkdir -p $(N16_DIR)/units/im2c_mbist2 $(N16_DIR)/units/im2c_n16
+	@echo "counting release 1.2 by unit"
+	@DESIGN_TOP=im2c RTL_FILES='$(ECO2_RTL_FILES)' COUNT_DIR=$(N16_DIR)/units/im2c_mbist2 $(call count_units,$(N16_DIR)/units/im2c_mbist2)
+	@echo "counting the derivative by unit"
+	@DESIGN_TOP=im2c_n16 RTL_FILES='$(shell python3 -c 'import json; print(" ".join(json.load(open("$(N16_DESIGN)"))["files"]))' 2>/dev/null)' \
+	    COUNT_DIR=$(N16_DIR)/units/im2c_n16 $(call count_units,$(N16_DIR)/units/im2c_n16)
+	python3 scripts/count_units.py $(N16_DIR)/units/im2c_mbist2/cells_by_module.rpt $(N16_DIR)/units/im2c_n16/cells_by_module.rpt
+
+# The unit count must stop on a module that belongs to no unit
+.PHONY: test-count-units
+test-count-units: | $(N16_DIR)
+	@if python3 scripts/count_units.py tests/cases/count_units_bad/cells_by_module.rpt tests/cases/count_units_bad/cells_by_module.rpt \
+	    > $(N16_DIR)/count_units_bad.log 2>&1; then cat $(N16_DIR)/count_units_bad.log; echo "unit count passed a module of no unit"; exit 1; fi
+	@grep -q 'count_units: module fir_filter belongs to no unit' $(N16_DIR)/count_units_bad.log
+	@echo "unit count stops on the module of no unit as it should"
