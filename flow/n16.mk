@@ -85,6 +85,7 @@ signoff-im2c_n16: $(N16_DESIGN)
 COUNT_UNITS := product_former branch_decimator replica_filter dsp_front rls_lane rls_reciprocal rls_gain rls_sequencer \
     rls_core register_block ring_node memory_bist sram_2p_256x32 sram_1p_256x64 sram_1p_64x64
 export COUNT_UNITS
+count_units = $(SYNTH_TOOL) tools/synth_units.tcl > $(1)/synth_units.log 2>&1 || { tail -20 $(1)/synth_units.log; exit 1; }
 .PHONY: count-units
 count-units: $(N16_DESIGN) $(ECO2_DESIGN)
 	@mkdir -p $(N16_DIR)/units/im2c_mbist2 $(N16_DIR)/units/im2c_n16
