@@ -44,6 +44,25 @@ while {[llength $pending]} {
 # net whose arrival gives the lead. The read path of about 5.3 ns gains that
 # lead, and the memory inputs have several nanoseconds of setup to spare.
 set lead $::env(MACRO_CLOCK_LEAD)
+set trim_tolerance 0.03
+set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Lead of a memory clock pin over the register mean
+# The mean is taken again each time, because a tap on a trunk net loads
+# the trunk and so moves every register.
+proc macro_lead {inst iterm} {
+    estimate_parasitics -placement
+    expr {[mean_clock_arrival clk_dsp] - [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]}
+}
+
+# Location of the driver of a net
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+}
 set ::clock_tree_built 1
 set leaf_mean [mean_clock_arrival clk_dsp]
 set tap_master [$db findMaster sg13g2_buf_8]
@@ -81,9 +100,10 @@ foreach inst [$block getInsts] {
         $iterm connect $tap_net
     }
 
-    # Try the earliest tree nets near the tap and keep the one closest to the lead
+    # List the tree nets near the tap, earliest first
     set reach [expr {round($::env(MACRO_TAP_REACH) * $dbu)}]
     set ranked {}
+    set distant {}
     dict for {net arrival} $tree_nets {
         if {[llength [$net getITerms]] >= 8 || [llength [$net getBTerms]]} {
             continue
@@ -95,30 +115,83 @@ foreach inst [$block getInsts] {
         }
         if {abs($driver_x - $pin_x) + abs($driver_y - $tap_y) <= $reach} {
             lappend ranked [list $arrival $net]
+        } else {
+            lappend distant [list $arrival $net]
         }
     }
     puts [format "memory %s: %d tree nets within reach, clock pins %s" [$inst getName] [llength $ranked] \
         [join [lmap iterm $pins {format "%s at %.1f %.1f" [[$iterm getMTerm] getName] {*}[lmap v [lrange [$iterm getAvgXY] 1 2] {expr {$v / double($dbu)}}]}] {, }]]
-    if {![llength $ranked]} {
-        error "no net of the clk_dsp tree within $::env(MACRO_TAP_REACH) um of [$inst getName]"
-    }
+
+    # Tap the latest net that still gives the lead
+    # Nets in reach come first. Where none of them is early enough, the
+    # earliest nets of the whole tree are tried, because a longer tap wire
+    # costs less than a missed lead.
     set best {}
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
-        set net [lindex $candidate 1]
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $net
-        estimate_parasitics -placement
-        set reached [expr {$leaf_mean - [rise_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]}]
-        puts [format "memory %s candidate %s: arrival %.3f ns, lead %.3f ns" [$inst getName] [$net getName] [lindex $candidate 0] $reached]
-        if {![llength $best] || abs($reached - $lead) < abs([lindex $best 0] - $lead)} {
-            set best [list $reached $net]
+    foreach pool [list $ranked $distant] {
+        foreach candidate [lrange [lsort -real -index 0 $pool] 0 11] {
+            set net [lindex $candidate 1]
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            set reached [macro_lead $inst [lindex $pins 0]]
+            puts [format "memory %s candidate %s: arrival %.3f ns, lead %.3f ns" [$inst getName] [$net getName] [lindex $candidate 0] $reached]
+            if {$reached >= $lead && (![llength $best] || $reached < [lindex $best 0])} {
+                set best [list $reached $net]
+            }
+        }
+        if {[llength $best]} {
+            break
         }
     }
+    if {![llength $best]} {
+        error "no net of the clk_dsp tree gives [$inst getName] a lead of $lead ns"
+    }
+    set source [lindex $best 1]
     [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [lindex $best 1]
+    [$tap findITerm A] connect $source
+    puts [format "memory %s tapped from %s, lead %.3f ns" [$inst getName] [$source getName] [lindex $best 0]]
+
+    # Trim the lead with delay cells on the tap's own branch
+    # Each step puts the slowest cell that keeps the lead in series ahead of
+    # the tap, until the lead lies within the trim tolerance. The cells sit
+    # by the tapped net's driver, so that the long wire to the memory hangs
+    # on the branch and not on the trunk.
+    lassign [driver_location $source] trim_x trim_y
+    set reached [lindex $best 0]
+    set step 0
+    while {$reached - $lead > $trim_tolerance} {
+        set kept {}
+        foreach master_name $trim_cells {
+            set trim_name "${name}_trim$step"
+            set trim [odb::dbInst_create $block [$db findMaster $master_name] $trim_name]
+            $trim setLocation $trim_x $trim_y
+            $trim setPlacementStatus PLACED
+            set trim_net [odb::dbNet_create $block "clk_macro_[string map {. _} [$inst getName]]_trim$step"]
+            $trim_net setSigType CLOCK
+            [$trim findITerm A] connect $source
+            [$trim findITerm X] connect $trim_net
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $trim_net
+            set trimmed [macro_lead $inst [lindex $pins 0]]
+            puts [format "memory %s trim %d with %s: lead %.3f ns" [$inst getName] $step $master_name $trimmed]
+            if {$trimmed >= $lead} {
+                set kept [list $trimmed $trim $trim_net]
+                break
+            }
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $source
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+        }
+        if {![llength $kept]} {
+            break
+        }
+        lassign $kept reached trim source
+        set_dont_touch $trim_name
+        incr step
+    }
     set_dont_touch $name
     lappend taps $inst [lindex $pins 0]
-    puts "memory [$inst getName] tapped from [[lindex $best 1] getName]"
+    puts [format "memory %s: lead %.3f ns after %d trim cells" [$inst getName] $reached $step]
 }
 
 # Legalize the new cells
