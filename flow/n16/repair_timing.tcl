@@ -1,0 +1,111 @@
+# Timing repair of the derivative
+
+# Read the kit at both corners
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_INPUT)
+
+# Constrain against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count 8
+estimate_parasitics -placement
+
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that the block's
+# timing views and the neighbour's load do not depend on the logic inside.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Give each scan hop that misses hold a branch of its own
+# A scan input that shares its net with functional loads would get its hold
+# delay on that shared net, where every functional path through the net pays
+# for it. A buffer ahead of the scan input alone takes the hop off the
+# shared net first, so that the hold repairs below delay the hop and nothing
+# else. Only hops short of the margin in shift mode, at either corner, are
+# split.
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+set hold_margin $::env(HOLD_MARGIN)
+set split_pins {}
+set shift_hops 0
+foreach pin [get_pins -quiet */SCD] {
+    incr shift_hops
+    if {[get_property $pin slack_min] >= $hold_margin} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 1} {
+        lappend split_pins $pin
+    }
+}
+puts "scan hops: $shift_hops scan inputs, [llength $split_pins] short of hold on a net shared with other loads"
+set count 0
+foreach pin $split_pins {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name scan_hop$count -net_name scan_hop_net$count
+    incr count
+}
+if {$shift_hops == 0} {
+    error "no scan input found"
+}
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Repair slew and load, then setup, then hold
+# Hold repair aims 0.1 ns past zero, which the memories' hold checks needed
+# to stay met once the wires are extracted.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Repair hold on the scan paths
+# The shift constraints replace the functional ones line for line, so
+# reading them on top times shift mode alone. The next stage reads the
+# functional constraints afresh.
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+puts "shift mode before hold repair"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_worst_slack -min
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report functional timing at both corners
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "after repair"
+foreach corner {slow fast} {
+    puts [format "%s corner: worst setup slack %.3f, worst hold slack %.3f" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+
+write_db $::env(STAGE_OUTPUT)
