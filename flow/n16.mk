@@ -79,3 +79,36 @@ signoff-im2c_n16: $(N16_DESIGN)
 	@echo "own checks:"
 	@cat $(N16_DIR)/checks/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt
+
+# Memory clock leads of the derivative after the tree and on the final
+# layout, one session a corner
+N16_LEADS_DIR := $(N16_FLOW_DIR)/leads
+.PHONY: n16-leads
+n16-leads:
+	@mkdir -p $(N16_LEADS_DIR)
+	@for corner in slow fast; do for stage in 7_cts 12_finish; do \
+	    if [ $$stage = 12_finish ]; then spef=$(N16_FLOW_DIR)/views/im2c_n16.$$corner.spef; else spef=; fi; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	    echo "memory leads: $$stage at the $$corner corner"; \
+	    STAGE_INPUT=$(N16_FLOW_DIR)/$$stage.odb LEAD_CORNER=$$corner LEAD_SPEF=$$spef LEAD_LIB_FILES="$$libs" \
+	        SDC_FUNC=$(SDC_FUNC) RC_FILE=$(RC_FILE) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	        $(call run_layout,flow/n16/report_leads.tcl,$(N16_LEADS_DIR)/$$stage.$$corner.log); \
+	    sed -n '/^corner/,$$p' $(N16_LEADS_DIR)/$$stage.$$corner.log; \
+	done; done
+
+# Hold cells on a net that a scan input shares with a data input, on the
+# derivative's final layout; the check must find release 1.0's hold14325
+SCAN_HOLD_RELEASE_DEF := build/flow/12_finish.def
+.PHONY: n16-check-scan-hold test-check-scan-hold
+n16-check-scan-hold:
+	@mkdir -p $(N16_DIR)/checks
+	@python3 scripts/check_scan_hold.py $(N16_FLOW_DIR)/12_finish.def | tee $(N16_DIR)/checks/scan_hold.log
+	@grep -q '^SCAN_HOLD PASS' $(N16_DIR)/checks/scan_hold.log
+test-check-scan-hold:
+	@test -f $(SCAN_HOLD_RELEASE_DEF) || { echo "no release 1.0 layout at $(SCAN_HOLD_RELEASE_DEF), run make finish"; exit 1; }
+	@mkdir -p $(N16_DIR)/checks
+	@if python3 scripts/check_scan_hold.py $(SCAN_HOLD_RELEASE_DEF) > $(N16_DIR)/checks/scan_hold_release.log 2>&1; then \
+	    cat $(N16_DIR)/checks/scan_hold_release.log; echo "scan hold check passed release 1.0's layout"; exit 1; fi
+	@grep -q '^shared  hold14325 ' $(N16_DIR)/checks/scan_hold_release.log || { cat $(N16_DIR)/checks/scan_hold_release.log; echo "scan hold check missed hold14325"; exit 1; }
+	@grep '^SCAN_HOLD' $(N16_DIR)/checks/scan_hold_release.log
+	@echo "scan hold check finds hold14325 on release 1.0's layout as it should"
