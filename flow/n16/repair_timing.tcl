@@ -38,39 +38,38 @@ detailed_placement
 # Give each scan hop that misses hold a branch of its own
 # A scan input that shares its net with functional loads would get its hold
 # delay on that shared net, where every functional path through the net pays
-# for it. A buffer ahead of the scan input alone takes the hop off the
-# shared net first, so that the hold repairs below delay the hop and nothing
-# else. Only hops short of the margin in shift mode, at either corner, are
-# split.
-read_sdc $::env(SDC_SHIFT)
-set_propagated_clock [all_clocks]
+# for it. A delay cell ahead of the scan input alone takes the hop off the
+# shared net first and covers its hold, so that no later hold repair groups
+# the hop with a functional load. Hops short of the margin in either mode,
+# at either corner, are split.
 set hold_margin $::env(HOLD_MARGIN)
 set split_pins {}
-set shift_hops 0
-foreach pin [get_pins -quiet */SCD] {
-    incr shift_hops
-    if {[get_property $pin slack_min] >= $hold_margin} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 1} {
-        lappend split_pins $pin
+set scan_inputs 0
+foreach sdc [list $::env(SDC_SHIFT) $::env(SDC_FUNC)] {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set scan_inputs 0
+    foreach pin [get_pins -quiet */SCD] {
+        incr scan_inputs
+        if {[get_property $pin slack_min] >= $hold_margin} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 1} {
+            lappend split_pins [get_full_name $pin]
+        }
     }
 }
-puts "scan hops: $shift_hops scan inputs, [llength $split_pins] short of hold on a net shared with other loads"
-set count 0
-foreach pin $split_pins {
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name scan_hop$count -net_name scan_hop_net$count
-    incr count
-}
-if {$shift_hops == 0} {
+if {$scan_inputs == 0} {
     error "no scan input found"
 }
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+set split_pins [lsort -unique $split_pins]
+puts "scan hops: $scan_inputs scan inputs, [llength $split_pins] short of hold on a net shared with other loads"
+set count 0
+foreach pin $split_pins {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name scan_hop$count -net_name scan_hop_net$count
+    incr count
+}
 
 # Repair slew and load, then setup, then hold
 # Hold repair aims 0.1 ns past zero, which the memories' hold checks needed
