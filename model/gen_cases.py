@@ -871,7 +871,7 @@ def scenario_ringreset():
 
 
 # Signs of the product terms' means when I is positive and Q negative
-TERM_SIGNS = [1, 1, -1, 1, 1, -1, -1, 1, 1, -1, -1]
+TERM_SIGNS = [1, 1, -1, 1, 1, -1, -1, 1, 1, -1, -1, 1, 1, -1, -1]
 
 
 def random_receive(seed):
@@ -922,7 +922,7 @@ def scenario_dcshift():
     # Every product term reaches the I replica with weight 1/16 and the
     # sign of its mean, and terms 0 to 3 reach the Q replica with 1/4
     c = quiet_write(s.model, s.model.boundaries[0] + 60)
-    for k, sign in enumerate(TERM_SIGNS):
+    for k, sign in enumerate(TERM_SIGNS[:SIZE - 1]):
         c = quiet_write(s.model, c)
         s.write(c, m.KERNEL_I + k, sign << 16)
         c += 30
@@ -966,8 +966,8 @@ def scenario_dcshift():
 # Transmit windows of the clamp case, one per step, oldest sample first.
 # Samples n - 4, n - 2 and n (n completes the boundary pair) carry I and
 # samples n - 3 and n - 1 carry Q, the other component being zero, so the
-# terms IQ0, II1, QQ1, IQ2 and QI2 stay zero. The values were chosen with the
-# reference model so that E' + 2 su grows from step to step.
+# terms IQ0, II1, QQ1, IQ2, QI2, II3 and QQ3 stay zero. The values were
+# chosen with the reference model so that E' + 2 su grows from step to step.
 CLAMP_WINDOWS = [
     [1582, 1784, 1478, 232, 891],
     [1687, 1701, -209, -1647, 1524],
@@ -979,7 +979,7 @@ CLAMP_WINDOWS = [
     [1612, 45, 2000, 1907, -1683],
     [1834, -1402, 1684, 1974, 1078],
 ]
-CLAMP_ZERO_TERMS = [2, 3, 4, 9, 10]
+CLAMP_ZERO_TERMS = [k for k in (2, 3, 4, 9, 10, 11, 12) if k < SIZE - 1]
 CLAMP_LOWEST_SHIFT = 36
 
 
@@ -1028,11 +1028,11 @@ def scenario_clamp():
     # Adaptation starts at the second boundary, so that the DC removal has
     # completed pairs ahead of the first window
     s.write(20, m.CONTROL, 0b001)
-    s.write(40, m.STEP_INTERVAL, 45)
+    s.write(40, m.STEP_INTERVAL, m.min_step_interval(SIZE))
     s.write(80, m.INIT_SCALE, 31)
     s.write(120, m.DC_SHIFT, 3)
     steps = len(CLAMP_WINDOWS) + 4
-    stop = 300 + 400 * (steps + 2)
+    stop = 300 + (m.min_step_interval(SIZE) * 26 // 3 + 10) * (steps + 2)
     tx = until(100, stop, (4, 4, 5))
     rx = until(300, stop, (8, 9, 9))
     s.add_rx(rx)
