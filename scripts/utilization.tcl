@@ -37,6 +37,9 @@ set macro_area 0.0
 set cells 0
 set macros 0
 set skipped 0
+set scan_flops 0
+set plain_flops 0
+set layout_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -50,6 +53,15 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match sg13g2_sdf* [$master getName]]} {
+            incr scan_flops
+        } elseif {[string match sg13g2_df* [$master getName]]} {
+            incr plain_flops
+        }
+        # Count the cells that the clock tree, the repairs and the port buffers add
+        if {[regexp {^(clkbuf|clkload|cts|hold|rebuffer|split|input|output|max_cap|max_length|wire|scan_hop|mem_tap)} [$inst getName]]} {
+            incr layout_cells
+        }
     }
 }
 if {$cells == 0 || $macros == 0} {
@@ -82,6 +94,7 @@ set rows [list \
     [list "standard-cell area" [format %.4f [expr {$cell_area / 1e6}]] "mm2, $cells cells"] \
     [list "macro area" [format %.4f [expr {$macro_area / 1e6}]] "mm2, $macros macros"] \
     [list "fill, decap and tap cells" $skipped "not counted"] \
+    [list "basis" "$scan_flops scan" "flops, $plain_flops plain flops, $layout_cells clock tree, repair and port buffers"] \
     [list "utilization" [format %.2f $utilization] "% of the core"] \
     [list "die aspect" [format %.4f $aspect] "width over height"] \
     [list "core aspect" [format %.4f $core_aspect] "width over height"]]
