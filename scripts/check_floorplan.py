@@ -356,4 +356,8 @@ chained = sum(len(c[1]) for c in chains)
 check(chained == len(flops), f"{chained} of {len(flops)} scan flops on a chain")
 
 print(f"{len(failures)} failures")
+if failures:
+    print(f"FLOORPLAN FAIL {len(failures)} failures, first: {failures[0]}")
+else:
+    print("FLOORPLAN PASS outline, memories, pins, layers and scan chains as the settings ask")
 sys.exit(1 if failures else 0)
