@@ -89,6 +89,73 @@ report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_worst_slack -min
 
+# Take scan inputs off the functional hold cells
+# A hold cell put in for a data input can also feed a scan input further
+# down its net. Such a scan input is moved onto the net ahead of the whole
+# chain of hold cells, so that the chain serves the data inputs alone, and
+# gets a delay cell of its own where it then misses hold in either mode.
+proc hold_chain_start {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return $net
+        }
+        set cell [$driver getInst]
+        if {![string match hold* [$cell getName]]} {
+            return $net
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+}
+set block [ord::get_db_block]
+set moved_pins {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    set out_net [[$inst findITerm X] getNet]
+    set scan_loads {}
+    set data_loads 0
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend scan_loads $iterm
+        } else {
+            incr data_loads
+        }
+    }
+    if {$scan_loads eq {} || $data_loads == 0} {
+        continue
+    }
+    set start_net [hold_chain_start $inst]
+    foreach iterm $scan_loads {
+        $iterm disconnect
+        $iterm connect $start_net
+        lappend moved_pins "[[$iterm getInst] getName]/SCD"
+    }
+}
+puts "scan inputs moved off functional hold cells: [llength $moved_pins]"
+estimate_parasitics -placement
+set short_pins {}
+foreach sdc [list $::env(SDC_SHIFT) $::env(SDC_FUNC)] {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    foreach name $moved_pins {
+        if {[get_property [get_pins $name] slack_min] < $hold_margin} {
+            lappend short_pins $name
+        }
+    }
+}
+set short_pins [lsort -unique $short_pins]
+puts "moved scan inputs short of hold: [llength $short_pins]"
+foreach name $short_pins {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] -buffer_name scan_hop$count -net_name scan_hop_net$count
+    incr count
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose
