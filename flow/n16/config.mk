@@ -18,9 +18,10 @@ override REPORTS_DIR := reports/im2c_n16
 override SIGNOFF_CONFIG := signoff/im2c_n16.toml
 
 # Floorplan
-# Sized from the utilization until the derivative's RTL freeze
-override CORE_WIDTH :=
-override CORE_HEIGHT :=
+# Core outline fixed at the derivative's RTL freeze, where 1.4828 mm2 of
+# cells with scan flops and 0.3362 mm2 of macros fill 53 % of it
+override CORE_WIDTH := 2343.84
+override CORE_HEIGHT := 1466.64
 
 # The floorplan keeps release 1.0's pin order on every edge
 override STAGE_SCRIPT_1_floorplan := flow/n16/floorplan.tcl
@@ -40,3 +41,8 @@ override CHECKS := fanout stages scan xcheck utilization timing_model floorplan 
 
 # Timing repair: scan hops short of hold get a branch of their own first
 override STAGE_SCRIPT_8_repair_timing := flow/n16/repair_timing.tcl
+
+# Files that the derivative's layout reads, for the stamp of its reports
+override LAYOUT_SOURCES = rtl eco/mbist/1-rtl.patch eco/mbist2/1-rtl.patch derivative/n16/1-rtl.patch $(SDC_FUNC) $(SDC_SHIFT) \
+    tools/synth.tcl tools/tools.mk flow/config.mk flow/back.mk flow/open.tcl flow/n16/config.mk $(PIN_ORDER) \
+    $(foreach s,$(STAGES) $(BACK_STAGES),$(STAGE_SCRIPT_$(s)))
