@@ -124,7 +124,19 @@ test-check-floorplan: | $(FLOW_DIR)
 function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: function check-placed early check-floorplan test-check-floorplan equivalence eco2-function test-eco-netlist test-power-breakdown
+# Continuous integration: the derivative's function checks with mutants and
+# coverage, its flow through placement with the early sign-off and the
+# placed checks, the equivalence of its placed netlist with its RTL, and the
+# bad-input tests of the project's scripts. The released levels' function,
+# placed and equivalence checks run in make signoff (released-checks).
+ci: n16-function n16-check-placed n16-early n16-check-floorplan n16-equivalence test-check-floorplan test-check-top-names \
+    test-count-units test-eco-netlist test-power-breakdown
+
+# Checks of release 1.0's placed layout, which CI ran until the derivative
+# came in. The released levels' function checks are part of their whole
+# sign-off runs.
+.PHONY: released-checks
+released-checks: check-placed early check-floorplan equivalence
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := build/eq
@@ -171,42 +183,54 @@ signoff-im2c: back
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
 
-# All three levels: release 1.0's layout, the memory test ECO of release 1.1
-# on it and the second ECO of release 1.2 on that. The three layouts and the
-# own checks of releases 1.0 and 1.1 are made first, then the sign-off
-# command runs on the three levels, two at a time, and release 1.2's own
-# checks follow, since its ECO check reads that level's sign-off power and
-# bench log. Three levels at once ran a 47 GB machine out of memory (run
-# 18). Each runs to its end, and the target fails unless every level gives
-# SIGNOFF PASS and every own check passes.
-SIGNOFF_LEVELS := im2c im2c_mbist im2c_mbist2
+# All four levels: release 1.0's layout, the memory test ECO of release 1.1
+# on it, the second ECO of release 1.2 on that, and the derivative im2c_n16.
+# The four layouts, release 1.0's placed checks and the own checks of
+# releases 1.0 and 1.1 and of the derivative are made first. The sign-off
+# command then runs on im2c and im2c_mbist2 side by side, then on
+# im2c_mbist and on im2c_n16 alone, since three levels at once ran a 47 GB
+# machine out of memory (run 18). Release 1.2's own checks follow, as its
+# ECO check reads that level's sign-off power and bench log. Each runs to
+# its end, and the target fails unless every level gives SIGNOFF PASS and
+# every own check passes.
+SIGNOFF_LEVELS := im2c im2c_mbist im2c_mbist2 im2c_n16
 signoff:
 	$(MAKE) back eco-back eco-source eco-synth eco-netlist
 	$(MAKE) eco2-back eco2-source eco2-synth eco2-netlist
+	$(MAKE) n16-back
+	mkdir -p build/signoff
+	-$(MAKE) released-checks > build/signoff/released_checks.log 2>&1; echo "release 1.0's placed checks: exit $$?" | tee -a build/signoff/released_checks.log
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	-$(MAKE) eco-checks
+	-$(N16_MAKE) checks $(N16_ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1 & \
 	    signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1 & \
 	    wait
 	-signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1
+	-signoff run signoff/im2c_n16.toml --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1
 	-$(MAKE) eco2-checks
 	-$(MAKE) power-breakdown
 	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
 	-python3 scripts/run_times.py $(ECO_FLOW_DIR) $(ECO_SIGNOFF_DIR)/report.json synth patch $(ECO_STAGES) > build/signoff/run_times_mbist.txt 2>&1
 	-python3 scripts/run_times.py $(ECO2_FLOW_DIR) $(ECO2_SIGNOFF_DIR)/report.json synth patch $(ECO2_STAGES) > build/signoff/run_times_mbist2.txt 2>&1
-	@cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG)
+	-python3 scripts/run_times.py $(N16_FLOW_DIR) $(N16_SIGNOFF_DIR)/report.json > build/signoff/run_times_n16.txt 2>&1
+	@cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
 	@echo "own checks, im2c:"
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@echo "own checks, im2c_mbist:"
 	@cat $(ECO_CHECKS_DIR)/verdicts.txt
 	@echo "own checks, im2c_mbist2:"
 	@cat $(ECO2_CHECKS_DIR)/verdicts.txt
-	@echo "sign-off of the three levels:"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG)
+	@echo "own checks, im2c_n16:"
+	@cat $(N16_DIR)/checks/verdicts.txt
+	@echo "sign-off of the four levels:"
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
-	    grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && \
-	    ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt
+	    grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && \
+	    ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt && \
+	    ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt && \
+	    grep -q 'exit 0' build/signoff/released_checks.log
 
 # Release run: the sign-off command's release bars, nothing may be open
 release:
