@@ -1272,8 +1272,11 @@ cycles. The plan therefore comes to at most 562 cycles against the 640 that
 2.5 N^2 allows. The step is measured as in release 1.x, from the capturing
 ``rx_valid`` until the new kernel waits in the shadow bank, and the bench's
 workload run (``test=workload`` at N = 16) reports the longest step as
-``FIGURE step_cycles``, which must not exceed 640. That figure has not been
-measured yet.
+``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
+at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
+after the step starts, 57 past the four passes and so 7 past the plan's
+562, but the next boundary is at least 640 cycles away and finds the banks
+idle.
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
 minimum, ceil(640 / 8). A write below 80 stores 80. Because 80 receive
@@ -1301,8 +1304,10 @@ east output register and does not depend on N, so it stays at 2 cycles. In
 the RTL the transmit schedule of the Latencies table has no step whose
 length depends on N either, because the product former always steps
 through four groups and the MAC sequence always has eight cycles. At
-N = 16 the extra terms only turn zero operands into live ones. Neither
-figure has been measured at N = 16 yet, and the derivative's sign-off
+N = 16 the extra terms only turn zero operands into live ones, so the
+TX-tap-to-replica latency stays at 18 cycles and does not grow by the two
+MAC cycles that the plan allowed for. The bench measures 18 and 2 cycles,
+each constant, at the RTL freeze (run 22), and the derivative's sign-off
 holds both to their limits with a spread of zero.
 
 Memories at 16 terms
@@ -1393,15 +1398,54 @@ its measured area, and only then joins its locked limits as a goal.
      - At RTL freeze
    * - Standard cells, floorplan basis
      - about 1.5 mm2
-     - set at RTL freeze
+     - 1.4828 mm2, 84,202 cells
+   * - Macros
+     - 0.336 mm2
+     - 0.3362 mm2
+   * - Core
+     - about 3.5 mm2
+     - 2343.84 x 1466.64 um (3.4376 mm2)
    * - Die width
      - near 2400 um
-     - set at RTL freeze
+     - 2364.00 um
    * - Die height
      - near 1500 um
-     - set at RTL freeze
+     - 1489.32 um
+   * - Die area
+     - 
+     - 3,520,752 um2
+
+The derivative's RTL was frozen at commit ``38e2292``, which fixes this
+outline in ``flow/n16/config.mk`` (runs 20 and 21). After the freeze an RTL
+change needs a reason from a report, a review or a failing test. The die
+is not yet a goal of the derivative's locked limits, which leave the
+outline out until it is locked for the derivative's closure.
 
 The power grid, the layer rules, the feed pitch for IR drop and the clock
 structure are release 1.0's, in flow settings of the derivative's own
 (``flow/n16``), so that releases 1.0 to 1.2 still rebuild to the same
 routed layouts.
+
+Memory clock
+^^^^^^^^^^^^
+
+Each memory's clock must lead the registers' mean arrival by the 0.7 ns
+that release 1.0's flow asks for (``MACRO_CLOCK_LEAD``). Release 1.0 reached
+it only at the history memory, because the tap could hang only from a tree
+net within reach, and the nets in reach of the banks and the window gave
+0.32 to 0.38 ns. The derivative's clock stage (``flow/n16/cts.tcl``) taps
+each memory from the latest net that still gives the lead and trims the
+tap's own branch with delay cells up to it. The routed leads at the slow
+corner are 0.83 ns (``u_bank0``), 0.77 ns (``u_bank1``), 0.75 ns
+(``u_history``) and 0.80 ns (``u_rx_window``), and 0.29 to 0.33 ns at the
+fast corner (``make n16-leads``, run 22).
+
+The lead must lie in a window that the memories' own checks set. Below it,
+the write inputs (address, data, enables) miss their hold time at the
+macro, and above it, the history memory's inputs miss setup. On the
+routed layout, with the other slacks moving one for one with the lead, the
+window is 0.56 to 3.36 ns at the slow corner (the lower end from
+``u_bank0``'s input hold, the upper from ``u_history``'s input setup) and
+0.25 to 5.80 ns at the fast corner. Read setup does not bind, since each
+read path has 1.5 ns or more to spare. The flow's 0.7 ns lies inside the
+window with 0.14 ns of room at its lower end.
