@@ -136,7 +136,7 @@ ci: n16-function n16-check-placed n16-early n16-check-floorplan n16-equivalence 
 # came in. The released levels' function checks are part of their whole
 # sign-off runs.
 .PHONY: released-checks
-released-checks: check-placed early check-floorplan equivalence
+released-checks: check-placed early check-floorplan equivalence test-check-scan-hold
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := build/eq

@@ -692,6 +692,34 @@ clock gate per memory test engine. For the chip:
 - The GDS, the netlist and the SPEF are the second ECO's (``make eco2-back``
   into ``build/eco/mbist2/flow/``).
 
+Derivative im2c_n16
+-------------------
+
+``im2c_n16`` is the canceller at 16 terms, with the lag-3 terms that
+release 1.x drops (specification, Derivative im2c_n16). It has had its
+first full pass and sign-off run (run 22) but is not a release, and its
+outline is not yet locked. For planning the chip:
+
+- The macro, its GDS cell, its Liberty cell, its netlist module and its
+  SPEF are all named ``im2c_n16``, so its views cannot be mixed with those
+  of ``im2c``. A chip netlist instantiates ``im2c_n16``.
+- The ports, their names, widths, edges and order, the register map, the
+  ring protocol and the memory test are those of release 1.2.
+- The bias weight moves from ``KERNEL_I[11]`` and ``KERNEL_Q[11]`` to
+  ``KERNEL_I[15]`` and ``KERNEL_Q[15]``, and k = 11 to 14 hold the lag-3
+  weights. Software that writes a fixed kernel for release 1.x must move
+  the bias weight before it writes the derivative.
+- The die is 2364.00 x 1489.32 um (3,520,752 um2), 9.3 % larger than
+  ``im2c``'s, with the pins in ``im2c``'s order on each edge and the memories
+  in the same corners. The outline is fixed at the derivative's RTL freeze
+  and can still change before it is locked.
+- The latencies are unchanged: 18 cycles from a TX tap to the replica and 2
+  from RX in to the cancelled output. A window step takes 477 cycles of the
+  640 that 16 terms allow, and ``STEP_INTERVAL`` resets to 80, its minimum.
+- The views are built by ``make n16-back`` into ``build/n16/flow/`` and
+  ``build/n16/flow/views/``. None is committed until the derivative is
+  released.
+
 Power on the reference workload
 -------------------------------
 

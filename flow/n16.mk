@@ -121,13 +121,13 @@ n16-leads:
 	done; done
 
 # Hold cells on a net that a scan input shares with a data input, on the
-# derivative's final layout; the check must find release 1.0's hold14325
+# level's final layout (make n16-check-scan-hold for the derivative); the
+# check must find release 1.0's hold14325
 SCAN_HOLD_RELEASE_DEF := build/flow/12_finish.def
-.PHONY: n16-check-scan-hold test-check-scan-hold
-n16-check-scan-hold:
-	@mkdir -p $(N16_DIR)/checks
-	@python3 scripts/check_scan_hold.py $(N16_FLOW_DIR)/12_finish.def | tee $(N16_DIR)/checks/scan_hold.log
-	@grep -q '^SCAN_HOLD PASS' $(N16_DIR)/checks/scan_hold.log
+.PHONY: check-scan-hold test-check-scan-hold
+check-scan-hold: $(FINAL_DB) | $(CHECKS_DIR)
+	@python3 scripts/check_scan_hold.py $(FINAL_DEF) | tee $(CHECKS_DIR)/scan_hold.log
+	@grep -q '^SCAN_HOLD PASS' $(CHECKS_DIR)/scan_hold.log
 test-check-scan-hold:
 	@test -f $(SCAN_HOLD_RELEASE_DEF) || { echo "no release 1.0 layout at $(SCAN_HOLD_RELEASE_DEF), run make finish"; exit 1; }
 	@mkdir -p $(N16_DIR)/checks

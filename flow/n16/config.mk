@@ -37,7 +37,7 @@ override STAGE_SCRIPT_7_cts := flow/n16/cts.tcl
 # Project checks
 override SCAN_BENCH := build/n16/benches/scan_shift_sim.sv
 override XCHECK_BENCH := build/n16/benches/xcheck_sim.sv
-override CHECKS := fanout stages scan xcheck utilization timing_model floorplan top-names
+override CHECKS := fanout stages scan xcheck utilization timing_model floorplan top-names scan-hold
 
 # Timing repair: scan hops short of hold get a branch of their own first
 override STAGE_SCRIPT_8_repair_timing := flow/n16/repair_timing.tcl
