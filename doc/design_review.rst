@@ -340,9 +340,8 @@ and the table after this one names what covers D1 to D4 in it. Release
        and its result unchanged and sets ``REFUSED``.
 
 The derivative ``im2c_n16`` has release 1.2's memory test and a layout of
-its own, so each of D1 to D4 is covered again in it. None of these tests
-has run on the derivative yet, and the last column names the run that
-covers each finding once it has.
+its own, so each of D1 to D4 is covered again in it. The last column names
+the run that covered each finding on the derivative's RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +357,8 @@ covers each finding once it has.
        above and below, in both backgrounds, each found at its predicted
        address and element. It runs in the bench checks of
        ``signoff/im2c_n16.toml``.
-     - not run yet
+     - run 22: 23 of 23 faults found as predicted, 5128 cycles, on the
+       RTL and on both netlists
    * - D2
      - ``signoff validate`` of ``signoff/im2c_n16.limits.toml``, whose goals
        hold no outline until RTL freeze, and the utilization check on the
@@ -366,17 +366,21 @@ covers each finding once it has.
        LEVEL_CONFIG=flow/n16/config.mk``), which holds the starting
        utilization within one point of 53 % and the aspect within 2 % of
        1.6.
-     - not run yet
+     - runs 21 and 22: the limits valid with no outline goal, 52.92 % at
+       the floorplan, core aspect 1.598
    * - D3
      - The same utilization check. Its floorplan report states the basis
        it measures: the database right after the scan swap
        (``2_scan_swap.odb``), standard cells and macros over the core, with
-       fill, decap and tap cells left out.
-     - not run yet
+       fill, decap and tap cells left out. Its basis row counts the scan
+       and plain flops and the clock tree, repair and port buffers in the
+       database.
+     - runs 21 and 22: 1.4828 mm2 of cells, 12,746 scan flops, no plain
+       flop and no clock tree, repair or port buffer
    * - D4
      - LVS in the derivative's sign-off, and ``make check-top-names
        LEVEL_CONFIG=flow/n16/config.mk``, which fails unless the netlist,
        DEF, GDS, LEF, Liberty, SPEF and SDC all name ``im2c_n16``. The
        check's own test, ``make test-check-top-names``, has this finding's
        case among its bad views.
-     - not run yet
+     - run 22: LVS 12 of 12 items passed, and 10 views name ``im2c_n16``
