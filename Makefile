@@ -126,11 +126,13 @@ function:
 
 # Continuous integration: the derivative's function checks with mutants and
 # coverage, its flow through placement with the early sign-off and the
-# placed checks, the equivalence of its placed netlist with its RTL, and the
-# bad-input tests of the project's scripts. The released levels' function,
-# placed and equivalence checks run in make signoff (released-checks).
-ci: n16-function n16-check-placed n16-early n16-check-floorplan n16-equivalence test-check-floorplan test-check-top-names \
-    test-count-units test-eco-netlist test-power-breakdown
+# placed checks, the equivalence of its placed netlist with its RTL, release
+# 1.0's function checks on the released RTL, and the bad-input tests of the
+# project's scripts. Release 1.0's placed and equivalence checks run in make
+# signoff (released-checks), and the function checks of releases 1.1 and
+# 1.2 in their whole sign-off runs.
+ci: n16-function n16-check-placed n16-early n16-check-floorplan n16-equivalence function test-check-floorplan \
+    test-check-top-names test-count-units test-eco-netlist test-power-breakdown
 
 # Checks of release 1.0's placed layout, which CI ran until the derivative
 # came in. The released levels' function checks are part of their whole
