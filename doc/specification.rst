@@ -1434,8 +1434,10 @@ that release 1.0's flow asks for (``MACRO_CLOCK_LEAD``). Release 1.0 reached
 it only at the history memory, because the tap could hang only from a tree
 net within reach, and the nets in reach of the banks and the window gave
 0.32 to 0.38 ns. The derivative's clock stage (``flow/n16/cts.tcl``) taps
-each memory from the latest net that still gives the lead and trims the
-tap's own branch with delay cells up to it. The routed leads at the slow
+each memory from the latest net that still gives the lead, and where none
+in reach gives it, trims the tap's own branch with delay cells up to it. On
+the freeze layout each memory found such a net and needed no trim cell. The
+routed leads at the slow
 corner are 0.83 ns (``u_bank0``), 0.77 ns (``u_bank1``), 0.75 ns
 (``u_history``) and 0.80 ns (``u_rx_window``), and 0.29 to 0.33 ns at the
 fast corner (``make n16-leads``, run 22).
