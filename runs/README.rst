@@ -179,3 +179,57 @@ the die. The records of the runs are beside this page.
      - 0
      - 0
      - 3.220 mm2
+   * - 19
+     - ``386ea7a``
+     - reading of release 1.2's mutant runs: no RTL assertion in them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 20
+     - ``dd641c8``, then ``1a1457f``
+     - the derivative's first synthesis, N = 16, and the count by unit
+     - -1.24, then -1.49 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1.634 mm2 cells and macros
+   * - 21
+     - ``dd641c8``, then ``38e2292``
+     - the derivative's floorplan and placements, before the RTL fixes and at the freeze
+     - +0.97, then +0.72
+     - 0
+     - 
+     - 
+     - 
+     - 3.428 mm2, then 3.521 mm2
+   * - 22
+     - ``38e2292``
+     - the derivative's first full pass, whole sign-off
+     - +0.724
+     - 0
+     - +0.074
+     - 3 tracks at global route, none short
+     - 0 (with the extra rules)
+     - 3.521 mm2
+   * - 23
+     - ``ab520cb``
+     - releases 1.0 to 1.2 rebuilt from an empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DEFs equal to the released ones
+   * - 24
+     - ``c4b9a66``
+     - the derivative rebuilt from an empty build folder on a new machine, whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.724
+     - 0
+     - +0.074
+     - 3 tracks at global route, none short
+     - 0 (with the extra rules)
+     - 3.521 mm2
