@@ -102,5 +102,7 @@ Beside the sign-off run
   folder passed in 15 min 26 s, beside this run's sign-off.
 - In that clone, ``make back`` rebuilt release 1.0's layout on this
   machine: synthesized netlist ``3539b783``, routed DEF
-  ``53dc7f5384e279559c6609fbf54baa2d``, equal to the released ones. Releases
+  ``53dc7f5384e279559c6609fbf54baa2d``, equal to the released ones, and
+  its abstract and slow and fast timing views equal byte for byte to those
+  in ``views/``. Releases
   1.1 and 1.2 were not rebuilt on this machine.
