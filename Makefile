@@ -20,7 +20,7 @@ SIGNOFF_CONFIG := signoff/im2c.toml
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: signoff signoff-im2c signoff-im2c_mbist release function report-placed equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.PHONY: signoff signoff-im2c signoff-im2c_mbist release function report-placed report-placed-corners equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
 all: place
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
@@ -151,6 +151,24 @@ equivalence: $(FLOW_DIR)/6_place_detail.v
 report-placed: $(FLOW_DIR)/6_place_detail.odb
 	@STAGE_INPUT=$< $(call run_layout,flow/report_placed.tcl,$(FLOW_DIR)/report_placed.log)
 	@grep -A6 -E "^(unit|stage) " $(FLOW_DIR)/report_placed.log | grep -E "^(unit|stage) |MET|VIOLATED"
+
+# Placed timing at each corner and in each mode, one corner a session,
+# with ideal clocks (the tree comes later)
+PLACED_CORNERS_DIR := $(FLOW_DIR)/placed_corners
+report-placed-corners: $(FLOW_DIR)/6_place_detail.odb
+	@mkdir -p $(PLACED_CORNERS_DIR)
+	@rm -f $(PLACED_CORNERS_DIR)/summary.txt
+	@for mode in func shift; do \
+	  for corner in slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C; do \
+	    name=$${corner%%:*}; rest=$${corner#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
+	    log=$(PLACED_CORNERS_DIR)/$$mode.$$name.log; \
+	    STAGE_INPUT=$< CORNER_SDC=constraints/$$mode.sdc CORNER_MODE=$$mode CORNER_NAME=$$name \
+	    CORNER_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$${cells}.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_$${macros}.lib)" \
+	      $(call run_layout,flow/report_placed_corners.tcl,$$log); \
+	    grep '^PLACED_CORNER ' $$log >> $(PLACED_CORNERS_DIR)/summary.txt || { echo "no result line in $$log"; exit 1; }; \
+	  done; done
+	@cat $(PLACED_CORNERS_DIR)/summary.txt
+	@test $$(grep -c '^PLACED_CORNER ' $(PLACED_CORNERS_DIR)/summary.txt) -eq 6
 
 # Power feeds of the sign-off configuration, from the placed layout
 power-sources: $(FLOW_DIR)/6_place_detail.odb
