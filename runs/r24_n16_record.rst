@@ -95,6 +95,64 @@ setup +0.724, +2.374 and +2.702 ns (func, slow, typical, fast) and
 +5.798, +6.514 and +6.877 ns (shift), TNS 0; hold +0.226, +0.138 and
 +0.074 ns in both modes.
 
+Placed timing at each corner and mode
+-------------------------------------
+
+``make n16-report-placed-corners`` on this run's placed database
+(``6_place_detail.odb``), one corner loaded per session, placement
+parasitics, ideal clocks, 5 % OCV and the 0.22 ns setup uncertainty, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func
+     - slow
+     - +0.718
+     - 0
+     - -0.612
+     - -72.53
+   * - func
+     - typical
+     - +2.213
+     - 0
+     - -0.378
+     - -39.27
+   * - func
+     - fast
+     - +2.798
+     - 0
+     - -0.253
+     - -31.46
+   * - shift
+     - slow
+     - +5.681
+     - 0
+     - -0.612
+     - -72.55
+   * - shift
+     - typical
+     - +6.386
+     - 0
+     - -0.378
+     - -39.26
+   * - shift
+     - fast
+     - +6.744
+     - 0
+     - -0.253
+     - -31.45
+
+The worst hold endpoints are the memories' data inputs (``u_rx_window``
+``A_DIN[43]``), whose hold time the ideal clock does not offset: the
+memory clock lead and the hold repair come after the tree. The
+routed figures are those of the sign-off above.
+
 Beside the sign-off run
 -----------------------
 
