@@ -95,6 +95,10 @@ setup +0.724, +2.374 and +2.702 ns (func, slow, typical, fast) and
 +5.798, +6.514 and +6.877 ns (shift), TNS 0; hold +0.226, +0.138 and
 +0.074 ns in both modes.
 
+``make n16-leads`` on this layout gives run 22's memory clock leads: 0.829,
+0.768, 0.752 and 0.801 ns at the slow corner and 0.334, 0.291, 0.288 and
+0.318 ns at the fast corner (banks 0 and 1, history, window).
+
 Placed timing at each corner and mode
 -------------------------------------
 
