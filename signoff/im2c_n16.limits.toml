@@ -110,3 +110,9 @@ max = 0
 figure = "bench_mbist_cycles"
 min = 5128
 max = 5128
+
+# Outline fixed at the derivative's RTL freeze: die 2364.00 x 1489.32 um,
+# 1.6:1, long side east-west, cells with scan flops and macros at 53 % of the core
+[[goal]]
+figure = "die_area_um2"
+max = 3520800
