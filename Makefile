@@ -79,6 +79,7 @@ endef
 $(foreach s,$(STAGES),$(eval $(call layout_stage,$(s))))
 
 include flow/back.mk
+include flow/views.mk
 include flow/eco_mbist.mk
 include flow/eco_mbist2.mk
 include flow/eco_mbist2_checks.mk

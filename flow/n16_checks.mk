@@ -11,7 +11,9 @@ TOP_NAMES_LOG = $(CHECKS_DIR)/top_names.log
 # release 1.0's settings it checks im2c's views in build/flow.
 TOP_NAMES_VIEWS = --netlist $(SYNTH_NETLIST) $(VIEW_DIR)/$(DESIGN_TOP).v --def $(FINAL_DEF) --gds $(GDS_FILE) \
     --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).slow.lib $(VIEW_DIR)/$(DESIGN_TOP).fast.lib \
-    --spef $(VIEW_DIR)/$(DESIGN_TOP).slow.spef $(VIEW_DIR)/$(DESIGN_TOP).fast.spef --sdc $(VIEW_DIR)/$(DESIGN_TOP).sdc
+    $(if $(SHIFT_VIEWS),$(VIEW_DIR)/$(DESIGN_TOP).scan_shift.slow.lib $(VIEW_DIR)/$(DESIGN_TOP).scan_shift.fast.lib) \
+    --spef $(VIEW_DIR)/$(DESIGN_TOP).slow.spef $(VIEW_DIR)/$(DESIGN_TOP).fast.spef --sdc $(VIEW_DIR)/$(DESIGN_TOP).sdc \
+    $(if $(SHIFT_VIEWS),$(VIEW_DIR)/$(DESIGN_TOP).scan_shift.sdc)
 check-top-names: | $(CHECKS_DIR)
 	@$(TOP_NAMES_PYTHON) scripts/check_top_names.py --top $(DESIGN_TOP) $(TOP_NAMES_VIEWS) 2>&1 | tee $(TOP_NAMES_LOG)
 	@grep -q '^TOP_NAMES PASS' $(TOP_NAMES_LOG) || { grep -q '^TOP_NAMES FAIL' $(TOP_NAMES_LOG) || echo "TOP_NAMES FAIL no verdict in $(TOP_NAMES_LOG)"; exit 1; }

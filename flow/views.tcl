@@ -28,11 +28,27 @@ if {$::env(VIEW_KIND) eq "layout"} {
     exit
 }
 
+set corner $::env(VIEW_KIND)
+
+# Scan shift mode: the corner's parasitics as the functional view of that
+# corner extracted them, the shift constraints, and file and library names
+# that carry scan_shift. The slow session also writes the mode's constraints.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "scan_shift"} {
+    read_spef $base.$corner.spef
+    if {$corner eq "slow"} {
+        write_sdc $base.scan_shift.sdc
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -library_name $::env(DESIGN_TOP)_scan_shift_$corner -cell_name $::env(DESIGN_TOP) $base.scan_shift.$corner.lib
+    puts "wrote $base.scan_shift.$corner.lib"
+    exit
+}
+
 # Extract at the corner
 # The kit's extraction rules are nominal. The corner views scale every
 # capacitance by the spread that the sign-off timing applies to them.
 array set spread {slow 1.12 fast 0.88}
-set corner $::env(VIEW_KIND)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $base.nominal.spef
 set nominal [open $base.nominal.spef]

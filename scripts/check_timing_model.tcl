@@ -36,7 +36,13 @@ puts "timing the ports of $::env(CHECK_INPUT) at the $::env(CHECK_CORNER) corner
 puts "constraints $::env(CHECK_SDC), parasitics $::env(CHECK_SPEF)"
 
 set figures [open $::env(CHECK_FIGURES) w]
-puts $figures "corner $::env(CHECK_CORNER)"
+# A mode other than the functional one prefixes the corner's name, so that
+# its figures can't be compared with a functional view
+set label $::env(CHECK_CORNER)
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+    set label "$::env(CHECK_MODE)_$label"
+}
+puts $figures "corner $label"
 set records 0
 proc record {args} {
     puts $::figures [join $args " "]

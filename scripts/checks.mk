@@ -123,17 +123,23 @@ check-utilization: $(CHECK_FLOORPLAN_DB) $(CHECK_DB) | $(CHECKS_DIR)
 	@echo "placed: $$($(call show_verdict,$(CHECKS_DIR)/utilization_placed.log,UTILIZATION))"
 	@$(call judge,$(CHECKS_DIR)/utilization_floorplan.log,UTILIZATION)
 
-# Timing views against the routed block, each corner on its own parasitics
-# $(1) corner, $(2) block figures written, $(3) log
+# Timing views against the routed block, each corner on its own parasitics,
+# in functional mode and, for a level with shift views (SHIFT_VIEWS), in
+# scan shift mode under the shift constraints
+# $(1) corner, $(2) block figures written, $(3) log, $(4) constraints
 TIMING_MODEL_CORNERS := slow fast
-time_ports = (CHECK_CORNER=$(1) CHECK_LIB_FILES="$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
-    CHECK_INPUT=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_VIEW_DIR)/func_without_drivers.sdc CHECK_SPEF=$(CHECK_VIEW_DIR)/$(DESIGN_TOP).$(1).spef CHECK_FIGURES=$(2) \
+TIMING_MODEL_SHIFT_CORNERS := $(if $(SHIFT_VIEWS),slow fast)
+time_ports = (CHECK_CORNER=$(1) CHECK_MODE=$(if $(4),shift) CHECK_LIB_FILES="$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
+    CHECK_INPUT=$(CHECK_FINAL_DB) CHECK_SDC=$(or $(4),$(CHECK_VIEW_DIR)/func_without_drivers.sdc) CHECK_SPEF=$(CHECK_VIEW_DIR)/$(DESIGN_TOP).$(1).spef CHECK_FIGURES=$(2) \
     $(call run_layout,scripts/check_timing_model.tcl,$(3)))
 check-timing_model: | $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/timing_model*
 	@$(foreach c,$(TIMING_MODEL_CORNERS),echo "timing the ports of $(CHECK_FINAL_DB) at the $(c) corner"; \
 	    $(call time_ports,$(c),$(CHECKS_DIR)/timing_model_$(c).txt,$(CHECKS_DIR)/timing_model_$(c).log) || exit 1;)
+	@$(foreach c,$(TIMING_MODEL_SHIFT_CORNERS),echo "timing the ports of $(CHECK_FINAL_DB) in scan shift mode at the $(c) corner"; \
+	    $(call time_ports,$(c),$(CHECKS_DIR)/timing_model_shift_$(c).txt,$(CHECKS_DIR)/timing_model_shift_$(c).log,$(CHECK_VIEW_DIR)/shift_without_drivers.sdc) || exit 1;)
 	@python3 scripts/check_timing_model.py $(foreach c,$(TIMING_MODEL_CORNERS),--corner $(c) $(CHECK_VIEW_DIR)/$(DESIGN_TOP).$(c).lib $(CHECKS_DIR)/timing_model_$(c).txt) \
+	    $(foreach c,$(TIMING_MODEL_SHIFT_CORNERS),--corner shift_$(c) $(CHECK_VIEW_DIR)/$(DESIGN_TOP).scan_shift.$(c).lib $(CHECKS_DIR)/timing_model_shift_$(c).txt) \
 	    > $(CHECKS_DIR)/timing_model.log 2>&1 || true
 	@grep -v '^TIMING_MODEL ' $(CHECKS_DIR)/timing_model.log || true
 	@$(call judge,$(CHECKS_DIR)/timing_model.log,TIMING_MODEL)
@@ -226,7 +232,10 @@ test-check-timing_model: | $(CHECKS_DIR)
 	@grep -q '^miss: slow group tx has no arc to compare$$' $(CHECKS_DIR)/timing_model_bad_drop.log
 	@grep -q '^TIMING_MODEL FAIL .*: slow hold tx_i\[0\] clk_dsp fall is missing from the view' $(CHECKS_DIR)/timing_model_bad_drop.log
 	@grep -q '^TIMING_MODEL FAIL cannot run: slow: out_valid falling_edge clk_dsp: no reading' $(CHECKS_DIR)/timing_model_bad_retype.log
-	@echo "timing model check fails on the shifted arc, the dropped group and the unread arc as it should"
+	@if python3 scripts/check_timing_model.py --corner shift_slow $(VIEW_DIR)/$(DESIGN_TOP).slow.lib $(CHECKS_DIR)/timing_model_bad_slow.txt \
+	    > $(CHECKS_DIR)/timing_model_bad_mode.log; then echo "timing model check took functional figures for scan shift mode"; exit 1; fi
+	@grep -q '^TIMING_MODEL FAIL cannot run: shift_slow: .* is for corner slow, not shift_slow' $(CHECKS_DIR)/timing_model_bad_mode.log
+	@echo "timing model check fails on the shifted arc, the dropped group, the unread arc and figures of the other mode as it should"
 
 test-checks: $(foreach c,$(CHECKS),test-check-$(c))
 

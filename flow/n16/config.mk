@@ -46,3 +46,6 @@ override STAGE_SCRIPT_8_repair_timing := flow/n16/repair_timing.tcl
 override LAYOUT_SOURCES = rtl eco/mbist/1-rtl.patch eco/mbist2/1-rtl.patch derivative/n16/1-rtl.patch $(SDC_FUNC) $(SDC_SHIFT) \
     tools/synth.tcl tools/tools.mk flow/config.mk flow/back.mk flow/open.tcl flow/n16/config.mk $(PIN_ORDER) \
     $(foreach s,$(STAGES) $(BACK_STAGES),$(STAGE_SCRIPT_$(s)))
+
+# Hand-off views: timing views in scan shift mode as well (flow/views.mk)
+SHIFT_VIEWS := yes
