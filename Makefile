@@ -20,8 +20,8 @@ SIGNOFF_CONFIG := signoff/im2c.toml
 include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
-.PHONY: signoff signoff-im2c signoff-im2c_mbist release function report-placed report-placed-corners equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
-all: place
+.PHONY: signoff signoff-im2c signoff-im2c_mbist release function handoff report-placed report-placed-corners equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+all: handoff
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
 # settings changes, whatever the files' dates say.

@@ -48,6 +48,27 @@ N16_ROUTED_CHECKS := CHECK_DB=$(N16_FLOW_DIR)/12_finish.odb CHECK_FLOORPLAN_DB=$
 n16-%: $(N16_DESIGN)
 	$(N16_MAKE) $*
 
+# The derivative's hand-off set, release 2.0, built by a plain make: the
+# GDS, the abstract, the timing views of both modes at both corners, the
+# netlist, the parasitics at both corners and the constraints of both modes
+N16_VIEW_DIR := $(N16_FLOW_DIR)/views
+N16_HANDOFF := $(N16_FLOW_DIR)/im2c_n16.gds $(N16_VIEW_DIR)/im2c_n16.lef \
+    $(N16_VIEW_DIR)/im2c_n16.slow.lib $(N16_VIEW_DIR)/im2c_n16.fast.lib \
+    $(N16_VIEW_DIR)/im2c_n16.scan_shift.slow.lib $(N16_VIEW_DIR)/im2c_n16.scan_shift.fast.lib \
+    $(N16_VIEW_DIR)/im2c_n16.v $(N16_VIEW_DIR)/im2c_n16.slow.spef $(N16_VIEW_DIR)/im2c_n16.fast.spef \
+    $(N16_VIEW_DIR)/im2c_n16.sdc $(N16_VIEW_DIR)/im2c_n16.scan_shift.sdc
+N16_COMMITTED_VIEWS := im2c_n16.lef im2c_n16.slow.lib im2c_n16.fast.lib im2c_n16.scan_shift.slow.lib im2c_n16.scan_shift.fast.lib
+.PHONY: n16-views-commit
+n16-views-commit: $(N16_DESIGN)
+	$(N16_MAKE) views
+	@mkdir -p views/im2c_n16
+	@cp $(addprefix $(N16_VIEW_DIR)/,$(N16_COMMITTED_VIEWS)) views/im2c_n16/
+	@ls -l $(addprefix views/im2c_n16/,$(N16_COMMITTED_VIEWS))
+handoff: $(N16_DESIGN)
+	$(N16_MAKE) back
+	@for file in $(N16_HANDOFF); do test -s $$file || { echo "missing from the hand-off set: $$file"; exit 1; }; done
+	@ls -l $(N16_HANDOFF)
+
 # Function checks of the sign-off command on the derivative's RTL and bench
 n16-function: $(N16_DESIGN)
 	signoff run signoff/im2c_n16.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_n16
