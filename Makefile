@@ -208,9 +208,10 @@ signoff-im2c: back
 # on it, the second ECO of release 1.2 on that, and the derivative im2c_n16.
 # The four layouts, release 1.0's placed checks and the own checks of
 # releases 1.0 and 1.1 and of the derivative are made first. The sign-off
-# command then runs on im2c and im2c_mbist2 side by side, then on
-# im2c_mbist and on im2c_n16 alone, since three levels at once ran a 47 GB
-# machine out of memory (run 18). Release 1.2's own checks follow, as its
+# command then runs on im2c_n16, whose run is the longest, and beside it on
+# im2c, im2c_mbist2 and im2c_mbist one after the other, so that no more
+# than two levels run at once: three ran a 47 GB machine out of memory
+# (run 18). Release 1.2's own checks follow, as its
 # ECO check reads that level's sign-off power and bench log. Each runs to
 # its end, and the target fails unless every level gives SIGNOFF PASS and
 # every own check passes.
@@ -225,11 +226,11 @@ signoff:
 	-$(MAKE) eco-checks
 	-$(N16_MAKE) checks $(N16_ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	-signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1 & \
-	    signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1 & \
+	-signoff run signoff/im2c_n16.toml --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1 & \
+	    { signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1; \
+	      signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1; \
+	      signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1; } & \
 	    wait
-	-signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1
-	-signoff run signoff/im2c_n16.toml --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1
 	-$(MAKE) eco2-checks
 	-$(MAKE) power-breakdown
 	-python3 scripts/run_times.py $(FLOW_DIR) $(SIGNOFF_DIR)/report.json > build/signoff/run_times.txt 2>&1
