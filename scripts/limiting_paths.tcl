@@ -428,11 +428,17 @@ if {$mode eq "func"} {
     # Any other cell on a clock net stops the script, because its sinks
     # could not be told apart.
     set gated_sinks [dict create]
+    set tree_counts [dict create]
+    set sink_levels [dict create]
+    set memory_names [lmap memory $memories {get_full_name $memory}]
     foreach clock {clk_dsp clk_ring} {
-        set pending [list [list [$block findNet $clock] 0]]
+        set pending [list [list [$block findNet $clock] 0 0]]
         set tree_cells 0
+        set tree_buffers 0
+        set tree_gates 0
+        set bist_clock_pins 0
         while {[llength $pending]} {
-            lassign [lindex $pending 0] net gated
+            lassign [lindex $pending 0] net gated level
             set pending [lrange $pending 1 end]
             foreach iterm [$net getITerms] {
                 if {[$iterm getIoType] ne "INPUT"} {
@@ -457,32 +463,41 @@ if {$mode eq "func"} {
                     }
                     set child [[$inst findITerm GCLK] getNet]
                     if {$child ne "NULL"} {
-                        lappend pending [list $child 1]
+                        lappend pending [list $child 1 [expr {$level + 1}]]
                     }
                     incr tree_cells
+                    incr tree_gates
                 } elseif {$kind($master) eq "buffer"} {
                     foreach output [$inst getITerms] {
                         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                            lappend pending [list [$output getNet] $gated]
+                            lappend pending [list [$output getNet] $gated [expr {$level + 1}]]
                         }
                     }
                     incr tree_cells
+                    incr tree_buffers
                 } elseif {[dict exists $clock_pin_names $inst_name/[[$iterm getMTerm] getName]]} {
                     dict set gated_sinks $inst_name/[[$iterm getMTerm] getName] $gated
+                    dict set sink_levels $inst_name/[[$iterm getMTerm] getName] $level
+                } elseif {$inst_name in $memory_names && [string match *_BIST_CLK [[$iterm getMTerm] getName]]} {
+                    # The memory test clock pins share their memory's clock net
+                    incr bist_clock_pins
                 } else {
                     fail_run "clock net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName] ($master)"
                 }
             }
         }
-        puts "$clock tree: $tree_cells buffers, inverters and clock gates"
+        puts "$clock tree: $tree_cells buffers, inverters and clock gates ($tree_buffers buffers and inverters, $tree_gates gates), $bist_clock_pins memory test clock pins"
+        dict set tree_counts $clock [list $tree_buffers $tree_gates]
     }
 
     set tree_lines [list "Clock trees of $::env(PATHS_DB) at the $corner corner, mode func, extracted parasitics" "" \
         "Insertion delay is the clock arrival at the register clock pins from the clock port, midway between early and late." \
         "Spread is the most less the least. Path skew is the timer's worst skew between a launch and a capture pin" \
-        "on a timed path (report_clock_skew), clock uncertainty left out. Lead is the register mean less the arrival." ""]
-    lappend tree_lines [format "%-9s %-6s %6s %6s %6s %9s %9s %9s %9s %11s %10s" clock corner sinks gated "share" \
-        "least ns" "mean ns" "most ns" "spread ns" "setup skew" "hold skew"]
+        "on a timed path (report_clock_skew), clock uncertainty left out. Lead is the register mean less the arrival." \
+        "Buffers counts the tree's buffers and inverters, gates its clock gates. Levels counts the cells from the" \
+        "clock port to a register, fewest and most." ""]
+    lappend tree_lines [format "%-9s %-6s %6s %6s %6s %9s %9s %9s %9s %11s %10s %8s %6s %7s" clock corner sinks gated "share" \
+        "least ns" "mean ns" "most ns" "spread ns" "setup skew" "hold skew" buffers gates levels]
 
     # Read the timer's path skew of each clock
     set skew [dict create]
@@ -513,6 +528,7 @@ if {$mode eq "func"} {
     set register_mean [dict create]
     foreach clock {clk_dsp clk_ring} {
         set arrivals {}
+        set levels {}
         set gated 0
         foreach cell [dict get $registers $clock] {
             set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
@@ -521,6 +537,7 @@ if {$mode eq "func"} {
                 fail_run "register [get_full_name $cell] is not reached through the $clock tree"
             }
             incr gated [dict get $gated_sinks [get_full_name $pin]]
+            lappend levels [dict get $sink_levels [get_full_name $pin]]
         }
         if {![llength $arrivals]} {
             fail_run "no register on $clock"
@@ -534,11 +551,13 @@ if {$mode eq "func"} {
         set most [tcl::mathfunc::max {*}$arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         dict set register_mean $clock $mean
-        lappend tree_lines [format "%-9s %-6s %6d %6d %5.1f%% %9.3f %9.3f %9.3f %9.3f %11.3f %10.3f" $clock $corner \
+        lassign [dict get $tree_counts $clock] tree_buffers tree_gates
+        set level_range "[tcl::mathfunc::min {*}$levels]-[tcl::mathfunc::max {*}$levels]"
+        lappend tree_lines [format "%-9s %-6s %6d %6d %5.1f%% %9.3f %9.3f %9.3f %9.3f %11.3f %10.3f %8d %6d %7s" $clock $corner \
             [llength $arrivals] $gated [expr {100.0 * $gated / [llength $arrivals]}] $least $mean $most \
-            [expr {$most - $least}] [dict get $skew $clock setup] [dict get $skew $clock hold]]
-        puts [format "clock %s: %d register sinks, %d behind a clock gate, insertion %.3f to %.3f ns, spread %.3f ns" \
-            $clock [llength $arrivals] $gated $least $most [expr {$most - $least}]]
+            [expr {$most - $least}] [dict get $skew $clock setup] [dict get $skew $clock hold] $tree_buffers $tree_gates $level_range]
+        puts [format "clock %s: %d register sinks, %d behind a clock gate, insertion %.3f to %.3f ns, spread %.3f ns, %d buffers, %d gates, levels %s" \
+            $clock [llength $arrivals] $gated $least $most [expr {$most - $least}] $tree_buffers $tree_gates $level_range]
     }
 
     # Compare each memory's clock with the register mean
