@@ -1451,3 +1451,18 @@ window is 0.56 to 3.36 ns at the slow corner (the lower end from
 0.25 to 5.80 ns at the fast corner. Read setup does not bind, since each
 read path has 1.5 ns or more to spare. The flow's 0.7 ns lies inside the
 window with 0.14 ns of room at its lower end.
+
+The memories' inputs are the layout's tightest hold endpoints. At the
+fast corner the window memory asks for 0.380 ns of hold on its data
+inputs, and only the clock lead stands against it. Timing repair therefore
+aims at 0.1 ns of hold slack past zero on every endpoint, the memories'
+data, address and enable inputs included (``HOLD_MARGIN``), after the tree
+and again after global routing. Detailed routing and extraction take part
+of that margin back, and the routed ECO stage repairs only misses below
+zero. On the release layout the fast corner's worst hold was 0.100 ns
+after global routing, 0.081 ns after the routed ECO stage and 0.074 ns at
+sign-off, at ``u_rx_window.u_mem`` ``A_DIN[62]`` (runs 25 and 26). The
+0.1 ns target leaves about three times that loss of 19 to 26 ps. A smaller
+one would leave the memories' hold to buffers put in after routing, next
+to the memories' pins, and a larger one would cost hold cells on every
+short path into them.
