@@ -101,6 +101,13 @@ signoff-im2c_n16: $(N16_DESIGN)
 	@cat $(N16_DIR)/checks/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt
 
+# The derivative's release run alone: its layout, its own checks and the
+# sign-off with the release bars. make release also runs it, beside the
+# releases 1.x, and ends with an error while their ECO misses stand.
+.PHONY: release-im2c_n16
+release-im2c_n16:
+	$(MAKE) signoff-im2c_n16 SIGNOFF_OPTIONS=--release
+
 # Cells and registers by unit, of release 1.2 at 12 terms and of the
 # derivative at 16, from a synthesis that keeps the units apart
 COUNT_UNITS := product_former branch_decimator replica_filter dsp_front rls_lane rls_reciprocal rls_gain rls_sequencer \
