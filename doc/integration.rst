@@ -1,21 +1,759 @@
 Integration notes
 =================
 
-Almandine-IM2C is delivered to the chip as one hard macro, ``im2c``, of
-2259.84 x 1425.06 um on IHP SG13G2. It takes the transmit tap on its north
-edge and the receive samples on its west edge, and it sends the cancelled
-samples out on its east edge. Its registers are reached over the register
-ring on the south edge. This page gives you what you need to place, power,
-clock, reset and test the block. What the ports and registers do is in the
+Almandine-IM2C is delivered to the chip as a hard macro on IHP SG13G2, in
+two forms. ``im2c_n16`` (release 2.0) is the canceller at all 16 terms, on a
+die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.2) drops the four
+lag-3 terms and measures 2259.84 x 1425.06 um. Both take the transmit tap
+on the north edge and the receive samples on the west edge, and send the
+cancelled samples out on the east edge. Their registers are reached over
+the register ring on the south edge. The ports, with their names, widths,
+edges and order, the ring protocol, the register map and the memory test
+are the same in both, except that the bias weight moves to kernel index 15
+in ``im2c_n16``. This page gives you what you need to place, power, clock,
+reset and test either macro. What the ports and registers do is in the
 interface description.
 
-Unless a figure names another source, it comes from the layout of run 08
-(Run 08: limiting paths and clock trees of the final layout), which
-``make back`` rebuilt from the sources of commit ``6878f74``. Release 1.0
-is commit ``83dc9f9``. Its release run (run 10) rebuilt the same layout
-from an empty build folder, with a routed DEF equal byte for byte to that
-of run 08, and gave SIGNOFF PASS with the timing-view check passing on it,
-so the figures hold for the release.
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Macro
+     - Commit
+     - Release run
+     - Layout
+   * - 2.0
+     - ``im2c_n16``
+     - RELEASE-2.0-PENDING
+     - RELEASE-2.0-PENDING
+     - its own, from the RTL frozen at ``38e2292``
+   * - 1.2
+     - ``im2c``
+     - ``29cd99f``
+     - 18
+     - release 1.1's, with a second functional ECO
+   * - 1.1
+     - ``im2c``
+     - ``f9764ad``
+     - 13
+     - release 1.0's, with the memory test added by a functional ECO
+   * - 1.0
+     - ``im2c``
+     - ``83dc9f9``
+     - 10
+     - the layout of run 08
+
+Release 1.2 stays the release of ``im2c``. Choose ``im2c_n16`` where the
+duplexer leaves leakage with memory beyond two lags (specification,
+Derivative im2c_n16). What changed from one release to the next is under Release history at
+the end of this page.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Memories
+     - Used for
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup and hold, the slow views, the stage report
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - power and IR drop
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold, the fast views
+
+Both macros use these corners. The sign-off command uses the kit's three
+standard corners, since the locked limits name none. The kit has no fast
+memory view at -40 C, so the flow and the fast views use the -55 C one.
+Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
+cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
+0.05 ns.
+
+Release 2.0: im2c_n16
+---------------------
+
+Unless a figure names another source, it comes from run 24 (Run 24: the
+derivative rebuilt on a new machine and recorded). That run rebuilt the
+derivative from an empty build folder on commit ``c4b9a66``, with the layout
+inputs of the RTL freeze, and gave
+``SIGNOFF PASS im2c_n16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+The timing views of both modes, the committed views and the checks on them
+came after it (commits ``b5f4ca3`` and ``a0e6b91``), from a build whose
+routed DEF equals run 24's (md5 ``6eb9f24b2f3263f5af41c0c4f5707288``). The
+release run of 2.0 (run RELEASE-2.0-PENDING) rebuilds the layout and
+confirms these figures or replaces them.
+
+The package
+^^^^^^^^^^^
+
+A plain ``make`` (target ``make handoff``) builds the derivative's sources,
+runs its layout from synthesis to the GDS and writes every view below into
+``build/n16/flow/``. It stops with an error if a file of the set is missing
+or empty. ``make n16-views-commit`` copies the abstract and the four timing
+views into ``views/im2c_n16/``, where they are committed. The sign-off
+configuration compares those five files with the ones the build has just
+written (check ``rebuilt``), and found all five equal after commit
+``a0e6b91``.
+
+.. list-table:: Hand-off set
+   :header-rows: 1
+
+   * - View
+     - File
+     - Mode and corners
+   * - Layout (GDS)
+     - ``build/n16/flow/im2c_n16.gds``
+     - 
+   * - Abstract (LEF)
+     - ``views/im2c_n16/im2c_n16.lef``
+     - 
+   * - Timing views (Liberty)
+     - ``views/im2c_n16/im2c_n16.slow.lib``, ``im2c_n16.fast.lib``
+     - functional, slow and fast
+   * - Timing views (Liberty)
+     - ``views/im2c_n16/im2c_n16.scan_shift.slow.lib``,
+       ``im2c_n16.scan_shift.fast.lib``
+     - scan shift, slow and fast
+   * - Netlist
+     - ``build/n16/flow/views/im2c_n16.v``
+     - 
+   * - Parasitics (SPEF)
+     - ``build/n16/flow/views/im2c_n16.slow.spef``, ``im2c_n16.fast.spef``
+     - slow and fast
+   * - Block constraints (SDC)
+     - ``build/n16/flow/views/im2c_n16.sdc``
+     - functional
+   * - Block constraints (SDC)
+     - ``build/n16/flow/views/im2c_n16.scan_shift.sdc``
+     - scan shift
+   * - Register map
+     - Interface description, Register map, with the kernel at 16 terms
+       (Registers at 16 terms below)
+     - 
+   * - Stage and fanout reports
+     - ``reports/im2c_n16/stages.rpt``, ``reports/im2c_n16/fanout.rpt``
+       (``make n16-checks``)
+     - slow
+   * - Power feeds assumed by the IR figure
+     - ``signoff/im2c_n16.toml``, table ``[power]`` (``make n16-power-sources``)
+     - 
+
+Every view carries the name ``im2c_n16``, so a chip library can never mix
+them with the views of ``im2c``, and a chip netlist instantiates
+``im2c_n16``.
+
+.. list-table:: Names in the views
+   :header-rows: 1
+
+   * - View
+     - Where the name stands
+     - Name
+   * - GDS
+     - top cell
+     - ``im2c_n16``
+   * - LEF
+     - ``MACRO`` of ``CLASS BLOCK``
+     - ``im2c_n16``
+   * - Liberty, functional
+     - cell, library
+     - ``im2c_n16``, in ``im2c_n16_slow`` and ``im2c_n16_fast``
+   * - Liberty, scan shift
+     - cell, library
+     - ``im2c_n16``, in ``im2c_n16_scan_shift_slow`` and
+       ``im2c_n16_scan_shift_fast``
+   * - Netlist
+     - top module
+     - ``im2c_n16``
+   * - SPEF, slow and fast
+     - ``*DESIGN``
+     - ``im2c_n16``
+   * - SDC, both modes
+     - ``current_design``
+     - ``im2c_n16``
+
+The view-name check (``make n16-check-top-names``) read these eleven files,
+the synthesized netlist and the routed DEF, and found ``im2c_n16`` in all
+13 (own checks after commit ``b5f4ca3``). The derivative's sign-off runs LVS
+on the same GDS (run 24: 12 of 12, 132 ports).
+
+Each Liberty view and each SPEF file is written in a session of its own at
+its corner, from the final database (``build/n16/flow/12_finish.odb``). The
+SPEF files come from the kit's nominal extraction rules, with every
+capacitance scaled by 1.12 (slow) or 0.88 (fast), as for ``im2c``. The
+netlist holds every cell of the layout, fill cells included.
+
+The two SDC files are written from the routed database out of each mode's
+constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) without
+the driving cells. Each port budget is given against the clock arrival at
+one register clock pin of its domain (``-reference_pin``), the pin that the
+constraints' mean-arrival reference resolves to:
+``u_rls.u_lane0.stage2_a_high_clone2[10]$_DFF_P_/CLK`` for ``clk_dsp`` and
+``u_ring.out_data[0]$_DFFE_PP_/CLK`` for ``clk_ring``. The timing views are
+written from the same constraints, so ``scan_en``, which each mode holds
+constant, has no arc in any of them.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - 
+     - Functional (``func``)
+     - Scan shift (``shift``)
+   * - ``clk_dsp``, ``clk_ring``
+     - 7.518 ns, 25 ns
+     - 40 ns, 40 ns
+   * - ``scan_en``
+     - 0
+     - 1
+   * - Port budgets, each way
+     - receive and output 3.0 ns, transmit 4.1 ns, ring 12.5 ns, scan
+       3.0 ns
+     - 16 ns on every port (40 % of the period)
+
+The scan shift views differ from the functional views only by fractions of
+a picosecond. 247 of the 718 tables of the slow view and 222 of the fast
+view differ at all, by at most 0.20 ps and 0.06 ps. The timer's case
+analysis on ``scan_en`` does not remove the flops' data or scan arcs, so
+the same paths set the port arcs in both modes. What differs between the
+modes is the constraints in the table above, not the views. Time the scan
+ports with the shift views and the shift constraints.
+
+The timing-view check (``make n16-check-timing_model``) times every port of
+the routed block at both corners in both modes, on the same parasitics and
+constraints as the views, and compares the setup and hold of each input,
+the clock-to-output delays and the clock insertion delays with the four
+views. It gave ``TIMING_MODEL PASS 4 corners, 2040 arcs within 1 % or 5 ps,
+largest difference -2.43 ps (slow early scan_out[0] clk_dsp rise)`` (own
+checks after commit ``b5f4ca3``). Run 24, with the functional views alone,
+gave 1020 arcs and the same largest difference.
+
+.. list-table:: Timing views against the block, largest difference (ps)
+   :header-rows: 1
+
+   * - Group
+     - Arcs a view
+     - Functional, slow
+     - Functional, fast
+     - Shift, slow
+     - Shift, fast
+   * - clock insertion
+     - 8
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ``out_*``
+     - 132
+     - +1.80
+     - +1.37
+     - +1.81
+     - +1.37
+   * - ``ring_*``
+     - 72
+     - +0.86
+     - +1.24
+     - +0.86
+     - +1.24
+   * - resets
+     - 2
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ``rx_*``
+     - 132
+     - -0.01
+     - -0.01
+     - -0.01
+     - -0.01
+   * - ``scan_*``
+     - 64
+     - -2.43
+     - +1.34
+     - -2.43
+     - +1.34
+   * - ``tx_*``
+     - 100
+     - -0.01
+     - -0.01
+     - +0.01
+     - +0.01
+
+Outline, pins and blockages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner, 2364.00 um wide (east-west) and 1489.32 um high, 3,520,752 um2. The
+derivative's locked limits hold the die to at most 3,520,800 um2. The core
+is 2343.84 x 1466.64 um, 10.08 um inside the die on the east and west and
+11.34 um on the north and south. The memories sit in the four corners, as
+in ``im2c``, and the north and south pins use the gaps between them.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Box (um)
+     - Pins face
+   * - ``u_bank0``
+     - south-west
+     - 10.08, 11.34 to 712.91, 148.31
+     - north
+   * - ``u_bank1``
+     - south-east
+     - 1651.09, 11.34 to 2353.92, 148.31
+     - north
+   * - ``u_history``
+     - north-west
+     - 10.08, 1359.20 to 794.56, 1477.98
+     - south
+   * - ``u_rx_window``
+     - north-east
+     - 1569.44, 1413.62 to 2353.92, 1477.98
+     - south
+
+Signal pins are 0.2 um wide and 0.72 um deep, at a pitch of 0.96 um on
+Metal2 (north and south edges) and 0.84 um on Metal3 (west and east
+edges). Each edge holds ``im2c``'s pins in ``im2c``'s order
+(``flow/n16/pin_order.txt``), but at the derivative's own positions, so do
+not reuse ``im2c``'s coordinates. The tables below were read from
+``views/im2c_n16/im2c_n16.lef``. A span runs from the first pin's lower
+edge to the last pin's upper edge.
+
+.. list-table:: North edge, Metal2
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Span (um)
+   * - ``tx_i[11:0]``, ``tx_q[11:0]``, ``tx_valid``
+     - 25
+     - x = 815.42 to 838.66
+
+.. list-table:: West edge, Metal3
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Span (um)
+   * - ``rx_valid``
+     - 1
+     - y = 778.16 to 778.36
+   * - ``rx_i[15:0]``, ``rx_q[15:0]``
+     - 32
+     - y = 818.48 to 844.72
+
+.. list-table:: East edge, Metal3
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Span (um)
+   * - ``out_valid``, ``out_q[15:0]``, ``out_i[15:0]``
+     - 33
+     - y = 817.64 to 844.72
+
+.. list-table:: South edge, Metal2, west to east
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Span (um)
+   * - ``scan_in[3:0]``
+     - 4
+     - x = 732.86 to 735.94
+   * - ``rst_dsp_n``
+     - 1
+     - x = 736.70 to 736.90
+   * - ``scan_en``
+     - 1
+     - x = 737.66 to 737.86
+   * - ``clk_dsp``
+     - 1
+     - x = 738.62 to 738.82
+   * - ``scan_out[7]``
+     - 1
+     - x = 739.58 to 739.78
+   * - ``scan_out[0]``, ``[3]``, ``[4]``, ``[2]``, ``[6]``, ``[5]``
+     - 6
+     - x = 1182.14 to 1189.06
+   * - ``scan_out[1]``, ``scan_in[4]``, ``scan_in[5]``
+     - 3
+     - x = 1204.22 to 1206.34
+   * - ``scan_in[6]``
+     - 1
+     - x = 1229.18 to 1229.38
+   * - ``scan_in[7]``
+     - 1
+     - x = 1605.50 to 1605.70
+   * - ``clk_ring``
+     - 1
+     - x = 1612.22 to 1612.42
+   * - ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``,
+       ``ring_out_frame``, ``rst_ring_n``
+     - 19
+     - x = 1613.18 to 1630.66
+
+Every layer from Metal1 to TopMetal1 is blocked over the whole outline by
+one ``OBS`` shape each, so you can route across the block on TopMetal2
+only. The signal pins are reached from outside the outline on their own
+layer. The receive and output pins face the abutting receive decimator and
+the channel filter at nearly the same height, so both can abut with
+straight Metal3 wires. The transmit tap is routed across the die from the
+transmit front end and has the larger input budget (4.1 ns) for that
+reason.
+
+The abstract declares no halo. Inside the block, each memory has a keep-out
+of 20 um for cells (``MACRO_HALO``), which the abstract's blockages
+already cover. Leave room outside the outline for the wires that reach each
+pin group on its own layer.
+
+Power
+^^^^^
+
+The supply pins are vertical TopMetal1 straps over the full height, drawn
+from the same flow settings as for ``im2c`` (``GRID_STRAP_WIDTH``,
+``GRID_STRAP_PITCH``, ``GRID_STRAP_OFFSET`` in ``flow/config.mk``). VSS and
+VDD alternate 37.8 um apart. Inside the block, Metal1 followpins 0.44 um
+wide feed the cell rows, and Metal5 straps 2.0 um wide at a pitch of 20 um
+join each memory's Metal4 supply pins to the TopMetal1 straps.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First center x (um)
+     - Length (um)
+   * - ``VDD``
+     - TopMetal1
+     - 31
+     - 2.2
+     - 75.6
+     - 61.48
+     - 1489.32
+   * - ``VSS``
+     - TopMetal1
+     - 31
+     - 2.2
+     - 75.6
+     - 23.68
+     - 1489.32
+
+You connect the block from horizontal TopMetal2 straps of the chip grid,
+with a TopVia2 array at every crossing of a TopMetal2 strap with a
+TopMetal1 strap of its net. The IR figure assumes a feed at each such
+crossing, every 100 um from y = 50 um to y = 1450 um. That is 15 rows on 31
+straps, 465 feeds on ``VDD`` and 465 on ``VSS``, the ``[power]`` sources of
+``signoff/im2c_n16.toml``, generated by ``scripts/power_sources.py``
+(``make n16-power-sources``). Your grid must therefore cross the block with
+TopMetal2 straps of each net at a pitch of 100 um or less.
+
+The specification allows a static drop of 3 % of the supply on each rail,
+shared between the block and the chip, since the two drops add. The table
+gives the block's part from run 24's IR check at the typical corner and
+what is left for your grid from the supply to the feeds. As for ``im2c``,
+each rail is loaded with the whole power of the reference workload, so the
+current is derived as 94.67 mW / 1.20 V.
+
+.. list-table:: Static drop per rail at 1.20 V
+   :header-rows: 1
+
+   * - Rail
+     - Current (mA)
+     - Block drop (mV)
+     - Block drop (%)
+     - Left for the chip (%)
+     - Left for the chip (mV)
+   * - ``VDD``
+     - 78.9
+     - 0.94
+     - 0.079
+     - 2.92
+     - 35.1
+   * - ``VSS``
+     - 78.9
+     - 1.32
+     - 0.110
+     - 2.89
+     - 34.7
+
+The figures are static and average over the workload. Run 24 does not
+record where the worst drop lies. Dynamic drop, the slow corner's supply
+and glitch power were not analyzed.
+
+Clocks
+^^^^^^
+
+The block has two clocks, each with its own tree from its south pin.
+``clk_dsp`` runs at 133 MHz (7.518 ns) and clocks everything but the ring
+node. ``clk_ring`` runs at 40 MHz (25 ns), is asynchronous to ``clk_dsp``
+and clocks the ring node only. The two meet only at the ring handshake,
+through synchronizers inside the block.
+
+The register insertion delay below is the clock arrival at the register
+clock pins from the block's clock pin, midway between early and late, as
+``make n16-paths`` reports it on run 24's layout. It is timed with the
+``sg13g2_buf_4`` driver that the block constraints put on every input,
+clock pins included, whereas the Liberty views assume no driver. Spread is
+the most less the least.
+
+.. list-table:: Register insertion delay, mode func (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register sinks
+     - Least
+     - Mean
+     - Most
+     - Spread
+   * - ``clk_dsp``
+     - slow
+     - 12,452
+     - 1.540
+     - 1.664
+     - 1.794
+     - 0.254
+   * - ``clk_dsp``
+     - fast
+     - 12,452
+     - 0.609
+     - 0.672
+     - 0.717
+     - 0.108
+   * - ``clk_ring``
+     - slow
+     - 294
+     - 0.810
+     - 0.823
+     - 0.836
+     - 0.026
+   * - ``clk_ring``
+     - fast
+     - 294
+     - 0.335
+     - 0.343
+     - 0.345
+     - 0.011
+
+The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin. At the port conditions of
+the timing-view check they read as below in both modes, equal to the
+block's own (own checks after commit ``b5f4ca3``).
+
+.. list-table:: Liberty insertion delay, least to most (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Slow
+     - Fast
+   * - ``clk_dsp``
+     - rise
+     - 0.663 to 1.622
+     - 0.287 to 0.665
+   * - ``clk_dsp``
+     - fall
+     - 0.666 to 1.539
+     - 0.292 to 0.643
+   * - ``clk_ring``
+     - rise
+     - 0.718 to 0.744
+     - 0.305 to 0.316
+   * - ``clk_ring``
+     - fall
+     - 0.707 to 0.728
+     - 0.303 to 0.313
+
+The least ``clk_dsp`` arrival in the views lies well below the registers'
+because the tree clocks the memories ahead of the register mean on purpose,
+which buys setup on the memory read paths. For the same reason the timer's
+path skew on ``clk_dsp`` is larger than the register spread: 1.060 ns for
+setup and -0.914 ns for hold at the slow corner. The derivative's clock
+stage taps each memory from the latest tree net that still gives the
+0.7 ns lead that the flow asks for (``MACRO_CLOCK_LEAD``), and every memory
+reached it. The lead is the register mean less the memory clock arrival
+(``make n16-leads`` on run 24's layout).
+
+.. list-table:: Memory clock lead (ns)
+   :header-rows: 1
+
+   * - Memory
+     - Slow
+     - Fast
+   * - ``u_bank0``
+     - 0.829
+     - 0.334
+   * - ``u_bank1``
+     - 0.768
+     - 0.291
+   * - ``u_history``
+     - 0.752
+     - 0.288
+   * - ``u_rx_window``
+     - 0.801
+     - 0.318
+
+The memories' own checks allow a lead of 0.56 to 3.36 ns at the slow corner
+and 0.25 to 5.80 ns at the fast corner (specification, Derivative im2c_n16,
+Memory clock), so the 0.7 ns asked for lies 0.14 ns above the lower end at
+the slow corner. The taps are set once in the clock stage and not trimmed
+after routing.
+
+Of the ``clk_dsp`` registers, 5,706 (45.8 %) are clocked through one of 128
+clock gates (``sg13g2_slgcp_1``). Each gate's test enable is ``scan_en``, so
+every gate is open during scan shift. No ``clk_ring`` register is gated.
+The gates are inside the block and need nothing from you.
+
+The port budgets (Interface description, Ports) count from the mean clock
+arrival at the block's registers, not from its clock pins. Your registers
+that talk to the block must therefore be clocked in step with the block's
+register mean, that is, your tree must balance each block clock pin as a
+sink with an insertion delay of 1.664 ns (slow) or 0.672 ns (fast) for
+``clk_dsp``, and 0.823 ns or 0.343 ns for ``clk_ring``. Do not balance
+against the least or most value of the Liberty views, which span the early
+memory pins, and do not reuse ``im2c``'s figures. Timing the chip with the
+Liberty views needs no extra latency on the block's clock pins, because
+their port arcs already hold the insertion delay.
+
+Scan
+^^^^
+
+Every register is a scan flop. There are eight chains, ``scan_in[k]`` to
+``scan_out[k]``, with the lengths that the scan stitch stage logged
+(``build/n16/flow/5_scan_stitch.log``). The ``clk_dsp`` chains are balanced
+within one flop, and no chain mixes the two clocks. In run 24 the scan
+check shifted a pattern through all eight chains of the routed netlist and
+read back exactly their lengths, 12,746 flops in all.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``clk_dsp``
+     - 1,779 each
+   * - 6
+     - ``clk_dsp``
+     - 1,778
+   * - 7
+     - ``clk_ring``
+     - 294
+
+In shift mode (``constraints/shift.sdc``) both clocks run at 25 MHz
+(40 ns), ``scan_en`` is held at 1, and every port has 16 ns each way. In
+functional mode ``scan_en`` must be 0. ``scan_en`` reaches the flops through
+its own tree of ``sg13g2_buf_4`` buffers with at most 8 loads each. Time
+the scan ports with the shift views and ``im2c_n16.scan_shift.sdc``. Run 24
+gave a worst setup slack of +5.798 ns at the slow corner and a worst hold
+slack of +0.074 ns at the fast corner in shift mode. No capture mode is
+constrained and no test patterns were generated for this release. The
+memories stay black boxes to scan, as in ``im2c`` (Memory test).
+
+Registers at 16 terms
+^^^^^^^^^^^^^^^^^^^^^
+
+The register map is the one in the interface description, the memory test
+registers (0x10 to 0x13) included. Weight k of each kernel stays at
+``KERNEL_I[k]`` (0x40 + k) and ``KERNEL_Q[k]`` (0x60 + k), with k from 0 to
+15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - ``im2c_n16``
+     - ``im2c`` (N = 12)
+   * - 0 to 10
+     - products 0 to 10
+     - products 0 to 10
+   * - 11
+     - I(n) I(n-3)
+     - bias
+   * - 12
+     - Q(n) Q(n-3)
+     - not a register, reads 0
+   * - 13
+     - I(n) Q(n-3)
+     - not a register, reads 0
+   * - 14
+     - Q(n) I(n-3)
+     - not a register, reads 0
+   * - 15
+     - bias
+     - not a register, reads 0
+
+If your software loads a fixed kernel written for ``im2c``, it must move
+the bias weight from k = 11 to k = 15 before it writes the kernel to
+``im2c_n16``. ``STEP_INTERVAL`` resets to 80, which at 16 terms is also its
+minimum, so a write below 80 stores 80 (45 in ``im2c``). ``STEP_CYCLES``
+reads up to 477 on the reference workload (run 24).
+
+Changes from release 1.2 to release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 is a layout of its own, not an ECO. Its RTL is release 1.2's,
+both memory test patches included, with the top renamed and ``NUM_TERMS``
+at 16 by default (the patches in ``derivative/n16``). For the chip:
+
+- Every view is named ``im2c_n16`` (The package), and a chip netlist must
+  instantiate ``im2c_n16``.
+- The kernel holds the four lag-3 weights at k = 11 to 14 and the bias at
+  k = 15 (Registers at 16 terms). A window step takes 477 cycles of the 640
+  that 16 terms allow, against 301 of 360 in release 1.2, and
+  ``STEP_INTERVAL`` keeps its reset value of 80, now its minimum.
+- The latencies are unchanged: 18 cycles from a TX tap to the replica and
+  2 from RX in to the cancelled output, each constant.
+- The die is 2364.00 x 1489.32 um, 9.3 % larger than ``im2c``'s
+  2259.84 x 1425.06 um. The pins keep their order on every edge at new
+  positions, the memories keep their corners, and the blockages are those
+  of ``im2c``. There are 31 straps of each net against 29 and 30, and the
+  IR figure assumes 465 feeds a net against 406 and 420.
+- The ports, the ring protocol, the other registers and the memory test
+  (5128 cycles with every memory selected) are those of release 1.2.
+- Power on the reference workload is 94.67 mW against 82.999 mW, and the
+  static IR drop 0.110 % (VSS) against 0.103 %.
+- Worst setup slack at the slow corner is +0.724 ns in mode func, against
+  +0.340 ns, and worst hold slack at the fast corner +0.074 ns (at
+  ``u_rx_window``'s ``A_DIN[62]``), against +0.082 ns.
+- The clock balance point is 1.664 ns (slow) and 0.672 ns (fast) for
+  ``clk_dsp`` (Clocks). Every memory is clocked 0.75 to 0.83 ns ahead of the
+  register mean at the slow corner, where release 1.0 reached the 0.7 ns
+  only at the history memory.
+- The scan chains hold 1,778 or 1,779 flops on ``clk_dsp`` (release 1.2:
+  1,588 or 1,589), and chain 7 keeps its 294.
+- Timing views come in both modes, functional and scan shift, at both
+  corners, with the constraints of both modes.
+- Two fixes in released RTL files came with the derivative. ``7fb6744``
+  widens the gain unit's index compares to five bits, since at 16 terms a
+  4-bit compare with ``NUM_TERMS`` is zero and the kernel never adapted.
+  ``1a1457f`` gives the product former's lag-3 registers reset copies of
+  their own above 12 terms, since the shared copies drove 24 loads at 16
+  terms. Releases 1.0, 1.1 and 1.2 synthesize to the same netlists byte for
+  byte after both (run 20) and rebuild to the same routed DEFs (run 23).
+
+Releases 1.0 to 1.2: im2c
+-------------------------
+
+Unless a figure names another source, the figures of this part come from
+the layout of run 08 (Run 08: limiting paths and clock trees of the final
+layout), which ``make back`` rebuilt from the sources of commit
+``6878f74``. Release 1.0 is commit ``83dc9f9``. Its release run (run 10)
+rebuilt the same layout from an empty build folder, with a routed DEF equal
+byte for byte to that of run 08, and gave SIGNOFF PASS with the
+timing-view check passing on it, so the figures hold for the release.
 
 Release 1.1 is commit ``f9764ad``: the same layout with the memory test
 added by a functional ECO (Changes from release 1.0 to release 1.1). Its
@@ -25,12 +763,13 @@ release 1.1's layout with a second ECO (Changes from release 1.1 to
 release 1.2), whose figures name runs 16 to 18.
 
 The package
------------
+^^^^^^^^^^^
 
 ``make views`` writes every view from the final database
 (``build/flow/12_finish.odb``) into ``build/flow/views/``, and
 ``make views-commit`` copies the abstract and the two timing views into
-``views/``, where they are committed.
+``views/``, where they are committed. In all three releases the macro is
+named ``im2c``.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +849,7 @@ with every capacitance scaled by 1.12 (slow) or 0.88 (fast) through the
 ``*C_UNIT`` line, as the sign-off timing does. The Liberty views are
 written in mode ``func`` from the block constraints without their driving
 cells, so ``scan_en``, which that mode holds at 0, has no arc in them.
+``im2c`` has no timing views of the scan shift mode.
 ``make check-timing_model`` times every port of the routed block at both
 corners and compares it with the views. On the layout of run 08 it found
 all 1020 setup, hold, clock-to-output and insertion arcs within 1 % or
@@ -119,34 +859,8 @@ The netlist holds every cell of the layout, fill cells included. The
 stage and fanout reports are renewed only from the finished layout, and
 each names its database and commit in its header.
 
-.. list-table:: Corners
-   :header-rows: 1
-
-   * - Corner
-     - Standard cells
-     - Memories
-     - Used for
-   * - slow
-     - 1.08 V, 125 C
-     - 1.08 V, 125 C
-     - setup and hold, the slow views, the stage report
-   * - typical
-     - 1.20 V, 25 C
-     - 1.20 V, 25 C
-     - power and IR drop
-   * - fast
-     - 1.32 V, -40 C
-     - 1.32 V, -55 C
-     - hold, the fast views
-
-The sign-off command uses the kit's three standard corners, since the
-locked limits name none. The kit has no fast memory view at -40 C, so the
-flow and the fast views use the -55 C one. Every timing corner has 5 %
-on-chip variation (derates of 0.95 and 1.05 on cells and wires), a setup
-uncertainty of 0.22 ns and a hold uncertainty of 0.05 ns.
-
 Outline, pins and blockages
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
 corner, 2259.84 um wide (east-west) and 1425.06 um high. The memories sit
@@ -246,7 +960,7 @@ tap is routed across the die from the transmit front end and has the
 larger input budget (4.1 ns) for that reason.
 
 Power
------
+^^^^^
 
 The block's supply pins are vertical TopMetal1 straps over the full
 height. They are drawn by the power grid stage from the flow settings
@@ -329,7 +1043,7 @@ over the workload. Dynamic drop, the slow corner's supply and glitch power
 were not analyzed.
 
 Clocks
-------
+^^^^^^
 
 The block has two clocks, each with its own tree from its south pin.
 ``clk_dsp`` runs at 133 MHz (7.518 ns) and clocks everything but the ring
@@ -425,48 +1139,11 @@ sink with an insertion delay of 1.428 ns (slow) or 0.594 ns (fast) for
 against the least or most value of the Liberty views, which span the
 early memory pins. Timing the chip with the Liberty views needs no extra
 latency on the block's clock pins, because their port arcs already hold
-the insertion delay.
+the insertion delay. Releases 1.1 and 1.2 moved the balance point (Release
+history).
 
-Resets
-------
-
-``rst_dsp_n`` and ``rst_ring_n`` are active low and asynchronous. Each
-enters its own domain through a synchronizer (``reset_sync``, two flops
-cleared at once and released on the second clock edge), behind which the
-reset acts synchronously. Both clocks must therefore run while a reset is
-low and after it rises. You need no reset synchronizer of your own. The
-reset wires are bounded to 7.5 ns in the block constraints and have no
-hold check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - While low
-     - After it rises
-   * - ``rst_dsp_n``
-     - Valids sampled from the third rising edge of ``clk_dsp`` after the
-       fall are ignored, and ``out_valid`` is low. Weights, matrix and
-       alignment return to their reset values. The ring keeps forwarding,
-       and frames for this node leave with the done bit clear.
-     - A valid is accepted from the fourth rising edge of ``clk_dsp`` after
-       the edge that first samples ``rst_dsp_n`` high.
-   * - ``rst_ring_n``
-     - The ring output is idle (zero, frame low), bytes are dropped, and the
-       DSP keeps cancelling.
-     - Bytes are forwarded from the third rising edge of ``clk_ring``. No
-       frame is decoded until ``ring_in_frame`` has been sampled low once.
-
-The first register access that is sure to be served is one whose frame
-arrives once both domains have been out of reset for six ``clk_ring``
-cycles. A frame that arrives earlier is served only if its access
-completes before its header leaves, and otherwise leaves with the done bit
-clear. Your ring master must check the done bit and repeat an access that
-returns it clear. The full rules are in the interface description (Sample
-streams, Ring frames) and the specification (Clocks, resets and modes).
-
-Test
-----
+Scan
+^^^^
 
 Every register is a scan flop. There are eight chains, ``scan_in[k]`` to
 ``scan_out[k]``, with the lengths that the scan stitch stage of run 08
@@ -527,19 +1204,59 @@ In shift mode (``constraints/shift.sdc``) both clocks run at 25 MHz
 (40 ns), ``scan_en`` is held at 1, and every port has 16 ns each way. In
 functional mode ``scan_en`` must be 0. ``scan_en`` reaches the flops
 through its own tree of ``sg13g2_buf_4`` buffers with at most 8 loads each.
-The Liberty views cover mode ``func`` only, so you time the scan ports in
-shift mode from the netlist and SPEF or against the 16 ns budgets. No
-capture mode is constrained and no test patterns were generated for this
-release.
+The Liberty views of ``im2c`` cover mode ``func`` only, so you time the
+scan ports in shift mode from the netlist and SPEF or against the 16 ns
+budgets. No capture mode is constrained and no test patterns were
+generated for releases 1.0 to 1.2.
+
+Resets
+------
+
+Both macros reset alike. ``rst_dsp_n`` and ``rst_ring_n`` are active low
+and asynchronous. Each enters its own domain through a synchronizer
+(``reset_sync``, two flops cleared at once and released on the second clock
+edge), behind which the reset acts synchronously. Both clocks must
+therefore run while a reset is low and after it rises. You need no reset
+synchronizer of your own. The reset wires are bounded to 7.5 ns in the
+block constraints and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - After it rises
+   * - ``rst_dsp_n``
+     - Valids sampled from the third rising edge of ``clk_dsp`` after the
+       fall are ignored, and ``out_valid`` is low. Weights, matrix and
+       alignment return to their reset values. The ring keeps forwarding,
+       and frames for this node leave with the done bit clear.
+     - A valid is accepted from the fourth rising edge of ``clk_dsp`` after
+       the edge that first samples ``rst_dsp_n`` high.
+   * - ``rst_ring_n``
+     - The ring output is idle (zero, frame low), bytes are dropped, and the
+       DSP keeps cancelling.
+     - Bytes are forwarded from the third rising edge of ``clk_ring``. No
+       frame is decoded until ``ring_in_frame`` has been sampled low once.
+
+The first register access that is sure to be served is one whose frame
+arrives once both domains have been out of reset for six ``clk_ring``
+cycles. A frame that arrives earlier is served only if its access
+completes before its header leaves, and otherwise leaves with the done bit
+clear. Your ring master must check the done bit and repeat an access that
+returns it clear. The full rules are in the interface description (Sample
+streams, Ring frames) and the specification (Clocks, resets and modes).
 
 Memory test
-^^^^^^^^^^^
+-----------
 
-Releases 1.1 and 1.2 test every memory array at speed with its own march engine
-(specification, Memory test). Your test program runs it over the ring
-with ``clk_dsp`` at 133 MHz and ``clk_ring`` running, ``scan_en`` at 0 and
-both resets released. The registers are in the interface description
-(Register map, 0x10 to 0x13).
+Releases 1.1, 1.2 and 2.0 test every memory array at speed with its own
+march engine (specification, Memory test). Release 2.0 has release 1.2's
+test, which covers every address whatever the number of terms, so the
+steps and results below hold for both macros. Your test program runs it
+over the ring with ``clk_dsp`` at 133 MHz and ``clk_ring`` running,
+``scan_en`` at 0 and both resets released. The registers are in the
+interface description (Register map, 0x10 to 0x13).
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +1295,9 @@ each kind of fault gives, so a diagnosis can start from those three
 fields. The cancel path keeps running on its last kernel during the test.
 The test overwrites the matrix, history and window memories, and the
 solver restarts from P0 after it, so the cancellation needs about 32 steps
-to recover, as after a DSP reset.
+to recover in ``im2c``, as after a DSP reset. In release 2.0 the test found
+release 1.2's 23 injected faults at the predicted memory, element and
+address (run 24).
 
 Release 1.2's test covers every cell of the four arrays for stuck-at,
 transition, address decoder and coupling faults between any two words,
@@ -615,13 +1334,100 @@ Release 1.1's test also leaves untested on the banks:
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once
 the ring is out of reset. During scan shift ``scan_en`` holds every
-``BIST_EN`` low, and the engines' flops shift with the rest. In release
-1.2 each engine's clock gate opens for scan shift through its test enable
-and otherwise only from the start request to the posted result, so an idle
-engine's flops get no clock edge.
+``BIST_EN`` low, and the engines' flops shift with the rest. From release
+1.2 on, each engine's clock gate opens for scan shift through its test
+enable and otherwise only from the start request to the posted result, so
+an idle engine's flops get no clock edge.
+
+Power on the reference workload
+-------------------------------
+
+The workload is the testbench run ``test=workload`` listed in each level's
+design description (``design.json``, and ``build/n16/design.json`` with the
+cases at 16 terms), 100 window steps at the fastest cadence (Verification,
+Runs). The sign-off configurations set only the feeds under ``[power]``, so
+the command takes its defaults for the rest: the first mode (``func``), the
+typical corner and the bench run named ``workload``. It runs the workload
+on the final netlist with ``clk_dsp`` at 7.518 ns and ``clk_ring`` at 25 ns,
+takes the activity of the whole run (0.55 ms, every pin annotated) and uses
+the extracted parasitics. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+For ``im2c``, run 07 gave 81.4 mW, and the power run on the layout of run
+08 named under Power gave 81.44 mW. For ``im2c_n16``, run 24 gave
+94.67 mW. The parts below come from the sign-off command's power check run
+alone on run 24's layout (``--only power``, the routed DEF with run 24's
+md5), which gave the same total, 94.667 mW. Release 1.2 draws 82.999 mW
+with the memory test idle (Release history).
+
+.. list-table:: Power by part, typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - ``im2c_n16``, release 2.0
+     - ``im2c``, release 1.0
+   * - Internal
+     - 67.71
+     - 59.25
+   * - Switching
+     - 26.94
+     - 22.17
+   * - Leakage
+     - 0.02
+     - 0.02
+   * - Total
+     - 94.67
+     - 81.44
+   * - of which clock network
+     - 18.76
+     - 17.38
+   * - of which registers
+     - 51.75
+     - 46.94
+   * - of which combinational logic
+     - 21.91
+     - 16.33
+   * - of which memories
+     - 2.24
+     - 0.79
+
+What stays with the chip
+------------------------
+
+For both macros, the chip owns the following:
+
+- TopMetal2, including the straps that feed the block (Power in each part)
+  and any routing across it. No block layer above TopMetal1 is used.
+- The share of the 3 % static drop that the tables under Power leave for
+  your grid.
+- Metal fill and the kit's density rules. The sign-off command leaves the
+  density rules out of a block's DRC, so they were not run on either macro,
+  and the block holds no metal fill. The netlist's fill cells are standard
+  cell fillers in the rows.
+- The antenna check of the wires that you connect to the pins. Each signal
+  pin of the LEF carries its antenna figures (gate and diffusion area,
+  partial metal and cut areas on the block's side, the largest ratios), and
+  the block's own wires passed the sign-off's antenna check.
+- The clock tree up to the block's clock pins, balanced at the register
+  mean of each macro (Clocks in each part), and the clocks and resets
+  during the memory test.
+- A capture mode and the test patterns, which no release constrains or
+  generates.
+
+The release runs' DRC leaves out the kit's extra rules, as the sign-off
+command does for a release of over 10,000 cells. They were run on release
+1.0's routed layout (run 09), on release 1.1's final layout after its clock
+trim (862 rules, no violation, 103 min) and on release 1.2's final layout
+(862 rules, no violation, 116 min, run 17), each in a sign-off run of DRC
+alone (``make eco2-drc-extra`` for release 1.2). The derivative's whole
+sign-off runs 22 and 24 ran them on its layout (862 rules, no marker,
+6846 s in run 24).
+
+Release history
+---------------
 
 Changes from release 1.0 to release 1.1
----------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.1 is release 1.0's layout with the memory test added by a
 functional ECO. For the chip:
@@ -646,12 +1452,12 @@ functional ECO. For the chip:
   clock pins lie up to 14 ps outside release 1.0's range (run 12). Balance
   the block's clock pin for release 1.1 with the figures of run 13's
   sign-off report.
-- The scan chains 0 to 6 are longer (Test), chain 7 is unchanged.
+- The scan chains 0 to 6 are longer (Scan), chain 7 is unchanged.
 - The GDS, the netlist and the SPEF are the ECO's (``make eco-back`` into
   ``build/eco/mbist/flow/``).
 
 Changes from release 1.1 to release 1.2
----------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.2 is release 1.1's layout with a second functional ECO: the
 banks' two-cycle march with the read of the other page's word, and one
@@ -688,72 +1494,6 @@ clock gate per memory test engine. For the chip:
   (1020 arcs within 2.87 ps of the block).
 - Worst setup slack at the slow corner is +0.340 ns (a bank engine's
   path), hold at the fast corner +0.082 ns. The static IR drop is 0.103 %.
-- Six flops were added to the scan chains, none at a chain end (Test).
+- Six flops were added to the scan chains, none at a chain end (Scan).
 - The GDS, the netlist and the SPEF are the second ECO's (``make eco2-back``
   into ``build/eco/mbist2/flow/``).
-
-Derivative im2c_n16
--------------------
-
-``im2c_n16`` is the canceller at 16 terms, with the lag-3 terms that
-release 1.x drops (specification, Derivative im2c_n16). It has had its
-first full pass and sign-off run (run 22) but is not a release, and its
-outline is not yet locked. For planning the chip:
-
-- The macro, its GDS cell, its Liberty cell, its netlist module and its
-  SPEF are all named ``im2c_n16``, so its views cannot be mixed with those
-  of ``im2c``. A chip netlist instantiates ``im2c_n16``.
-- The ports, their names, widths, edges and order, the register map, the
-  ring protocol and the memory test are those of release 1.2.
-- The bias weight moves from ``KERNEL_I[11]`` and ``KERNEL_Q[11]`` to
-  ``KERNEL_I[15]`` and ``KERNEL_Q[15]``, and k = 11 to 14 hold the lag-3
-  weights. Software that writes a fixed kernel for release 1.x must move
-  the bias weight before it writes the derivative.
-- The die is 2364.00 x 1489.32 um (3,520,752 um2), 9.3 % larger than
-  ``im2c``'s, with the pins in ``im2c``'s order on each edge and the memories
-  in the same corners. The outline is fixed at the derivative's RTL freeze
-  and can still change before it is locked.
-- The latencies are unchanged: 18 cycles from a TX tap to the replica and 2
-  from RX in to the cancelled output. A window step takes 477 cycles of the
-  640 that 16 terms allow, and ``STEP_INTERVAL`` resets to 80, its minimum.
-- The views are built by ``make n16-back`` into ``build/n16/flow/`` and
-  ``build/n16/flow/views/``. None is committed until the derivative is
-  released.
-
-Power on the reference workload
--------------------------------
-
-The block draws 81.4 mW at the typical corner on the reference workload.
-Run 07 gave that figure, and the power run on the layout of run 08 named
-under Power gave 81.44 mW. The workload is the testbench run
-``test=workload`` listed in ``design.json``, 100 window steps at the
-fastest cadence (Verification, Runs). The sign-off configuration sets only
-the feeds under ``[power]``, so the command takes its defaults for the
-rest: the first mode (``func``), the typical corner and the bench run named
-``workload``. It runs the workload on the final netlist with ``clk_dsp`` at
-7.518 ns and ``clk_ring`` at 25 ns, takes the activity of the whole run
-(0.55 ms, every pin annotated) and uses the extracted parasitics. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
-
-.. list-table:: Power by part (mW)
-   :header-rows: 1
-
-   * - Part
-     - Power
-   * - Internal
-     - 59.25
-   * - Switching
-     - 22.17
-   * - Leakage
-     - 0.02
-   * - Total
-     - 81.44
-   * - of which clock network
-     - 17.38
-   * - of which registers
-     - 46.94
-   * - of which combinational logic
-     - 16.33
-   * - of which memories
-     - 0.79
