@@ -45,8 +45,8 @@ interface description.
 
 Release 1.2 stays the release of ``im2c``. Choose ``im2c_n16`` where the
 duplexer leaves leakage with memory beyond two lags (specification,
-Derivative im2c_n16). What changed from one release to the next is under Release history at
-the end of this page.
+Derivative im2c_n16). How each release came about, with its verdicts,
+targets and misses, is under Release history at the end of this page.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -1402,8 +1402,8 @@ For both macros, the chip owns the following:
   your grid.
 - Metal fill and the kit's density rules. The sign-off command leaves the
   density rules out of a block's DRC, so they were not run on either macro,
-  and the block holds no metal fill. The netlist's fill cells are standard
-  cell fillers in the rows.
+  and metal fill is left to the chip. The fill cells in the netlist are
+  the standard cell row fillers.
 - The antenna check of the wires that you connect to the pins. Each signal
   pin of the LEF carries its antenna figures (gate and diffusion area,
   partial metal and cut areas on the block's side, the largest ratios), and
@@ -1425,6 +1425,230 @@ sign-off runs 22 and 24 ran them on its layout (862 rules, no marker,
 
 Release history
 ---------------
+
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0 is commit ``83dc9f9``. Its release run (run 10) gave
+``SIGNOFF PASS im2c: 31 passed; not applicable: frozen, levels, faults``.
+The RTL of release 1.0 was frozen at commit ``a4cee6a`` and changed once
+after, at ``02169e7``, for the reason in its commit message. Releases 1.1
+and 1.2 leave ``rtl/`` as it is and carry their changes as the patches in
+``eco/mbist`` and ``eco/mbist2``, which make applies to a copy.
+
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 is commit ``f9764ad``, whose release run (run 13) gave::
+
+    SIGNOFF PASS im2c: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS im2c_mbist: 32 passed; not applicable: levels, faults
+
+Its ECO check (``make check-eco``) missed the clock insertion target, which
+stands in ``signoff/pending`` (``eco_clock_insertion``).
+
+.. list-table:: Targets of the memory test ECO (specification, ECO and its targets)
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Measured
+   * - Test time, every memory selected
+     - 5128 cycles
+     - 5128 cycles (``mbist_cycles`` of ``test=mbist``)
+   * - Injected faults found
+     - all, at the predicted memory, element and address
+     - 5 of 5, the other memories passing (``test=mbist``)
+   * - Released cells moved, resized
+     - none
+     - 0, 0; 1,226 cells of the replaced cones and ties removed, 4,011
+       added
+   * - Abstract
+     - size, pins and shapes as release 1.0
+     - equal, the LEF byte for byte
+   * - Added cells by unit
+     - counted and named
+     - u_regs 1,101, u_history 538, u_bank0 490, u_bank1 489,
+       u_rx_window 479, clock tree 261, repair and hold buffers 653
+       (``make check-eco``)
+   * - ``clk_dsp`` register insertion
+     - within 1.327 to 1.540 ns slow, 0.551 to 0.640 ns fast
+     - missed: 65 register clock pins outside, up to 1.554 ns slow and
+       0.642 ns fast (run 12)
+   * - Scan chains
+     - 0 to 6 within one flop, chain 7 unchanged
+     - 1,588 or 1,587 flops, chain 7 294
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is commit ``29cd99f``, a second functional ECO on release 1.1's
+layout. The banks' march takes two cycles an address and reads the other
+page's word of the column in every write cycle, so coupling between
+consecutive words and a write disturbing a read in the same column are
+found, and each memory test engine is clocked through a gate of its own, so
+idle engines take no clock edge. The outline, the pins, the abstract and
+the place of every cell of release 1.1 are kept.
+
+``make release`` on that commit, from an empty build folder, rebuilt the
+three layouts, each with a routed DEF equal byte for byte to the runs
+before, and gave the verdicts below with the sign-off command's release
+bars (run 18). Its three sign-off runs side by side ran the machine out of
+memory, and the kernel stopped those of ``im2c_mbist`` and
+``im2c_mbist2``, so these two ran again on the same build folder, one
+after the other (``make signoff-im2c_mbist2`` and
+``make signoff-im2c_mbist`` with ``SIGNOFF_OPTIONS=--release``). Since then
+``make signoff`` runs at most two levels at once. The verdicts::
+
+    SIGNOFF PASS im2c: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS im2c_mbist: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS im2c_mbist2: 32 passed; not applicable: levels, faults
+
+The project's six own checks (fanout, stages, scan, four-state simulation,
+utilization, timing views) passed on all three layouts. The ECO checks did
+not. Release 1.1's (``make check-eco``) misses its clock insertion target
+as before, and release 1.2's (``make check-eco2``) misses the gated engine
+flops' arrival range and the port arcs of the timing views, while its
+placement, abstract, cells, power and memory test items pass. The three
+misses stand in ``signoff/pending``, so ``make release`` ends with an error
+and release 1.2 is not signed off on those targets.
+
+.. list-table:: Targets of release 1.2's ECO (specification, Memory test, Release 1.2, ECO on release 1.1)
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Measured (runs 17 and 18, ``make check-eco2``)
+   * - Test time, every memory selected
+     - 5128 cycles
+     - 5128 cycles
+   * - Injected faults found
+     - every one, at the predicted memory, element and address
+     - 23 of 23, the other memories passing (``test=mbist``, judged again
+       by the ECO check's own march model)
+   * - Power, test idle, reference workload
+     - at most 83.0 mW
+     - 82.999 mW (release 1.1: 87.780, release 1.0: 81.439); by part in
+       run 14 and ``make power-breakdown``
+   * - Cells of release 1.1 moved, resized
+     - none
+     - 0, 0; 585 removed (358 of the replaced bank cones, 208 emptied
+       leaves and taps of release 1.1, 19 released leaves of port
+       registers), 452 added
+   * - Abstract
+     - LEF byte for byte release 1.0's
+     - equal, 132 pins
+   * - Gated engine flops' clock arrival
+     - within release 1.1's range, 1.332 to 1.553 ns slow and 0.555 to
+       0.642 ns fast
+     - missed: 16 of 524 outside at the slow corner (up to 1.575 ns) and
+       50 at the fast corner (up to 0.656 ns)
+   * - Mean register clock arrival
+     - within 10 ps of release 1.1's
+     - +6.2 ps slow, +3.0 ps fast
+   * - Port arcs of the timing views
+     - every one within 10 ps of release 1.1's
+     - missed: 129 of 710 tables at the slow corner and 15 at the fast one
+       over 10 ps, worst -32.5 ps (``rx_i[14]`` hold, slow)
+   * - Leaves under a gate
+     - at most 8 sinks
+     - 8 at most (sign-off electrical check)
+   * - Scan chains
+     - engine flops none first or last, 0 to 6 within one flop, 7
+       unchanged
+     - 1,588 or 1,589 flops, no engine flop at an end, chain 7 294
+
+Targets of releases 1.0 to 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Targets (release 1.1: run 13, release 1.2: runs 17 and 18, unless named)
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Release 1.0 (run 10)
+     - Release 1.1
+     - Release 1.2 (runs 17 and 18)
+   * - Clock
+     - 133 MHz (7.518 ns)
+     - 7.518 ns, both modes
+     - 7.518 ns, both modes
+     - 7.518 ns, both modes
+   * - Setup, slow corner, 5 % OCV
+     - met
+     - +1.089 ns (func), +5.933 ns (shift)
+     - +0.684 ns (func), +5.891 ns (shift)
+     - +0.340 ns (func), +5.891 ns (shift)
+   * - Hold, slow and fast corners
+     - met
+     - +0.084 ns (fast)
+     - +0.076 ns (fast)
+     - +0.082 ns (fast)
+   * - TX tap to replica
+     - 24 cycles at most, constant
+     - 18 cycles, constant
+     - 18 cycles, constant
+     - 18 cycles, constant
+   * - RX in to cancelled out
+     - 5 cycles at most, constant
+     - 2 cycles, constant
+     - 2 cycles, constant
+     - 2 cycles, constant
+   * - Window step
+     - 2.5 N^2 cycles at most (360 at N = 12)
+     - 301 cycles
+     - 301 cycles
+     - 301 cycles
+   * - Terms N
+     - 12 to 16, nearest the 31,000-cell estimate
+     - 12
+     - 12
+     - 12
+   * - Starting utilization
+     - 53 %
+     - 52.9 % at the floorplan, 56.2 % routed
+     - 52.9 % at the floorplan (the outline is release 1.0's)
+     - 52.9 % at the floorplan (the outline is release 1.0's)
+   * - Outline
+     - 1.6:1, long side east-west, die at most 3,220,500 um2 from RTL freeze
+     - die 2259.84 x 1425.06 um (3.220 mm2)
+     - the same
+     - the same
+   * - Static IR drop
+     - 3 % per rail
+     - 0.10 % (1.23 mV), feeds every 100 um
+     - 0.105 % (1.26 mV), feeds every 100 um
+     - 0.103 % (1.23 mV), feeds every 100 um
+   * - Stage balance (lanes, reciprocal, replica filter, cancel path)
+     - every stage within 1.5 ns of its pipeline's slowest
+     - worst spread 0.69 ns
+     - worst spread 0.77 ns (run 12)
+     - worst spread 0.76 ns
+   * - Register fanout after routing
+     - 24 loads at most
+     - 21 at most
+     - 21 at most (run 12)
+     - 21 at most
+   * - Cells
+     - about 31,000 (estimate)
+     - 77,053 logic cells, 10,788 registers
+     - 79,471 logic cells, 11,408 registers (patched synthesis)
+     - 79,487 logic cells, 11,414 registers (patched synthesis)
+   * - Power, reference workload
+     - 
+     - 81.4 mW
+     - 87.8 mW, the memory test idle
+     - 83.0 mW (82.999), the memory test idle
+   * - Timing views against the routed block
+     - within 1 % or 5 ps
+     - 1020 arcs, largest difference 2.88 ps
+     - 1020 arcs, largest difference 2.87 ps (run 12)
+     - 1020 arcs, largest difference 2.87 ps
+   * - Mutants caught
+     - 85 % of all, 70 % in control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
 
 Changes from release 1.0 to release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1497,3 +1721,73 @@ clock gate per memory test engine. For the chip:
 - Six flops were added to the scan chains, none at a chain end (Scan).
 - The GDS, the netlist and the SPEF are the second ECO's (``make eco2-back``
   into ``build/eco/mbist2/flow/``).
+
+Rebuilding releases 1.0 to 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` rebuilds all three from a clean checkout, and the targets
+below rebuild or check one of them. The derivative changed three released
+RTL files, the case generator and the Makefile, and after those changes
+releases 1.0 to 1.2 still rebuild to their released synthesized netlists
+and routed DEFs (run 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make back``, ``make views-commit``
+     - release 1.0's layout from the RTL to the final database, GDS, views
+       and picture, then the committed views in ``views/``
+   * - ``make eco-source``, ``make eco-function``
+     - the patched RTL, bench and model of release 1.1 in
+       ``build/eco/mbist/src``, and the sign-off's function checks on them
+   * - ``make eco-back``, ``make eco-views-commit``
+     - the memory test ECO on the finished layout, its GDS, views and
+       picture, then the committed views in ``views/im2c_mbist/``
+   * - ``make eco-checks``, ``make eco-equivalence``
+     - the project's own checks and the ECO check on the ECO's layout, and
+       its equivalence with the patched RTL
+   * - ``make eco2-source``, ``make eco2-function``
+     - the patched RTL, bench and model of release 1.2 in
+       ``build/eco/mbist2/src``, and the sign-off's function checks on them
+   * - ``make eco2-back``, ``make eco2-views-commit``
+     - the second ECO on release 1.1's finished layout, its GDS, views and
+       picture, then the committed views in ``views/im2c_mbist2/``
+   * - ``make eco2-checks``, ``make eco2-equivalence``
+     - the project's own checks and the ECO check (``make check-eco2``) on
+       the second ECO's layout, and its equivalence with the patched RTL
+   * - ``make eco-netlist``, ``make eco2-netlist``
+     - the reference netlists against which the sign-off's equivalence
+       compares each ECO's layout
+   * - ``make power-breakdown``
+     - the power of releases 1.1 and 1.2 against release 1.0 (and 1.2
+       against 1.1) by part, from the sign-off runs' outputs
+   * - ``make eco2-drc-extra``
+     - the sign-off DRC of release 1.2 with the kit's extra rules, which a
+       release run leaves out
+
+The derivative on its way to release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's first synthesis at 16 terms found that the gain unit's
+vector reads gave zero (run 20), which ``7fb6744`` fixed, and ``1a1457f``
+sized the product former's reset copies from ``NUM_TERMS``. Its RTL was
+frozen at commit ``38e2292`` (specification, Derivative im2c_n16), which
+fixed the outline from the area at the freeze (run 21). Its first full
+pass, from the RTL to the GDS and the views, and its first whole sign-off
+run failed only on ``record``, since ``runs/signoff.csv`` had no row for the
+derivative (run 22). The layout was then rebuilt from the same inputs on a
+new machine, with equal figures, and signed off with ``--record``, which
+wrote its first rows (commit ``c4b9a66``, run 24)::
+
+    SIGNOFF PASS im2c_n16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks on that layout (fanout, stages, scan shift,
+four-state simulation, utilization, timing views, floorplan, view names and
+scan-hold) all passed. After run 24 the outline became a goal of the
+derivative's locked limits (die at most 3,520,800 um2), its timing views
+gained the scan shift mode (``b5f4ca3``), and its abstract and four timing
+views were committed under ``views/im2c_n16/`` and checked by the
+sign-off's ``rebuilt`` (``a0e6b91``). ``make count-units`` counts its cells
+by unit against release 1.2's.
