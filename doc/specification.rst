@@ -1180,7 +1180,7 @@ points of utilization after placement.
 The supply straps are TopMetal1, 2.2 um wide at a pitch of 75.6 um. The
 static IR drop is judged with feeds where the chip's TopMetal2 straps cross
 them, at a pitch of 100 um (integration notes). The block draws about
-81 mW on the reference workload at the typical corner (README, run table),
+81 mW on the reference workload at the typical corner (run 07),
 which at that feed pitch drops about 0.1 % of the supply, well inside the
 3 % that the chip and the block share.
 
@@ -1361,11 +1361,14 @@ parameter, so N = 16 is the default of the top. Every view names it:
      - the top cell
    * - LEF
      - the ``MACRO`` of ``CLASS BLOCK``
-   * - Liberty, slow and fast
+   * - Liberty, functional mode, slow and fast
      - the cell, in the libraries ``im2c_n16_slow`` and ``im2c_n16_fast``
+   * - Liberty, scan shift mode, slow and fast
+     - the cell, in the libraries ``im2c_n16_scan_shift_slow`` and
+       ``im2c_n16_scan_shift_fast``
    * - SPEF, slow and fast
      - ``*DESIGN``
-   * - SDC of the views
+   * - SDC of each mode
      - ``current_design``
 
 You check the names with ``make check-top-names
@@ -1418,8 +1421,8 @@ its measured area, and only then joins its locked limits as a goal.
 The derivative's RTL was frozen at commit ``38e2292``, which fixes this
 outline in ``flow/n16/config.mk`` (runs 20 and 21). After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The die
-is not yet a goal of the derivative's locked limits, which leave the
-outline out until it is locked for the derivative's closure.
+area is a goal of the derivative's locked limits, at most 3,520,800 um2,
+which the outline meets with 3,520,752 um2.
 
 The power grid, the layer rules, the feed pitch for IR drop and the clock
 structure are release 1.0's, in flow settings of the derivative's own
