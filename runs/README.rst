@@ -233,3 +233,12 @@ the die. The records of the runs are beside this page.
      - 3 tracks at global route, none short
      - 0 (with the extra rules)
      - 3.521 mm2
+   * - 25
+     - ``a659817`` (figures at ``98e0396``)
+     - the derivative's limiting paths, clock trees and leanest hold path on its release layout
+     - +0.640 (own extraction)
+     - 
+     - +0.063 (own extraction)
+     - 
+     - 
+     - 3.521 mm2
