@@ -150,7 +150,7 @@ checks: | $(CHECKS_DIR)
 	@for check in $(CHECKS); do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_DIR)/check-$$check.out 2>&1; then result=PASS; else result=FAIL; fi; \
 	    cat $(CHECKS_DIR)/check-$$check.out; \
-	    echo "$$check $$result: $$(grep -E '^[A-Z_]+ (PASS|FAIL)' $(CHECKS_DIR)/check-$$check.out | tail -1)" >> $(CHECKS_DIR)/verdicts.txt; \
+	    echo "$$check $$result: $$(grep -E '^[A-Z0-9_]+ (PASS|FAIL)' $(CHECKS_DIR)/check-$$check.out | tail -1)" >> $(CHECKS_DIR)/verdicts.txt; \
 	done
 	@echo "checks:"
 	@cat $(CHECKS_DIR)/verdicts.txt
