@@ -242,3 +242,12 @@ the die. The records of the runs are beside this page.
      - 
      - 
      - 3.521 mm2
+   * - 26
+     - ``a659817``
+     - release 2.0, ``make release`` from an empty build folder: SIGNOFF PASS at all four levels with the release bars, ECO checks of 1.1 and 1.2 missed as listed
+     - +0.724
+     - 0
+     - +0.074
+     - 3 tracks at global route, none short
+     - 0 (extra rules left out, run on run 24's equal layout)
+     - 3.521 mm2
