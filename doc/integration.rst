@@ -24,8 +24,8 @@ interface description.
      - Layout
    * - 2.0
      - ``im2c_n16``
-     - RELEASE-2.0-PENDING
-     - RELEASE-2.0-PENDING
+     - ``a659817``
+     - 26
      - its own, from the RTL frozen at ``38e2292``
    * - 1.2
      - ``im2c``
@@ -78,16 +78,14 @@ cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 Release 2.0: im2c_n16
 ---------------------
 
-Unless a figure names another source, it comes from run 24 (Run 24: the
-derivative rebuilt on a new machine and recorded). That run rebuilt the
-derivative from an empty build folder on commit ``c4b9a66``, with the layout
-inputs of the RTL freeze, and gave
-``SIGNOFF PASS im2c_n16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
-The timing views of both modes, the committed views and the checks on them
-came after it (commits ``b5f4ca3`` and ``a0e6b91``), from a build whose
-routed DEF equals run 24's (md5 ``6eb9f24b2f3263f5af41c0c4f5707288``). The
-release run of 2.0 (run RELEASE-2.0-PENDING) rebuilds the layout and
-confirms these figures or replaces them.
+Release 2.0 is commit ``a659817``. Its release run (run 26, ``make
+release`` from a fresh checkout and an empty build folder) gave
+``SIGNOFF PASS im2c_n16: 31 passed; not applicable: frozen, levels, faults``
+with the release bars, and every own check of the derivative passed.
+The run rebuilt the layout to the routed DEF of runs 24 and 25 (md5
+``6eb9f24b2f3263f5af41c0c4f5707288``), so a figure of those runs describes
+the released layout. Unless a figure names another source, it comes from
+run 26.
 
 The package
 ^^^^^^^^^^^
@@ -502,7 +500,7 @@ through synchronizers inside the block.
 
 The register insertion delay below is the clock arrival at the register
 clock pins from the block's clock pin, midway between early and late, as
-``make n16-paths`` reports it on run 24's layout. It is timed with the
+``make n16-paths`` reports it on the release layout (run 25). It is timed with the
 ``sg13g2_buf_4`` driver that the block constraints put on every input,
 clock pins included, whereas the Liberty views assume no driver. Spread is
 the most less the least.
@@ -1354,7 +1352,7 @@ the extracted parasitics. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 For ``im2c``, run 07 gave 81.4 mW, and the power run on the layout of run
-08 named under Power gave 81.44 mW. For ``im2c_n16``, run 24 gave
+08 named under Power gave 81.44 mW. For ``im2c_n16``, runs 24 and 26 gave
 94.67 mW. The parts below come from the sign-off command's power check run
 alone on run 24's layout (``--only power``, the routed DEF with run 24's
 md5), which gave the same total, 94.667 mW. Release 1.2 draws 82.999 mW
@@ -1790,4 +1788,5 @@ derivative's locked limits (die at most 3,520,800 um2), its timing views
 gained the scan shift mode (``b5f4ca3``), and its abstract and four timing
 views were committed under ``views/im2c_n16/`` and checked by the
 sign-off's ``rebuilt`` (``a0e6b91``). ``make count-units`` counts its cells
-by unit against release 1.2's.
+by unit against release 1.2's. Release 2.0 is commit ``a659817``, whose
+release run (run 26) gave SIGNOFF PASS at all four levels.
