@@ -21,6 +21,7 @@ include scripts/checks.mk
 export SYNTH_DIR FLOW_DIR
 
 .PHONY: signoff signoff-im2c signoff-im2c_mbist release function handoff report-placed report-placed-corners equivalence all synth floorplan place ci check-placed early check-floorplan test-check-floorplan images power-sources clean-flow FORCE
+.DEFAULT_GOAL := all
 all: handoff
 
 # Stage inputs by content: a stage reruns when the sum of its inputs and
