@@ -151,3 +151,8 @@ file that the layout reads, which is now ``1a1457f`` (a released RTL file
 that the derivative needed, with the netlists left equal, run 23). The
 re-stamped reports were committed (``5a15826``). The derivative's reports
 came out equal to the committed ones.
+
+Plain ``make`` on ``a659817`` made only the checks folder, because a rule
+in an included file came before ``all`` and so became the default goal.
+``make handoff`` built the hand-off set there as it should. The default
+goal is now ``all``, which is ``make handoff`` (``bf80719``).
