@@ -152,7 +152,8 @@ that the derivative needed, with the netlists left equal, run 23). The
 re-stamped reports were committed (``5a15826``). The derivative's reports
 came out equal to the committed ones.
 
-Plain ``make`` on ``a659817`` made only the checks folder, because a rule
-in an included file came before ``all`` and so became the default goal.
+On ``a659817`` a plain ``make`` makes only the checks folder: a rule in an
+included file comes before ``all`` and so is the default goal, as
+``make -p`` showed on ``2b711fa``, whose Makefile begins the same way.
 ``make handoff`` built the hand-off set there as it should. The default
 goal is now ``all``, which is ``make handoff`` (``bf80719``).
