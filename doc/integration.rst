@@ -90,7 +90,8 @@ run 26.
 The package
 ^^^^^^^^^^^
 
-A plain ``make`` (target ``make handoff``) builds the derivative's sources,
+``make handoff`` (a plain ``make`` from commit ``bf80719`` on, but not on
+the release commit itself) builds the derivative's sources,
 runs its layout from synthesis to the GDS and writes every view below into
 ``build/n16/flow/``. It stops with an error if a file of the set is missing
 or empty. ``make n16-views-commit`` copies the abstract and the four timing
