@@ -206,3 +206,19 @@ test-check-lp-arcs:
 	    cat $(LP_ARCS_TEST_DIR)/missing.log; echo "arc check passed a view without an arc"; exit 1; fi
 	@grep -q '^shift_slow: out_q\[13\] rising_edge from clk_dsp cell_rise is only in views/im2c_n16/' $(LP_ARCS_TEST_DIR)/missing.log
 	@echo "arc check lists the shifted arc alone and fails the view without an arc as it should"
+
+# Power of level im2c_n16_lp over the whole reference workload
+# Its limits set the full-window steps, and an included file cannot set
+# another window, so the whole-run figure comes from a copy of its
+# configuration that includes only the derivative's limits.
+LP_WHOLE_RUN_DIR := build/power_whole_run
+.PHONY: lp-power-whole-run
+lp-power-whole-run:
+	@mkdir -p $(LP_WHOLE_RUN_DIR)
+	@sed -e 's|^include = "signoff/im2c_n16_lp.limits.toml"$$|include = "signoff/im2c_n16.limits.toml"|' \
+	    signoff/im2c_n16_lp.toml > $(LP_WHOLE_RUN_DIR)/im2c_n16_lp.toml
+	@grep -qx 'include = "signoff/im2c_n16.limits.toml"' $(LP_WHOLE_RUN_DIR)/im2c_n16_lp.toml || \
+	    { echo "signoff/im2c_n16_lp.toml does not include signoff/im2c_n16_lp.limits.toml"; exit 1; }
+	-signoff run $(LP_WHOLE_RUN_DIR)/im2c_n16_lp.toml --only power --out $(LP_WHOLE_RUN_DIR)/im2c_n16_lp > $(LP_WHOLE_RUN_DIR)/im2c_n16_lp.log 2>&1
+	@grep -E '^SIGNOFF' $(LP_WHOLE_RUN_DIR)/im2c_n16_lp.log
+	@python3 -c 'import json; f=json.load(open("$(LP_WHOLE_RUN_DIR)/im2c_n16_lp/report.json"))["figures"]; print("power over the whole run: %.3f mW (%.0f ns)" % (f["power_mw"], f["workload_ns"]))'

@@ -35,10 +35,11 @@ step-times: $(N16_DESIGN)
 # the first with a downdate (since_init reaches the window of 64), and the
 # window ends one step interval after the start of the 100th step. The
 # level's own configuration runs its power check with that window, so the
-# settings are those of its sign-off.
+# settings are those of its sign-off. Level im2c_n16_lp holds this window
+# in its locked limits, so its own sign-off gives the figure.
 POWER_WINDOW_FROM_NS := 334059
 POWER_WINDOW_TO_NS := 521700
-POWER_WINDOW_LEVELS := im2c_n16 im2c_n16_lp
+POWER_WINDOW_LEVELS := im2c_n16
 .PHONY: $(addprefix power-window-,$(POWER_WINDOW_LEVELS))
 $(addprefix power-window-,$(POWER_WINDOW_LEVELS)): power-window-%:
 	@mkdir -p build/power_window
