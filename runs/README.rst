@@ -269,3 +269,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules included)
      - 3.521 mm2
+   * - 29
+     - ``d724d3f``
+     - power of release 2.1 over the full-window steps (87.516 mW) by unit, gate, register group, multiplier, tree level and memory, with the levers' estimates; release 1.2 over its own full-window steps, 87.977 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.521 mm2
