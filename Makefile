@@ -7,6 +7,7 @@ LEVEL_CONFIG ?= flow/config.mk
 include $(LEVEL_CONFIG)
 include tools/tools.mk
 include tools/power.mk
+include tools/lint.mk
 
 export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS
 export CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -91,6 +92,7 @@ include flow/n16_power.mk
 include flow/n16_lp.mk
 include flow/n16_lp_power.mk
 include scripts/compare.mk
+include scripts/lint.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place_detail.odb
@@ -131,16 +133,17 @@ test-check-floorplan: | $(FLOW_DIR)
 function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: the function checks of release 2.1
-# (im2c_n16_lp) with mutants and coverage, its flow through placement with
-# the early sign-off and the placed checks, the equivalence of its placed
-# netlist with its RTL, release 1.0's function checks on the released RTL,
-# and the bad-input tests of the project's scripts. The placed and
+# Continuous integration: the function checks of level im2c_n16_lp with
+# mutants and coverage, its flow through placement with the early sign-off
+# and the placed checks, the equivalence of its placed netlist with its
+# RTL, the lockstep comparison with release 2.0, the RTL lint of all five
+# levels, release 1.0's function checks on the released RTL, and the
+# bad-input tests of the project's scripts. The placed and
 # equivalence checks of releases 1.0 and 2.0 run in make signoff, and the
 # function checks of releases 1.1, 1.2 and 2.0 in their whole sign-off runs.
 ci: lp-function lp-check-placed lp-early lp-check-floorplan lp-equivalence function test-check-floorplan \
     test-check-top-names test-count-units test-eco-netlist test-power-breakdown test-power-units \
-    compare-lockstep test-compare
+    compare-lockstep test-compare lint test-lint test-check-lp-arcs test-hold-probe test-power-levers
 
 # Checks of release 1.0's placed layout, which CI ran until the derivative
 # came in. The released levels' function checks are part of their whole

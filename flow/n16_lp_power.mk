@@ -169,8 +169,11 @@ test-check-lp-arrivals:
 	@echo "arrival check passes release 2.0 and fails a moved mean and a missing corner as it should"
 
 # Port arcs of release 2.1's timing views against release 2.0's committed ones
-# Every table that moves by more than 10 ps is listed for the chip, which
-# times the block with the new views. The listing is the result; the check
+# Every table that moves by more than 10 ps over its axes, or at the
+# constraints' operating point, is listed for the chip, which times the block
+# with the new views. At that point each input is driven by the constraints'
+# driving cell, taken from the kit's cells at the view's corner, and each
+# output carries the constraints' load. The listing is the result; the check
 # fails only where the views cannot be compared arc by arc.
 LP_ARCS_VIEW_DIR ?= build/n16_lp/flow/views
 LP_ARCS_DIR ?= build/n16_lp/checks/arcs
@@ -179,33 +182,77 @@ LP_ARC_VIEWS := func_slow:$(LP_TOP).slow.lib func_fast:$(LP_TOP).fast.lib \
     shift_slow:$(LP_TOP).scan_shift.slow.lib shift_fast:$(LP_TOP).scan_shift.fast.lib
 arc_views = $(foreach view,$(LP_ARC_VIEWS),--view $(firstword $(subst :, ,$(view))) $(1)/$(lastword $(subst :, ,$(view))) \
     $(2)/$(lastword $(subst :, ,$(view))))
+arc_environment = --constraints func $(SDC_FUNC) --constraints shift $(SDC_SHIFT) \
+    --cell-library slow $(firstword $(SLOW_LIB_FILES)) --cell-library fast $(firstword $(FAST_LIB_FILES))
 check-lp-arcs:
 	@mkdir -p $(LP_ARCS_DIR)
-	python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_VIEW_DIR)) --limit-ps $(LP_ARC_LIMIT_PS) \
-	    --report $(LP_ARCS_DIR)/port_arcs.rpt
+	python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_VIEW_DIR)) $(arc_environment) \
+	    --limit-ps $(LP_ARC_LIMIT_PS) --report $(LP_ARCS_DIR)/port_arcs.rpt
 
-# The arc check must list one arc shifted by 15 ps and nothing else, and
-# fail on a view that lacks an arc
+# The arc check must list one arc shifted by 15 ps and nothing else, as a
+# move of the port's own path, list the arcs of an input and an output
+# that present 0.15 pF at the operating point alone, put every arc of a clock tree
+# delayed by 15 ps down to clock insertion, and fail on a view that lacks
+# an arc and on constraints without a driving cell. The clk_dsp transition
+# of 0.1481 ns and the rx_valid setup time of 0.8627 ns (falling data) at
+# the slow corner are the timer's figures for the release 2.0 view under
+# the same driving cell.
 LP_ARCS_TEST_DIR ?= build/n16_lp/checks/arcs_test
 test-check-lp-arcs:
-	@mkdir -p $(LP_ARCS_TEST_DIR)/shifted $(LP_ARCS_TEST_DIR)/missing
+	@mkdir -p $(LP_ARCS_TEST_DIR)/shifted $(LP_ARCS_TEST_DIR)/missing $(LP_ARCS_TEST_DIR)/loaded $(LP_ARCS_TEST_DIR)/clock
 	@for view in $(foreach view,$(LP_ARC_VIEWS),$(lastword $(subst :, ,$(view)))); do \
 	    cp views/im2c_n16/$$view $(LP_ARCS_TEST_DIR)/shifted/ && cp views/im2c_n16/$$view $(LP_ARCS_TEST_DIR)/missing/; done
 	@python3 $(CASES)/lp_port_arcs_bad/edit.py shift views/im2c_n16/$(LP_TOP).fast.lib $(LP_ARCS_TEST_DIR)/shifted/$(LP_TOP).fast.lib
 	@python3 $(CASES)/lp_port_arcs_bad/edit.py drop views/im2c_n16/$(LP_TOP).scan_shift.slow.lib \
 	    $(LP_ARCS_TEST_DIR)/missing/$(LP_TOP).scan_shift.slow.lib
-	@python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_TEST_DIR)/shifted) \
+	@python3 $(CASES)/lp_port_arcs_bad/edit.py load views/im2c_n16/$(LP_TOP).slow.lib $(LP_ARCS_TEST_DIR)/loaded/$(LP_TOP).slow.lib
+	@python3 $(CASES)/lp_port_arcs_bad/edit.py clock views/im2c_n16/$(LP_TOP).fast.lib $(LP_ARCS_TEST_DIR)/clock/$(LP_TOP).fast.lib
+	@echo "arc check on a shifted arc"
+	@python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_TEST_DIR)/shifted) $(arc_environment) \
 	    --report $(LP_ARCS_TEST_DIR)/shifted.rpt > $(LP_ARCS_TEST_DIR)/shifted.log || \
 	    { cat $(LP_ARCS_TEST_DIR)/shifted.log; echo "arc check failed on a shifted arc"; exit 1; }
-	@grep -q '^func_fast: 1 of [0-9]* tables of port arcs move by more than 10 ps' $(LP_ARCS_TEST_DIR)/shifted.rpt && \
-	    grep -q '^  *+15.0 ps  out_q\[13\] rising_edge from clk_dsp cell_rise' $(LP_ARCS_TEST_DIR)/shifted.rpt && \
-	    test $$(grep -c ' ps  ' $(LP_ARCS_TEST_DIR)/shifted.rpt) = 1 || \
+	@grep -q '^func_fast: 1 of [0-9]* tables of port arcs move by more than 10 ps, 1 at the operating point and 1 over the table' \
+	    $(LP_ARCS_TEST_DIR)/shifted.rpt && \
+	    grep -q '^  func_fast  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+15.0 ps at the point ([0-9.]* to [0-9.]* ns)  *+15.0 ps over the table.*(own path)$$' \
+	    $(LP_ARCS_TEST_DIR)/shifted.rpt && \
+	    test $$(grep -c ' ps at the point ' $(LP_ARCS_TEST_DIR)/shifted.rpt) = 1 || \
 	    { cat $(LP_ARCS_TEST_DIR)/shifted.rpt; echo "arc check did not list the shifted arc alone"; exit 1; }
-	@if python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_TEST_DIR)/missing) \
+	@echo "arc check on an input and an output that present 0.15 pF"
+	@python3 scripts/check_port_arcs.py --view func_slow views/im2c_n16/$(LP_TOP).slow.lib $(LP_ARCS_TEST_DIR)/loaded/$(LP_TOP).slow.lib \
+	    $(arc_environment) --report $(LP_ARCS_TEST_DIR)/loaded.rpt > $(LP_ARCS_TEST_DIR)/loaded.log || \
+	    { cat $(LP_ARCS_TEST_DIR)/loaded.log; echo "arc check failed on loaded ports"; exit 1; }
+	@grep -q '^func_slow: 12 of [0-9]* tables of port arcs move by more than 10 ps, 12 at the operating point and 0 over the table' \
+	    $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q 'rising clock transitions (earlier / new) clk_dsp 0.1481 / 0.1481 ns' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising rise_constraint  *+91.2 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising fall_constraint  *+79.0 ps at the point (0.8627 to 0.9417 ns)' \
+	        $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+640.4 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    test $$(grep -c '^  func_slow  *\(rx_valid\|out_q\[13\]\)  *clk_dsp  .* ps at the point ([0-9.]* to [0-9.]* ns)  *+0.0 ps over the table' \
+	        $(LP_ARCS_TEST_DIR)/loaded.rpt) = 12 || \
+	    { cat $(LP_ARCS_TEST_DIR)/loaded.rpt; echo "arc check did not list the arcs of the loaded ports at the operating point"; exit 1; }
+	@echo "arc check on a clock tree delayed by 15 ps"
+	@python3 scripts/check_port_arcs.py --view func_fast views/im2c_n16/$(LP_TOP).fast.lib $(LP_ARCS_TEST_DIR)/clock/$(LP_TOP).fast.lib \
+	    $(arc_environment) --report $(LP_ARCS_TEST_DIR)/clock.rpt > $(LP_ARCS_TEST_DIR)/clock.log || \
+	    { cat $(LP_ARCS_TEST_DIR)/clock.log; echo "arc check failed on a delayed clock tree"; exit 1; }
+	@grep -q '^  clock insertion of clk_ring moves by +15.0 to +15.0 ps' $(LP_ARCS_TEST_DIR)/clock.rpt && \
+	    test $$(grep -c ' ps at the point ' $(LP_ARCS_TEST_DIR)/clock.rpt) -gt 0 && \
+	    test $$(grep -c ' ps at the point ' $(LP_ARCS_TEST_DIR)/clock.rpt) = $$(grep -c ' clk_ring.*(clock insertion)$$' $(LP_ARCS_TEST_DIR)/clock.rpt) || \
+	    { cat $(LP_ARCS_TEST_DIR)/clock.rpt; echo "arc check did not put the delayed clock tree's arcs down to clock insertion"; exit 1; }
+	@echo "arc check on a view without an arc"
+	@if python3 scripts/check_port_arcs.py $(call arc_views,views/im2c_n16,$(LP_ARCS_TEST_DIR)/missing) $(arc_environment) \
 	    --report $(LP_ARCS_TEST_DIR)/missing.rpt > $(LP_ARCS_TEST_DIR)/missing.log; then \
 	    cat $(LP_ARCS_TEST_DIR)/missing.log; echo "arc check passed a view without an arc"; exit 1; fi
 	@grep -q '^shift_slow: out_q\[13\] rising_edge from clk_dsp cell_rise is only in views/im2c_n16/' $(LP_ARCS_TEST_DIR)/missing.log
-	@echo "arc check lists the shifted arc alone and fails the view without an arc as it should"
+	@echo "arc check on constraints without a driving cell"
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(LP_ARCS_TEST_DIR)/undriven.sdc
+	@if python3 scripts/check_port_arcs.py --view func_slow views/im2c_n16/$(LP_TOP).slow.lib views/im2c_n16/$(LP_TOP).slow.lib \
+	    --constraints func $(LP_ARCS_TEST_DIR)/undriven.sdc --cell-library slow $(firstword $(SLOW_LIB_FILES)) \
+	    --report $(LP_ARCS_TEST_DIR)/undriven.rpt > $(LP_ARCS_TEST_DIR)/undriven.log; then \
+	    cat $(LP_ARCS_TEST_DIR)/undriven.log; echo "arc check passed constraints without a driving cell"; exit 1; fi
+	@grep -q '^PORT ARCS FAIL cannot run: .*undriven.sdc: 0 driving cells and 1 loads, not one of each' $(LP_ARCS_TEST_DIR)/undriven.log || \
+	    { cat $(LP_ARCS_TEST_DIR)/undriven.log; echo "arc check did not stop on constraints without a driving cell"; exit 1; }
+	@echo "arc check lists the shifted arc alone, the loaded ports at the operating point and the delayed clock tree as clock insertion, and fails the view without an arc and the constraints without a driving cell as it should"
 
 # Power of level im2c_n16_lp over the whole reference workload
 # Its limits set the full-window steps, and an included file cannot set
