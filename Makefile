@@ -216,37 +216,40 @@ signoff-im2c: back
 
 # All five levels: release 1.0's layout, the memory test ECO of release 1.1
 # on it, the second ECO of release 1.2 on that, the derivative im2c_n16
-# (release 2.0) and its power recovery im2c_n16_lp (release 2.1). The five
-# layouts, the placed checks of releases 1.0 and 2.0 and the own checks of
-# releases 1.0, 1.1, 2.0 and 2.1 are made first. The sign-off command then
-# runs in two lanes, so that no more than two levels run at once: three
-# ran a 47 GB machine out of memory (run 18). One lane takes im2c_n16_lp,
-# the level under change, then im2c and im2c_mbist2, and the other
-# im2c_n16 and then im2c_mbist, so the two derivatives run side by side as
-# im2c_n16 and im2c did in run 26. Release 1.2's own checks follow, as
-# its ECO check reads that level's sign-off power and bench log. Each runs
-# to its end, and the target fails unless every level gives SIGNOFF PASS
-# and every own check passes.
+# (release 2.0) and its lower-power layout im2c_n16_lp (releases 2.1 and
+# 2.2). The five layouts, the placed checks of releases 1.0 and 2.0 and the
+# own checks of im2c_n16_lp and releases 1.0, 1.1 and 2.0 are made first,
+# the level under change ahead of the others. The sign-off command then
+# runs in two lanes of 7 cores each, so that no more than two levels run at
+# once and the two derivatives never run side by side: three levels ran a
+# 47 GB machine out of memory (run 18), and so did the two derivatives
+# together with the kit's extra DRC rules (run 30). One lane takes
+# im2c_n16_lp, the level under change, then im2c_n16, and the other im2c,
+# im2c_mbist and im2c_mbist2. Release 1.2's own checks follow, as its ECO
+# check reads that level's sign-off power and bench log. Each runs to its
+# end, and the target fails unless every level gives SIGNOFF PASS and every
+# own check passes.
 SIGNOFF_LEVELS := im2c_n16_lp im2c im2c_mbist im2c_mbist2 im2c_n16
+SIGNOFF_LANE_CORES := 7
 signoff:
+	$(MAKE) lp-back
 	$(MAKE) back eco-back eco-source eco-synth eco-netlist
 	$(MAKE) eco2-back eco2-source eco2-synth eco2-netlist
 	$(MAKE) n16-back
-	$(MAKE) lp-back
 	mkdir -p build/signoff
+	-$(LP_MAKE) checks $(LP_ROUTED_CHECKS)
 	-$(MAKE) released-checks > build/signoff/released_checks.log 2>&1; echo "release 1.0's placed checks: exit $$?" | tee -a build/signoff/released_checks.log
 	-$(N16_MAKE) check-placed early check-floorplan equivalence > build/signoff/released_checks_n16.log 2>&1; \
 	    echo "release 2.0's placed checks: exit $$?" | tee -a build/signoff/released_checks_n16.log
 	-$(MAKE) checks $(ROUTED_CHECKS)
 	-$(MAKE) eco-checks
 	-$(N16_MAKE) checks $(N16_ROUTED_CHECKS)
-	-$(LP_MAKE) checks $(LP_ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	-{ signoff run signoff/im2c_n16_lp.toml --out $(LP_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(LP_SIGNOFF_LOG) 2>&1; \
-	   signoff run signoff/im2c.toml --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1; \
-	   signoff run signoff/im2c_mbist2.toml --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1; } & \
-	    { signoff run signoff/im2c_n16.toml --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1; \
-	      signoff run signoff/im2c_mbist.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1; } & \
+	-{ signoff run signoff/im2c_n16_lp.toml -j $(SIGNOFF_LANE_CORES) --out $(LP_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(LP_SIGNOFF_LOG) 2>&1; \
+	   signoff run signoff/im2c_n16.toml -j $(SIGNOFF_LANE_CORES) --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1; } & \
+	    { signoff run signoff/im2c.toml -j $(SIGNOFF_LANE_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1; \
+	      signoff run signoff/im2c_mbist.toml -j $(SIGNOFF_LANE_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1; \
+	      signoff run signoff/im2c_mbist2.toml -j $(SIGNOFF_LANE_CORES) --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO2_SIGNOFF_LOG) 2>&1; } & \
 	    wait
 	-$(MAKE) eco2-checks
 	-$(MAKE) power-breakdown
