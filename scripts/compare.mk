@@ -1,13 +1,17 @@
-# Cycle-by-cycle comparison of releases 2.0 and 2.1
+# Cycle-by-cycle comparison of release 2.0 and the level im2c_n16_lp
 
-# Release 2.1 is release 2.0's patched copy with the RTL patches of
+# The level is release 2.0's patched copy with the RTL patches of
 # derivative/n16_lp on top. Both run in lockstep on every run of the locked
 # bench, release 2.0 bound into the bench beside its design under module
-# names of its own.
+# names of its own. Registers that a patch holds while their value is
+# unused are listed in scripts/compare_held*.txt and compared only in the
+# cycles that their qualifier in release 2.0 marks, and in DSP resets of 12
+# cycles or more, by which time they must have flushed as in release 2.0.
 $(if $(N16_SRC),,$(error scripts/compare.mk needs flow/n16.mk included first))
 COMPARE_DIR := build/n16_lp/compare
 COMPARE_TOP := im2c_n16
 COMPARE_REGISTERS := scripts/compare_registers.txt
+COMPARE_HELD ?= $(sort $(wildcard scripts/compare_held*.txt))
 COMPARE_PATCHES ?= $(sort $(wildcard derivative/n16_lp/*.patch))
 COMPARE_CASE ?= release21
 COMPARE_CASE_DIR = $(COMPARE_DIR)/$(COMPARE_CASE)
@@ -46,7 +50,8 @@ endef
 compare-lockstep: | $(COMPARE_REFERENCE_SOURCE)
 	$(call compare_copy,$(COMPARE_CASE_DIR)/src,$(COMPARE_PATCHES))
 	@test -n "$(COMPARE_RUNS)" || { echo "compare: no bench run found in $(N16_DESIGN)"; exit 1; }
-	python3 scripts/compare_lockstep.py --top $(COMPARE_TOP) --registers $(COMPARE_REGISTERS) --out $(COMPARE_CASE_DIR)/bench \
+	python3 scripts/compare_lockstep.py --top $(COMPARE_TOP) --registers $(COMPARE_REGISTERS) --held $(COMPARE_HELD) \
+	    --out $(COMPARE_CASE_DIR)/bench --design-name 'the patched copy' \
 	    --reference $(COMPARE_REFERENCE_FILES) --candidate $(call copy_files,$(COMPARE_CASE_DIR)/src)
 	@printf '%s\n' $(COMPARE_BENCH) $(call copy_files,$(COMPARE_CASE_DIR)/src) $$(cat $(COMPARE_CASE_DIR)/bench/reference_files.txt) \
 	    $(COMPARE_MEMORY_MODELS) $(KIT_CELL_MODELS) $(COMPARE_CASE_DIR)/bench/compare_lockstep.sv > $(COMPARE_CASE_DIR)/files.txt
@@ -57,6 +62,9 @@ compare-lockstep: | $(COMPARE_REFERENCE_SOURCE)
 	    verdict=$$(python3 scripts/compare_verdict.py $(COMPARE_CASE_DIR)/runs/$$run.log $$run $$code $$(( $$(date +%s) - start ))) || status=1; \
 	    echo "$$verdict" | tee -a $(COMPARE_CASE_DIR)/verdicts.txt; \
 	done; \
+	python3 scripts/compare_verdict.py --totals $(addprefix $(COMPARE_CASE_DIR)/runs/,$(addsuffix .log,$(COMPARE_RUNS))) \
+	    > $(COMPARE_CASE_DIR)/held_totals.txt || status=1; \
+	cat $(COMPARE_CASE_DIR)/held_totals.txt | tee -a $(COMPARE_CASE_DIR)/verdicts.txt; \
 	if [ $$status = 0 ]; then echo "LOCKSTEP PASS: $(words $(COMPARE_RUNS)) runs"; else echo "LOCKSTEP FAIL: see $(COMPARE_CASE_DIR)/verdicts.txt"; fi; \
 	exit $$status
 
@@ -97,13 +105,44 @@ compare:
 	    exit $$status
 
 # The comparison must stop on a gate enable left one term short, at the
-# signal that the gate holds, on a listed register that a design lacks, and
-# on a run whose bench failed
+# signal that the gate holds, on a held register's enable left one term
+# short, at a held register, on a held register's gate without the reset,
+# in the first reset, on a held register whose qualifier is never 1 while
+# its list is in use, on a listed register that a design lacks, and on a
+# run whose bench failed
 COMPARE_BAD_CASE ?= tests/cases/compare_short_enable
 COMPARE_BAD_RUN ?= ring
 COMPARE_BAD_SIGNAL ?= u_regs.acc_write
+COMPARE_HELD_CASE ?= tests/cases/compare_held_short
+COMPARE_HELD_RUN ?= ringreset
+COMPARE_HELD_SIGNAL ?= u_rls\.u_gain\.gain_block[0-9]_[ab]_clone[01], held
+COMPARE_NEVER_CASE ?= tests/cases/compare_held_never
+COMPARE_NO_RESET_CASE ?= tests/cases/compare_held_no_reset
 test-compare: | $(COMPARE_REFERENCE_SOURCE)
 	@mkdir -p $(COMPARE_DIR)
+	@echo "comparing with a held register's gate enable one term short"
+	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=held_short COMPARE_RUNS=$(COMPARE_HELD_RUN) \
+	    COMPARE_PATCHES='$(filter-out %/2-gain.patch,$(COMPARE_PATCHES)) $(COMPARE_HELD_CASE)/2-gain.patch' \
+	    > $(COMPARE_DIR)/held_short.log 2>&1; then \
+	    cat $(COMPARE_DIR)/held_short.log; echo "comparison passed a held register's enable one term short"; exit 1; fi
+	@grep -E '^$(COMPARE_HELD_RUN) FAIL .*COMPARE MISMATCH .*: $(COMPARE_HELD_SIGNAL)' $(COMPARE_DIR)/held_short/verdicts.txt \
+	    || { cat $(COMPARE_DIR)/held_short.log; echo "comparison failed, but not at a held operand of the gain multiplier"; exit 1; }
+	@echo "comparing with a held register's gate without the reset on its enable"
+	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=held_no_reset COMPARE_RUNS=$(COMPARE_HELD_RUN) \
+	    COMPARE_PATCHES='$(filter-out %/2-gain.patch,$(COMPARE_PATCHES)) $(COMPARE_NO_RESET_CASE)/2-gain.patch' \
+	    > $(COMPARE_DIR)/held_no_reset.log 2>&1; then \
+	    cat $(COMPARE_DIR)/held_no_reset.log; echo "comparison passed a held register that keeps its value through a reset"; exit 1; fi
+	@grep -E '^$(COMPARE_HELD_RUN) FAIL .*COMPARE MISMATCH .*: u_rls\.u_gain\.error_block[0-9]_[ab](_clone[01])?, held, compared in a reset' \
+	    $(COMPARE_DIR)/held_no_reset/verdicts.txt \
+	    || { cat $(COMPARE_DIR)/held_no_reset.log; echo "comparison failed, but not at an error operand in a reset"; exit 1; }
+	@echo "comparing with a held register whose qualifier is never 1"
+	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=held_never COMPARE_RUNS=$(COMPARE_HELD_RUN) \
+	    COMPARE_PATCHES='$(filter-out %/2-gain.patch,$(COMPARE_PATCHES))' \
+	    COMPARE_HELD='$(filter-out %/compare_held_gain.txt,$(COMPARE_HELD)) $(COMPARE_NEVER_CASE)/held.txt' \
+	    > $(COMPARE_DIR)/held_never.log 2>&1; then \
+	    cat $(COMPARE_DIR)/held_never.log; echo "comparison passed a held register that it never compared"; exit 1; fi
+	@grep -E '^$(COMPARE_HELD_RUN) FAIL .*: 1 held registers never compared: u_rls\.u_gain\.gain_scaled$$' $(COMPARE_DIR)/held_never/verdicts.txt \
+	    || { cat $(COMPARE_DIR)/held_never.log; echo "comparison failed, but not on the register never compared"; exit 1; }
 	@echo "comparing with a gate enable one term short"
 	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=short_enable COMPARE_RUNS=$(COMPARE_BAD_RUN) \
 	    COMPARE_PATCHES='$(sort $(wildcard $(COMPARE_BAD_CASE)/*.patch))' > $(COMPARE_DIR)/short_enable.log 2>&1; then \
@@ -121,4 +160,4 @@ test-compare: | $(COMPARE_REFERENCE_SOURCE)
 	    cat $(COMPARE_DIR)/bench_fail.log; echo "comparison passed a failed bench"; exit 1; fi
 	@grep -q '^ring FAIL 0 s: bench failed: ERROR: ring frame 40' $(COMPARE_DIR)/bench_fail.log \
 	    || { cat $(COMPARE_DIR)/bench_fail.log; echo "the run failed, but not on the bench"; exit 1; }
-	@echo "comparison stops on the short enable, the missing register and the failed bench as it should"
+	@echo "comparison stops on both short enables, the held register without reset, the held register never compared, the missing register and the failed bench as it should"

@@ -8,9 +8,24 @@ module runs the reference beside the bench's design on the same input
 nets and stops at the first falling clock edge at which an output port or
 a listed register differs.
 
+A held register (--held) is compared only at falling edges of clk_dsp at
+which its qualifier, an expression of 1-bit signals of the reference, is
+1. It is left out of the registers compared at every edge, and the run's
+log gets its number of comparisons. A held register that was never
+compared fails the run, unless no register of its list was compared, which
+is a run in which that unit's multipliers did not work at all; the run's
+log then says so, and compare_verdict.py --totals fails a register that no
+run compared. Held registers must still flush during a DSP reset as in
+the reference, so they are also compared at every falling edge of clk_dsp
+once the reference's reset synchronizer (--flush-reset) has held the
+domain in reset for --flush-cycles cycles, long enough for the reset copies
+to reach each unit and for the deepest held pipeline to load from exact
+inputs.
+
 usage: compare_lockstep.py --top TOP --reference FILE... --candidate FILE...
-       --registers LIST --out DIR [--suffix SUFFIX] [--bench-top NAME]
-       [--reference-name TEXT] [--design-name TEXT]
+       --registers LIST [--held LIST...] [--flush-reset PATH] [--flush-cycles N]
+       --out DIR [--suffix SUFFIX] [--bench-top NAME] [--reference-name TEXT]
+       [--design-name TEXT]
 """
 import argparse
 import os
@@ -153,17 +168,24 @@ def resolve(modules, top, path):
     return None
 
 
-def expand(path, name):
+def expand(path, name, qualifier=None):
+    """Expands each brace group of the path in turn. The same group in the
+    qualifier takes the same value, and each {} of the name the next value."""
     group = re.search(r"\{([^}]*)\}", path)
     if not group:
-        return [(path, name)]
+        return [(path, name, qualifier)]
     content = group.group(1)
     if ":" in content:
         first, last = (int(value) for value in content.split(":"))
         values = [str(value) for value in range(first, last + 1)]
     else:
         values = [value.strip() for value in content.split(",")]
-    return [(path[:group.start()] + value + path[group.end():], name.replace("{}", value)) for value in values]
+    expanded = []
+    for value in values:
+        next_path = path[:group.start()] + value + path[group.end():]
+        next_qualifier = qualifier.replace(group.group(0), value, 1) if qualifier is not None else None
+        expanded += expand(next_path, name.replace("{}", value, 1), next_qualifier)
+    return expanded
 
 
 def read_registers(list_path):
@@ -179,8 +201,42 @@ def read_registers(list_path):
         fields = line.split(None, 1)
         if len(fields) != 2 or source is None:
             fail(f"{list_path}:{number}: cannot read '{line}'")
-        for path, name in expand(fields[0], fields[1]):
+        for path, name, _ in expand(fields[0], fields[1]):
             entries.append((path, name, source))
+    if not entries:
+        fail(f"{list_path}: no register listed")
+    return entries
+
+
+QUALIFIER_SIGNAL = re.compile(rf"{IDENTIFIER}(?:\[[0-9]+\])?(?:\.{IDENTIFIER}(?:\[[0-9]+\])?)*")
+
+
+def qualifier_signals(qualifier):
+    """Signals of a qualifier such as a.b|a.c[2]&!d, or None where the text
+    holds anything but signals, &, |, ! and parentheses."""
+    rest = QUALIFIER_SIGNAL.sub("", qualifier)
+    if rest.strip("&|!()"):
+        return None
+    return QUALIFIER_SIGNAL.findall(qualifier)
+
+
+def read_held(list_path):
+    entries = []
+    source = None
+    for number, line in enumerate(open(list_path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if line.startswith("[") and line.endswith("]"):
+            source = line[1:-1]
+            continue
+        fields = line.split(None, 2)
+        if len(fields) != 3 or source is None:
+            fail(f"{list_path}:{number}: cannot read '{line}'")
+        for path, name, qualifier in expand(fields[0], fields[2], fields[1]):
+            if "{" in qualifier or qualifier_signals(qualifier) is None:
+                fail(f"{list_path}:{number}: cannot read the qualifier '{qualifier}'")
+            entries.append((path, name, source, qualifier, list_path))
     if not entries:
         fail(f"{list_path}: no register listed")
     return entries
@@ -211,7 +267,12 @@ def sv_string(text):
     return text.replace("\\", "\\\\").replace('"', '\\"')
 
 
-def write_bench(out_path, top, suffix, bench_top, ports, entries, reference_name, design_name):
+def reference_expression(qualifier):
+    return QUALIFIER_SIGNAL.sub(lambda match: f"reference.{match.group(0)}", qualifier)
+
+
+def write_bench(out_path, top, suffix, bench_top, ports, entries, held, flush_reset, flush_cycles, reference_name,
+                design_name):
     inputs = [name for name in ports.port_order if ports.ports[name][0] == "input"]
     outputs = [name for name in ports.port_order if ports.ports[name][0] != "input"]
     signals = [(name, f"output port {name}", "Almandine-IM2C interface, Ports") for name in outputs]
@@ -239,10 +300,20 @@ def write_bench(out_path, top, suffix, bench_top, ports, entries, reference_name
         "    longint dsp_cycle = 0;",
         "    longint ring_cycle = 0;",
         "    longint edges_compared = 0;",
+        f"    longint held_compared [{max(len(held), 1)}];",
+        "    longint flush_compared = 0;",
+        "    int reset_cycles = 0;",
         "    bit stopped = 1'b0;",
+        "",
+        "    initial begin",
+        "        foreach (held_compared[index]) begin",
+        "            held_compared[index] = 0;",
+        "        end",
+        "    end",
         "",
         "    always @(posedge dut.clk_dsp) begin",
         "        dsp_cycle++;",
+        f"        reset_cycles = (reference.{flush_reset} === 1'b0) ? reset_cycles + 1 : 0;",
         "    end",
         "",
         "    always @(posedge dut.clk_ring) begin",
@@ -272,6 +343,35 @@ def write_bench(out_path, top, suffix, bench_top, ports, entries, reference_name
             f"                   $sformatf(\"%h\", {candidate}), edge_name, found);",
             "        end",
         ]
+    if held:
+        lines += [
+            "        if (edge_name == \"falling edge of clk_dsp\") begin",
+            f"            if (reset_cycles >= {flush_cycles}) begin",
+            "                flush_compared++;",
+        ]
+        for path, name, source, qualifier, _ in held:
+            reference = f"reference.{path}"
+            candidate = f"dut.{path}"
+            lines += [
+                f"                if ({reference} !== {candidate}) begin",
+                f"                    differ(\"{sv_string(name)}\", \"{sv_string(source)}: {sv_string(path)}, held, compared in a reset of {flush_cycles} cycles or more\",",
+                f"                           $sformatf(\"%h\", {reference}), $sformatf(\"%h\", {candidate}), edge_name, found);",
+                "                end",
+            ]
+        lines += ["            end"]
+        for index, (path, name, source, qualifier, _) in enumerate(held):
+            reference = f"reference.{path}"
+            candidate = f"dut.{path}"
+            lines += [
+                f"            if ({reference_expression(qualifier)}) begin",
+                f"                held_compared[{index}]++;",
+                f"                if ({reference} !== {candidate}) begin",
+                f"                    differ(\"{sv_string(name)}\", \"{sv_string(source)}: {sv_string(path)}, held, compared while {sv_string(qualifier)}\",",
+                f"                           $sformatf(\"%h\", {reference}), $sformatf(\"%h\", {candidate}), edge_name, found);",
+                "                end",
+                "            end",
+            ]
+        lines += ["        end"]
     lines += [
         "        edges_compared++;",
         "        if (found > 0) begin",
@@ -291,8 +391,38 @@ def write_bench(out_path, top, suffix, bench_top, ports, entries, reference_name
         "    end",
         "",
         "    final begin",
-        "        if (!stopped && edges_compared > 0) begin",
-        f"            $display(\"COMPARE PASS: {len(signals)} signals equal at %0d falling edges, %0d clk_dsp and %0d clk_ring cycles\",",
+        "        int never = 0;",
+        "        int list_never;",
+    ]
+    if held:
+        lines += [f"        $display(\"COMPARE FLUSH %0d falling edges with every held register compared in a reset of {flush_cycles} cycles or more\", flush_compared);"]
+    lists = []
+    for entry in held:
+        if entry[4] not in lists:
+            lists.append(entry[4])
+    for list_path in lists:
+        members = [index for index, entry in enumerate(held) if entry[4] == list_path]
+        lines += ["        list_never = 0;"]
+        for index in members:
+            path, name, source, qualifier, _ = held[index]
+            lines += [
+                f"        $display(\"COMPARE HELD %0d comparisons: {sv_string(path)} [{sv_string(list_path)}] ({sv_string(name)}) while {sv_string(qualifier)}\", held_compared[{index}]);",
+                f"        if (held_compared[{index}] == 0) begin",
+                "            list_never++;",
+                "        end",
+            ]
+        lines += [
+            f"        if (list_never == {len(members)}) begin",
+            f"            $display(\"COMPARE IDLE {sv_string(list_path)}: none of its {len(members)} held registers was used in this run\");",
+            "        end else begin",
+            "            never += list_never;",
+            "        end",
+        ]
+    lines += [
+        "        if (!stopped && never > 0) begin",
+        "            $display(\"COMPARE FAIL: %0d held registers never compared\", never);",
+        "        end else if (!stopped && edges_compared > 0) begin",
+        f"            $display(\"COMPARE PASS: {len(signals)} signals equal at %0d falling edges, %0d clk_dsp and %0d clk_ring cycles, {len(held)} held registers compared only while used\",",
         "                     edges_compared, dsp_cycle, ring_cycle);",
         "        end else if (!stopped) begin",
         "            $display(\"COMPARE FAIL: no edge compared\");",
@@ -315,6 +445,9 @@ def main():
     parser.add_argument("--reference", nargs="+", required=True)
     parser.add_argument("--candidate", nargs="+", required=True)
     parser.add_argument("--registers", required=True)
+    parser.add_argument("--held", nargs="*", default=[])
+    parser.add_argument("--flush-reset", default="u_rst_dsp_sync.released")
+    parser.add_argument("--flush-cycles", type=int, default=12)
     parser.add_argument("--out", required=True)
     parser.add_argument("--suffix", default="_release20")
     parser.add_argument("--bench-top", default="im2c_tb")
@@ -353,6 +486,41 @@ def main():
         fail(f"{len(missing)} listed registers not found")
     print(f"compare: {len(entries)} listed registers found in both releases")
 
+    # Held registers in both releases, their qualifiers in the reference
+    held = []
+    for list_path in args.held:
+        if not os.path.isfile(list_path):
+            fail(f"missing held register list {list_path}")
+        listed = read_held(list_path)
+        print(f"compare: {len(listed)} held registers in {list_path}")
+        held += listed
+    held_paths = [entry[0] for entry in held]
+    twice = sorted({path for path in held_paths if held_paths.count(path) > 1})
+    if twice:
+        fail(f"held more than once: {', '.join(twice)}")
+    for path, name, source, qualifier, _ in held:
+        for modules, label in ((reference, "reference"), (candidate, "design")):
+            problem = resolve(modules, args.top, path)
+            if problem:
+                print(f"compare: held {name} ({source}: {path}) not found in the {label}: {problem}")
+                missing.add(path)
+        for signal in qualifier_signals(qualifier):
+            problem = resolve(reference, args.top, signal)
+            if problem:
+                print(f"compare: qualifier {signal} of {path} not found in the reference: {problem}")
+                missing.add(path)
+    if held:
+        problem = resolve(reference, args.top, args.flush_reset)
+        if problem:
+            print(f"compare: reset synchronizer {args.flush_reset} not found in the reference: {problem}")
+            missing.add(args.flush_reset)
+    if missing:
+        fail(f"{len(missing)} held registers or qualifiers not found")
+    every_edge = [entry for entry in entries if entry[0] not in held_paths]
+    if held:
+        print(f"compare: {len(entries) - len(every_edge)} listed registers are held and compared only while used")
+    entries = every_edge
+
     # Reference copy under its own module names
     os.makedirs(os.path.join(args.out, "reference"), exist_ok=True)
     renamed = rename(args.reference, reference.keys(), args.suffix, os.path.join(args.out, "reference"))
@@ -363,11 +531,15 @@ def main():
         handle.write("\n".join(renamed) + "\n")
 
     signals = write_bench(os.path.join(args.out, "compare_lockstep.sv"), args.top, args.suffix, args.bench_top,
-                          reference_top, entries, args.reference_name, args.design_name)
+                          reference_top, entries, held, args.flush_reset, args.flush_cycles, args.reference_name,
+                          args.design_name)
     with open(os.path.join(args.out, "signals.txt"), "w") as handle:
         for path, name, source in signals:
             handle.write(f"{path}\t{name}\t{source}\n")
-    print(f"compare: wrote {args.out}/compare_lockstep.sv, {len(signals)} signals")
+    with open(os.path.join(args.out, "held.txt"), "w") as handle:
+        for path, name, source, qualifier, list_path in held:
+            handle.write(f"{path}\t{qualifier}\t{name}\t{source}\t{list_path}\n")
+    print(f"compare: wrote {args.out}/compare_lockstep.sv, {len(signals)} signals at every edge, {len(held)} held")
 
 
 if __name__ == "__main__":
