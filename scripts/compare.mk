@@ -118,6 +118,7 @@ COMPARE_HELD_RUN ?= ringreset
 COMPARE_HELD_SIGNAL ?= u_rls\.u_gain\.gain_block[0-9]_[ab]_clone[01], held
 COMPARE_NEVER_CASE ?= tests/cases/compare_held_never
 COMPARE_NO_RESET_CASE ?= tests/cases/compare_held_no_reset
+COMPARE_LANES_CASE ?= tests/cases/compare_lanes_short
 test-compare: | $(COMPARE_REFERENCE_SOURCE)
 	@mkdir -p $(COMPARE_DIR)
 	@echo "comparing with a held register's gate enable one term short"
@@ -127,6 +128,13 @@ test-compare: | $(COMPARE_REFERENCE_SOURCE)
 	    cat $(COMPARE_DIR)/held_short.log; echo "comparison passed a held register's enable one term short"; exit 1; fi
 	@grep -E '^$(COMPARE_HELD_RUN) FAIL .*COMPARE MISMATCH .*: $(COMPARE_HELD_SIGNAL)' $(COMPARE_DIR)/held_short/verdicts.txt \
 	    || { cat $(COMPARE_DIR)/held_short.log; echo "comparison failed, but not at a held operand of the gain multiplier"; exit 1; }
+	@echo "comparing with a held lane operand's gate enable one term short"
+	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=lanes_short COMPARE_RUNS=$(COMPARE_HELD_RUN) \
+	    COMPARE_PATCHES='$(filter-out %/3-lanes.patch,$(COMPARE_PATCHES)) $(COMPARE_LANES_CASE)/3-lanes.patch' \
+	    > $(COMPARE_DIR)/lanes_short.log 2>&1; then \
+	    cat $(COMPARE_DIR)/lanes_short.log; echo "comparison passed a held lane operand's enable one term short"; exit 1; fi
+	@grep -E '^$(COMPARE_HELD_RUN) FAIL .*COMPARE MISMATCH .*: u_rls\.u_lane[01]\.stage2_b[0-3]_clone[0-3], held' $(COMPARE_DIR)/lanes_short/verdicts.txt \
+	    || { cat $(COMPARE_DIR)/lanes_short.log; echo "comparison failed, but not at a held b operand of a lane"; exit 1; }
 	@echo "comparing with a held register's gate without the reset on its enable"
 	@if $(COMPARE_MAKE) compare-lockstep COMPARE_CASE=held_no_reset COMPARE_RUNS=$(COMPARE_HELD_RUN) \
 	    COMPARE_PATCHES='$(filter-out %/2-gain.patch,$(COMPARE_PATCHES)) $(COMPARE_NO_RESET_CASE)/2-gain.patch' \
@@ -160,4 +168,4 @@ test-compare: | $(COMPARE_REFERENCE_SOURCE)
 	    cat $(COMPARE_DIR)/bench_fail.log; echo "comparison passed a failed bench"; exit 1; fi
 	@grep -q '^ring FAIL 0 s: bench failed: ERROR: ring frame 40' $(COMPARE_DIR)/bench_fail.log \
 	    || { cat $(COMPARE_DIR)/bench_fail.log; echo "the run failed, but not on the bench"; exit 1; }
-	@echo "comparison stops on both short enables, the held register without reset, the held register never compared, the missing register and the failed bench as it should"
+	@echo "comparison stops on the three short enables, the held register without reset, the held register never compared, the missing register and the failed bench as it should"
