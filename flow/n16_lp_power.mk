@@ -124,11 +124,13 @@ tree-trial: $(N16_DESIGN)
 # Both releases' views and parasitics carry the macro's name
 LP_TOP := im2c_n16
 
-# Mean register arrival of release 2.1 against release 2.0
+# Mean register arrival of level im2c_n16_lp against release 2.0
 # Each clock is timed at each corner in a session of its own, on the routed
 # database and its extracted parasitics, and each mean must lie within 20 ps
 # of release 2.0's, as the chip balances its tree against it. Release 2.0's
-# means are run 25's, taken the same way from its hand-off parasitics.
+# means are run 25's, taken the same way from its hand-off parasitics. Each
+# gated branch's mean arrival must also lie within 20 ps of its clock's
+# free-running registers at both corners.
 LP_ARRIVAL_DB ?= build/n16_lp/flow/12_finish.odb
 LP_ARRIVAL_SPEF_DIR ?= build/n16_lp/flow/views
 LP_ARRIVAL_DIR ?= build/n16_lp/checks/arrivals
@@ -149,10 +151,13 @@ endef
 check-lp-arrivals:
 	$(call measure_arrivals,$(LP_ARRIVAL_DB),$(LP_ARRIVAL_SPEF_DIR),$(LP_ARRIVAL_DIR))
 	python3 scripts/check_clock_means.py $(LP_ARRIVAL_DIR)/*.txt $(arrival_references) \
-	    --limit-ps $(LP_ARRIVAL_LIMIT_PS) --report $(LP_ARRIVAL_DIR)/arrivals.rpt
+	    --limit-ps $(LP_ARRIVAL_LIMIT_PS) --branch-limit-ps $(LP_ARRIVAL_LIMIT_PS) --report $(LP_ARRIVAL_DIR)/arrivals.rpt
 
 # The arrival check must pass on release 2.0's own layout and fail on means
-# moved by 25 ps, and on a missing corner
+# moved by 25 ps, on a missing corner, and on a gated branch moved by 25 ps
+# at the fast corner. The moved branch is the one of release 2.0 that lies
+# closest to its free-running registers at both corners, so that it passes
+# before the move.
 LP_ARRIVAL_TEST_DIR ?= build/n16_lp/checks/arrivals_test
 test-check-lp-arrivals:
 	$(call measure_arrivals,$(N16_FLOW_DIR)/12_finish.odb,$(N16_VIEW_DIR),$(LP_ARRIVAL_TEST_DIR)/release_2_0)
@@ -166,7 +171,23 @@ test-check-lp-arrivals:
 	    $(arrival_references) > $(LP_ARRIVAL_TEST_DIR)/missing.log; then cat $(LP_ARRIVAL_TEST_DIR)/missing.log; \
 	    echo "arrival check passed without clk_ring at the slow corner"; exit 1; fi
 	@grep -q '^ARRIVALS FAIL cannot run: no arrivals of clk_ring at the slow corner' $(LP_ARRIVAL_TEST_DIR)/missing.log
-	@echo "arrival check passes release 2.0 and fails a moved mean and a missing corner as it should"
+	@python3 $(CASES)/lp_arrivals_bad/shift.py $(LP_ARRIVAL_TEST_DIR)/release_2_0 $(LP_ARRIVAL_TEST_DIR)/branch clk_dsp fast 0.025 nearest \
+	    > $(LP_ARRIVAL_TEST_DIR)/branch_shift.log
+	@branch=$$(sed -n 's/^branch //p' $(LP_ARRIVAL_TEST_DIR)/branch_shift.log); test -n "$$branch" || \
+	    { cat $(LP_ARRIVAL_TEST_DIR)/branch_shift.log; echo "no branch was moved"; exit 1; }; \
+	python3 scripts/check_clock_means.py $(LP_ARRIVAL_TEST_DIR)/release_2_0/*.txt $(arrival_references) \
+	    --branch-limit-ps $(LP_ARRIVAL_LIMIT_PS) > $(LP_ARRIVAL_TEST_DIR)/branch_before.log; test $$? -le 1 || \
+	    { cat $(LP_ARRIVAL_TEST_DIR)/branch_before.log; echo "arrival check could not judge release 2.0's branches"; exit 1; }; \
+	grep -F "$$branch " $(LP_ARRIVAL_TEST_DIR)/branch_before.log | grep -q ' ok$$' || \
+	    { echo "branch $$branch is not within the bound before the move"; exit 1; }; \
+	if python3 scripts/check_clock_means.py $(LP_ARRIVAL_TEST_DIR)/branch/*.txt $(arrival_references) \
+	    --branch-limit-ps $(LP_ARRIVAL_LIMIT_PS) > $(LP_ARRIVAL_TEST_DIR)/branch.log; then \
+	    cat $(LP_ARRIVAL_TEST_DIR)/branch.log; echo "arrival check passed a branch moved by 25 ps"; exit 1; fi; \
+	grep -q '^ARRIVALS FAIL [0-9]* of [0-9]* branches lag by more than 20 ps: ' $(LP_ARRIVAL_TEST_DIR)/branch.log && \
+	    grep '^ARRIVALS FAIL [0-9]* of [0-9]* branches' $(LP_ARRIVAL_TEST_DIR)/branch.log | grep -qF "$$branch fast +" && \
+	    grep -F "$$branch " $(LP_ARRIVAL_TEST_DIR)/branch.log | grep -q ' MISS$$' || \
+	    { cat $(LP_ARRIVAL_TEST_DIR)/branch.log; echo "arrival check did not list branch $$branch moved by 25 ps"; exit 1; }
+	@echo "arrival check passes release 2.0 and fails a moved mean, a missing corner and a moved branch as it should"
 
 # Port arcs of release 2.1's timing views against release 2.0's committed ones
 # Every table that moves by more than 10 ps over its axes, or at the

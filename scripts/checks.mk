@@ -267,9 +267,11 @@ paths: $(PATHS_DB) | $(PATHS_DIR)
 	    grep -E '^PATHS (DONE|FAIL)' $(PATHS_DIR)/$${mode}_$${corner}.log | tail -1 | grep . >> $(PATHS_DIR)/verdicts.txt || \
 	        echo "PATHS FAIL $${mode}_$${corner}: no verdict" >> $(PATHS_DIR)/verdicts.txt; \
 	done
+	@cat $(PATHS_DIR)/verdicts.txt
+	@for corner in slow fast; do test -s $(PATHS_DIR)/clock_trees_$$corner.txt || \
+	    { echo "PATHS FAIL no clock tree table at the $$corner corner, see $(PATHS_DIR)/func_$$corner.log"; exit 1; }; done
 	@{ cat $(PATHS_DIR)/clock_trees_slow.txt && echo && cat $(PATHS_DIR)/clock_trees_fast.txt; } > $(PATHS_DIR)/clock_trees.txt
 	@echo "wrote $(PATHS_DIR)/clock_trees.txt and a table per session in $(PATHS_DIR)"
-	@cat $(PATHS_DIR)/verdicts.txt
 	@test "$$(grep -c '^PATHS DONE' $(PATHS_DIR)/verdicts.txt)" = $(words $(PATHS_SESSIONS))
 
 # The path report must fail where a group has lost its path

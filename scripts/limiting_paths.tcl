@@ -437,6 +437,7 @@ if {$mode eq "func"} {
         set tree_buffers 0
         set tree_gates 0
         set bist_clock_pins 0
+        set diode_pins 0
         while {[llength $pending]} {
             lassign [lindex $pending 0] net gated level
             set pending [lrange $pending 1 end]
@@ -481,12 +482,16 @@ if {$mode eq "func"} {
                 } elseif {$inst_name in $memory_names && [string match *_BIST_CLK [[$iterm getMTerm] getName]]} {
                     # The memory test clock pins share their memory's clock net
                     incr bist_clock_pins
+                } elseif {![llength [lmap mterm [[$inst getMaster] getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]}}]]} {
+                    # Antenna diodes that the router's repair put on a
+                    # clock net drive nothing and are no sinks
+                    incr diode_pins
                 } else {
                     fail_run "clock net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName] ($master)"
                 }
             }
         }
-        puts "$clock tree: $tree_cells buffers, inverters and clock gates ($tree_buffers buffers and inverters, $tree_gates gates), $bist_clock_pins memory test clock pins"
+        puts "$clock tree: $tree_cells buffers, inverters and clock gates ($tree_buffers buffers and inverters, $tree_gates gates), $bist_clock_pins memory test clock pins, $diode_pins antenna diodes"
         dict set tree_counts $clock [list $tree_buffers $tree_gates]
     }
 

@@ -1,4 +1,4 @@
-# Clock tree of release 2.1
+# Clock tree of level im2c_n16_lp
 
 source flow/open.tcl
 
@@ -23,10 +23,327 @@ set_propagated_clock [all_clocks]
 eval $::env(CTS_FORECAST_COMMANDS)
 estimate_parasitics -placement
 
-proc rise_arrival {pin} {
-    set pin [get_pins $pin]
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+# Time the fast corner beside the slow one
+# Gated branches are balanced at both corners, and the root delay must give
+# release 2.0's mean register arrival after routing at both, so arrivals are
+# read per corner from here on.
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
 }
+set fast_libraries [lmap library [get_libs *] {expr {[get_name $library] in $slow_libraries ? [continue] : [get_name $library]}}]
+define_scene slow -liberty $slow_libraries
+define_scene fast -liberty $fast_libraries
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Rising clock arrival at a pin in one corner, midway between early and late
+proc rise_arrival {pin {corner slow}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name [get_pins $pin]] in the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc reconnect {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc cell_kind {master_name} {
+    if {![info exists ::cell_kinds($master_name)]} {
+        set lib_cell [lindex [get_lib_cells -quiet */$master_name] 0]
+        set ::cell_kinds($master_name) sink
+        if {$lib_cell eq ""} {
+        } elseif {[get_property $lib_cell is_clock_gate]} {
+            set ::cell_kinds($master_name) gate
+        } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            set ::cell_kinds($master_name) buffer
+        }
+    }
+    return $::cell_kinds($master_name)
+}
+
+# Map every clock tree from its port
+# Each tree net gets its domain, the clock gate that it lies behind or "-"
+# for the free-running part, and each register clock pin the domain of its
+# net. A gate's branch is the registers whose domain it is.
+proc map_trees {} {
+    set ::net_domain [dict create]
+    set ::net_clock [dict create]
+    set ::sink_domain [dict create]
+    set ::gate_clock [dict create]
+    set ::domain_nets [dict create]
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        set port_net [$::block findNet $clock]
+        if {$port_net eq "NULL"} {
+            continue
+        }
+        set pending [list [list $port_net -]]
+        while {[llength $pending]} {
+            lassign [lindex $pending 0] net domain
+            set pending [lrange $pending 1 end]
+            dict set ::net_domain $net $domain
+            dict set ::net_clock $net $clock
+            dict lappend ::domain_nets $domain $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set kind [cell_kind [[$inst getMaster] getName]]
+                set output [output_iterm $inst]
+                if {$kind eq "gate"} {
+                    dict set ::gate_clock $inst $clock
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] $inst]
+                    }
+                } elseif {$kind eq "buffer"} {
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] $domain]
+                    }
+                } else {
+                    dict set ::sink_domain [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $domain
+                }
+            }
+        }
+    }
+}
+
+# Lag of every gated branch at both corners
+# The lag is the mean arrival of the branch's registers less that of the
+# free-running registers of the same clock, both taken as the mean register
+# arrival takes them. Returns {gate {clock registers slow fast}}.
+proc branch_lags {} {
+    estimate_parasitics -placement
+    map_trees
+    set ::branch_pins [dict create]
+    set lags [dict create]
+    foreach clock [lsort -unique [dict values $::gate_clock]] {
+        set sums [dict create]
+        set counts [dict create]
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            dict for {pin time} $pins {
+                set name [get_full_name $pin]
+                if {![dict exists $::sink_domain $name]} {
+                    error "register clock pin $name is not reached through the $clock tree"
+                }
+                set domain [dict get $::sink_domain $name]
+                if {$corner eq "slow" && $domain ne "-"} {
+                    dict lappend ::branch_pins $domain $name
+                }
+                dict incr counts $corner,$domain
+                dict set sums $corner,$domain [expr {[dict exists $sums $corner,$domain] ? [dict get $sums $corner,$domain] + $time : $time}]
+            }
+        }
+        foreach corner {slow fast} {
+            if {![dict exists $counts $corner,-]} {
+                error "$clock has clock gates but no free-running register at the $corner corner"
+            }
+            dict set ::free_mean $clock $corner [expr {[dict get $sums $corner,-] / [dict get $counts $corner,-]}]
+        }
+        dict for {gate gate_clock} $::gate_clock {
+            if {$gate_clock ne $clock} {
+                continue
+            }
+            if {![dict exists $counts slow,$gate]} {
+                dict set lags $gate [list $clock 0 "" ""]
+                continue
+            }
+            set lag {}
+            foreach corner {slow fast} {
+                lappend lag [expr {[dict get $sums $corner,$gate] / [dict get $counts $corner,$gate] -
+                    [dict get $sums $corner,-] / [dict get $counts $corner,-]}]
+            }
+            dict set lags $gate [list $clock [dict get $counts slow,$gate] {*}$lag]
+        }
+    }
+    return $lags
+}
+
+# Lag of one branch against the free-running means of the last full measure
+proc branch_lag {gate} {
+    estimate_parasitics -placement
+    set clock [dict get $::gate_clock $gate]
+    set pins [dict get $::branch_pins $gate]
+    lmap corner {slow fast} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [rise_arrival $pin $corner]}]
+        }
+        expr {$sum / [llength $pins] - [dict get $::free_mean $clock $corner]}
+    }
+}
+
+# Buffers that a cell's output drives
+proc driven_buffers {cells} {
+    set found {}
+    foreach cell $cells {
+        set output [output_iterm $cell]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [cell_kind [[$inst getMaster] getName]] eq "buffer"} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc resize_levels {levels sizes} {
+    foreach cells $levels size $sizes {
+        foreach cell $cells {
+            set master_name [expr {$size eq "-" ? [dict get $::branch_sizes $cell] : $size}]
+            $cell swapMaster [$::db findMaster $master_name]
+        }
+    }
+}
+
+# Balance each gated branch by its measured lag
+# The buffers in the first three levels below each gate are sized, a size
+# per level, to the mix that brings the branch's mean arrival closest to the
+# free-running mean at both corners. A smaller first level loads the gate
+# less and a larger one drives the branch harder, so either way can win, and
+# every mix is built and measured. Sizes below a gate move no other
+# register. A branch that is still late is clocked from one buffer further
+# up and sized again. The gate's own library delay plays no part, because
+# the builder already balanced most of it.
+# Clocking late gates from trunk nets up to 200 um away, with delay cells to
+# trim them, was tried first. The gates' wires loaded the trunks and made
+# every register of the clock later, and the smallest delay cell (124 ps at
+# the slow corner) is far coarser than the bound.
+set branch_aim $::env(CTS_BRANCH_AIM)
+set branch_level_sizes {- sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set branch_depth 3
+set fanout_limit 8
+set branch_notes [dict create]
+set resized_cells {}
+
+# Levels of buffers below a gate, and their present sizes
+proc branch_levels {gate} {
+    set levels {}
+    set cells [list $gate]
+    for {set depth 1} {$depth <= $::branch_depth} {incr depth} {
+        set cells [driven_buffers $cells]
+        if {![llength $cells]} {
+            break
+        }
+        lappend levels $cells
+    }
+    set ::branch_sizes [dict create]
+    foreach cell [concat {*}$levels] {
+        dict set ::branch_sizes $cell [[$cell getMaster] getName]
+    }
+    return $levels
+}
+
+# Build and measure every mix of level sizes, and keep the best
+# Returns {error sizes slow fast}, the present sizes first.
+proc size_branch {gate levels slow_lag fast_lag} {
+    set mixes [list {}]
+    foreach cells $levels {
+        set mixes [concat {*}[lmap mix $mixes {lmap size $::branch_level_sizes {concat $mix [list $size]}}]]
+    }
+    set best [list [expr {max(abs($slow_lag), abs($fast_lag))}] [lrepeat [llength $levels] -] $slow_lag $fast_lag]
+    foreach sizes $mixes {
+        if {[lsort -unique $sizes] eq "-"} {
+            continue
+        }
+        resize_levels $levels $sizes
+        lassign [branch_lag $gate] slow fast
+        set error [expr {max(abs($slow), abs($fast))}]
+        if {$error < [lindex $best 0] - 0.0005} {
+            set best [list $error $sizes $slow $fast]
+        }
+    }
+    resize_levels $levels [lindex $best 1]
+    return $best
+}
+
+# Net one buffer further up the tree than a gate's own, if it may take one
+# more load. Returns the net and its driving buffer, or nothing.
+proc upper_net {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || [cell_kind [[$driver getMaster] getName]] ne "buffer" || [$driver isDoNotTouch]} {
+        return {}
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] ||
+        [llength [lmap iterm [$upper getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]] >= $::fanout_limit} {
+        return {}
+    }
+    return [list $upper $net]
+}
+
+proc balance_branches {lags pass} {
+    foreach name {branch_aim branch_notes resized_cells} {
+        upvar #0 $name $name
+    }
+    dict for {gate lag} $lags {
+        lassign $lag clock registers slow_lag fast_lag
+        if {!$registers || (abs($slow_lag) <= $branch_aim && abs($fast_lag) <= $branch_aim)} {
+            continue
+        }
+        set levels [branch_levels $gate]
+        set own_sizes [lmap cells $levels {join [lsort -unique [lmap cell $cells {dict get $::branch_sizes $cell}]] /}]
+        if {![llength $levels]} {
+            dict set branch_notes $gate "the gate drives no buffer that could be sized"
+            continue
+        }
+        lassign [size_branch $gate $levels $slow_lag $fast_lag] error sizes slow fast
+        set source ""
+
+        # Clock a branch that sizing leaves late from one buffer further up
+        # The gate's own net is driven by a buffer near the gate, so the
+        # wire to that buffer's input is short and loads the upper net
+        # little. The branch is then sized again, now to add delay.
+        if {$error > $branch_aim && $slow > 0 && [llength [set upper [upper_net $gate]]]} {
+            lassign $upper upper_net own_net
+            set kept_sizes $sizes
+            resize_levels $levels [lrepeat [llength $levels] -]
+            reconnect [$gate findITerm CLK] $upper_net
+            lassign [branch_lag $gate] moved_slow moved_fast
+            set moved [size_branch $gate $levels $moved_slow $moved_fast]
+            if {[lindex $moved 0] < $error} {
+                lassign $moved error sizes slow fast
+                set source " from [$upper_net getName]"
+            } else {
+                resize_levels $levels [lrepeat [llength $levels] -]
+                reconnect [$gate findITerm CLK] $own_net
+                resize_levels $levels $kept_sizes
+                branch_lag $gate
+            }
+        }
+        foreach cells $levels size $sizes {
+            if {$size ne "-"} {
+                lappend resized_cells {*}$cells
+            }
+        }
+        dict set branch_notes $gate [format "the closest mix of sizes in the first %d levels below the gate left it %.1f ps off%s" \
+            [llength $levels] [expr {1000 * $error}] [expr {$source eq "" ? ", and no buffer further up could take it" : $source}]]
+        puts [format "branch %s, %s: %+.1f/%+.1f ps, clocked%s, level sizes {%s} of {%s}, %+.1f/%+.1f ps" \
+            [string map {\\ {}} [$gate getName]] $pass [expr {1000 * $slow_lag}] [expr {1000 * $fast_lag}] \
+            [expr {$source eq "" ? " as built" : $source}] [join $sizes] [join $own_sizes] [expr {1000 * $slow}] [expr {1000 * $fast}]]
+    }
+}
+
+set lags_built [branch_lags]
+puts [format "%d clock gates on the trees" [dict size $lags_built]]
+balance_branches $lags_built "as built"
 
 # Collect the clk_dsp tree nets and the arrival at their drivers
 set port_net [$block findNet clk_dsp]
@@ -55,14 +372,13 @@ while {[llength $pending]} {
 set lead $::env(MACRO_CLOCK_LEAD)
 set trim_tolerance 0.03
 set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set ::clock_tree_built 1
 
-# Lead of a memory clock pin over the register mean
+# Lead of a memory clock pin over the register mean at the slow corner
 # The mean is measured again for every candidate, because the tap's feed
 # loads its tree net and so moves the registers below it a little.
 proc memory_lead {inst iterm} {
     estimate_parasitics -placement
-    expr {[mean_clock_arrival clk_dsp] - [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]}
+    expr {[mean_clock_arrival clk_dsp slow] - [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]}
 }
 
 proc driver_location {net} {
@@ -71,11 +387,6 @@ proc driver_location {net} {
             return [lrange [$iterm getAvgXY] 1 2]
         }
     }
-}
-
-proc reconnect {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
 }
 
 set tap_master [$db findMaster sg13g2_buf_8]
@@ -218,22 +529,11 @@ check_placement -verbose
 
 # Report the memories' lead at the slow corner
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk_dsp]
+set register_mean [mean_clock_arrival clk_dsp slow]
 foreach {inst iterm} $taps {
     puts [format "memory %s clocked %.3f ns ahead of the register mean of %.3f ns" [$inst getName] \
         [expr {$register_mean - [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]}] $register_mean]
 }
-
-# Time the fast corner beside the slow one
-# The root delay must give release 2.0's mean register arrival after routing
-# at both corners, so arrivals are read per corner from here on.
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
-}
-set fast_libraries [lmap library [get_libs *] {expr {[get_name $library] in $slow_libraries ? [continue] : [get_name $library]}}]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty $fast_libraries
 
 # Mean register arrival of a clock at both corners
 proc clock_means {clock} {
@@ -453,6 +753,49 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
 # Legalize the root delay cells
 detailed_placement
 check_placement -verbose
+
+# Balance again after the memory taps and the root delay
+# The taps' feeds load the trunks that they hang on, and the root delay
+# sizes the first levels, so some branches move against their neighbours.
+balance_branches [branch_lags] "after the taps and the root delay"
+
+# Hold the sized branches through repair, which would size them again
+foreach cell [lsort -unique $resized_cells] {
+    set_dont_touch [$cell getName]
+}
+
+# Report every gated branch as built and as balanced
+# Each lag is the branch's mean register arrival less the free-running mean
+# of its clock, with the forecast wires.
+set branch_limit $::env(CTS_BRANCH_LIMIT)
+set lags_balanced [branch_lags]
+puts "gated branches, lag behind the free-running registers in ps:"
+puts [format "  %-72s %-8s %9s %10s %10s %10s %10s" gate clock registers "slow built" "fast built" "slow now" "fast now"]
+set within 0
+set verdicts {}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $lags_balanced]] {
+    lassign [dict get $lags_balanced $gate] clock registers slow_lag fast_lag
+    set name [string map {\\ {}} [$gate getName]]
+    if {!$registers} {
+        puts [format "  %-72s %-8s %9d %10s %10s %10s %10s" $name $clock 0 - - - -]
+        lappend verdicts "branch $name: no register behind the gate, nothing to balance"
+        continue
+    }
+    lassign [lrange [dict get $lags_built $gate] 2 3] slow_built fast_built
+    puts [format "  %-72s %-8s %9d %+10.1f %+10.1f %+10.1f %+10.1f" $name $clock $registers [expr {1000 * $slow_built}] \
+        [expr {1000 * $fast_built}] [expr {1000 * $slow_lag}] [expr {1000 * $fast_lag}]]
+    if {abs($slow_lag) <= $branch_limit && abs($fast_lag) <= $branch_limit} {
+        lappend verdicts [format "branch %s: within %.0f ps at both corners" $name [expr {1000 * $branch_limit}]]
+        incr within
+        continue
+    }
+    set cause [expr {[dict exists $branch_notes $gate] ? [dict get $branch_notes $gate] :
+        "it lay within the aim as built and moved later"}]
+    lappend verdicts [format "branch %s: OFF by %+.1f ps at the slow corner and %+.1f ps at the fast corner, %s" $name \
+        [expr {1000 * $slow_lag}] [expr {1000 * $fast_lag}] $cause]
+}
+puts [join $verdicts \n]
+puts [format "gated branches: %d of %d within %.0f ps at both corners" $within [dict size $lags_balanced] [expr {1000 * $branch_limit}]]
 
 # Read the budgets again against the built tree
 read_sdc $::env(SDC_FUNC)
