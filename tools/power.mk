@@ -1,11 +1,10 @@
-# Tool commands of release 2.1's clock tree, power estimate and checks
+# Tool commands of level im2c_n16_lp's clock tree, power estimate and checks
 
-# Tree builder's options for release 2.1
-# Release 2.0's skew bound, and leaves that aim at a slew of 150 ps at the
-# slow corner in place of the library's 84 ps, so that fewer and smaller
-# buffers drive the full clusters. At the typical corner, where the sign-off
-# holds the clock pins to 150 ps, that is about 100 ps.
-LP_CTS_TOOL_OPTIONS := $(CTS_TOOL_OPTIONS) -max_slew 0.15
+# Tree builder's options of level im2c_n16_lp
+# Release 2.0's skew bound, with the leaves at the library's slew. Release
+# 2.1 let them aim at 150 ps, which made the gated tree of release 2.2 too
+# late for the root fit to meet its mean arrival targets.
+LP_CTS_TOOL_OPTIONS := $(CTS_TOOL_OPTIONS)
 
 # Wire estimates that foretell the extraction from the kit's rules
 CTS_FORECAST_COMMANDS = set_extraction_rules_file $(RCX_RULES)
