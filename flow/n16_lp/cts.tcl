@@ -616,6 +616,41 @@ set level_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf
 set tried_mixes 10
 foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
 
+    # Take out single buffers below the root while the tree is late
+    # The fit below can only add delay. Where the builder's tree is already
+    # later than its targets, a buffer that alone drives the next level only
+    # delays the whole tree, so its loads move up to the root's net and the
+    # fit adds back what the targets need. The memory taps sit below it, so
+    # their leads over the registers stay as they are.
+    lassign [clock_means $clock] slow_base fast_base
+    while {$slow_base - $slow_target > $tolerance || $fast_base - $fast_target > $tolerance} {
+        set root [[lindex [port_loads $clock] 0] getInst]
+        set root_net [[$root findITerm X] getNet]
+        set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        set single [[lindex $root_loads 0] getInst]
+        if {[llength $root_loads] != 1 || ![string match sg13g2_buf_* [[$single getMaster] getName]] || [$single isDoNotTouch]} {
+            break
+        }
+        set single_net [[$single findITerm X] getNet]
+        foreach iterm [$single_net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            # Lift a memory tap's dont-touch for the move alone
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            reconnect $iterm $root_net
+            $load setDoNotTouch $kept
+        }
+        set single_name [$single getName]
+        odb::dbInst_destroy $single
+        odb::dbNet_destroy $single_net
+        lassign [clock_means $clock] slow_base fast_base
+        puts [format "%s: took out %s below the root, mean arrival %.1f ps early at the slow corner and %.1f ps at the fast corner" \
+            $clock $single_name [expr {1000 * ($slow_target - $slow_base)}] [expr {1000 * ($fast_target - $fast_base)}]]
+    }
+
     # Group the cells of the tree's first three levels
     set loads [port_loads $clock]
     if {[llength $loads] != 1} {
