@@ -620,15 +620,19 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
     # The fit below can only add delay. Where the builder's tree is already
     # later than its targets, a buffer that alone drives the next level only
     # delays the whole tree, so its loads move up to the root's net and the
-    # fit adds back what the targets need. The memory taps sit below it, so
-    # their leads over the registers stay as they are.
+    # fit adds back what the targets need. A memory tap's feed on the root's
+    # net stays there, and those below the buffer keep their leads over the
+    # registers, which move with them.
     lassign [clock_means $clock] slow_base fast_base
     while {$slow_base - $slow_target > $tolerance || $fast_base - $fast_target > $tolerance} {
         set root [[lindex [port_loads $clock] 0] getInst]
         set root_net [[$root findITerm X] getNet]
-        set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm getIoType] eq "INPUT" && ![[$iterm getInst] isDoNotTouch] ? $iterm : [continue]}}]
+        if {[llength $root_loads] != 1} {
+            break
+        }
         set single [[lindex $root_loads 0] getInst]
-        if {[llength $root_loads] != 1 || ![string match sg13g2_buf_* [[$single getMaster] getName]] || [$single isDoNotTouch]} {
+        if {![string match sg13g2_buf_* [[$single getMaster] getName]]} {
             break
         }
         set single_net [[$single findITerm X] getNet]
