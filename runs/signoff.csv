@@ -97,19 +97,19 @@ im2c_n16_lp,bench_samples,8144
 im2c_n16_lp,bench_step_cycles,477
 im2c_n16_lp,bench_terms,16
 im2c_n16_lp,bench_tx_latency_cycles,18
-im2c_n16_lp,cell_area_um2,1.58615e+06
+im2c_n16_lp,cell_area_um2,1.63734e+06
 im2c_n16_lp,core_area_um2,3.43757e+06
 im2c_n16_lp,die_area_um2,3.52075e+06
 im2c_n16_lp,excepted_endpoints,328
 im2c_n16_lp,exceptions,14
-im2c_n16_lp,hold_slack_ns,0.077712
+im2c_n16_lp,hold_slack_ns,0.070121
 im2c_n16_lp,max_delays_ns,7.5
 im2c_n16_lp,period_ns,7.518
-im2c_n16_lp,power_mw,76.5168
+im2c_n16_lp,power_mw,71.1389
 im2c_n16_lp,rx_latency_spread_cycles,0
-im2c_n16_lp,setup_slack_ns,0.472554
+im2c_n16_lp,setup_slack_ns,0.659267
 im2c_n16_lp,step_cycles_over_budget,0.745313
-im2c_n16_lp,synth_cells,84416
-im2c_n16_lp,timed_endpoints,52316
+im2c_n16_lp,synth_cells,84186
+im2c_n16_lp,timed_endpoints,52448
 im2c_n16_lp,tx_latency_spread_cycles,0
-im2c_n16_lp,wire_length_um,4.60874e+06
+im2c_n16_lp,wire_length_um,4.62001e+06
