@@ -459,3 +459,75 @@ layout and its sign-off figures.
      - ``test=mbist`` on release 2.1, fault-free and with its 23 injected
        faults, in the sign-off's bench check and in ``make compare``,
        run 28
+
+Review of release 2.2
+---------------------
+
+The plan for release 2.2 (specification, Release 2.2: im2c_n16 within
+83.0 mW in steady operation) was read against the requirements, release
+2.1's layout and sign-off figures and the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Correcting each gated branch by the gate's library delay (0.26 to
+       0.44 ns slow) would leave it 0.15 to 0.4 ns early, since the
+       builder already absorbs most of that delay, and would move the mean
+       0.1 to 0.25 ns or cost setup and hold between gated and free
+       registers.
+     - high
+     - Each branch is corrected by its measured lag at the tree stage at
+       each corner, listed there and after routing, and lands within 20 ps
+       or is listed with its cause.
+     - The tree stage's branch table in its log, ``make
+       check-lp-arrivals`` with its branch part and its bad-input test,
+       ``reports/im2c_n16_lp/arrivals.rpt``, run 31
+   * - Q2
+     - Holding multiplier operands while their products are unused
+       changes named registers (the lanes' ``stage<k>_`` registers, the
+       gain groups) in idle cycles, so a comparison of every named
+       register in every cycle fails, and operands held through a reset
+       would keep old values.
+     - high
+     - The held registers are listed by name in the specification and
+       compared in every cycle whose value is used and in every reset,
+       every port and other named register in every cycle, and each held
+       gate takes its domain's reset.
+     - ``make compare-lockstep`` on all twelve runs with
+       ``scripts/compare_held_*.txt``, ``make test-compare`` (held enable
+       short in the gain unit and a lane, held gate without reset,
+       qualifier never 1), run 31
+   * - Q3
+     - The 83.0 mW was set on whole runs, and full-window steps draw 11 to
+       14 % more, so ``im2c`` release 1.2 is likely over it in steady
+       operation.
+     - high
+     - The budget applies over the full-window steps from release 2.2
+       on. Release 1.2's full-window figure is measured and stated, and a
+       miss stays open for ``im2c``.
+     - The locked ``power_mw`` goal of level ``im2c_n16_lp``, ``make
+       power-window-im2c_mbist2`` (87.977 mW against 82.999 mW whole run,
+       run 29)
+   * - Q4
+     - A configuration that includes the locked window cannot set another
+       one, so the whole-run figure cannot come from the level's own
+       configuration.
+     - low
+     - The whole-run figure comes from a copy of the configuration that
+       includes only ``signoff/im2c_n16.limits.toml``.
+     - ``make lp-power-whole-run``, run 31
+   * - Q5
+     - The project's check read release 2.0's mean as 1.664 ns and the
+       sign-off's own as 1.723 ns, so the 20 ps bound needs one reader.
+     - low
+     - The bound is read by the project's check as in run 25, and the
+       sign-off's own figures are given beside it.
+     - ``make check-lp-arrivals`` and the sign-off's ``clocks`` figures,
+       run 31

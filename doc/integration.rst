@@ -22,11 +22,16 @@ interface description.
      - Commit
      - Release run
      - Layout
+   * - 2.2
+     - ``im2c_n16``
+     - ``df44a05`` (layout)
+     - 32
+     - its own, from release 2.1's RTL with multiplier operands held
    * - 2.1
      - ``im2c_n16``
      - ``d724d3f`` (layout)
      - 28
-     - its own, from release 2.0's RTL with clock gates added
+     - its own, from release 2.0's RTL with clock gates added (superseded)
    * - 2.0
      - ``im2c_n16``
      - ``a659817``
@@ -80,123 +85,124 @@ Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
 cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns.
 
-Release 2.1: im2c_n16 at lower power
-------------------------------------
+Release 2.2: im2c_n16 in steady operation
+-----------------------------------------
 
-Release 2.1 is a drop-in for release 2.0: the same macro ``im2c_n16`` with
-the same name, function, ports, pins, pin order, outline, memory places,
-clocks and constraints, from a new layout of release 2.0's RTL with 31
-clock gates added. It draws 76.517 mW on the reference workload against
-release 2.0's 94.667 mW and the chip's 83.0 mW. Its sign-off (run 28, the
-kit's extra DRC rules included) gave ``SIGNOFF PASS im2c_n16_lp: 31
-passed; not applicable: levels, faults, record``, with setup +0.473 ns and
-hold +0.078 ns (TNS 0), and every own check passed. With the release bars
-the same layout gave ``SIGNOFF PASS im2c_n16_lp: 32 passed; not
-applicable: levels, faults``. Its hand-off set
-is release 2.0's, built by ``make lp-handoff`` into ``build/n16_lp/flow/``,
+Release 2.2 is a drop-in for release 2.0 on the terms of release 2.1: the
+same macro ``im2c_n16`` with the same name, function, ports, pins, pin
+order, outline, memory places, clocks and constraints, from a new layout
+of release 2.1's RTL with the gain unit's and the lanes' multiplier
+operands held while their products are unused. It draws 71.14 mW over the
+full-window steps of the reference workload, the chip's 83.0 mW budget in
+steady operation, and 58.45 mW over the whole run. Its layout is that of
+commit ``df44a05``, and its release run is run 32. Its hand-off set is
+release 2.0's, built by ``make lp-handoff`` into ``build/n16_lp/flow/``,
 with the abstract and the four timing views committed in
-``views/im2c_n16_lp/`` (``make lp-views-commit``) and its stage and fanout
-reports in ``reports/im2c_n16_lp/``. Everything in Release 2.0 below holds
-for release 2.1 except what this section changes.
+``views/im2c_n16_lp/`` and its reports in ``reports/im2c_n16_lp/``.
+Everything in Release 2.0 below holds for release 2.2 except what this
+section changes. Release 2.1 (layout of ``d724d3f``) is superseded and is
+described under Release history.
 
-Changes from release 2.0 to release 2.1
+Changes from release 2.0 to release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: Power by part, typical corner, mode ``func``, mW (runs 27 and 28)
+.. list-table:: Power by part, typical corner, mode ``func``, mW (runs 27, 28 and 31)
    :header-rows: 1
 
    * - Part
+     - 2.0 full window
+     - 2.1 full window
+     - 2.2 full window
      - 2.0 whole run
-     - 2.1 whole run
-     - 2.0 full-window steps
-     - 2.1 full-window steps
+     - 2.2 whole run
    * - Free-running registers
-     - 46.13
-     - 34.33
      - 48.66
      - 36.87
+     - 15.68
+     - 46.13
+     - 15.13
    * - Gated registers
-     - 5.62
-     - 6.61
      - 6.23
      - 7.62
+     - 16.74
+     - 5.62
+     - 12.74
    * - Clock tree and gates
-     - 18.76
-     - 11.32
      - 18.86
      - 11.57
+     - 13.86
+     - 18.76
+     - 12.03
    * - Logic
-     - 21.91
-     - 22.03
      - 26.07
      - 26.15
+     - 19.63
+     - 21.91
+     - 16.36
    * - Memories
+     - 5.30
+     - 5.30
+     - 5.23
      - 2.24
-     - 2.25
-     - 5.30
-     - 5.30
+     - 2.20
    * - All
-     - 94.67
-     - 76.52
      - 105.12
      - 87.52
+     - 71.14
+     - 94.67
+     - 58.45
 
-The full-window steps are the 65th, the first with a downdate, to the
-100th of the workload. Plan the supply for the full-window figure.
+The full-window steps run from the 65th step, the first with a downdate,
+to one step interval after the 100th (334.059 to 521.700 us of the
+workload).
+
+Plan the supply for the full-window figure, which is what the block draws
+after its 65th step.
 
 .. list-table:: Gates and clock trees
    :header-rows: 1
 
    * - 
      - Release 2.0
-     - Release 2.1
+     - Release 2.2
    * - Clock gates
      - 128
-     - 159
+     - 193
    * - Gated ``clk_dsp`` registers
      - 5,706 of 12,452 (45.8 %)
-     - 7,902 of 12,463 (63.4 %)
-   * - ``clk_dsp`` tree buffers, leaves, sinks a leaf
-     - 4,248, 3,375, 3.69
-     - 3,145, 2,453, 5.08
-   * - ``clk_ring`` tree buffers, leaves, sinks a leaf
-     - 63, 50, 5.88
-     - 49, 38, 7.74
+     - 10,640 of 12,479 (85.3 %)
+   * - ``clk_dsp`` tree buffers
+     - 4,248
+     - 3,439
    * - Registers
      - 12,746
-     - 12,757 (eleven one-cycle flags)
+     - 12,773
 
-The gates, their registers and enables are tabled in the specification
-(Release 2.1). Every new gate takes ``scan_en`` on its test enable, so
-scan shift clocks every register as before. The scan chains keep release
-2.0's count (7 chains of 1,780 or 1,781 flops on ``clk_dsp``, 294 flops on
-``clk_ring``), and the new flags are on them.
+Every new gate takes ``scan_en`` on its test enable, so scan shift clocks
+every register as before. The scan chains keep release 2.0's count (7
+chains on ``clk_dsp``, 294 flops on ``clk_ring``).
 
 **Clock balance point.** You balance your clock tree against the block's
-mean register arrival. The routed means of release 2.1 against release
-2.0's are ``clk_dsp`` 1.703 ns against 1.664 ns at the slow corner
-(+39.2 ps) and 0.692 against 0.672 ns at the fast corner (+19.9 ps), and
-``clk_ring`` 0.818 against 0.823 ns and 0.336 against 0.343 ns. The slow
-``clk_dsp`` mean misses the 20 ps that release 2.1 aimed at, so you must
-rebalance ``clk_dsp`` to release 2.1's insertion delay from its views, not
-reuse release 2.0's. The memory clock leads stay at 0.7 ns or more at every
-macro.
+mean register arrival. Release 2.2's routed means are within 20 ps of
+release 2.0's at both corners by the project's check: ``clk_dsp`` 1.672 ns against 1.664 ns at the slow corner (+8.0 ps) and 0.684 against 0.672 ns at the fast corner (+12.0 ps), ``clk_ring`` 0.829 against 0.823 ns (+5.6 ps) and 0.343 against 0.343 ns (-0.3 ps). The
+sign-off's own means read ``clk_dsp`` 1.713 and 0.738 ns and ``clk_ring`` 0.848 and 0.367 ns, against 1.723, 0.745, 0.842 and 0.364 ns for release 2.0. Release 2.1's ``clk_dsp`` was 39.2 ps
+late at the slow corner, so if you rebalanced to release 2.1, rebalance
+again. Inside the block, 98 of the 193 gated branches lie within 20 ps of the free-running registers at both corners, and the others up to 110 ps late or 57 ps early, which the block's own timing covers (``reports/im2c_n16_lp/arrivals.rpt``). The memory clock leads after routing are
+0.658 to 0.691 ns at the slow corner, under the 0.7 ns that the flow asks
+for but inside the 0.56 to 3.36 ns in which the memories' own checks hold
+(specification, Derivative im2c_n16, Memory clock), and the memory
+inputs' hold signs off at +0.070 ns.
 
-**Port arcs.** The timing views differ from release 2.0's in 504 of the
-710 port arc tables at the slow corner and 453 at the fast corner by more
-than 10 ps at some point of their axes, in both modes, up to +798 ps at
-``rx_q[8]``'s setup at the slow corner at the largest slew and load. The
-full list is ``reports/im2c_n16_lp/port_arcs.rpt`` (made by ``make
-check-lp-arcs``). Each port still meets its budget in the sign-off.
+**Port arcs.** The timing views differ from release 2.0's in 2,100 of the 2,840 port arc tables of both modes and corners by more than 10 ps, 1,868 of them at the constraints' operating point (``sg13g2_buf_4`` driving each input, 20 fF on each output). The largest moves are the scan outputs' clock-to-output delays, since the chains are stitched again by location and end on other flops (``scan_out[3]`` +1.14 ns at the slow corner), and ports whose input or output buffering the repair chose differently (``ring_in[2]`` setup -0.75 ns). The ``clk_dsp`` clock insertion seen at the ports moves by up to +169 ps. The full list, with the move at the operating
+point, the largest move over the table and a cause for each arc, is
+``reports/im2c_n16_lp/port_arcs.rpt`` (``make check-lp-arcs``). Each port
+still meets its budget in the sign-off.
 
-**Abstract.** The LEF equals release 2.0's except for the antenna
-statements of 101 of its 132 pins. Pin shapes, layers and obstructions are
-unchanged, and the floorplan takes every pin from release 2.0's routed
-shapes (``flow/n16_lp/pin_shapes.txt``).
+**Abstract.** The LEF equals release 2.0's except for the antenna statements of 107 of its 132 pins. Pin shapes, layers and obstructions are unchanged, and the floorplan takes every pin from release 2.0's routed shapes.
 
-**What the chip must do again.** Time the block with release 2.1's views
-in both modes at both corners, and rebalance ``clk_dsp`` to its insertion
-delay. Check your input and output paths against the listed port arcs,
+**What the chip must do again.** Time the block with release 2.2's views
+in both modes at both corners, check your clock balance against the means
+above, check your input and output paths against the listed port arcs,
 rerun your antenna check on the nets to the block's pins, and redo your
 power and IR analysis with the figures above. The netlist, SPEF and GDS
 are new, under the same names.
@@ -1891,6 +1897,126 @@ and routed DEFs (run 23).
    * - ``make eco2-drc-extra``
      - the sign-off DRC of release 1.2 with the kit's extra rules, which a
        release run leaves out
+
+Release 2.1
+^^^^^^^^^^^
+
+Release 2.1 is a drop-in for release 2.0: the same macro ``im2c_n16`` with
+the same name, function, ports, pins, pin order, outline, memory places,
+clocks and constraints, from a new layout of release 2.0's RTL with 31
+clock gates added. It draws 76.517 mW on the reference workload against
+release 2.0's 94.667 mW and the chip's 83.0 mW. Its sign-off (run 28, the
+kit's extra DRC rules included) gave ``SIGNOFF PASS im2c_n16_lp: 31
+passed; not applicable: levels, faults, record``, with setup +0.473 ns and
+hold +0.078 ns (TNS 0), and every own check passed. With the release bars
+the same layout gave ``SIGNOFF PASS im2c_n16_lp: 32 passed; not
+applicable: levels, faults``. Its hand-off set
+is release 2.0's, built by ``make lp-handoff`` into ``build/n16_lp/flow/``,
+with the abstract and the four timing views committed in
+``views/im2c_n16_lp/`` (``make lp-views-commit``) and its stage and fanout
+reports in ``reports/im2c_n16_lp/``. Release 2.2 supersedes it.
+
+Its changes from release 2.0 were these.
+
+.. list-table:: Power by part, typical corner, mode ``func``, mW (runs 27 and 28)
+   :header-rows: 1
+
+   * - Part
+     - 2.0 whole run
+     - 2.1 whole run
+     - 2.0 full-window steps
+     - 2.1 full-window steps
+   * - Free-running registers
+     - 46.13
+     - 34.33
+     - 48.66
+     - 36.87
+   * - Gated registers
+     - 5.62
+     - 6.61
+     - 6.23
+     - 7.62
+   * - Clock tree and gates
+     - 18.76
+     - 11.32
+     - 18.86
+     - 11.57
+   * - Logic
+     - 21.91
+     - 22.03
+     - 26.07
+     - 26.15
+   * - Memories
+     - 2.24
+     - 2.25
+     - 5.30
+     - 5.30
+   * - All
+     - 94.67
+     - 76.52
+     - 105.12
+     - 87.52
+
+The full-window steps are the 65th, the first with a downdate, to the
+100th of the workload. Plan the supply for the full-window figure.
+
+.. list-table:: Gates and clock trees
+   :header-rows: 1
+
+   * - 
+     - Release 2.0
+     - Release 2.1
+   * - Clock gates
+     - 128
+     - 159
+   * - Gated ``clk_dsp`` registers
+     - 5,706 of 12,452 (45.8 %)
+     - 7,902 of 12,463 (63.4 %)
+   * - ``clk_dsp`` tree buffers, leaves, sinks a leaf
+     - 4,248, 3,375, 3.69
+     - 3,145, 2,453, 5.08
+   * - ``clk_ring`` tree buffers, leaves, sinks a leaf
+     - 63, 50, 5.88
+     - 49, 38, 7.74
+   * - Registers
+     - 12,746
+     - 12,757 (eleven one-cycle flags)
+
+The gates, their registers and enables are tabled in the specification
+(Release 2.1). Every new gate takes ``scan_en`` on its test enable, so
+scan shift clocks every register as before. The scan chains keep release
+2.0's count (7 chains of 1,780 or 1,781 flops on ``clk_dsp``, 294 flops on
+``clk_ring``), and the new flags are on them.
+
+**Clock balance point.** You balance your clock tree against the block's
+mean register arrival. The routed means of release 2.1 against release
+2.0's are ``clk_dsp`` 1.703 ns against 1.664 ns at the slow corner
+(+39.2 ps) and 0.692 against 0.672 ns at the fast corner (+19.9 ps), and
+``clk_ring`` 0.818 against 0.823 ns and 0.336 against 0.343 ns. The slow
+``clk_dsp`` mean misses the 20 ps that release 2.1 aimed at, so you must
+rebalance ``clk_dsp`` to release 2.1's insertion delay from its views, not
+reuse release 2.0's. The memory clock leads stay at 0.7 ns or more at every
+macro.
+
+**Port arcs.** The timing views differ from release 2.0's in 504 of the
+710 port arc tables at the slow corner and 453 at the fast corner by more
+than 10 ps at some point of their axes, in both modes, up to +798 ps at
+``rx_q[8]``'s setup at the slow corner at the largest slew and load. The
+full list is ``reports/im2c_n16_lp/port_arcs.rpt`` (made by ``make
+check-lp-arcs``). Each port still meets its budget in the sign-off.
+
+**Abstract.** The LEF equals release 2.0's except for the antenna
+statements of 101 of its 132 pins. Pin shapes, layers and obstructions are
+unchanged, and the floorplan takes every pin from release 2.0's routed
+shapes (``flow/n16_lp/pin_shapes.txt``).
+
+**What the chip must do again.** Time the block with release 2.1's views
+in both modes at both corners, and rebalance ``clk_dsp`` to its insertion
+delay. Check your input and output paths against the listed port arcs,
+rerun your antenna check on the nets to the block's pins, and redo your
+power and IR analysis with the figures above. The netlist, SPEF and GDS
+are new, under the same names.
+
 
 The derivative on its way to release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1491,7 +1491,7 @@ run is lighter than steady operation, and the power over the steps with a
 full window is given beside it (``make power-window-im2c_n16_lp``).
 
 Clock gates
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Release 2.0 ran 7,040 of its 12,746 registers on the free-running clock,
 and they drew 46.1 mW, most of it in their clock pins (run 27). Release 2.1
@@ -1647,7 +1647,7 @@ register block's step timer and its reset-time read decodes, and single
 registers.
 
 Clock tree
-~~~~~~~~~~
+^^^^^^^^^^
 
 Release 2.0's builder clustered sinks within 60 um, so its leaves drove
 3.7 sinks on average against the library's limit of 8. Release 2.1's tree
@@ -1677,14 +1677,14 @@ at the slow corner (run 28). The gated branches arrive 30 to 100 ps after
 the free-running registers, whose own mean stays within 6 ps of release
 2.0's, and release 2.1 gates 2,196 more registers. The tree stage read the
 mean 24 ps late with its first levels already at their largest buffers.
-The miss stands in ``signoff/pending`` (``lp_clock_arrival``). Balancing
+The miss stood in ``signoff/pending`` (``lp_clock_arrival``) until release 2.2. Balancing
 the gated branches against the free ones, which the builder does coarsely,
 would close it. The ring node's two gates were taken out again, since the
 builder delayed every ``clk_ring`` register to their branches (+267 ps),
 for 0.2 mW.
 
 Power
-~~~~~
+^^^^^
 
 .. list-table:: Power on the reference workload, typical corner, mode ``func``, mW (runs 27 and 28)
    :header-rows: 1
@@ -1703,3 +1703,427 @@ The whole-run figure is the sign-off's ``power_mw``. The steps with a full
 window start with the 65th, the first with a downdate, at 334.059 us of the
 run, and end one step interval after the start of the 100th, at
 521.700 us.
+
+Release 2.2: im2c_n16 within 83.0 mW in steady operation
+--------------------------------------------------------
+
+After a restart the canceller runs with a full window from its 65th step
+on, and restarts are rare, so the chip sees the power of the full-window
+steps. From release 2.2 on, the canceller's budget of 83.0 mW applies
+there: the sign-off's power check at the typical corner in mode ``func``
+on ``test=workload``, over the steps from the 65th to one step interval
+after the 100th (334,059 to 521,700 ns), locked in
+``signoff/im2c_n16_lp.limits.toml``. Release 2.1 draws 87.52 mW there. The
+whole-run figure is given beside it, from a copy of the level's
+configuration that includes only the derivative's limits (``make
+lp-power-whole-run``), since an included file cannot set another window.
+
+Release 2.2 is a new layout of level ``im2c_n16_lp`` and a drop-in for
+release 2.0 on the terms of release 2.1. Its RTL is release 2.1's with two
+patches on top, ``derivative/n16_lp/2-gain.patch`` and
+``derivative/n16_lp/3-lanes.patch``. Release 2.1 still builds from commit
+``d724d3f``. The breakdown of release 2.1 over the full-window steps
+(run 29) put 15.1 mW into the multiplier arrays and showed that the gain
+unit's two multipliers use a product in only 10 to 14 % of the cycles,
+while their operands reload in nearly every cycle, and the lanes' in 74 %.
+Holding the operands of unused products was the largest lever (13.4 mW
+estimated), finer gates on holding groups came second (2.8 mW), and the
+memory enables were ruled out, because the banks are already enabled only
+for a used read or a write.
+
+Held multiplier operands
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A multiplier's operand registers, and the rows, products and sums behind
+them, load only in the cycles whose product is used. In the other cycles
+they keep an older value where release 2.0 loads one that nothing reads,
+so the arrays stop toggling and the registers' clocks stop. Each gate takes
+the unit's reset copy on its enable, so that held registers flush during a
+DSP reset as in release 2.0, and ``scan_en`` on its test enable. Gates
+marked exact cover every change of their registers, which then equal
+release 2.0's in every cycle. The duty is the share of ``clk_dsp`` cycles
+with the enable asserted over the full-window steps, in the RTL's workload
+run.
+
+.. list-table:: Gates of the gain unit, below ``u_rls.u_gain``
+   :header-rows: 1
+   :widths: 26 34 28 12
+
+   * - Gate
+     - Registers
+     - Enable terms
+     - Duty
+   * - ``u_error_operand_gate``
+     - error multiplier operands, operand second and index tags
+     - error fetch, weight job active
+     - 0.139
+   * - ``u_error_partial_gate``
+     - ``error_sum0`` to ``3``, ``error_carry0`` to ``3``, partial tags
+     - operand valid
+     - 0.139
+   * - ``u_error_product_gate``
+     - ``error_product0`` to ``3``, product tags
+     - partial valid
+     - 0.139
+   * - ``u_weight_sum_gate``
+     - ``weight_sum``, its sign copy, second and index tags
+     - product valid of a weight job
+     - 0.092
+   * - ``u_weight_scaled_gate``
+     - ``weight_scaled``, second and index tags
+     - weight sum valid
+     - 0.092
+   * - ``u_weight_delta_gate``
+     - ``weight_delta``, ``weight_delta_first``, second and index tags
+     - weight scaled valid
+     - 0.092
+   * - ``u_kernel_write_gate``
+     - ``kern_wr_i``, ``kern_wr_q``, ``kern_wr_index``
+     - Q step of a weight delta valid
+     - 0.046
+   * - ``u_alpha_held_gate``
+     - ``alpha_held_acc``, ``alpha_held_term``
+     - lane 1 accumulator valid
+     - 0.023
+   * - ``u_gain_operand_gate``
+     - gain multiplier operands of blocks 0, 1 and 3, operand index
+     - lane 0 accumulator valid, alpha held, gain load, reciprocal multiply
+     - 0.104
+   * - ``u_gain_product_gate``
+     - ``gain_product0``, ``1`` and ``3``, product index
+     - operand of alpha, block 2 tail
+     - 0.104
+   * - ``u_gain_sum_gate``
+     - ``gain_sum``, its sign copies, index
+     - product of the gain
+     - 0.046
+   * - ``u_gain_scaled_gate``
+     - ``gain_scaled``, its index
+     - gain sum valid
+     - 0.046
+   * - ``u_downdate_gate`` (exact)
+     - ``downdate_clone0`` to ``7``
+     - Px pass start copy
+     - 0.003
+   * - ``u_weight_active_gate`` (exact)
+     - ``weight_active`` and its 22 copies
+     - weight job begins, last weight of a job
+     - 0.006
+   * - ``u_error_load_gate`` (exact)
+     - ``error_load_clone0`` to ``5``
+     - product valid, error load
+     - 0.141
+   * - ``u_product_flag_gate`` (exact)
+     - ``gain_product_alpha`` and its 8 copies, ``gain_product_gain``
+     - operand and product alpha and gain flags
+     - 0.118
+   * - ``u_pivot_load_gate`` (exact)
+     - ``pivot_load_clone0`` to ``5``, ``alpha_scaled_valid``
+     - alpha done, scaled alpha valid
+     - 0.006
+   * - ``u_scaled_valid_gate`` (exact)
+     - ``gain_scaled_valid`` and its 8 copies
+     - gain sum valid, scaled gain valid
+     - 0.049
+
+Each lane (``<l>`` stands for lane 0 and lane 1) takes eight new gates,
+and release 2.1's ``u_bits_gate`` gets a narrower enable. A lane's
+free-running registers drop from 884 to 200. The duty is given over the
+full-window steps and, in brackets, over the whole run.
+
+.. list-table:: Gates of each lane
+   :header-rows: 1
+   :widths: 26 32 30 12
+
+   * - Gate
+     - Registers
+     - Enable terms
+     - Duty
+   * - ``u_rls.u_lane<l>.u_operand_gate``
+     - operand a copies (132)
+     - stage 1 valid, ``rst``
+     - 0.739 (0.473)
+   * - ``u_rls.u_lane<l>.u_operand_b_gate``
+     - operand b copies (132)
+     - stage 1 valid in the Px pass or at row 0 of a write column, ``rst``
+     - 0.392 (0.251)
+   * - ``u_rls.u_lane<l>.u_partial_gate``
+     - stage 3 sum and carry vectors (202)
+     - stage 2 valid, ``rst``
+     - 0.739 (0.473)
+   * - ``u_rls.u_lane<l>.u_product_gate``
+     - ``stage4_product`` (64)
+     - stage 3 valid, ``rst``
+     - 0.739 (0.473)
+   * - ``u_rls.u_lane<l>.u_sum_gate``
+     - ``stage5_sum`` and its sign copies (67)
+     - stage 4 valid in the Px pass, ``rst``
+     - 0.369 (0.237)
+   * - ``u_rls.u_lane<l>.u_data_gate``
+     - ``stage5_data`` and its sign copies (34)
+     - stage 4 valid in the write pass, ``rst``
+     - 0.369 (0.237)
+   * - ``u_rls.u_lane<l>.u_flags_gate``
+     - valid and write flags of the access and stages 1 to 5, with copies,
+       pass start delay (28)
+     - any valid flag differing from the one before it, Px or write pass
+       start and the six cycles after it, ``rst``
+     - 0.071 (0.047)
+   * - ``u_rls.u_lane<l>.u_settings_gate``
+     - pass write flag, pages, sign, virtual page, shift copies, pass start
+       delay (33)
+     - Px or write pass start, two cycles after a Px pass start, virtual page
+       differing from its copy, ``rst``
+     - 0.012 (0.008)
+   * - ``u_rls.u_lane<l>.u_bits_gate`` (release 2.1, enable narrowed)
+     - ``bits_held`` (31)
+     - write pass start, written element, ``rst``
+     - 0.372 (0.238)
+
+Held registers
+^^^^^^^^^^^^^^
+
+The registers below are held on purpose and may differ from release 2.0
+in the cycles in which their qualifier, a signal of release 2.0 read at the
+same falling edge of ``clk_dsp``, is 0. They must equal release 2.0's
+whenever the qualifier is 1, and in every cycle once the DSP reset has
+held the domain for 12 cycles. Every port and every other register that
+this page names stays equal to release 2.0 in every cycle. The lockstep
+comparison (``make compare-lockstep``) reads them from
+``scripts/compare_held_gain.txt`` and ``scripts/compare_held_lanes.txt``.
+In the gain unit's table the paths are below ``u_rls.u_gain``, except the
+reciprocal's ``phase`` (``u_rls.u_reciprocal.phase``), and a name in
+braces stands for each of its values.
+
+.. list-table:: Held registers of the gain unit
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Register
+     - Unit
+     - Qualifier
+     - Why it may differ
+   * - ``error_block{0,2}_{a,b}_clone{0,1}``, ``error_block{1,3}_a``,
+       ``error_block{1,3}_b_clone{0,1}``, ``error_operand_second``,
+       ``error_operand_index``
+     - error multiplier operands
+     - ``error_operand_valid``
+     - Held while neither the error pass nor a weight job feeds the
+       multiplier
+   * - ``error_sum{0..3}``, ``error_carry{0..3}``,
+       ``error_partial_weight``, ``error_partial_second``,
+       ``error_partial_index``
+     - error multiplier rows
+     - ``error_partial_valid``
+     - Loaded only from used operands
+   * - ``error_product{0..3}``, ``error_product_weight``,
+       ``error_product_second``, ``error_product_index``
+     - error multiplier products
+     - ``error_product_valid``
+     - Loaded only from used rows
+   * - ``weight_sum``, ``weight_sum_sign_clone0``,
+       ``weight_sum_second``, ``weight_sum_index``
+     - weight step g_i e
+     - ``weight_sum_valid``
+     - Loaded only from a weight job's products, not from the error pass
+   * - ``weight_scaled``, ``weight_scaled_second``,
+       ``weight_scaled_index``
+     - weight step, scaled
+     - ``weight_scaled_valid``
+     - Loaded only from a used weight step
+   * - ``weight_delta``, ``weight_delta_second``,
+       ``weight_delta_index``
+     - weight step dW_i
+     - ``weight_delta_valid``
+     - Loaded only from a used scaled step
+   * - ``weight_delta_first``
+     - weight step dW_i of I
+     - ``weight_delta_valid & weight_delta_second``
+     - Used only beside the Q step, and release 2.0 loads it in every cycle
+   * - ``kern_wr_i``, ``kern_wr_q``, ``kern_wr_index``
+     - kernel write data
+     - ``kern_wr_en``
+     - Loaded only for a kernel write
+   * - ``alpha_held_acc``, ``alpha_held_term``
+     - alpha operands of lane 1
+     - ``alpha_held``
+     - Loaded only when lane 1 has an accumulator
+   * - ``gain_block{0,1,3}_{a,b}_clone{0,1}``
+     - gain multiplier operands
+     - ``gain_operand_alpha | gain_operand_gain | phase[1] | phase[3] |
+       phase[5] | phase[7]``
+     - Held while neither alpha, the reciprocal nor the gain uses the
+       multiplier (block 2 was gated exactly in release 2.1)
+   * - ``gain_operand_index``
+     - gain multiplier operand index
+     - ``gain_operand_gain``
+     - Loaded with the operands
+   * - ``gain_product{0,1,3}``
+     - gain multiplier products
+     - ``gain_product_alpha | gain_product_gain | phase[2] | phase[4] |
+       phase[6] | phase[8]``
+     - Loaded only from used operands
+   * - ``gain_product_index``
+     - gain multiplier product index
+     - ``gain_product_gain``
+     - Loaded with the products
+   * - ``gain_sum``, ``gain_sum_sign_clone{0,1}``, ``gain_sum_index``
+     - gain y u_i
+     - ``gain_sum_valid``
+     - Loaded only from the gain's own products, not from alpha or the
+       reciprocal
+   * - ``gain_scaled``, ``gain_scaled_index``
+     - gain, scaled
+     - ``gain_scaled_valid``
+     - Loaded only from a used gain product
+
+.. list-table:: Held registers of each lane
+   :header-rows: 1
+   :widths: 34 10 22 34
+
+   * - Register
+     - Unit
+     - Qualifier
+     - Why it may differ
+   * - ``u_rls.u_lane<l>.stage2_a_low_clone0`` to ``3``,
+       ``stage2_a_high_clone0`` to ``3``
+     - RLS lane
+     - ``stage2_valid``
+     - Operand M' or g_i loads only while an element is in stage 1
+   * - ``u_rls.u_lane<l>.stage2_b0_clone0`` to ``stage2_b3_clone3``
+     - RLS lane
+     - ``stage2_valid``
+     - Operand x_i or u_j loads only while an element is in stage 1, and in
+       the write pass only at row 0 of a column, since u_j holds through the
+       column
+   * - ``u_rls.u_lane<l>.stage3_low_sum``, ``stage3_low_carry``,
+       ``stage3_middle_sum``, ``stage3_middle_carry``, ``stage3_high_sum``,
+       ``stage3_high_carry``
+     - RLS lane
+     - ``stage3_valid``
+     - Partial products load only while an element is in stage 2
+   * - ``u_rls.u_lane<l>.stage4_product``
+     - RLS lane
+     - ``stage4_valid``
+     - Product loads only while an element is in stage 3
+   * - ``u_rls.u_lane<l>.stage5_sum``, ``stage5_sign_clone0`` to ``2``
+     - RLS lane
+     - ``stage5_valid & !stage5_write``
+     - Sum loads only for a Px element, since only the Px pass reads it back
+       (as the next row's addend and as acc_j)
+   * - ``u_rls.u_lane<l>.stage5_data``, ``stage5_data_sign_clone0`` and ``1``
+     - RLS lane
+     - ``write_enable``
+     - Written element loads only for a write-pass element, the only one
+       that port B takes
+
+The qualifiers are signals of the same lane.
+
+Clock tree
+^^^^^^^^^^
+
+Release 2.1's builder balanced most of each gate's own delay, but left its
+gated branches 30 to 100 ps after the free-running registers. Release 2.2's
+tree stage (``flow/n16_lp/cts.tcl``) therefore measures each gated
+branch's lag at both corners with the stage's forecast wires: the mean
+arrival of the registers behind the gate less the mean arrival of the
+clock's free-running registers. It corrects each branch by that lag,
+never by the gate's delay from the library. The sizes of the first three
+levels below the gate are chosen from the buffer range and measured,
+which moves no other register. A branch that stays late is clocked from
+one buffer higher up where that net keeps eight loads at most, and is then
+sized again. The stage balances before the memory taps and again after the
+root fit, and lists every branch with a verdict in its log. Moving late
+gates onto trunk nets was tried and dropped, because the gates' wires
+loaded the trunks and moved every register about 180 ps later, and a delay
+cell ahead of an early gate adds at least 124 ps at the slow corner.
+
+With 193 gates the builder's tree came out later than the mean targets at
+the tree stage, by 44 ps at the slow corner and 51 ps at the fast corner,
+and the root fit can only add delay. Two changes take that back. The
+leaves aim at the library's slew, as in release 2.0, rather than at
+release 2.1's 150 ps. Where the tree is still later than its targets, the
+stage takes out a buffer that alone drives the next level below the root,
+so that the fit adds back only what the targets need. On release 2.2's
+tree that is the second level's one buffer. The memory taps sit below it,
+so their leads over the registers stay as they are.
+
+After routing the means of both clocks lie within 20 ps of release 2.0's
+at both corners (run 31):
+
+.. list-table:: Mean register arrival after routing, ns, by ``make check-lp-arrivals``
+   :header-rows: 1
+
+   * - Clock, corner
+     - Release 2.0
+     - Release 2.2
+     - Change
+   * - ``clk_dsp`` slow
+     - 1.664
+     - 1.672
+     - +8.0 ps
+   * - ``clk_dsp`` fast
+     - 0.672
+     - 0.684
+     - +12.0 ps
+   * - ``clk_ring`` slow
+     - 0.823
+     - 0.829
+     - +5.6 ps
+   * - ``clk_ring`` fast
+     - 0.343
+     - 0.343
+     - -0.3 ps
+
+The sign-off's own means, which take every clock pin, read ``clk_dsp``
+1.713 and 0.738 ns and ``clk_ring`` 0.848 and 0.367 ns, against release
+2.0's 1.723, 0.745, 0.842 and 0.364 ns (runs 26 and 31).
+
+At the tree stage 116 of the 193 gated branches lie within 20 ps of their
+clock's free-running registers at both corners, and after routing 98 do.
+The routed lags differ from the stage's forecast by 5 to 15 ps, and the
+leaves at the library's slew, which the mean needs, leave more branches
+off at the stage than release 2.1's slower leaves did (152 of 193 within
+at the stage and 127 after routing, but with ``clk_dsp`` 70.1 ps late at
+the slow corner). Most of the misses are late: the replica filter's
+active, shadow and queue kernels (38 branches, up to 110 ps at the slow
+corner), whose small gated groups sit far from the trunk, and single
+branches of the gain unit and the lanes. A few decimator branches are up
+to 57 ps early. The routed lags are checked by ``make check-lp-arrivals``
+with the same 20 ps bound, every branch is listed with its lags in
+``reports/im2c_n16_lp/arrivals.rpt``, and the miss stands in
+``signoff/pending`` (``lp_branch_balance``). The ring node stays on the
+free-running clock.
+
+The memory taps reach 0.70 to 0.74 ns of lead at the tree stage, but
+0.658 to 0.691 ns after routing at the slow corner, since the branches
+balanced after the taps and the extraction move the register mean later
+than the taps. That is under the 0.7 ns that the flow asks for, though
+inside the 0.56 to 3.36 ns in which the memories' checks hold (Derivative
+im2c_n16, Memory clock), and it stands in ``signoff/pending``
+(``lp_memory_lead``).
+
+Power
+^^^^^
+
+.. list-table:: Power on the reference workload, typical corner, mode ``func``, mW (runs 27, 28 and 31)
+   :header-rows: 1
+
+   * - 
+     - Release 2.0
+     - Release 2.1
+     - Release 2.2
+   * - Steps with a full window (goal at most 83.0)
+     - 105.116
+     - 87.516
+     - 71.139
+   * - Whole ``test=workload`` run
+     - 94.667
+     - 76.517
+     - 58.447
+
+The full-window figure is the sign-off's ``power_mw``. With the gain
+unit's patch alone a layout drew 71.5 mW over the full-window steps, and
+with the lanes' patch alone (an earlier version of it) 84.1 mW. The tree
+with the leaves at the library's slew costs about 1.2 mW against release
+2.1's leaf slew (69.9 mW with both patches).

@@ -278,3 +278,21 @@ the die. The records of the runs are beside this page.
      - 
      - 
      - 3.521 mm2
+   * - 30
+     - ``ae87161``
+     - ``make signoff`` over the five levels from a fresh clone, 171 minutes; the five layouts rebuilt to their released DEFs; ``im2c_n16_lp`` (release 2.1's layout) failed its full-window power goal as expected, the other four passed
+     - 
+     - 
+     - 
+     - 
+     - 0 (extra rules included)
+     - 
+   * - 31
+     - ``df44a05``
+     - release 2.2 (``im2c_n16_lp``): held multiplier operands in the gain unit and lanes, branches balanced by their measured lag, 71.139 mW over the full-window steps (58.447 mW whole run); clock means within 20 ps of release 2.0's, 95 of 193 branches and the memory leads listed as misses
+     - +0.659
+     - 0
+     - +0.070
+     - 
+     - not run
+     - 3.521 mm2
