@@ -173,7 +173,7 @@ after its 65th step.
      - 10,640 of 12,479 (85.3 %)
    * - ``clk_dsp`` tree buffers
      - 4,248
-     - 3,439
+     - 3,442
    * - Registers
      - 12,746
      - 12,773
@@ -193,7 +193,7 @@ for but inside the 0.56 to 3.36 ns in which the memories' own checks hold
 (specification, Derivative im2c_n16, Memory clock), and the memory
 inputs' hold signs off at +0.070 ns.
 
-**Port arcs.** The timing views differ from release 2.0's in 2,100 of the 2,840 port arc tables of both modes and corners by more than 10 ps, 1,868 of them at the constraints' operating point (``sg13g2_buf_4`` driving each input, 20 fF on each output). The largest moves are the scan outputs' clock-to-output delays, since the chains are stitched again by location and end on other flops (``scan_out[3]`` +1.14 ns at the slow corner), and ports whose input or output buffering the repair chose differently (``ring_in[2]`` setup -0.75 ns). The ``clk_dsp`` clock insertion seen at the ports moves by up to +169 ps. The full list, with the move at the operating
+**Port arcs.** The timing views differ from release 2.0's in 2,100 of the 2,840 port arc tables of both modes and corners by more than 10 ps, 1,868 of them at the constraints' operating point (``sg13g2_buf_4`` driving each input, 20 fF on each output). The largest moves are the scan outputs' clock-to-output delays (``scan_out[3]`` +1.14 ns at the slow corner) and the ring inputs' setup (``ring_in[2]`` -0.75 ns). Their causes were not traced on release 2.2's layout. On release 2.1's, a scan chain ended on another flop after the stitch by location, and the repair buffered some ports differently. The ``clk_dsp`` clock insertion seen at the ports moves by up to +169 ps. The full list, with the move at the operating
 point, the largest move over the table and a cause for each arc, is
 ``reports/im2c_n16_lp/port_arcs.rpt`` (``make check-lp-arcs``). Each port
 still meets its budget in the sign-off.
