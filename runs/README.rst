@@ -296,3 +296,12 @@ the die. The records of the runs are beside this page.
      - 
      - not run
      - 3.521 mm2
+   * - 32
+     - ``0df104b``
+     - release 2.2, ``make release`` from an empty build folder: SIGNOFF PASS at all five levels with the release bars in 91 minutes, every DEF rebuilt to its released sum; fanout of release 2.2 and the ECO checks of 1.1 and 1.2 missed as listed
+     - +0.659
+     - 0
+     - +0.070
+     - 
+     - 0 (extra rules left out)
+     - 3.521 mm2
