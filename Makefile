@@ -91,6 +91,7 @@ include flow/n16_checks.mk
 include flow/n16_power.mk
 include flow/n16_lp.mk
 include flow/n16_lp_power.mk
+include flow/n16_eco.mk
 include scripts/compare.mk
 include scripts/lint.mk
 
@@ -113,8 +114,11 @@ early: $(FLOW_DIR)/6_place_detail.odb
 
 # Floorplan and scan targets of the placed layout
 CHECK_LEFS := $(SC_LEF) $(MACRO_LEFS)
-check-floorplan: $(FLOW_DIR)/6_place_detail.odb
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOW_DIR)/2_scan_swap.def --config $(LEVEL_CONFIG) --lef $(CHECK_LEFS)
+FLOORPLAN_CHECK_DB ?= $(FLOW_DIR)/6_place_detail.odb
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_REFERENCE_DEF ?= $(FLOW_DIR)/2_scan_swap.def
+check-floorplan: $(FLOORPLAN_CHECK_DB)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF) --floorplan $(FLOORPLAN_REFERENCE_DEF) --config $(LEVEL_CONFIG) --lef $(CHECK_LEFS)
 
 # The floorplan check must fail on a known bad layout
 test-check-floorplan: | $(FLOW_DIR)

@@ -1,0 +1,398 @@
+# Register copies on the routed layout
+
+source flow/n16_eco/open.tcl
+set report_base [file rootname $::env(STAGE_OUTPUT)]
+set fanout_limit $::env(FANOUT_LIMIT)
+
+# The library's fanout limit of 8 binds the clock leaves too
+set leaf_limit 8
+set far_data 200.0
+
+# Classify masters by their Liberty view
+proc cell_kind {master_name} {
+    if {![info exists ::cell_kinds($master_name)]} {
+        set lib_cell [lindex [get_lib_cells -quiet */$master_name] 0]
+        set ::cell_kinds($master_name) sink
+        if {$lib_cell eq ""} {
+        } elseif {[get_property $lib_cell is_clock_gate]} {
+            set ::cell_kinds($master_name) gate
+        } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            set ::cell_kinds($master_name) buffer
+        } elseif {[[$::db findMaster $master_name] isSequential]} {
+            set ::cell_kinds($master_name) register
+        }
+    }
+    return $::cell_kinds($master_name)
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_clock_pin {iterm} {
+    set lib_pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    expr {$lib_pin ne "" && [get_property $lib_pin is_clock]}
+}
+
+# Count the loads of a net as the fanout report does: cell inputs reached
+# through buffers and inverters, clock pins aside
+proc net_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [is_clock_pin $iterm]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [output_iterm $inst]
+        if {[cell_kind [[$inst getMaster] getName]] eq "buffer" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            incr count [net_loads [$output getNet]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Centre of the cells behind an input pin, through buffers and inverters
+proc load_points {iterm} {
+    set inst [$iterm getInst]
+    set output [output_iterm $inst]
+    if {[cell_kind [[$inst getMaster] getName]] ne "buffer" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        return [list [$inst getLocation]]
+    }
+    set points {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            lappend points {*}[load_points $load]
+        }
+    }
+    return $points
+}
+
+proc centre {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Map the free-running clk_dsp leaves
+# A leaf is a net of the tree ahead of every clock gate that reaches
+# register clock pins.
+proc free_leaves {clock} {
+    set leaves {}
+    set pending [list [$::block findNet $clock]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            switch [cell_kind [[$inst getMaster] getName]] {
+                buffer {
+                    lappend pending [[output_iterm $inst] getNet]
+                }
+                register {
+                    incr registers
+                }
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Find the chain hops between two flops of one leaf
+# A hop is a flop whose output drives the scan input of the next one
+# directly; the new copy goes between them.
+proc leaf_hops {leaf excluded} {
+    set hops {}
+    foreach clock_pin [net_sinks $leaf] {
+        set inst [$clock_pin getInst]
+        if {[cell_kind [[$inst getMaster] getName]] ne "register" || [$inst getName] in $excluded} {
+            continue
+        }
+        set output [$inst findITerm Q]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set next [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD" && [$next getName] ni $excluded
+                && [[$next findITerm CLK] getNet] eq $leaf} {
+                lappend hops [list $inst $next]
+            }
+        }
+    }
+    return $hops
+}
+
+proc new_net {name} {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+        error "net $name exists already"
+    }
+    set net [odb::dbNet_create $::block $name]
+    lappend ::eco_nets $name
+    return $net
+}
+
+proc note_net {net} {
+    if {[$net getName] ni $::eco_nets} {
+        lappend ::eco_nets [$net getName]
+    }
+}
+
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        note_net $old
+    }
+    $iterm disconnect
+    $iterm connect $net
+    note_net $net
+}
+
+# Take loads off a register's output for its copy
+# Subtrees go farthest first from the register until it drives at most the
+# limit. A buffer at the head of a subtree is removed, and its loads join
+# the copy; an inverter stays with its loads.
+proc split_loads {original_q} {
+    set origin [[$original_q getInst] getLocation]
+    set heads {}
+    foreach iterm [[$original_q getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set points [load_points $iterm]
+        set loads [expr {[cell_kind [[[$iterm getInst] getMaster] getName]] eq "buffer"
+            ? [net_loads [[output_iterm [$iterm getInst]] getNet]] : 1}]
+        lappend heads [list [distance [centre $points] $origin] $iterm $loads [centre $points]]
+    }
+    set remaining [net_loads [$original_q getNet]]
+    set taken {}
+    foreach head [lsort -real -decreasing -index 0 $heads] {
+        if {$remaining <= $::fanout_limit} {
+            break
+        }
+        lassign $head far iterm loads
+        lappend taken $head
+        set remaining [expr {$remaining - $loads}]
+    }
+    return [list $taken $remaining]
+}
+
+set ::eco_nets {}
+set ::removed {}
+set ::removed_nets {}
+set registers $::env(CLONE_REGISTERS)
+set sdfr [$db findMaster sg13g2_sdfrbpq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set data_buffer [$db findMaster sg13g2_buf_2]
+set leaves [free_leaves clk_dsp]
+puts "[llength $leaves] free-running clk_dsp leaves"
+
+foreach register $registers {
+    set original [$block findInst $register]
+    if {$original eq "NULL"} {
+        error "no register $register"
+    }
+    if {![regexp {^(.*_clone)([0-9]+)(\$_DFF_P_)$} $register -> stem index suffix]} {
+        error "$register is not named as a register copy"
+    }
+    set q_name $stem[expr {$index + 1}]
+    set copy_name $q_name$suffix
+    if {[$block findInst $copy_name] ne "NULL"} {
+        error "$copy_name exists already"
+    }
+    set original_q [$original findITerm Q]
+    set before [net_loads [$original_q getNet]]
+    puts "$register: $before loads at [place_text $original]"
+
+    # Choose the loads that the copy takes
+    lassign [split_loads $original_q] taken remaining
+    set copy_pins {}
+    set removed_buffers {}
+    foreach head $taken {
+        lassign $head far iterm loads point
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[cell_kind $master_name] eq "buffer" && [get_property [lindex [get_lib_cells */$master_name] 0] is_buffer]} {
+            foreach load [net_sinks [[output_iterm $inst] getNet]] {
+                lappend copy_pins $load
+            }
+            lappend removed_buffers $inst
+        } else {
+            lappend copy_pins $iterm
+        }
+        puts [format "  takes %s/%s (%s), %d loads around (%s %s), %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
+            $master_name $loads [microns [lindex $point 0]] [microns [lindex $point 1]] [expr {$far / double($dbu)}]]
+    }
+    if {![llength $copy_pins]} {
+        error "$register needs no copy"
+    }
+    set aim [centre [lmap iterm $copy_pins {[$iterm getInst] getLocation}]]
+
+    # Choose the leaf nearest to the loads with room and a chain hop
+    set best {}
+    foreach leaf $leaves {
+        set sinks [net_sinks $leaf]
+        if {[llength $sinks] >= $leaf_limit} {
+            continue
+        }
+        set hops [leaf_hops $leaf [list $register]]
+        if {![llength $hops]} {
+            continue
+        }
+        set cost [distance [centre [lmap iterm $sinks {[$iterm getInst] getLocation}]] $aim]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $leaf $hops]
+        }
+    }
+    if {![llength $best]} {
+        error "no free-running leaf with room and a chain hop for $register"
+    }
+    lassign $best cost leaf hops
+    set leaf_centre [centre [lmap iterm [net_sinks $leaf] {[$iterm getInst] getLocation}]]
+
+    # Take the hop nearest to the loads
+    set hop [lindex [lsort -real -index 0 [lmap hop $hops {
+        list [distance [[lindex $hop 0] getLocation] $aim] {*}$hop
+    }]] 0]
+    lassign $hop unused previous next
+    puts [format "  leaf %s with %d sinks, %.0f um from the loads; chain hop %s -> %s" [$leaf getName] \
+        [llength [net_sinks $leaf]] [expr {$cost / double($dbu)}] [$previous getName] [$next getName]]
+
+    # Make and place the copy between the loads and the leaf
+    set copy [odb::dbInst_create $block $sdfr $copy_name]
+    set copy_place [list [expr {([lindex $aim 0] + [lindex $leaf_centre 0]) / 2}] [expr {([lindex $aim 1] + [lindex $leaf_centre 1]) / 2}]]
+    place_in_fill $copy $copy_place "the copy $copy_name"
+
+    # Connect supplies, clock, data and scan enable as the original's
+    set copy_q [new_net $q_name]
+    [$copy findITerm Q] connect $copy_q
+    [$copy findITerm CLK] connect $leaf
+    note_net $leaf
+    set enables {}
+    foreach iterm [net_sinks $leaf] {
+        set enable [[$iterm getInst] findITerm SCE]
+        if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+            lappend enables [list [llength [net_sinks [$enable getNet]]] [$enable getNet]]
+        }
+    }
+    set enable_net [lindex [lsort -integer -index 0 $enables] 0 1]
+    if {[llength [net_sinks $enable_net]] >= $::env(SCAN_ENABLE_FANOUT)} {
+        error "no scan enable net with room on [$leaf getName]"
+    }
+    [$copy findITerm SCE] connect $enable_net
+    note_net $enable_net
+    set data_net [[$original findITerm D] getNet]
+    set nearest [lindex [lsort -real -index 0 [lmap iterm [$data_net getITerms] {
+        list [distance [[$iterm getInst] getLocation] [$copy getLocation]] $iterm
+    }]] 0]
+    if {[lindex $nearest 0] / double($dbu) > $far_data} {
+        set buffer [odb::dbInst_create $block $data_buffer [set q_name]_data_buffer]
+        place_in_fill $buffer [[[lindex $nearest 1] getInst] getLocation] "the data buffer of $copy_name"
+        [$buffer findITerm A] connect $data_net
+        note_net $data_net
+        set buffered [new_net ${q_name}_data]
+        [$buffer findITerm X] connect $buffered
+        [$copy findITerm D] connect $buffered
+        puts [format "  data from %s through a buffer, %.0f um from the nearest pin of %s" [$buffer getName] \
+            [expr {[lindex $nearest 0] / double($dbu)}] [$data_net getName]]
+    } else {
+        [$copy findITerm D] connect $data_net
+        note_net $data_net
+    }
+
+    # Tie the unused reset high, as on every register of the block
+    set tie [odb::dbInst_create $block $tie_master [set q_name]_reset_tie]
+    place_in_fill $tie [$copy getLocation] "the reset tie of $copy_name"
+    set tie_net [new_net ${q_name}_reset_tie]
+    [$tie findITerm L_HI] connect $tie_net
+    [$copy findITerm RESET_B] connect $tie_net
+
+    # Move the taken loads and take out the buffers ahead of them
+    foreach iterm $copy_pins {
+        reconnect $iterm $copy_q
+    }
+    foreach buffer $removed_buffers {
+        set output_net [[output_iterm $buffer] getNet]
+        lappend ::removed [list [$buffer getName] [[$buffer getMaster] getName] "buffer between $register and the loads of $copy_name"]
+        note_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$output_net getITerms]] == 0} {
+            lappend ::removed_nets [$output_net getName]
+            set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets [$output_net getName]]
+            odb::dbNet_destroy $output_net
+        }
+    }
+
+    # Put the copy into the chain between two flops of its leaf
+    set hop_net [[$previous findITerm Q] getNet]
+    reconnect [$next findITerm SCD] $copy_q
+    [$copy findITerm SCD] connect $hop_net
+    note_net $hop_net
+
+    puts [format "  after: %s drives %d loads, %s %d" $register [net_loads [$original_q getNet]] $copy_name [net_loads $copy_q]]
+}
+global_connect
+
+# Check the placement of the new cells
+check_placement -verbose
+
+# Write the removed cells and the nets to route
+set handle [open $report_base.removed_cells w]
+foreach record $::removed {
+    puts $handle [join $record "\t"]
+}
+close $handle
+set handle [open $report_base.eco_nets w]
+foreach name [lsort $::eco_nets] {
+    set net [$block findNet $name]
+    puts $handle [list $name [llength [$net getITerms]]]
+}
+close $handle
+set handle [open $report_base.removed_nets w]
+foreach name $::removed_nets {
+    puts $handle $name
+}
+close $handle
+puts "removed [llength $::removed] cells and [llength $::removed_nets] nets, [llength $::eco_nets] nets to route"
+
+write_db $::env(STAGE_OUTPUT)

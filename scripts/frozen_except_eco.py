@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Writes the [frozen] exceptions of release 2.3's sign-off configuration.
+
+The ECO's stages list each cell of release 2.2 that they removed, with its
+master and the reason, one tab-separated line a cell. Cells with the same
+reason form a group under 'except', and the reason heads the group.
+
+usage: frozen_except_eco.py CONFIG.toml REMOVED_CELLS...
+"""
+import re
+import sys
+
+if len(sys.argv) < 3:
+    sys.exit(__doc__.strip().splitlines()[-1])
+config, removed_files = sys.argv[1], sys.argv[2:]
+groups = {}
+for path in removed_files:
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"frozen_except_eco: cannot read {path}: {error}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(field.strip() for field in fields):
+            sys.exit(f"frozen_except_eco: cannot read '{line}' in {path}")
+        name, master, reason = fields
+        groups.setdefault(reason, []).append(name)
+if not groups:
+    sys.exit(f"frozen_except_eco: no removed cell in {' '.join(removed_files)}")
+
+lines = ["except = ["]
+for reason, names in sorted(groups.items()):
+    lines.append(f"    # {reason}")
+    names = sorted(names)
+    for start in range(0, len(names), 4):
+        lines.append("    " + " ".join(f'"{n}",' for n in names[start:start + 4]))
+lines.append("]")
+
+text = open(config).read()
+pattern = re.compile(r"^except = \[\]$|^except = \[\n.*?^\]$", re.M | re.S)
+if len(pattern.findall(text)) != 1:
+    sys.exit(f"frozen_except_eco: {config} has no single except list")
+text = pattern.sub(lambda _: "\n".join(lines), text)
+open(config, "w").write(text)
+print(f"wrote {sum(map(len, groups.values()))} exceptions in {len(groups)} groups to {config}")
