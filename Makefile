@@ -130,7 +130,11 @@ test-check-floorplan: | $(FLOW_DIR)
 	@grep -q "FAIL  1 chains" $(FLOW_DIR)/floorplan_bad.log
 	@grep -q "FAIL  0 pins on the north edge in the order of .*, first difference at position 0: none where" $(FLOW_DIR)/floorplan_bad.log
 	@grep -q "FAIL  4 pins on the south edge in the order of .*, first difference at position 0: tx_i\[0\] where" $(FLOW_DIR)/floorplan_bad.log
-	@echo "floorplan check fails on the bad layout as it should"
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_sync_bad/placed.def --lef $(CHECK_LEFS) > $(FLOW_DIR)/floorplan_sync_bad.log; then \
+	    cat $(FLOW_DIR)/floorplan_sync_bad.log; echo "floorplan check passed a synchronizer that feeds another register"; exit 1; fi
+	@grep -q "ok    chain 0: 3 flops, complete True" $(FLOW_DIR)/floorplan_sync_bad.log
+	@grep -q "FAIL  chain 0: u_sync.meta feeds only the next flop" $(FLOW_DIR)/floorplan_sync_bad.log
+	@echo "floorplan check fails on the bad layouts as it should"
 
 # Function checks of the sign-off command on the RTL and the bench, with
 # coverage from RTL freeze on

@@ -8,7 +8,7 @@ N16ECO_VIEW_DIR := $(N16ECO_FLOW_DIR)/views
 N16ECO_SIGNOFF_DIR := build/signoff/im2c_n16_eco
 N16ECO_SIGNOFF_LOG := build/signoff/im2c_n16_eco.log
 N16ECO_ROUTED_CHECKS := CHECK_DB=$(N16ECO_FLOW_DIR)/12_finish.odb CHECK_FLOORPLAN_DB=$(LP_FLOW_DIR)/2_scan_swap.odb \
-    CHECK_SPEF=$(N16ECO_VIEW_DIR)/im2c_n16.slow.spef STITCH_LOG=$(LP_FLOW_DIR)/5_scan_stitch.log
+    CHECK_SPEF=$(N16ECO_VIEW_DIR)/im2c_n16.slow.spef STITCH_LOG=$(N16ECO_FLOW_DIR)/13_clones.stitch.log
 
 .PHONY: n16eco-views-commit n16eco-readme-image n16eco-frozen-except signoff-im2c_n16_eco release-im2c_n16_eco
 

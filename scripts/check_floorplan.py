@@ -109,7 +109,7 @@ def read_def(path):
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for name, rest in re.findall(r"\n\s*- (\S+)(.*?);", section, re.S):
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", rest, maxsplit=1)[0])
     layout["nets"] = nets
     return layout
 
@@ -292,7 +292,7 @@ check(not plain, f"every register is a scan flop ({len(plain)} plain)")
 
 
 def next_on_chain(net, port):
-    """The next flop's scan input or the scan output port behind a net, through buffers and inverter pairs."""
+    """The next flop's scan input or the scan output port behind a net, through buffers, delay cells and inverter pairs."""
     queue = [(net, 0)]
     for net, inverted in queue:
         if ("PIN", port) in placed["nets"][net] and not inverted:
@@ -302,12 +302,30 @@ def next_on_chain(net, port):
                 return inst
         for inst, pin in placed["nets"][net]:
             master = placed["components"].get(inst, {}).get("master", "")
-            if pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
-                further = pins_of.get((inst, "X" if "buf" in master else "Y"))
+            if pin == "A" and re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
+                further = pins_of.get((inst, "Y" if "inv" in master else "X"))
                 step = (further, inverted ^ ("inv" in master))
                 if further and step not in queue:
                     queue.append(step)
     return None
+
+
+def sinks(net):
+    """The cells behind a net, through buffers, delay cells and inverters."""
+    found = set()
+    queue = [net]
+    for net in queue:
+        for inst, pin in placed["nets"].get(net, []):
+            master = placed["components"].get(inst, {}).get("master", "")
+            if inst == "PIN" or pin in outputs:
+                continue
+            if pin == "A" and re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
+                further = pins_of.get((inst, "Y" if "inv" in master else "X"))
+                if further and further not in queue:
+                    queue.append(further)
+            else:
+                found.add(inst)
+    return found
 
 
 chains = []
@@ -339,15 +357,16 @@ for number, chain, complete, clocks in chains:
         if fnmatch.fnmatch(inst.replace("\\", ""), sync_first):
             follower = chain[position + 1]
             q_net = pins_of.get((inst, "Q"))
-            loads = {i for i, p in placed["nets"].get(q_net, []) if i not in (inst, "PIN")}
-            for load in loads - {follower}:
+            loads = sinks(q_net) - {inst, follower} if q_net else {"other"}
+            for load in set(loads):
+                reached = set()
                 for pin in outputs:
                     out_net = pins_of.get((load, pin))
                     if out_net:
-                        if {i for i, p in placed["nets"][out_net] if i != load} != {follower}:
-                            loads.add("other")
-            check(q_net is not None and loads - {follower} <= {i for i in loads if i != "other" and i != follower} and "other" not in loads,
-                  f"chain {number}: {inst} feeds only the next flop")
+                        reached |= sinks(out_net) - {load}
+                if reached == {follower}:
+                    loads.discard(load)
+            check(q_net is not None and not loads, f"chain {number}: {inst} feeds only the next flop")
 lengths = [len(c[1]) for c in chains[:dsp_chains]]
 if lengths:
     spread = (max(lengths) - min(lengths)) / max(lengths) * 100 if max(lengths) else 100

@@ -162,6 +162,34 @@ proc leaf_hops {leaf excluded} {
     return $hops
 }
 
+# Find the chain of a flop by walking back to its scan input port
+proc chain_of {inst} {
+    set iterm [$inst findITerm SCD]
+    for {set steps 0} {$steps < 100000} {incr steps} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+                return $index
+            }
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            error "the chain of [$inst getName] ends at [$net getName] without a driver"
+        }
+        set previous [$driver getInst]
+        foreach pin {SCD D A} {
+            set iterm [$previous findITerm $pin]
+            if {$iterm ne "NULL"} {
+                break
+            }
+        }
+        if {$iterm eq "NULL"} {
+            error "the chain of [$inst getName] passes [$previous getName], which has no scan, data or buffer input"
+        }
+    }
+    error "the chain of [$inst getName] does not end"
+}
+
 proc new_net {name} {
     set net [$::block findNet $name]
     if {$net ne "NULL"} {
@@ -220,6 +248,7 @@ proc split_loads {original_q} {
 set ::eco_nets {}
 set ::removed {}
 set ::removed_nets {}
+set ::chain_added [dict create]
 set registers $::env(CLONE_REGISTERS)
 set sdfr [$db findMaster sg13g2_sdfrbpq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
@@ -343,7 +372,7 @@ foreach register $registers {
     # Tie the unused reset high, as on every register of the block
     set tie [odb::dbInst_create $block $tie_master [set q_name]_reset_tie]
     place_in_fill $tie [$copy getLocation] "the reset tie of $copy_name"
-    set tie_net [new_net ${q_name}_reset_tie]
+    set tie_net [new_net ${q_name}_reset_high]
     [$tie findITerm L_HI] connect $tie_net
     [$copy findITerm RESET_B] connect $tie_net
 
@@ -369,6 +398,9 @@ foreach register $registers {
     [$copy findITerm SCD] connect $hop_net
     note_net $hop_net
 
+    set chain [chain_of $copy]
+    dict incr ::chain_added $chain
+    puts "  chain $chain: [$previous getName] -> $copy_name -> [$next getName]"
     puts [format "  after: %s drives %d loads, %s %d" $register [net_loads [$original_q getNet]] $copy_name [net_loads $copy_q]]
 }
 global_connect
@@ -388,6 +420,19 @@ foreach name [lsort $::eco_nets] {
     puts $handle [list $name [llength [$net getITerms]]]
 }
 close $handle
+# Write the chain lengths after the splice, from the stitch of release 2.2
+set input [open $::env(STITCH_LOG_START)]
+set handle [open $report_base.stitch.log w]
+puts $handle "# Chains of $::env(STITCH_LOG_START) with the copies that [file tail $::env(STAGE_OUTPUT)] spliced in"
+while {[gets $input line] >= 0} {
+    if {[regexp {^chain ([0-9]+): ([0-9]+) flops(.*)$} $line -> index length rest]} {
+        set added [expr {[dict exists $::chain_added $index] ? [dict get $::chain_added $index] : 0}]
+        puts $handle "chain $index: [expr {$length + $added}] flops$rest, $added spliced in"
+    }
+}
+close $input
+close $handle
+
 set handle [open $report_base.removed_nets w]
 foreach name $::removed_nets {
     puts $handle $name
