@@ -60,3 +60,8 @@ override LAYOUT_SOURCES += $(sort $(wildcard flow/n16_eco/*))
 .PHONY: clones eco-route
 clones: $(FLOW_DIR)/13_clones.odb
 eco-route: $(FLOW_DIR)/16_restore.odb
+
+# Commit of the layout, for the stamp of the level's reports
+.PHONY: print-layout-commit
+print-layout-commit:
+	@echo '$(layout_commit)'
