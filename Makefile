@@ -144,14 +144,15 @@ function:
 # Continuous integration: the function checks of level im2c_n16_lp with
 # mutants and coverage, its flow through placement with the early sign-off
 # and the placed checks, the equivalence of its placed netlist with its
-# RTL, the lockstep comparison with release 2.0, the RTL lint of all five
-# levels, release 1.0's function checks on the released RTL, and the
-# bad-input tests of the project's scripts. The placed and
+# RTL, the lockstep comparison with release 2.0, the RTL lint of the five
+# RTLs (release 2.3 has release 2.2's), release 1.0's function checks on the
+# released RTL, and the bad-input tests of the project's scripts. The placed and
 # equivalence checks of releases 1.0 and 2.0 run in make signoff, and the
 # function checks of releases 1.1, 1.2 and 2.0 in their whole sign-off runs.
 ci: lp-function lp-check-placed lp-early lp-check-floorplan lp-equivalence function test-check-floorplan \
     test-check-top-names test-count-units test-eco-netlist test-power-breakdown test-power-units \
-    compare-lockstep test-compare lint test-lint test-check-lp-arcs test-hold-probe test-power-levers
+    compare-lockstep test-compare lint test-lint test-check-lp-arcs test-hold-probe test-power-levers \
+    test-check-eco-nets test-frozen-except-eco
 
 # Checks of release 1.0's placed layout, which CI ran until the derivative
 # came in. The released levels' function checks are part of their whole
@@ -222,30 +223,33 @@ signoff-im2c: back
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt
 
-# All five levels: release 1.0's layout, the memory test ECO of release 1.1
+# All six levels: release 1.0's layout, the memory test ECO of release 1.1
 # on it, the second ECO of release 1.2 on that, the derivative im2c_n16
-# (release 2.0) and its lower-power layout im2c_n16_lp (releases 2.1 and
-# 2.2). The five layouts, the placed checks of releases 1.0 and 2.0 and the
-# own checks of im2c_n16_lp and releases 1.0, 1.1 and 2.0 are made first,
-# the level under change ahead of the others. The sign-off command then
-# runs in two lanes of 7 cores each, so that no more than two levels run at
-# once and the two derivatives never run side by side: three levels ran a
-# 47 GB machine out of memory (run 18), and so did the two derivatives
-# together with the kit's extra DRC rules (run 30). One lane takes
-# im2c_n16_lp, the level under change, then im2c_n16, and the other im2c,
-# im2c_mbist and im2c_mbist2. Release 1.2's own checks follow, as its ECO
-# check reads that level's sign-off power and bench log. Each runs to its
-# end, and the target fails unless every level gives SIGNOFF PASS and every
-# own check passes.
-SIGNOFF_LEVELS := im2c_n16_lp im2c im2c_mbist im2c_mbist2 im2c_n16
+# (release 2.0), its lower-power layout im2c_n16_lp (releases 2.1 and 2.2)
+# and the ECO of release 2.3 on release 2.2 (im2c_n16_eco). The six
+# layouts, the placed checks of releases 1.0 and 2.0 and the own checks of
+# the derivatives and of releases 1.0 and 1.1 are made first, the levels
+# under change ahead of the others. The sign-off command then runs in two
+# lanes of 7 cores each, so that no more than two levels run at once and
+# no two derivatives run side by side: three levels ran a 47 GB machine out
+# of memory (run 18), and so did two derivatives together with the kit's
+# extra DRC rules (run 30). One lane takes im2c_n16_lp, im2c_n16_eco, which
+# starts from it, and im2c_n16, and the other im2c, im2c_mbist and
+# im2c_mbist2. Release 1.2's own checks follow, as its ECO check reads that
+# level's sign-off power and bench log. Each runs to its end, and the
+# target fails unless every level gives SIGNOFF PASS and every own check
+# passes.
+SIGNOFF_LEVELS := im2c_n16_lp im2c_n16_eco im2c im2c_mbist im2c_mbist2 im2c_n16
 SIGNOFF_LANE_CORES := 7
 signoff:
 	$(MAKE) lp-back
+	$(MAKE) n16eco-back
 	$(MAKE) back eco-back eco-source eco-synth eco-netlist
 	$(MAKE) eco2-back eco2-source eco2-synth eco2-netlist
 	$(MAKE) n16-back
 	mkdir -p build/signoff
 	-$(LP_MAKE) checks $(LP_ROUTED_CHECKS)
+	-$(N16ECO_MAKE) checks $(N16ECO_ROUTED_CHECKS)
 	-$(MAKE) released-checks > build/signoff/released_checks.log 2>&1; echo "release 1.0's placed checks: exit $$?" | tee -a build/signoff/released_checks.log
 	-$(N16_MAKE) check-placed early check-floorplan equivalence > build/signoff/released_checks_n16.log 2>&1; \
 	    echo "release 2.0's placed checks: exit $$?" | tee -a build/signoff/released_checks_n16.log
@@ -254,6 +258,7 @@ signoff:
 	-$(N16_MAKE) checks $(N16_ROUTED_CHECKS)
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	-{ signoff run signoff/im2c_n16_lp.toml -j $(SIGNOFF_LANE_CORES) --out $(LP_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(LP_SIGNOFF_LOG) 2>&1; \
+	   signoff run signoff/im2c_n16_eco.toml -j $(SIGNOFF_LANE_CORES) --out $(N16ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16ECO_SIGNOFF_LOG) 2>&1; \
 	   signoff run signoff/im2c_n16.toml -j $(SIGNOFF_LANE_CORES) --out $(N16_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16_SIGNOFF_LOG) 2>&1; } & \
 	    { signoff run signoff/im2c.toml -j $(SIGNOFF_LANE_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOG) 2>&1; \
 	      signoff run signoff/im2c_mbist.toml -j $(SIGNOFF_LANE_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_LOG) 2>&1; \
@@ -266,9 +271,12 @@ signoff:
 	-python3 scripts/run_times.py $(ECO2_FLOW_DIR) $(ECO2_SIGNOFF_DIR)/report.json synth patch $(ECO2_STAGES) > build/signoff/run_times_mbist2.txt 2>&1
 	-python3 scripts/run_times.py $(N16_FLOW_DIR) $(N16_SIGNOFF_DIR)/report.json > build/signoff/run_times_n16.txt 2>&1
 	-python3 scripts/run_times.py $(LP_FLOW_DIR) $(LP_SIGNOFF_DIR)/report.json > build/signoff/run_times_n16_lp.txt 2>&1
-	@cat $(LP_SIGNOFF_LOG) $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
+	-python3 scripts/run_times.py $(N16ECO_FLOW_DIR) $(N16ECO_SIGNOFF_DIR)/report.json $(N16ECO_STAGES) > build/signoff/run_times_n16_eco.txt 2>&1
+	@cat $(LP_SIGNOFF_LOG) $(N16ECO_SIGNOFF_LOG) $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
 	@echo "own checks, im2c_n16_lp:"
 	@cat $(LP_DIR)/checks/verdicts.txt
+	@echo "own checks, im2c_n16_eco:"
+	@cat $(N16ECO_DIR)/checks/verdicts.txt
 	@echo "own checks, im2c:"
 	@cat $(CHECKS_DIR)/verdicts.txt
 	@echo "own checks, im2c_mbist:"
@@ -277,11 +285,11 @@ signoff:
 	@cat $(ECO2_CHECKS_DIR)/verdicts.txt
 	@echo "own checks, im2c_n16:"
 	@cat $(N16_DIR)/checks/verdicts.txt
-	@echo "sign-off of the five levels:"
-	@grep -h '^SIGNOFF' $(LP_SIGNOFF_LOG) $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
-	@grep -q '^SIGNOFF PASS' $(LP_SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
+	@echo "sign-off of the six levels:"
+	@grep -h '^SIGNOFF' $(LP_SIGNOFF_LOG) $(N16ECO_SIGNOFF_LOG) $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(ECO2_SIGNOFF_LOG) $(N16_SIGNOFF_LOG)
+	@grep -q '^SIGNOFF PASS' $(LP_SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(N16ECO_SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) && \
 	    grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && grep -q '^SIGNOFF PASS' $(N16_SIGNOFF_LOG) && \
-	    ! grep -q FAIL $(LP_DIR)/checks/verdicts.txt && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && \
+	    ! grep -q FAIL $(LP_DIR)/checks/verdicts.txt && ! grep -q FAIL $(N16ECO_DIR)/checks/verdicts.txt && ! grep -q FAIL $(CHECKS_DIR)/verdicts.txt && \
 	    ! grep -q FAIL $(ECO_CHECKS_DIR)/verdicts.txt && ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt && \
 	    ! grep -q FAIL $(N16_DIR)/checks/verdicts.txt && \
 	    grep -q 'exit 0' build/signoff/released_checks.log && grep -q 'exit 0' build/signoff/released_checks_n16.log

@@ -7,6 +7,7 @@ N16ECO_FLOW_DIR := $(N16ECO_DIR)/flow
 N16ECO_VIEW_DIR := $(N16ECO_FLOW_DIR)/views
 N16ECO_SIGNOFF_DIR := build/signoff/im2c_n16_eco
 N16ECO_SIGNOFF_LOG := build/signoff/im2c_n16_eco.log
+N16ECO_STAGES := 13_clones 14_probe 15_route 16_restore 12_finish
 N16ECO_ROUTED_CHECKS := CHECK_DB=$(N16ECO_FLOW_DIR)/12_finish.odb CHECK_FLOORPLAN_DB=$(LP_FLOW_DIR)/2_scan_swap.odb \
     CHECK_SPEF=$(N16ECO_VIEW_DIR)/im2c_n16.slow.spef STITCH_LOG=$(N16ECO_FLOW_DIR)/13_clones.stitch.log
 
@@ -88,7 +89,7 @@ signoff-im2c_n16_eco: $(LP_DESIGN)
 	-$(N16ECO_MAKE) checks $(N16ECO_ROUTED_CHECKS)
 	mkdir -p $(dir $(N16ECO_SIGNOFF_LOG))
 	-signoff run signoff/im2c_n16_eco.toml --out $(N16ECO_SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(N16ECO_SIGNOFF_LOG) 2>&1
-	-python3 scripts/run_times.py $(N16ECO_FLOW_DIR) $(N16ECO_SIGNOFF_DIR)/report.json 13_clones 14_probe 15_route 16_restore 12_finish \
+	-python3 scripts/run_times.py $(N16ECO_FLOW_DIR) $(N16ECO_SIGNOFF_DIR)/report.json $(N16ECO_STAGES) \
 	    > build/signoff/run_times_n16_eco.txt 2>&1
 	@echo "sign-off: $$(grep '^SIGNOFF' $(N16ECO_SIGNOFF_LOG) | tail -1)"
 	@echo "own checks:"

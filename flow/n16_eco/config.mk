@@ -48,6 +48,9 @@ export STITCH_LOG_START
 CLONE_REGISTERS := u_rls.u_lane0.rst_clone0$$_DFF_P_ u_rls.u_lane1.rst_clone0$$_DFF_P_
 export CLONE_REGISTERS
 
+# Project checks, with the ECO's own against release 2.2
+override CHECKS := fanout stages scan xcheck utilization timing_model floorplan top-names scan-hold eco-nets eco-arrivals
+
 # Floorplan check on the finished layout against release 2.2's floorplan
 override FLOORPLAN_CHECK_DB := $(FLOW_DIR)/12_finish.odb
 override FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/12_finish.def
