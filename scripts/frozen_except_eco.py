@@ -3,7 +3,9 @@
 
 The ECO's stages list each cell of release 2.2 that they removed, with its
 master and the reason, one tab-separated line a cell. Cells with the same
-reason form a group under 'except', and the reason heads the group.
+reason form a group under 'except', and the reason heads the group. Fill
+cells are left out, because the frozen placement does not count them and
+an exception that matches no change fails.
 
 usage: frozen_except_eco.py CONFIG.toml REMOVED_CELLS...
 """
@@ -14,6 +16,7 @@ if len(sys.argv) < 3:
     sys.exit(__doc__.strip().splitlines()[-1])
 config, removed_files = sys.argv[1], sys.argv[2:]
 groups = {}
+fill = 0
 for path in removed_files:
     try:
         lines = open(path).read().splitlines()
@@ -26,6 +29,9 @@ for path in removed_files:
         if len(fields) != 3 or not all(field.strip() for field in fields):
             sys.exit(f"frozen_except_eco: cannot read '{line}' in {path}")
         name, master, reason = fields
+        if master.startswith("sg13g2_fill_"):
+            fill += 1
+            continue
         groups.setdefault(reason, []).append(name)
 if not groups:
     sys.exit(f"frozen_except_eco: no removed cell in {' '.join(removed_files)}")
@@ -44,4 +50,4 @@ if len(pattern.findall(text)) != 1:
     sys.exit(f"frozen_except_eco: {config} has no single except list")
 text = pattern.sub(lambda _: "\n".join(lines), text)
 open(config, "w").write(text)
-print(f"wrote {sum(map(len, groups.values()))} exceptions in {len(groups)} groups to {config}")
+print(f"wrote {sum(map(len, groups.values()))} exceptions in {len(groups)} groups to {config}, {fill} fill cells left out")
