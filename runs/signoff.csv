@@ -90,6 +90,29 @@ im2c_n16,synth_cells,84202
 im2c_n16,timed_endpoints,52210
 im2c_n16,tx_latency_spread_cycles,0
 im2c_n16,wire_length_um,4.5629e+06
+im2c_n16_eco,bench_cycles,71235
+im2c_n16_eco,bench_mbist_cycles,5128
+im2c_n16_eco,bench_rx_latency_cycles,2
+im2c_n16_eco,bench_samples,8144
+im2c_n16_eco,bench_step_cycles,477
+im2c_n16_eco,bench_terms,16
+im2c_n16_eco,bench_tx_latency_cycles,18
+im2c_n16_eco,cell_area_um2,1.63749e+06
+im2c_n16_eco,core_area_um2,3.43757e+06
+im2c_n16_eco,die_area_um2,3.52075e+06
+im2c_n16_eco,excepted_endpoints,328
+im2c_n16_eco,exceptions,14
+im2c_n16_eco,hold_slack_ns,0.070419
+im2c_n16_eco,max_delays_ns,7.5
+im2c_n16_eco,period_ns,7.518
+im2c_n16_eco,power_mw,71.1548
+im2c_n16_eco,rx_latency_spread_cycles,0
+im2c_n16_eco,setup_slack_ns,0.659267
+im2c_n16_eco,step_cycles_over_budget,0.745313
+im2c_n16_eco,synth_cells,84186
+im2c_n16_eco,timed_endpoints,52456
+im2c_n16_eco,tx_latency_spread_cycles,0
+im2c_n16_eco,wire_length_um,4.62081e+06
 im2c_n16_lp,bench_cycles,71235
 im2c_n16_lp,bench_mbist_cycles,5128
 im2c_n16_lp,bench_rx_latency_cycles,2
