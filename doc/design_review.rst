@@ -531,3 +531,74 @@ The plan for release 2.2 (specification, Release 2.2: im2c_n16 within
        sign-off's own figures are given beside it.
      - ``make check-lp-arrivals`` and the sign-off's ``clocks`` figures,
        run 31
+
+Review of release 2.3
+---------------------
+
+The plan for release 2.3 (specification, Release 2.3: the lanes' reset
+copies within 24 loads) was read against the requirements, the level's
+configuration, release 2.2's fanout and arrival reports and the records
+of releases 1.1 and 1.2, the earlier ECOs on routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Written into level ``im2c_n16_lp``, the ECO would be compared with
+       itself, and with the paths moved, release 2.2 would no longer be
+       signed off or compared with release 2.0's pins and outline.
+     - high
+     - Release 2.3 has its own level ``im2c_n16_eco`` with its own build
+       and view folders and the same limits, its frozen check starts from
+       release 2.2's routed DEF, and level ``im2c_n16_lp`` keeps its check
+       against release 2.0. The release run covers six levels.
+     - Both frozen checks (release 2.3: 5 cells added, 1 removed, 22 nets
+       rerouted; release 2.2: 0 changes against release 2.0's ports,
+       pins, pin order and outline) and the six verdicts of ``make
+       release``, run 34
+   * - S2
+     - A copy spliced in beside ``rst_clone0`` puts a shift hold path on
+       the net being split, and its repair would put one delay cell in
+       front of a scan input and a data input.
+     - high
+     - Each copy joins a chain between two flops of its own leaf, and any
+       shift hold repair goes on the missing scan input alone.
+     - ``make check-scan-hold`` (no delay cell feeds both kinds of input)
+       and the scan shift simulation of ``make check-scan`` on the ECO's
+       netlist (8 chains, 12,775 flops), run 33
+   * - S3
+     - Branches within 1 ps of the 20 ps bound fail on a small move from
+       rerouting, and the router moves neighbouring wires unless they are
+       fixed.
+     - low
+     - Every wire outside the ECO's list is fixed for the routing, the
+       changed nets are counted against the list, each branch is judged
+       by its move from release 2.2 (5 ps at most), and a branch that
+       crosses the bound is listed.
+     - ``make check-eco-nets`` with its bad-input test, ``make
+       check-eco-arrivals`` with ``make test-check-branch-moves``
+       (largest move +2.3 ps, six branches cross the bound),
+       ``reports/im2c_n16_eco/arrivals.rpt``, run 33
+   * - S4
+     - Release 2.2 never ran the kit's extra DRC rules, so a marker in its
+       cells or wires would first show on the finished ECO.
+     - low
+     - The sign-off's DRC with the extra rules runs on release 2.2's
+       routed layout before the ECO, and again on release 2.3's.
+     - ``signoff run ... --only drc`` on release 2.2 and the whole
+       sign-off of release 2.3 without the release bars, run 33
+   * - S5
+     - A copy of a gated or enabled register on a free-running leaf loads
+       while the original holds, so it is no clone.
+     - low
+     - No register other than the lanes' reset copies is over 24 after
+       the ECO, so no other copy was made. A copy of any other register
+       would take the original's clock branch and enable.
+     - The fanout report (largest 24), the sign-off's ``equiv`` check and
+       the lockstep comparison on the ECO's netlist, run 33

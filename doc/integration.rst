@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Almandine-IM2C is delivered to the chip as a hard macro on IHP SG13G2, in
-two forms. ``im2c_n16`` (release 2.0) is the canceller at all 16 terms, on a
+two forms. ``im2c_n16`` (releases 2.0 to 2.3) is the canceller at all 16 terms, on a
 die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.2) drops the four
 lag-3 terms and measures 2259.84 x 1425.06 um. Both take the transmit tap
 on the north edge and the receive samples on the west edge, and send the
@@ -22,11 +22,17 @@ interface description.
      - Commit
      - Release run
      - Layout
+   * - 2.3
+     - ``im2c_n16``
+     - ``eb5836c`` (layout)
+     - 34
+     - release 2.2's, with two register copies added by a routed ECO
    * - 2.2
      - ``im2c_n16``
      - ``df44a05`` (layout)
      - 32
      - its own, from release 2.1's RTL with multiplier operands held
+       (superseded)
    * - 2.1
      - ``im2c_n16``
      - ``d724d3f`` (layout)
@@ -85,6 +91,97 @@ Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
 cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns.
 
+Release 2.3: im2c_n16 with its reset fanout met
+-----------------------------------------------
+
+Release 2.3 is the current ``im2c_n16``. It is release 2.2 with one more
+copy of each lane's reset register, made by an ECO on release 2.2's
+routed database (level ``im2c_n16_eco``), so it keeps release 2.2's
+function, ports, pins, pin order, outline, placement, clock tree,
+constraints and power. It is a drop-in for releases 2.2 and 2.0. Its
+layout comes from commit ``eb5836c`` (routed DEF ``5925f06d``), its hand-off
+set is built by ``make n16eco-back`` into ``build/n16_eco/flow/`` under
+release 2.0's file names, the abstract and the four timing views are
+committed in ``views/im2c_n16_eco/`` and its reports in
+``reports/im2c_n16_eco/``. Everything in Release 2.2 and Release 2.0 below
+holds for release 2.3 except what the next section changes.
+
+Changes from release 2.2 to release 2.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Release 2.3 against release 2.2 (runs 31 and 33)
+   :header-rows: 1
+
+   * - 
+     - Release 2.2
+     - Release 2.3
+   * - Largest register fanout after routing
+     - 27 (``u_rls.u_lane0.rst_clone0``)
+     - 24 (``u_rls.u_gain.rst_clone1``, unchanged)
+   * - Lane reset copies, loads
+     - 27 and 26
+     - 5 and 23 (lane 0), 13 and 14 (lane 1)
+   * - Registers, cells added and removed
+     - 12,773
+     - 12,775; 5 cells added (2 flops, a buffer, 2 tie cells), 1 buffer
+       removed, 22 nets rerouted, no cell moved
+   * - Power, full-window steps, mW
+     - 71.139
+     - 71.155
+   * - Power, whole run, mW
+     - 58.447
+     - 58.463
+   * - Setup, slow corner, ns
+     - +0.659 (func), +6.050 (shift)
+     - +0.659 (func), +6.050 (shift)
+   * - Hold, fast corner, ns
+     - +0.070
+     - +0.070
+   * - Chains 2 and 5
+     - 1783 flops each
+     - 1784 flops each
+
+**Clock balance point.** The routed means move by at most 1.6 ps from
+release 2.2's (project's check, ``make check-eco-arrivals``): ``clk_dsp``
+1.674 ns at the slow corner and 0.685 ns at the fast corner, +9.6 and
++12.5 ps against release 2.0, and ``clk_ring`` 0.829 and 0.343 ns, +5.6
+and -0.3 ps. The sign-off's own means read ``clk_dsp`` 1.715 and 0.738 ns
+and ``clk_ring`` 0.848 and 0.367 ns. No gated branch's lag moves by more
+than 2.3 ps from release 2.2's. Six branches that sat within 0.8 ps of the
+20 ps bound cross it one way or the other, and 96 of 193 lie outside it
+(release 2.2: 95), as listed in ``reports/im2c_n16_eco/arrivals.rpt``.
+
+**Port arcs.** Against release 2.2, 16 of the 2,840 port arc tables move
+by more than 10 ps, all of them ``rx_i[7]``'s setup and hold: +43.8 ps of
+setup at the slow corner and +14.5 ps at the fast corner, in both modes.
+The input's net ``net4703`` couples to ``net5228``, the reset net that the
+lane 1 copy joined, which the router laid anew beside it (22.0 fF of
+coupling against 4.7 fF), so its buffer's output slews 44 ps slower. The
+path keeps 4.8 ns of slack in the block. Against release 2.0, 2,100 tables
+move (1,870 at the constraints' operating points), as for release 2.2, in
+``reports/im2c_n16_eco/port_arcs_2_0.rpt``. The two largest of those
+moves were traced on release 2.2's layout, and release 2.3 does not change
+them. ``scan_out[3]``'s clock-to-output is 1.14 ns longer at the slow
+corner because release 2.2's repair moved the buffer on the long wire from
+the chain's last flop to the pin 540 um towards the pin and made it a
+``sg13g2_buf_1``, since that path has over 2 ns of slack, and the chain
+ends on another flop after the stitch by location. ``ring_in[2]``'s setup
+is 0.75 ns shorter because its input buffer grew from ``sg13g2_buf_1`` to
+``sg13g2_buf_2`` (-383 ps), the new synthesis puts 5 gates on the worst
+path where release 2.0 had 7 (-320 ps), and the ring capture clock arrives
+66 ps later. Its hold requirement becomes positive, +0.069 ns at the slow
+corner and +0.073 ns at the fast one. Time the scan outputs and check hold
+on the ring inputs with the new views.
+
+**Abstract.** The LEF holds release 2.2's 132 pins with the same shapes,
+layers and antenna statements, and the same obstructions. Only the order
+of the pins differs, with the supply pins first, because the ECO's layout
+is read back from its DEF.
+
+**What the chip must do again.** Time the block with release 2.3's views,
+in particular ``rx_i[7]``, and take the new netlist, SPEF and GDS. The
+clock balance, power and abstract of release 2.2 stand.
+
 Release 2.2: im2c_n16 in steady operation
 -----------------------------------------
 
@@ -101,7 +198,8 @@ with the abstract and the four timing views committed in
 ``views/im2c_n16_lp/`` and its reports in ``reports/im2c_n16_lp/``.
 Everything in Release 2.0 below holds for release 2.2 except what this
 section changes. Release 2.1 (layout of ``d724d3f``) is superseded and is
-described under Release history.
+described under Release history. Release 2.3 supersedes release 2.2 for
+the chip, and release 2.2's own verdicts are under Release history too.
 
 Changes from release 2.0 to release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2017,6 +2115,34 @@ rerun your antenna check on the nets to the block's pins, and redo your
 power and IR analysis with the figures above. The netlist, SPEF and GDS
 are new, under the same names.
 
+
+Release 2.2
+^^^^^^^^^^^
+
+Release 2.2 (level ``im2c_n16_lp``) is the layout of commit ``df44a05``
+(routed DEF ``84681d97``). It draws 71.139 mW over the full-window steps
+of the reference workload and 58.447 mW over the whole run (run 31), and
+its lanes' reset copies drive 27 and 26 loads against 24. ``make release``
+from a fresh clone of ``0df104b`` with an empty build folder (run 32, 91
+minutes) rebuilt releases 1.0 to 2.0 to their released DEFs and release
+2.2 to ``84681d97``, and gave::
+
+    SIGNOFF PASS im2c_n16_lp: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS im2c: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS im2c_mbist: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS im2c_mbist2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS im2c_n16: 31 passed; not applicable: frozen, levels, faults
+
+``make signoff`` over the five levels from a fresh clone took 171 minutes
+(run 30, release 2.1's layout in level ``im2c_n16_lp``). The kit's extra
+DRC rules, which the release bars leave out, were run on release 2.2's
+routed layout in run 33 (862 rules, no marker). Release 2.2 is still
+built, signed off and checked against release 2.0 at its level, and it is
+the start of release 2.3's ECO. Its targets were those of the README's
+release 2.3 column except: register fanout 27 loads (missed), 12,773
+registers, 98 of 193 branches within 20 ps, mean arrivals ``clk_dsp``
++8.0 ps slow and +12.0 ps fast against release 2.0, and 71.14 mW over the
+full-window steps.
 
 The derivative on its way to release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -2127,3 +2127,160 @@ unit's patch alone a layout drew 71.5 mW over the full-window steps, and
 with the lanes' patch alone (an earlier version of it) 84.1 mW. The tree
 with the leaves at the library's slew costs about 1.2 mW against release
 2.1's leaf slew (69.9 mW with both patches).
+
+Release 2.3: the lanes' reset copies within 24 loads
+-----------------------------------------------------
+
+Release 2.2 misses the fanout target of 24 loads at two registers: after
+routing, ``u_rls.u_lane0.rst_clone0`` drives 27 loads and
+``u_rls.u_lane1.rst_clone0`` 26, because the lanes' new gates take them
+on their enables. A second copy per lane in a new layout from the RTL
+brought both under 24 but moved the whole clock tree, so release 2.3 makes
+the change on release 2.2's routed database instead. Its RTL, constraints,
+pins, pin order, outline and clock tree are release 2.2's. It is signed
+off at its own level, ``im2c_n16_eco``, with the limits of level
+``im2c_n16_lp`` (its configuration includes
+``signoff/im2c_n16_lp.limits.toml``), and its frozen check starts from
+release 2.2's routed DEF. Level ``im2c_n16_lp`` keeps release 2.2 and its
+check against release 2.0.
+
+Reset copies
+^^^^^^^^^^^^
+
+Each lane gets one more copy of its reset register, ``rst_clone1``, a scan
+flop with the D input, clock branch and enable of ``rst_clone0``. The
+original is a free-running ``clk_dsp`` register, so the copy hangs on a
+free-running leaf with room for one more sink (the library's fanout limit
+of 8), the leaf nearest to the loads it takes over. The copy takes whole
+subtrees of the original's load tree, farthest first, until the original
+drives at most 24 loads. A buffer at the head of a taken subtree is
+removed and its loads join the copy. An inverter stays with its loads.
+
+.. list-table:: Reset copies of the lanes (fanout report, loads through buffers and inverters)
+   :header-rows: 1
+
+   * - Register
+     - Release 2.2
+     - Release 2.3
+     - Leaf
+     - Place (um)
+   * - ``u_rls.u_lane0.rst_clone0``
+     - 27
+     - 5
+     - ``clknet_leaf_278_clk_dsp``
+     - 1144.3, 464.9
+   * - ``u_rls.u_lane0.rst_clone1``
+     - 
+     - 23
+     - ``clknet_leaf_200_clk_dsp`` (4 sinks before)
+     - 726.7, 283.5
+   * - ``u_rls.u_lane1.rst_clone0``
+     - 26
+     - 13
+     - ``clknet_leaf_328_clk_dsp``
+     - 1630.6, 366.7
+   * - ``u_rls.u_lane1.rst_clone1``
+     - 
+     - 14
+     - ``clknet_leaf_367_clk_dsp`` (6 sinks before)
+     - 1750.6, 359.1
+
+Lane 0's original sits 550 um from 22 of its loads, which it reached
+through ``fanout11029`` and a second buffer. Its copy takes that subtree
+without the first buffer, so it drives 23 loads with its chain successor,
+and the original keeps the five loads beside it. Lane 1's copy takes the
+inverter ``rebuffer5300`` with its 13 loads. Lane 0's copy lies 578 um
+from the nearest pin of its data net ``u_rls.rst_stage1``, so a
+``sg13g2_buf_2`` next to that pin drives its D input. Both copies tie
+``RESET_B`` high with a tie cell of their own, as every register of the
+block does, and take the scan enable net of a flop on their leaf that has
+room (at most 8 loads a net). No other register is over 24 after the ECO.
+The largest fanout in the block is 24 (``u_rls.u_gain.rst_clone1``,
+unchanged).
+
+Scan
+^^^^
+
+Each copy joins a chain between two flops of its own leaf, where the
+first drives the second's scan input directly, and never beside
+``rst_clone0``, whose output net is the one being split. Lane 0's copy
+goes between ``u_rls.u_lane0.stage2_last_row`` and
+``stage2_first_row`` on chain 2, lane 1's between
+``u_rls.u_lane1.stage2_matrix[4]`` and ``stage2_matrix[3]`` on chain 5,
+so those chains grow from 1783 to 1784 flops. Because all three flops of
+each splice share a leaf, no shift hold repair was needed. Any such repair
+goes on the scan input of the flop that misses, alone, so no delay cell
+feeds both a scan input and a data input.
+
+Routing
+^^^^^^^
+
+The ECO's list holds the nets whose pins change: the copies' data, clock,
+scan enable and chain nets, the split reset nets and the new tie and
+buffer nets (15). A trial route with every other net marked
+``dont_touch`` moved six neighbouring signal nets that shut new pins in,
+and those join the list (21). The real route then starts from a DEF in
+which every wire outside the list is ``FIXED``, so the router cannot move
+it, and the wires are read back as ``ROUTED``. No clock net outside the
+two leaves is on the list. The ECO net check (``make check-eco-nets``)
+compares the finished DEF with release 2.2's and fails on a moved or
+resized cell, a removed cell that is not listed, or a changed net that is
+not on the list.
+
+.. list-table:: Stages of the ECO, build of commit ``256789c``
+   :header-rows: 1
+
+   * - Stage
+     - Does
+     - Seconds
+   * - ``13_clones``
+     - copies, placement in fill, chain splice, lists
+     - 3
+   * - ``14_probe``
+     - trial route, held DEF
+     - 9
+   * - ``15_route``
+     - routing with the held wires fixed, hold check at the new pins
+     - 18
+   * - ``16_restore``
+     - routed DEF read back, fill under new names
+     - 2
+   * - ``12_finish``
+     - fill, antenna, router and supply checks
+     - 3
+
+Targets of release 2.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO keeps every limit and setting of release 2.2: the constraints,
+uncertainty, derates and port budgets, the flow's hold margin of 0.1 ns
+and the memory inputs' hold target. Its checks against release 2.2 are
+these.
+
+.. list-table:: Release 2.3 against release 2.2 (run 33)
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - Result
+   * - Register fanout after routing
+     - 24 loads
+     - 24 (``u_rls.u_gain.rst_clone1``)
+   * - Cells of release 2.2 moved or resized
+     - none
+     - none; 5 added, 1 buffer removed
+   * - Nets changed
+     - only those on the ECO's list
+     - 22, all on the list
+   * - Mean register arrival against release 2.0
+     - 20 ps
+     - ``clk_dsp`` +9.6 ps slow, +12.5 fast; ``clk_ring`` +5.6, -0.3
+   * - Gated branch lag against release 2.2's
+     - 5 ps at each corner
+     - +2.3 ps at most; six branches cross the 20 ps bound, listed
+   * - Power, full-window steps
+     - 83.0 mW
+     - 71.155 mW (58.463 mW whole run)
+   * - Setup and hold, both modes, every corner
+     - met
+     - +0.659 ns and +0.070 ns, TNS 0

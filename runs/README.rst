@@ -305,3 +305,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules left out)
      - 3.521 mm2
+   * - 33
+     - ``eb5836c``
+     - release 2.3 (``im2c_n16_eco``): ECO on release 2.2's routed layout, one more reset copy per lane, lane resets 5/23 and 13/14 loads against 27 and 26, every other wire fixed; the kit's extra DRC rules clean on releases 2.2 and 2.3; 71.155 mW over the full-window steps
+     - +0.659
+     - 0
+     - +0.070
+     - 
+     - 0 (extra rules included)
+     - 3.521 mm2
