@@ -93,6 +93,7 @@ include flow/n16_lp.mk
 include flow/n16_lp_power.mk
 include flow/n16_eco.mk
 include scripts/compare.mk
+include scripts/compare_netlist.mk
 include scripts/lint.mk
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Verdict of one lockstep run from its log and the simulator's exit status,
-or, with --totals, of the held registers over several runs' logs.
+or, with --totals, of the held registers over several runs' logs. A
+netlist run lists the flops that never held a known value, and --totals
+fails each one that no run saw known and some run saw unknown against a
+known reference.
 
 usage: compare_verdict.py LOG RUN EXIT_STATUS SECONDS
        compare_verdict.py --totals LOG...
@@ -9,6 +12,7 @@ import re
 import sys
 
 HELD_LINE = re.compile(r"COMPARE HELD (\d+) comparisons: (\S+) \[(\S+)\] ")
+NEVER_KNOWN_LINE = re.compile(r"COMPARE NEVER KNOWN (\S+)( against a known reference)?$")
 
 
 def read_log(log_path):
@@ -29,6 +33,51 @@ def read_held(lines):
                 return None
             held.append((int(match.group(1)), match.group(2), match.group(3)))
     return held
+
+
+def never_known(lines):
+    """Flops of a netlist run that never held a known value, each with
+    whether the reference was known meanwhile, or None where a line cannot
+    be read."""
+    flops = {}
+    for line in lines:
+        if line.startswith("COMPARE NEVER KNOWN "):
+            match = NEVER_KNOWN_LINE.match(line)
+            if not match:
+                return None
+            flops[match.group(1)] = match.group(2) is not None
+    return flops
+
+
+def unknown_totals(log_paths):
+    """Fails a flop that stayed unknown in every netlist run and met a
+    known reference in one, and passes where no log is of a netlist run."""
+    runs = []
+    for log_path in log_paths:
+        lines = read_log(log_path)
+        if lines is None:
+            print(f"UNKNOWN FAIL no log {log_path}")
+            return 1
+        if not any(line.startswith("COMPARE UNKNOWN ") for line in lines):
+            continue
+        flops = never_known(lines)
+        if flops is None:
+            print(f"UNKNOWN FAIL cannot read the unknown flops in {log_path}")
+            return 1
+        runs.append(flops)
+    if not runs:
+        return 0
+    if len(runs) != len(log_paths):
+        print(f"UNKNOWN FAIL {len(log_paths) - len(runs)} of {len(log_paths)} logs give no unknown flops")
+        return 1
+    missed = {flop for flops in runs for flop, against in flops.items() if against}
+    failing = sorted(flop for flop in missed if all(flop in flops for flops in runs))
+    if failing:
+        print(f"UNKNOWN FAIL {len(failing)} flops never held a known value in {len(runs)} runs, "
+              f"though the reference was known: {' '.join(failing)}")
+        return 1
+    print(f"UNKNOWN PASS {len(missed)} flops unknown against a known reference in some of {len(runs)} runs, each known in another")
+    return 0
 
 
 def totals(log_paths):
@@ -57,7 +106,8 @@ def totals(log_paths):
 
 
 if len(sys.argv) > 1 and sys.argv[1] == "--totals":
-    sys.exit(totals(sys.argv[2:]))
+    held_status = totals(sys.argv[2:])
+    sys.exit(max(held_status, unknown_totals(sys.argv[2:])))
 
 log_path, run, status, seconds = sys.argv[1:5]
 lines = read_log(log_path)
@@ -108,6 +158,9 @@ else:
         summary += f", fewest comparisons {min(used)}"
     if idle:
         summary += f", unused: {' '.join(sorted(idle))}"
+    unknown = first("COMPARE UNKNOWN ")
+    if unknown:
+        summary += f", {unknown[len('COMPARE UNKNOWN '):]}"
     print(f"{run} PASS {seconds} s: {summary}")
     sys.exit(0)
 print(f"{run} FAIL {seconds} s: {reason}")
