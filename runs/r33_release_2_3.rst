@@ -144,6 +144,21 @@ The limiting paths are release 2.2's: func setup
 everywhere. The sign-off's own means are ``clk_dsp`` 1.715 and 0.738 ns
 and ``clk_ring`` 0.848 and 0.367 ns.
 
-Not done in this run: the lockstep comparison on the ECO's netlist and a
-clean whole sign-off without the release bars after the exceptions were
-fixed; both are in run 34's record.
+Lockstep comparison on the netlist
+----------------------------------
+
+``make compare-netlist`` ran the ECO's routed netlist (views netlist, md5
+``c01fc1ce``) beside release 2.0's RTL on the twelve bench runs, three at
+a time, in 401 s::
+
+    workload FAIL 65 s: COMPARE FAIL: 24 listed register bits have no flop in the netlist and are neither constant nor merged (u_ring.req_wdata[31:24] ...)
+    HELD PASS 149 held registers compared in 12 runs, fewest 3344 (u_rls.u_gain.alpha_held_acc)
+    UNKNOWN PASS 38 flops unknown against a known reference in some of 12 runs, each known in another
+
+Every run fails the same way, with every other compared signal equal,
+both ECO copies included. The 24 bits have no load in the RTL either
+(Verification, Release 2.3 against release 2.2), and the comparison stays
+a listed miss.
+
+Not done in this run: a clean whole sign-off without the release bars
+after the exceptions were fixed, which run 34's record gives.
