@@ -156,8 +156,9 @@ a time, in 401 s::
     UNKNOWN PASS 38 flops unknown against a known reference in some of 12 runs, each known in another
 
 Every run fails the same way, with every other compared signal equal,
-both ECO copies included. The 24 bits have no load in the RTL either
-(Verification, Release 2.3 against release 2.2), and the comparison stays
+both ECO copies included. Synthesis removed the 24 bits as unloaded; that
+nothing in the RTL reads them was seen in the source (Verification,
+Release 2.3 against release 2.2) but not proved, and the comparison stays
 a listed miss.
 
 Not done in this run: a clean whole sign-off without the release bars
