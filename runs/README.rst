@@ -314,3 +314,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules included)
      - 3.521 mm2
+   * - 34
+     - ``7791016``
+     - release 2.3, ``make release`` from an empty build folder over six levels: SIGNOFF PASS at all six with the release bars in 86 minutes, every DEF rebuilt to its released sum, release 2.3 to ``5925f06d``; fanout of release 2.2 and the ECO checks of 1.1 and 1.2 missed as listed
+     - +0.659
+     - 0
+     - +0.070
+     - 
+     - 0 (extra rules left out)
+     - 3.521 mm2
