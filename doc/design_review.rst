@@ -591,8 +591,9 @@ of releases 1.1 and 1.2, the earlier ECOs on routed layouts.
      - low
      - The sign-off's DRC with the extra rules runs on release 2.2's
        routed layout before the ECO, and again on release 2.3's.
-     - ``signoff run ... --only drc`` on release 2.2 and the whole
-       sign-off of release 2.3 without the release bars, run 33
+     - ``signoff run ... --only drc`` on release 2.2 (run 33) and the
+       whole sign-off of release 2.3 without the release bars (862 rules,
+       no marker, runs 33 and 34)
    * - S5
      - A copy of a gated or enabled register on a free-running leaf loads
        while the original holds, so it is no clone.

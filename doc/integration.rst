@@ -105,7 +105,8 @@ release 2.0's file names, the abstract and the four timing views are
 committed in ``views/im2c_n16_eco/`` and its reports in
 ``reports/im2c_n16_eco/``. Its release run is run 34, which gave
 ``SIGNOFF PASS im2c_n16_eco: 32 passed; not applicable: levels, faults``
-with the release bars. Everything in Release 2.2 and Release 2.0 below
+with the release bars, and the same verdict without them, the kit's
+extra DRC rules included. Everything in Release 2.2 and Release 2.0 below
 holds for release 2.3 except what the next section changes.
 
 Changes from release 2.2 to release 2.3

@@ -161,5 +161,5 @@ nothing in the RTL reads them was seen in the source (Verification,
 Release 2.3 against release 2.2) but not proved, and the comparison stays
 a listed miss.
 
-Not done in this run: a clean whole sign-off without the release bars
-after the exceptions were fixed, which run 34's record gives.
+The clean whole sign-off without the release bars, after the exceptions
+were fixed, is in run 34's record (SIGNOFF PASS, 32 passed).

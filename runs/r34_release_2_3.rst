@@ -68,4 +68,13 @@ passed in 8 minutes 10 seconds.
 Without the release bars
 ------------------------
 
-A whole sign-off of release 2.3 without the release bars, after the frozen exceptions were fixed, was under way at this commit.
+After the release run, the whole sign-off of release 2.3's layout (the
+same DEF, ``5925f06d``, in the working build) ran once more without the
+release bars, now with the fixed frozen exceptions, from 09:51 to 10:39::
+
+    PASS  frozen       6 of 6 items passed, 330 s
+    PASS  drc          3 of 3 items passed, 2691 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS im2c_n16_eco: 32 passed; not applicable: levels, faults
+
+Its DRC ran the kit's 862 rules, extra rules included, with no marker.
