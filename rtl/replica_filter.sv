@@ -94,21 +94,46 @@ module replica_filter #(
         end
     end
 
-    // Judge the lock window a cycle ahead, off the path from rx_valid.
-    // It uses the lock distance of the cycle before, which differs only right after a lock, when no sample is judged.
-    logic [15:0] lock_distance;
-    logic [16:0] distance_next;
-    logic [16:0] distance_high;
-    logic        in_window;
-
-    assign distance_next = (since_rx == 16'hffff) ? 17'h0ffff : 17'(since_rx) + 17'd1;
-    assign distance_high = 17'(lock_distance) + 17'd2;
+    // Length of the last receive interval, saturating at 65535
+    logic [15:0] rx_interval;
 
     always_ff @(posedge clk) begin
+        if (rst[6]) begin
+            rx_interval <= 16'hffff;
+        end else if (rx_valid) begin
+            rx_interval <= (since_rx == 16'hffff) ? 16'hffff : since_rx + 16'd1;
+        end
+    end
+
+    // Judge the lock window a cycle ahead, off the path from rx_valid.
+    // It uses the lock distance of the cycle before, which differs only right after a lock, when no sample is judged.
+    // A completion may fall just after the next receive sample or just ahead of it, so it is also judged from the
+    // receive sample before the last and against the next one at the shortest interval.
+    logic [15:0] lock_distance;
+    logic [16:0] distance_next;
+    logic [16:0] distance_low;
+    logic [16:0] distance_high;
+    logic [17:0] distance_before;
+    logic        near_last;
+    logic        near_before;
+    logic        near_next;
+    logic        in_window;
+
+    assign distance_next   = (since_rx == 16'hffff) ? 17'h0ffff : 17'(since_rx) + 17'd1;
+    assign distance_low    = 17'(lock_distance);
+    assign distance_high   = 17'(lock_distance) + 17'd2;
+    assign distance_before = 18'(distance_next) + 18'(rx_interval);
+
+    assign near_last   = (distance_next + 17'd2 >= distance_low) && (distance_next <= distance_high);
+    assign near_before = (distance_before + 18'd2 >= 18'(distance_low)) && (distance_before <= 18'(distance_high));
+    assign near_next   = (distance_next <= 17'd8) && (distance_next >= distance_low + 17'd6);
+
+    always_ff @(posedge clk) begin
+        // In a receive cycle the next distance is 0, and the interval that ends is distance_next
         if (rx_valid) begin
-            in_window <= lock_distance <= 16'd2;
+            in_window <= (lock_distance <= 16'd2) || near_last;
         end else begin
-            in_window <= (distance_next + 17'd2 >= 17'(lock_distance)) && (distance_next <= distance_high);
+            in_window <= near_last || near_before || near_next;
         end
     end
 
@@ -388,7 +413,7 @@ module replica_filter #(
 
     // Multiply stage, the weight split into two 12-bit blocks, each operand half on its own select copy
     logic signed [27:0] stage1_product_low [4];
-    logic signed [26:0] stage1_product_high [4];
+    logic signed [27:0] stage1_product_high [4];
 
     for (genvar m = 0; m < 4; m++) begin : gen_mac
         logic [3:0][15:0]   term_source;
@@ -431,7 +456,7 @@ module replica_filter #(
 
         always_ff @(posedge clk) begin
             stage1_product_low[m]  <= 28'(term_operand) * 28'(weight_low);
-            stage1_product_high[m] <= 27'(term_operand) * 27'(weight_high);
+            stage1_product_high[m] <= 28'(term_operand) * 28'(weight_high);
         end
     end
 

@@ -183,7 +183,6 @@ module ring_node #(
     logic       complete;
     logic       complete_ok;
     logic       req_busy;
-    logic       req_sent;
     logic       req_orphan;
     logic       req_seq;
 
@@ -281,13 +280,11 @@ module ring_node #(
     logic read_accepted;
     logic read_blocked;
     logic slot_free;
-    logic waiting;
     logic drop;
     logic req_cancel;
     logic load_queue;
     logic load_new;
     logic load;
-    logic send;
     logic queued;
     logic queued_write;
     logic queued_seq;
@@ -302,8 +299,8 @@ module ring_node #(
     // register is free
     assign read_accepted = !(rx_mine && rx_seq == req_seq);
     assign read_blocked  = !req_write && (!read_accepted || (read_full && !read_release));
-    assign complete      = req_sent && ack_match && !hs_clear && (req_orphan || !read_blocked);
-    assign drop          = req_sent && hs_clear;
+    assign complete      = req_busy && ack_match && !hs_clear && (req_orphan || !read_blocked);
+    assign drop          = req_busy && hs_clear;
 
     // Cancel work of a frame that leaves without done or turns out short
     assign req_cancel   = req_busy && ((depart_fail && req_seq == tx_seq)
@@ -311,15 +308,14 @@ module ring_node #(
     assign queue_cancel = queued && ((depart_fail && queued_seq == tx_seq)
                                   || (short_frame && queued_seq == rx_seq));
 
-    // While the DSP side is out of reach only the newest request is kept, so
-    // that the backlog at recovery is one access
-    assign waiting    = req_busy && !req_sent;
-    assign slot_free  = !req_busy || complete || (waiting && !ready);
-    assign load_new   = (new_read || new_write) && slot_free && (!queued || queue_cancel || !ready);
-    assign load_queue = queued && !queue_cancel && slot_free && !load_new;
+    // Take no request while the DSP side is out of reach, and send each one
+    // as it is loaded. A request sent later, at the recovery, could complete
+    // after its frame has left without the done bit.
+    assign slot_free  = !req_busy || complete;
+    assign load_new   = (new_read || new_write) && ready && slot_free && (!queued || queue_cancel);
+    assign load_queue = queued && ready && !queue_cancel && slot_free && !load_new;
     assign load       = load_queue || load_new;
-    assign send       = ready && (load || (waiting && !req_cancel));
-    assign enqueue    = (new_read || new_write) && !load_new;
+    assign enqueue    = (new_read || new_write) && ready && !load_new;
 
     // Write fields from the line, where bytes 1 to 4 are at this point
     assign new_addr  = new_write ? line_byte[3] : ring_in;
@@ -342,7 +338,7 @@ module ring_node #(
     always_ff @(posedge clk) begin
         if (hs_clear) begin
             req_toggle <= 1'b0;
-        end else if (send) begin
+        end else if (load) begin
             req_toggle <= !req_toggle;
         end
     end
@@ -352,18 +348,8 @@ module ring_node #(
             req_busy <= 1'b0;
         end else if (load) begin
             req_busy <= 1'b1;
-        end else if (complete || drop || (req_cancel && !req_sent)) begin
+        end else if (complete || drop) begin
             req_busy <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst_ctrl_clone1) begin
-            req_sent <= 1'b0;
-        end else if (send) begin
-            req_sent <= 1'b1;
-        end else if (load || complete || drop) begin
-            req_sent <= 1'b0;
         end
     end
 
@@ -372,7 +358,7 @@ module ring_node #(
             req_orphan <= 1'b0;
         end else if (load) begin
             req_orphan <= 1'b0;
-        end else if (req_cancel && req_sent) begin
+        end else if (req_cancel) begin
             req_orphan <= 1'b1;
         end
     end
@@ -383,7 +369,7 @@ module ring_node #(
             queued <= 1'b0;
         end else if (enqueue) begin
             queued <= 1'b1;
-        end else if (load_queue || queue_cancel || load_new) begin
+        end else if (load_queue || queue_cancel || load_new || !ready) begin
             queued <= 1'b0;
         end
     end
