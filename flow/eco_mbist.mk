@@ -127,6 +127,14 @@ $(ECO_RELEASED): $(ECO_START_DB) flow/eco_mbist/released.tcl flow/eco_mbist/keys
 	@STAGE_INPUT=$< $(call run_layout,flow/eco_mbist/released.tcl,$(ECO_FLOW_DIR)/released.log)
 	@tail -1 $(ECO_FLOW_DIR)/released.log
 
+# Released registers' clock insertion on extracted wires, the range that
+# the new registers are held to
+ECO_RELEASED_RANGE := $(ECO_FLOW_DIR)/released_range.tcl
+export ECO_RELEASED_RANGE
+$(ECO_RELEASED_RANGE): $(ECO_START_DB) $(ECO_RELEASED) flow/eco_mbist/released_range.tcl flow/eco_mbist/open.tcl flow/eco_mbist/keys.tcl
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(call run_layout,flow/eco_mbist/released_range.tcl,$(ECO_FLOW_DIR)/released_range.log)
+	@grep "insertion" $(ECO_FLOW_DIR)/released_range.log
+
 # Stage inputs by content, as for the release's stages
 # $(1) stage, $(2) input files, $(3) setting names
 define eco_content_sum
@@ -166,7 +174,7 @@ ECO_SETTINGS_6_route := RCX_RULES ANTENNA_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUS
 ECO_SETTINGS_6_clock_trim := RCX_RULES ANTENNA_MARGIN HOLD_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 \
     ROUTE_ADJUST_UPPER
 ECO_SETTINGS_7_finish := RCX_RULES FILL_CELLS SCAN_ENABLE_FANOUT
-ECO_COMMON_INPUTS := flow/eco_mbist/open.tcl flow/eco_mbist/keys.tcl $(ECO_RELEASED) $(SDC_FUNC) $(SDC_SHIFT)
+ECO_COMMON_INPUTS := flow/eco_mbist/open.tcl flow/eco_mbist/keys.tcl $(ECO_RELEASED) $(ECO_RELEASED_RANGE) $(SDC_FUNC) $(SDC_SHIFT)
 ECO_EXTRA_INPUTS_1_logic := $(ECO_PATCH)
 
 define eco_stage

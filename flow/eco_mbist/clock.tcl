@@ -424,7 +424,7 @@ check_placement -verbose
 # The released range was measured on extracted wires, so on estimates each
 # register is held to the released registers' range on the same estimates.
 estimate_parasitics -placement
-array set released_range {slow {1.327 1.540} fast {0.551 0.640}}
+source $::env(ECO_RELEASED_RANGE)
 set outside 0
 foreach corner {slow fast} {
     set values {}

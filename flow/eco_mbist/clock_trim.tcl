@@ -4,7 +4,7 @@ source flow/eco_mbist/open.tcl
 set before [snapshot]
 adjust_routing_layers
 set report_base [file rootname $::env(STAGE_OUTPUT)]
-array set released_range {slow {1.327 1.540} fast {0.551 0.640}}
+source $::env(ECO_RELEASED_RANGE)
 
 # Read the routed insertion
 extract_corners $report_base

@@ -273,7 +273,7 @@ proc insertion {pin corner} {
     expr {($early + $late) / 2}
 }
 proc report_insertion {} {
-    array set released_range {slow {1.327 1.540} fast {0.551 0.640}}
+    source $::env(ECO_RELEASED_RANGE)
     set outside 0
     set registers [get_cells -filter "is_memory==false && is_macro==false" [all_registers -clock clk_dsp -edge_triggered]]
     foreach corner {slow fast} {

@@ -330,7 +330,7 @@ if {[llength $left]} {
         if {$best eq ""} {
             error "no scan enable net has room for a new buffer"
         }
-        set name "scan_en_eco_$new_buffers"
+        set name "scan_en_eco2_$new_buffers"
         set buffer [odb::dbInst_create $block $buffer_master $name]
         set net [odb::dbNet_create $block "${name}_net"]
         [$buffer getFirstOutput] connect $net
