@@ -137,6 +137,18 @@ proc net_sinks {net} {
     return $sinks
 }
 
+# Nets that drive the scan enable pins of flops
+proc scan_enable_nets {} {
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        set enable [$inst findITerm SCE]
+        if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+            dict set nets [$enable getNet] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 # Find the chain hops between two flops of one leaf
 # A hop is a flop whose output drives the scan input of the next one
 # directly; the new copy goes between them.
@@ -219,19 +231,29 @@ proc reconnect {iterm net} {
 # Take loads off a register's output for its copy
 # Subtrees go farthest first from the register until it drives at most the
 # limit. A buffer at the head of a subtree is removed, and its loads join
-# the copy; an inverter stays with its loads.
-proc split_loads {original_q} {
-    set origin [[$original_q getInst] getLocation]
+# the copy; an inverter stays with its loads. A buffer with more loads than
+# the limit is split instead: its own loads are taken one by one, and it
+# keeps the rest.
+proc load_heads {net origin} {
     set heads {}
-    foreach iterm [[$original_q getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SCD"} {
             continue
         }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        set loads [expr {[cell_kind $master_name] eq "buffer" ? [net_loads [[output_iterm $inst] getNet]] : 1}]
+        if {$loads > $::fanout_limit && [get_property [lindex [get_lib_cells */$master_name] 0] is_buffer]} {
+            lappend heads {*}[load_heads [[output_iterm $inst] getNet] $origin]
+            continue
+        }
         set points [load_points $iterm]
-        set loads [expr {[cell_kind [[[$iterm getInst] getMaster] getName]] eq "buffer"
-            ? [net_loads [[output_iterm [$iterm getInst]] getNet]] : 1}]
         lappend heads [list [distance [centre $points] $origin] $iterm $loads [centre $points]]
     }
+    return $heads
+}
+proc split_loads {original_q} {
+    set heads [load_heads [$original_q getNet] [[$original_q getInst] getLocation]]
     set remaining [net_loads [$original_q getNet]]
     set taken {}
     foreach head [lsort -real -decreasing -index 0 $heads] {
@@ -249,7 +271,20 @@ set ::eco_nets {}
 set ::removed {}
 set ::removed_nets {}
 set ::chain_added [dict create]
-set registers $::env(CLONE_REGISTERS)
+
+# Copy every register that drives more loads than the limit
+set registers {}
+foreach inst [$block getInsts] {
+    if {[cell_kind [[$inst getMaster] getName]] ne "register"} {
+        continue
+    }
+    set q [$inst findITerm Q]
+    if {$q ne "NULL" && [$q getNet] ne "NULL" && [net_loads [$q getNet]] > $fanout_limit} {
+        lappend registers [$inst getName]
+    }
+}
+set registers [lsort $registers]
+puts "[llength $registers] registers over $fanout_limit loads: [join $registers {, }]"
 set sdfr [$db findMaster sg13g2_sdfrbpq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set data_buffer [$db findMaster sg13g2_buf_2]
@@ -261,10 +296,19 @@ foreach register $registers {
     if {$original eq "NULL"} {
         error "no register $register"
     }
-    if {![regexp {^(.*_clone)([0-9]+)(\$_DFF_P_)$} $register -> stem index suffix]} {
+
+    # Name the copy after the next free copy number, or after an array copy's index
+    if {[regexp {^(.*_clone)([0-9]+)(\$_DFF_P_)$} $register -> stem index suffix]} {
+        set number [expr {$index + 1}]
+        while {[$block findInst $stem$number$suffix] ne "NULL"} {
+            incr number
+        }
+        set q_name $stem$number
+    } elseif {[regexp {^(.*_clone)\\?\[([0-9]+)\\?\](\$_DFF_P_)$} $register -> stem index suffix]} {
+        set q_name ${stem}${index}_copy
+    } else {
         error "$register is not named as a register copy"
     }
-    set q_name $stem[expr {$index + 1}]
     set copy_name $q_name$suffix
     if {[$block findInst $copy_name] ne "NULL"} {
         error "$copy_name exists already"
@@ -345,8 +389,27 @@ foreach register $registers {
         }
     }
     set enable_net [lindex [lsort -integer -index 0 $enables] 0 1]
-    if {[llength [net_sinks $enable_net]] >= $::env(SCAN_ENABLE_FANOUT)} {
-        error "no scan enable net with room on [$leaf getName]"
+
+    # Else take the nearest scan enable net with room
+    if {$enable_net eq "" || [llength [net_sinks $enable_net]] >= $::env(SCAN_ENABLE_FANOUT)} {
+        set enable_net ""
+        set nearest_enable 0
+        foreach net [scan_enable_nets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [llength [net_sinks $net]] >= $::env(SCAN_ENABLE_FANOUT)} {
+                continue
+            }
+            set span [distance [[$driver getInst] getLocation] [$copy getLocation]]
+            if {$enable_net eq "" || $span < $nearest_enable} {
+                set enable_net $net
+                set nearest_enable $span
+            }
+        }
+        if {$enable_net eq ""} {
+            error "no scan enable net with room for $copy_name"
+        }
+        puts [format "  scan enable from %s, %.0f um away, as no enable net of the leaf has room" [$enable_net getName] \
+            [expr {$nearest_enable / double($dbu)}]]
     }
     [$copy findITerm SCE] connect $enable_net
     note_net $enable_net

@@ -28,7 +28,7 @@ STAGE_INPUT_14_probe := $(FLOW_DIR)/13_clones.odb
 STAGE_INPUT_15_route := $(FLOW_DIR)/14_probe.odb
 STAGE_INPUT_16_restore := $(FLOW_DIR)/15_route.odb
 override STAGE_INPUT_12_finish := $(FLOW_DIR)/16_restore.odb
-STAGE_SETTINGS_13_clones := CLONE_REGISTERS FANOUT_LIMIT FILL_CELLS SCAN_ENABLE_FANOUT STITCH_LOG_START STITCH_LOG_START_SUM FAST_LIB_FILES
+STAGE_SETTINGS_13_clones := FANOUT_LIMIT FILL_CELLS SCAN_ENABLE_FANOUT STITCH_LOG_START STITCH_LOG_START_SUM FAST_LIB_FILES
 STAGE_SETTINGS_14_probe := ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ECO_MOVED_LIMIT FAST_LIB_FILES
 STAGE_SETTINGS_15_route := RCX_RULES HOLD_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
     FILL_CELLS FAST_LIB_FILES
@@ -43,10 +43,6 @@ export ECO_MOVED_LIMIT
 STITCH_LOG_START := build/n16_lp/flow/5_scan_stitch.log
 STITCH_LOG_START_SUM = $(firstword $(shell grep '^chain [0-9]*:' $(STITCH_LOG_START) 2>/dev/null | md5sum))
 export STITCH_LOG_START
-
-# Registers to copy: the lanes' reset copies, 27 and 26 loads in release 2.2
-CLONE_REGISTERS := u_rls.u_lane0.rst_clone0$$_DFF_P_ u_rls.u_lane1.rst_clone0$$_DFF_P_
-export CLONE_REGISTERS
 
 # Project checks, with the ECO's own against release 2.2
 override CHECKS := fanout stages scan xcheck utilization timing_model floorplan top-names scan-hold eco-nets eco-arrivals

@@ -86,7 +86,7 @@ proc place_in_fill {inst point reason} {
             continue
         }
         set x [expr {min(max($target_x - $width / 2, $x0), $x1 - $width)}]
-        set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+        set x [expr {$x0 + int(($x - $x0) / $site_width) * $site_width}]
         set cost [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $x $y $cells]
