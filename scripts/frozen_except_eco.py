@@ -33,16 +33,18 @@ for path in removed_files:
             fill += 1
             continue
         groups.setdefault(reason, []).append(name)
-if not groups:
+if not groups and not fill:
     sys.exit(f"frozen_except_eco: no removed cell in {' '.join(removed_files)}")
 
-lines = ["except = ["]
+# Write an empty list when the stages removed fill alone
+lines = ["except = ["] if groups else ["except = []"]
 for reason, names in sorted(groups.items()):
     lines.append(f"    # {reason}")
     names = sorted(names)
     for start in range(0, len(names), 4):
         lines.append("    " + " ".join(f'"{n}",' for n in names[start:start + 4]))
-lines.append("]")
+if groups:
+    lines.append("]")
 
 text = open(config).read()
 pattern = re.compile(r"^except = \[\]$|^except = \[\n.*?^\]$", re.M | re.S)
