@@ -50,7 +50,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, each saving its database
 STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_place_global 5_scan_stitch 6_place_detail
-STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
+STAGE_SCRIPT_1_floorplan := flow/floorplan_pins.tcl
 STAGE_SCRIPT_2_scan_swap := flow/scan_swap.tcl
 STAGE_SCRIPT_3_power_grid := flow/power_grid.tcl
 STAGE_SCRIPT_4_place_global := flow/place_global.tcl
@@ -63,7 +63,7 @@ STAGE_INPUT_4_place_global := $(FLOW_DIR)/3_power_grid.odb
 STAGE_INPUT_5_scan_stitch := $(FLOW_DIR)/4_place_global.odb
 STAGE_INPUT_6_place_detail := $(FLOW_DIR)/5_scan_stitch.odb
 STAGE_SETTINGS_1_floorplan := CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP
+    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP FLOORPLAN_BASE FLOORPLAN_BASE_SUM PIN_SHAPES PIN_SHAPES_SUM
 STAGE_SETTINGS_2_scan_swap := SCAN_FLOP_MAP
 STAGE_SETTINGS_3_power_grid := GRID_FOLLOWPIN_WIDTH GRID_STRAP_WIDTH GRID_STRAP_PITCH GRID_STRAP_OFFSET GRID_MACRO_STRAP_WIDTH GRID_MACRO_STRAP_PITCH
 STAGE_SETTINGS_4_place_global := PLACE_DENSITY PLACE_SEED

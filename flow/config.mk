@@ -43,6 +43,13 @@ PIN_LAYER_HORIZONTAL := Metal3
 PIN_LAYER_VERTICAL := Metal2
 PIN_SPAN_MID_HEIGHT := 200
 
+# Pins on the shapes of the released layout, which the chip has integrated
+FLOORPLAN_BASE := flow/floorplan.tcl
+FLOORPLAN_BASE_SUM = $(firstword $(shell md5sum $(FLOORPLAN_BASE)))
+PIN_SHAPES := flow/pin_shapes.txt
+PIN_SHAPES_SUM = $(firstword $(shell md5sum $(PIN_SHAPES)))
+export FLOORPLAN_BASE PIN_SHAPES
+
 # Scan
 SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
                  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2

@@ -23,12 +23,16 @@ override SIGNOFF_CONFIG := signoff/im2c_n16.toml
 override CORE_WIDTH := 2343.84
 override CORE_HEIGHT := 1466.64
 
-# The floorplan keeps release 1.0's pin order on every edge
-override STAGE_SCRIPT_1_floorplan := flow/n16/floorplan.tcl
+# The floorplan keeps release 1.0's pin order on every edge, and then puts
+# every pin on release 2.0's routed shape
+override STAGE_SCRIPT_1_floorplan := flow/floorplan_pins.tcl
+override FLOORPLAN_BASE := flow/n16/floorplan.tcl
+override PIN_SHAPES := flow/n16/pin_shapes.txt
 PIN_ORDER := flow/n16/pin_order.txt
 PIN_ORDER_SUM := $(firstword $(shell md5sum $(PIN_ORDER)))
 override STAGE_SETTINGS_1_floorplan := CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PLACE_SITE \
-    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP PIN_ORDER PIN_ORDER_SUM
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPAN_MID_HEIGHT SCAN_FLOP_MAP PIN_ORDER PIN_ORDER_SUM \
+    FLOORPLAN_BASE FLOORPLAN_BASE_SUM PIN_SHAPES PIN_SHAPES_SUM
 export PIN_ORDER
 
 # Clock tree: the memory taps print every candidate net with the lead it gives

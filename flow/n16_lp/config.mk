@@ -18,14 +18,6 @@ override PATHS_DIR := build/n16_lp/paths
 override REPORTS_DIR := reports/im2c_n16_lp
 override SIGNOFF_CONFIG := signoff/im2c_n16_lp.toml
 
-# Floorplan
-# Release 2.0's floorplan with every pin on release 2.0's routed shape
-override STAGE_SCRIPT_1_floorplan := flow/n16_lp/floorplan.tcl
-PIN_SHAPES := flow/n16_lp/pin_shapes.txt
-PIN_SHAPES_SUM := $(firstword $(shell md5sum $(PIN_SHAPES)))
-override STAGE_SETTINGS_1_floorplan += PIN_SHAPES PIN_SHAPES_SUM
-export PIN_SHAPES
-
 # Clock tree of its own
 # Leaves gather up to eight sinks over 100 um. The targets are the tree
 # stage's forecast mean register arrivals (slow, fast, ns) that route to

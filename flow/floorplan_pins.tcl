@@ -1,11 +1,22 @@
-# Floorplan of release 2.1
+# Floorplan on the released pin shapes
 
-# Release 2.0's floorplan, then its pins exactly
+# Run the level's floorplan, then put every signal pin on its released shape
 # The pin placer picks each edge's slots from the netlist's connections, so
-# the new netlist moved 12 pins. A drop-in keeps release 2.0's shapes, which
-# the level reads from release 2.0's routed DEF.
-source flow/n16/floorplan.tcl
+# a new netlist moves pins. A drop-in keeps the shapes that the chip has
+# integrated, which the level reads from a committed list.
+source $::env(FLOORPLAN_BASE)
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+
+# Replace each pin's shape
 set shapes [open $::env(PIN_SHAPES)]
 set replaced 0
 while {[gets $shapes line] >= 0} {
@@ -32,7 +43,7 @@ close $shapes
 if {$replaced != $signal_ports} {
     error "$replaced pin shapes, $signal_ports signal ports"
 }
-puts "placed $replaced pins on release 2.0's shapes"
+puts "placed $replaced pins on the released shapes of $::env(PIN_SHAPES)"
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
