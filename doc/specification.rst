@@ -159,25 +159,36 @@ Pair alignment
 The decimation phase follows the receive stream. ``d`` is the number of
 cycles since the last ``rx_valid`` (0 when ``rx_valid`` comes in the same
 cycle as the ``tx_valid``). A cycle in which both are high counts the
-``rx_valid`` first.
+``rx_valid`` first. ``P`` is the length of the last receive interval, the
+number of cycles between the last two ``rx_valid``, and in a cycle in which
+both are high it is the interval that this ``rx_valid`` ends. A DSP reset
+sets P to 65535, so it counts from the second ``rx_valid`` on.
 
 - Unlocked (after a DSP reset, and after a slip): a pair completes on the
   first ``tx_valid`` with d >= ``ALIGN_OFFSET`` that follows at least one
   ``rx_valid``. Its d becomes the reference d0, and the block is locked.
-- Locked: a pair completes on every second ``tx_valid``. If the completing
-  sample's d lies outside d0 - 2 to d0 + 2, that is a slip. The replica
-  queue is emptied, the replicas still in the pipeline are dropped with it,
-  ``SLIP_COUNT`` counts it, and the block is unlocked again, so this very
-  ``tx_valid`` is judged by the unlocked rule.
+- Locked: a pair completes on every second ``tx_valid``. The completing
+  sample is in the window when any of three distances lies within d0 - 2
+  to d0 + 2: d, d + P, or d - 8 where d is at most 8. Otherwise it is a
+  slip. The replica queue is emptied, the replicas still in the pipeline
+  are dropped with it, ``SLIP_COUNT`` counts it, and the block is unlocked
+  again, so this very ``tx_valid`` is judged by the unlocked rule.
 - A receive sample that finds no usable replica in the queue, once the first
   replica after a lock has been taken, is also a slip (the transmit stream
   has stopped or lost a sample). Receive samples that wait for the first
   replica after a lock are not slips.
 
-One-cycle jitter of either stream moves d by at most two, so it is never
-taken for a slip. A real slip moves the completion by a whole transmit period
-(4 or 5 cycles). ``ALIGN_OFFSET`` (reset value 3) keeps d0 away from the
-receive sample, so that d0 - 2 stays at or above 1.
+One-cycle jitter of either stream moves a completion by at most two cycles
+against the receive sample that it belongs to. d measures the completion
+from the last receive sample, d + P from the one before it, for a completion
+that falls just after the next receive sample, and d - 8 from the next one
+at the shortest interval, for a completion just ahead of it. Jitter is
+therefore never taken for a slip, whether the completion falls before or
+after the nearest receive sample. A real slip moves the completion by a
+whole transmit period (4 or 5 cycles), which leaves all three at least 3
+away from d0. ``ALIGN_OFFSET`` (reset value 3) chooses which transmit
+sample after a receive sample completes the pair at a lock, and so sets the
+decimation phase against the receive stream.
 
 Replica filter
 ^^^^^^^^^^^^^^
@@ -221,7 +232,8 @@ output register:
 
 Transmit samples must come at least four cycles apart, because each one
 occupies the four product groups. A closer pair is outside the interface.
-The distance d saturates at 65535 cycles, which no legal stream reaches.
+The distances d and P saturate at 65535 cycles, which no legal stream
+reaches.
 
 ``cancel`` is the cancel enable latched at the pair's boundary (see the step
 schedule) and travels with the queue entry, so it changes between two known
