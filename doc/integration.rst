@@ -1471,13 +1471,17 @@ block constraints and have no hold check.
      - Bytes are forwarded from the third rising edge of ``clk_ring``. No
        frame is decoded until ``ring_in_frame`` has been sampled low once.
 
-The first register access that is sure to be served is one whose frame
-arrives once both domains have been out of reset for six ``clk_ring``
-cycles. A frame that arrives earlier is served only if its access
-completes before its header leaves, and otherwise leaves with the done bit
-clear. Your ring master must check the done bit and repeat an access that
-returns it clear. The full rules are in the interface description (Sample
-streams, Ring frames) and the specification (Clocks, resets and modes).
+A write requests its register access when its last byte arrives, and a
+read when its address byte arrives. A request that comes while either
+domain is in reset, or while the handshake between them is still
+recovering, is not made, and its frame leaves with the done bit clear. A
+request that comes once both domains have been out of reset for six
+``clk_ring`` cycles is served, and one that comes within those six cycles
+may or may not be, as the done bit tells. A frame that leaves with the done
+bit clear has made no access, so your ring master must check the done bit
+and repeat a frame that returns it clear, and the repeat acts once. The full
+rules are in the interface description (Sample streams, Ring frames) and
+the specification (Register ring, Clocks, resets and modes).
 
 Memory test
 -----------

@@ -141,10 +141,10 @@ After ``rst_dsp_n`` rises, a valid is accepted from the fourth rising edge of
 ignored, and ``out_valid`` is low from then until samples are accepted again.
 A sample taken closer to either edge of the reset may or may not pass.
 
-A ring access is served once both domains have been out of reset for six
-``clk_ring`` cycles. An access of a frame that arrives earlier is served if
-it completes before the frame's header leaves, and otherwise leaves with the
-done bit clear.
+A ring access whose request comes once both domains have been out of reset
+for six ``clk_ring`` cycles is served. One whose request comes within those
+six cycles may or may not be served, and the done bit of its frame tells
+which (Ring frames).
 
 Ring frames
 -----------
@@ -188,8 +188,13 @@ Framing rules:
   ``clk_ring`` after it rises, bytes are dropped. The node forwards the
   bytes sampled from the third edge on, but decodes no frame until it has
   sampled ``ring_in_frame`` low at least once from that edge on.
-- While either domain is in reset, no access is made, and frames for this
-  node leave with the done bit clear.
+- A write requests its access when its last byte arrives and a read when
+  its address byte arrives. A request that comes while either domain is in
+  reset, or while the handshake between them is still recovering from a
+  reset, is not made, and its frame leaves with the done bit clear.
+- A frame for this node that leaves with the done bit clear has made no
+  access, and one that leaves with it set has made exactly one. A repeat of
+  a frame that came back with the done bit clear therefore acts once.
 - A write followed at once by a read in the next frame is always answered:
   the read sees the written value.
 

@@ -559,12 +559,18 @@ a parameter, 5 by default). The frame format and the register map are in the
 interface description.
 
 A write requests its access after the frame's last byte and a read after its
-address byte. The toggle handshake takes at most six ``clk_ring`` cycles from
-request to done (request register, two ``clk_dsp`` synchronizer stages, the
-access, the acknowledge register, two ``clk_ring`` stages and the done
-register, with both clocks at their nominal periods). The delay follows from
-the worst case, a write followed at once by a read in the next frame, with
-frame 1 starting at cycle 0:
+address byte. The node takes a request only while the DSP side is within
+reach, that is while both domains are out of reset and the handshake has
+recovered from the last reset of either, and sends it as it takes it. A request queued behind the one in flight is sent as it leaves the
+queue, and is dropped if the DSP side goes out of reach first. A request
+that comes while the DSP side is out of reach is never made. The toggle
+handshake takes at most six ``clk_ring`` cycles from request to done
+(request register, two ``clk_dsp`` synchronizer stages, the access, the
+acknowledge register, two ``clk_ring`` stages and the done register, with
+both clocks at their nominal periods), so a request that is taken completes
+before its frame's header leaves. The delay follows from the worst case, a
+write followed at once by a read in the next frame, with frame 1 starting
+at cycle 0:
 
 .. list-table::
    :header-rows: 1
@@ -583,10 +589,9 @@ frame 1 starting at cycle 0:
      - frame 2's header leaves with its done bit
 
 D = 14 leaves two cycles to spare. The read's data bytes leave from cycle
-22 on, after the header. The ring node holds 308 flip-flops: the 126 of the
-delay line, a one-deep queue that keeps a whole write while the handshake
-recovers from a reset, the request, and the read data with its output
-shift.
+22 on, after the header. The ring node holds 307 flip-flops: the 126 of the
+delay line, a one-deep queue for a request that comes while the one before
+it is in flight, the request, and the read data with its output shift.
 
 Clocks, resets and modes
 ------------------------
@@ -626,7 +631,11 @@ gated state resets too.
   side is in reset, and each side stays cleared after its own reset ends
   until it has seen the other side cleared too. A short reset of one side can
   therefore never leave a stale toggle that the other takes for a request.
-  An access pending at a reset is dropped and leaves with the done bit clear.
+  A request that comes while either domain is in reset, or while the
+  handshake is still recovering, is not made, and its frame leaves with the
+  done bit clear. A frame for this node that leaves with the done bit clear
+  has therefore made no access, and one that leaves with it set has made
+  exactly one.
 
 Memory test
 -----------
