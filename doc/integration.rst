@@ -1466,8 +1466,10 @@ block constraints and have no hold check.
      - A valid is accepted from the fourth rising edge of ``clk_dsp`` after
        the edge that first samples ``rst_dsp_n`` high.
    * - ``rst_ring_n``
-     - The ring output is idle (zero, frame low), bytes are dropped, and the
-       DSP keeps cancelling.
+     - The ring output is idle (zero, frame low) from the second rising edge
+       of ``clk_ring`` after the fall, bytes are dropped, and the DSP keeps
+       cancelling. A frame whose header has not left by then is lost, and
+       its access may have been made.
      - Bytes are forwarded from the third rising edge of ``clk_ring``. No
        frame is decoded until ``ring_in_frame`` has been sampled low once.
 

@@ -184,6 +184,9 @@ Framing rules:
   unchanged and makes no access.
 - A frame for another node, or with the done bit already set, is forwarded
   unchanged.
+- The ring output is idle (zero, frame low) from the second rising edge of
+  ``clk_ring`` after ``rst_ring_n`` falls. A frame whose header has not
+  left by then is lost, and its access may have been made.
 - While ``rst_ring_n`` is low, and up to the second rising edge of
   ``clk_ring`` after it rises, bytes are dropped. The node forwards the
   bytes sampled from the third edge on, but decodes no frame until it has

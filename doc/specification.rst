@@ -621,11 +621,13 @@ gated state resets too.
   weights, matrix and the alignment. ``rx_valid`` and ``tx_valid`` are
   ignored and ``out_valid`` stays low. The ring keeps forwarding, and frames
   for this node leave with the done bit clear.
-- Ring reset alone: the ring output is idle (zero, frame low) and the DSP
-  keeps cancelling. After the reset ends, the node forwards at once but
-  decodes no frame until ``ring_in_frame`` has been low for a cycle, so a
-  reset released in the middle of a frame cannot take a data byte for a
-  header.
+- Ring reset alone: the ring output is idle (zero, frame low) from the
+  second rising edge of ``clk_ring`` after ``rst_ring_n`` falls, and the DSP
+  keeps cancelling. A frame whose header has not left by then is lost, and
+  its access may have been made. After the reset ends, the node forwards
+  at once but decodes no frame until ``ring_in_frame`` has been low for a
+  cycle, so a reset released in the middle of a frame cannot take a data
+  byte for a header.
 - Handshake: each domain's reset state is synchronized into the other. The
   request, acknowledge and their synchronizers are held in reset while either
   side is in reset, and each side stays cleared after its own reset ends
