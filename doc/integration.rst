@@ -1493,8 +1493,9 @@ march engine (specification, Memory test). Release 2.0 has release 1.2's
 test, which covers every address whatever the number of terms, so the
 steps and results below hold for both macros. Your test program runs it
 over the ring with ``clk_dsp`` at 133 MHz and ``clk_ring`` running,
-``scan_en`` at 0 and both resets released. The registers are in the
-interface description (Register map, 0x10 to 0x13).
+``scan_en`` at 0, both resets released and both sample streams running,
+since only a boundary pair latches the cleared adapt enable. The registers
+are in the interface description (Register map, 0x10 to 0x13).
 
 .. list-table::
    :header-rows: 1
@@ -1507,8 +1508,10 @@ interface description (Register map, 0x10 to 0x13).
      - a start is refused while adaptation is on
    * - 2
      - read ``STATUS`` (0x08) until bit 1 (idle) is 1
-     - the adapt enable latches at the next boundary pair, at most
-       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value)
+     - the cleared adapt enable latches only at a boundary pair, so both
+       sample streams must run. The next boundary pair comes at most
+       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value). After
+       a DSP reset the latched enable is 1 until then
    * - 3
      - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
      - the test takes 5128 cycles of ``clk_dsp`` (38.55 us)
@@ -1525,7 +1528,8 @@ interface description (Register map, 0x10 to 0x13).
      - the solver restarts at the first boundary after done
 
 If ``MBIST_STATUS`` bit 2 (refused) is set after step 3, the start came
-while adaptation was still on, and nothing ran. A failing memory k sets
+while adaptation was still on, and nothing ran. This is also what you see
+when no boundary pair has come since a DSP reset. A failing memory k sets
 bit 4 + k and gives its first failing address in bits 7 + 8k to 8k of
 ``MBIST_FAIL_ADDRESS``, with the march element and background of that
 read in ``MBIST_STATUS``. The specification lists which first failure
