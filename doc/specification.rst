@@ -518,11 +518,21 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
 
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
 in the shadow bank. At N = 12 the RTL writes the last weight at cycle 300
-after ``step_start`` and the last matrix element at cycle 345, both within
-the 360 cycles before the next step can start (unit comparison with the
-model at N = 12 to 16). The downdate is issued while the update's last
-elements drain from the lane pipeline. ``STEP_INTERVAL`` is clamped to its minimum, so the next
-boundary never arrives before a step ends (eight cycles a sample at the least).
+after ``step_start`` and the last matrix element at cycle 345 (unit
+comparison with the model at N = 12 to 16). The downdate is issued while the
+update's last elements drain from the lane pipeline.
+
+``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
+pair on every second ``tx_valid``, at least eight cycles apart, so between
+slips a boundary comes at least 8 ``STEP_INTERVAL`` cycles after the one
+before. Slips can bring boundaries closer. Take ``tx_valid`` every 4
+cycles, ``ALIGN_OFFSET`` at 0 and ``STEP_INTERVAL`` at its minimum, with
+one receive sample after each lock's first replica has been taken that
+finds the queue empty right after a pair, so that the next ``tx_valid``
+locks again 4 cycles later. Pairs then complete 7 cycles apart on average,
+and consecutive boundaries come 316 cycles apart at N = 12 and 560 at
+N = 16, before the previous step's last matrix write (cycles 345 and 569
+after its ``step_start``).
 
 Memories
 --------
@@ -1298,13 +1308,11 @@ workload run (``test=workload`` at N = 16) reports the longest step as
 ``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
 at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
 after the step starts, 57 past the four passes and so 7 past the plan's
-562, but the next boundary is at least 640 cycles away and finds the banks
-idle.
+562. Between slips the next boundary is at least 640 cycles away, and slips
+can bring it to 560 (Step cycle budget).
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
-minimum, ceil(640 / 8). A write below 80 stores 80. Because 80 receive
-samples take at least 640 cycles, a step always ends before the next
-boundary, as the step schedule requires.
+minimum, ceil(640 / 8). A write below 80 stores 80.
 
 Latencies
 ^^^^^^^^^
