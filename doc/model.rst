@@ -88,8 +88,9 @@ below. The RTL must take the same ones.
        a DSP reset, so a skipped downdate counts once in ``SKIP_COUNT`` and
        once here
    * - Periodic re-initialization
-     - A step re-initializes when ``REINIT_INTERVAL`` steps have run since
-       the last (re-)initialization
+     - The first step that finds at least ``REINIT_INTERVAL`` steps run
+       since the last (re-)initialization re-initializes, so a value written
+       below the steps already run acts at the next step
    * - Hold-off
      - A step runs its downdate when at least 64 steps have run since the
        last (re-)initialization. ``STATUS`` bit 2 is 1 while fewer than 64

@@ -433,9 +433,10 @@ half-step that fails the floor is skipped and re-initializes the matrix the
 same way, and the step's downdate does not run. It cannot happen with a
 positive definite P, and it is not counted in ``SKIP_COUNT``.
 
-A periodic re-initialization happens at the step that finds
-``REINIT_INTERVAL`` steps run since the last (re-)initialization. A step
-runs its downdate once at least 64 steps have run since the last
+A periodic re-initialization happens at the first step that finds at least
+``REINIT_INTERVAL`` steps run since the last (re-)initialization, so a value
+written below the steps already run acts at the next step. A step runs its
+downdate once at least 64 steps have run since the last
 (re-)initialization. ``REINIT_COUNT`` counts every step that reads P0 for a
 reason other than a restart or a DSP reset, so a skipped downdate counts
 once there and once in ``SKIP_COUNT``.
