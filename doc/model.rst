@@ -104,8 +104,8 @@ below. The RTL must take the same ones.
      - The captured sample c is the value that leaves ``out_i`` and
        ``out_q``, which equals rx when cancel is off
    * - Restart
-     - A restart also applies when adaptation is off at that boundary. It
-       is not counted in ``REINIT_COUNT``
+     - A restart also applies when adaptation is off at that boundary, and
+       it keeps the weights. It is not counted in ``REINIT_COUNT``
 
 Reference scenario
 ------------------

@@ -456,7 +456,8 @@ count is zero is a boundary pair.
   ``REINIT_INTERVAL``). The latched values apply to the boundary pair itself
   (its decimation, its replica and its queue entry) and to every later pair
   up to the next boundary. A restart latched here clears the step count, the
-  window and the residual power, and re-initializes the matrix.
+  window and the residual power, and re-initializes the matrix. A restart
+  keeps the weights.
 - If adaptation is enabled after that latch, the receive sample that takes
   the boundary pair's replica captures the step: its regressor x, its receive
   sample d and its output c as it leaves on ``out_i`` and ``out_q`` (equal to
