@@ -475,7 +475,8 @@ or a re-initialization.
 
 The residual power register holds the sum over the window of
 ``rnd(c_I^2 + c_Q^2, 8)``: a step adds the new sample's term and, once the
-window is full, subtracts the leaving one's.
+window is full (64 steps since the restart, which a re-initialization does
+not change), subtracts the leaving one's.
 
 Step cycle budget
 ^^^^^^^^^^^^^^^^^
