@@ -336,7 +336,9 @@ the sample stream starts at a known sample.
      - r
      - 0
      - 
-     - matrix re-initializations other than restarts, saturating
+     - matrix re-initializations other than restarts, saturating. A step
+       that reads P0 after a restart or a DSP reset is never counted,
+       whatever else asked for P0
    * - 0x0E
      - ``REJECT_COUNT``
      - 15:0

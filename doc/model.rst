@@ -86,7 +86,8 @@ below. The RTL must take the same ones.
    * - ``REINIT_COUNT``
      - Counts every step that reads P0 for a reason other than a restart or
        a DSP reset, so a skipped downdate counts once in ``SKIP_COUNT`` and
-       once here
+       once here. A step that reads P0 after a restart or a DSP reset is
+       never counted, whatever else asked for P0
    * - Periodic re-initialization
      - The first step that finds at least ``REINIT_INTERVAL`` steps run
        since the last (re-)initialization re-initializes, so a value written

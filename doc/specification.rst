@@ -439,7 +439,8 @@ written below the steps already run acts at the next step. A step runs its
 downdate once at least 64 steps have run since the last
 (re-)initialization. ``REINIT_COUNT`` counts every step that reads P0 for a
 reason other than a restart or a DSP reset, so a skipped downdate counts
-once there and once in ``SKIP_COUNT``.
+once there and once in ``SKIP_COUNT``. A step that reads P0 after a restart
+or a DSP reset is never counted, whatever else asked for P0.
 
 The floor of 0.25 is also what bounds the growth of a downdate to four, the
 headroom of the normalized mantissas.
