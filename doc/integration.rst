@@ -1576,10 +1576,11 @@ Release 1.1's test also leaves untested on the banks:
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once
 the ring is out of reset. During scan shift ``scan_en`` holds every
-``BIST_EN`` low, and the engines' flops shift with the rest. From release
-1.2 on, each engine's clock gate opens for scan shift through its test
-enable and otherwise only from the start request to the posted result, so
-an idle engine's flops get no clock edge.
+``BIST_EN`` low, and the engines' flops shift with the rest. Scan shift must
+not start while a test is busy (``MBIST_STATUS.busy``). Reset the block
+first. From release 1.2 on, each engine's clock gate opens for scan shift
+through its test enable and otherwise only from the start request to the
+posted result, so an idle engine's flops get no clock edge.
 
 Power on the reference workload
 -------------------------------

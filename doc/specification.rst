@@ -1034,8 +1034,10 @@ can be read once the ring is out of reset.
 
 During scan shift ``scan_en`` holds every ``BIST_EN`` low, opens every
 engine's gate through its test enable, and the engines' state is shifted
-like any other. A test interrupted by scan shift has no defined result, and
-the chip resets the block before it starts another. Memory contents are lost
+like any other. ``BIST_EN`` falls as soon as ``scan_en`` rises, even next to
+an access, without the idle cycle that the datasheet asks for around each
+change. Scan shift must not start while a test is busy
+(``MBIST_STATUS.busy``). Reset the block first. Memory contents are lost
 across scan, as in release 1.0.
 
 ECO and its targets
