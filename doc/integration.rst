@@ -1466,18 +1466,24 @@ block constraints and have no hold check.
      - A valid is accepted from the fourth rising edge of ``clk_dsp`` after
        the edge that first samples ``rst_dsp_n`` high.
    * - ``rst_ring_n``
-     - The ring output is idle (zero, frame low), bytes are dropped, and the
-       DSP keeps cancelling.
+     - The ring output is idle (zero, frame low) from the second rising edge
+       of ``clk_ring`` after the fall, bytes are dropped, and the DSP keeps
+       cancelling. A frame whose header has not left by then is lost, and
+       its access may have been made.
      - Bytes are forwarded from the third rising edge of ``clk_ring``. No
        frame is decoded until ``ring_in_frame`` has been sampled low once.
 
-The first register access that is sure to be served is one whose frame
-arrives once both domains have been out of reset for six ``clk_ring``
-cycles. A frame that arrives earlier is served only if its access
-completes before its header leaves, and otherwise leaves with the done bit
-clear. Your ring master must check the done bit and repeat an access that
-returns it clear. The full rules are in the interface description (Sample
-streams, Ring frames) and the specification (Clocks, resets and modes).
+A write requests its register access when its last byte arrives, and a
+read when its address byte arrives. A request that comes while either
+domain is in reset, or while the handshake between them is still
+recovering, is not made, and its frame leaves with the done bit clear. A
+request that comes once both domains have been out of reset for six
+``clk_ring`` cycles is served, and one that comes within those six cycles
+may or may not be, as the done bit tells. A frame that leaves with the done
+bit clear has made no access, so your ring master must check the done bit
+and repeat a frame that returns it clear, and the repeat acts once. The full
+rules are in the interface description (Sample streams, Ring frames) and
+the specification (Register ring, Clocks, resets and modes).
 
 Memory test
 -----------
@@ -1487,8 +1493,9 @@ march engine (specification, Memory test). Release 2.0 has release 1.2's
 test, which covers every address whatever the number of terms, so the
 steps and results below hold for both macros. Your test program runs it
 over the ring with ``clk_dsp`` at 133 MHz and ``clk_ring`` running,
-``scan_en`` at 0 and both resets released. The registers are in the
-interface description (Register map, 0x10 to 0x13).
+``scan_en`` at 0, both resets released and both sample streams running,
+since only a boundary pair latches the cleared adapt enable. The registers
+are in the interface description (Register map, 0x10 to 0x13).
 
 .. list-table::
    :header-rows: 1
@@ -1501,8 +1508,10 @@ interface description (Register map, 0x10 to 0x13).
      - a start is refused while adaptation is on
    * - 2
      - read ``STATUS`` (0x08) until bit 1 (idle) is 1
-     - the adapt enable latches at the next boundary pair, at most
-       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value)
+     - the cleared adapt enable latches only at a boundary pair, so both
+       sample streams must run. The next boundary pair comes at most
+       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value). After
+       a DSP reset the latched enable is 1 until then
    * - 3
      - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
      - the test takes 5128 cycles of ``clk_dsp`` (38.55 us)
@@ -1519,7 +1528,8 @@ interface description (Register map, 0x10 to 0x13).
      - the solver restarts at the first boundary after done
 
 If ``MBIST_STATUS`` bit 2 (refused) is set after step 3, the start came
-while adaptation was still on, and nothing ran. A failing memory k sets
+while adaptation was still on, and nothing ran. This is also what you see
+when no boundary pair has come since a DSP reset. A failing memory k sets
 bit 4 + k and gives its first failing address in bits 7 + 8k to 8k of
 ``MBIST_FAIL_ADDRESS``, with the march element and background of that
 read in ``MBIST_STATUS``. The specification lists which first failure
@@ -1566,10 +1576,11 @@ Release 1.1's test also leaves untested on the banks:
 A DSP reset aborts a test, and every memory test register returns to its
 reset value. A ring reset leaves it running, and you read the result once
 the ring is out of reset. During scan shift ``scan_en`` holds every
-``BIST_EN`` low, and the engines' flops shift with the rest. From release
-1.2 on, each engine's clock gate opens for scan shift through its test
-enable and otherwise only from the start request to the posted result, so
-an idle engine's flops get no clock edge.
+``BIST_EN`` low, and the engines' flops shift with the rest. Scan shift must
+not start while a test is busy (``MBIST_STATUS.busy``). Reset the block
+first. From release 1.2 on, each engine's clock gate opens for scan shift
+through its test enable and otherwise only from the start request to the
+posted result, so an idle engine's flops get no clock edge.
 
 Power on the reference workload
 -------------------------------

@@ -86,10 +86,12 @@ below. The RTL must take the same ones.
    * - ``REINIT_COUNT``
      - Counts every step that reads P0 for a reason other than a restart or
        a DSP reset, so a skipped downdate counts once in ``SKIP_COUNT`` and
-       once here
+       once here. A step that reads P0 after a restart or a DSP reset is
+       never counted, whatever else asked for P0
    * - Periodic re-initialization
-     - A step re-initializes when ``REINIT_INTERVAL`` steps have run since
-       the last (re-)initialization
+     - The first step that finds at least ``REINIT_INTERVAL`` steps run
+       since the last (re-)initialization re-initializes, so a value written
+       below the steps already run acts at the next step
    * - Hold-off
      - A step runs its downdate when at least 64 steps have run since the
        last (re-)initialization. ``STATUS`` bit 2 is 1 while fewer than 64
@@ -103,8 +105,8 @@ below. The RTL must take the same ones.
      - The captured sample c is the value that leaves ``out_i`` and
        ``out_q``, which equals rx when cancel is off
    * - Restart
-     - A restart also applies when adaptation is off at that boundary. It
-       is not counted in ``REINIT_COUNT``
+     - A restart also applies when adaptation is off at that boundary, and
+       it keeps the weights. It is not counted in ``REINIT_COUNT``
 
 Reference scenario
 ------------------

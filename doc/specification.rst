@@ -159,25 +159,36 @@ Pair alignment
 The decimation phase follows the receive stream. ``d`` is the number of
 cycles since the last ``rx_valid`` (0 when ``rx_valid`` comes in the same
 cycle as the ``tx_valid``). A cycle in which both are high counts the
-``rx_valid`` first.
+``rx_valid`` first. ``P`` is the length of the last receive interval, the
+number of cycles between the last two ``rx_valid``, and in a cycle in which
+both are high it is the interval that this ``rx_valid`` ends. A DSP reset
+sets P to 65535, so it counts from the second ``rx_valid`` on.
 
 - Unlocked (after a DSP reset, and after a slip): a pair completes on the
   first ``tx_valid`` with d >= ``ALIGN_OFFSET`` that follows at least one
   ``rx_valid``. Its d becomes the reference d0, and the block is locked.
-- Locked: a pair completes on every second ``tx_valid``. If the completing
-  sample's d lies outside d0 - 2 to d0 + 2, that is a slip. The replica
-  queue is emptied, the replicas still in the pipeline are dropped with it,
-  ``SLIP_COUNT`` counts it, and the block is unlocked again, so this very
-  ``tx_valid`` is judged by the unlocked rule.
+- Locked: a pair completes on every second ``tx_valid``. The completing
+  sample is in the window when any of three distances lies within d0 - 2
+  to d0 + 2: d, d + P, or d - 8 where d is at most 8. Otherwise it is a
+  slip. The replica queue is emptied, the replicas still in the pipeline
+  are dropped with it, ``SLIP_COUNT`` counts it, and the block is unlocked
+  again, so this very ``tx_valid`` is judged by the unlocked rule.
 - A receive sample that finds no usable replica in the queue, once the first
   replica after a lock has been taken, is also a slip (the transmit stream
   has stopped or lost a sample). Receive samples that wait for the first
   replica after a lock are not slips.
 
-One-cycle jitter of either stream moves d by at most two, so it is never
-taken for a slip. A real slip moves the completion by a whole transmit period
-(4 or 5 cycles). ``ALIGN_OFFSET`` (reset value 3) keeps d0 away from the
-receive sample, so that d0 - 2 stays at or above 1.
+One-cycle jitter of either stream moves a completion by at most two cycles
+against the receive sample that it belongs to. d measures the completion
+from the last receive sample, d + P from the one before it, for a completion
+that falls just after the next receive sample, and d - 8 from the next one
+at the shortest interval, for a completion just ahead of it. Jitter is
+therefore never taken for a slip, whether the completion falls before or
+after the nearest receive sample. A real slip moves the completion by a
+whole transmit period (4 or 5 cycles), which leaves all three at least 3
+away from d0. ``ALIGN_OFFSET`` (reset value 3) chooses which transmit
+sample after a receive sample completes the pair at a lock, and so sets the
+decimation phase against the receive stream.
 
 Replica filter
 ^^^^^^^^^^^^^^
@@ -221,7 +232,8 @@ output register:
 
 Transmit samples must come at least four cycles apart, because each one
 occupies the four product groups. A closer pair is outside the interface.
-The distance d saturates at 65535 cycles, which no legal stream reaches.
+The distances d and P saturate at 65535 cycles, which no legal stream
+reaches.
 
 ``cancel`` is the cancel enable latched at the pair's boundary (see the step
 schedule) and travels with the queue entry, so it changes between two known
@@ -421,12 +433,14 @@ half-step that fails the floor is skipped and re-initializes the matrix the
 same way, and the step's downdate does not run. It cannot happen with a
 positive definite P, and it is not counted in ``SKIP_COUNT``.
 
-A periodic re-initialization happens at the step that finds
-``REINIT_INTERVAL`` steps run since the last (re-)initialization. A step
-runs its downdate once at least 64 steps have run since the last
+A periodic re-initialization happens at the first step that finds at least
+``REINIT_INTERVAL`` steps run since the last (re-)initialization, so a value
+written below the steps already run acts at the next step. A step runs its
+downdate once at least 64 steps have run since the last
 (re-)initialization. ``REINIT_COUNT`` counts every step that reads P0 for a
 reason other than a restart or a DSP reset, so a skipped downdate counts
-once there and once in ``SKIP_COUNT``.
+once there and once in ``SKIP_COUNT``. A step that reads P0 after a restart
+or a DSP reset is never counted, whatever else asked for P0.
 
 The floor of 0.25 is also what bounds the growth of a downdate to four, the
 headroom of the normalized mantissas.
@@ -443,7 +457,8 @@ count is zero is a boundary pair.
   ``REINIT_INTERVAL``). The latched values apply to the boundary pair itself
   (its decimation, its replica and its queue entry) and to every later pair
   up to the next boundary. A restart latched here clears the step count, the
-  window and the residual power, and re-initializes the matrix.
+  window and the residual power, and re-initializes the matrix. A restart
+  keeps the weights.
 - If adaptation is enabled after that latch, the receive sample that takes
   the boundary pair's replica captures the step: its regressor x, its receive
   sample d and its output c as it leaves on ``out_i`` and ``out_q`` (equal to
@@ -461,7 +476,8 @@ or a re-initialization.
 
 The residual power register holds the sum over the window of
 ``rnd(c_I^2 + c_Q^2, 8)``: a step adds the new sample's term and, once the
-window is full, subtracts the leaving one's.
+window is full (64 steps since the restart, which a re-initialization does
+not change), subtracts the leaving one's.
 
 Step cycle budget
 ^^^^^^^^^^^^^^^^^
@@ -506,11 +522,21 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
 
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
 in the shadow bank. At N = 12 the RTL writes the last weight at cycle 300
-after ``step_start`` and the last matrix element at cycle 345, both within
-the 360 cycles before the next step can start (unit comparison with the
-model at N = 12 to 16). The downdate is issued while the update's last
-elements drain from the lane pipeline. ``STEP_INTERVAL`` is clamped to its minimum, so the next
-boundary never arrives before a step ends (eight cycles a sample at the least).
+after ``step_start`` and the last matrix element at cycle 345 (unit
+comparison with the model at N = 12 to 16). The downdate is issued while the
+update's last elements drain from the lane pipeline.
+
+``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
+pair on every second ``tx_valid``, at least eight cycles apart, so between
+slips a boundary comes at least 8 ``STEP_INTERVAL`` cycles after the one
+before. Slips can bring boundaries closer. Take ``tx_valid`` every 4
+cycles, ``ALIGN_OFFSET`` at 0 and ``STEP_INTERVAL`` at its minimum, with
+one receive sample after each lock's first replica has been taken that
+finds the queue empty right after a pair, so that the next ``tx_valid``
+locks again 4 cycles later. Pairs then complete 7 cycles apart on average,
+and consecutive boundaries come 316 cycles apart at N = 12 and 560 at
+N = 16, before the previous step's last matrix write (cycles 345 and 569
+after its ``step_start``).
 
 Memories
 --------
@@ -547,12 +573,18 @@ a parameter, 5 by default). The frame format and the register map are in the
 interface description.
 
 A write requests its access after the frame's last byte and a read after its
-address byte. The toggle handshake takes at most six ``clk_ring`` cycles from
-request to done (request register, two ``clk_dsp`` synchronizer stages, the
-access, the acknowledge register, two ``clk_ring`` stages and the done
-register, with both clocks at their nominal periods). The delay follows from
-the worst case, a write followed at once by a read in the next frame, with
-frame 1 starting at cycle 0:
+address byte. The node takes a request only while the DSP side is within
+reach, that is while both domains are out of reset and the handshake has
+recovered from the last reset of either, and sends it as it takes it. A request queued behind the one in flight is sent as it leaves the
+queue, and is dropped if the DSP side goes out of reach first. A request
+that comes while the DSP side is out of reach is never made. The toggle
+handshake takes at most six ``clk_ring`` cycles from request to done
+(request register, two ``clk_dsp`` synchronizer stages, the access, the
+acknowledge register, two ``clk_ring`` stages and the done register, with
+both clocks at their nominal periods), so a request that is taken completes
+before its frame's header leaves. The delay follows from the worst case, a
+write followed at once by a read in the next frame, with frame 1 starting
+at cycle 0:
 
 .. list-table::
    :header-rows: 1
@@ -571,10 +603,9 @@ frame 1 starting at cycle 0:
      - frame 2's header leaves with its done bit
 
 D = 14 leaves two cycles to spare. The read's data bytes leave from cycle
-22 on, after the header. The ring node holds 308 flip-flops: the 126 of the
-delay line, a one-deep queue that keeps a whole write while the handshake
-recovers from a reset, the request, and the read data with its output
-shift.
+22 on, after the header. The ring node holds 307 flip-flops: the 126 of the
+delay line, a one-deep queue for a request that comes while the one before
+it is in flight, the request, and the read data with its output shift.
 
 Clocks, resets and modes
 ------------------------
@@ -604,17 +635,23 @@ gated state resets too.
   weights, matrix and the alignment. ``rx_valid`` and ``tx_valid`` are
   ignored and ``out_valid`` stays low. The ring keeps forwarding, and frames
   for this node leave with the done bit clear.
-- Ring reset alone: the ring output is idle (zero, frame low) and the DSP
-  keeps cancelling. After the reset ends, the node forwards at once but
-  decodes no frame until ``ring_in_frame`` has been low for a cycle, so a
-  reset released in the middle of a frame cannot take a data byte for a
-  header.
+- Ring reset alone: the ring output is idle (zero, frame low) from the
+  second rising edge of ``clk_ring`` after ``rst_ring_n`` falls, and the DSP
+  keeps cancelling. A frame whose header has not left by then is lost, and
+  its access may have been made. After the reset ends, the node forwards
+  at once but decodes no frame until ``ring_in_frame`` has been low for a
+  cycle, so a reset released in the middle of a frame cannot take a data
+  byte for a header.
 - Handshake: each domain's reset state is synchronized into the other. The
   request, acknowledge and their synchronizers are held in reset while either
   side is in reset, and each side stays cleared after its own reset ends
   until it has seen the other side cleared too. A short reset of one side can
   therefore never leave a stale toggle that the other takes for a request.
-  An access pending at a reset is dropped and leaves with the done bit clear.
+  A request that comes while either domain is in reset, or while the
+  handshake is still recovering, is not made, and its frame leaves with the
+  done bit clear. A frame for this node that leaves with the done bit clear
+  has therefore made no access, and one that leaves with it set has made
+  exactly one.
 
 Memory test
 -----------
@@ -997,8 +1034,10 @@ can be read once the ring is out of reset.
 
 During scan shift ``scan_en`` holds every ``BIST_EN`` low, opens every
 engine's gate through its test enable, and the engines' state is shifted
-like any other. A test interrupted by scan shift has no defined result, and
-the chip resets the block before it starts another. Memory contents are lost
+like any other. ``BIST_EN`` falls as soon as ``scan_en`` rises, even next to
+an access, without the idle cycle that the datasheet asks for around each
+change. Scan shift must not start while a test is busy
+(``MBIST_STATUS.busy``). Reset the block first. Memory contents are lost
 across scan, as in release 1.0.
 
 ECO and its targets
@@ -1275,13 +1314,11 @@ workload run (``test=workload`` at N = 16) reports the longest step as
 ``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
 at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
 after the step starts, 57 past the four passes and so 7 past the plan's
-562, but the next boundary is at least 640 cycles away and finds the banks
-idle.
+562. Between slips the next boundary is at least 640 cycles away, and slips
+can bring it to 560 (Step cycle budget).
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
-minimum, ceil(640 / 8). A write below 80 stores 80. Because 80 receive
-samples take at least 640 cycles, a step always ends before the next
-boundary, as the step schedule requires.
+minimum, ceil(640 / 8). A write below 80 stores 80.
 
 Latencies
 ^^^^^^^^^
