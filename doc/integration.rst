@@ -2120,7 +2120,7 @@ check-lp-arcs``). Each port still meets its budget in the sign-off.
 **Abstract.** The LEF equals release 2.0's except for the antenna
 statements of 101 of its 132 pins. Pin shapes, layers and obstructions are
 unchanged, and the floorplan takes every pin from release 2.0's routed
-shapes (``flow/n16_lp/pin_shapes.txt``).
+shapes (``flow/n16/pin_shapes.txt``).
 
 **What the chip must do again.** Time the block with release 2.1's views
 in both modes at both corners, and rebalance ``clk_dsp`` to its insertion
