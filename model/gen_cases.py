@@ -122,6 +122,8 @@ class Scenario:
         self.rx_values = {}
         self.figures = []
         self.notes = []
+        self.free = set()
+        self.depends = {}
 
     # Stimulus
 
@@ -138,14 +140,27 @@ class Scenario:
         self.events.append((cycle, m.EV_FRAME, len(self.frames) - 1))
         return len(self.frames) - 1
 
-    def write(self, cycle, addr, value, idle=1, node=m.NODE_ID):
+    def write(self, cycle, addr, value, idle=1, node=m.NODE_ID, free=False):
+        """A frame that writes value. With free, the rule may leave its
+        access open (near a reset), and the done bit tells."""
         value &= 0xFFFFFFFF
         data = [0x80 | node, addr] + [(value >> s) & 0xFF
                                        for s in (24, 16, 8, 0)]
-        return self.frame(cycle, data, idle=idle)
+        index = self.frame(cycle, data, idle=idle)
+        if free:
+            self.free.add(index)
+        return index
 
-    def read(self, cycle, addr, idle=1, node=m.NODE_ID):
-        return self.frame(cycle, [node, addr, 0, 0, 0, 0], idle=idle)
+    def read(self, cycle, addr, idle=1, node=m.NODE_ID, free=False,
+             after=None):
+        """A frame that reads addr. after names an open write whose value
+        the read returns if that write left with the done bit set."""
+        index = self.frame(cycle, [node, addr, 0, 0, 0, 0], idle=idle)
+        if free:
+            self.free.add(index)
+        if after is not None:
+            self.depends[index] = after
+        return index
 
     def dsp_reset(self, cycle, hold):
         self.events.append((cycle, m.EV_DSP_RESET, hold))
@@ -174,7 +189,8 @@ class Scenario:
         self.rx.sort()
         self.renumber_frames()
         first = m.Im2cModel(SIZE)
-        result = first.run(self.all_events(lambda c: 0), self.frames)
+        result = first.run(self.all_events(lambda c: 0), self.frames,
+                           self.free, self.depends)
         raw_by_pair = {e["pair"]: e["raw"] for e in first.pair_log}
         last_raw = None
         self.truth = {}
@@ -194,7 +210,7 @@ class Scenario:
         self.result = self.model.run(
             self.all_events(lambda c: pack_rx(*self.rx_values.get(c,
                                                                   default))),
-            self.frames)
+            self.frames, self.free, self.depends)
         if self.model.violations:
             for v in self.model.violations:
                 print("  %s: %s" % (self.name, v))
@@ -206,6 +222,8 @@ class Scenario:
         order = sorted((e for e in self.events if e[1] == m.EV_FRAME),
                        key=lambda e: e[0])
         mapping = {e[2]: n for n, e in enumerate(order)}
+        self.free = {mapping[n] for n in self.free}
+        self.depends = {mapping[r]: mapping[w] for r, w in self.depends.items()}
         self.frames = [self.frames[e[2]] for e in order]
         self.events = [(c, k, mapping[p]) if k == m.EV_FRAME else (c, k, p)
                        for c, k, p in self.events]
@@ -247,14 +265,20 @@ class Scenario:
         if len(departures) != len(self.frames):
             raise SystemExit("%s: %d frames sent, %d leave" %
                              (self.name, len(self.frames), len(departures)))
+        ring = self.result["ring"]
         expect_lines = []
-        for departure in departures:
+        for number, departure in enumerate(departures):
             word = 0
             for position, (value, mask) in enumerate(departure):
                 word |= mask << (56 + position)
                 word |= value << (48 - 8 * position)
+            if number in ring.free_departures:
+                word |= 1 << 62
             expect_lines.append("%016x" % word)
         write_hex(folder, "ring_expect.hex", expect_lines)
+        write_hex(folder, "ring_either.hex",
+                  ["%04x%04x%08x" % (free, changed, value & 0xFFFFFFFF)
+                   for free, changed, value in ring.alternatives])
 
         figures = [SIZE, self.model.slip_total, len(self.model.steps),
                    len(outs)] + self.figures
@@ -383,7 +407,7 @@ def start_up(s, dsp_hold=8):
 
 def scenario_resets():
     s = Scenario("resets", "each reset alone in mid-traffic, a write "
-                 "dropped in a reset")
+                 "dropped in a reset, writes swept across DSP resets")
     start_up(s)
     stop = 9000
     streams(s, 24, stop, seed=21)
@@ -397,7 +421,7 @@ def scenario_resets():
     s.write(c + 80, m.ALIGN_OFFSET, 5)
     reset = reset_before(s, 700, 4)
     s.dsp_reset(reset, 4)
-    s.read(reset + 8, m.ALIGN_OFFSET)
+    s.read(reset + 8, m.ALIGN_OFFSET, free=True)
     s.read(reset + 48, m.SLIP_COUNT)
 
     # Two accesses, then a long DSP reset with a frame inside it
@@ -406,7 +430,7 @@ def scenario_resets():
     reset = reset_before(s, 1600, 100)
     s.dsp_reset(reset, 100)
     s.read(reset + 20, m.ALIGN_OFFSET)
-    s.read(reset + 104, m.DC_SHIFT)
+    s.read(reset + 104, m.DC_SHIFT, free=True)
     s.write(reset + 200, m.ALIGN_OFFSET, 7)
     s.read(reset + 240, m.ALIGN_OFFSET)
 
@@ -414,26 +438,116 @@ def scenario_resets():
     ring_at = 2400
     s.ring_reset(ring_at, 10)
     first = m.ring_edge_after(ring_at) + 10 - 1 + 3
-    s.write(edge_to_cycle(first), m.ALIGN_OFFSET, 9)
-    s.read(edge_to_cycle(first) + 60, m.ALIGN_OFFSET)
+    write = s.write(edge_to_cycle(first), m.ALIGN_OFFSET, 9, free=True)
+    s.read(edge_to_cycle(first) + 60, m.ALIGN_OFFSET, after=write)
 
     # Ring reset after an even count
     ring_at = 3000
     s.ring_reset(ring_at, 7)
     first = m.ring_edge_after(ring_at) + 7 - 1 + 3
-    s.read(edge_to_cycle(first), m.ALIGN_OFFSET)
+    s.read(edge_to_cycle(first), m.DC_SHIFT, free=True)
     s.read(edge_to_cycle(first) + 40, m.SLIP_COUNT)
 
-    # A write that leaves during a DSP reset is dropped and must not land
-    # once the reset is over. Send nothing else until the read-back, because
-    # a newer request would take its place in the ring node.
+    # A write that arrives during a DSP reset is never made, also not once
+    # the reset is over
     reset = reset_before(s, 4000, 150)
     s.dsp_reset(reset, 150)
     s.write(reset + 20, m.ALIGN_OFFSET, 10)
     s.read(reset + 500, m.ALIGN_OFFSET)
-    s.end(stop + 100)
+
+    # Writes swept across DSP resets, after the streams
+    c = reset_sweep(s, stop + 200)
+    s.end(c + 100)
     s.build(receiver)
+    counts = {}
+    for frame in s.result["ring"].accesses:
+        if frame["index"] in s.sweep_writes:
+            kind = "open" if frame["free"] else \
+                "made" if frame["served"] else "dropped"
+            counts[kind] = counts.get(kind, 0) + 1
+    s.notes.append("sweep: %d writes, %s" % (
+        len(s.sweep_writes),
+        ", ".join("%d %s" % (n, kind) for kind, n in sorted(counts.items()))))
     return s
+
+
+# Lengths of the DSP resets that the write sweep crosses, in clk_dsp cycles
+SWEEP_HOLDS = (31, 2, 3, 4, 5, 6, 8, 12, 16, 24, 31, 40)
+SWEEP_VALUE = 5
+SWEEP_FIRST_LAST_BYTE_PS = 201000
+
+
+def reset_sweep(s, after):
+    """Write DC_SHIFT (reset value 8) with 5 across DSP resets, the request
+    of each write at one clk_ring edge from two edges before rst_dsp_n falls
+    to two edges after the undefined recovery (six clk_ring cycles from the
+    edge at which the DSP domain accepts samples again), and read it back
+    once both domains have settled. A write that leaves with done set must read back
+    as 5 and one that leaves with done clear as 8. The first trial holds
+    rst_dsp_n low for 31 cycles and drives the last byte about 201 ns after
+    the fall."""
+    s.sweep_writes = []
+    period = m.RING_PERIOD_PS
+    cycle = after
+    for number, hold in enumerate(SWEEP_HOLDS):
+        step = 0
+        while True:
+            reset = cycle + 20
+            if number == 0:
+                reset = min(range(cycle + 20, cycle + 30), key=first_error)
+            fall = reset_time(reset)
+            ends = (reset + hold + 4) * m.DSP_PERIOD_PS
+            low = -(-(fall - 2 * period) // period)
+            high = (ends + m.RECOVERY_PS) // period + 2
+            request = low + step
+            if number == 0:
+                request = first_request(reset)
+                s.notes.append("sweep: first write's last byte driven %.1f "
+                               "ns after the fall" %
+                               ((last_byte_time(request) - fall) / 1000))
+            elif request > high:
+                break
+            s.dsp_reset(reset, hold)
+            write = s.write(edge_to_cycle(request - m.WRITE_REQUEST_EDGE),
+                            m.DC_SHIFT, SWEEP_VALUE, idle=0, free=True)
+            s.sweep_writes.append(write)
+
+            # Read back once the recovery is over, then leave room for the
+            # next write ahead of its reset
+            settled = (ends + m.RECOVERY_PS) // period + 2
+            read_edge = max(request + 1, settled - m.READ_REQUEST_EDGE)
+            s.read(edge_to_cycle(read_edge), m.DC_SHIFT, after=write)
+            cycle = edge_to_cycle(read_edge + 16)
+            step += 1
+            if number == 0:
+                break
+    return cycle
+
+
+def first_request(reset):
+    """Request edge whose last byte comes nearest to 201 ns after the fall
+    of a reset event at cycle reset."""
+    fall = reset_time(reset)
+    low = fall // m.RING_PERIOD_PS
+    return min(range(low, low + 20), key=lambda e: abs(
+        last_byte_time(e) - fall - SWEEP_FIRST_LAST_BYTE_PS))
+
+
+def first_error(reset):
+    return abs(last_byte_time(first_request(reset)) - reset_time(reset) -
+               SWEEP_FIRST_LAST_BYTE_PS)
+
+
+def last_byte_time(request):
+    """When the bench drives the last byte of a write requested at edge
+    request, in ps."""
+    return (request - 1) * m.RING_PERIOD_PS - m.RING_LEAD_PS + \
+        m.DRIVE_DELAY_PS
+
+
+def reset_time(cycle):
+    """When rst_dsp_n changes for a reset event of cycle, in ps."""
+    return (cycle - 1) * m.DSP_PERIOD_PS + m.DRIVE_DELAY_PS
 
 
 def reset_before(s, after, hold):
@@ -1027,7 +1141,7 @@ def scenario_clamp():
 
     # Adaptation starts at the second boundary, so that the DC removal has
     # completed pairs ahead of the first window
-    s.write(20, m.CONTROL, 0b001)
+    s.write(28, m.CONTROL, 0b001)
     s.write(40, m.STEP_INTERVAL, m.min_step_interval(SIZE))
     s.write(80, m.INIT_SCALE, 31)
     s.write(120, m.DC_SHIFT, 3)
@@ -1181,6 +1295,16 @@ leaves a choice, the cases use the readings below.
      - A departing frame is as long as its mask (the highest set bit plus
        one). Only ``ringreset`` has frames that leave shorter than they were
        sent, because the bytes sampled in reset never leave
+   * - Free done bit
+     - Bit 62 of a ``ring_expect.hex`` word marks a frame whose access may
+       or may not be made. Its header is compared without the done bit
+   * - ``ring_either.hex``
+     - One word for each read whose data bytes follow from a free done bit:
+       bits 63:48 the departure (counted from 0) with that done bit, bits
+       47:32 the departure of the read, bits 31:0 the value that the read
+       returns when the done bit left set. For a free read the two
+       departures are the same. Otherwise the bytes of ``ring_expect.hex``
+       apply
 
 ``figures.hex`` holds 32-bit words in this order:
 
@@ -1203,10 +1327,25 @@ leaves a choice, the cases use the readings below.
 Register accesses
 -----------------
 
-The model lets a ring write land 28 ``clk_dsp`` cycles after its frame
-starts and a read 15 cycles after. The generator checks that nothing it
-depends on changes while an access may land, and stops with an error when a
-scenario breaks one of these rules:
+The ring node takes the request of a write at the ``clk_ring`` edge that
+samples its last byte (the frame's start edge plus 6) and of a read at the
+edge that samples its address byte (plus 2). The model judges each request
+against the resets of both domains. A domain works again from the fourth
+``clk_dsp`` edge after the one that first samples ``rst_dsp_n`` high, and
+from the third ``clk_ring`` edge after ``rst_ring_n`` rises.
+
+- A request from the fall of a reset port to the edge at which its domain
+  works again is never made, and its frame leaves with done clear.
+- A request within six ``clk_ring`` cycles after that edge, or within seven
+  before a reset port falls, may or may not be made. The scenario must mark
+  such a frame as free, and the done bit then tells which. A write made in
+  the seven cycles before a DSP reset is undone by that reset.
+- Every other request is made, and its frame leaves with done set.
+
+The model lets a write that is made land 28 ``clk_dsp`` cycles after its
+frame starts and a read 15 cycles after. The generator checks that nothing
+it depends on changes while an access may land, and stops with an error
+when a scenario breaks one of these rules:
 
 - A read returns the same value from 8 to 40 cycles after its frame starts,
   unless a write just ahead of it lands first. Reads of solver state and of
@@ -1216,8 +1355,11 @@ scenario breaks one of these rules:
   away from every boundary pair, and a kernel write sees the same idle
   status across its landing window. ``ALIGN_OFFSET`` writes stay away from
   every lock.
-- An access is either clear of every DSP reset, inside one (the frame
-  leaves with done clear), or starts after one has ended.
+- A request that may or may not be made is on a free frame. A free write
+  goes to a plain field (``STEP_INTERVAL``, ``ALIGN_OFFSET``, ``DC_SHIFT``,
+  ``INIT_SCALE`` or ``REINIT_INTERVAL``). Up to the next DSP reset no
+  boundary or lock takes its field, and every read of its register names
+  it, so that ``ring_either.hex`` gives that read's value for both cases.
 
 ``STEP_CYCLES`` depends on the solver's schedule, which the model does not
 carry. Its data bytes are compared only while no step has run since the DSP
@@ -1279,6 +1421,20 @@ leave after all frames of the case. It reads ``STEP_CYCLES``, ``STEP_COUNT``,
 reads back ``KERNEL_I[k]`` from k = 0 on. The first k that does not read back
 is the number of terms, which must equal word 0 of ``figures.hex``. The run
 fails when ``STEP_CYCLES`` is 0 or above 2.5 N^2.
+
+Writes across DSP resets
+------------------------
+
+The ``resets`` case ends with a sweep of ``DC_SHIFT`` writes (value 5,
+reset value 8) across DSP resets of 2 to 40 cycles, after the streams have
+stopped. Each write has a reset of its own, and the requests of the writes
+for one reset length step one ``clk_ring`` edge at a time from two edges
+before ``rst_dsp_n`` falls to two edges after the undefined recovery. The
+first write holds ``rst_dsp_n`` low for 31 cycles and drives its last byte
+201.5 ns after the fall. Every write is read back once both domains have
+settled, so that a write that left with done set reads back as 5 and one
+that left with done clear as 8. The bench prints how many free done bits
+left set and how many clear.
 
 Transmit latency
 ----------------

@@ -170,6 +170,22 @@ READ_LANDING = 15
 READ_WINDOW = (8, 40)
 BOUNDARY_GUARD = 40
 
+# Request of a frame that starts at ring edge r: a write at edge r + 6,
+# after its last byte, and a read at edge r + 2, after its address byte
+WRITE_REQUEST_EDGE = 6
+READ_REQUEST_EDGE = 2
+
+# Times in ps from clk_dsp edge 0. A reset event of cycle c changes
+# rst_dsp_n 1 ns after edge c - 1, and clk_ring leads by 1 ps.
+DRIVE_DELAY_PS = 1000
+RING_LEAD_PS = 1
+
+# Requests taken or not without a rule: within the first six clk_ring
+# cycles after both domains are out of reset, and while an access may still
+# be in flight when a reset port falls (its six-cycle budget and one more)
+RECOVERY_PS = 6 * 25000
+IN_FLIGHT_PS = 7 * 25000
+
 # Addresses
 CONTROL = 0x00
 STEP_INTERVAL = 0x01
@@ -190,6 +206,10 @@ KERNEL_Q = 0x60
 
 BOUNDARY_FIELDS = (CONTROL, STEP_INTERVAL, DC_SHIFT, INIT_SCALE,
                    REINIT_INTERVAL)
+
+# Registers whose write may be left open (a free done bit) and read back
+FREE_WRITE_FIELDS = (STEP_INTERVAL, ALIGN_OFFSET, DC_SHIFT, INIT_SCALE,
+                     REINIT_INTERVAL)
 
 # Event kinds
 EV_TX = 1
@@ -568,9 +588,14 @@ class Im2cModel:
 
     # Whole run
 
-    def run(self, events, frames):
+    def run(self, events, frames, free=(), depends=None):
         """Play events [(cycle, kind, payload)] and frames
-        [(nbytes, idle, bytes)] and return what leaves the block."""
+        [(nbytes, idle, bytes)] and return what leaves the block. Frames in
+        free may have their access left open by the rule, and depends maps
+        a read's frame to the open write whose value it may see."""
+        self.free = set(free)
+        self.depends = dict(depends or {})
+        self.open_writes = []
         self.boundaries = []
         self.pair_log = []
         self.slips = []
@@ -591,6 +616,22 @@ class Im2cModel:
                 pause_start = None
             elif kind == EV_DSP_RESET:
                 resets.append((cycle, cycle + payload + 4))
+
+        # Resets of both domains in ps, from the fall of the reset port to
+        # the edge from which the domain works again: for clk_dsp the
+        # fourth edge after the one that first samples rst_dsp_n high, for
+        # clk_ring the third edge after rst_ring_n rises
+        self.dsp_resets = [(c, p) for c, k, p in events if k == EV_DSP_RESET]
+        self.reset_spans = []
+        for cycle, kind, payload in events:
+            if kind == EV_DSP_RESET:
+                fall = (cycle - 1) * DSP_PERIOD_PS + DRIVE_DELAY_PS
+                ends = (cycle + payload + 4) * DSP_PERIOD_PS
+                self.reset_spans.append((fall, ends, True))
+        for fall_cycle, first, release in ring.reset_edges:
+            self.reset_spans.append(
+                (fall_cycle * DSP_PERIOD_PS,
+                 (release + 3) * RING_PERIOD_PS - RING_LEAD_PS, False))
 
         # Timeline of DSP-side actions
         timeline = []
@@ -664,31 +705,38 @@ class Im2cModel:
                 self.access(cycle, action, data, in_reset, resets)
 
         self.check_guards(ring)
+        self.check_open_writes(ring)
         departures = ring.departures()
         return {"outputs": outputs, "tx_flags": tx_flags,
                 "departures": departures, "ring": ring}
 
-    def dsp_available(self, frame, resets):
-        """Whether an access is served, given the DSP resets."""
-        start = frame["start_dsp"]
-        for begin, end in resets:
-            ready = end + 20
-            if start + 46 < begin or start + 8 > ready:
-                continue
-            if start >= end:
-                continue
-            if begin + 2 <= start and start + 46 < end:
-                return False
-            self.violations.append("frame at %d meets a DSP reset" % start)
-            return False
-        return True
+    def request_class(self, frame):
+        """Whether an access is made: "made", "dropped" (never made, the
+        frame leaves with done clear) or "open" (the rule leaves it open and
+        the done bit tells), from the time of its request against the
+        resets."""
+        edge = frame["start_edge"] + (WRITE_REQUEST_EDGE if frame["write"]
+                                      else READ_REQUEST_EDGE)
+        request = edge * RING_PERIOD_PS - RING_LEAD_PS
+        result = "made"
+        for fall, rise, _ in self.reset_spans:
+            if fall <= request <= rise:
+                return "dropped"
+            if fall - IN_FLIGHT_PS <= request < fall or \
+                    rise < request <= rise + RECOVERY_PS:
+                result = "open"
+        return result
 
     def access(self, cycle, action, frame, in_reset, resets):
         if "served" not in frame:
-            frame["served"] = self.dsp_available(frame, resets)
-        if not frame["served"]:
+            self.classify_access(frame)
+        if not (frame["served"] or frame["free"]):
             return
         addr = frame["addr"]
+        if action == "write" and frame["free"]:
+            frame["landed"] = cycle
+            self.open_writes.append(frame)
+            return
         if action == "write":
             frame["result"] = self.write_reg(addr, frame["data"], cycle)
             frame["landed"] = cycle
@@ -706,15 +754,89 @@ class Im2cModel:
         if action == "read":
             frame["value"] = value
             frame["read_cycle"] = cycle
+            source = self.depends.get(frame["index"])
+            if any(f["index"] == source for f in self.open_writes):
+                frame["depends"] = source
+                frame["alternative"] = self.value_if_written(source, addr,
+                                                             cycle)
         else:
             frame.setdefault("probes", []).append(value)
+
+    def classify_access(self, frame):
+        """Made, dropped, or left open where the scenario allows it."""
+        kind = self.request_class(frame)
+        frame["served"] = kind == "made"
+        frame["free"] = False
+        if kind != "open":
+            return
+        name = "frame %d (addr 0x%02x at %d)" % (
+            frame["index"], frame["addr"], frame["start_dsp"])
+        if frame["index"] not in self.free:
+            self.violations.append("%s: request at a reset or within six "
+                                   "clk_ring cycles after one" % name)
+            return
+        if frame["write"] and frame["addr"] not in FREE_WRITE_FIELDS:
+            self.violations.append("%s: open write to a register that is "
+                                   "not a plain field" % name)
+            return
+        frame["free"] = True
+
+        # A write in flight when a reset falls is undone by that reset
+        edge = frame["start_edge"] + WRITE_REQUEST_EDGE
+        request = edge * RING_PERIOD_PS - RING_LEAD_PS
+        frame["undone"] = any(fall - IN_FLIGHT_PS <= request < fall
+                              for fall, _, dsp in self.reset_spans if dsp)
+
+    def value_if_written(self, index, addr, cycle):
+        """What a read of addr returns if the open write of frame index was
+        made."""
+        writes = [f for f in self.open_writes if f["index"] == index]
+        if writes[0]["addr"] != addr:
+            self.violations.append("read of 0x%02x at %d depends on frame "
+                                   "%d, which is no open write to it" %
+                                   (addr, cycle, index))
+            return None
+        if writes[0]["undone"]:
+            return self.read_reg(addr, cycle)
+        saved = dict(self.regs)
+        self.write_reg(addr, writes[0]["data"], cycle)
+        value = self.read_reg(addr, cycle)
+        self.regs = saved
+        return value
+
+    def check_open_writes(self, ring):
+        """An open write may change nothing but the reads that depend on
+        it, up to the next DSP reset: no boundary or lock takes its field,
+        and every other read of its register waits for that reset."""
+        falls = sorted(cycle for cycle, _ in self.dsp_resets)
+        for frame in self.open_writes:
+            landed = frame["landed"]
+            until = min([c for c in falls if c > landed] + [1 << 40])
+            addr = frame["addr"]
+            name = "open write %d (addr 0x%02x at %d)" % (
+                frame["index"], addr, frame["start_dsp"])
+            marks = self.locks if addr == ALIGN_OFFSET else \
+                self.boundaries if addr in BOUNDARY_FIELDS else []
+            for mark in marks:
+                if landed - 12 <= mark <= until:
+                    self.violations.append("%s: boundary or lock at %d" %
+                                           (name, mark))
+            for other in ring.accesses:
+                if other["write"] or other["addr"] != addr or \
+                        not landed - 40 < other["start_dsp"] < until or \
+                        not (other.get("served") or other.get("free")):
+                    continue
+                if self.depends.get(other["index"]) != frame["index"]:
+                    self.violations.append("%s: read %d does not depend on "
+                                           "it" % (name, other["index"]))
 
     def check_guards(self, ring):
         size = self.size
         step_spans = [(s["cycle"] - 2, s["cycle"] + step_budget(size) + 10)
                       for s in self.steps]
         for frame in ring.accesses:
-            if not frame.get("served"):
+            if not frame.get("served") and \
+                    not (frame.get("free") and not frame["write"]):
                 continue
             start = frame["start_dsp"]
             addr = frame["addr"]
@@ -742,6 +864,9 @@ class Im2cModel:
                     self.violations.append(
                         "%s: read value changes (%s, %s)" %
                         (name, frame["value"], probes))
+                if "depends" in frame and frame["alternative"] is None:
+                    self.violations.append("%s: no value for the open "
+                                           "write it depends on" % name)
                 if kernel or addr in (STATUS, SKIP_COUNT, STEP_COUNT,
                                       RESIDUAL_POWER, REINIT_COUNT):
                     for low, high in step_spans:
@@ -760,12 +885,15 @@ class RingPlan:
         free = 0
         order = []
         self.resets = []
+        self.reset_edges = []
         for cycle, kind, payload in events:
             if kind == EV_FRAME:
                 order.append((cycle, payload & 0xFFFF))
             elif kind == EV_RING_RESET:
                 first = ring_edge_after(cycle)
                 self.resets.append((first, first + (payload & 0xFFFF) - 1))
+                self.reset_edges.append((cycle, first,
+                                         first + (payload & 0xFFFF) - 1))
         self.start_edge = {}
         for cycle, index in order:
             nbytes, idle, data = frames[index]
@@ -839,15 +967,21 @@ class RingPlan:
         })
 
     def departures(self):
-        """Departing frames as (bytes, mask) in order, after the accesses."""
+        """Departing frames as (bytes, mask) in order, after the accesses.
+        Also lists the departures whose done bit is free and, for each,
+        the departure whose data bytes differ when that access was made."""
         served = {f["index"]: f for f in self.accesses if f.get("served")}
+        free = {f["index"]: f for f in self.accesses if f.get("free")}
         result = []
         current = []
+        starts = []
         previous_edge = None
         for edge, (index, position, value) in self.forwarded:
             if current and (edge != previous_edge + 1 or len(current) == 6):
                 result.append(current)
                 current = []
+            if not current:
+                starts.append(index if position == 0 else None)
             frame = served.get(index)
             mask = 1
             if frame is not None:
@@ -863,4 +997,24 @@ class RingPlan:
             previous_edge = edge
         if current:
             result.append(current)
+
+        # Free done bits and the data that follows from them
+        departure_of = {index: n for n, index in enumerate(starts)
+                        if index is not None}
+        self.free_departures = sorted(departure_of[index] for index in free
+                                      if index in departure_of)
+        self.alternatives = []
+        for frame in self.accesses:
+            source = None
+            if frame.get("free") and not frame["write"]:
+                source = frame["index"]
+                value = frame.get("value")
+            elif "alternative" in frame:
+                source = frame["depends"]
+                value = frame["alternative"]
+            if source is None or value is None:
+                continue
+            self.alternatives.append((departure_of[source],
+                                      departure_of[frame["index"]], value))
+        self.alternatives.sort()
         return result

@@ -102,14 +102,16 @@ module im2c_tb;
     logic [32:0] samples [MAX_SAMPLES];
     logic [64:0] frames [MAX_FRAMES];
     logic [64:0] expects [MAX_FRAMES];
+    logic [64:0] eithers [MAX_FRAMES];
     logic [32:0] figures [16];
     int event_count;
     int sample_count;
     int frame_count;
     int expect_count;
+    int either_count;
     int figure_count;
     int late_events;
-    string path_list [4] = '{"events.hex", "out.hex", "frames.hex", "ring_expect.hex"};
+    string path_list [5] = '{"events.hex", "out.hex", "frames.hex", "ring_expect.hex", "ring_either.hex"};
     int end_cycle;
     bit workload_run;
     bit latency_run;
@@ -168,6 +170,7 @@ module im2c_tb;
         for (int n = 0; n < MAX_FRAMES; n++) begin
             frames[n] = {1'b1, 64'h0};
             expects[n] = {1'b1, 64'h0};
+            eithers[n] = {1'b1, 64'h0};
         end
         for (int n = 0; n < 16; n++) begin
             figures[n] = {1'b1, 32'h0};
@@ -187,6 +190,7 @@ module im2c_tb;
         $readmemh({case_folder, "out.hex"}, samples);
         $readmemh({case_folder, "frames.hex"}, frames);
         $readmemh({case_folder, "ring_expect.hex"}, expects);
+        $readmemh({case_folder, "ring_either.hex"}, eithers);
         if (file_exists({case_folder, "figures.hex"})) begin
             $readmemh({case_folder, "figures.hex"}, figures);
         end
@@ -215,6 +219,10 @@ module im2c_tb;
         while (expect_count < MAX_FRAMES && expects[expect_count][64] == 1'b0) begin
             expect_count++;
         end
+        either_count = 0;
+        while (either_count < MAX_FRAMES && eithers[either_count][64] == 1'b0) begin
+            either_count++;
+        end
         figure_count = 0;
         while (figure_count < 16 && figures[figure_count][32] == 1'b0) begin
             figure_count++;
@@ -239,6 +247,18 @@ module im2c_tb;
         end
         if (expect_count != frame_count) begin
             fail($sformatf("frames.hex has %0d frames, ring_expect.hex %0d", frame_count, expect_count));
+        end
+        for (int n = 0; n < MAX_FRAMES; n++) begin
+            alternative_of[n] = -1;
+        end
+        for (int n = 0; n < either_count; n++) begin
+            if (int'(eithers[n][47:32]) < MAX_FRAMES) begin
+                alternative_of[int'(eithers[n][47:32])] = n;
+            end
+            if (int'(eithers[n][63:48]) >= expect_count || int'(eithers[n][47:32]) >= expect_count ||
+                eithers[n][47:32] < eithers[n][63:48] || !expects[int'(eithers[n][63:48])][62]) begin
+                fail($sformatf("ring_either.hex entry %0d names no later departure of a free done bit", n));
+            end
         end
         if (sample_count == MAX_SAMPLES || event_count == MAX_EVENTS || frame_count == MAX_FRAMES) begin
             fail("case is larger than the bench's tables");
@@ -388,6 +408,13 @@ module im2c_tb;
     int depart_index = -1;
     int departures = 0;
     int ring_bytes_compared = 0;
+
+    // Departures whose done bit the rule leaves free, and the data that
+    // follows from it
+    int alternative_of [MAX_FRAMES];
+    bit free_done [MAX_FRAMES];
+    int free_set_count = 0;
+    int free_clear_count = 0;
     bit own_mode = 1'b0;
     logic [7:0] own_bytes [MAX_OWN][6];
     int own_seen [MAX_OWN];
@@ -801,6 +828,7 @@ module im2c_tb;
         int slot;
         int lag;
         int source;
+        int either;
         logic [63:0] expect_word;
         logic [7:0] expected_byte;
         bit sent_start;
@@ -846,6 +874,24 @@ module im2c_tb;
             end else if (depart_index < expect_count) begin
                 expect_word = expects[depart_index][63:0];
                 expected_byte = frame_byte(expect_word, depart_position);
+
+                // Take a free done bit as it comes, and the data of a
+                // departure that depends on it
+                if (depart_position == 0 && expect_word[62]) begin
+                    free_done[depart_index] = (ring_out[6] === 1'b1);
+                    if (free_done[depart_index]) begin
+                        free_set_count++;
+                    end else begin
+                        free_clear_count++;
+                    end
+                    expected_byte[6] = ring_out[6];
+                end
+                either = alternative_of[depart_index];
+                if (depart_position >= 2 && either >= 0) begin
+                    if (free_done[int'(eithers[either][63:48])]) begin
+                        expected_byte = eithers[either][31 - 8 * (depart_position - 2) -: 8];
+                    end
+                end
                 if (expect_word[56 + depart_position]) begin
                     if (ring_out !== expected_byte) begin
                         fail($sformatf("departing frame %0d byte %0d at ring cycle %0d: expected %02h, got %02h",
@@ -1034,6 +1080,10 @@ module im2c_tb;
                  compared_count, sample_count, uncertain_passed);
         $display("frames: %0d sent, %0d left of %0d expected, %0d bytes compared", frames_queued,
                  own_mode ? expect_count : departures, expect_count, ring_bytes_compared);
+        if (free_set_count + free_clear_count > 0) begin
+            $display("frames with a free done bit: %0d left with it set, %0d with it clear", free_set_count,
+                     free_clear_count);
+        end
 
         // Figures
         $display("FIGURE cycles %0d", end_cycle);
