@@ -679,7 +679,8 @@ def kernel_sweep(s, after):
 
 
 def scenario_align():
-    s = Scenario("align", "slips, re-lock and jitter that is no slip")
+    s = Scenario("align", "slips, re-lock and jitter that is no slip, "
+                 "completions judged against other receive samples")
     start_up(s)
     receiver = Receiver(42)
     rng = random.Random(41)
@@ -726,9 +727,116 @@ def scenario_align():
     s.build(receiver)
     c = quiet_read(s.model, 9700, steps=False)
     s.read(c, m.SLIP_COUNT)
-    s.end(9900)
+
+    # Completions judged from the receive sample before the last and
+    # against the next one, each from its own DSP reset
+    c = align_case1(s, receiver, rng, 10000)
+    c = align_early_receive(s, receiver, rng, c + 100)
+    c = align_low_offset(s, receiver, rng, c + 100)
+    s.end(c + 200)
     s.build(receiver)
     return s
+
+
+ALIGN_BLOCK = 1300
+
+
+def align_block(s, receiver, reset, align_offset):
+    """DSP reset, then adaptation off, a short step interval and the
+    lock offset, written before the streams start at the returned cycle."""
+    s.dsp_reset(reset, 8)
+    s.write(reset + 35, m.ALIGN_OFFSET, align_offset)
+    s.write(reset + 35, m.CONTROL, 0b001)
+    s.write(reset + 35, m.STEP_INTERVAL, m.min_step_interval(SIZE))
+    return reset + 170
+
+
+def align_replica(s, receiver, start):
+    """Bias weights after the first boundary of the block, so that every
+    receive sample from the second boundary on takes a replica of 1000 (I)
+    and -700 (Q)."""
+    s.build(receiver)
+    first = min(b for b in s.model.boundaries if b >= start)
+    c = quiet_write(s.model, first + 60)
+    s.write(c, m.KERNEL_I + SIZE - 1, 64000)
+    s.write(c + 40, m.KERNEL_Q + SIZE - 1, -64 * 700)
+    s.build(receiver)
+    return min(b for b in s.model.boundaries if b > c + 68)
+
+
+def align_end(s, receiver, stop, start, branch, distances):
+    """Read SLIP_COUNT after the streams, and check that the block has
+    completions that only the given distance puts in the window."""
+    c = quiet_read(s.model, stop + 20, steps=False)
+    s.read(c, m.SLIP_COUNT)
+    s.build(receiver)
+    found = sorted({d for cycle, kind, d in s.model.window_log
+                    if start <= cycle < stop and kind == branch})
+    if not set(distances) <= set(found):
+        raise SystemExit("align: block from %d has %s completions at d %s, "
+                         "not %s" % (start, branch, found, distances))
+    if any(start <= cycle < stop for cycle, _ in s.model.slips):
+        raise SystemExit("align: block from %d slips" % start)
+    s.notes.append("block from %d: %s completions at d %s" %
+                   (start, branch, " ".join(str(d) for d in found)))
+    return c + 60
+
+
+def align_case1(s, receiver, rng, reset):
+    """Receive samples at R, R + 8, R + 16, then every 9, 9, 8, transmit
+    samples at R + 2, R + 7, R + 12, R + 16, then every 4, 4, 5. The lock
+    takes d0 = 7, and every second completion falls on a receive sample."""
+    r = align_block(s, receiver, reset, 3)
+    stop = r + ALIGN_BLOCK
+    rx = [r, r + 8] + until(r + 16, stop, (9, 9, 8))
+    tx = [r + 2, r + 7, r + 12] + until(r + 16, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    align_replica(s, receiver, r)
+    return align_end(s, receiver, stop, r, "before", [0])
+
+
+def align_early_receive(s, receiver, rng, reset):
+    """Regular cadence with a lock at d0 = 7 and one receive sample a cycle
+    early, which puts it on the completion."""
+    r = align_block(s, receiver, reset, 7)
+    stop = r + ALIGN_BLOCK
+    rx = until(r, stop, (8, 9, 9))
+    tx = until(r + 3, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    taken = align_replica(s, receiver, r)
+    completions = {e["tx_cycle"] for e in s.model.pair_log}
+    moved = next(c for c in rx if c > taken + 100 and c - 1 in completions)
+    s.rx.remove(moved)
+    s.rx.append(moved - 1)
+    return align_end(s, receiver, stop, r, "before", [0])
+
+
+def align_low_offset(s, receiver, rng, reset):
+    """ALIGN_OFFSET 0 and a lock at d0 = 0, where every completion on a
+    9-cycle receive interval falls a cycle ahead of its receive sample. One
+    receive sample a cycle late puts its completion two ahead, and one
+    transmit sample a cycle early puts a completion a cycle ahead of a
+    receive sample that it met before."""
+    r = align_block(s, receiver, reset, 0)
+    stop = r + ALIGN_BLOCK
+    rx = until(r, stop, (8, 9, 9))
+    tx = until(r + 8, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    taken = align_replica(s, receiver, r)
+    completions = {e["tx_cycle"] for e in s.model.pair_log}
+    late = next(c for c in rx if c > taken + 100 and c - 1 in completions)
+    s.rx.remove(late)
+    s.rx.append(late + 1)
+    early = next(c for n, c in enumerate(tx)
+                 if c > late + 100 and c in completions and c in rx and
+                 c - tx[n - 1] == 5)
+    values = dict(s.tx)
+    s.tx = [(c, p) for c, p in s.tx if c != early] + \
+        [(early - 1, values[early])]
+    return align_end(s, receiver, stop, r, "next", [7, 8])
 
 
 def rx5_times(start, stop):
@@ -1421,6 +1529,39 @@ leave after all frames of the case. It reads ``STEP_CYCLES``, ``STEP_COUNT``,
 reads back ``KERNEL_I[k]`` from k = 0 on. The first k that does not read back
 is the number of terms, which must equal word 0 of ``figures.hex``. The run
 fails when ``STEP_CYCLES`` is 0 or above 2.5 N^2.
+
+Lock window
+-----------
+
+The ``align`` case ends with three blocks, each from a DSP reset of its own
+with adaptation off, ``STEP_INTERVAL`` 45 and a bias weight of 64000 (I)
+and -44800 (Q), so that every receive sample from the block's second
+boundary on takes a replica of 1000 (I) and -700 (Q). Each block then reads
+``SLIP_COUNT``, which must stay 0. The generator checks that each block has
+completions that only the given distance puts in the lock window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Streams
+     - Distance
+   * - Completion on a receive sample
+     - ``rx_valid`` at R, R + 8, R + 16, then every 9, 9, 8, ``tx_valid``
+       at R + 2, R + 7, R + 12, R + 16, then every 4, 4, 5. The lock takes
+       d0 = 7, and every second completion falls on a receive sample
+     - d + P at d = 0
+   * - One receive sample early
+     - Fastest cadence, ``ALIGN_OFFSET`` 7 and a lock at d0 = 7, then one
+       receive sample a cycle early, on a completion
+     - d + P at d = 0
+   * - Low offset
+     - Fastest cadence, ``ALIGN_OFFSET`` 0 and a lock at d0 = 0, so that
+       every completion on a 9-cycle interval comes a cycle ahead of its
+       receive sample. One receive sample a cycle late puts a completion two
+       ahead, and one transmit sample a cycle early puts a completion a
+       cycle ahead after an 8-cycle interval
+     - d - 8 at d = 8 and d = 7
 
 Writes across DSP resets
 ------------------------

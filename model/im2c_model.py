@@ -270,6 +270,8 @@ class Im2cModel:
         self.violations = []
         self.reset_dsp(0)
         self.slip_total = 0
+        self.window_hits = {"last": 0, "before": 0, "next": 0}
+        self.window_log = []
 
     # DSP reset state
 
@@ -290,6 +292,7 @@ class Im2cModel:
         self.p2 = [0] * (size - 1)
         self.acc = [0] * (size - 1)
         self.last_rx = None
+        self.rx_interval = None
         self.locked = False
         self.d0 = None
         self.tx_since_pair = 0
@@ -461,8 +464,12 @@ class Im2cModel:
         if self.locked:
             self.tx_since_pair += 1
             if self.tx_since_pair == 2:
-                if abs(d - self.d0) <= 2:
+                found = self.lock_window(d)
+                if found is not None:
                     completes = True
+                    self.window_hits[found] += 1
+                    if found != "last":
+                        self.window_log.append((cycle, found, d))
                 else:
                     self.slip(cycle, "completion d=%d d0=%d" % (d, self.d0))
         if not self.locked and d is not None and \
@@ -484,9 +491,26 @@ class Im2cModel:
         self.lag_q = lags_q[:3]
         return flags
 
+    def lock_window(self, d):
+        """Which distance puts a completion in the window: from the last
+        receive sample, from the one before it, or against the next one at
+        the shortest interval. None for a slip."""
+        def near(distance):
+            return abs(distance - self.d0) <= 2
+        if near(d):
+            return "last"
+        if self.rx_interval is not None and near(d + self.rx_interval):
+            return "before"
+        if d <= 8 and near(d - 8):
+            return "next"
+        return None
+
     # Receive path
 
     def rx_sample(self, cycle, rx_i, rx_q):
+        # The interval counts from the second receive sample after a reset
+        if self.last_rx is not None:
+            self.rx_interval = min(cycle - self.last_rx, 65535)
         self.last_rx = cycle
         entry = None
         if self.locked:
