@@ -981,7 +981,8 @@ def scenario_skip():
 
 
 def scenario_saturation():
-    s = Scenario("saturation", "output and product saturation")
+    s = Scenario("saturation", "output and product saturation, the "
+                 "replica of a -8.0 weight on a term of -32768")
     start_up(s)
     s.write(40, m.CONTROL, 0b001)
     stop = 4200
@@ -998,6 +999,8 @@ def scenario_saturation():
     s.add_tx(tx, values)
 
     def rails(cycle, index):
+        if cycle >= stop:
+            return (rng.randrange(-1000, 1000), rng.randrange(-1000, 1000))
         if index % 3 == 0:
             return (32767 - rng.randrange(800), -32768 + rng.randrange(800))
         if index % 3 == 1:
@@ -1019,9 +1022,71 @@ def scenario_saturation():
     s.write(c + 160, m.KERNEL_I + 2, (1 << 23) - 1)
     c = quiet_write(model, model.boundaries[3] + 60)
     s.write(c, m.DC_SHIFT, 15)
-    s.end(stop + 100)
+
+    # Replica multiply at full scale on the lag-0 term I(n) Q(n) and then on
+    # the lag-2 term I(n) Q(n-2), each alone in both kernels
+    final = full_scale_terms(s, rx, tx, stop, rails)
+    s.end(final + 100)
     s.build(fixed_rx=rails)
+    for k, switch in s.switches:
+        entries = [e for e in s.model.pair_log
+                   if switch <= e["tx_cycle"] < switch + FULL_SCALE_HOLD and
+                   e["raw"][k] == -32752 and e["x"][k] == -32768]
+        if len(entries) < 20 or any(
+                (e["rep_i"], e["rep_q"]) != (32767, -32768) for e in entries):
+            raise SystemExit("saturation: term %d saturates on %d pairs" %
+                             (k, len(entries)))
+        s.notes.append("term %d at -32768 on %d pairs from cycle %d, replica "
+                       "+32767 (I) and -32768 (Q)" % (k, len(entries), switch))
     return s
+
+
+# Term indices of I(n) Q(n) and I(n) Q(n-2) in the term table
+FULL_SCALE_TERMS = (2, 9)
+FULL_SCALE_SETTLE = 3500
+FULL_SCALE_HOLD = 400
+
+
+def full_scale_terms(s, rx, tx, stop, rails):
+    """For each term k: DC_SHIFT 6 and the weights -8.0 (I) and +8.0 less
+    an LSB (Q) on term k alone, taken at a boundary; transmit I = Q = 2047
+    for FULL_SCALE_SETTLE cycles, so that the term's mean settles near
+    +32736, then I = -2048, Q = 2047. The term is then -32752, its
+    decimated value saturates at -32768 while the mean is still positive,
+    and (-8.0)(-32768) saturates the I replica at +32767. Returns the last
+    cycle of the streams."""
+    count = len(FULL_SCALE_TERMS)
+    final = stop + count * (FULL_SCALE_SETTLE + FULL_SCALE_HOLD + 1600)
+    tail_rx = [c for c in until(300, final, (8, 9, 9)) if c > rx[-1]]
+    tail_tx = [c for c in until(305, final, (4, 4, 5)) if c > tx[-1]]
+    s.add_rx(tail_rx)
+    s.add_tx(tail_tx, [(2047, 2047)] * len(tail_tx))
+    s.build(fixed_rx=rails)
+    s.switches = []
+    previous = None
+    c = stop
+    for k in FULL_SCALE_TERMS:
+        after = min(b for b in s.model.boundaries if b > c + 100)
+        c = quiet_write(s.model, after + 60)
+        if previous is None:
+            writes = [(m.KERNEL_I + 0, 0), (m.KERNEL_Q + 1, 0),
+                      (m.DC_SHIFT, 6)]
+        else:
+            writes = [(m.KERNEL_I + previous, 0), (m.KERNEL_Q + previous, 0)]
+        writes += [(m.KERNEL_I + k, -(1 << 23)),
+                   (m.KERNEL_Q + k, (1 << 23) - 1)]
+        for addr, value in writes:
+            s.write(c, addr, value)
+            c += 40
+        taken = min(b for b in s.model.boundaries if b > c + 68)
+        switch = next(t for t in tail_tx if t >= taken + FULL_SCALE_SETTLE)
+        s.switches.append((k, switch))
+        s.tx = [(t, pack_tx(-2048, 2047))
+                if switch <= t < switch + FULL_SCALE_HOLD else (t, p)
+                for t, p in s.tx]
+        c = switch + FULL_SCALE_HOLD
+        previous = k
+    return final
 
 
 def scenario_latency():
@@ -1626,6 +1691,19 @@ it gets there after about 0.70 2^K pairs at c = 32,500.
 The case uses the fastest legal cadence (a transmit sample every 4 cycles
 and a receive sample every 8), so its 23,462 pairs take 188,000 cycles. It
 is the longest run of the bench.
+
+Replica at full scale
+---------------------
+
+The ``saturation`` case ends with the replica multiply at its largest
+product, first on term 2, I(n) Q(n), then on term 9, I(n) Q(n-2). Each term
+alone gets the weights -8.0 (I, ``0x800000``) and 8.0 less one LSB (Q,
+``0x7FFFFF``), and ``DC_SHIFT`` is 6. Transmit I = Q = 2047 for 3500 cycles
+lets the term's mean settle near +32736. Then I = -2048 and Q = 2047 make
+the term -32752, and its decimated value saturates at -32768 for 44 pairs
+while the mean is still positive. The replica is then +32767 (I) and -32768
+(Q), so that a receive sample of 790 leaves as -31977. The receive samples
+stay within 1000 of zero.
 
 Clamped alpha
 -------------
