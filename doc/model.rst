@@ -44,20 +44,31 @@ and leaves the page and the weights as they were.
 Block model
 -----------
 
-``Im2cModel(size).run(events, frames)`` plays a list of
+``Im2cModel(size).run(events, frames, free, depends)`` plays a list of
 ``(cycle, kind, payload)`` events in the kinds of the bench case format and
 returns the cancelled samples, the pair flags of every transmit sample and
 the frames that leave the ring. The transmit path, the pair alignment, the
 replica queue, the step schedule and the solver follow the specification
-cycle by cycle on the valid trace. The solver runs a whole step at its
-capturing receive sample, and its weights wait in the shadow kernel until
-the next boundary pair.
+cycle by cycle on the valid trace. A locked completion is judged from the
+last receive sample, from the one before it (d + P) and against the next one
+at 8 cycles (d - 8), and the model counts which of the three put each
+completion in the window, so that a case can show that it reaches them. The
+solver runs a whole step at its capturing receive sample, and its weights
+wait in the shadow kernel until the next boundary pair.
 
-The ring side is modelled at ``clk_ring`` edges with fixed landing times in
-``clk_dsp`` (a write 28 cycles after its frame starts, a read 15), because the
-handshake between the clocks is not cycle-exact. The case generator keeps
-every access clear of anything it could race with. The case page in
-``tests/cases`` lists these rules and the other readings the cases rely on.
+The ring side is modelled at ``clk_ring`` edges. Each access is judged at
+the edge of its request against the resets of both domains: made, never
+made (the frame leaves with done clear), or left open by the rule, when the
+request comes within six ``clk_ring`` cycles after both domains work again
+or while an access may still be in flight as a reset falls. A frame may be
+left open only when the case lists it in ``free``. Its done bit is then not
+compared, and ``depends`` names the open write whose value a later read
+returns if that write was made. An access that is made lands at a fixed
+time in ``clk_dsp`` (a write 28 cycles after its frame starts, a read 15),
+because the handshake between the clocks is not cycle-exact. The case
+generator keeps every access clear of anything it could race with. The case
+page in ``tests/cases`` lists these rules and the other readings the cases
+rely on.
 
 You rebuild every case with ``python3 model/gen_cases.py``.
 
