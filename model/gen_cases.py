@@ -122,6 +122,8 @@ class Scenario:
         self.rx_values = {}
         self.figures = []
         self.notes = []
+        self.free = set()
+        self.depends = {}
 
     # Stimulus
 
@@ -138,14 +140,27 @@ class Scenario:
         self.events.append((cycle, m.EV_FRAME, len(self.frames) - 1))
         return len(self.frames) - 1
 
-    def write(self, cycle, addr, value, idle=1, node=m.NODE_ID):
+    def write(self, cycle, addr, value, idle=1, node=m.NODE_ID, free=False):
+        """A frame that writes value. With free, the rule may leave its
+        access open (near a reset), and the done bit tells."""
         value &= 0xFFFFFFFF
         data = [0x80 | node, addr] + [(value >> s) & 0xFF
                                        for s in (24, 16, 8, 0)]
-        return self.frame(cycle, data, idle=idle)
+        index = self.frame(cycle, data, idle=idle)
+        if free:
+            self.free.add(index)
+        return index
 
-    def read(self, cycle, addr, idle=1, node=m.NODE_ID):
-        return self.frame(cycle, [node, addr, 0, 0, 0, 0], idle=idle)
+    def read(self, cycle, addr, idle=1, node=m.NODE_ID, free=False,
+             after=None):
+        """A frame that reads addr. after names an open write whose value
+        the read returns if that write left with the done bit set."""
+        index = self.frame(cycle, [node, addr, 0, 0, 0, 0], idle=idle)
+        if free:
+            self.free.add(index)
+        if after is not None:
+            self.depends[index] = after
+        return index
 
     def dsp_reset(self, cycle, hold):
         self.events.append((cycle, m.EV_DSP_RESET, hold))
@@ -174,7 +189,8 @@ class Scenario:
         self.rx.sort()
         self.renumber_frames()
         first = m.Im2cModel(SIZE)
-        result = first.run(self.all_events(lambda c: 0), self.frames)
+        result = first.run(self.all_events(lambda c: 0), self.frames,
+                           self.free, self.depends)
         raw_by_pair = {e["pair"]: e["raw"] for e in first.pair_log}
         last_raw = None
         self.truth = {}
@@ -194,7 +210,7 @@ class Scenario:
         self.result = self.model.run(
             self.all_events(lambda c: pack_rx(*self.rx_values.get(c,
                                                                   default))),
-            self.frames)
+            self.frames, self.free, self.depends)
         if self.model.violations:
             for v in self.model.violations:
                 print("  %s: %s" % (self.name, v))
@@ -206,6 +222,8 @@ class Scenario:
         order = sorted((e for e in self.events if e[1] == m.EV_FRAME),
                        key=lambda e: e[0])
         mapping = {e[2]: n for n, e in enumerate(order)}
+        self.free = {mapping[n] for n in self.free}
+        self.depends = {mapping[r]: mapping[w] for r, w in self.depends.items()}
         self.frames = [self.frames[e[2]] for e in order]
         self.events = [(c, k, mapping[p]) if k == m.EV_FRAME else (c, k, p)
                        for c, k, p in self.events]
@@ -247,14 +265,20 @@ class Scenario:
         if len(departures) != len(self.frames):
             raise SystemExit("%s: %d frames sent, %d leave" %
                              (self.name, len(self.frames), len(departures)))
+        ring = self.result["ring"]
         expect_lines = []
-        for departure in departures:
+        for number, departure in enumerate(departures):
             word = 0
             for position, (value, mask) in enumerate(departure):
                 word |= mask << (56 + position)
                 word |= value << (48 - 8 * position)
+            if number in ring.free_departures:
+                word |= 1 << 62
             expect_lines.append("%016x" % word)
         write_hex(folder, "ring_expect.hex", expect_lines)
+        write_hex(folder, "ring_either.hex",
+                  ["%04x%04x%08x" % (free, changed, value & 0xFFFFFFFF)
+                   for free, changed, value in ring.alternatives])
 
         figures = [SIZE, self.model.slip_total, len(self.model.steps),
                    len(outs)] + self.figures
@@ -383,7 +407,7 @@ def start_up(s, dsp_hold=8):
 
 def scenario_resets():
     s = Scenario("resets", "each reset alone in mid-traffic, a write "
-                 "dropped in a reset")
+                 "dropped in a reset, writes swept across DSP resets")
     start_up(s)
     stop = 9000
     streams(s, 24, stop, seed=21)
@@ -397,7 +421,7 @@ def scenario_resets():
     s.write(c + 80, m.ALIGN_OFFSET, 5)
     reset = reset_before(s, 700, 4)
     s.dsp_reset(reset, 4)
-    s.read(reset + 8, m.ALIGN_OFFSET)
+    s.read(reset + 8, m.ALIGN_OFFSET, free=True)
     s.read(reset + 48, m.SLIP_COUNT)
 
     # Two accesses, then a long DSP reset with a frame inside it
@@ -406,7 +430,7 @@ def scenario_resets():
     reset = reset_before(s, 1600, 100)
     s.dsp_reset(reset, 100)
     s.read(reset + 20, m.ALIGN_OFFSET)
-    s.read(reset + 104, m.DC_SHIFT)
+    s.read(reset + 104, m.DC_SHIFT, free=True)
     s.write(reset + 200, m.ALIGN_OFFSET, 7)
     s.read(reset + 240, m.ALIGN_OFFSET)
 
@@ -414,26 +438,116 @@ def scenario_resets():
     ring_at = 2400
     s.ring_reset(ring_at, 10)
     first = m.ring_edge_after(ring_at) + 10 - 1 + 3
-    s.write(edge_to_cycle(first), m.ALIGN_OFFSET, 9)
-    s.read(edge_to_cycle(first) + 60, m.ALIGN_OFFSET)
+    write = s.write(edge_to_cycle(first), m.ALIGN_OFFSET, 9, free=True)
+    s.read(edge_to_cycle(first) + 60, m.ALIGN_OFFSET, after=write)
 
     # Ring reset after an even count
     ring_at = 3000
     s.ring_reset(ring_at, 7)
     first = m.ring_edge_after(ring_at) + 7 - 1 + 3
-    s.read(edge_to_cycle(first), m.ALIGN_OFFSET)
+    s.read(edge_to_cycle(first), m.DC_SHIFT, free=True)
     s.read(edge_to_cycle(first) + 40, m.SLIP_COUNT)
 
-    # A write that leaves during a DSP reset is dropped and must not land
-    # once the reset is over. Send nothing else until the read-back, because
-    # a newer request would take its place in the ring node.
+    # A write that arrives during a DSP reset is never made, also not once
+    # the reset is over
     reset = reset_before(s, 4000, 150)
     s.dsp_reset(reset, 150)
     s.write(reset + 20, m.ALIGN_OFFSET, 10)
     s.read(reset + 500, m.ALIGN_OFFSET)
-    s.end(stop + 100)
+
+    # Writes swept across DSP resets, after the streams
+    c = reset_sweep(s, stop + 200)
+    s.end(c + 100)
     s.build(receiver)
+    counts = {}
+    for frame in s.result["ring"].accesses:
+        if frame["index"] in s.sweep_writes:
+            kind = "open" if frame["free"] else \
+                "made" if frame["served"] else "dropped"
+            counts[kind] = counts.get(kind, 0) + 1
+    s.notes.append("sweep: %d writes, %s" % (
+        len(s.sweep_writes),
+        ", ".join("%d %s" % (n, kind) for kind, n in sorted(counts.items()))))
     return s
+
+
+# Lengths of the DSP resets that the write sweep crosses, in clk_dsp cycles
+SWEEP_HOLDS = (31, 2, 3, 4, 5, 6, 8, 12, 16, 24, 31, 40)
+SWEEP_VALUE = 5
+SWEEP_FIRST_LAST_BYTE_PS = 201000
+
+
+def reset_sweep(s, after):
+    """Write DC_SHIFT (reset value 8) with 5 across DSP resets, the request
+    of each write at one clk_ring edge from two edges before rst_dsp_n falls
+    to two edges after the undefined recovery (six clk_ring cycles from the
+    edge at which the DSP domain accepts samples again), and read it back
+    once both domains have settled. A write that leaves with done set must read back
+    as 5 and one that leaves with done clear as 8. The first trial holds
+    rst_dsp_n low for 31 cycles and drives the last byte about 201 ns after
+    the fall."""
+    s.sweep_writes = []
+    period = m.RING_PERIOD_PS
+    cycle = after
+    for number, hold in enumerate(SWEEP_HOLDS):
+        step = 0
+        while True:
+            reset = cycle + 20
+            if number == 0:
+                reset = min(range(cycle + 20, cycle + 30), key=first_error)
+            fall = reset_time(reset)
+            ends = (reset + hold + 4) * m.DSP_PERIOD_PS
+            low = -(-(fall - 2 * period) // period)
+            high = (ends + m.RECOVERY_PS) // period + 2
+            request = low + step
+            if number == 0:
+                request = first_request(reset)
+                s.notes.append("sweep: first write's last byte driven %.1f "
+                               "ns after the fall" %
+                               ((last_byte_time(request) - fall) / 1000))
+            elif request > high:
+                break
+            s.dsp_reset(reset, hold)
+            write = s.write(edge_to_cycle(request - m.WRITE_REQUEST_EDGE),
+                            m.DC_SHIFT, SWEEP_VALUE, idle=0, free=True)
+            s.sweep_writes.append(write)
+
+            # Read back once the recovery is over, then leave room for the
+            # next write ahead of its reset
+            settled = (ends + m.RECOVERY_PS) // period + 2
+            read_edge = max(request + 1, settled - m.READ_REQUEST_EDGE)
+            s.read(edge_to_cycle(read_edge), m.DC_SHIFT, after=write)
+            cycle = edge_to_cycle(read_edge + 16)
+            step += 1
+            if number == 0:
+                break
+    return cycle
+
+
+def first_request(reset):
+    """Request edge whose last byte comes nearest to 201 ns after the fall
+    of a reset event at cycle reset."""
+    fall = reset_time(reset)
+    low = fall // m.RING_PERIOD_PS
+    return min(range(low, low + 20), key=lambda e: abs(
+        last_byte_time(e) - fall - SWEEP_FIRST_LAST_BYTE_PS))
+
+
+def first_error(reset):
+    return abs(last_byte_time(first_request(reset)) - reset_time(reset) -
+               SWEEP_FIRST_LAST_BYTE_PS)
+
+
+def last_byte_time(request):
+    """When the bench drives the last byte of a write requested at edge
+    request, in ps."""
+    return (request - 1) * m.RING_PERIOD_PS - m.RING_LEAD_PS + \
+        m.DRIVE_DELAY_PS
+
+
+def reset_time(cycle):
+    """When rst_dsp_n changes for a reset event of cycle, in ps."""
+    return (cycle - 1) * m.DSP_PERIOD_PS + m.DRIVE_DELAY_PS
 
 
 def reset_before(s, after, hold):
@@ -565,7 +679,8 @@ def kernel_sweep(s, after):
 
 
 def scenario_align():
-    s = Scenario("align", "slips, re-lock and jitter that is no slip")
+    s = Scenario("align", "slips, re-lock and jitter that is no slip, "
+                 "completions judged against other receive samples")
     start_up(s)
     receiver = Receiver(42)
     rng = random.Random(41)
@@ -612,9 +727,116 @@ def scenario_align():
     s.build(receiver)
     c = quiet_read(s.model, 9700, steps=False)
     s.read(c, m.SLIP_COUNT)
-    s.end(9900)
+
+    # Completions judged from the receive sample before the last and
+    # against the next one, each from its own DSP reset
+    c = align_case1(s, receiver, rng, 10000)
+    c = align_early_receive(s, receiver, rng, c + 100)
+    c = align_low_offset(s, receiver, rng, c + 100)
+    s.end(c + 200)
     s.build(receiver)
     return s
+
+
+ALIGN_BLOCK = 1300
+
+
+def align_block(s, receiver, reset, align_offset):
+    """DSP reset, then adaptation off, a short step interval and the
+    lock offset, written before the streams start at the returned cycle."""
+    s.dsp_reset(reset, 8)
+    s.write(reset + 35, m.ALIGN_OFFSET, align_offset)
+    s.write(reset + 35, m.CONTROL, 0b001)
+    s.write(reset + 35, m.STEP_INTERVAL, m.min_step_interval(SIZE))
+    return reset + 170
+
+
+def align_replica(s, receiver, start):
+    """Bias weights after the first boundary of the block, so that every
+    receive sample from the second boundary on takes a replica of 1000 (I)
+    and -700 (Q)."""
+    s.build(receiver)
+    first = min(b for b in s.model.boundaries if b >= start)
+    c = quiet_write(s.model, first + 60)
+    s.write(c, m.KERNEL_I + SIZE - 1, 64000)
+    s.write(c + 40, m.KERNEL_Q + SIZE - 1, -64 * 700)
+    s.build(receiver)
+    return min(b for b in s.model.boundaries if b > c + 68)
+
+
+def align_end(s, receiver, stop, start, branch, distances):
+    """Read SLIP_COUNT after the streams, and check that the block has
+    completions that only the given distance puts in the window."""
+    c = quiet_read(s.model, stop + 20, steps=False)
+    s.read(c, m.SLIP_COUNT)
+    s.build(receiver)
+    found = sorted({d for cycle, kind, d in s.model.window_log
+                    if start <= cycle < stop and kind == branch})
+    if not set(distances) <= set(found):
+        raise SystemExit("align: block from %d has %s completions at d %s, "
+                         "not %s" % (start, branch, found, distances))
+    if any(start <= cycle < stop for cycle, _ in s.model.slips):
+        raise SystemExit("align: block from %d slips" % start)
+    s.notes.append("block from %d: %s completions at d %s" %
+                   (start, branch, " ".join(str(d) for d in found)))
+    return c + 60
+
+
+def align_case1(s, receiver, rng, reset):
+    """Receive samples at R, R + 8, R + 16, then every 9, 9, 8, transmit
+    samples at R + 2, R + 7, R + 12, R + 16, then every 4, 4, 5. The lock
+    takes d0 = 7, and every second completion falls on a receive sample."""
+    r = align_block(s, receiver, reset, 3)
+    stop = r + ALIGN_BLOCK
+    rx = [r, r + 8] + until(r + 16, stop, (9, 9, 8))
+    tx = [r + 2, r + 7, r + 12] + until(r + 16, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    align_replica(s, receiver, r)
+    return align_end(s, receiver, stop, r, "before", [0])
+
+
+def align_early_receive(s, receiver, rng, reset):
+    """Regular cadence with a lock at d0 = 7 and one receive sample a cycle
+    early, which puts it on the completion."""
+    r = align_block(s, receiver, reset, 7)
+    stop = r + ALIGN_BLOCK
+    rx = until(r, stop, (8, 9, 9))
+    tx = until(r + 3, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    taken = align_replica(s, receiver, r)
+    completions = {e["tx_cycle"] for e in s.model.pair_log}
+    moved = next(c for c in rx if c > taken + 100 and c - 1 in completions)
+    s.rx.remove(moved)
+    s.rx.append(moved - 1)
+    return align_end(s, receiver, stop, r, "before", [0])
+
+
+def align_low_offset(s, receiver, rng, reset):
+    """ALIGN_OFFSET 0 and a lock at d0 = 0, where every completion on a
+    9-cycle receive interval falls a cycle ahead of its receive sample. One
+    receive sample a cycle late puts its completion two ahead, and one
+    transmit sample a cycle early puts a completion a cycle ahead of a
+    receive sample that it met before."""
+    r = align_block(s, receiver, reset, 0)
+    stop = r + ALIGN_BLOCK
+    rx = until(r, stop, (8, 9, 9))
+    tx = until(r + 8, stop, (4, 4, 5))
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    taken = align_replica(s, receiver, r)
+    completions = {e["tx_cycle"] for e in s.model.pair_log}
+    late = next(c for c in rx if c > taken + 100 and c - 1 in completions)
+    s.rx.remove(late)
+    s.rx.append(late + 1)
+    early = next(c for n, c in enumerate(tx)
+                 if c > late + 100 and c in completions and c in rx and
+                 c - tx[n - 1] == 5)
+    values = dict(s.tx)
+    s.tx = [(c, p) for c, p in s.tx if c != early] + \
+        [(early - 1, values[early])]
+    return align_end(s, receiver, stop, r, "next", [7, 8])
 
 
 def rx5_times(start, stop):
@@ -759,7 +981,8 @@ def scenario_skip():
 
 
 def scenario_saturation():
-    s = Scenario("saturation", "output and product saturation")
+    s = Scenario("saturation", "output and product saturation, the "
+                 "replica of a -8.0 weight on a term of -32768")
     start_up(s)
     s.write(40, m.CONTROL, 0b001)
     stop = 4200
@@ -776,6 +999,8 @@ def scenario_saturation():
     s.add_tx(tx, values)
 
     def rails(cycle, index):
+        if cycle >= stop:
+            return (rng.randrange(-1000, 1000), rng.randrange(-1000, 1000))
         if index % 3 == 0:
             return (32767 - rng.randrange(800), -32768 + rng.randrange(800))
         if index % 3 == 1:
@@ -797,9 +1022,71 @@ def scenario_saturation():
     s.write(c + 160, m.KERNEL_I + 2, (1 << 23) - 1)
     c = quiet_write(model, model.boundaries[3] + 60)
     s.write(c, m.DC_SHIFT, 15)
-    s.end(stop + 100)
+
+    # Replica multiply at full scale on the lag-0 term I(n) Q(n) and then on
+    # the lag-2 term I(n) Q(n-2), each alone in both kernels
+    final = full_scale_terms(s, rx, tx, stop, rails)
+    s.end(final + 100)
     s.build(fixed_rx=rails)
+    for k, switch in s.switches:
+        entries = [e for e in s.model.pair_log
+                   if switch <= e["tx_cycle"] < switch + FULL_SCALE_HOLD and
+                   e["raw"][k] == -32752 and e["x"][k] == -32768]
+        if len(entries) < 20 or any(
+                (e["rep_i"], e["rep_q"]) != (32767, -32768) for e in entries):
+            raise SystemExit("saturation: term %d saturates on %d pairs" %
+                             (k, len(entries)))
+        s.notes.append("term %d at -32768 on %d pairs from cycle %d, replica "
+                       "+32767 (I) and -32768 (Q)" % (k, len(entries), switch))
     return s
+
+
+# Term indices of I(n) Q(n) and I(n) Q(n-2) in the term table
+FULL_SCALE_TERMS = (2, 9)
+FULL_SCALE_SETTLE = 3500
+FULL_SCALE_HOLD = 400
+
+
+def full_scale_terms(s, rx, tx, stop, rails):
+    """For each term k: DC_SHIFT 6 and the weights -8.0 (I) and +8.0 less
+    an LSB (Q) on term k alone, taken at a boundary; transmit I = Q = 2047
+    for FULL_SCALE_SETTLE cycles, so that the term's mean settles near
+    +32736, then I = -2048, Q = 2047. The term is then -32752, its
+    decimated value saturates at -32768 while the mean is still positive,
+    and (-8.0)(-32768) saturates the I replica at +32767. Returns the last
+    cycle of the streams."""
+    count = len(FULL_SCALE_TERMS)
+    final = stop + count * (FULL_SCALE_SETTLE + FULL_SCALE_HOLD + 1600)
+    tail_rx = [c for c in until(300, final, (8, 9, 9)) if c > rx[-1]]
+    tail_tx = [c for c in until(305, final, (4, 4, 5)) if c > tx[-1]]
+    s.add_rx(tail_rx)
+    s.add_tx(tail_tx, [(2047, 2047)] * len(tail_tx))
+    s.build(fixed_rx=rails)
+    s.switches = []
+    previous = None
+    c = stop
+    for k in FULL_SCALE_TERMS:
+        after = min(b for b in s.model.boundaries if b > c + 100)
+        c = quiet_write(s.model, after + 60)
+        if previous is None:
+            writes = [(m.KERNEL_I + 0, 0), (m.KERNEL_Q + 1, 0),
+                      (m.DC_SHIFT, 6)]
+        else:
+            writes = [(m.KERNEL_I + previous, 0), (m.KERNEL_Q + previous, 0)]
+        writes += [(m.KERNEL_I + k, -(1 << 23)),
+                   (m.KERNEL_Q + k, (1 << 23) - 1)]
+        for addr, value in writes:
+            s.write(c, addr, value)
+            c += 40
+        taken = min(b for b in s.model.boundaries if b > c + 68)
+        switch = next(t for t in tail_tx if t >= taken + FULL_SCALE_SETTLE)
+        s.switches.append((k, switch))
+        s.tx = [(t, pack_tx(-2048, 2047))
+                if switch <= t < switch + FULL_SCALE_HOLD else (t, p)
+                for t, p in s.tx]
+        c = switch + FULL_SCALE_HOLD
+        previous = k
+    return final
 
 
 def scenario_latency():
@@ -1027,7 +1314,7 @@ def scenario_clamp():
 
     # Adaptation starts at the second boundary, so that the DC removal has
     # completed pairs ahead of the first window
-    s.write(20, m.CONTROL, 0b001)
+    s.write(28, m.CONTROL, 0b001)
     s.write(40, m.STEP_INTERVAL, m.min_step_interval(SIZE))
     s.write(80, m.INIT_SCALE, 31)
     s.write(120, m.DC_SHIFT, 3)
@@ -1181,6 +1468,16 @@ leaves a choice, the cases use the readings below.
      - A departing frame is as long as its mask (the highest set bit plus
        one). Only ``ringreset`` has frames that leave shorter than they were
        sent, because the bytes sampled in reset never leave
+   * - Free done bit
+     - Bit 62 of a ``ring_expect.hex`` word marks a frame whose access may
+       or may not be made. Its header is compared without the done bit
+   * - ``ring_either.hex``
+     - One word for each read whose data bytes follow from a free done bit:
+       bits 63:48 the departure (counted from 0) with that done bit, bits
+       47:32 the departure of the read, bits 31:0 the value that the read
+       returns when the done bit left set. For a free read the two
+       departures are the same. Otherwise the bytes of ``ring_expect.hex``
+       apply
 
 ``figures.hex`` holds 32-bit words in this order:
 
@@ -1203,10 +1500,25 @@ leaves a choice, the cases use the readings below.
 Register accesses
 -----------------
 
-The model lets a ring write land 28 ``clk_dsp`` cycles after its frame
-starts and a read 15 cycles after. The generator checks that nothing it
-depends on changes while an access may land, and stops with an error when a
-scenario breaks one of these rules:
+The ring node takes the request of a write at the ``clk_ring`` edge that
+samples its last byte (the frame's start edge plus 6) and of a read at the
+edge that samples its address byte (plus 2). The model judges each request
+against the resets of both domains. A domain works again from the fourth
+``clk_dsp`` edge after the one that first samples ``rst_dsp_n`` high, and
+from the third ``clk_ring`` edge after ``rst_ring_n`` rises.
+
+- A request from the fall of a reset port to the edge at which its domain
+  works again is never made, and its frame leaves with done clear.
+- A request within six ``clk_ring`` cycles after that edge, or within seven
+  before a reset port falls, may or may not be made. The scenario must mark
+  such a frame as free, and the done bit then tells which. A write made in
+  the seven cycles before a DSP reset is undone by that reset.
+- Every other request is made, and its frame leaves with done set.
+
+The model lets a write that is made land 28 ``clk_dsp`` cycles after its
+frame starts and a read 15 cycles after. The generator checks that nothing
+it depends on changes while an access may land, and stops with an error
+when a scenario breaks one of these rules:
 
 - A read returns the same value from 8 to 40 cycles after its frame starts,
   unless a write just ahead of it lands first. Reads of solver state and of
@@ -1216,8 +1528,11 @@ scenario breaks one of these rules:
   away from every boundary pair, and a kernel write sees the same idle
   status across its landing window. ``ALIGN_OFFSET`` writes stay away from
   every lock.
-- An access is either clear of every DSP reset, inside one (the frame
-  leaves with done clear), or starts after one has ended.
+- A request that may or may not be made is on a free frame. A free write
+  goes to a plain field (``STEP_INTERVAL``, ``ALIGN_OFFSET``, ``DC_SHIFT``,
+  ``INIT_SCALE`` or ``REINIT_INTERVAL``). Up to the next DSP reset no
+  boundary or lock takes its field, and every read of its register names
+  it, so that ``ring_either.hex`` gives that read's value for both cases.
 
 ``STEP_CYCLES`` depends on the solver's schedule, which the model does not
 carry. Its data bytes are compared only while no step has run since the DSP
@@ -1280,6 +1595,53 @@ reads back ``KERNEL_I[k]`` from k = 0 on. The first k that does not read back
 is the number of terms, which must equal word 0 of ``figures.hex``. The run
 fails when ``STEP_CYCLES`` is 0 or above 2.5 N^2.
 
+Lock window
+-----------
+
+The ``align`` case ends with three blocks, each from a DSP reset of its own
+with adaptation off, ``STEP_INTERVAL`` 45 and a bias weight of 64000 (I)
+and -44800 (Q), so that every receive sample from the block's second
+boundary on takes a replica of 1000 (I) and -700 (Q). Each block then reads
+``SLIP_COUNT``, which must stay 0. The generator checks that each block has
+completions that only the given distance puts in the lock window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Streams
+     - Distance
+   * - Completion on a receive sample
+     - ``rx_valid`` at R, R + 8, R + 16, then every 9, 9, 8, ``tx_valid``
+       at R + 2, R + 7, R + 12, R + 16, then every 4, 4, 5. The lock takes
+       d0 = 7, and every second completion falls on a receive sample
+     - d + P at d = 0
+   * - One receive sample early
+     - Fastest cadence, ``ALIGN_OFFSET`` 7 and a lock at d0 = 7, then one
+       receive sample a cycle early, on a completion
+     - d + P at d = 0
+   * - Low offset
+     - Fastest cadence, ``ALIGN_OFFSET`` 0 and a lock at d0 = 0, so that
+       every completion on a 9-cycle interval comes a cycle ahead of its
+       receive sample. One receive sample a cycle late puts a completion two
+       ahead, and one transmit sample a cycle early puts a completion a
+       cycle ahead after an 8-cycle interval
+     - d - 8 at d = 8 and d = 7
+
+Writes across DSP resets
+------------------------
+
+The ``resets`` case ends with a sweep of ``DC_SHIFT`` writes (value 5,
+reset value 8) across DSP resets of 2 to 40 cycles, after the streams have
+stopped. Each write has a reset of its own, and the requests of the writes
+for one reset length step one ``clk_ring`` edge at a time from two edges
+before ``rst_dsp_n`` falls to two edges after the undefined recovery. The
+first write holds ``rst_dsp_n`` low for 31 cycles and drives its last byte
+201.5 ns after the fall. Every write is read back once both domains have
+settled, so that a write that left with done set reads back as 5 and one
+that left with done clear as 8. The bench prints how many free done bits
+left set and how many clear.
+
 Transmit latency
 ----------------
 
@@ -1329,6 +1691,19 @@ it gets there after about 0.70 2^K pairs at c = 32,500.
 The case uses the fastest legal cadence (a transmit sample every 4 cycles
 and a receive sample every 8), so its 23,462 pairs take 188,000 cycles. It
 is the longest run of the bench.
+
+Replica at full scale
+---------------------
+
+The ``saturation`` case ends with the replica multiply at its largest
+product, first on term 2, I(n) Q(n), then on term 9, I(n) Q(n-2). Each term
+alone gets the weights -8.0 (I, ``0x800000``) and 8.0 less one LSB (Q,
+``0x7FFFFF``), and ``DC_SHIFT`` is 6. Transmit I = Q = 2047 for 3500 cycles
+lets the term's mean settle near +32736. Then I = -2048 and Q = 2047 make
+the term -32752, and its decimated value saturates at -32768 for 44 pairs
+while the mean is still positive. The replica is then +32767 (I) and -32768
+(Q), so that a receive sample of 790 leaves as -31977. The receive samples
+stay within 1000 of zero.
 
 Clamped alpha
 -------------
