@@ -1477,9 +1477,10 @@ A write requests its register access when its last byte arrives, and a
 read when its address byte arrives. A request that comes while either
 domain is in reset, or while the handshake between them is still
 recovering, is not made, and its frame leaves with the done bit clear. A
-request that comes once both domains have been out of reset for six
+request that comes once both domains have worked again for six
 ``clk_ring`` cycles is served, and one that comes within those six cycles
-may or may not be, as the done bit tells. A frame that leaves with the done
+may or may not be, as the done bit tells. Each domain works again from the
+edge in the table above at which it takes samples or bytes again. A frame that leaves with the done
 bit clear has made no access, so your ring master must check the done bit
 and repeat a frame that returns it clear, and the repeat acts once. The full
 rules are in the interface description (Sample streams, Ring frames) and

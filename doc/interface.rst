@@ -141,10 +141,13 @@ After ``rst_dsp_n`` rises, a valid is accepted from the fourth rising edge of
 ignored, and ``out_valid`` is low from then until samples are accepted again.
 A sample taken closer to either edge of the reset may or may not pass.
 
-A ring access whose request comes once both domains have been out of reset
-for six ``clk_ring`` cycles is served. One whose request comes within those
-six cycles may or may not be served, and the done bit of its frame tells
-which (Ring frames).
+A ring access whose request comes once both domains have worked again for
+six ``clk_ring`` cycles is served. The DSP domain works again from the
+fourth rising edge of ``clk_dsp`` after the edge that first samples
+``rst_dsp_n`` high, and the ring domain from the third rising edge of
+``clk_ring`` after ``rst_ring_n`` rises. One whose request comes within
+those six cycles may or may not be served, and the done bit of its frame
+tells which (Ring frames).
 
 Ring frames
 -----------

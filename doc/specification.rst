@@ -178,15 +178,18 @@ sets P to 65535, so it counts from the second ``rx_valid`` on.
   has stopped or lost a sample). Receive samples that wait for the first
   replica after a lock are not slips.
 
-One-cycle jitter of either stream moves a completion by at most two cycles
-against the receive sample that it belongs to. d measures the completion
+On legal streams (transmit samples 4 or 5 cycles apart, receive samples 8
+or 9), one-cycle jitter of either stream moves a completion by at most two
+cycles against the receive sample that it belongs to. d measures the completion
 from the last receive sample, d + P from the one before it, for a completion
 that falls just after the next receive sample, and d - 8 from the next one
 at the shortest interval, for a completion just ahead of it. Jitter is
 therefore never taken for a slip, whether the completion falls before or
 after the nearest receive sample. A real slip moves the completion by a
 whole transmit period (4 or 5 cycles), which leaves all three at least 3
-away from d0. ``ALIGN_OFFSET`` (reset value 3) chooses which transmit
+away from d0. A receive interval outside 8 or 9 cycles is not covered, and
+with d0 of 0 or 1 a receive sample that comes 10 cycles after the last
+counts the next completion as a slip. ``ALIGN_OFFSET`` (reset value 3) chooses which transmit
 sample after a receive sample completes the pair at a lock, and so sets the
 decimation phase against the receive stream.
 
