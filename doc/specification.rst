@@ -541,6 +541,13 @@ and consecutive boundaries come 316 cycles apart at N = 12 and 560 at
 N = 16, before the previous step's last matrix write (cycles 345 and 569
 after its ``step_start``).
 
+The block does not keep such streams exact once the window is full. In a
+case of this kind with ``ALIGN_OFFSET`` at 3, from the first step with a
+downdate on, the kernel copy at N = 12 reads the shadow kernel about two
+cycles before the step's last weight write, and at N = 16 the next step
+start comes while the downdate still writes and is dropped. The output
+before that step is exact.
+
 Memories
 --------
 
