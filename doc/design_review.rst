@@ -603,3 +603,99 @@ of releases 1.1 and 1.2, the earlier ECOs on routed layouts.
        would take the original's clock branch and enable.
      - The fanout report (largest 24), the sign-off's ``equiv`` check and
        the lockstep comparison on the ECO's netlist, run 33
+
+Review of releases 1.3 and 2.4
+------------------------------
+
+The plan for releases 1.3 and 2.4 (specification, Releases 1.3 and 2.4:
+the mended RTL) was read against the requirements, the three faults and
+their cases, and the flows of every level that the RTL feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Receive samples at R, R+8, R+16 and then 9, 9, 8 apart, transmit
+       samples at R+2, R+7, R+12, R+16 and then 4, 4, 5 apart: the lock
+       at d0 = 7 takes the completion at R+16, in the cycle of a receive
+       sample, for a slip.
+     - high
+     - A locked completion is also judged from the receive sample before
+       the last (d + P) and against the next one at 8 cycles (d - 8).
+     - ``test=align``, three blocks from a DSP reset (``SLIP_COUNT`` 1, 1
+       and 97 on the RTL before the mends, 0 after), run 35
+   * - T2
+     - A weight of -8.0 times a decimated term of -32768 wraps the 27-bit
+       high partial product to -2^26, so the replica takes the wrong sign.
+     - high
+     - The high partial product is 28 bits wide.
+     - ``test=saturation`` on term 2 (lag 0) and term 9 (lag 2) at 12 and
+       16 terms, run 35
+   * - T3
+     - A write whose last byte comes during a DSP reset is sent at the
+       recovery and lands after its header has left with the done bit
+       clear, so the ring master's repeat acts twice.
+     - high
+     - The ring node takes no request while the DSP side is out of reach
+       and sends each request as it takes it. A queued request is dropped
+       when the DSP side goes out of reach.
+     - ``test=resets``, 174 writes of ``DC_SHIFT`` across DSP resets of 2
+       to 40 cycles, each read back, run 35
+   * - T4
+     - Laid out again from the mended RTL, the pin placer moves 61 of
+       ``im2c``'s 132 pins and 12 of the derivative's, so release 1.3
+       would not drop into release 1.2's place, and the lower-power level
+       fails its frozen pins against the derivative's layout.
+     - high
+     - Every floorplan of both macros puts each signal pin on the shape
+       of the released routed layout, from a committed list.
+     - The frozen checks of the four levels that have one, and the LEF
+       pins of releases 1.3 and 2.4 against releases 1.2 and 2.3 (no pin
+       moved), run 35
+   * - T5
+     - The ECO scripts hold figures and names of the layouts they were
+       written on: release 1.0's clock range typed into the memory-test
+       ECO, release 2.2's two lane registers typed as the registers to
+       copy, and the second memory-test ECO's scan enable buffers named as
+       the first's, which now adds some.
+     - medium
+     - The memory-test ECO measures the clock range on the layout it
+       starts from, the register-copy ECO copies every register over 24
+       loads that it finds, and the buffers take names of their own.
+     - The ECO stages from an empty build folder, the frozen checks and
+       the fanout report (four registers copied, largest fanout 24), run
+       35
+   * - T6
+     - Slips on legal streams bring boundaries 316 cycles apart at N = 12
+       and 560 at N = 16, before the previous step's last matrix write.
+       From the first step with a downdate on, the kernel copy at N = 12
+       reads the shadow kernel before the last weight write, and at N = 16
+       the next step is dropped.
+     - medium
+     - None in these releases, which change nothing but the three faults.
+       The specification states the case.
+     - A probe outside the bench at N = 12 and 16, failing from step 64
+       on before and after the mends (Verification)
+   * - T7
+     - With d0 of 0 or 1, a receive sample 10 cycles after the last puts
+       the completion at d = 9, which no distance accepts.
+     - low
+     - None. A receive interval of 10 cycles is outside the legal stream,
+       and the specification names the case.
+     - A model search of single-cycle jitter over every lock (no other
+       case)
+   * - T8
+     - After a 2-cycle DSP reset the ring node takes requests again up to
+       156 ns after ``rst_dsp_n`` rises, past six ``clk_ring`` cycles
+       counted from the pin.
+     - low
+     - The six cycles count from the edge at which each domain works
+       again, which the interface now names.
+     - ``test=resets`` (requests inside the six cycles are marked free and
+       judged by their effect) and a probe of 60 trials, run 35
