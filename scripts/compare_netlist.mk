@@ -1,6 +1,6 @@
-# Cycle-by-cycle comparison of release 2.0's RTL and release 2.3's netlist
+# Cycle-by-cycle comparison of release 2.0's RTL and release 2.4's netlist
 
-# Release 2.3's routed netlist runs in the locked bench beside release
+# Release 2.4's routed netlist runs in the bench beside release
 # 2.0's RTL, as the RTL comparison of scripts/compare.mk does, and each
 # compared register is read at the Q pin of its flops. The candidate RTL
 # (release 2.0 with the patches of derivative/n16_lp) only tells which
@@ -13,8 +13,12 @@ COMPARE_NETLIST_CASE_DIR = $(COMPARE_NETLIST_DIR)/$(COMPARE_NETLIST_CASE)
 COMPARE_NETLIST_RUNS ?= $(COMPARE_RUNS)
 COMPARE_NETLIST_JOBS := 3
 
-# Copies that the layout made: the ECO's second reset copy of each lane
-COMPARE_NETLIST_COPIES := u_rls.u_lane{0,1}.rst_clone1=u_rls.u_lane{}.rst_clone0
+# Copies that the layout made: the ECO's copy of each register over 24
+# loads, the lanes' and the gain unit's reset copies and one of the front
+# end's
+COMPARE_NETLIST_COPIES := u_rls.u_lane{0,1}.rst_clone1=u_rls.u_lane{}.rst_clone0 \
+    u_rls.u_gain.rst_clone3=u_rls.u_gain.rst_clone1 \
+    u_front.reset_clone[38]=u_front.reset_clone[31]
 
 # Listed signals that are nets in the RTL, each read at the register that
 # drives it. The memory test engines' bist_enable is bist_active gated by

@@ -305,7 +305,12 @@ foreach register $registers {
         }
         set q_name $stem$number
     } elseif {[regexp {^(.*_clone)\\?\[([0-9]+)\\?\](\$_DFF_P_)$} $register -> stem index suffix]} {
-        set q_name ${stem}${index}_copy
+        # An array of one-bit copies takes the next index past its last
+        set number [expr {$index + 1}]
+        while {[$block findInst "$stem\\\[$number\\\]$suffix"] ne "NULL" || [$block findInst "$stem\[$number\]$suffix"] ne "NULL"} {
+            incr number
+        }
+        set q_name "$stem\\\[$number\\\]"
     } else {
         error "$register is not named as a register copy"
     }
