@@ -2331,3 +2331,63 @@ these.
    * - Setup and hold, both modes, every corner
      - met
      - +0.659 ns and +0.070 ns, TNS 0
+
+Releases 1.3 and 2.4: the mended RTL
+------------------------------------
+
+Releases 1.3 (``im2c``) and 2.4 (``im2c_n16``) carry three changes to the
+RTL that every level shares, and nothing else. A locked pair is judged by
+the three distances of Pair alignment, the replica filter's high partial
+product is 28 bits wide, so that a weight of -8.0 times a term of -32768
+keeps its sign, and the ring node takes no request while the DSP side is
+out of reach (Register ring).
+
+Each macro is laid out again from the mended RTL by the flows of its
+earlier releases, in the same order. Level ``im2c`` takes release 1.0's
+settings, and the memory test's two ECOs of releases 1.1 and 1.2 follow on
+it (levels ``im2c_mbist`` and ``im2c_mbist2``), the last giving release
+1.3. Level ``im2c_n16`` takes release 2.0's settings, level
+``im2c_n16_lp`` release 2.2's, and the register copies of release 2.3 follow
+on the latter (level ``im2c_n16_eco``), giving release 2.4. The releases
+before 1.3 and 2.4 are built by commit ``35d7aef``.
+
+A new netlist moves pins, because the pin placer picks each edge's slots
+from the netlist's connections. Every floorplan of both macros therefore
+puts each signal pin on its shape in the released routed layout, listed in
+``flow/pin_shapes.txt`` (release 1.0's, which releases 1.1 and 1.2 kept)
+and ``flow/n16/pin_shapes.txt`` (release 2.0's). Releases 1.3 and 2.4 keep
+the ports, pin shapes, pin order, outline and blockages of releases 1.2 and
+2.3, so each is a drop-in for the release before it.
+
+The ECOs read what they need from the layout they start from. The memory
+test's first ECO measures the clock insertion range of the registers it
+keeps on that layout's extracted wires, and holds its new registers to it.
+The register-copy ECO copies every register that drives more than 24
+loads. A buffer with more loads than that is split between the register
+and its copy, and a copy whose leaf has no scan enable net with room takes
+the nearest one that has. A copy in an array of one-bit copies takes the
+array's next free index.
+
+.. list-table:: Register copies of release 2.4 (fanout report, loads through buffers and inverters)
+   :header-rows: 1
+
+   * - Register
+     - Before
+     - Release 2.4
+     - Copy
+   * - ``u_front.reset_clone[31]``
+     - 25
+     - 2
+     - ``u_front.reset_clone[38]``, 24
+   * - ``u_rls.u_gain.rst_clone1``
+     - 28
+     - 23
+     - ``u_rls.u_gain.rst_clone3``, 6
+   * - ``u_rls.u_lane0.rst_clone0``
+     - 27
+     - 4
+     - ``u_rls.u_lane0.rst_clone1``, 24
+   * - ``u_rls.u_lane1.rst_clone0``
+     - 27
+     - 24
+     - ``u_rls.u_lane1.rst_clone1``, 4
