@@ -2188,8 +2188,9 @@ pins, pin order, outline and clock tree are release 2.2's. It is signed
 off at its own level, ``im2c_n16_eco``, with the limits of level
 ``im2c_n16_lp`` (its configuration includes
 ``signoff/im2c_n16_lp.limits.toml``), and its frozen check starts from
-release 2.2's routed DEF. Level ``im2c_n16_lp`` keeps release 2.2 and its
-check against release 2.0.
+release 2.2's routed DEF. This section gives release 2.3 as built by commit
+``35d7aef``. Release 2.4 makes the same change on its own layout (Releases
+1.3 and 2.4).
 
 Reset copies
 ^^^^^^^^^^^^

@@ -5,22 +5,22 @@ im2c,bench_samples,8144
 im2c,bench_step_cycles,301
 im2c,bench_terms,12
 im2c,bench_tx_latency_cycles,18
-im2c,cell_area_um2,1.42992e+06
+im2c,cell_area_um2,1.43081e+06
 im2c,core_area_um2,3.14088e+06
 im2c,die_area_um2,3.22041e+06
 im2c,excepted_endpoints,328
 im2c,exceptions,14
-im2c,hold_slack_ns,0.084154
+im2c,hold_slack_ns,0.080535
 im2c,max_delays_ns,7.5
 im2c,period_ns,7.518
-im2c,power_mw,81.4389
+im2c,power_mw,79.9268
 im2c,rx_latency_spread_cycles,0
-im2c,setup_slack_ns,1.0893
+im2c,setup_slack_ns,0.758612
 im2c,step_cycles_over_budget,0.836111
-im2c,synth_cells,78763
-im2c,timed_endpoints,43808
+im2c,synth_cells,79168
+im2c,timed_endpoints,43884
 im2c,tx_latency_spread_cycles,0
-im2c,wire_length_um,3.95598e+06
+im2c,wire_length_um,3.97115e+06
 im2c_mbist,bench_cycles,71235
 im2c_mbist,bench_mbist_cycles,5128
 im2c_mbist,bench_rx_latency_cycles,2
@@ -28,22 +28,22 @@ im2c_mbist,bench_samples,8144
 im2c_mbist,bench_step_cycles,301
 im2c_mbist,bench_terms,12
 im2c_mbist,bench_tx_latency_cycles,18
-im2c_mbist,cell_area_um2,1.49002e+06
+im2c_mbist,cell_area_um2,1.48795e+06
 im2c_mbist,core_area_um2,3.14088e+06
 im2c_mbist,die_area_um2,3.22041e+06
 im2c_mbist,excepted_endpoints,328
 im2c_mbist,exceptions,14
-im2c_mbist,hold_slack_ns,0.076203
+im2c_mbist,hold_slack_ns,0.072894
 im2c_mbist,max_delays_ns,7.5
 im2c_mbist,period_ns,7.518
-im2c_mbist,power_mw,87.7797
+im2c_mbist,power_mw,85.4626
 im2c_mbist,rx_latency_spread_cycles,0
-im2c_mbist,setup_slack_ns,0.684281
+im2c_mbist,setup_slack_ns,0.19496
 im2c_mbist,step_cycles_over_budget,0.836111
-im2c_mbist,synth_cells,81189
-im2c_mbist,timed_endpoints,46792
+im2c_mbist,synth_cells,81595
+im2c_mbist,timed_endpoints,46868
 im2c_mbist,tx_latency_spread_cycles,0
-im2c_mbist,wire_length_um,4.40571e+06
+im2c_mbist,wire_length_um,4.39833e+06
 im2c_mbist2,bench_cycles,71235
 im2c_mbist2,bench_mbist_cycles,5128
 im2c_mbist2,bench_rx_latency_cycles,2
@@ -74,22 +74,22 @@ im2c_n16,bench_samples,8144
 im2c_n16,bench_step_cycles,477
 im2c_n16,bench_terms,16
 im2c_n16,bench_tx_latency_cycles,18
-im2c_n16,cell_area_um2,1.60846e+06
+im2c_n16,cell_area_um2,1.60753e+06
 im2c_n16,core_area_um2,3.43757e+06
 im2c_n16,die_area_um2,3.52075e+06
 im2c_n16,excepted_endpoints,328
 im2c_n16,exceptions,14
-im2c_n16,hold_slack_ns,0.074131
+im2c_n16,hold_slack_ns,0.054236
 im2c_n16,max_delays_ns,7.5
 im2c_n16,period_ns,7.518
-im2c_n16,power_mw,94.6671
+im2c_n16,power_mw,93.907
 im2c_n16,rx_latency_spread_cycles,0
-im2c_n16,setup_slack_ns,0.724101
+im2c_n16,setup_slack_ns,0.588951
 im2c_n16,step_cycles_over_budget,0.745313
-im2c_n16,synth_cells,84202
-im2c_n16,timed_endpoints,52210
+im2c_n16,synth_cells,84610
+im2c_n16,timed_endpoints,52286
 im2c_n16,tx_latency_spread_cycles,0
-im2c_n16,wire_length_um,4.5629e+06
+im2c_n16,wire_length_um,4.55568e+06
 im2c_n16_eco,bench_cycles,71235
 im2c_n16_eco,bench_mbist_cycles,5128
 im2c_n16_eco,bench_rx_latency_cycles,2
