@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Almandine-IM2C is delivered to the chip as a hard macro on IHP SG13G2, in
-two forms. ``im2c_n16`` (releases 2.0 to 2.3) is the canceller at all 16 terms, on a
-die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.2) drops the four
+two forms. ``im2c_n16`` (releases 2.0 to 2.4) is the canceller at all 16 terms, on a
+die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.3) drops the four
 lag-3 terms and measures 2259.84 x 1425.06 um. Both take the transmit tap
 on the north edge and the receive samples on the west edge, and send the
 cancelled samples out on the east edge. Their registers are reached over
@@ -22,11 +22,18 @@ interface description.
      - Commit
      - Release run
      - Layout
+   * - 2.4
+     - ``im2c_n16``
+     - ``d4f4257``
+     - 36
+     - its own, from the mended RTL by release 2.2's flow, with four
+       register copies added by a routed ECO
    * - 2.3
      - ``im2c_n16``
      - ``eb5836c`` (layout)
      - 34
      - release 2.2's, with two register copies added by a routed ECO
+       (superseded)
    * - 2.2
      - ``im2c_n16``
      - ``df44a05`` (layout)
@@ -43,11 +50,17 @@ interface description.
      - ``a659817``
      - 26
      - its own, from the RTL frozen at ``38e2292``
+   * - 1.3
+     - ``im2c``
+     - ``d4f4257``
+     - 36
+     - its own, from the mended RTL by release 1.0's flow and the two
+       memory test ECOs
    * - 1.2
      - ``im2c``
      - ``29cd99f``
      - 18
-     - release 1.1's, with a second functional ECO
+     - release 1.1's, with a second functional ECO (superseded)
    * - 1.1
      - ``im2c``
      - ``f9764ad``
@@ -59,7 +72,8 @@ interface description.
      - 10
      - the layout of run 08
 
-Release 1.2 stays the release of ``im2c``. Choose ``im2c_n16`` where the
+Release 1.3 is the release of ``im2c`` and release 2.4 that of
+``im2c_n16``. Choose ``im2c_n16`` where the
 duplexer leaves leakage with memory beyond two lags (specification,
 Derivative im2c_n16). How each release came about, with its verdicts,
 targets and misses, is under Release history at the end of this page.
@@ -91,10 +105,111 @@ Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
 cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns.
 
+Releases 2.4 and 1.3: the mended RTL
+-------------------------------------
+
+Release 2.4 is the current ``im2c_n16`` and release 1.3 the current
+``im2c``. Both carry three mends to the RTL and nothing else
+(specification, Releases 1.3 and 2.4), and each is a new layout from it by
+the flows of its macro's earlier releases, with every pin on the released
+shape. Each is a drop-in for the release before it: the ports, pin shapes,
+layers, pin order, outline, obstructions and supply straps are those of
+releases 2.3 and 1.2. Everything else that comes from the layout is new,
+so take all of the hand-off set again. The commit of both is
+``d4f4257``, their release run is run 36, and the kit's extra DRC rules are
+in run 37.
+
+What the three mends change at the ports:
+
+- Pair alignment takes no slip for one cycle of jitter at any lock on
+  legal streams (interface, Sample streams). Streams that slipped in the
+  earlier releases now stay locked and keep cancelling.
+- The replica saturates with the right sign when a weight of -8.0 to
+  -8.0 + 2^-8 meets a term of -32768.
+- A frame for this node that leaves with the done bit clear has made no
+  access, and one that leaves with it set has made exactly one. Your ring
+  master's repeat of a frame that came back without the done bit then acts
+  once. A frame whose request comes within six ``clk_ring`` cycles after
+  both domains work again after a reset may or may not be served, as its
+  done bit tells (Resets).
+
+.. list-table:: Release 2.4 against release 2.3 (runs 33 and 35)
+   :header-rows: 1
+
+   * - 
+     - Release 2.3
+     - Release 2.4
+   * - Registers
+     - 12,775
+     - 12,796
+   * - Register copies by the ECO, loads before and after
+     - two lane copies (27, 26)
+     - four: lanes 27 and 27, the gain unit's 28, one front-end copy 25,
+       all 24 or fewer after
+   * - Power, full-window steps, mW
+     - 71.155
+     - 70.772
+   * - Setup, slow corner, func and shift, ns
+     - +0.659, +6.050
+     - +0.794, +6.107
+   * - Hold, fast corner, ns
+     - +0.070
+     - +0.031 (``since_rx`` to ``lock_distance``)
+   * - Mean register arrival, slow and fast, ns
+     - ``clk_dsp`` 1.674, 0.685; ``clk_ring`` 0.829, 0.343
+     - ``clk_dsp`` 1.693, 0.694; ``clk_ring`` 0.827, 0.347
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 2,108 of 2,840 against release 2.3 (1,950 at the operating points)
+
+**Clock balance point.** ``clk_dsp``'s mean register arrival is 18.9 ps
+later at the slow corner and 9.0 ps at the fast corner than release 2.3's,
+and 28.5 and 22.4 ps later than release 2.0's, over the 20 ps that release
+2.2 held to (project's check, ``make check-eco-arrivals``). ``clk_ring``
+moves by -2.0 and +3.6 ps. Rebalance the chip's ``clk_dsp`` to release
+2.4's insertion delay from its views.
+
+**Port arcs.** The largest moves against release 2.3 are
+``ring_in_frame``'s setup (+1.02 ns at the slow corner, which keeps its
+12.5 ns budget), ``scan_out[3]``'s clock-to-output (-0.73 ns) and several
+``out_q`` outputs (up to +0.60 ns). Each port meets its budget in the
+sign-off. Time the block again with release 2.4's views in both modes at
+both corners.
+
+.. list-table:: Release 1.3 against release 1.2 (runs 18 and 35)
+   :header-rows: 1
+
+   * - 
+     - Release 1.2
+     - Release 1.3
+   * - Power, reference workload, whole run, mW
+     - 82.999
+     - 81.335
+   * - Setup, slow corner, func and shift, ns
+     - +0.340, +5.891
+     - +0.195, +5.844
+   * - Hold, fast corner, ns
+     - +0.082
+     - +0.063
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 1,025 of 1,420 against release 1.2 (979 at the operating points)
+
+**Clocks and port arcs of release 1.3.** The new layout clocks the
+registers on port paths 145 to 210 ps later on ``clk_dsp`` and 43 to 82 ps
+earlier on ``clk_ring`` at the slow corner than release 1.2, as the
+clock parts of the port arcs show, so ``out_valid``'s clock-to-output grows
+by 0.94 ns to 3.42 ns at the slow corner, within its budget. Rebalance both
+clocks to release 1.3's views and time the block again.
+
+**Abstracts.** Each LEF holds the released pins with the same shapes and
+layers, the same size and the same obstructions. Only the antenna
+statements differ.
+
 Release 2.3: im2c_n16 with its reset fanout met
 -----------------------------------------------
 
-Release 2.3 is the current ``im2c_n16``. It is release 2.2 with one more
+Release 2.3 was ``im2c_n16`` before release 2.4. It is release 2.2 with one more
 copy of each lane's reset register, made by an ECO on release 2.2's
 routed database (level ``im2c_n16_eco``), so it keeps release 2.2's
 function, ports, pins, pin order, outline, placement, clock tree,
