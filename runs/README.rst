@@ -323,3 +323,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules left out)
      - 3.521 mm2
+   * - 35
+     - ``d4f4257``
+     - releases 1.3 and 2.4: three RTL faults mended (alignment window, replica sign, ring requests during a reset), both macros laid out again from the mended RTL with the released pin shapes, four register copies by ECO; figures recorded at every level
+     - +0.195 (1.3), +0.794 (2.4)
+     - 0
+     - +0.063 (1.3), +0.031 (2.4)
+     - 
+     - not run (see runs 36 and 37)
+     - 3.220 and 3.521 mm2
