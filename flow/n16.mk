@@ -150,17 +150,16 @@ n16-leads:
 
 # Hold cells on a net that a scan input shares with a data input, on the
 # level's final layout (make n16-check-scan-hold for the derivative); the
-# check must find release 1.0's hold14325
-SCAN_HOLD_RELEASE_DEF := build/flow/12_finish.def
+# check must find the shared hold cell of a committed case
+SCAN_HOLD_BAD_DEF := tests/cases/scan_hold_shared/layout.def
 .PHONY: check-scan-hold test-check-scan-hold
 check-scan-hold: $(FINAL_DB) | $(CHECKS_DIR)
 	@python3 scripts/check_scan_hold.py $(FINAL_DEF) | tee $(CHECKS_DIR)/scan_hold.log
 	@grep -q '^SCAN_HOLD PASS' $(CHECKS_DIR)/scan_hold.log
 test-check-scan-hold:
-	@test -f $(SCAN_HOLD_RELEASE_DEF) || { echo "no release 1.0 layout at $(SCAN_HOLD_RELEASE_DEF), run make finish"; exit 1; }
 	@mkdir -p $(N16_DIR)/checks
-	@if python3 scripts/check_scan_hold.py $(SCAN_HOLD_RELEASE_DEF) > $(N16_DIR)/checks/scan_hold_release.log 2>&1; then \
-	    cat $(N16_DIR)/checks/scan_hold_release.log; echo "scan hold check passed release 1.0's layout"; exit 1; fi
-	@grep -q '^shared  hold14325 ' $(N16_DIR)/checks/scan_hold_release.log || { cat $(N16_DIR)/checks/scan_hold_release.log; echo "scan hold check missed hold14325"; exit 1; }
-	@grep '^SCAN_HOLD' $(N16_DIR)/checks/scan_hold_release.log
-	@echo "scan hold check finds hold14325 on release 1.0's layout as it should"
+	@if python3 scripts/check_scan_hold.py $(SCAN_HOLD_BAD_DEF) > $(N16_DIR)/checks/scan_hold_bad.log 2>&1; then \
+	    cat $(N16_DIR)/checks/scan_hold_bad.log; echo "scan hold check passed a hold cell shared by a scan input and a data input"; exit 1; fi
+	@grep -q '^shared  hold14325 ' $(N16_DIR)/checks/scan_hold_bad.log || { cat $(N16_DIR)/checks/scan_hold_bad.log; echo "scan hold check missed hold14325"; exit 1; }
+	@grep '^SCAN_HOLD' $(N16_DIR)/checks/scan_hold_bad.log
+	@echo "scan hold check finds hold14325 in the committed case as it should"
