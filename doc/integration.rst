@@ -24,7 +24,7 @@ interface description.
      - Layout
    * - 2.4
      - ``im2c_n16``
-     - ``d4f4257``
+     - ``9cf1f03``
      - 36
      - its own, from the mended RTL by release 2.2's flow, with four
        register copies added by a routed ECO
@@ -52,7 +52,7 @@ interface description.
      - its own, from the RTL frozen at ``38e2292``
    * - 1.3
      - ``im2c``
-     - ``d4f4257``
+     - ``9cf1f03``
      - 36
      - its own, from the mended RTL by release 1.0's flow and the two
        memory test ECOs
@@ -116,7 +116,7 @@ shape. Each is a drop-in for the release before it: the ports, pin shapes,
 layers, pin order, outline, obstructions and supply straps are those of
 releases 2.3 and 1.2. Everything else that comes from the layout is new,
 so take all of the hand-off set again. The commit of both is
-``d4f4257``, their release run is run 36, and the kit's extra DRC rules are
+``9cf1f03``, their release run is run 36, and the kit's extra DRC rules are
 in run 37.
 
 What the three mends change at the ports:
@@ -277,7 +277,7 @@ lane 1 copy joined, which the router laid anew beside it (22.0 fF of
 coupling against 4.7 fF), so its buffer's output slews 44 ps slower. The
 path keeps 4.8 ns of slack in the block. Against release 2.0, 2,100 tables
 move (1,870 at the constraints' operating points), as for release 2.2, in
-``reports/im2c_n16_eco/port_arcs_2_0.rpt``. The two largest of those
+``reports/im2c_n16_eco/port_arcs_2_0.rpt`` of commit ``35d7aef``. The two largest of those
 moves were traced on release 2.2's layout, and release 2.3 does not change
 them. ``scan_out[3]``'s clock-to-output is 1.14 ns longer at the slow
 corner because release 2.2's repair moved the buffer on the long wire from
