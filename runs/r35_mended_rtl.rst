@@ -173,10 +173,22 @@ but these:
 - Gated branches: 94 of 193 lag by more than 20 ps (pending
   ``lp_branch_balance``). The ECO moved none by more than 5 ps.
 
+Lockstep comparison on the netlist
+----------------------------------
+
+``make compare-netlist`` ran release 2.4's routed netlist (views netlist,
+md5 ``c91df1d4``) beside release 2.0's RTL, mended, on the twelve bench
+runs, three at a time. Every run fails as release 2.3's did, on the 24
+register bits that synthesis removed as unloaded, with every other signal
+equal, the four copies each compared with its original::
+
+    compare: netlist: 12796 flops in 241904 instances, 9208 of them compared (4 in 4 copies) in 9241 bit comparisons, and 6 constant bits of the RTL
+    HELD PASS 149 held registers compared in 12 runs, fewest 3344 (u_rls.u_gain.alpha_held_acc)
+    UNKNOWN PASS 38 flops unknown against a known reference in some of 12 runs, each known in another
+
 Not run in this run
 -------------------
 
-The kit's extra DRC rules, the lockstep comparison of the netlist and the
-whole sign-offs; the release run (run 36) and the runs after it hold them.
-The closest-boundary case (Verification) was probed outside the bench
-only.
+The kit's extra DRC rules and the whole sign-offs, which the release run
+(run 36) and run 37 hold. The closest-boundary case (Verification) was
+probed outside the bench only.
