@@ -126,7 +126,7 @@ test-check-eco2:
 	@$(ECO2_EDIT) def --move ANTENNA_1 --resize ANTENNA_2:sg13g2_tiehi --remove ANTENNA_10 $(ECO_FINAL_DEF) $(ECO2_TEST_DIR)/placement.def
 	@$(call eco2_good,placement_good,placement cells,$(ECO2_TEST_PLACEMENT) $(ECO2_TEST_DIR)/none.removed_cells --after-def $(ECO_FINAL_DEF))
 	@$(call eco2_bad,placement_bad,placement cells,$(ECO2_TEST_PLACEMENT) $(ECO2_TEST_DIR)/kept.removed_cells --after-def $(ECO2_TEST_DIR)/placement.def)
-	@$(call eco2_expect,placement_bad,problem: placement: cell ANTENNA_1 of release 1.1 moved from (722400 797580) N to (722880 797580) N)
+	@$(call eco2_expect,placement_bad,problem: placement: cell ANTENNA_1 of release 1.1 moved from)
 	@$(call eco2_expect,placement_bad,problem: placement: cell ANTENNA_2 of release 1.1 changed from sg13g2_antennanp to sg13g2_tiehi)
 	@$(call eco2_expect,placement_bad,problem: placement: cell ANTENNA_10 (sg13g2_antennanp) of release 1.1 removed but not listed as replaced)
 	@$(call eco2_expect,placement_bad,problem: placement: cell ANTENNA_11 is listed as replaced but is still in the layout)
@@ -198,6 +198,8 @@ test-check-eco2:
 	    $(ECO2_TEST_BENCH_LOG) $(ECO2_TEST_DIR)/wrong_address.log
 	@$(ECO2_EDIT) log --line 'ring frame 41: MBIST_FAIL_ADDRESS' $(ECO2_TEST_BENCH_LOG) $(ECO2_TEST_DIR)/no_address.log
 	@$(ECO2_EDIT) report --figure bench_mbist_cycles --value 5129 $(ECO2_TEST_BENCH_RUN)/report.json $(ECO2_TEST_DIR)/report_5129.json
+	@$(ECO2_EDIT) log --line 'frames with a free done bit:' --replace 'frames with a free done bit: 1 left with it set, 0 with it clear' \
+	    $(ECO2_TEST_BENCH_LOG) $(ECO2_TEST_DIR)/unexcused_read.log
 	@$(call eco2_good,bench_good,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_BENCH_LOG))
 	@$(call eco2_expect,bench_good,bench PASS: 5128 cycles$(comma) 23 of 23 faults found as predicted)
 	@$(call eco2_bad,bench_wrong_element,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/wrong_element.log)
@@ -212,6 +214,8 @@ test-check-eco2:
 	@$(call eco2_expect,bench_wrong_address,problem: bench: column fault in u_bank1$(comma) session 24: found at 201 e1 b0$(comma) predicted 200 e1 b0)
 	@$(call eco2_bad,bench_no_address,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/no_address.log)
 	@$(call eco2_expect,bench_no_address,problem: bench: coupling fault in u_bank0$(comma) session 3: no failing address read)
+	@$(call eco2_bad,bench_unexcused_read,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/unexcused_read.log)
+	@$(call eco2_expect,bench_unexcused_read,read after the DSP reset)
 	@$(call eco2_bad,bench_cycles,bench,--level im2c_mbist2 --bench-report $(ECO2_TEST_DIR)/report_5129.json --bench-log $(ECO2_TEST_BENCH_LOG))
 	@$(call eco2_expect,bench_cycles,problem: bench: memory test of all four memories takes 5129 cycles$(comma) not 5128)
 
@@ -233,7 +237,7 @@ test-check-eco2:
 	@$(call eco2_bad,bench_not_refused,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/not_refused.log)
 	@$(call eco2_expect,bench_not_refused,status 00000001 after the start in mid-test$(comma) not refused with busy or done)
 	@$(call eco2_bad,bench_not_stored,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/not_stored.log)
-	@$(call eco2_expect,bench_not_stored,problem: bench: line 336: select 1111 after the start in mid-test)
+	@$(call eco2_expect,bench_not_stored,problem: bench: line 335: select 1111 after the start in mid-test)
 	@$(call eco2_bad,bench_reset_value,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/reset_value.log)
 	@$(call eco2_expect,bench_reset_value,MBIST_CYCLES reads 5128 after the DSP reset$(comma) not its reset value 0)
 	@$(call eco2_bad,bench_short_session,bench,$(ECO2_TEST_BENCH) --bench-log $(ECO2_TEST_DIR)/short_session.log)

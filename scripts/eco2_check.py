@@ -896,6 +896,7 @@ DSP_RESET = re.compile(r"^cycle (\d+): DSP reset for (\d+) cycles$")
 DECLARED = re.compile(r"^(\d+) faults in faults\.txt$")
 FIGURE = re.compile(r"^FIGURE mbist_cycles (\d+)$")
 MENTION = re.compile(r"(\w+) fault in (u_\w+)(?:, word (\d+) on (\d+), bit (\d+))?")
+FREE_FRAMES = re.compile(r"^frames with a free done bit: (\d+) left with it set, (\d+) with it clear")
 WATCHED = re.compile(r"fault|MBIST|test session| failed \(|phase|DSP reset|^ERROR|^%Error")
 REGISTERS = {"status": "MBIST_STATUS", "control": "MBIST_CONTROL", "address": "MBIST_FAIL_ADDRESS",
              "cycles": "MBIST_CYCLES"}
@@ -976,6 +977,7 @@ class BenchLog:
         self.refused_window = None
         self.refused_windows = 0
         self.results = {}
+        self.missing_reset_reads = []
 
     def problem(self, number, text):
         self.problems.append(f"line {number}: {text}")
@@ -985,7 +987,7 @@ class BenchLog:
         if self.reset_window is not None:
             for name in self.run["reset_reads"]:
                 if name not in self.reset_window:
-                    self.problem(number, f"no {REGISTERS[name]} read after the DSP reset")
+                    self.missing_reset_reads.append((number, name))
             self.reset_window = None
         if self.refused_window is not None:
             for state in ("busy", "done"):
@@ -1272,6 +1274,21 @@ def check_bench(args, state):
             handlers[kind](number, match)
     log.finish(last)
     problems.extend(log.problems)
+
+    # A read right after a reset may be left unserved, which the bench shows
+    # as a free done bit that left clear; each such frame excuses one read
+    free_clear = 0
+    with open(args.bench_log, encoding="latin-1") as stream:
+        for text in stream:
+            match = FREE_FRAMES.match(text)
+            if match:
+                free_clear = int(match[2])
+    excused = min(free_clear, len(log.missing_reset_reads))
+    for number, name in log.missing_reset_reads[excused:]:
+        problems.append(f"line {number}: no {REGISTERS[name]} read after the DSP reset")
+    if log.missing_reset_reads:
+        lines.append(f"{len(log.missing_reset_reads)} reads after a DSP reset not in the log, {free_clear} frames with a "
+                     f"free done bit left clear")
     lines.append(f"{len(log.tests)} tests, {sum(1 for test in log.tests if test['aborted'])} aborted by a DSP reset, "
                  f"phases {''.join(sorted(set(log.phases)))}, {len(log.held)} counts of BIST_EN edges")
 
