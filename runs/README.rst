@@ -332,3 +332,12 @@ the die. The records of the runs are beside this page.
      - 
      - not run (see runs 36 and 37)
      - 3.220 and 3.521 mm2
+   * - 36
+     - ``9cf1f03``
+     - releases 1.3 and 2.4, ``make release`` from an empty build folder: SIGNOFF PASS at all six levels with the release bars in 89 minutes, every DEF equal to run 35's; fanout of the lower-power level, release 2.4's clock means and the ECO checks of the memory test missed as listed
+     - +0.195 (1.3), +0.794 (2.4)
+     - 0
+     - +0.063 (1.3), +0.031 (2.4)
+     - 
+     - 0 (extra rules left out)
+     - 3.220 and 3.521 mm2
