@@ -341,3 +341,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules left out)
      - 3.220 and 3.521 mm2
+   * - 37
+     - ``9cf1f03``
+     - the kit's extra DRC rules on releases 1.3 and 2.4, apart from the release bars: 862 rules, no marker on either
+     - 
+     - 
+     - 
+     - 
+     - 0 (extra rules included)
+     - 3.220 and 3.521 mm2
