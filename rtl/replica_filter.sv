@@ -200,17 +200,37 @@ module replica_filter #(
         end
     end
 
-    // Pair count and boundary
+    // Boundary spacing of at least the step budget, 2.5 N^2 cycles, flagged a cycle ahead
+    localparam int SPACING = 5 * N * N / 2;
+    localparam int SPACING_WIDTH = $clog2(SPACING + 1);
+
+    logic [SPACING_WIDTH-1:0] since_boundary;
+    logic                     spacing_met;
+
+    always_ff @(posedge clk) begin
+        if (rst[6]) begin
+            since_boundary <= '0;
+            spacing_met    <= 1'b1;
+        end else if (boundary) begin
+            since_boundary <= SPACING_WIDTH'(1);
+            spacing_met    <= 1'b0;
+        end else if (!spacing_met) begin
+            since_boundary <= since_boundary + SPACING_WIDTH'(1);
+            spacing_met    <= since_boundary == SPACING_WIDTH'(SPACING - 1);
+        end
+    end
+
+    // Pair count and boundary. A zero count that comes too soon holds for the next pair.
     logic [15:0] pair_count;
     logic [15:0] pair_count_next;
 
     assign pair_count_next = pair_count + 16'd1;
-    assign boundary        = pair_complete & (pair_count == 16'd0);
+    assign boundary        = pair_complete & (pair_count == 16'd0) & spacing_met;
 
     always_ff @(posedge clk) begin
         if (rst[6]) begin
             pair_count <= '0;
-        end else if (pair_complete) begin
+        end else if (pair_complete && (pair_count != 16'd0 || spacing_met)) begin
             if (pair_count_next == step_interval) begin
                 pair_count <= '0;
             end else begin

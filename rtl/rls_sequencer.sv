@@ -165,6 +165,23 @@ module rls_sequencer #(
     assign shift_next = page_shift(page_lead);
     assign shift_handover = page_shift(lead_next);
 
+    // Step start, held while the last step's matrix pass drains. A capture can
+    // come a few cycles early after a re-lock, since its delay from the boundary varies.
+    logic start_held;
+    logic step_go;
+
+    assign step_go = phase == IDLE && (step_start || start_held);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            start_held <= 1'b0;
+        end else if (step_go) begin
+            start_held <= 1'b0;
+        end else if (step_start) begin
+            start_held <= 1'b1;
+        end
+    end
+
     // Step control
     always_ff @(posedge clk) begin
         if (rst_clone0) begin
@@ -184,7 +201,7 @@ module rls_sequencer #(
             reinit_event <= 1'b0;
             case (phase)
                 IDLE: begin
-                    if (step_start) begin
+                    if (step_go) begin
                         phase <= UPDATE;
                         px_start <= 1'b1;
                         step_busy <= 1'b1;
@@ -249,6 +266,9 @@ module rls_sequencer #(
                     phase <= IDLE;
                 end
             endcase
+            if (step_start) begin
+                step_busy <= 1'b1;
+            end
         end
     end
 
@@ -289,7 +309,7 @@ module rls_sequencer #(
     logic desired_clone2;
     logic desired_clone3;
 
-    assign downdate_load = (phase == IDLE && step_start) || handover_start;
+    assign downdate_load = step_go || handover_start;
 
     // Copies of the pass start for the gain unit's clears; px_start rises
     // exactly on a downdate load
@@ -354,7 +374,7 @@ module rls_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (phase == IDLE && step_start) begin
+        if (step_go) begin
             virtual_page <= reinit;
             if (reinit) begin
                 norm_shift_held <= '0;
@@ -392,7 +412,7 @@ module rls_sequencer #(
             init_pending <= 1'b1;
             init_restart <= 1'b1;
             since_init <= '0;
-        end else if (phase == IDLE && step_start) begin
+        end else if (step_go) begin
             init_restart <= 1'b0;
             if (reinit) begin
                 init_pending <= 1'b0;
@@ -437,7 +457,7 @@ module rls_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (phase == IDLE && step_start) begin
+        if (step_go) begin
             window_full <= step_count >= 32'(WINDOW);
         end
     end
@@ -478,7 +498,7 @@ module rls_sequencer #(
     always_ff @(posedge clk) begin
         if (rst_clone2) begin
             window_cycle <= '0;
-        end else if (phase == IDLE && step_start) begin
+        end else if (step_go) begin
             window_cycle <= 4'd1;
         end else if (window_cycle != 4'd0) begin
             window_cycle <= window_cycle + 4'd1;
@@ -486,7 +506,7 @@ module rls_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (phase == IDLE && step_start) begin
+        if (step_go) begin
             slot <= step_count[5:0];
         end
     end
@@ -619,9 +639,12 @@ module rls_sequencer #(
         end
     end
 
-    // A step never meets a step in flight, a restart never meets an unfinished kernel
-    step_start_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
-        step_start |-> phase == IDLE);
+    // One start held at most and none at a boundary, a restart never meets an unfinished kernel
+    step_start_single: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        step_start |-> !start_held);
+
+    no_start_held_at_boundary: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        boundary |-> !start_held);
 
     page_lead_range: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         page_lead <= 6'sd30);
