@@ -643,6 +643,9 @@ module rls_sequencer #(
     step_start_single: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         step_start |-> !start_held);
 
+    capture_after_kernel: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        step_start |-> !step_busy);
+
     no_start_held_at_boundary: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         boundary |-> !start_held);
 
