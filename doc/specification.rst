@@ -452,7 +452,16 @@ Step schedule
 ^^^^^^^^^^^^^
 
 Pairs are counted modulo ``STEP_INTERVAL`` from the DSP reset. A pair whose
-count is zero is a boundary pair.
+count is zero is a boundary pair when it completes at least S cycles after
+the last boundary pair, where S is the step budget 2.5 N^2 rounded down
+(360, 422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). The
+distance is counted in ``clk_dsp`` cycles between the ``tx_valid`` samples
+that complete the two pairs. The first pair after a DSP reset is always a
+boundary pair. A pair with a zero count that completes sooner is an
+ordinary pair. It copies no kernel, latches no control field and captures
+no step, and its queue entry carries the cancel enable latched at the last
+boundary. The count then stays at zero, so the next pair to complete is
+judged in the same way.
 
 - When a boundary pair completes, the shadow kernel is copied into the
   active kernel before the pair's replica is formed, and the control fields
@@ -530,23 +539,22 @@ comparison with the model at N = 12 to 16). The downdate is issued while the
 update's last elements drain from the lane pipeline.
 
 ``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
-pair on every second ``tx_valid``, at least eight cycles apart, so between
-slips a boundary comes at least 8 ``STEP_INTERVAL`` cycles after the one
-before. Slips can bring boundaries closer. Take ``tx_valid`` every 4
-cycles, ``ALIGN_OFFSET`` at 0 and ``STEP_INTERVAL`` at its minimum, with
-one receive sample after each lock's first replica has been taken that
-finds the queue empty right after a pair, so that the next ``tx_valid``
-locks again 4 cycles later. Pairs then complete 7 cycles apart on average,
-and consecutive boundaries come 316 cycles apart at N = 12 and 560 at
-N = 16, before the previous step's last matrix write (cycles 345 and 569
-after its ``step_start``).
+pair on every second ``tx_valid``, at least eight cycles apart, so on a
+stream without slips boundaries come at least 8 ``STEP_INTERVAL`` cycles
+apart. That is never less than S, so the boundary spacing (Step schedule)
+never holds a boundary on such a stream. Slips can complete pairs as little
+as 4 cycles apart, and the spacing then keeps the closest boundaries S
+cycles apart, 360 at N = 12 and 640 at N = 16. At N = 12 the last weight
+write, at cycle 300 after ``step_start``, therefore comes before the next
+boundary's kernel copy. At N = 16 the last matrix write, at cycle 569,
+comes before the next step is captured.
 
-The block does not keep such streams exact once the window is full. In a
-case of this kind with ``ALIGN_OFFSET`` at 3, from the first step with a
-downdate on, the kernel copy at N = 12 reads the shadow kernel about two
-cycles before the step's last weight write, and at N = 16 the next step
-start comes while the downdate still writes and is dropped. The output
-before that step is exact.
+The capture comes 18 or more cycles after its boundary pair, and that delay
+changes across a re-lock, so at N = 12 a step can be captured while the
+last step's matrix pass still drains. The sequencer then holds the start
+and starts the step as soon as that pass ends. The outputs, the weights and
+the counters stay as the model gives them, and ``STEP_CYCLES`` counts such
+a step from its capturing ``rx_valid``, the wait included.
 
 Memories
 --------
@@ -1324,8 +1332,7 @@ workload run (``test=workload`` at N = 16) reports the longest step as
 ``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
 at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
 after the step starts, 57 past the four passes and so 7 past the plan's
-562. Between slips the next boundary is at least 640 cycles away, and slips
-can bring it to 560 (Step cycle budget).
+562. Boundaries come at least 640 cycles apart (Step schedule).
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
 minimum, ceil(640 / 8). A write below 80 stores 80.
