@@ -1626,8 +1626,10 @@ are in the interface description (Register map, 0x10 to 0x13).
      - read ``STATUS`` (0x08) until bit 1 (idle) is 1
      - the cleared adapt enable latches only at a boundary pair, so both
        sample streams must run. The next boundary pair comes at most
-       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value). After
-       a DSP reset the latched enable is 1 until then
+       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value). On
+       a stream with slips it can be a later pair, the first at least
+       2.5 N^2 cycles after the last boundary (interface, Sample streams).
+       After a DSP reset the latched enable is 1 until then
    * - 3
      - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
      - the test takes 5128 cycles of ``clk_dsp`` (38.55 us)
