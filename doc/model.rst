@@ -90,6 +90,12 @@ below. The RTL must take the same ones.
      - A receive sample finds the queue empty when no replica has become
        usable by its cycle. Receive samples that wait for the first pair
        after a lock never count as a slip
+   * - Boundary spacing
+     - The spacing of at least floor(2.5 N^2) cycles between boundary
+       pairs is counted between the cycles of the ``tx_valid`` samples that
+       complete the two pairs. A zero count that comes sooner is held, and
+       the next pair to complete is judged again. The first boundary after
+       a DSP reset is never held
    * - Update at the floor
      - The step ends after a skipped update. Its downdate does not run, and
        the next step re-initializes the matrix. It is not counted in
