@@ -678,10 +678,12 @@ their cases, and the flows of every level that the RTL feeds.
        reads the shadow kernel before the last weight write, and at N = 16
        the next step is dropped.
      - medium
-     - None in these releases, which change nothing but the three faults.
-       The specification states the case.
-     - A probe outside the bench at N = 12 and 16, failing from step 64
-       on before and after the mends (Verification)
+     - A pair whose count is zero is a boundary pair only when it
+       completes at least floor(2.5 N^2) cycles after the last boundary
+       pair, and the sequencer holds a step captured while the last step's
+       matrix pass drains and starts it when that pass ends. The RTL that
+       the two macros share holds both.
+     - The bench's crowded-boundary cases (Verification)
    * - T7
      - With d0 of 0 or 1, a receive sample 10 cycles after the last puts
        the completion at d = 9, which no distance accepts.
