@@ -1575,18 +1575,18 @@ the unit's own reset copy.
    * - ``u_rls.u_sequencer.u_window_gate``
      - leaving samples, squares and power sums, window and history
        addresses and enables, ``window_full`` (330)
-     - ``step_start``, window pass running, three cycles after it, restart,
+     - ``step_start``, a held start, window pass running, three cycles after it, restart,
        ``rst``
      - 0.026
    * - ``u_rls.u_sequencer.u_count_gate``
      - ``step_count``, ``since_init``, re-initialization flags,
        ``run_downdate`` (51)
-     - ``step_start``, step finished, pivot skip, restart, ``rst``
+     - ``step_start``, a held start, step finished, pivot skip, restart, ``rst``
      - 0.003
    * - ``u_rls.u_sequencer.u_half_step_gate``
      - page exponent and lead, exponent, held shift, virtual page,
        downdate flags and copies (70)
-     - ``step_start``, phase not idle, hand-over exponent, ``rst``
+     - ``step_start``, a held start, phase not idle, hand-over exponent, ``rst``
      - 0.530
    * - ``u_rls.u_gain.u_error_sum_gate``
      - error sums, count and held errors (141)
