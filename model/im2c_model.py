@@ -300,6 +300,7 @@ class Im2cModel:
         self.queue = []
         self.pair_count = 0
         self.pair_index = 0
+        self.last_boundary = None
         self.active_i = [0] * size
         self.active_q = [0] * size
         self.shadow_i = [0] * size
@@ -410,12 +411,20 @@ class Im2cModel:
             self.window = [None] * WINDOW
 
     def complete_pair(self, cycle, products):
-        boundary = self.pair_count == 0
+        # A zero count within the step budget of the last boundary stays
+        # zero and is judged again at the next pair
+        boundary = self.pair_count == 0 and (
+            self.last_boundary is None or
+            cycle - self.last_boundary >= step_budget(self.size))
         if boundary:
             self.boundary_latch()
             self.boundaries.append(cycle)
+            self.last_boundary = cycle
+        elif self.pair_count == 0:
+            self.held_boundaries.append(cycle)
         interval = self.latched["step_interval"]
-        self.pair_count = (self.pair_count + 1) % interval
+        if self.pair_count != 0 or boundary:
+            self.pair_count = (self.pair_count + 1) % interval
 
         # Decimate and remove DC
         shift = self.latched["dc_shift"]
@@ -621,6 +630,7 @@ class Im2cModel:
         self.depends = dict(depends or {})
         self.open_writes = []
         self.boundaries = []
+        self.held_boundaries = []
         self.pair_log = []
         self.slips = []
         self.steps = []
