@@ -407,7 +407,8 @@ def start_up(s, dsp_hold=8):
 
 def scenario_resets():
     s = Scenario("resets", "each reset alone in mid-traffic, a write "
-                 "dropped in a reset, writes swept across DSP resets")
+                 "dropped in a reset, writes swept across DSP resets, "
+                 "crowded boundary pairs at ALIGN_OFFSET 3")
     start_up(s)
     stop = 9000
     streams(s, 24, stop, seed=21)
@@ -457,6 +458,10 @@ def scenario_resets():
 
     # Writes swept across DSP resets, after the streams
     c = reset_sweep(s, stop + 200)
+
+    # Crowded boundary pairs from a DSP reset, each receive sample d0
+    # cycles before its completion
+    c = crowded_block(s, receiver, random.Random(23), c + 100, 3)
     s.end(c + 100)
     s.build(receiver)
     counts = {}
@@ -680,7 +685,8 @@ def kernel_sweep(s, after):
 
 def scenario_align():
     s = Scenario("align", "slips, re-lock and jitter that is no slip, "
-                 "completions judged against other receive samples")
+                 "completions judged against other receive samples, "
+                 "crowded boundary pairs at ALIGN_OFFSET 0")
     start_up(s)
     receiver = Receiver(42)
     rng = random.Random(41)
@@ -733,6 +739,10 @@ def scenario_align():
     c = align_case1(s, receiver, rng, 10000)
     c = align_early_receive(s, receiver, rng, c + 100)
     c = align_low_offset(s, receiver, rng, c + 100)
+
+    # Crowded boundary pairs, each receive sample a cycle before its
+    # completion
+    c = crowded_block(s, receiver, rng, c + 100, 0, lead=1)
     s.end(c + 200)
     s.build(receiver)
     return s
@@ -837,6 +847,116 @@ def align_low_offset(s, receiver, rng, reset):
     s.tx = [(c, p) for c, p in s.tx if c != early] + \
         [(early - 1, values[early])]
     return align_end(s, receiver, stop, r, "next", [7, 8])
+
+
+# Crowded boundary pairs: tx_valid every fourth cycle and, once a lock's
+# first replica has been taken, one more receive sample right after each
+# pair. It finds no usable replica, so the lock slips and the next tx_valid
+# locks again. Pairs then complete about 7 cycles apart, and boundary pairs
+# would come closer than the step budget.
+CROWDED_STEPS = 80
+CROWDED_EXTRA = 1
+
+
+def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA):
+    """Transmit and receive cycles from start, planned on the model's lock
+    and queue state until steps + 1 boundary pairs have completed. The
+    receive sample of a completing tx_valid comes lead cycles before it
+    (the lock's d0 where lead is None), and the extra one extra cycles
+    after each pair, unless a boundary pair's replica still waits."""
+    plan = m.Im2cModel(SIZE)
+    plan.boundaries, plan.held_boundaries, plan.pair_log = [], [], []
+    plan.slips, plan.steps, plan.locks = [], [], []
+    plan.run_step = lambda *args: None
+    plan.write_reg(m.STEP_INTERVAL, m.min_step_interval(SIZE), start)
+    plan.write_reg(m.ALIGN_OFFSET, align_offset, start)
+    first_lead = max(align_offset, 1) if lead is None else lead
+    tx, rx = [], []
+    pending = []
+    t = start
+    while len(plan.boundaries) <= steps:
+        # Receive samples due before this tx_valid
+        before = None
+        if not plan.locked:
+            if plan.last_rx is None or t - plan.last_rx < align_offset:
+                before = t - first_lead
+        elif plan.tx_since_pair == 1:
+            before = t - (plan.d0 if lead is None else lead)
+        if before is not None and before not in pending and \
+                (not rx or before > rx[-1]):
+            pending.append(before)
+        for r in sorted(pending):
+            if r < t:
+                rx.append(r)
+                plan.rx_sample(r, 0, 0)
+        pending = [r for r in pending if r >= t]
+
+        # The tx_valid, then the extra receive sample after a pair
+        flags = plan.tx_sample(t, 0, 0)
+        tx.append(t)
+        if flags >> 30 & 1 and plan.locked and \
+                plan.first_pair_cycle is None and \
+                not any(e["boundary"] for e in plan.queue):
+            pending.append(t + extra)
+        t += 4
+    return tx, rx, plan
+
+
+def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
+                  steps=CROWDED_STEPS):
+    """From a DSP reset: STEP_INTERVAL at its minimum, ALIGN_OFFSET, and a
+    crowded stream for steps steps with adaptation on. Then the counters
+    and the kernels are read. Returns the cycle after the reads."""
+    s.dsp_reset(reset, 8)
+    s.write(reset + 35, m.ALIGN_OFFSET, align_offset)
+    s.write(reset + 35, m.STEP_INTERVAL, m.min_step_interval(SIZE))
+    start = reset + 170
+    tx, rx, plan = crowded_stream(start, align_offset, lead, steps)
+
+    # Stop the streams before the boundary pair after the last step
+    stop = plan.boundaries[steps] - 8
+    tx = [c for c in tx if c < stop]
+    rx = [c for c in rx if c < stop]
+    s.add_rx(rx)
+    s.add_tx(tx, transmit_signal(len(tx), -12.0, rng))
+    s.build(receiver)
+    model = s.model
+    boundaries = [b for b in model.boundaries if start <= b < stop]
+    held = [b for b in model.held_boundaries if start <= b < stop]
+    block = [st for st in model.steps if start <= st["cycle"] < stop + 100]
+    if boundaries != plan.boundaries[:steps] or len(block) != steps:
+        raise SystemExit("%s: crowded block from %d has %d boundaries and %d "
+                         "steps, planned %d" % (s.name, reset,
+                                                len(boundaries), len(block),
+                                                steps))
+    gaps = [b - a for a, b in zip(boundaries, boundaries[1:])]
+    if min(gaps) < m.step_budget(SIZE) or not held:
+        raise SystemExit("%s: crowded block from %d has boundaries %d to %d "
+                         "apart and %d held" % (s.name, reset, min(gaps),
+                                                max(gaps), len(held)))
+    downdates = sum(1 for st in block if st["downdate"])
+    pairs = [e["tx_cycle"] for e in model.pair_log
+             if start <= e["tx_cycle"] < stop]
+    s.notes.append("crowded block from %d, ALIGN_OFFSET %d: %d steps, %d "
+                   "with a downdate, %d pairs %.2f cycles apart on average, "
+                   "%d slips, boundaries %d to %d cycles apart, %d zero "
+                   "counts held" % (
+                       reset, align_offset, len(block), downdates,
+                       len(pairs), (pairs[-1] - pairs[0]) / (len(pairs) - 1),
+                       sum(1 for c, _ in model.slips if start <= c < stop),
+                       min(gaps), max(gaps), len(held)))
+
+    # Read the counters and both kernels once the last step has ended
+    c = quiet_read(model, stop + 20)
+    for addr in (m.STATUS, m.SLIP_COUNT, m.SKIP_COUNT, m.STEP_COUNT,
+                 m.RESIDUAL_POWER, m.REINIT_COUNT, m.REJECT_COUNT):
+        s.read(c, addr)
+        c += 30
+    for k in range(SIZE):
+        s.read(c, m.KERNEL_I + k)
+        s.read(c + 30, m.KERNEL_Q + k)
+        c += 60
+    return c
 
 
 def rx5_times(start, stop):
@@ -1598,7 +1718,7 @@ fails when ``STEP_CYCLES`` is 0 or above 2.5 N^2.
 Lock window
 -----------
 
-The ``align`` case ends with three blocks, each from a DSP reset of its own
+The ``align`` case has three blocks, each from a DSP reset of its own
 with adaptation off, ``STEP_INTERVAL`` 45 and a bias weight of 64000 (I)
 and -44800 (Q), so that every receive sample from the block's second
 boundary on takes a replica of 1000 (I) and -700 (Q). Each block then reads
@@ -1631,7 +1751,7 @@ completions that only the given distance puts in the lock window.
 Writes across DSP resets
 ------------------------
 
-The ``resets`` case ends with a sweep of ``DC_SHIFT`` writes (value 5,
+The ``resets`` case has a sweep of ``DC_SHIFT`` writes (value 5,
 reset value 8) across DSP resets of 2 to 40 cycles, after the streams have
 stopped. Each write has a reset of its own, and the requests of the writes
 for one reset length step one ``clk_ring`` edge at a time from two edges
@@ -1641,6 +1761,31 @@ first write holds ``rst_dsp_n`` low for 31 cycles and drives its last byte
 settled, so that a write that left with done set reads back as 5 and one
 that left with done clear as 8. The bench prints how many free done bits
 left set and how many clear.
+
+Crowded boundary pairs
+----------------------
+
+The ``align`` and ``resets`` cases end with a crowded block, each from a DSP
+reset of its own. ``STEP_INTERVAL`` is written to its minimum and
+``ALIGN_OFFSET`` to 0 (``align``) or 3 (``resets``). ``CONTROL`` and every
+other register keep their reset values, so adaptation and cancel are on.
+``tx_valid`` comes every fourth cycle without a break, and a receive sample
+comes one cycle (``align``) or d0 cycles (``resets``) before each completing
+``tx_valid``. Once a lock's first replica has been taken, one more receive
+sample comes in the cycle right after each pair, unless a boundary pair's
+replica still waits in the queue. Where it finds no usable replica the lock
+slips, and the next ``tx_valid`` locks again with d0 = 3. Pairs then complete
+about 7 cycles apart, and a zero count of the pair counter comes well within
+the step budget S = 2.5 N^2 of the last boundary pair. Such zero counts are
+held, and the boundary pairs come S cycles apart.
+
+The generator plans the streams on the model's own lock and queue state. It
+stops them before the 81st boundary pair of the block, so that 80 steps run
+and the last 15 or so have a downdate, and it stops with an error unless
+every step was captured, the boundary pairs are at least S apart and some
+zero counts were held. Its summary gives the figures of each block. Once the
+last step has ended, the case reads ``STATUS``, the counters and both
+kernels.
 
 Transmit latency
 ----------------
