@@ -56,6 +56,17 @@ completion in the window, so that a case can show that it reaches them. The
 solver runs a whole step at its capturing receive sample, and its weights
 wait in the shadow kernel until the next boundary pair.
 
+A pair whose count is zero is a boundary pair when it is the first after a
+DSP reset or completes at least 2.5 N^2 cycles (``step_budget``) after the
+last boundary pair, counted between the cycles of the ``tx_valid`` samples
+that completed the two. An earlier one is an ordinary pair that keeps the
+cancel enable of the last boundary and captures nothing, and the count
+stays at zero, so the next pair is judged the same way. The model lists
+such pairs in ``held_boundaries``. It does not carry the sequencer's own
+schedule, so a step start that the sequencer holds while the last step's
+matrix pass drains shows only in ``STEP_CYCLES``, which the cases mask once
+a step has run.
+
 The ring side is modelled at ``clk_ring`` edges. Each access is judged at
 the edge of its request against the resets of both domains: made, never
 made (the frame leaves with done clear), or left open by the rule, when the
