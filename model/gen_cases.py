@@ -2,6 +2,7 @@
 """Bench scenarios for the IM2 canceller"""
 
 import cmath
+import copy
 import math
 import os
 import random
@@ -857,53 +858,110 @@ def align_low_offset(s, receiver, rng, reset):
 CROWDED_STEPS = 80
 CROWDED_EXTRA = 1
 
+# Offsets from S of the zero counts that each boundary interval must put a
+# pair on, in turn: a held pair 1 to 3 cycles short of S, or the boundary
+# pair exactly on S or 1 past it
+CROWDED_TARGETS = (-1, 0, -2, 1, -3)
 
-def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA):
-    """Transmit and receive cycles from start, planned on the model's lock
-    and queue state until steps + 1 boundary pairs have completed. The
-    receive sample of a completing tx_valid comes lead cycles before it
-    (the lock's d0 where lead is None), and the extra one extra cycles
-    after each pair, unless a boundary pair's replica still waits."""
-    plan = m.Im2cModel(SIZE)
-    plan.boundaries, plan.held_boundaries, plan.pair_log = [], [], []
-    plan.slips, plan.steps, plan.locks = [], [], []
-    plan.run_step = lambda *args: None
-    plan.write_reg(m.STEP_INTERVAL, m.min_step_interval(SIZE), start)
-    plan.write_reg(m.ALIGN_OFFSET, align_offset, start)
-    first_lead = max(align_offset, 1) if lead is None else lead
-    tx, rx = [], []
-    pending = []
-    t = start
-    while len(plan.boundaries) <= steps:
+
+class CrowdedPlan:
+    """The crowded streams, planned one tx_valid at a time on the model's
+    lock and queue state. The receive sample of a completing tx_valid comes
+    lead cycles before it (the lock's d0 where lead is None), and the extra
+    one extra cycles after each pair, unless a boundary pair's replica still
+    waits. slow tx_valid samples from the next one come 5 cycles apart."""
+
+    def __init__(self, start, align_offset, lead, extra):
+        self.model = m.Im2cModel(SIZE)
+        plan = self.model
+        plan.boundaries, plan.held_boundaries, plan.pair_log = [], [], []
+        plan.slips, plan.steps, plan.locks = [], [], []
+        plan.run_step = lambda *args: None
+        plan.write_reg(m.STEP_INTERVAL, m.min_step_interval(SIZE), start)
+        plan.write_reg(m.ALIGN_OFFSET, align_offset, start)
+        self.align_offset = align_offset
+        self.lead = lead
+        self.first_lead = max(align_offset, 1) if lead is None else lead
+        self.extra = extra
+        self.tx, self.rx, self.pending = [], [], []
+        self.t = start
+        self.slow = 0
+
+    def step(self):
+        plan, t = self.model, self.t
+
         # Receive samples due before this tx_valid
         before = None
         if not plan.locked:
-            if plan.last_rx is None or t - plan.last_rx < align_offset:
-                before = t - first_lead
+            if plan.last_rx is None or t - plan.last_rx < self.align_offset:
+                before = t - self.first_lead
         elif plan.tx_since_pair == 1:
-            before = t - (plan.d0 if lead is None else lead)
-        if before is not None and before not in pending and \
-                (not rx or before > rx[-1]):
-            pending.append(before)
-        for r in sorted(pending):
+            before = t - (plan.d0 if self.lead is None else self.lead)
+        if before is not None and before not in self.pending and \
+                (not self.rx or before > self.rx[-1]):
+            self.pending.append(before)
+        for r in sorted(self.pending):
             if r < t:
-                rx.append(r)
+                self.rx.append(r)
                 plan.rx_sample(r, 0, 0)
-        pending = [r for r in pending if r >= t]
+        self.pending = [r for r in self.pending if r >= t]
 
         # The tx_valid, then the extra receive sample after a pair
         flags = plan.tx_sample(t, 0, 0)
-        tx.append(t)
+        self.tx.append(t)
         if flags >> 30 & 1 and plan.locked and \
                 plan.first_pair_cycle is None and \
                 not any(e["boundary"] for e in plan.queue):
-            pending.append(t + extra)
-        t += 4
-    return tx, rx, plan
+            self.pending.append(t + self.extra)
+        plan.pair_log = []
+        self.t += 5 if self.slow else 4
+        self.slow = max(self.slow - 1, 0)
+
+    def next_boundary(self):
+        count = len(self.model.boundaries)
+        while len(self.model.boundaries) == count:
+            self.step()
+
+    def landing(self):
+        """Offsets from S of the held zero counts and of the boundary pair
+        of the interval that the next boundary ends."""
+        last = self.model.boundaries[-1]
+        held = len(self.model.held_boundaries)
+        self.next_boundary()
+        budget = m.step_budget(SIZE)
+        return ([h - last - budget
+                 for h in self.model.held_boundaries[held:]],
+                self.model.boundaries[-1] - last - budget)
+
+
+def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA,
+                   targets=None):
+    """Transmit and receive cycles from start until steps + 1 boundary
+    pairs have completed. With targets, each boundary interval slows the
+    tx_valid samples right after its first pair so that a zero count lands
+    on its target offset from S."""
+    plan = CrowdedPlan(start, align_offset, lead, extra)
+    plan.next_boundary()
+    while len(plan.model.boundaries) <= steps:
+        if targets:
+            target = targets[(len(plan.model.boundaries) - 1) % len(targets)]
+            for slow in range(16):
+                trial = copy.deepcopy(plan)
+                trial.slow = slow
+                held, boundary = trial.landing()
+                if target in held or target == boundary:
+                    plan.slow = slow
+                    break
+            else:
+                raise SystemExit("crowded stream: no slowing puts a pair %d "
+                                 "cycles from S after the boundary at %d" %
+                                 (target, plan.model.boundaries[-1]))
+        plan.next_boundary()
+    return plan.tx, plan.rx, plan.model
 
 
 def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
-                  steps=CROWDED_STEPS):
+                  steps=CROWDED_STEPS, targets=CROWDED_TARGETS):
     """From a DSP reset: STEP_INTERVAL at its minimum, ALIGN_OFFSET, and a
     crowded stream for steps steps with adaptation on. Then the counters
     and the kernels are read. Returns the cycle after the reads."""
@@ -911,7 +969,8 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
     s.write(reset + 35, m.ALIGN_OFFSET, align_offset)
     s.write(reset + 35, m.STEP_INTERVAL, m.min_step_interval(SIZE))
     start = reset + 170
-    tx, rx, plan = crowded_stream(start, align_offset, lead, steps)
+    tx, rx, plan = crowded_stream(start, align_offset, lead, steps,
+                                  targets=targets)
 
     # Stop the streams before the boundary pair after the last step
     stop = plan.boundaries[steps] - 8
@@ -934,17 +993,27 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
         raise SystemExit("%s: crowded block from %d has boundaries %d to %d "
                          "apart and %d held" % (s.name, reset, min(gaps),
                                                 max(gaps), len(held)))
+    # Every target offset from S must be met in the played block
+    budget = m.step_budget(SIZE)
+    landed = {b - a - budget for a, b in zip(boundaries, boundaries[1:])}
+    landed |= {h - max(b for b in boundaries if b < h) - budget
+               for h in held if h > boundaries[0]}
+    missed = sorted(set(targets or ()) - landed)
+    if missed:
+        raise SystemExit("%s: crowded block from %d puts no pair at %s "
+                         "cycles from S" % (s.name, reset, missed))
     downdates = sum(1 for st in block if st["downdate"])
     pairs = [e["tx_cycle"] for e in model.pair_log
              if start <= e["tx_cycle"] < stop]
     s.notes.append("crowded block from %d, ALIGN_OFFSET %d: %d steps, %d "
                    "with a downdate, %d pairs %.2f cycles apart on average, "
                    "%d slips, boundaries %d to %d cycles apart, %d zero "
-                   "counts held" % (
+                   "counts held, pairs at %s cycles from S" % (
                        reset, align_offset, len(block), downdates,
                        len(pairs), (pairs[-1] - pairs[0]) / (len(pairs) - 1),
                        sum(1 for c, _ in model.slips if start <= c < stop),
-                       min(gaps), max(gaps), len(held)))
+                       min(gaps), max(gaps), len(held),
+                       " ".join("%+d" % o for o in sorted(set(targets or ())))))
 
     # Read the counters and both kernels once the last step has ended
     c = quiet_read(model, stop + 20)
@@ -1769,23 +1838,28 @@ The ``align`` and ``resets`` cases end with a crowded block, each from a DSP
 reset of its own. ``STEP_INTERVAL`` is written to its minimum and
 ``ALIGN_OFFSET`` to 0 (``align``) or 3 (``resets``). ``CONTROL`` and every
 other register keep their reset values, so adaptation and cancel are on.
-``tx_valid`` comes every fourth cycle without a break, and a receive sample
-comes one cycle (``align``) or d0 cycles (``resets``) before each completing
-``tx_valid``. Once a lock's first replica has been taken, one more receive
-sample comes in the cycle right after each pair, unless a boundary pair's
-replica still waits in the queue. Where it finds no usable replica the lock
-slips, and the next ``tx_valid`` locks again with d0 = 3. Pairs then complete
-about 7 cycles apart, and a zero count of the pair counter comes well within
-the step budget S = 2.5 N^2 of the last boundary pair. Such zero counts are
-held, and the boundary pairs come S cycles apart.
+``tx_valid`` comes every fourth cycle, and a receive sample comes one cycle
+(``align``) or d0 cycles (``resets``) before each completing ``tx_valid``.
+Once a lock's first replica has been taken, one more receive sample comes in
+the cycle right after each pair, unless a boundary pair's replica still
+waits in the queue. Where it finds no usable replica the lock slips, and the
+next ``tx_valid`` locks again. Pairs then complete about 7 cycles apart, and
+a zero count of the pair counter comes well within the step budget
+S = 2.5 N^2 of the last boundary pair. Such zero counts are held.
+
+Right after each boundary pair, a few ``tx_valid`` samples come 5 cycles
+apart in place of 4, which moves the later completions of the interval off
+the 4-cycle grid. The generator chooses their number so that the intervals
+take turns to put a held zero count 1, 2 or 3 cycles short of S, or the next
+boundary pair exactly on S or 1 cycle past it.
 
 The generator plans the streams on the model's own lock and queue state. It
 stops them before the 81st boundary pair of the block, so that 80 steps run
-and the last 15 or so have a downdate, and it stops with an error unless
-every step was captured, the boundary pairs are at least S apart and some
-zero counts were held. Its summary gives the figures of each block. Once the
-last step has ended, the case reads ``STATUS``, the counters and both
-kernels.
+and the last 15 or so have a downdate. It stops with an error unless every
+step was captured, the boundary pairs are at least S apart, some zero counts
+were held and every one of the five offsets from S was met. Its summary gives
+the figures of each block. Once the last step has ended, the case reads
+``STATUS``, the counters and both kernels.
 
 Transmit latency
 ----------------
