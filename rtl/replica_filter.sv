@@ -208,7 +208,7 @@ module replica_filter #(
     logic                     spacing_met;
 
     always_ff @(posedge clk) begin
-        if (rst[6]) begin
+        if (rst[8]) begin
             since_boundary <= '0;
             spacing_met    <= 1'b1;
         end else if (boundary) begin
