@@ -549,12 +549,14 @@ write, at cycle 300 after ``step_start``, therefore comes before the next
 boundary's kernel copy. At N = 16 the last matrix write, at cycle 569,
 comes before the next step is captured.
 
-The capture comes 18 or more cycles after its boundary pair, and that delay
-changes across a re-lock, so at N = 12 a step can be captured while the
-last step's matrix pass still drains. The sequencer then holds the start
-and starts the step as soon as that pass ends. The outputs, the weights and
-the counters stay as the model gives them, and ``STEP_CYCLES`` counts such
-a step from its capturing ``rx_valid``, the wait included.
+At N = 12 a step with a downdate ends its matrix pass 347 cycles after it
+starts, and its capture comes 18 to 35 cycles after its boundary pair, so
+the spacing alone does not rule out a capture before the last pass has
+ended. The sequencer holds such a start and starts the step as soon as that
+pass ends. The outputs, the weights and the counters do not depend on the
+wait, and ``STEP_CYCLES`` counts such a step from its capturing
+``rx_valid``, the wait included. No legal stream is known to reach this
+case (Verification).
 
 Memories
 --------

@@ -5,22 +5,22 @@ im2c,bench_samples,8144
 im2c,bench_step_cycles,301
 im2c,bench_terms,12
 im2c,bench_tx_latency_cycles,18
-im2c,cell_area_um2,1.43081e+06
+im2c,cell_area_um2,1.43607e+06
 im2c,core_area_um2,3.14088e+06
 im2c,die_area_um2,3.22041e+06
 im2c,excepted_endpoints,328
 im2c,exceptions,14
-im2c,hold_slack_ns,0.080535
+im2c,hold_slack_ns,0.068964
 im2c,max_delays_ns,7.5
 im2c,period_ns,7.518
-im2c,power_mw,79.9268
+im2c,power_mw,81.6828
 im2c,rx_latency_spread_cycles,0
-im2c,setup_slack_ns,0.758612
+im2c,setup_slack_ns,0.822084
 im2c,step_cycles_over_budget,0.836111
-im2c,synth_cells,79168
-im2c,timed_endpoints,43884
+im2c,synth_cells,79270
+im2c,timed_endpoints,43928
 im2c,tx_latency_spread_cycles,0
-im2c,wire_length_um,3.97115e+06
+im2c,wire_length_um,3.99542e+06
 im2c_mbist,bench_cycles,71235
 im2c_mbist,bench_mbist_cycles,5128
 im2c_mbist,bench_rx_latency_cycles,2
