@@ -283,13 +283,30 @@ proc upper_net {gate} {
     }
     set upper [[$driver findITerm A] getNet]
     if {$upper eq "NULL" || [llength [$upper getBTerms]] ||
-        [llength [lmap iterm [$upper getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]] >= $::fanout_limit} {
+        [llength [lmap iterm [$upper getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]] >= $::fanout_limit ||
+        ![drives_leaves $upper]} {
         return {}
     }
     return [list $upper $net]
 }
 
-proc balance_branches {lags pass} {
+# Whether every buffer on a net drives no further buffer
+# A gate may only move onto a net just above the leaves. Its wire and pin on
+# a trunk higher up load every register below that trunk, free-running ones
+# included, which the root fit has then to make up.
+proc drives_leaves {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [cell_kind [[[$iterm getInst] getMaster] getName]] ne "buffer"} {
+            continue
+        }
+        if {[llength [driven_buffers [list [$iterm getInst]]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc balance_branches {lags pass {move_gates 1}} {
     foreach name {branch_aim branch_notes resized_cells} {
         upvar #0 $name $name
     }
@@ -311,7 +328,7 @@ proc balance_branches {lags pass} {
         # The gate's own net is driven by a buffer near the gate, so the
         # wire to that buffer's input is short and loads the upper net
         # little. The branch is then sized again, now to add delay.
-        if {$error > $branch_aim && $slow > 0 && [llength [set upper [upper_net $gate]]]} {
+        if {$move_gates && $error > $branch_aim && $slow > 0 && [llength [set upper [upper_net $gate]]]} {
             lassign $upper upper_net own_net
             set kept_sizes $sizes
             resize_levels $levels [lrepeat [llength $levels] -]
@@ -576,14 +593,66 @@ proc remove_head {clock cell} {
     odb::dbNet_destroy $cell_net
 }
 
+# Register clock pins below a tree cell, through buffers and gates
+proc sinks_below {cell} {
+    set found {}
+    set pending [list [[output_iterm $cell] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [output_iterm $inst]
+            if {[cell_kind [[$inst getMaster] getName]] in {buffer gate}} {
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } else {
+                lappend found [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $found
+}
+
+# Whether a tree cell's registers arrive before the clock's mean at both corners
+proc early_cell {cell arrivals clock_mean} {
+    set names [sinks_below $cell]
+    foreach corner {slow fast} {
+        set sum 0.0
+        set count 0
+        foreach name $names {
+            if {[dict exists $arrivals $corner $name]} {
+                set sum [expr {$sum + [dict get $arrivals $corner $name]}]
+                incr count
+            }
+        }
+        if {!$count || $sum / $count >= [dict get $clock_mean $corner]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Set a root delay: a chain of cells ahead of the tree, and a size for each
 # group of cells in the tree's first levels, or their own where none is
 # given. Returns the chain's cells.
 proc apply_root_delay {clock chain sizes} {
     foreach cells $::tree_groups($clock) size $sizes {
         foreach cell $cells {
-            set master_name [expr {$size eq "-" ? [dict get $::tree_sizes($clock) $cell] : $size}]
-            $cell swapMaster [$::db findMaster $master_name]
+            $cell swapMaster [$::db findMaster [dict get $::tree_sizes($clock) $cell]]
+        }
+    }
+
+    # Sized groups go last, so that a cell sized alone overrides its level
+    foreach cells $::tree_groups($clock) size $sizes {
+        if {$size ne "-"} {
+            foreach cell $cells {
+                $cell swapMaster [$::db findMaster $size]
+            }
         }
     }
     set inserted {}
@@ -688,13 +757,55 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
         }
         set level $below
     }
+    set regular_count [llength $tree_groups($clock)]
+
+    # Let an early cell of a wide level be made smaller on its own
+    # A whole level moves every register alike, in coarse steps. A cell whose
+    # registers arrive before the clock's mean at both corners may also be
+    # made one or two sizes smaller alone, which delays an early part of the
+    # tree and pushes no late part further out. At most one such cell changes
+    # in a mix.
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        dict for {pin time} $pins {
+            dict set arrivals $corner [get_full_name $pin] $time
+        }
+    }
+    set clock_mean [dict create]
+    foreach corner {slow fast} {
+        set times [dict values [dict get $arrivals $corner]]
+        dict set clock_mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set early_options {}
+    foreach cells [lrange $tree_groups($clock) 0 end] {
+        if {[llength $cells] <= 2} {
+            continue
+        }
+        foreach cell $cells {
+            if {![early_cell $cell $arrivals $clock_mean]} {
+                continue
+            }
+            set own_index [lsearch $level_sizes [[$cell getMaster] getName]]
+            set smaller [lrange $level_sizes [expr {$own_index + 1}] [expr {$own_index + 2}]]
+            if {[llength $smaller]} {
+                lappend tree_groups($clock) [list $cell]
+                lappend early_options $smaller
+            }
+        }
+    }
     set own_sizes [lrepeat [llength $tree_groups($clock)] -]
 
     # Sizes that change each group, its own aside
     set level_options {}
-    foreach cells $tree_groups($clock) {
+    foreach cells [lrange $tree_groups($clock) 0 [expr {$regular_count - 1}]] {
         set own [lsort -unique [lmap cell $cells {[$cell getMaster] getName}]]
         lappend level_options [lmap size $level_sizes {expr {$own eq [list $size] ? [continue] : $size}}]
+    }
+    lappend level_options {*}$early_options
+    if {[llength $early_options]} {
+        puts [format "%s: %d early cells of wide levels may be made smaller alone: %s" $clock [llength $early_options] \
+            [join [lmap cells [lrange $tree_groups($clock) $regular_count end] {[lindex $cells 0] getName}] {, }]]
     }
     lassign [clock_means $clock] slow_base fast_base
     puts [format "%s: mean arrival %.1f ps early at the slow corner and %.1f ps at the fast corner, %s cells in the first levels" \
@@ -734,9 +845,19 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
         lappend chains {*}$longer
         set grown $longer
     }
-    set size_sets [list {}]
-    foreach depth [lsearch -all $own_sizes -] {
-        set size_sets [concat {*}[lmap sizes $size_sets {lmap size [concat - [lindex $level_options $depth]] {concat $sizes [list $size]}}]]
+    set regular_sets [list {}]
+    foreach depth [lrange [lsearch -all $own_sizes -] 0 [expr {$regular_count - 1}]] {
+        set regular_sets [concat {*}[lmap sizes $regular_sets {lmap size [concat - [lindex $level_options $depth]] {concat $sizes [list $size]}}]]
+    }
+    set early_count [expr {[llength $own_sizes] - $regular_count}]
+    set size_sets {}
+    foreach sizes $regular_sets {
+        lappend size_sets [concat $sizes [lrepeat $early_count -]]
+        for {set early 0} {$early < $early_count} {incr early} {
+            foreach size [lindex $level_options [expr {$regular_count + $early}]] {
+                lappend size_sets [concat $sizes [lreplace [lrepeat $early_count -] $early $early $size]]
+            }
+        }
     }
     set mixes {}
     foreach chain $chains {
@@ -796,7 +917,9 @@ check_placement -verbose
 # Balance again after the memory taps and the root delay
 # The taps' feeds load the trunks that they hang on, and the root delay
 # sizes the first levels, so some branches move against their neighbours.
-balance_branches [branch_lags] "after the taps and the root delay"
+# This pass only sizes. A gate clocked one buffer higher loads that trunk and
+# moves every register below it after the root fit has measured them.
+balance_branches [branch_lags] "after the taps and the root delay" 0
 
 # Hold the sized branches through repair, which would size them again
 foreach cell [lsort -unique $resized_cells] {
