@@ -5,22 +5,22 @@ im2c,bench_samples,8144
 im2c,bench_step_cycles,301
 im2c,bench_terms,12
 im2c,bench_tx_latency_cycles,18
-im2c,cell_area_um2,1.43607e+06
+im2c,cell_area_um2,1.43528e+06
 im2c,core_area_um2,3.14088e+06
 im2c,die_area_um2,3.22041e+06
 im2c,excepted_endpoints,328
 im2c,exceptions,14
-im2c,hold_slack_ns,0.068964
+im2c,hold_slack_ns,0.056888
 im2c,max_delays_ns,7.5
 im2c,period_ns,7.518
-im2c,power_mw,81.6828
+im2c,power_mw,81.6678
 im2c,rx_latency_spread_cycles,0
-im2c,setup_slack_ns,0.822084
+im2c,setup_slack_ns,0.761135
 im2c,step_cycles_over_budget,0.836111
-im2c,synth_cells,79270
+im2c,synth_cells,79050
 im2c,timed_endpoints,43928
 im2c,tx_latency_spread_cycles,0
-im2c,wire_length_um,3.99542e+06
+im2c,wire_length_um,3.97202e+06
 im2c_mbist,bench_cycles,71235
 im2c_mbist,bench_mbist_cycles,5128
 im2c_mbist,bench_rx_latency_cycles,2
@@ -28,22 +28,22 @@ im2c_mbist,bench_samples,8144
 im2c_mbist,bench_step_cycles,301
 im2c_mbist,bench_terms,12
 im2c_mbist,bench_tx_latency_cycles,18
-im2c_mbist,cell_area_um2,1.48795e+06
+im2c_mbist,cell_area_um2,1.49326e+06
 im2c_mbist,core_area_um2,3.14088e+06
 im2c_mbist,die_area_um2,3.22041e+06
 im2c_mbist,excepted_endpoints,328
 im2c_mbist,exceptions,14
-im2c_mbist,hold_slack_ns,0.072894
+im2c_mbist,hold_slack_ns,0.043134
 im2c_mbist,max_delays_ns,7.5
 im2c_mbist,period_ns,7.518
-im2c_mbist,power_mw,85.4626
+im2c_mbist,power_mw,86.8847
 im2c_mbist,rx_latency_spread_cycles,0
-im2c_mbist,setup_slack_ns,0.19496
+im2c_mbist,setup_slack_ns,0.637652
 im2c_mbist,step_cycles_over_budget,0.836111
-im2c_mbist,synth_cells,81595
-im2c_mbist,timed_endpoints,46868
+im2c_mbist,synth_cells,81495
+im2c_mbist,timed_endpoints,46912
 im2c_mbist,tx_latency_spread_cycles,0
-im2c_mbist,wire_length_um,4.39833e+06
+im2c_mbist,wire_length_um,4.40376e+06
 im2c_mbist2,bench_cycles,71235
 im2c_mbist2,bench_mbist_cycles,5128
 im2c_mbist2,bench_rx_latency_cycles,2
@@ -51,22 +51,22 @@ im2c_mbist2,bench_samples,8144
 im2c_mbist2,bench_step_cycles,301
 im2c_mbist2,bench_terms,12
 im2c_mbist2,bench_tx_latency_cycles,18
-im2c_mbist2,cell_area_um2,1.48944e+06
+im2c_mbist2,cell_area_um2,1.49339e+06
 im2c_mbist2,core_area_um2,3.14088e+06
 im2c_mbist2,die_area_um2,3.22041e+06
 im2c_mbist2,excepted_endpoints,328
 im2c_mbist2,exceptions,14
-im2c_mbist2,hold_slack_ns,0.063426
+im2c_mbist2,hold_slack_ns,0.048519
 im2c_mbist2,max_delays_ns,7.5
 im2c_mbist2,period_ns,7.518
-im2c_mbist2,power_mw,81.3347
+im2c_mbist2,power_mw,82.8075
 im2c_mbist2,rx_latency_spread_cycles,0
-im2c_mbist2,setup_slack_ns,0.194961
+im2c_mbist2,setup_slack_ns,0.261064
 im2c_mbist2,step_cycles_over_budget,0.836111
-im2c_mbist2,synth_cells,81662
-im2c_mbist2,timed_endpoints,46900
+im2c_mbist2,synth_cells,81560
+im2c_mbist2,timed_endpoints,46944
 im2c_mbist2,tx_latency_spread_cycles,0
-im2c_mbist2,wire_length_um,4.41211e+06
+im2c_mbist2,wire_length_um,4.41611e+06
 im2c_n16,bench_cycles,71235
 im2c_n16,bench_mbist_cycles,5128
 im2c_n16,bench_rx_latency_cycles,2
