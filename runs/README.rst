@@ -351,7 +351,7 @@ the die. The records of the runs are beside this page.
      - 0 (extra rules included)
      - 3.220 and 3.521 mm2
    * - 38
-     - ``1336ab4``
+     - ``de387da`` (tree stage)
      - level ``im2c_n16_lp`` laid out again with a changed tree stage: ``clk_dsp`` routes to +6.3 and +17.7 ps against release 2.0, 118 of 193 gated branches over 20 ps; the ECO level not rebuilt
      - +0.907
      - 0

@@ -80,12 +80,12 @@ global route than the layout of run 35, which would have routed to about
 sized only (1.641 and 0.729 ns, 149 branches within) and no gate moved in
 either pass (1.628 and 0.724 ns, 99 branches within).
 
-The third is commit ``1336ab4``, built with ``make lp-back`` (7_cts to
+The third is the tree stage of commit ``de387da`` on the RTL and the rest of the flow of ``af1f851``, built with ``make lp-back`` (7_cts to
 12_finish, GDS, views and picture). The layout tool ran at four threads
 (``run_layout`` given on make's command line with a wrapper that caps
 ``set_thread_count`` at 4), where the flow's scripts ask for eight.
 
-.. list-table:: Level ``im2c_n16_lp`` after routing, commit ``1336ab4``
+.. list-table:: Level ``im2c_n16_lp`` after routing, the tree stage of commit ``de387da``
    :header-rows: 1
 
    * - Figure
