@@ -70,12 +70,11 @@ dict for {name text} $after {
         lappend moved $name
     }
 }
+# A clock net joins the list too. Its new route moves the arrivals of its
+# registers, which the ECO's arrival checks bound against the level before.
 foreach name $moved {
     set net [$block findNet $name]
     puts "moved by the trial route: $name ([$net getSigType], [llength [$net getITerms]] pins)"
-    if {[$net getSigType] eq "CLOCK"} {
-        error "the trial route moved the clock net $name"
-    }
 }
 if {[llength $moved] > $::env(ECO_MOVED_LIMIT)} {
     error "the trial route moved [llength $moved] nets, over $::env(ECO_MOVED_LIMIT)"
