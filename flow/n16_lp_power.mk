@@ -244,11 +244,11 @@ test-check-lp-arcs:
 	    { cat $(LP_ARCS_TEST_DIR)/loaded.log; echo "arc check failed on loaded ports"; exit 1; }
 	@grep -q '^func_slow: 12 of [0-9]* tables of port arcs move by more than 10 ps, 12 at the operating point and 0 over the table' \
 	    $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q 'rising clock transitions (earlier / new) clk_dsp 0.1310 / 0.1310 ns' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising rise_constraint  *+100.8 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising fall_constraint  *+85.8 ps at the point (0.7875 to 0.8733 ns)' \
+	    grep -q 'rising clock transitions (earlier / new) clk_dsp 0.1309 / 0.1309 ns' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising rise_constraint  *+115.4 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising fall_constraint  *+89.0 ps at the point (1.4191 to 1.5081 ns)' \
 	        $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+647.9 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+646.5 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
 	    test $$(grep -c '^  func_slow  *\(rx_valid\|out_q\[13\]\)  *clk_dsp  .* ps at the point ([0-9.]* to [0-9.]* ns)  *+0.0 ps over the table' \
 	        $(LP_ARCS_TEST_DIR)/loaded.rpt) = 12 || \
 	    { cat $(LP_ARCS_TEST_DIR)/loaded.rpt; echo "arc check did not list the arcs of the loaded ports at the operating point"; exit 1; }

@@ -74,22 +74,22 @@ im2c_n16,bench_samples,8144
 im2c_n16,bench_step_cycles,477
 im2c_n16,bench_terms,16
 im2c_n16,bench_tx_latency_cycles,18
-im2c_n16,cell_area_um2,1.60753e+06
+im2c_n16,cell_area_um2,1.60082e+06
 im2c_n16,core_area_um2,3.43757e+06
 im2c_n16,die_area_um2,3.52075e+06
 im2c_n16,excepted_endpoints,328
 im2c_n16,exceptions,14
-im2c_n16,hold_slack_ns,0.054236
+im2c_n16,hold_slack_ns,0.076104
 im2c_n16,max_delays_ns,7.5
 im2c_n16,period_ns,7.518
-im2c_n16,power_mw,93.907
+im2c_n16,power_mw,93.526
 im2c_n16,rx_latency_spread_cycles,0
-im2c_n16,setup_slack_ns,0.588951
+im2c_n16,setup_slack_ns,0.694137
 im2c_n16,step_cycles_over_budget,0.745313
-im2c_n16,synth_cells,84610
-im2c_n16,timed_endpoints,52286
+im2c_n16,synth_cells,84405
+im2c_n16,timed_endpoints,52334
 im2c_n16,tx_latency_spread_cycles,0
-im2c_n16,wire_length_um,4.55568e+06
+im2c_n16,wire_length_um,4.51398e+06
 im2c_n16_eco,bench_cycles,71235
 im2c_n16_eco,bench_mbist_cycles,5128
 im2c_n16_eco,bench_rx_latency_cycles,2
