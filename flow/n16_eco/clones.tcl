@@ -248,19 +248,41 @@ proc load_heads {net origin} {
             continue
         }
         set points [load_points $iterm]
-        lappend heads [list [distance [centre $points] $origin] $iterm $loads [centre $points]]
+        set kind [expr {$loads > $::fanout_limit ? "inverter" : "head"}]
+        lappend heads [list [distance [centre $points] $origin] $iterm $loads [centre $points] $kind]
     }
     return $heads
 }
+# An inverter with more loads than the limit is split too: the copy gets an
+# inverter of its own, which takes the inverter's farthest loads until the
+# register keeps half of its loads.
 proc split_loads {original_q} {
-    set heads [load_heads [$original_q getNet] [[$original_q getInst] getLocation]]
-    set remaining [net_loads [$original_q getNet]]
+    set origin [[$original_q getInst] getLocation]
+    set heads [load_heads [$original_q getNet] $origin]
+    set total [net_loads [$original_q getNet]]
+    set remaining $total
     set taken {}
     foreach head [lsort -real -decreasing -index 0 $heads] {
         if {$remaining <= $::fanout_limit} {
             break
         }
-        lassign $head far iterm loads
+        lassign $head far iterm loads point kind
+        if {$kind eq "inverter"} {
+            set inverter [$iterm getInst]
+            set moved {}
+            set count 0
+            foreach sub [lsort -real -decreasing -index 0 [load_heads [[output_iterm $inverter] getNet] [$inverter getLocation]]] {
+                if {$remaining - $count <= $total / 2} {
+                    break
+                }
+                lappend moved [lindex $sub 1]
+                incr count [lindex $sub 2]
+            }
+            set points [concat {*}[lmap pin $moved {load_points $pin}]]
+            lappend taken [list $far $iterm $count [centre $points] inverter $moved]
+            set remaining [expr {$remaining - $count}]
+            continue
+        }
         lappend taken $head
         set remaining [expr {$remaining - $loads}]
     }
@@ -326,10 +348,19 @@ foreach register $registers {
     lassign [split_loads $original_q] taken remaining
     set copy_pins {}
     set removed_buffers {}
+    set inverter_splits {}
+    set aim_points {}
     foreach head $taken {
-        lassign $head far iterm loads point
+        lassign $head far iterm loads point kind moved
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
+        if {$kind eq "inverter"} {
+            lappend inverter_splits [list $inst $moved]
+            lappend aim_points {*}[lmap pin $moved {[$pin getInst] getLocation}]
+            puts [format "  splits %s (%s), %d of its loads around (%s %s), %.0f um away" [$inst getName] \
+                $master_name $loads [microns [lindex $point 0]] [microns [lindex $point 1]] [expr {$far / double($dbu)}]]
+            continue
+        }
         if {[cell_kind $master_name] eq "buffer" && [get_property [lindex [get_lib_cells */$master_name] 0] is_buffer]} {
             foreach load [net_sinks [[output_iterm $inst] getNet]] {
                 lappend copy_pins $load
@@ -341,10 +372,11 @@ foreach register $registers {
         puts [format "  takes %s/%s (%s), %d loads around (%s %s), %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
             $master_name $loads [microns [lindex $point 0]] [microns [lindex $point 1]] [expr {$far / double($dbu)}]]
     }
-    if {![llength $copy_pins]} {
+    if {![llength $copy_pins] && ![llength $inverter_splits]} {
         error "$register needs no copy"
     }
-    set aim [centre [lmap iterm $copy_pins {[$iterm getInst] getLocation}]]
+    lappend aim_points {*}[lmap iterm $copy_pins {[$iterm getInst] getLocation}]
+    set aim [centre $aim_points]
 
     # Choose the leaf nearest to the loads with room and a chain hop
     set best {}
@@ -458,6 +490,23 @@ foreach register $registers {
             set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets [$output_net getName]]
             odb::dbNet_destroy $output_net
         }
+    }
+
+    # Give the copy an inverter of its own for each split inverter
+    set split_index 0
+    foreach split $inverter_splits {
+        lassign $split inverter moved
+        set inverter_copy [odb::dbInst_create $block [$inverter getMaster] [set q_name]_inverter$split_index]
+        place_in_fill $inverter_copy [centre [lmap pin $moved {[$pin getInst] getLocation}]] "the inverter of $copy_name"
+        [$inverter_copy findITerm A] connect $copy_q
+        set inverted [new_net [set q_name]_inverted$split_index]
+        [output_iterm $inverter_copy] connect $inverted
+        note_net [[output_iterm $inverter] getNet]
+        foreach pin $moved {
+            reconnect $pin $inverted
+        }
+        puts [format "  %s takes %d loads of %s" [$inverter_copy getName] [net_loads $inverted] [$inverter getName]]
+        incr split_index
     }
 
     # Put the copy into the chain between two flops of its leaf
