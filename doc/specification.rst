@@ -2350,33 +2350,9 @@ RTL that every level shares, and nothing else. A locked pair is judged by
 the three distances of Pair alignment, the replica filter's high partial
 product is 28 bits wide, so that a weight of -8.0 times a term of -32768
 keeps its sign, and the ring node takes no request while the DSP side is
-out of reach (Register ring).
-
-Each macro is laid out again from the mended RTL by the flows of its
-earlier releases, in the same order. Level ``im2c`` takes release 1.0's
-settings, and the memory test's two ECOs of releases 1.1 and 1.2 follow on
-it (levels ``im2c_mbist`` and ``im2c_mbist2``), the last giving release
-1.3. Level ``im2c_n16`` takes release 2.0's settings, level
-``im2c_n16_lp`` release 2.2's, and the register copies of release 2.3 follow
-on the latter (level ``im2c_n16_eco``), giving release 2.4. The releases
-before 1.3 and 2.4 are built by commit ``35d7aef``.
-
-A new netlist moves pins, because the pin placer picks each edge's slots
-from the netlist's connections. Every floorplan of both macros therefore
-puts each signal pin on its shape in the released routed layout, listed in
-``flow/pin_shapes.txt`` (release 1.0's, which releases 1.1 and 1.2 kept)
-and ``flow/n16/pin_shapes.txt`` (release 2.0's). Releases 1.3 and 2.4 keep
-the ports, pin shapes, pin order, outline and blockages of releases 1.2 and
-2.3, so each is a drop-in for the release before it.
-
-The ECOs read what they need from the layout they start from. The memory
-test's first ECO measures the clock insertion range of the registers it
-keeps on that layout's extracted wires, and holds its new registers to it.
-The register-copy ECO copies every register that drives more than 24
-loads. A buffer with more loads than that is split between the register
-and its copy, and a copy whose leaf has no scan enable net with room takes
-the nearest one that has. A copy in an array of one-bit copies takes the
-array's next free index.
+out of reach (Register ring). Each macro was laid out again by the flows
+of its earlier releases, as for releases 1.4 and 2.5 below, with the
+register copies of this table.
 
 .. list-table:: Register copies of release 2.4 (fanout report, loads through buffers and inverters)
    :header-rows: 1
@@ -2401,3 +2377,71 @@ array's next free index.
      - 27
      - 24
      - ``u_rls.u_lane1.rst_clone1``, 4
+
+Releases 1.4 and 2.5: boundary spacing
+--------------------------------------
+
+Releases 1.4 (``im2c``) and 2.5 (``im2c_n16``) carry the RTL of releases
+1.3 and 2.4 with two changes that every level shares: the boundary spacing
+of Step schedule, and the held step start of Step cycle budget. The
+spacing state takes the replica filter's queue copy of the DSP reset, so
+that no reset copy drives more than 24 loads before the ECOs.
+
+Each macro is laid out again by the flows of its earlier releases, in the
+same order. Level ``im2c`` takes release 1.0's settings, and the memory
+test's two ECOs of releases 1.1 and 1.2 follow on it (levels
+``im2c_mbist`` and ``im2c_mbist2``), the last giving release 1.4. Level
+``im2c_n16`` takes release 2.0's settings, level ``im2c_n16_lp`` release
+2.2's, and the register copies of release 2.3 follow on the latter (level
+``im2c_n16_eco``), giving release 2.5. Releases 1.3 and 2.4 are built by
+commit ``9cf1f03``, and the releases before them by commit ``35d7aef``.
+
+Every floorplan of both macros puts each signal pin on its shape in the
+released routed layout, because the pin placer picks each edge's slots
+from the netlist's connections. The shapes are listed in
+``flow/pin_shapes.txt`` (release 1.0's, which the later releases of
+``im2c`` kept) and ``flow/n16/pin_shapes.txt`` (release 2.0's). Releases
+1.4 and 2.5 keep the ports, pin shapes, pin order, outline and blockages of
+releases 1.3 and 2.4, so each is a drop-in for the release before it.
+
+The lower-power level's tree stage balances the gated branches in a pass
+before the root delay is fitted. A late branch is clocked one buffer
+higher only from a net whose buffers drive no further buffer, because a
+gate's wire on a trunk higher up delays every register below it. The pass
+after the fit only sizes, so that the free-running registers keep the
+arrivals that the fit measured. The fit may also make one cell of a level
+of several cells one or two sizes smaller on its own, where the registers
+below that cell arrive before the clock's mean at both corners.
+
+The ECOs read what they need from the layout they start from. The memory
+test's first ECO measures the clock insertion range of the registers it
+keeps on that layout's extracted wires, and holds its new registers to it.
+The register-copy ECO copies every register that drives more than 24
+loads. A buffer with more loads than that is split between the register
+and its copy. An inverter with more loads than that stays with the
+register, and the copy drives an inverter of its own, which takes the
+inverter's farthest loads until the register keeps half of them. A copy
+whose leaf has no scan enable net with room takes the nearest one that
+has, and a copy in an array of one-bit copies takes the array's next free
+index. A net that the trial route moves is routed again with the new
+nets, a clock leaf included, and the ECO's arrival checks bound the moves.
+
+.. list-table:: Register copies of release 2.5 (fanout report, loads through buffers and inverters)
+   :header-rows: 1
+
+   * - Register
+     - Before
+     - Release 2.5
+     - Copy
+   * - ``u_rls.u_gain.rst_clone1``
+     - 26
+     - 10
+     - ``u_rls.u_gain.rst_clone3``, 17, through its own inverter
+   * - ``u_rls.u_lane0.rst_clone0``
+     - 27
+     - 9
+     - ``u_rls.u_lane0.rst_clone1``, 19
+   * - ``u_rls.u_lane1.rst_clone0``
+     - 27
+     - 21
+     - ``u_rls.u_lane1.rst_clone1``, 7
