@@ -97,22 +97,22 @@ im2c_n16_eco,bench_samples,8144
 im2c_n16_eco,bench_step_cycles,477
 im2c_n16_eco,bench_terms,16
 im2c_n16_eco,bench_tx_latency_cycles,18
-im2c_n16_eco,cell_area_um2,1.64518e+06
+im2c_n16_eco,cell_area_um2,1.64113e+06
 im2c_n16_eco,core_area_um2,3.43757e+06
 im2c_n16_eco,die_area_um2,3.52075e+06
 im2c_n16_eco,excepted_endpoints,328
 im2c_n16_eco,exceptions,14
-im2c_n16_eco,hold_slack_ns,0.030934
+im2c_n16_eco,hold_slack_ns,0.069565
 im2c_n16_eco,max_delays_ns,7.5
 im2c_n16_eco,period_ns,7.518
-im2c_n16_eco,power_mw,70.7724
+im2c_n16_eco,power_mw,71.4366
 im2c_n16_eco,rx_latency_spread_cycles,0
-im2c_n16_eco,setup_slack_ns,0.79363
+im2c_n16_eco,setup_slack_ns,0.506319
 im2c_n16_eco,step_cycles_over_budget,0.745313
-im2c_n16_eco,synth_cells,85007
-im2c_n16_eco,timed_endpoints,52540
+im2c_n16_eco,synth_cells,84860
+im2c_n16_eco,timed_endpoints,52584
 im2c_n16_eco,tx_latency_spread_cycles,0
-im2c_n16_eco,wire_length_um,4.64662e+06
+im2c_n16_eco,wire_length_um,4.64228e+06
 im2c_n16_lp,bench_cycles,71235
 im2c_n16_lp,bench_mbist_cycles,5128
 im2c_n16_lp,bench_rx_latency_cycles,2
@@ -120,19 +120,19 @@ im2c_n16_lp,bench_samples,8144
 im2c_n16_lp,bench_step_cycles,477
 im2c_n16_lp,bench_terms,16
 im2c_n16_lp,bench_tx_latency_cycles,18
-im2c_n16_lp,cell_area_um2,1.6449e+06
+im2c_n16_lp,cell_area_um2,1.64091e+06
 im2c_n16_lp,core_area_um2,3.43757e+06
 im2c_n16_lp,die_area_um2,3.52075e+06
 im2c_n16_lp,excepted_endpoints,328
 im2c_n16_lp,exceptions,14
-im2c_n16_lp,hold_slack_ns,0.030977
+im2c_n16_lp,hold_slack_ns,0.069545
 im2c_n16_lp,max_delays_ns,7.5
 im2c_n16_lp,period_ns,7.518
-im2c_n16_lp,power_mw,70.7452
+im2c_n16_lp,power_mw,71.4148
 im2c_n16_lp,rx_latency_spread_cycles,0
-im2c_n16_lp,setup_slack_ns,0.7934
+im2c_n16_lp,setup_slack_ns,0.506319
 im2c_n16_lp,step_cycles_over_budget,0.745313
-im2c_n16_lp,synth_cells,85007
-im2c_n16_lp,timed_endpoints,52524
+im2c_n16_lp,synth_cells,84860
+im2c_n16_lp,timed_endpoints,52572
 im2c_n16_lp,tx_latency_spread_cycles,0
-im2c_n16_lp,wire_length_um,4.6461e+06
+im2c_n16_lp,wire_length_um,4.64158e+06
