@@ -359,3 +359,12 @@ the die. The records of the runs are beside this page.
      - 
      - not run
      - 3.521 mm2
+   * - 39
+     - ``60168e7``
+     - releases 1.4 and 2.5: boundary spacing and held step start in the shared RTL, both macros laid out again with the tree stage of run 38, the spacing state on the queue copy of the reset, and the register-copy ECO splitting an inverter; figures recorded at every level
+     - +0.261 (1.4), +0.506 (2.5)
+     - 0
+     - +0.049 (1.4), +0.070 (2.5)
+     - 
+     - not run (see run 40)
+     - 3.220 and 3.521 mm2
