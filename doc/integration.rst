@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Almandine-IM2C is delivered to the chip as a hard macro on IHP SG13G2, in
-two forms. ``im2c_n16`` (releases 2.0 to 2.4) is the canceller at all 16 terms, on a
-die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.3) drops the four
+two forms. ``im2c_n16`` (releases 2.0 to 2.5) is the canceller at all 16 terms, on a
+die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.4) drops the four
 lag-3 terms and measures 2259.84 x 1425.06 um. Both take the transmit tap
 on the north edge and the receive samples on the west edge, and send the
 cancelled samples out on the east edge. Their registers are reached over
@@ -22,12 +22,19 @@ interface description.
      - Commit
      - Release run
      - Layout
+   * - 2.5
+     - ``im2c_n16``
+     - ``60168e7``
+     - 40
+     - its own, from the RTL with the boundary spacing by release 2.2's
+       flow with a changed tree stage, with three register copies added
+       by a routed ECO
    * - 2.4
      - ``im2c_n16``
      - ``9cf1f03``
      - 36
      - its own, from the mended RTL by release 2.2's flow, with four
-       register copies added by a routed ECO
+       register copies added by a routed ECO (superseded)
    * - 2.3
      - ``im2c_n16``
      - ``eb5836c`` (layout)
@@ -50,12 +57,18 @@ interface description.
      - ``a659817``
      - 26
      - its own, from the RTL frozen at ``38e2292``
+   * - 1.4
+     - ``im2c``
+     - ``60168e7``
+     - 40
+     - its own, from the RTL with the boundary spacing by release 1.0's
+       flow and the two memory test ECOs
    * - 1.3
      - ``im2c``
      - ``9cf1f03``
      - 36
      - its own, from the mended RTL by release 1.0's flow and the two
-       memory test ECOs
+       memory test ECOs (superseded)
    * - 1.2
      - ``im2c``
      - ``29cd99f``
@@ -72,7 +85,7 @@ interface description.
      - 10
      - the layout of run 08
 
-Release 1.3 is the release of ``im2c`` and release 2.4 that of
+Release 1.4 is the release of ``im2c`` and release 2.5 that of
 ``im2c_n16``. Choose ``im2c_n16`` where the
 duplexer leaves leakage with memory beyond two lags (specification,
 Derivative im2c_n16). How each release came about, with its verdicts,
@@ -105,11 +118,105 @@ Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
 cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns.
 
+Releases 2.5 and 1.4: boundary spacing
+--------------------------------------
+
+Release 2.5 is the current ``im2c_n16`` and release 1.4 the current
+``im2c``. Both carry the RTL of releases 2.4 and 1.3 with the boundary
+spacing and the held step start (specification, Releases 1.4 and 2.5),
+and each is a new layout from it by the flows of its macro's earlier
+releases, with every pin on the released shape. Each is a drop-in for the
+release before it: the ports, pin shapes, layers, pin order, outline,
+obstructions and supply straps are those of releases 2.4 and 1.3.
+Everything else that comes from the layout is new, so take all of the
+hand-off set again. The commit of both is ``60168e7``, and their release
+run is run 40.
+
+What the change does at the ports: boundary pairs, which start the steps,
+come at least 2.5 N^2 cycles apart (640 in ``im2c_n16``, 360 in ``im2c``)
+on every legal stream, so output and weights stay exact where slips bring
+pairs close together (interface, Sample streams). A stream with slips can
+run fewer steps than ``STEP_INTERVAL`` suggests. A stream without slips
+runs as in the releases before.
+
+.. list-table:: Release 2.5 against release 2.4 (runs 35 and 39)
+   :header-rows: 1
+
+   * - 
+     - Release 2.4
+     - Release 2.5
+   * - Registers
+     - 12,796
+     - 12,807
+   * - Register copies by the ECO, loads before and after
+     - four: lanes 27 and 27, the gain unit's 28, one front-end copy 25
+     - three: lanes 27 and 27, the gain unit's 26, all 23 or fewer after
+   * - Power, full-window steps, mW
+     - 70.772
+     - 71.437
+   * - Setup, slow corner, func and shift, ns
+     - +0.794, +6.107
+     - +0.506, +6.000
+   * - Hold, fast corner, ns
+     - +0.031
+     - +0.070 (``tx_i[6]`` to its capture register)
+   * - Mean register arrival, slow and fast, ns
+     - ``clk_dsp`` 1.693, 0.694; ``clk_ring`` 0.827, 0.347
+     - ``clk_dsp`` 1.666, 0.675; ``clk_ring`` 0.833, 0.351
+   * - Memory clock lead over the register mean, slow corner, ns
+     - 0.707 to 0.793
+     - 0.724 to 0.835
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 2,044 of 2,840 against release 2.4 (1,900 at the operating points)
+
+**Clock balance point.** ``clk_dsp``'s mean register arrival is back
+within 3 ps of release 2.0's at both corners (+2.2 ps slow, +2.8 ps fast),
+27 and 19 ps earlier than release 2.4's. ``clk_ring`` is 9.7 and 7.8 ps
+later than release 2.0's. Rebalance the chip's ``clk_dsp`` to release
+2.5's insertion delay from its views.
+
+**Port arcs.** The largest moves against release 2.4 are
+``ring_in_frame``'s setup (-0.78 ns at the slow corner), ``rst_dsp_n``'s
+recovery (+0.74 ns, which keeps its budget) and ``out_q[0]``'s
+clock-to-output (-0.68 ns). Each port meets its budget in the sign-off.
+Time the block again with release 2.5's views in both modes at both
+corners.
+
+.. list-table:: Release 1.4 against release 1.3 (runs 35 and 39)
+   :header-rows: 1
+
+   * - 
+     - Release 1.3
+     - Release 1.4
+   * - Power, reference workload, whole run, mW
+     - 81.335
+     - 82.807
+   * - Setup, slow corner, func and shift, ns
+     - +0.195, +5.844
+     - +0.261, +5.859
+   * - Hold, fast corner, ns
+     - +0.063
+     - +0.049 (``scan_in[5]`` to a scan input)
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 1,047 of 1,420 against release 1.3 (985 at the operating points)
+
+**Clocks and port arcs of release 1.4.** The new layout clocks the
+registers on port paths 83 to 111 ps earlier on ``clk_dsp`` and 45 to
+79 ps later on ``clk_ring`` at the slow corner than release 1.3, as the
+clock parts of the port arcs show. ``scan_out[5]``'s clock-to-output
+falls by 1.24 ns. Rebalance both clocks to release 1.4's views and time
+the block again.
+
+**Abstracts.** Each LEF holds the released pins with the same shapes and
+layers, the same size and the same obstructions. Only the antenna
+statements differ.
+
 Releases 2.4 and 1.3: the mended RTL
 -------------------------------------
 
-Release 2.4 is the current ``im2c_n16`` and release 1.3 the current
-``im2c``. Both carry three mends to the RTL and nothing else
+Releases 2.4 and 1.3 carry three mends to the RTL and nothing else
 (specification, Releases 1.3 and 2.4), and each is a new layout from it by
 the flows of its macro's earlier releases, with every pin on the released
 shape. Each is a drop-in for the release before it: the ports, pin shapes,
