@@ -683,7 +683,7 @@ their cases, and the flows of every level that the RTL feeds.
        pair, and the sequencer holds a step captured while the last step's
        matrix pass drains and starts it when that pass ends. The RTL that
        the two macros share holds both.
-     - The bench's crowded-boundary cases (Verification)
+     - The bench's crowded-boundary cases (Verification), run 39
    * - T7
      - With d0 of 0 or 1, a receive sample 10 cycles after the last puts
        the completion at d = 9, which no distance accepts.
