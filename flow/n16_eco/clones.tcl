@@ -450,7 +450,16 @@ foreach register $registers {
     }
     [$copy findITerm SCE] connect $enable_net
     note_net $enable_net
+    # Take the data ahead of buffers whose output already drives the library's limit
     set data_net [[$original findITerm D] getNet]
+    while {[llength [net_sinks $data_net]] >= $leaf_limit} {
+        set driver [driver_iterm $data_net]
+        if {$driver eq "NULL" || ![get_property [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0] is_buffer]} {
+            error "the data net [$data_net getName] of $register drives $leaf_limit pins, and no buffer drives it"
+        }
+        set data_net [[[$driver getInst] findITerm A] getNet]
+        puts "  data taken ahead of [[$driver getInst] getName], which drives $leaf_limit pins"
+    }
     set nearest [lindex [lsort -real -index 0 [lmap iterm [$data_net getITerms] {
         list [distance [[$iterm getInst] getLocation] [$copy getLocation]] $iterm
     }]] 0]
@@ -521,6 +530,14 @@ foreach register $registers {
     puts [format "  after: %s drives %d loads, %s %d" $register [net_loads [$original_q getNet]] $copy_name [net_loads $copy_q]]
 }
 global_connect
+
+# Check the library's fanout limit on every net that the copies changed
+foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [net_sinks $net]] > $leaf_limit} {
+        error "net $name drives [llength [net_sinks $net]] pins after the copies, over the library's $leaf_limit"
+    }
+}
 
 # Check the placement of the new cells
 check_placement -verbose
