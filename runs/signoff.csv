@@ -102,17 +102,17 @@ im2c_n16_eco,core_area_um2,3.43757e+06
 im2c_n16_eco,die_area_um2,3.52075e+06
 im2c_n16_eco,excepted_endpoints,328
 im2c_n16_eco,exceptions,14
-im2c_n16_eco,hold_slack_ns,0.069565
+im2c_n16_eco,hold_slack_ns,0.069563
 im2c_n16_eco,max_delays_ns,7.5
 im2c_n16_eco,period_ns,7.518
-im2c_n16_eco,power_mw,71.4366
+im2c_n16_eco,power_mw,71.4367
 im2c_n16_eco,rx_latency_spread_cycles,0
-im2c_n16_eco,setup_slack_ns,0.506319
+im2c_n16_eco,setup_slack_ns,0.500339
 im2c_n16_eco,step_cycles_over_budget,0.745313
 im2c_n16_eco,synth_cells,84860
 im2c_n16_eco,timed_endpoints,52584
 im2c_n16_eco,tx_latency_spread_cycles,0
-im2c_n16_eco,wire_length_um,4.64228e+06
+im2c_n16_eco,wire_length_um,4.64247e+06
 im2c_n16_lp,bench_cycles,71235
 im2c_n16_lp,bench_mbist_cycles,5128
 im2c_n16_lp,bench_rx_latency_cycles,2
