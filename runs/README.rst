@@ -368,3 +368,21 @@ the die. The records of the runs are beside this page.
      - 
      - not run (see run 40)
      - 3.220 and 3.521 mm2
+   * - 40
+     - ``60168e7``
+     - releases 1.4 and 2.5, ``make release`` from an empty build folder: SIGNOFF PASS at five levels, release 2.5 failed electrical on one pin over the library's fanout of 8; every DEF equal to run 39's
+     - +0.261 (1.4), +0.506 (2.5)
+     - 0
+     - +0.049 (1.4), +0.070 (2.5)
+     - 
+     - 0 (extra rules left out)
+     - 3.220 and 3.521 mm2
+   * - 41
+     - ``88dc5f4``
+     - release 2.5 with the ECO within the library's fanout, ``make release-im2c_n16_eco`` from an empty build folder: SIGNOFF PASS; CI passed on ``7e0d694``
+     - +0.500
+     - 0
+     - +0.070
+     - 
+     - 0 (extra rules left out)
+     - 3.521 mm2
