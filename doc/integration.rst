@@ -24,8 +24,8 @@ interface description.
      - Layout
    * - 2.5
      - ``im2c_n16``
-     - ``60168e7``
-     - 40
+     - ``88dc5f4``
+     - 41
      - its own, from the RTL with the boundary spacing by release 2.2's
        flow with a changed tree stage, with three register copies added
        by a routed ECO
@@ -129,8 +129,9 @@ releases, with every pin on the released shape. Each is a drop-in for the
 release before it: the ports, pin shapes, layers, pin order, outline,
 obstructions and supply straps are those of releases 2.4 and 1.3.
 Everything else that comes from the layout is new, so take all of the
-hand-off set again. The commit of both is ``60168e7``, and their release
-run is run 40.
+hand-off set again. Release 1.4 is the layout of commit ``60168e7``
+(release run 40), release 2.5 that of ``240a611`` (release run 41, commit
+``88dc5f4``).
 
 What the change does at the ports: boundary pairs, which start the steps,
 come at least 2.5 N^2 cycles apart (640 in ``im2c_n16``, 360 in ``im2c``)
@@ -156,7 +157,7 @@ runs as in the releases before.
      - 71.437
    * - Setup, slow corner, func and shift, ns
      - +0.794, +6.107
-     - +0.506, +6.000
+     - +0.500, +6.000
    * - Hold, fast corner, ns
      - +0.031
      - +0.070 (``tx_i[6]`` to its capture register)
