@@ -200,12 +200,15 @@ module replica_filter #(
         end
     end
 
-    // Boundary spacing of at least the step budget, 2.5 N^2 cycles, flagged a cycle ahead
+    // Boundary spacing: at least the step budget S, 2.5 N^2 rounded down, after
+    // the last boundary pair and after the receive sample that captured the last
+    // step, flagged a cycle ahead. The capture is seen a cycle late, in capture_take.
     localparam int SPACING = 5 * N * N / 2;
     localparam int SPACING_WIDTH = $clog2(SPACING + 1);
 
     logic [SPACING_WIDTH-1:0] since_boundary;
     logic                     spacing_met;
+    logic                     capture_take;
 
     always_ff @(posedge clk) begin
         if (rst[8]) begin
@@ -213,6 +216,9 @@ module replica_filter #(
             spacing_met    <= 1'b1;
         end else if (boundary) begin
             since_boundary <= SPACING_WIDTH'(1);
+            spacing_met    <= 1'b0;
+        end else if (capture_take) begin
+            since_boundary <= SPACING_WIDTH'(2);
             spacing_met    <= 1'b0;
         end else if (!spacing_met) begin
             since_boundary <= since_boundary + SPACING_WIDTH'(1);
@@ -702,7 +708,6 @@ module replica_filter #(
     assign out_valid = stage1_out_valid;
 
     // Step capture by the sample that takes the boundary pair
-    logic               capture_take;
     logic               step_clk;
     logic [N-2:0][15:0] step_terms;
 
