@@ -409,7 +409,8 @@ def start_up(s, dsp_hold=8):
 def scenario_resets():
     s = Scenario("resets", "each reset alone in mid-traffic, a write "
                  "dropped in a reset, writes swept across DSP resets, "
-                 "crowded boundary pairs at ALIGN_OFFSET 3")
+                 "crowded boundary pairs at ALIGN_OFFSET 3, and at "
+                 "ALIGN_OFFSET 0 with pauses")
     start_up(s)
     stop = 9000
     streams(s, 24, stop, seed=21)
@@ -463,6 +464,12 @@ def scenario_resets():
     # Crowded boundary pairs from a DSP reset, each receive sample d0
     # cycles before its completion
     c = crowded_block(s, receiver, random.Random(23), c + 100, 3)
+
+    # Crowded boundary pairs at ALIGN_OFFSET 0, each receive sample 2
+    # cycles before its completion, with pauses after the pairs from the
+    # 67th step on
+    c = crowded_block(s, receiver, random.Random(24), c + 100, 0, lead=2,
+                      steps=PAUSE_FROM + 6, pauses=(("pairs", pause_cycles(2)),))
     s.end(c + 100)
     s.build(receiver)
     counts = {}
@@ -687,7 +694,7 @@ def kernel_sweep(s, after):
 def scenario_align():
     s = Scenario("align", "slips, re-lock and jitter that is no slip, "
                  "completions judged against other receive samples, "
-                 "crowded boundary pairs at ALIGN_OFFSET 0")
+                 "crowded boundary pairs at ALIGN_OFFSET 0 with pauses")
     start_up(s)
     receiver = Receiver(42)
     rng = random.Random(41)
@@ -742,8 +749,11 @@ def scenario_align():
     c = align_low_offset(s, receiver, rng, c + 100)
 
     # Crowded boundary pairs, each receive sample a cycle before its
-    # completion
-    c = crowded_block(s, receiver, rng, c + 100, 0, lead=1)
+    # completion, from the 67th step on with pauses after the pairs and at
+    # the boundary pair in turn
+    c = crowded_block(s, receiver, rng, c + 100, 0, lead=1,
+                      pauses=(("pairs", pause_cycles(1)),
+                              ("boundary", BOUNDARY_PAUSE)))
     s.end(c + 200)
     s.build(receiver)
     return s
@@ -859,9 +869,29 @@ CROWDED_STEPS = 80
 CROWDED_EXTRA = 1
 
 # Offsets from S of the zero counts that each boundary interval must put a
-# pair on, in turn: a held pair 1 to 3 cycles short of S, or the boundary
-# pair exactly on S or 1 past it
+# pair on, in turn, counted from the later of the last boundary pair and
+# its capture: a held pair 1 to 3 cycles short of S, or the boundary pair
+# exactly on S or 1 past it
 CROWDED_TARGETS = (-1, 0, -2, 1, -3)
+
+# Pauses of both streams in the last intervals of a block, from the
+# interval that starts at this boundary on. A pause after the pairs stops
+# both streams 21 cycles after a boundary pair, once its next two pairs have
+# completed, and the receive sample after it captures the step. A pause at
+# the boundary stops both streams right after the boundary pair, and the
+# receive samples after it come 2 cycles apart until one captures the step.
+PAUSE_FROM = 66
+PAUSE_TARGETS = (0, -1)
+
+
+BOUNDARY_PAUSE = 60
+
+
+def pause_cycles(lead):
+    """Length of the pause after the pairs, for a lead of 1 or 2 cycles"""
+    if lead == 1:
+        return 358
+    return {13: 69}.get(SIZE, 209)
 
 
 class CrowdedPlan:
@@ -869,13 +899,14 @@ class CrowdedPlan:
     lock and queue state. The receive sample of a completing tx_valid comes
     lead cycles before it (the lock's d0 where lead is None), and the extra
     one extra cycles after each pair, unless a boundary pair's replica still
-    waits. slow tx_valid samples from the next one come 5 cycles apart."""
+    waits. slow tx_valid samples from the next one come 5 cycles apart, or
+    from the first one after a pause."""
 
     def __init__(self, start, align_offset, lead, extra):
         self.model = m.Im2cModel(SIZE)
         plan = self.model
         plan.boundaries, plan.held_boundaries, plan.pair_log = [], [], []
-        plan.slips, plan.steps, plan.locks = [], [], []
+        plan.slips, plan.steps, plan.locks, plan.captures = [], [], [], []
         plan.run_step = lambda *args: None
         plan.write_reg(m.STEP_INTERVAL, m.min_step_interval(SIZE), start)
         plan.write_reg(m.ALIGN_OFFSET, align_offset, start)
@@ -886,8 +917,47 @@ class CrowdedPlan:
         self.tx, self.rx, self.pending = [], [], []
         self.t = start
         self.slow = 0
+        self.pause = None
+        self.pauses = []
+
+    def start_pause(self, kind, length):
+        """Pause both streams after the boundary pair that just completed"""
+        self.pause = (kind, length, self.model.boundaries[-1], self.slow)
+        self.slow = 0
+
+    def end_pause(self):
+        plan = self.model
+        kind, length, boundary, slow = self.pause
+        if kind == "pairs":
+            if self.t <= boundary + 20:
+                return
+            if self.tx[-1] != boundary + 20 or plan.tx_since_pair != 1 or \
+                    self.pending:
+                raise SystemExit("crowded stream: no pause after the pairs "
+                                 "of the boundary at %d" % boundary)
+            capture = boundary + 21 + length
+            self.t = capture + (plan.d0 if self.lead is None else self.lead)
+        else:
+            # Receive samples 2 cycles apart until the boundary pair's
+            # replica is taken
+            r = boundary + 1 + length
+            slips = len(plan.slips)
+            while plan.last_capture is None or plan.last_capture < boundary:
+                self.rx.append(r)
+                plan.rx_sample(r, 0, 0)
+                if len(plan.slips) > slips:
+                    raise SystemExit("crowded stream: a receive sample after "
+                                     "the pause at %d slips" % boundary)
+                r += 2
+            capture = plan.last_capture
+            self.t = capture + 2
+        self.pauses.append((kind, boundary, capture))
+        self.slow = slow
+        self.pause = None
 
     def step(self):
+        if self.pause:
+            self.end_pause()
         plan, t = self.model, self.t
 
         # Receive samples due before this tx_valid
@@ -915,7 +985,8 @@ class CrowdedPlan:
             self.pending.append(t + self.extra)
         plan.pair_log = []
         self.t += 5 if self.slow else 4
-        self.slow = max(self.slow - 1, 0)
+        if not self.pause:
+            self.slow = max(self.slow - 1, 0)
 
     def next_boundary(self):
         count = len(self.model.boundaries)
@@ -924,30 +995,50 @@ class CrowdedPlan:
 
     def landing(self):
         """Offsets from S of the held zero counts and of the boundary pair
-        of the interval that the next boundary ends."""
+        of the interval that the next boundary ends, from the later of the
+        last boundary pair and its capture"""
         last = self.model.boundaries[-1]
         held = len(self.model.held_boundaries)
         self.next_boundary()
         budget = m.step_budget(SIZE)
-        return ([h - last - budget
+        since = spacing_start(self.model, last, self.model.boundaries[-1])
+        return ([h - since - budget
                  for h in self.model.held_boundaries[held:]],
-                self.model.boundaries[-1] - last - budget)
+                self.model.boundaries[-1] - since - budget)
+
+
+def spacing_start(model, boundary, before):
+    """Cycle from which the spacing counts for the pairs after boundary and
+    before cycle before: the boundary pair or its capture"""
+    captures = [c for c in model.captures if boundary < c < before]
+    return max(captures + [boundary])
 
 
 def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA,
-                   targets=None):
+                   targets=None, pauses=()):
     """Transmit and receive cycles from start until steps + 1 boundary
     pairs have completed. With targets, each boundary interval slows the
     tx_valid samples right after its first pair so that a zero count lands
-    on its target offset from S."""
+    on its target offset from S. From boundary PAUSE_FROM on, the intervals
+    take the pauses in turn, (kind, length), and the targets of
+    PAUSE_TARGETS."""
     plan = CrowdedPlan(start, align_offset, lead, extra)
     plan.next_boundary()
     while len(plan.model.boundaries) <= steps:
-        if targets:
-            target = targets[(len(plan.model.boundaries) - 1) % len(targets)]
+        number = len(plan.model.boundaries) - 1
+        pause = None
+        goals = targets
+        if pauses and number >= PAUSE_FROM:
+            pause = pauses[(number - PAUSE_FROM) % len(pauses)]
+            goals = PAUSE_TARGETS
+            number = (number - PAUSE_FROM) // len(pauses)
+        if goals:
+            target = goals[number % len(goals)]
             for slow in range(16):
                 trial = copy.deepcopy(plan)
                 trial.slow = slow
+                if pause:
+                    trial.start_pause(*pause)
                 held, boundary = trial.landing()
                 if target in held or target == boundary:
                     plan.slow = slow
@@ -956,12 +1047,14 @@ def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA,
                 raise SystemExit("crowded stream: no slowing puts a pair %d "
                                  "cycles from S after the boundary at %d" %
                                  (target, plan.model.boundaries[-1]))
+        if pause:
+            plan.start_pause(*pause)
         plan.next_boundary()
-    return plan.tx, plan.rx, plan.model
+    return plan.tx, plan.rx, plan.model, plan.pauses
 
 
 def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
-                  steps=CROWDED_STEPS, targets=CROWDED_TARGETS):
+                  steps=CROWDED_STEPS, targets=CROWDED_TARGETS, pauses=()):
     """From a DSP reset: STEP_INTERVAL at its minimum, ALIGN_OFFSET, and a
     crowded stream for steps steps with adaptation on. Then the counters
     and the kernels are read. Returns the cycle after the reads."""
@@ -969,8 +1062,8 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
     s.write(reset + 35, m.ALIGN_OFFSET, align_offset)
     s.write(reset + 35, m.STEP_INTERVAL, m.min_step_interval(SIZE))
     start = reset + 170
-    tx, rx, plan = crowded_stream(start, align_offset, lead, steps,
-                                  targets=targets)
+    tx, rx, plan, paused = crowded_stream(start, align_offset, lead, steps,
+                                          targets=targets, pauses=pauses)
 
     # Stop the streams before the boundary pair after the last step
     stop = plan.boundaries[steps] - 8
@@ -989,15 +1082,26 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
                                                 len(boundaries), len(block),
                                                 steps))
     gaps = [b - a for a, b in zip(boundaries, boundaries[1:])]
-    if min(gaps) < m.step_budget(SIZE) or not held:
-        raise SystemExit("%s: crowded block from %d has boundaries %d to %d "
-                         "apart and %d held" % (s.name, reset, min(gaps),
-                                                max(gaps), len(held)))
-    # Every target offset from S must be met in the played block
+    captures = [st["cycle"] for st in block]
+    capture_gaps = [b - a for a, b in zip(captures, captures[1:])]
     budget = m.step_budget(SIZE)
-    landed = {b - a - budget for a, b in zip(boundaries, boundaries[1:])}
-    landed |= {h - max(b for b in boundaries if b < h) - budget
-               for h in held if h > boundaries[0]}
+    if min(gaps) < budget or not held or \
+            min(capture_gaps) < budget + m.TX_LATENCY:
+        raise SystemExit("%s: crowded block from %d has boundaries %d to %d "
+                         "apart, captures from %d and %d held" % (
+                             s.name, reset, min(gaps), max(gaps),
+                             min(capture_gaps), len(held)))
+
+    # Every target offset from S must be met in the played block, from the
+    # later of the last boundary pair and its capture
+    def offset(cycle):
+        last = max(b for b in boundaries if b < cycle)
+        return cycle - spacing_start(model, last, cycle) - budget
+    pause_boundaries = {b for _, b, _ in paused}
+    landed = {offset(b) for a, b in zip(boundaries, boundaries[1:])
+              if a not in pause_boundaries}
+    landed |= {offset(h) for h in held if h > boundaries[0] and
+               max(b for b in boundaries if b < h) not in pause_boundaries}
     missed = sorted(set(targets or ()) - landed)
     if missed:
         raise SystemExit("%s: crowded block from %d puts no pair at %s "
@@ -1007,13 +1111,17 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
              if start <= e["tx_cycle"] < stop]
     s.notes.append("crowded block from %d, ALIGN_OFFSET %d: %d steps, %d "
                    "with a downdate, %d pairs %.2f cycles apart on average, "
-                   "%d slips, boundaries %d to %d cycles apart, %d zero "
-                   "counts held, pairs at %s cycles from S" % (
+                   "%d slips, boundaries %d to %d cycles apart, captures %d "
+                   "to %d, %d zero counts held, pairs at %s cycles from S" % (
                        reset, align_offset, len(block), downdates,
                        len(pairs), (pairs[-1] - pairs[0]) / (len(pairs) - 1),
                        sum(1 for c, _ in model.slips if start <= c < stop),
-                       min(gaps), max(gaps), len(held),
-                       " ".join("%+d" % o for o in sorted(set(targets or ())))))
+                       min(gaps), max(gaps), min(capture_gaps),
+                       max(capture_gaps), len(held),
+                       " ".join("%+d" % o for o in sorted(set(targets or ())))
+                       or "no set"))
+    if paused:
+        pause_notes(s, model, stop, paused)
 
     # Read the counters and both kernels once the last step has ended
     c = quiet_read(model, stop + 20)
@@ -1026,6 +1134,43 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
         s.read(c + 30, m.KERNEL_Q + k)
         c += 60
     return c
+
+
+def pause_notes(s, model, stop, paused):
+    """Check the pauses of a block: each captures after its pause, every
+    pause target from S after the capture is met, and every step after a
+    pause runs a downdate. Note where the spacing from the last boundary
+    pair alone would have put the next boundary: on the first zero count at
+    least S after it."""
+    budget = m.step_budget(SIZE)
+    landed = set()
+    rows = []
+    for kind, boundary, capture in paused:
+        if capture >= stop:
+            continue
+        step = [st for st in model.steps if st["cycle"] == capture]
+        if not step or not step[0]["downdate"]:
+            raise SystemExit("%s: no step with a downdate captured at %d "
+                             "after the pause" % (s.name, capture))
+        after = [b for b in model.boundaries if b > capture]
+        held = [h for h in model.held_boundaries
+                if capture < h < (after[0] if after else stop)]
+        landed |= {h - capture - budget for h in held}
+        if after and after[0] < stop:
+            landed.add(after[0] - capture - budget)
+        sooner = sorted(z for z in model.held_boundaries + model.boundaries
+                        if z - boundary >= budget)
+        rows.append("%s %d/%s/%s" % (
+            kind, capture - boundary,
+            after[0] - capture if after and after[0] < stop else "-",
+            sooner[0] - capture if sooner else "-"))
+    missed = sorted(set(PAUSE_TARGETS) - landed)
+    if missed:
+        raise SystemExit("%s: no pair at %s cycles from S after a capture "
+                         "that follows a pause" % (s.name, missed))
+    s.notes.append("pauses (kind capture-boundary/next boundary/next "
+                   "boundary by the last boundary alone, from the "
+                   "capture): " + ", ".join(rows))
 
 
 def rx5_times(start, stop):
@@ -1568,19 +1713,51 @@ def scenario_clamp():
     return s
 
 
+def scenario_pause():
+    s = Scenario("pause", "crowded boundary pairs with pauses of both "
+                 "streams, run at other term counts")
+    start_up(s)
+    receiver = Receiver(142)
+    c = crowded_block(s, receiver, random.Random(141), 200, 0, lead=2,
+                      steps=PAUSE_FROM + 8, targets=None,
+                      pauses=(("pairs", pause_cycles(2)),
+                              ("boundary", BOUNDARY_PAUSE)))
+    s.end(c + 200)
+    s.build(receiver)
+    return s
+
+
 SCENARIOS = [
     scenario_workload, scenario_resets, scenario_ring, scenario_align,
     scenario_adapt, scenario_skip, scenario_saturation, scenario_latency,
     scenario_ringreset, scenario_dcshift, scenario_clamp,
 ]
 
+# Built only when named, outside the bench's runs
+NAMED_SCENARIOS = [scenario_pause]
+
 
 def main():
-    names = sys.argv[1:]
+    global SIZE, CASES
+    names = []
+    args = sys.argv[1:]
+    while args:
+        arg = args.pop(0)
+        if arg == "--terms":
+            SIZE = int(args.pop(0))
+        elif arg == "--folder":
+            CASES = os.path.abspath(args.pop(0))
+        else:
+            names.append(arg)
+    known = [b.__name__[len("scenario_"):]
+             for b in SCENARIOS + NAMED_SCENARIOS]
+    unknown = [n for n in names if n not in known]
+    if unknown:
+        raise SystemExit("no scenario named %s" % " ".join(unknown))
     summaries = []
-    for build in SCENARIOS:
+    for build in SCENARIOS + NAMED_SCENARIOS:
         name = build.__name__[len("scenario_"):]
-        if names and name not in names:
+        if name not in names and (names or build in NAMED_SCENARIOS):
             continue
         print("building %s" % name, flush=True)
         scenario = build()
@@ -1834,32 +2011,74 @@ left set and how many clear.
 Crowded boundary pairs
 ----------------------
 
-The ``align`` and ``resets`` cases end with a crowded block, each from a DSP
+The ``align`` and ``resets`` cases end with crowded blocks, each from a DSP
 reset of its own. ``STEP_INTERVAL`` is written to its minimum and
-``ALIGN_OFFSET`` to 0 (``align``) or 3 (``resets``). ``CONTROL`` and every
-other register keep their reset values, so adaptation and cancel are on.
-``tx_valid`` comes every fourth cycle, and a receive sample comes one cycle
-(``align``) or d0 cycles (``resets``) before each completing ``tx_valid``.
-Once a lock's first replica has been taken, one more receive sample comes in
-the cycle right after each pair, unless a boundary pair's replica still
-waits in the queue. Where it finds no usable replica the lock slips, and the
-next ``tx_valid`` locks again. Pairs then complete about 7 cycles apart, and
-a zero count of the pair counter comes well within the step budget
-S = 2.5 N^2 of the last boundary pair. Such zero counts are held.
+``ALIGN_OFFSET`` to 0 (``align`` and the second block of ``resets``) or 3
+(the first block of ``resets``). ``CONTROL`` and every other register keep
+their reset values, so adaptation and cancel are on. ``tx_valid`` comes
+every fourth cycle, and a receive sample comes one cycle (``align``), d0
+cycles (first block of ``resets``) or two cycles (second block of
+``resets``) before each completing ``tx_valid``. Once a lock's first replica
+has been taken, one more receive sample comes in the cycle right after each
+pair, unless a boundary pair's replica still waits in the queue. Where it
+finds no usable replica the lock slips, and the next ``tx_valid`` locks
+again. Pairs then complete about 7 cycles apart, and a zero count of the
+pair counter comes well within the step budget S (2.5 N^2 rounded down)
+of the last boundary pair and of the capture of the last step. Such zero
+counts are held.
 
 Right after each boundary pair, a few ``tx_valid`` samples come 5 cycles
 apart in place of 4, which moves the later completions of the interval off
 the 4-cycle grid. The generator chooses their number so that the intervals
 take turns to put a held zero count 1, 2 or 3 cycles short of S, or the next
-boundary pair exactly on S or 1 cycle past it.
+boundary pair exactly on S or 1 cycle past it. The offsets count from the
+later of the last boundary pair and the receive sample that captured its
+step, which is the capture wherever a step was captured.
+
+From the interval after the 66th boundary pair of a block on, so that the
+steps run downdates, both streams pause once in every interval. A pause
+after the pairs lets the two pairs after the boundary pair complete (8 and
+16 cycles after it) and ends both streams with a ``tx_valid`` 20 cycles
+after it. The next receive sample captures the step 230 cycles after the
+boundary pair (2-cycle lead, a 209-cycle pause) or 379 cycles after it
+(1-cycle lead, a 358-cycle pause), and the next ``tx_valid``, its lead
+later, completes a pair. A pause at the boundary stops both streams right
+after the boundary pair, and after 60 cycles receive samples come 2 cycles
+apart until one takes the boundary pair's replica. The ``align`` block
+takes both pauses in turn, and the second block of ``resets`` pauses after
+the pairs only. In these intervals the generator puts a held zero count 1
+cycle short of S after the capture, or the next boundary pair exactly on S
+after it, in turn. Counted from the last boundary pair alone, the next
+boundary pair would come 295 to 300 cycles after the capture after a pause
+after the pairs, and 315 or 316 cycles after it after a pause at the
+boundary.
 
 The generator plans the streams on the model's own lock and queue state. It
-stops them before the 81st boundary pair of the block, so that 80 steps run
-and the last 15 or so have a downdate. It stops with an error unless every
-step was captured, the boundary pairs are at least S apart, some zero counts
-were held and every one of the five offsets from S was met. Its summary gives
-the figures of each block. Once the last step has ended, the case reads
-``STATUS``, the counters and both kernels.
+stops them before the 81st boundary pair of the block (the 73rd in the
+second block of ``resets``), so that 80 or 72 steps run and those from the
+65th on have a downdate. It stops with an error unless every step was
+captured, the boundary pairs are at least S apart, the captures at least
+S + 18 apart, some zero counts were held, every one of the five offsets from
+S was met, and, in the blocks with pauses, every step after a pause runs a
+downdate and both offsets after a capture were met. Its summary gives the
+figures of each block and, for each pause, the cycles from the boundary pair
+to the capture, from the capture to the next boundary pair, and from the
+capture to where the spacing from the last boundary pair alone would have
+put it. Once the last step has ended, the case reads ``STATUS``, the
+counters and both kernels.
+
+Other term counts
+-----------------
+
+The ``pause`` case is built only when named (``python3 model/gen_cases.py
+--terms 13 --folder DIR pause``) and is not a run of the bench's list. It
+holds one crowded block at ``ALIGN_OFFSET`` 0 with a 2-cycle lead and 74
+steps, the last eight with both pauses in turn. At 13 terms the pause
+after the pairs is 69 cycles long, so the capture comes 90 cycles after the
+boundary pair and, counted from the last boundary pair alone, the next
+boundary pair would come 350 cycles after the capture. ``make n13-function``
+builds it at 13 terms and runs it on the derivative's RTL with
+``NUM_TERMS`` 13.
 
 Transmit latency
 ----------------

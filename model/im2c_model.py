@@ -301,6 +301,7 @@ class Im2cModel:
         self.pair_count = 0
         self.pair_index = 0
         self.last_boundary = None
+        self.last_capture = None
         self.active_i = [0] * size
         self.active_q = [0] * size
         self.shadow_i = [0] * size
@@ -411,11 +412,14 @@ class Im2cModel:
             self.window = [None] * WINDOW
 
     def complete_pair(self, cycle, products):
-        # A zero count within the step budget of the last boundary stays
-        # zero and is judged again at the next pair
+        # A zero count within the step budget of the last boundary or of
+        # the last capture stays zero and is judged again at the next pair
+        budget = step_budget(self.size)
         boundary = self.pair_count == 0 and (
             self.last_boundary is None or
-            cycle - self.last_boundary >= step_budget(self.size))
+            (cycle - self.last_boundary >= budget and
+             (self.last_capture is None or
+              cycle - self.last_capture >= budget)))
         if boundary:
             self.boundary_latch()
             self.boundaries.append(cycle)
@@ -542,6 +546,8 @@ class Im2cModel:
             out_i, out_q = rx_i, rx_q
 
         if entry is not None and entry["capture"]:
+            self.last_capture = cycle
+            self.captures.append(cycle)
             self.run_step(cycle, entry["x"], rx_i, rx_q, out_i, out_q)
         return out_i, out_q, entry
 
@@ -631,6 +637,7 @@ class Im2cModel:
         self.open_writes = []
         self.boundaries = []
         self.held_boundaries = []
+        self.captures = []
         self.pair_log = []
         self.slips = []
         self.steps = []
