@@ -87,6 +87,7 @@ include flow/eco_mbist.mk
 include flow/eco_mbist2.mk
 include flow/eco_mbist2_checks.mk
 include flow/n16.mk
+include flow/n13.mk
 include flow/n16_checks.mk
 include flow/n16_power.mk
 include flow/n16_lp.mk
@@ -147,10 +148,11 @@ function:
 # and the placed checks, the equivalence of its placed netlist with its
 # RTL, the lockstep comparison with release 2.0, the RTL lint of the five
 # RTLs (release 2.3 has release 2.2's), release 1.0's function checks on the
-# released RTL, and the bad-input tests of the project's scripts. The placed and
+# released RTL, the derivative's RTL at 13 terms on its own case, and the
+# bad-input tests of the project's scripts. The placed and
 # equivalence checks of releases 1.0 and 2.0 run in make signoff, and the
 # function checks of releases 1.1, 1.2 and 2.0 in their whole sign-off runs.
-ci: lp-function lp-check-placed lp-early lp-check-floorplan lp-equivalence function test-check-floorplan \
+ci: lp-function lp-check-placed lp-early lp-check-floorplan lp-equivalence function n13-function test-check-floorplan \
     test-check-top-names test-count-units test-eco-netlist test-power-breakdown test-power-units \
     compare-lockstep test-compare lint test-lint test-check-lp-arcs test-hold-probe test-power-levers \
     test-check-eco-nets test-frozen-except-eco
