@@ -200,15 +200,21 @@ module replica_filter #(
         end
     end
 
-    // Boundary spacing: at least the step budget S, 2.5 N^2 rounded down, after
-    // the last boundary pair and after the receive sample that captured the last
-    // step, flagged a cycle ahead. The capture is seen a cycle late, in capture_take.
+    // Boundary spacing of at least the step budget S, 2.5 N^2 rounded down, flagged
+    // a cycle ahead. A capture later than CAPTURE_LEAD cycles after its boundary
+    // pair restarts the count as if that pair had come CAPTURE_LEAD cycles before
+    // it, so a pause in both streams cannot bring the next kernel copy ahead of the
+    // captured step's kernel. Locked streams capture within CAPTURE_LEAD.
     localparam int SPACING = 5 * N * N / 2;
     localparam int SPACING_WIDTH = $clog2(SPACING + 1);
+    localparam int CAPTURE_LEAD = 35;
 
     logic [SPACING_WIDTH-1:0] since_boundary;
     logic                     spacing_met;
     logic                     capture_take;
+    logic                     capture_late;
+
+    assign capture_late = capture_take & (spacing_met | (since_boundary > SPACING_WIDTH'(CAPTURE_LEAD)));
 
     always_ff @(posedge clk) begin
         if (rst[8]) begin
@@ -217,8 +223,8 @@ module replica_filter #(
         end else if (boundary) begin
             since_boundary <= SPACING_WIDTH'(1);
             spacing_met    <= 1'b0;
-        end else if (capture_take) begin
-            since_boundary <= SPACING_WIDTH'(2);
+        end else if (capture_late) begin
+            since_boundary <= SPACING_WIDTH'(CAPTURE_LEAD + 1);
             spacing_met    <= 1'b0;
         end else if (!spacing_met) begin
             since_boundary <= since_boundary + SPACING_WIDTH'(1);

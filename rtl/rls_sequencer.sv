@@ -118,7 +118,7 @@ module rls_sequencer #(
 
     assign reinit = init_pending || (reinit_interval != 16'd0 && since_init >= reinit_interval);
 
-    // The step ends with its kernel, before its matrix pass has drained
+    // The step ends with its kernel; a boundary may come while the matrix pass drains
     logic busy_last;
     logic step_finished;
 
@@ -165,11 +165,22 @@ module rls_sequencer #(
     assign shift_next = page_shift(page_lead);
     assign shift_handover = page_shift(lead_next);
 
-    // Step start. The boundary spacing, counted also from the last capture,
-    // keeps every capture after the last step's matrix pass has ended.
+    // Step start, held while the last step's matrix pass drains. A capture can
+    // come a few cycles early after a re-lock, since its delay from the boundary varies.
+    logic start_held;
     logic step_go;
 
-    assign step_go = phase == IDLE && step_start;
+    assign step_go = phase == IDLE && (step_start || start_held);
+
+    always_ff @(posedge clk) begin
+        if (rst_clone0) begin
+            start_held <= 1'b0;
+        end else if (step_go) begin
+            start_held <= 1'b0;
+        end else if (step_start) begin
+            start_held <= 1'b1;
+        end
+    end
 
     // Step control
     always_ff @(posedge clk) begin
@@ -255,6 +266,9 @@ module rls_sequencer #(
                     phase <= IDLE;
                 end
             endcase
+            if (step_start) begin
+                step_busy <= 1'b1;
+            end
         end
     end
 
@@ -625,12 +639,15 @@ module rls_sequencer #(
         end
     end
 
-    // A step never meets a step in flight, a restart never meets an unfinished kernel
-    step_start_idle: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
-        step_start |-> phase == IDLE);
+    // One start held at most and none at a boundary, a restart never meets an unfinished kernel
+    step_start_single: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        step_start |-> !start_held);
 
     capture_after_kernel: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         step_start |-> !step_busy);
+
+    no_start_held_at_boundary: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
+        boundary |-> !start_held);
 
     page_lead_range: assert property (@(posedge clk) disable iff (rst_clone0 !== 1'b0)
         page_lead <= 6'sd30);
