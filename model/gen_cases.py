@@ -469,7 +469,9 @@ def scenario_resets():
     # cycles before its completion, with pauses after the pairs from the
     # 67th step on
     c = crowded_block(s, receiver, random.Random(24), c + 100, 0, lead=2,
-                      steps=PAUSE_FROM + 6, pauses=(("pairs", pause_cycles(2)),))
+                      steps=PAUSE_FROM + 6,
+                      pauses=(("pairs", pause_cycles(2)),
+                              ("capture", m.TX_LATENCY)))
     s.end(c + 100)
     s.build(receiver)
     counts = {}
@@ -753,7 +755,10 @@ def scenario_align():
     # the boundary pair in turn
     c = crowded_block(s, receiver, rng, c + 100, 0, lead=1,
                       pauses=(("pairs", pause_cycles(1)),
-                              ("boundary", BOUNDARY_PAUSE)))
+                              ("boundary", BOUNDARY_PAUSE),
+                              ("capture", m.TX_LATENCY),
+                              ("capture", m.CAPTURE_LEAD),
+                              ("capture", m.CAPTURE_LEAD + 1)))
     s.end(c + 200)
     s.build(receiver)
     return s
@@ -869,9 +874,8 @@ CROWDED_STEPS = 80
 CROWDED_EXTRA = 1
 
 # Offsets from S of the zero counts that each boundary interval must put a
-# pair on, in turn, counted from the later of the last boundary pair and
-# its capture: a held pair 1 to 3 cycles short of S, or the boundary pair
-# exactly on S or 1 past it
+# pair on, in turn, counted from the spacing start: a held pair 1 to 3
+# cycles short of S, or the boundary pair exactly on S or 1 past it
 CROWDED_TARGETS = (-1, 0, -2, 1, -3)
 
 # Pauses of both streams in the last intervals of a block, from the
@@ -880,6 +884,9 @@ CROWDED_TARGETS = (-1, 0, -2, 1, -3)
 # completed, and the receive sample after it captures the step. A pause at
 # the boundary stops both streams right after the boundary pair, and the
 # receive samples after it come 2 cycles apart until one captures the step.
+# A capture pause is a pause at the boundary whose receive samples are
+# placed so that the capture comes exactly its length after the boundary
+# pair.
 PAUSE_FROM = 66
 PAUSE_TARGETS = (0, -1)
 
@@ -928,6 +935,16 @@ class CrowdedPlan:
     def end_pause(self):
         plan = self.model
         kind, length, boundary, slow = self.pause
+        if kind == "capture":
+            # Take the entries ahead of the boundary pair's replica 2 cycles
+            # apart, ending on the capture. A lock's first replica waits
+            # LOCK_MARGIN cycles more.
+            ahead = next(n for n, e in enumerate(plan.queue) if e["boundary"])
+            if plan.first_pair_cycle == boundary:
+                length = max(length, m.TX_LATENCY + m.LOCK_MARGIN)
+            self.pause = (kind, length, boundary, slow)
+            length -= 2 * ahead + 1
+            kind = "boundary"
         if kind == "pairs":
             if self.t <= boundary + 20:
                 return
@@ -950,8 +967,14 @@ class CrowdedPlan:
                                      "the pause at %d slips" % boundary)
                 r += 2
             capture = plan.last_capture
+            if self.pause[0] == "capture" and \
+                    capture != boundary + self.pause[1]:
+                raise SystemExit("crowded stream: capture %d cycles after "
+                                 "the boundary at %d, not %d" % (
+                                     capture - boundary, boundary,
+                                     self.pause[1]))
             self.t = capture + 2
-        self.pauses.append((kind, boundary, capture))
+        self.pauses.append((self.pause[0], boundary, capture))
         self.slow = slow
         self.pause = None
 
@@ -995,8 +1018,8 @@ class CrowdedPlan:
 
     def landing(self):
         """Offsets from S of the held zero counts and of the boundary pair
-        of the interval that the next boundary ends, from the later of the
-        last boundary pair and its capture"""
+        of the interval that the next boundary ends, from the spacing
+        start"""
         last = self.model.boundaries[-1]
         held = len(self.model.held_boundaries)
         self.next_boundary()
@@ -1008,10 +1031,30 @@ class CrowdedPlan:
 
 
 def spacing_start(model, boundary, before):
-    """Cycle from which the spacing counts for the pairs after boundary and
-    before cycle before: the boundary pair or its capture"""
-    captures = [c for c in model.captures if boundary < c < before]
+    """Cycle from which the spacing S counts for the pairs after boundary
+    and before cycle before: the boundary pair, or CAPTURE_LEAD cycles
+    before a later capture"""
+    captures = [c - m.CAPTURE_LEAD for c in model.captures
+                if boundary < c < before]
     return max(captures + [boundary])
+
+
+def choose_slowing(plan, pause, targets):
+    """Number of slow tx_valid samples that puts a zero count of the next
+    interval on the first target that any number meets"""
+    for target in targets:
+        for slow in range(32):
+            trial = copy.deepcopy(plan)
+            trial.slow = slow
+            if pause:
+                trial.start_pause(*pause)
+            held, boundary = trial.landing()
+            if target in held or target == boundary:
+                return slow
+    raise SystemExit("crowded stream: no slowing puts a pair %s cycles from "
+                     "S after the boundary at %d" % (
+                         " or ".join(map(str, targets)),
+                         plan.model.boundaries[-1]))
 
 
 def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA,
@@ -1033,20 +1076,13 @@ def crowded_stream(start, align_offset, lead, steps, extra=CROWDED_EXTRA,
             goals = PAUSE_TARGETS
             number = (number - PAUSE_FROM) // len(pauses)
         if goals:
-            target = goals[number % len(goals)]
-            for slow in range(16):
-                trial = copy.deepcopy(plan)
-                trial.slow = slow
-                if pause:
-                    trial.start_pause(*pause)
-                held, boundary = trial.landing()
-                if target in held or target == boundary:
-                    plan.slow = slow
-                    break
-            else:
-                raise SystemExit("crowded stream: no slowing puts a pair %d "
-                                 "cycles from S after the boundary at %d" %
-                                 (target, plan.model.boundaries[-1]))
+            # After a pause, take the other target where no slowing meets
+            # this one
+            first = number % len(goals)
+            tries = [goals[first]]
+            if goals is PAUSE_TARGETS:
+                tries += goals[first + 1:] + goals[:first]
+            plan.slow = choose_slowing(plan, pause, tries)
         if pause:
             plan.start_pause(*pause)
         plan.next_boundary()
@@ -1085,15 +1121,15 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
     captures = [st["cycle"] for st in block]
     capture_gaps = [b - a for a, b in zip(captures, captures[1:])]
     budget = m.step_budget(SIZE)
-    if min(gaps) < budget or not held or \
-            min(capture_gaps) < budget + m.TX_LATENCY:
+    if min(gaps) < budget or not held or min(capture_gaps) < \
+            budget - m.CAPTURE_LEAD + m.TX_LATENCY:
         raise SystemExit("%s: crowded block from %d has boundaries %d to %d "
                          "apart, captures from %d and %d held" % (
                              s.name, reset, min(gaps), max(gaps),
                              min(capture_gaps), len(held)))
 
     # Every target offset from S must be met in the played block, from the
-    # later of the last boundary pair and its capture
+    # spacing start
     def offset(cycle):
         last = max(b for b in boundaries if b < cycle)
         return cycle - spacing_start(model, last, cycle) - budget
@@ -1137,13 +1173,14 @@ def crowded_block(s, receiver, rng, reset, align_offset, lead=None,
 
 
 def pause_notes(s, model, stop, paused):
-    """Check the pauses of a block: each captures after its pause, every
-    pause target from S after the capture is met, and every step after a
-    pause runs a downdate. Note where the spacing from the last boundary
-    pair alone would have put the next boundary: on the first zero count at
-    least S after it."""
+    """Check the pauses of a block: every step after a pause runs a
+    downdate, and each kind of pause puts a zero count on every pause
+    target from S after the spacing start. Note, for each pause, the
+    cycles from the boundary pair to the capture, from the capture to the
+    next boundary pair and to the next capture, and to where the spacing
+    from the last boundary pair alone would have put the next boundary."""
     budget = m.step_budget(SIZE)
-    landed = set()
+    landed = {}
     rows = []
     for kind, boundary, capture in paused:
         if capture >= stop:
@@ -1152,25 +1189,35 @@ def pause_notes(s, model, stop, paused):
         if not step or not step[0]["downdate"]:
             raise SystemExit("%s: no step with a downdate captured at %d "
                              "after the pause" % (s.name, capture))
+        since = max(boundary, capture - m.CAPTURE_LEAD)
         after = [b for b in model.boundaries if b > capture]
         held = [h for h in model.held_boundaries
                 if capture < h < (after[0] if after else stop)]
-        landed |= {h - capture - budget for h in held}
+        offsets = {h - since - budget for h in held}
         if after and after[0] < stop:
-            landed.add(after[0] - capture - budget)
+            offsets.add(after[0] - since - budget)
+        if capture - boundary > m.CAPTURE_LEAD:
+            landed.setdefault(("late", 0), set()).update(offsets)
+        if kind == "capture" and capture - boundary >= m.CAPTURE_LEAD:
+            landed.setdefault((kind, capture - boundary),
+                              set()).update(offsets)
+        captures = [c for c in model.captures if c > capture]
         sooner = sorted(z for z in model.held_boundaries + model.boundaries
                         if z - boundary >= budget)
-        rows.append("%s %d/%s/%s" % (
+        rows.append("%s %d/%s/%s/%s" % (
             kind, capture - boundary,
             after[0] - capture if after and after[0] < stop else "-",
+            captures[0] - capture if captures and captures[0] < stop
+            else "-",
             sooner[0] - capture if sooner else "-"))
-    missed = sorted(set(PAUSE_TARGETS) - landed)
-    if missed:
-        raise SystemExit("%s: no pair at %s cycles from S after a capture "
-                         "that follows a pause" % (s.name, missed))
+    for key, offsets in sorted(landed.items()):
+        missed = sorted(set(PAUSE_TARGETS) - offsets)
+        if missed:
+            raise SystemExit("%s: no pair at %s cycles from S after a %s "
+                             "capture (%d)" % ((s.name, missed) + key))
     s.notes.append("pauses (kind capture-boundary/next boundary/next "
-                   "boundary by the last boundary alone, from the "
-                   "capture): " + ", ".join(rows))
+                   "capture/next boundary by the last boundary alone, "
+                   "from the capture): " + ", ".join(rows))
 
 
 def rx5_times(start, stop):

@@ -159,6 +159,9 @@ TX_LATENCY = 18
 LOCK_MARGIN = 4
 WINDOW = 64
 QUEUE_DEPTH = 4
+
+# Latest capture after its boundary pair on a locked stream
+CAPTURE_LEAD = 35
 NODE_ID = 5
 DSP_PERIOD_PS = 7518
 RING_PERIOD_PS = 25000
@@ -412,14 +415,15 @@ class Im2cModel:
             self.window = [None] * WINDOW
 
     def complete_pair(self, cycle, products):
-        # A zero count within the step budget of the last boundary or of
-        # the last capture stays zero and is judged again at the next pair
+        # A zero count within the step budget of the last boundary, or
+        # within the budget less CAPTURE_LEAD of the last capture, stays
+        # zero and is judged again at the next pair
         budget = step_budget(self.size)
         boundary = self.pair_count == 0 and (
             self.last_boundary is None or
             (cycle - self.last_boundary >= budget and
              (self.last_capture is None or
-              cycle - self.last_capture >= budget)))
+              cycle - self.last_capture >= budget - CAPTURE_LEAD)))
         if boundary:
             self.boundary_latch()
             self.boundaries.append(cycle)
