@@ -2071,16 +2071,15 @@ pair, unless a boundary pair's replica still waits in the queue. Where it
 finds no usable replica the lock slips, and the next ``tx_valid`` locks
 again. Pairs then complete about 7 cycles apart, and a zero count of the
 pair counter comes well within the step budget S (2.5 N^2 rounded down)
-of the last boundary pair and of the capture of the last step. Such zero
-counts are held.
+of the last boundary pair. Such zero counts are held.
 
 Right after each boundary pair, a few ``tx_valid`` samples come 5 cycles
 apart in place of 4, which moves the later completions of the interval off
 the 4-cycle grid. The generator chooses their number so that the intervals
 take turns to put a held zero count 1, 2 or 3 cycles short of S, or the next
 boundary pair exactly on S or 1 cycle past it. The offsets count from the
-later of the last boundary pair and the receive sample that captured its
-step, which is the capture wherever a step was captured.
+spacing start, the later of the last boundary pair and 35 cycles before the
+receive sample that captured its step.
 
 From the interval after the 66th boundary pair of a block on, so that the
 steps run downdates, both streams pause once in every interval. A pause
@@ -2091,28 +2090,35 @@ boundary pair (2-cycle lead, a 209-cycle pause) or 379 cycles after it
 (1-cycle lead, a 358-cycle pause), and the next ``tx_valid``, its lead
 later, completes a pair. A pause at the boundary stops both streams right
 after the boundary pair, and after 60 cycles receive samples come 2 cycles
-apart until one takes the boundary pair's replica. The ``align`` block
-takes both pauses in turn, and the second block of ``resets`` pauses after
-the pairs only. In these intervals the generator puts a held zero count 1
-cycle short of S after the capture, or the next boundary pair exactly on S
-after it, in turn. Counted from the last boundary pair alone, the next
-boundary pair would come 295 to 300 cycles after the capture after a pause
-after the pairs, and 315 or 316 cycles after it after a pause at the
-boundary.
+apart until one takes the boundary pair's replica. A placed capture stops
+both streams right after the boundary pair in the same way, and its receive
+samples, 2 cycles apart, end on the capture exactly 18, 35 or 36 cycles
+after the boundary pair (22 where the boundary pair is a lock's first pair,
+whose replica waits longer). The ``align`` block takes the pause after the
+pairs, the pause at the boundary and the captures placed at 18, 35 and 36
+cycles in turn. The second block of ``resets`` takes the pause after the
+pairs and the capture placed at 18 cycles in turn. In these intervals the
+generator puts a held zero count 1 cycle short of S after the spacing
+start, or the next boundary pair exactly on S after it, in turn, and takes
+the other where no slowing meets one. After a late capture these are S - 36
+and S - 35 cycles after the capture. After a pause at the boundary, the next
+boundary pair comes S - 35 cycles after the capture and the placed capture
+18 cycles after it, inside the last step's matrix pass.
 
 The generator plans the streams on the model's own lock and queue state. It
 stops them before the 81st boundary pair of the block (the 73rd in the
 second block of ``resets``), so that 80 or 72 steps run and those from the
 65th on have a downdate. It stops with an error unless every step was
 captured, the boundary pairs are at least S apart, the captures at least
-S + 18 apart, some zero counts were held, every one of the five offsets from
+S - 17 apart, some zero counts were held, every one of the five offsets from
 S was met, and, in the blocks with pauses, every step after a pause runs a
-downdate and both offsets after a capture were met. Its summary gives the
-figures of each block and, for each pause, the cycles from the boundary pair
-to the capture, from the capture to the next boundary pair, and from the
-capture to where the spacing from the last boundary pair alone would have
-put it. Once the last step has ended, the case reads ``STATUS``, the
-counters and both kernels.
+downdate and both offsets were met after late captures and after each
+capture placed at 35 or 36 cycles. Its summary gives the figures of each
+block and, for each pause, the cycles from the boundary pair to the
+capture, and from the capture to the next boundary pair, to the next
+capture and to where the spacing from the last boundary pair alone would
+have put the next boundary pair. Once the last step has ended, the case
+reads ``STATUS``, the counters and both kernels.
 
 Other term counts
 -----------------
@@ -2120,10 +2126,11 @@ Other term counts
 The ``pause`` case is built only when named (``python3 model/gen_cases.py
 --terms 13 --folder DIR pause``) and is not a run of the bench's list. It
 holds one crowded block at ``ALIGN_OFFSET`` 0 with a 2-cycle lead and 74
-steps, the last eight with both pauses in turn. At 13 terms the pause
-after the pairs is 69 cycles long, so the capture comes 90 cycles after the
-boundary pair and, counted from the last boundary pair alone, the next
-boundary pair would come 350 cycles after the capture. ``make n13-function``
+steps, the last eight with pauses after the pairs and at the boundary in
+turn. At 13 terms the pause after the pairs is 69 cycles long, so the
+capture comes 90 cycles after the boundary pair and, counted from the last
+boundary pair alone, the next boundary pair would come 350 or 351 cycles
+after the capture. ``make n13-function``
 builds it at 13 terms and runs it on the derivative's RTL with
 ``NUM_TERMS`` 13.
 
