@@ -58,16 +58,22 @@ wait in the shadow kernel until the next boundary pair.
 
 A pair whose count is zero is a boundary pair when it is the first after a
 DSP reset, or when it completes at least S cycles after the last boundary
-pair and at least S cycles after the receive sample that captured the last
-step. S is the step budget of the specification's Step schedule, 2.5 N^2
-rounded down (``step_budget``). The cycles are counted from the
-``tx_valid`` sample that completed the last boundary pair, or from the
-capturing ``rx_valid`` sample, to the ``tx_valid`` sample that completes
-the pair. An earlier one is an ordinary pair that keeps the cancel enable of
-the last boundary and captures nothing, and the count stays at zero, so the
-next pair is judged the same way. A boundary pair that captures nothing
-leaves only the spacing from itself. The model lists such ordinary pairs in
-``held_boundaries`` and the capturing receive samples in ``captures``.
+pair and at least S - 35 cycles after the receive sample that captured the
+last step. S is the step budget of the specification's Step schedule, 2.5
+N^2 rounded down (``step_budget``), and 35 is ``CAPTURE_LEAD``. A locked
+stream usually captures within 35 cycles of its boundary pair, where the
+first condition decides. The second counts after a capture that a pause of
+both streams or, on crowded streams, a slip has delayed. The cycles are
+counted from the ``tx_valid`` sample that completed the last boundary pair,
+or from the capturing ``rx_valid`` sample, to the ``tx_valid`` sample that
+completes the pair. An earlier one is an ordinary pair that keeps the cancel
+enable of the last boundary and captures nothing, and the count stays at
+zero, so the next pair is judged the same way. A boundary pair that captures
+nothing leaves only the spacing from itself. The model lists such ordinary
+pairs in ``held_boundaries`` and the capturing receive samples in
+``captures``. It does not carry the sequencer's own schedule, so a step
+start that the sequencer holds while the last step's matrix pass drains
+shows only in ``STEP_CYCLES``, which the cases mask once a step has run.
 
 The ring side is modelled at ``clk_ring`` edges. Each access is judged at
 the edge of its request against the resets of both domains: made, never
@@ -104,13 +110,14 @@ below. The RTL must take the same ones.
        usable by its cycle. Receive samples that wait for the first pair
        after a lock never count as a slip
    * - Boundary spacing
-     - The spacing of at least S cycles (Block model) is counted in
-       ``clk_dsp`` cycles between the port samples, the ``tx_valid`` that
-       completes the pair and either the ``tx_valid`` that completed the
-       last boundary pair or the capturing ``rx_valid``, whatever the
-       pipeline delays inside the block. A pair that completes exactly S
-       cycles after one of them is a boundary pair when it also meets the
-       other. A zero count that comes sooner is held, and
+     - The spacing (Block model) is counted in ``clk_dsp`` cycles between
+       the port samples, the ``tx_valid`` that completes the pair and
+       either the ``tx_valid`` that completed the last boundary pair or the
+       capturing ``rx_valid``, whatever the pipeline delays inside the
+       block. A pair that completes exactly S cycles after the last
+       boundary pair, or exactly S - 35 cycles after the capture, is a
+       boundary pair when it also meets the other bound. A zero count that
+       comes sooner is held, and
        the next pair to complete is judged again. The first boundary after
        a DSP reset is never held
    * - Update at the floor
