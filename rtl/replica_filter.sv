@@ -95,10 +95,11 @@ module replica_filter #(
     end
 
     // Length of the last receive interval, saturating at 65535
+    // Its reset takes a lightly loaded copy, to keep the lock copy within 24 loads.
     logic [15:0] rx_interval;
 
     always_ff @(posedge clk) begin
-        if (rst[6]) begin
+        if (rst[4]) begin
             rx_interval <= 16'hffff;
         end else if (rx_valid) begin
             rx_interval <= (since_rx == 16'hffff) ? 16'hffff : since_rx + 16'd1;
