@@ -673,7 +673,7 @@ proc undo_root_delay {clock inserted} {
 # The targets are the forecast means that routing turns into release 2.0's
 # routed means. The delay comes from cells put ahead of the tree and from
 # other sizes for its first three levels (a size per cell where a level has
-# one or two cells, one for the whole level otherwise). A cell adds about
+# up to three cells, one for the whole level otherwise). A cell adds about
 # 2.4 times as much at the slow corner as at the fast one, while a heavily
 # loaded level made smaller adds about 3 times as much, so the mix sets the
 # corners apart. Each single change is measured, every mix of up to three
@@ -739,7 +739,7 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
             break
         }
         lappend level_counts [llength $level]
-        if {[llength $level] <= 2} {
+        if {[llength $level] <= 3} {
             lappend tree_groups($clock) {*}[lmap cell $level {list $cell}]
         } else {
             lappend tree_groups($clock) $level
