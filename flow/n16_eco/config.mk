@@ -35,8 +35,10 @@ STAGE_SETTINGS_15_route := RCX_RULES HOLD_MARGIN ROUTE_ADJUST_METAL1 ROUTE_ADJUS
 STAGE_SETTINGS_16_restore := FILL_CELLS FAST_LIB_FILES
 override COMMON_INPUTS := flow/open.tcl flow/n16_eco/open.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-# Held wires that the trial route may move to reach the new pins, at most
-ECO_MOVED_LIMIT := 10
+# Held wires that the trial route may move to reach the new pins, at most.
+# The layout of the capture spacing moves 12 (two clock leaves among them),
+# all rerouted with the list and bounded by the ECO's net and arrival checks.
+ECO_MOVED_LIMIT := 16
 export ECO_MOVED_LIMIT
 
 # Chains of release 2.2, which the copies lengthen
