@@ -453,15 +453,17 @@ Step schedule
 
 Pairs are counted modulo ``STEP_INTERVAL`` from the DSP reset. A pair whose
 count is zero is a boundary pair when it completes at least S cycles after
-the last boundary pair, where S is the step budget 2.5 N^2 rounded down
-(360, 422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). The
-distance is counted in ``clk_dsp`` cycles between the ``tx_valid`` samples
-that complete the two pairs. The first pair after a DSP reset is always a
-boundary pair. A pair with a zero count that completes sooner is an
-ordinary pair. It copies no kernel, latches no control field and captures
-no step, and its queue entry carries the cancel enable latched at the last
-boundary. The count then stays at zero, so the next pair to complete is
-judged in the same way.
+the last boundary pair and at least S cycles after the receive sample that
+captured the last step. S is the step budget 2.5 N^2 rounded down (360,
+422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). Both
+distances are counted in ``clk_dsp`` cycles, from the ``tx_valid`` that
+completed the last boundary pair or from the capturing ``rx_valid``, to the
+``tx_valid`` that completes the pair. The first pair after a DSP reset is
+always a boundary pair. A pair with a zero count that completes sooner is
+an ordinary pair. It copies no kernel, latches no control field and
+captures no step, and its queue entry carries the cancel enable latched at
+the last boundary. The count then stays at zero, so the next pair to
+complete is judged in the same way.
 
 - When a boundary pair completes, the shadow kernel is copied into the
   active kernel before the pair's replica is formed, and the control fields
@@ -476,7 +478,8 @@ judged in the same way.
   sample d and its output c as it leaves on ``out_i`` and ``out_q`` (equal to
   d when cancel is off). A restart latched at a boundary applies whether or
   not adaptation is enabled there. A boundary pair whose replica is
-  flushed by a slip captures nothing.
+  flushed by a slip captures nothing. When a boundary pair captures no
+  step, the next boundary is spaced from that pair alone.
 - The step runs. Its new weights stay in the shadow kernel, and take force
   at the next boundary pair.
 
@@ -533,30 +536,33 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
      - 80
 
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
-in the shadow bank. At N = 12 the RTL writes the last weight at cycle 300
-after ``step_start`` and the last matrix element at cycle 345 (unit
-comparison with the model at N = 12 to 16). The downdate is issued while the
-update's last elements drain from the lane pipeline.
+in the shadow bank, and ``STEP_CYCLES`` holds the longest. At N = 12 the RTL
+writes the last weight at cycle 300 after ``step_start`` and the last matrix
+element at cycle 345 (unit comparison with the model at N = 12 to 16), and
+a step with a downdate ends its matrix pass at cycle 347. At N = 16 the last
+matrix write comes at cycle 569. The downdate is issued while the update's
+last elements drain from the lane pipeline.
 
 ``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
 pair on every second ``tx_valid``, at least eight cycles apart, so on a
-stream without slips boundaries come at least 8 ``STEP_INTERVAL`` cycles
-apart. That is never less than S, so the boundary spacing (Step schedule)
-never holds a boundary on such a stream. Slips can complete pairs as little
-as 4 cycles apart, and the spacing then keeps the closest boundaries S
-cycles apart, 360 at N = 12 and 640 at N = 16. At N = 12 the last weight
-write, at cycle 300 after ``step_start``, therefore comes before the next
-boundary's kernel copy. At N = 16 the last matrix write, at cycle 569,
-comes before the next step is captured.
+stream without slips or pauses boundary pairs come at least 8
+``STEP_INTERVAL`` cycles apart, which is never less than S. Each capture
+then comes 18 to 35 cycles after its boundary pair. The spacing (Step
+schedule) holds no boundary on such a stream while 8 ``STEP_INTERVAL`` is
+at least S + 35, that is from ``STEP_INTERVAL`` 50 at N = 12 and 85 at
+N = 16. Below that, the spacing from the capture can move a boundary to a
+later pair. At the minimum it does so whenever pairs come exactly eight
+cycles apart, since 8 ``STEP_INTERVAL`` is then less than S + 18.
 
-At N = 12 a step with a downdate ends its matrix pass 347 cycles after it
-starts, and its capture comes 18 to 35 cycles after its boundary pair, so
-the spacing alone does not rule out a capture before the last pass has
-ended. The sequencer holds such a start and starts the step as soon as that
-pass ends. The outputs, the weights and the counters do not depend on the
-wait, and ``STEP_CYCLES`` counts such a step from its capturing
-``rx_valid``, the wait included. No legal stream is known to reach this
-case (Verification).
+Slips can complete pairs as little as 4 cycles apart, and while both
+streams pause a capture waits for the next receive sample, however late.
+On every stream the next boundary pair completes at least S cycles after
+the last capture. Its kernel copy, 7 cycles after completion, therefore
+comes after the captured step's last weight write. The next capture takes
+that pair's replica at least 18 cycles after completion, so captures come
+at least S + 18 cycles apart (378 at N = 12, 658 at N = 16), after the last
+step's matrix pass has ended. A step never starts while another is in
+flight.
 
 Memories
 --------
@@ -1334,7 +1340,8 @@ workload run (``test=workload`` at N = 16) reports the longest step as
 ``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
 at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
 after the step starts, 57 past the four passes and so 7 past the plan's
-562. Boundaries come at least 640 cycles apart (Step schedule).
+562. The boundary spacing keeps the next capture after that write (Step
+schedule, Step cycle budget).
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
 minimum, ceil(640 / 8). A write below 80 stores 80.
@@ -1577,18 +1584,18 @@ the unit's own reset copy.
    * - ``u_rls.u_sequencer.u_window_gate``
      - leaving samples, squares and power sums, window and history
        addresses and enables, ``window_full`` (330)
-     - ``step_start``, a held start, window pass running, three cycles after it, restart,
+     - ``step_start``, window pass running, three cycles after it, restart,
        ``rst``
      - 0.026
    * - ``u_rls.u_sequencer.u_count_gate``
      - ``step_count``, ``since_init``, re-initialization flags,
        ``run_downdate`` (51)
-     - ``step_start``, a held start, step finished, pivot skip, restart, ``rst``
+     - ``step_start``, step finished, pivot skip, restart, ``rst``
      - 0.003
    * - ``u_rls.u_sequencer.u_half_step_gate``
      - page exponent and lead, exponent, held shift, virtual page,
        downdate flags and copies (70)
-     - ``step_start``, a held start, phase not idle, hand-over exponent, ``rst``
+     - ``step_start``, phase not idle, hand-over exponent, ``rst``
      - 0.530
    * - ``u_rls.u_gain.u_error_sum_gate``
      - error sums, count and held errors (141)
