@@ -2358,7 +2358,7 @@ the three distances of Pair alignment, the replica filter's high partial
 product is 28 bits wide, so that a weight of -8.0 times a term of -32768
 keeps its sign, and the ring node takes no request while the DSP side is
 out of reach (Register ring). Each macro was laid out again by the flows
-of its earlier releases, as for releases 1.4 and 2.5 below, with the
+of its earlier releases, as for releases 1.5 and 2.6 below, with the
 register copies of this table.
 
 .. list-table:: Register copies of release 2.4 (fanout report, loads through buffers and inverters)
@@ -2389,27 +2389,61 @@ Releases 1.4 and 2.5: boundary spacing
 --------------------------------------
 
 Releases 1.4 (``im2c``) and 2.5 (``im2c_n16``) carry the RTL of releases
-1.3 and 2.4 with two changes that every level shares: the boundary spacing
-of Step schedule, and the held step start of Step cycle budget. The
-spacing state takes the replica filter's queue copy of the DSP reset, so
-that no reset copy drives more than 24 loads before the ECOs.
+1.3 and 2.4 with a boundary spacing counted between boundary pairs only,
+and a sequencer that held a step start captured while the last step's
+matrix pass drained. The spacing state takes the replica filter's queue
+copy of the DSP reset, so that no reset copy drives more than 24 loads
+before the ECOs. Each macro was laid out again by the flows of its earlier
+releases, as for releases 1.5 and 2.6 below, with the register copies of
+this table. Releases 1.4 and 2.5 are built by commit ``7b1ce4a``, releases
+1.3 and 2.4 by commit ``9cf1f03``, and the releases before them by commit
+``35d7aef``.
+
+.. list-table:: Register copies of release 2.5 (fanout report, loads through buffers and inverters)
+   :header-rows: 1
+
+   * - Register
+     - Before
+     - Release 2.5
+     - Copy
+   * - ``u_rls.u_gain.rst_clone1``
+     - 26
+     - 10
+     - ``u_rls.u_gain.rst_clone3``, 17, through its own inverter
+   * - ``u_rls.u_lane0.rst_clone0``
+     - 27
+     - 9
+     - ``u_rls.u_lane0.rst_clone1``, 19
+   * - ``u_rls.u_lane1.rst_clone0``
+     - 27
+     - 21
+     - ``u_rls.u_lane1.rst_clone1``, 7
+
+Releases 1.5 and 2.6: spacing from the capture
+----------------------------------------------
+
+Releases 1.5 (``im2c``) and 2.6 (``im2c_n16``) carry the RTL of releases
+1.4 and 2.5 with one change that every level shares. The boundary spacing
+is counted from the receive sample that captured the last step as well as
+from the last boundary pair (Step schedule), so every capture comes after
+the last step's matrix pass has ended, and the sequencer holds no step
+start (Step cycle budget).
 
 Each macro is laid out again by the flows of its earlier releases, in the
 same order. Level ``im2c`` takes release 1.0's settings, and the memory
 test's two ECOs of releases 1.1 and 1.2 follow on it (levels
-``im2c_mbist`` and ``im2c_mbist2``), the last giving release 1.4. Level
+``im2c_mbist`` and ``im2c_mbist2``), the last giving release 1.5. Level
 ``im2c_n16`` takes release 2.0's settings, level ``im2c_n16_lp`` release
 2.2's, and the register copies of release 2.3 follow on the latter (level
-``im2c_n16_eco``), giving release 2.5. Releases 1.3 and 2.4 are built by
-commit ``9cf1f03``, and the releases before them by commit ``35d7aef``.
+``im2c_n16_eco``), giving release 2.6.
 
 Every floorplan of both macros puts each signal pin on its shape in the
 released routed layout, because the pin placer picks each edge's slots
 from the netlist's connections. The shapes are listed in
 ``flow/pin_shapes.txt`` (release 1.0's, which the later releases of
 ``im2c`` kept) and ``flow/n16/pin_shapes.txt`` (release 2.0's). Releases
-1.4 and 2.5 keep the ports, pin shapes, pin order, outline and blockages of
-releases 1.3 and 2.4, so each is a drop-in for the release before it.
+1.5 and 2.6 keep the ports, pin shapes, pin order, outline and blockages of
+releases 1.4 and 2.5, so each is a drop-in for the release before it.
 
 The lower-power level's tree stage balances the gated branches in a pass
 before the root delay is fitted. A late branch is clocked one buffer
@@ -2432,23 +2466,3 @@ whose leaf has no scan enable net with room takes the nearest one that
 has, and a copy in an array of one-bit copies takes the array's next free
 index. A net that the trial route moves is routed again with the new
 nets, a clock leaf included, and the ECO's arrival checks bound the moves.
-
-.. list-table:: Register copies of release 2.5 (fanout report, loads through buffers and inverters)
-   :header-rows: 1
-
-   * - Register
-     - Before
-     - Release 2.5
-     - Copy
-   * - ``u_rls.u_gain.rst_clone1``
-     - 26
-     - 10
-     - ``u_rls.u_gain.rst_clone3``, 17, through its own inverter
-   * - ``u_rls.u_lane0.rst_clone0``
-     - 27
-     - 9
-     - ``u_rls.u_lane0.rst_clone1``, 19
-   * - ``u_rls.u_lane1.rst_clone0``
-     - 27
-     - 21
-     - ``u_rls.u_lane1.rst_clone1``, 7
