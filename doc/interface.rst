@@ -132,13 +132,17 @@ stable in that cycle only. ``tx_valid`` must come every 4 or 5 cycles and
 sample on average. Other patterns are legal, and the block counts them as
 slips and re-locks (see the specification, pair alignment).
 
-Slips can complete pairs closer together than a locked stream does, but
-boundary pairs, the pairs that start steps, always come at least
-floor(2.5 N^2) cycles apart, 360 in ``im2c`` and 640 in ``im2c_n16``
-(specification, Step schedule). A pair that would be a boundary pair
-sooner is an ordinary pair, and the next pair is judged in its place. A
-stream with slips can therefore run fewer steps than ``STEP_INTERVAL``
-suggests.
+Boundary pairs, the pairs that start steps, complete at least S cycles
+after the last boundary pair and after the receive sample that captured the
+last step, where S is the step budget of the specification (Step schedule).
+A pair that would be a boundary pair sooner is an ordinary pair, and the
+next pair is judged in its place. Slips can complete pairs closer together
+than a locked stream does, and while both streams pause a step's capture
+waits for the next receive sample. After slips or a pause in both streams,
+the next boundary can therefore come one or more pairs after the count has
+reached zero, and the same can happen on a locked stream with
+``STEP_INTERVAL`` near its minimum (specification, Step cycle budget). Such
+a stream runs fewer steps than ``STEP_INTERVAL`` suggests.
 
 Each receive sample leaves on ``out_i``/``out_q`` with ``out_valid`` exactly
 two cycles after its ``rx_valid``, whatever the state of the block.
@@ -261,9 +265,9 @@ the sample stream starts at a known sample.
      - rw
      - 80
      - boundary
-     - pairs from one boundary pair to the next, or more on a stream
-       with slips (Sample streams). A write below ceil(2.5 N^2 / 8)
-       stores that minimum
+     - pairs from one boundary pair to the next, or more where the
+       boundary spacing holds a boundary (Sample streams). A write below
+       ceil(2.5 N^2 / 8) stores that minimum
    * - 0x02
      - ``ALIGN_OFFSET``
      - 3:0
@@ -365,8 +369,7 @@ the sample stream starts at a known sample.
      - 0
      - 
      - longest step since the DSP reset, in ``clk_dsp`` cycles from the
-       capturing ``rx_valid`` until the new kernel waits in the shadow bank,
-       a wait for the last step's matrix pass included
+       capturing ``rx_valid`` until the new kernel waits in the shadow bank
    * - 0x10
      - ``MBIST_CONTROL``
      - 0
