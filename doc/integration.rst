@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Almandine-IM2C is delivered to the chip as a hard macro on IHP SG13G2, in
-two forms. ``im2c_n16`` (releases 2.0 to 2.5) is the canceller at all 16 terms, on a
-die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.4) drops the four
+two forms. ``im2c_n16`` (releases 2.0 to 2.6) is the canceller at all 16 terms, on a
+die of 2364.00 x 1489.32 um. ``im2c`` (releases 1.0 to 1.5) drops the four
 lag-3 terms and measures 2259.84 x 1425.06 um. Both take the transmit tap
 on the north edge and the receive samples on the west edge, and send the
 cancelled samples out on the east edge. Their registers are reached over
@@ -22,13 +22,19 @@ interface description.
      - Commit
      - Release run
      - Layout
+   * - 2.6
+     - ``im2c_n16``
+     - 
+     - 
+     - its own, from the RTL with the spacing from the capture by release
+       2.5's flows, with register copies added by a routed ECO
    * - 2.5
      - ``im2c_n16``
      - ``88dc5f4``
      - 41
      - its own, from the RTL with the boundary spacing by release 2.2's
        flow with a changed tree stage, with three register copies added
-       by a routed ECO
+       by a routed ECO (superseded)
    * - 2.4
      - ``im2c_n16``
      - ``9cf1f03``
@@ -57,12 +63,18 @@ interface description.
      - ``a659817``
      - 26
      - its own, from the RTL frozen at ``38e2292``
+   * - 1.5
+     - ``im2c``
+     - 
+     - 
+     - its own, from the RTL with the spacing from the capture by release
+       1.0's flow and the two memory test ECOs
    * - 1.4
      - ``im2c``
      - ``60168e7``
      - 40
      - its own, from the RTL with the boundary spacing by release 1.0's
-       flow and the two memory test ECOs
+       flow and the two memory test ECOs (superseded)
    * - 1.3
      - ``im2c``
      - ``9cf1f03``
@@ -85,7 +97,7 @@ interface description.
      - 10
      - the layout of run 08
 
-Release 1.4 is the release of ``im2c`` and release 2.5 that of
+Release 1.5 is the release of ``im2c`` and release 2.6 that of
 ``im2c_n16``. Choose ``im2c_n16`` where the
 duplexer leaves leakage with memory beyond two lags (specification,
 Derivative im2c_n16). How each release came about, with its verdicts,
@@ -123,13 +135,13 @@ Releases 2.5 and 1.4: boundary spacing
 
 Release 2.5 is the current ``im2c_n16`` and release 1.4 the current
 ``im2c``. Both carry the RTL of releases 2.4 and 1.3 with the boundary
-spacing and the held step start (specification, Releases 1.4 and 2.5),
-and each is a new layout from it by the flows of its macro's earlier
-releases, with every pin on the released shape. Each is a drop-in for the
-release before it: the ports, pin shapes, layers, pin order, outline,
-obstructions and supply straps are those of releases 2.4 and 1.3.
-Everything else that comes from the layout is new, so take all of the
-hand-off set again. Release 1.4 is the layout of commit ``60168e7``
+spacing between boundary pairs and a held step start (specification,
+Releases 1.4 and 2.5), and each is a new layout from it by the flows of
+its macro's earlier releases, with every pin on the released shape. Each
+is a drop-in for the release before it: the ports, pin shapes, layers, pin
+order, outline, obstructions and supply straps are those of releases 2.4
+and 1.3. Everything else that comes from the layout is new, so take all of
+the hand-off set again. Release 1.4 is the layout of commit ``60168e7``
 (release run 40), release 2.5 that of ``240a611`` (release run 41, commit
 ``88dc5f4``).
 
@@ -1734,10 +1746,10 @@ are in the interface description (Register map, 0x10 to 0x13).
      - read ``STATUS`` (0x08) until bit 1 (idle) is 1
      - the cleared adapt enable latches only at a boundary pair, so both
        sample streams must run. The next boundary pair comes at most
-       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value). On
-       a stream with slips it can be a later pair, the first at least
-       2.5 N^2 cycles after the last boundary (interface, Sample streams).
-       After a DSP reset the latched enable is 1 until then
+       ``STEP_INTERVAL`` pairs later (693 cycles at the reset value), or
+       later where the boundary spacing holds it, as after slips or a
+       pause in both streams (interface, Sample streams). After a DSP
+       reset the latched enable is 1 until then
    * - 3
      - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
      - the test takes 5128 cycles of ``clk_dsp`` (38.55 us)
