@@ -453,9 +453,9 @@ Step schedule
 
 Pairs are counted modulo ``STEP_INTERVAL`` from the DSP reset. A pair whose
 count is zero is a boundary pair when it completes at least S cycles after
-the last boundary pair and at least S cycles after the receive sample that
-captured the last step. S is the step budget 2.5 N^2 rounded down (360,
-422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). Both
+the last boundary pair and at least S - 35 cycles after the receive sample
+that captured the last step. S is the step budget 2.5 N^2 rounded down
+(360, 422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). Both
 distances are counted in ``clk_dsp`` cycles, from the ``tx_valid`` that
 completed the last boundary pair or from the capturing ``rx_valid``, to the
 ``tx_valid`` that completes the pair. The first pair after a DSP reset is
@@ -538,31 +538,38 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
 in the shadow bank, and ``STEP_CYCLES`` holds the longest. At N = 12 the RTL
 writes the last weight at cycle 300 after ``step_start`` and the last matrix
-element at cycle 345 (unit comparison with the model at N = 12 to 16), and
-a step with a downdate ends its matrix pass at cycle 347. At N = 16 the last
-matrix write comes at cycle 569. The downdate is issued while the update's
-last elements drain from the lane pipeline.
+element at cycle 345 (unit comparison with the model at N = 12 to 16). At
+N = 16 the last matrix write comes at cycle 569. The downdate is issued
+while the update's last elements drain from the lane pipeline.
 
 ``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
 pair on every second ``tx_valid``, at least eight cycles apart, so on a
 stream without slips or pauses boundary pairs come at least 8
 ``STEP_INTERVAL`` cycles apart, which is never less than S. Each capture
-then comes 18 to 35 cycles after its boundary pair. The spacing (Step
-schedule) holds no boundary on such a stream while 8 ``STEP_INTERVAL`` is
-at least S + 35, that is from ``STEP_INTERVAL`` 50 at N = 12 and 85 at
-N = 16. Below that, the spacing from the capture can move a boundary to a
-later pair. At the minimum it does so whenever pairs come exactly eight
-cycles apart, since 8 ``STEP_INTERVAL`` is then less than S + 18.
+then comes 18 to 35 cycles after its boundary pair, so the spacing (Step
+schedule) holds no boundary on such a stream at any ``STEP_INTERVAL``.
 
-Slips can complete pairs as little as 4 cycles apart, and while both
-streams pause a capture waits for the next receive sample, however late.
-On every stream the next boundary pair completes at least S cycles after
-the last capture. Its kernel copy, 7 cycles after completion, therefore
-comes after the captured step's last weight write. The next capture takes
-that pair's replica at least 18 cycles after completion, so captures come
-at least S + 18 cycles apart (378 at N = 12, 658 at N = 16), after the last
-step's matrix pass has ended. A step never starts while another is in
-flight.
+Slips can complete pairs as little as 4 cycles apart, and after a slip a
+capture can come 36 cycles after its boundary pair. A zero count exactly S
+cycles after that pair is then held for a later pair. While both streams
+pause, a capture waits for the next receive sample, however late. On every
+stream the next kernel copy, 7 cycles after its boundary pair completes,
+comes at least S - 28 cycles after the last capture (332 at N = 12, 612 at
+N = 16). That is after the captured step's last weight write, at cycle 300
+after ``step_start`` at N = 12, and after the longest step at N = 16 (477
+cycles, Derivative im2c_n16).
+
+The next capture takes its boundary pair's replica at least 18 cycles after
+completion, so captures come at least S - 17 cycles apart (343 at N = 12,
+405 at N = 13, 623 at N = 16). A step with a downdate ends its matrix pass
+347 cycles after it starts at N = 12, 421 at N = 13 and 571 at N = 16
+(Verification, Crowded boundary pairs), so at N = 12 and 13 a capture can
+come while the last pass drains. The sequencer holds such a start and
+starts the step as soon as that pass ends, at most 4 cycles later at
+N = 12 and 16 at N = 13, so the step still writes its kernel before the
+next kernel copy. The outputs, the weights and the counters do not depend
+on the wait, and ``STEP_CYCLES`` counts such a step from its capturing
+``rx_valid``, the wait included.
 
 Memories
 --------
@@ -1584,18 +1591,18 @@ the unit's own reset copy.
    * - ``u_rls.u_sequencer.u_window_gate``
      - leaving samples, squares and power sums, window and history
        addresses and enables, ``window_full`` (330)
-     - ``step_start``, window pass running, three cycles after it, restart,
+     - ``step_start``, a held start, window pass running, three cycles after it, restart,
        ``rst``
      - 0.026
    * - ``u_rls.u_sequencer.u_count_gate``
      - ``step_count``, ``since_init``, re-initialization flags,
        ``run_downdate`` (51)
-     - ``step_start``, step finished, pivot skip, restart, ``rst``
+     - ``step_start``, a held start, step finished, pivot skip, restart, ``rst``
      - 0.003
    * - ``u_rls.u_sequencer.u_half_step_gate``
      - page exponent and lead, exponent, held shift, virtual page,
        downdate flags and copies (70)
-     - ``step_start``, phase not idle, hand-over exponent, ``rst``
+     - ``step_start``, a held start, phase not idle, hand-over exponent, ``rst``
      - 0.530
    * - ``u_rls.u_gain.u_error_sum_gate``
      - error sums, count and held errors (141)
