@@ -2396,9 +2396,9 @@ Releases 1.4 and 2.5: boundary spacing
 --------------------------------------
 
 Releases 1.4 (``im2c``) and 2.5 (``im2c_n16``) carry the RTL of releases
-1.3 and 2.4 with a boundary spacing counted between boundary pairs only,
-and a sequencer that held a step start captured while the last step's
-matrix pass drained. The spacing state takes the replica filter's queue
+1.3 and 2.4 with two changes that every level shares: a boundary spacing
+of S counted between boundary pairs only, and the held step start (Step
+cycle budget). The spacing state takes the replica filter's queue
 copy of the DSP reset, so that no reset copy drives more than 24 loads
 before the ECOs. Each macro was laid out again by the flows of its earlier
 releases, as for releases 1.5 and 2.6 below, with the register copies of
@@ -2430,11 +2430,12 @@ Releases 1.5 and 2.6: spacing from the capture
 ----------------------------------------------
 
 Releases 1.5 (``im2c``) and 2.6 (``im2c_n16``) carry the RTL of releases
-1.4 and 2.5 with one change that every level shares. The boundary spacing
-is counted from the receive sample that captured the last step as well as
-from the last boundary pair (Step schedule), so every capture comes after
-the last step's matrix pass has ended, and the sequencer holds no step
-start (Step cycle budget).
+1.4 and 2.5 with one change that every level shares. A boundary pair must
+also complete at least S - 35 cycles after the receive sample that
+captured the last step (Step schedule), so that after a pause in both
+streams the next kernel copy comes after the captured step has written its
+kernel (Step cycle budget). The held step start is that of releases 1.4
+and 2.5.
 
 Each macro is laid out again by the flows of its earlier releases, in the
 same order. Level ``im2c`` takes release 1.0's settings, and the memory
