@@ -133,16 +133,17 @@ sample on average. Other patterns are legal, and the block counts them as
 slips and re-locks (see the specification, pair alignment).
 
 Boundary pairs, the pairs that start steps, complete at least S cycles
-after the last boundary pair and after the receive sample that captured the
-last step, where S is the step budget of the specification (Step schedule).
-A pair that would be a boundary pair sooner is an ordinary pair, and the
-next pair is judged in its place. Slips can complete pairs closer together
-than a locked stream does, and while both streams pause a step's capture
-waits for the next receive sample. After slips or a pause in both streams,
-the next boundary can therefore come one or more pairs after the count has
-reached zero, and the same can happen on a locked stream with
-``STEP_INTERVAL`` near its minimum (specification, Step cycle budget). Such
-a stream runs fewer steps than ``STEP_INTERVAL`` suggests.
+after the last boundary pair and at least S - 35 cycles after the receive
+sample that captured the last step, where S is the step budget of the
+specification (Step schedule). A pair that would be a boundary pair sooner
+is an ordinary pair, and the next pair is judged in its place. On a stream
+without slips or pauses every zero count is a boundary pair. While both
+streams pause, a step's capture waits for the next receive sample, and a
+slip can complete pairs closer together or delay a capture. After a pause
+in both streams, and sometimes after a slip, the next boundary can
+therefore come one or more pairs after the count has reached zero
+(specification, Step cycle budget). Such a stream runs fewer steps than
+``STEP_INTERVAL`` suggests.
 
 Each receive sample leaves on ``out_i``/``out_q`` with ``out_valid`` exactly
 two cycles after its ``rx_valid``, whatever the state of the block.
@@ -369,7 +370,8 @@ the sample stream starts at a known sample.
      - 0
      - 
      - longest step since the DSP reset, in ``clk_dsp`` cycles from the
-       capturing ``rx_valid`` until the new kernel waits in the shadow bank
+       capturing ``rx_valid`` until the new kernel waits in the shadow bank,
+       a wait for the last step's matrix pass included
    * - 0x10
      - ``MBIST_CONTROL``
      - 0
