@@ -26,7 +26,7 @@ interface description.
      - ``im2c_n16``
      - 
      - 
-     - its own, from the RTL with the spacing from the capture by release
+     - its own, from the RTL with the spacing from a late capture by release
        2.5's flows, with register copies added by a routed ECO
    * - 2.5
      - ``im2c_n16``
@@ -67,7 +67,7 @@ interface description.
      - ``im2c``
      - 
      - 
-     - its own, from the RTL with the spacing from the capture by release
+     - its own, from the RTL with the spacing from a late capture by release
        1.0's flow and the two memory test ECOs
    * - 1.4
      - ``im2c``
@@ -133,24 +133,24 @@ cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 Releases 2.5 and 1.4: boundary spacing
 --------------------------------------
 
-Release 2.5 is the current ``im2c_n16`` and release 1.4 the current
-``im2c``. Both carry the RTL of releases 2.4 and 1.3 with the boundary
-spacing between boundary pairs and a held step start (specification,
-Releases 1.4 and 2.5), and each is a new layout from it by the flows of
-its macro's earlier releases, with every pin on the released shape. Each
-is a drop-in for the release before it: the ports, pin shapes, layers, pin
-order, outline, obstructions and supply straps are those of releases 2.4
-and 1.3. Everything else that comes from the layout is new, so take all of
-the hand-off set again. Release 1.4 is the layout of commit ``60168e7``
-(release run 40), release 2.5 that of ``240a611`` (release run 41, commit
-``88dc5f4``).
+Release 2.5 of ``im2c_n16`` and release 1.4 of ``im2c`` carry the RTL of
+releases 2.4 and 1.3 with the boundary spacing between boundary pairs and
+a held step start (specification, Releases 1.4 and 2.5), and each is a new
+layout from it by the flows of its macro's earlier releases, with every
+pin on the released shape. Each is a drop-in for the release before it:
+the ports, pin shapes, layers, pin order, outline, obstructions and supply
+straps are those of releases 2.4 and 1.3. Everything else that comes from
+the layout is new, so take all of the hand-off set again. Release 1.4 is
+the layout of commit ``60168e7`` (release run 40), release 2.5 that of
+``240a611`` (release run 41, commit ``88dc5f4``).
 
 What the change does at the ports: boundary pairs, which start the steps,
-come at least 2.5 N^2 cycles apart (640 in ``im2c_n16``, 360 in ``im2c``)
-on every legal stream, so output and weights stay exact where slips bring
-pairs close together (interface, Sample streams). A stream with slips can
-run fewer steps than ``STEP_INTERVAL`` suggests. A stream without slips
-runs as in the releases before.
+come at least S cycles apart (specification, Step schedule), so output and
+weights stay exact where slips bring pairs close together. A stream with
+slips can run fewer steps than ``STEP_INTERVAL`` suggests. A stream without
+slips runs as in the releases before. These releases do not count the
+spacing from a late capture, so after a pause in both streams their output
+can be wrong. Releases 2.6 and 1.5 count it (interface, Sample streams).
 
 .. list-table:: Release 2.5 against release 2.4 (runs 35 and 39)
    :header-rows: 1
@@ -1747,8 +1747,8 @@ are in the interface description (Register map, 0x10 to 0x13).
      - the cleared adapt enable latches only at a boundary pair, so both
        sample streams must run. The next boundary pair comes at most
        ``STEP_INTERVAL`` pairs later (693 cycles at the reset value), or
-       later where the boundary spacing holds it, as after slips or a
-       pause in both streams (interface, Sample streams). After a DSP
+       later where the boundary spacing holds it, as after a pause in
+       both streams or a slip (interface, Sample streams). After a DSP
        reset the latched enable is 1 until then
    * - 3
      - write ``MBIST_CONTROL`` (0x10) with 0xF1: all four memories, start
