@@ -679,13 +679,14 @@ their cases, and the flows of every level that the RTL feeds.
        the next step is dropped.
      - medium
      - A pair whose count is zero is a boundary pair only when it
-       completes at least S cycles after the last boundary pair and after
-       the receive sample that captured the last step, where S is the step
-       budget (specification, Step schedule). Every capture then comes
-       after the last step's matrix pass has ended. The RTL that the two
-       macros share holds it.
-     - The bench's crowded-boundary cases (Verification), run 39, and the
-       bench's pause cases (Verification), run 42
+       completes at least S cycles after the last boundary pair and at
+       least S - 35 cycles after the receive sample that captured the last
+       step, where S is the step budget (specification, Step schedule).
+       The sequencer holds a step captured while the last step's matrix
+       pass drains and starts it when that pass ends. The RTL that the two
+       macros share holds both.
+     - The bench's crowded-boundary and pause cases (Verification), runs
+       39 and 42
    * - T7
      - With d0 of 0 or 1, a receive sample 10 cycles after the last puts
        the completion at d = 9, which no distance accepts.
