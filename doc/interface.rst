@@ -132,13 +132,18 @@ stable in that cycle only. ``tx_valid`` must come every 4 or 5 cycles and
 sample on average. Other patterns are legal, and the block counts them as
 slips and re-locks (see the specification, pair alignment).
 
-Slips can complete pairs closer together than a locked stream does, but
-boundary pairs, the pairs that start steps, always come at least
-floor(2.5 N^2) cycles apart, 360 in ``im2c`` and 640 in ``im2c_n16``
-(specification, Step schedule). A pair that would be a boundary pair
-sooner is an ordinary pair, and the next pair is judged in its place. A
-stream with slips can therefore run fewer steps than ``STEP_INTERVAL``
-suggests.
+Boundary pairs, the pairs that start steps, complete at least S cycles
+after the last boundary pair and at least S - 35 cycles after the receive
+sample that captured the last step, where S is the step budget of the
+specification (Step schedule). A pair that would be a boundary pair sooner
+is an ordinary pair, and the next pair is judged in its place. On a stream
+without slips or pauses every zero count is a boundary pair. While both
+streams pause, a step's capture waits for the next receive sample, and a
+slip can complete pairs closer together or delay a capture. After a pause
+in both streams, and sometimes after a slip, the next boundary can
+therefore come one or more pairs after the count has reached zero
+(specification, Step cycle budget). Such a stream runs fewer steps than
+``STEP_INTERVAL`` suggests.
 
 Each receive sample leaves on ``out_i``/``out_q`` with ``out_valid`` exactly
 two cycles after its ``rx_valid``, whatever the state of the block.
@@ -261,9 +266,9 @@ the sample stream starts at a known sample.
      - rw
      - 80
      - boundary
-     - pairs from one boundary pair to the next, or more on a stream
-       with slips (Sample streams). A write below ceil(2.5 N^2 / 8)
-       stores that minimum
+     - pairs from one boundary pair to the next, or more where the
+       boundary spacing holds a boundary (Sample streams). A write below
+       ceil(2.5 N^2 / 8) stores that minimum
    * - 0x02
      - ``ALIGN_OFFSET``
      - 3:0

@@ -453,15 +453,17 @@ Step schedule
 
 Pairs are counted modulo ``STEP_INTERVAL`` from the DSP reset. A pair whose
 count is zero is a boundary pair when it completes at least S cycles after
-the last boundary pair, where S is the step budget 2.5 N^2 rounded down
-(360, 422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). The
-distance is counted in ``clk_dsp`` cycles between the ``tx_valid`` samples
-that complete the two pairs. The first pair after a DSP reset is always a
-boundary pair. A pair with a zero count that completes sooner is an
-ordinary pair. It copies no kernel, latches no control field and captures
-no step, and its queue entry carries the cancel enable latched at the last
-boundary. The count then stays at zero, so the next pair to complete is
-judged in the same way.
+the last boundary pair and at least S - 35 cycles after the receive sample
+that captured the last step. S is the step budget 2.5 N^2 rounded down
+(360, 422, 490, 562 and 640 at N = 12 to 16, see Step cycle budget). Both
+distances are counted in ``clk_dsp`` cycles, from the ``tx_valid`` that
+completed the last boundary pair or from the capturing ``rx_valid``, to the
+``tx_valid`` that completes the pair. The first pair after a DSP reset is
+always a boundary pair. A pair with a zero count that completes sooner is
+an ordinary pair. It copies no kernel, latches no control field and
+captures no step, and its queue entry carries the cancel enable latched at
+the last boundary. The count then stays at zero, so the next pair to
+complete is judged in the same way.
 
 - When a boundary pair completes, the shadow kernel is copied into the
   active kernel before the pair's replica is formed, and the control fields
@@ -476,7 +478,8 @@ judged in the same way.
   sample d and its output c as it leaves on ``out_i`` and ``out_q`` (equal to
   d when cancel is off). A restart latched at a boundary applies whether or
   not adaptation is enabled there. A boundary pair whose replica is
-  flushed by a slip captures nothing.
+  flushed by a slip captures nothing. When a boundary pair captures no
+  step, the next boundary is spaced from that pair alone.
 - The step runs. Its new weights stay in the shadow kernel, and take force
   at the next boundary pair.
 
@@ -533,30 +536,40 @@ normalization) must stay within 2.5 N^2 - 4 ceil(N/2) N.
      - 80
 
 A step is counted from the capturing ``rx_valid`` until the new kernel waits
-in the shadow bank. At N = 12 the RTL writes the last weight at cycle 300
-after ``step_start`` and the last matrix element at cycle 345 (unit
-comparison with the model at N = 12 to 16). The downdate is issued while the
-update's last elements drain from the lane pipeline.
+in the shadow bank, and ``STEP_CYCLES`` holds the longest. At N = 12 the RTL
+writes the last weight at cycle 300 after ``step_start`` and the last matrix
+element at cycle 345 (unit comparison with the model at N = 12 to 16). At
+N = 16 the last matrix write comes at cycle 569. The downdate is issued
+while the update's last elements drain from the lane pipeline.
 
 ``STEP_INTERVAL`` is clamped to its minimum. A locked stream completes a
 pair on every second ``tx_valid``, at least eight cycles apart, so on a
-stream without slips boundaries come at least 8 ``STEP_INTERVAL`` cycles
-apart. That is never less than S, so the boundary spacing (Step schedule)
-never holds a boundary on such a stream. Slips can complete pairs as little
-as 4 cycles apart, and the spacing then keeps the closest boundaries S
-cycles apart, 360 at N = 12 and 640 at N = 16. At N = 12 the last weight
-write, at cycle 300 after ``step_start``, therefore comes before the next
-boundary's kernel copy. At N = 16 the last matrix write, at cycle 569,
-comes before the next step is captured.
+stream without slips or pauses boundary pairs come at least 8
+``STEP_INTERVAL`` cycles apart, which is never less than S. Each capture
+then comes 18 to 35 cycles after its boundary pair, so the spacing (Step
+schedule) holds no boundary on such a stream at any ``STEP_INTERVAL``.
 
-At N = 12 a step with a downdate ends its matrix pass 347 cycles after it
-starts, and its capture comes 18 to 35 cycles after its boundary pair, so
-the spacing alone does not rule out a capture before the last pass has
-ended. The sequencer holds such a start and starts the step as soon as that
-pass ends. The outputs, the weights and the counters do not depend on the
-wait, and ``STEP_CYCLES`` counts such a step from its capturing
-``rx_valid``, the wait included. No legal stream is known to reach this
-case (Verification).
+Slips can complete pairs as little as 4 cycles apart, and after a slip a
+capture can come 36 cycles after its boundary pair. A zero count exactly S
+cycles after that pair is then held for a later pair. While both streams
+pause, a capture waits for the next receive sample, however late. On every
+stream the next kernel copy, 7 cycles after its boundary pair completes,
+comes at least S - 28 cycles after the last capture (332 at N = 12, 612 at
+N = 16). That is after the captured step's last weight write, at cycle 300
+after ``step_start`` at N = 12, and after the longest step at N = 16 (477
+cycles, Derivative im2c_n16).
+
+The next capture takes its boundary pair's replica at least 18 cycles after
+completion, so captures come at least S - 17 cycles apart (343 at N = 12,
+405 at N = 13, 623 at N = 16). A step with a downdate ends its matrix pass
+347 cycles after it starts at N = 12, 421 at N = 13 and 571 at N = 16
+(Verification, Crowded boundary pairs), so at N = 12 and 13 a capture can
+come while the last pass drains. The sequencer holds such a start and
+starts the step as soon as that pass ends, at most 4 cycles later at
+N = 12 and 16 at N = 13, so the step still writes its kernel before the
+next kernel copy. The outputs, the weights and the counters do not depend
+on the wait, and ``STEP_CYCLES`` counts such a step from its capturing
+``rx_valid``, the wait included.
 
 Memories
 --------
@@ -1334,7 +1347,8 @@ workload run (``test=workload`` at N = 16) reports the longest step as
 ``FIGURE step_cycles``, which must not exceed 640. It measures 477 cycles
 at the RTL freeze (run 22). The solver's last matrix write comes 569 cycles
 after the step starts, 57 past the four passes and so 7 past the plan's
-562. Boundaries come at least 640 cycles apart (Step schedule).
+562. The boundary spacing keeps the next capture after that write (Step
+schedule, Step cycle budget).
 
 ``STEP_INTERVAL`` keeps its reset value of 80, which at N = 16 is also its
 minimum, ceil(640 / 8). A write below 80 stores 80.
@@ -2351,7 +2365,7 @@ the three distances of Pair alignment, the replica filter's high partial
 product is 28 bits wide, so that a weight of -8.0 times a term of -32768
 keeps its sign, and the ring node takes no request while the DSP side is
 out of reach (Register ring). Each macro was laid out again by the flows
-of its earlier releases, as for releases 1.4 and 2.5 below, with the
+of its earlier releases, as for releases 1.5 and 2.6 below, with the
 register copies of this table.
 
 .. list-table:: Register copies of release 2.4 (fanout report, loads through buffers and inverters)
@@ -2382,27 +2396,62 @@ Releases 1.4 and 2.5: boundary spacing
 --------------------------------------
 
 Releases 1.4 (``im2c``) and 2.5 (``im2c_n16``) carry the RTL of releases
-1.3 and 2.4 with two changes that every level shares: the boundary spacing
-of Step schedule, and the held step start of Step cycle budget. The
-spacing state takes the replica filter's queue copy of the DSP reset, so
-that no reset copy drives more than 24 loads before the ECOs.
+1.3 and 2.4 with two changes that every level shares: a boundary spacing
+of S counted between boundary pairs only, and the held step start (Step
+cycle budget). The spacing state takes the replica filter's queue
+copy of the DSP reset, so that no reset copy drives more than 24 loads
+before the ECOs. Each macro was laid out again by the flows of its earlier
+releases, as for releases 1.5 and 2.6 below, with the register copies of
+this table. Releases 1.4 and 2.5 are built by commit ``7b1ce4a``, releases
+1.3 and 2.4 by commit ``9cf1f03``, and the releases before them by commit
+``35d7aef``.
+
+.. list-table:: Register copies of release 2.5 (fanout report, loads through buffers and inverters)
+   :header-rows: 1
+
+   * - Register
+     - Before
+     - Release 2.5
+     - Copy
+   * - ``u_rls.u_gain.rst_clone1``
+     - 26
+     - 10
+     - ``u_rls.u_gain.rst_clone3``, 17, through its own inverter
+   * - ``u_rls.u_lane0.rst_clone0``
+     - 27
+     - 9
+     - ``u_rls.u_lane0.rst_clone1``, 19
+   * - ``u_rls.u_lane1.rst_clone0``
+     - 27
+     - 21
+     - ``u_rls.u_lane1.rst_clone1``, 7
+
+Releases 1.5 and 2.6: spacing from the capture
+----------------------------------------------
+
+Releases 1.5 (``im2c``) and 2.6 (``im2c_n16``) carry the RTL of releases
+1.4 and 2.5 with one change that every level shares. A boundary pair must
+also complete at least S - 35 cycles after the receive sample that
+captured the last step (Step schedule), so that after a pause in both
+streams the next kernel copy comes after the captured step has written its
+kernel (Step cycle budget). The held step start is that of releases 1.4
+and 2.5.
 
 Each macro is laid out again by the flows of its earlier releases, in the
 same order. Level ``im2c`` takes release 1.0's settings, and the memory
 test's two ECOs of releases 1.1 and 1.2 follow on it (levels
-``im2c_mbist`` and ``im2c_mbist2``), the last giving release 1.4. Level
+``im2c_mbist`` and ``im2c_mbist2``), the last giving release 1.5. Level
 ``im2c_n16`` takes release 2.0's settings, level ``im2c_n16_lp`` release
 2.2's, and the register copies of release 2.3 follow on the latter (level
-``im2c_n16_eco``), giving release 2.5. Releases 1.3 and 2.4 are built by
-commit ``9cf1f03``, and the releases before them by commit ``35d7aef``.
+``im2c_n16_eco``), giving release 2.6.
 
 Every floorplan of both macros puts each signal pin on its shape in the
 released routed layout, because the pin placer picks each edge's slots
 from the netlist's connections. The shapes are listed in
 ``flow/pin_shapes.txt`` (release 1.0's, which the later releases of
 ``im2c`` kept) and ``flow/n16/pin_shapes.txt`` (release 2.0's). Releases
-1.4 and 2.5 keep the ports, pin shapes, pin order, outline and blockages of
-releases 1.3 and 2.4, so each is a drop-in for the release before it.
+1.5 and 2.6 keep the ports, pin shapes, pin order, outline and blockages of
+releases 1.4 and 2.5, so each is a drop-in for the release before it.
 
 The lower-power level's tree stage balances the gated branches in a pass
 before the root delay is fitted. A late branch is clocked one buffer
@@ -2425,23 +2474,3 @@ whose leaf has no scan enable net with room takes the nearest one that
 has, and a copy in an array of one-bit copies takes the array's next free
 index. A net that the trial route moves is routed again with the new
 nets, a clock leaf included, and the ECO's arrival checks bound the moves.
-
-.. list-table:: Register copies of release 2.5 (fanout report, loads through buffers and inverters)
-   :header-rows: 1
-
-   * - Register
-     - Before
-     - Release 2.5
-     - Copy
-   * - ``u_rls.u_gain.rst_clone1``
-     - 26
-     - 10
-     - ``u_rls.u_gain.rst_clone3``, 17, through its own inverter
-   * - ``u_rls.u_lane0.rst_clone0``
-     - 27
-     - 9
-     - ``u_rls.u_lane0.rst_clone1``, 19
-   * - ``u_rls.u_lane1.rst_clone0``
-     - 27
-     - 21
-     - ``u_rls.u_lane1.rst_clone1``, 7
