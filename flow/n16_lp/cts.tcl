@@ -778,7 +778,8 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
         dict set clock_mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     set early_options {}
-    foreach cells [lrange $tree_groups($clock) 0 end] {
+    set early_groups {}
+    foreach cells [lrange $tree_groups($clock) 0 end] group [lsearch -all $tree_groups($clock) *] {
         if {[llength $cells] <= 2} {
             continue
         }
@@ -791,6 +792,7 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
             if {[llength $smaller]} {
                 lappend tree_groups($clock) [list $cell]
                 lappend early_options $smaller
+                lappend early_groups $group
             }
         }
     }
@@ -850,10 +852,16 @@ foreach {clock slow_target fast_target} $::env(CTS_ARRIVAL_TARGETS) {
         set regular_sets [concat {*}[lmap sizes $regular_sets {lmap size [concat - [lindex $level_options $depth]] {concat $sizes [list $size]}}]]
     }
     set early_count [expr {[llength $own_sizes] - $regular_count}]
+    # An early cell is sized alone only where its level keeps its own size.
+    # Its effect was measured from its own size, and a sized level would
+    # count a change that the cell's own size then overrides.
     set size_sets {}
     foreach sizes $regular_sets {
         lappend size_sets [concat $sizes [lrepeat $early_count -]]
         for {set early 0} {$early < $early_count} {incr early} {
+            if {[lindex $sizes [lindex $early_groups $early]] ne "-"} {
+                continue
+            }
             foreach size [lindex $level_options [expr {$regular_count + $early}]] {
                 lappend size_sets [concat $sizes [lreplace [lrepeat $early_count -] $early $early $size]]
             }
