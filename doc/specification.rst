@@ -2435,7 +2435,9 @@ also complete at least S - 35 cycles after the receive sample that
 captured the last step (Step schedule), so that after a pause in both
 streams the next kernel copy comes after the captured step has written its
 kernel (Step cycle budget). The held step start is that of releases 1.4
-and 2.5.
+and 2.5. The replica filter's receive interval takes its reset from a
+lightly loaded copy of the DSP reset, so that the lock copy keeps within
+24 loads.
 
 Each macro is laid out again by the flows of its earlier releases, in the
 same order. Level ``im2c`` takes release 1.0's settings, and the memory
@@ -2458,9 +2460,11 @@ before the root delay is fitted. A late branch is clocked one buffer
 higher only from a net whose buffers drive no further buffer, because a
 gate's wire on a trunk higher up delays every register below it. The pass
 after the fit only sizes, so that the free-running registers keep the
-arrivals that the fit measured. The fit may also make one cell of a level
-of several cells one or two sizes smaller on its own, where the registers
-below that cell arrive before the clock's mean at both corners.
+arrivals that the fit measured. The fit gives each cell of a first level
+of up to three cells a size of its own and a wider level one size. It may
+also make one cell of a wider level one or two sizes smaller on its own,
+where the registers below that cell arrive before the clock's mean at both
+corners and the level keeps its own size.
 
 The ECOs read what they need from the layout they start from. The memory
 test's first ECO measures the clock insertion range of the registers it
@@ -2474,3 +2478,4 @@ whose leaf has no scan enable net with room takes the nearest one that
 has, and a copy in an array of one-bit copies takes the array's next free
 index. A net that the trial route moves is routed again with the new
 nets, a clock leaf included, and the ECO's arrival checks bound the moves.
+The stage stops if the trial route moves more than 16 nets.
