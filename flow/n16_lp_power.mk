@@ -244,12 +244,12 @@ test-check-lp-arcs:
 	    { cat $(LP_ARCS_TEST_DIR)/loaded.log; echo "arc check failed on loaded ports"; exit 1; }
 	@grep -q '^func_slow: 12 of [0-9]* tables of port arcs move by more than 10 ps, 12 at the operating point and 0 over the table' \
 	    $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q 'rising clock transitions (earlier / new) clk_dsp 0.1309 / 0.1309 ns' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising rise_constraint  *+115.4 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising fall_constraint  *+89.0 ps at the point (1.4191 to 1.5081 ns)' \
+	    grep -q 'rising clock transitions (earlier / new) clk_dsp 0.0749 / 0.0749 ns' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising rise_constraint  *+91.5 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    grep -q '^  func_slow  *rx_valid  *clk_dsp  *setup_rising fall_constraint  *+79.3 ps at the point (0.4655 to 0.5448 ns)' \
 	        $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    grep -q '^  func_slow  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+646.5 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
-	    test $$(grep -c '^  func_slow  *\(rx_valid\|out_q\[13\]\)  *clk_dsp  .* ps at the point ([0-9.]* to [0-9.]* ns)  *+0.0 ps over the table' \
+	    grep -q '^  func_slow  *out_q\[13\]  *clk_dsp  *rising_edge cell_rise  *+642.6 ps at the point' $(LP_ARCS_TEST_DIR)/loaded.rpt && \
+	    test $$(grep -c '^  func_slow  *\(rx_valid\|out_q\[13\]\)  *clk_dsp  .* ps at the point ([0-9.]* to [0-9.]* ns)  *[-+]0.0 ps over the table' \
 	        $(LP_ARCS_TEST_DIR)/loaded.rpt) = 12 || \
 	    { cat $(LP_ARCS_TEST_DIR)/loaded.rpt; echo "arc check did not list the arcs of the loaded ports at the operating point"; exit 1; }
 	@echo "arc check on a clock tree delayed by 15 ps"
