@@ -386,3 +386,12 @@ the die. The records of the runs are beside this page.
      - 
      - 0 (extra rules left out)
      - 3.521 mm2
+   * - 42
+     - ``7795da3``
+     - releases 1.5 and 2.6: boundary spacing also from 35 cycles before a late capture in the shared RTL, both macros laid out again with the receive interval on a lighter reset copy, the tree stage's root fit a size a cell, and the register-copy ECO's bound of 16 moved nets; figures recorded at every level
+     - +0.070 (1.5), +0.639 (2.6)
+     - 0
+     - +0.060 (1.5), +0.081 (2.6)
+     - 
+     - not run (see run 43)
+     - 3.220 and 3.521 mm2
