@@ -260,6 +260,62 @@ if {$hold < $::env(HOLD_MARGIN) || $shift_hold < $::env(HOLD_MARGIN)} {
     }
 }
 
+# Memory outputs over their capacitance limit on extracted wires
+proc memory_outputs_over {file} {
+    report_check_types -max_capacitance -violators > $file
+    set iterms {}
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} {
+            set inst [[ord::get_db_block] findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                lappend iterms [$inst findITerm $pin_name]
+            }
+        }
+    }
+    close $input
+    return $iterms
+}
+
+# Buffer each memory output that the new wires take over its limit
+# Coupling from the ECO's new nets can take a memory output past the
+# macro's 64 fF after routing. A buffer beside the pin then drives the
+# output's loads, and the read path keeps well over a nanosecond of slack.
+# The reroute moves its neighbours' coupling too, so up to three rounds run.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners $report_base
+    set over [memory_outputs_over $report_base.capacitance.rpt]
+    if {![llength $over]} {
+        break
+    }
+    foreach iterm $over {
+        set net [$iterm getNet]
+        set name "[[$iterm getInst] getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]cap_buffer"
+        set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        foreach load $loads {
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set box [$iterm getBBox]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "round $round, $name: buffers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [llength $loads] loads"
+    }
+    lock_released
+    detailed_placement
+    unlock_released
+    check_placement -verbose
+    route_changed
+}
+if {[llength $over]} {
+    error "[llength $over] memory outputs still over their capacitance limit after three rounds"
+}
+
 # Repair antennas as the routing stage does
 set antenna_nets [check_antennas]
 puts "antenna violations after routing: $antenna_nets"
