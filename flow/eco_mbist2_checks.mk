@@ -306,6 +306,14 @@ signoff-im2c_mbist2: back eco-back eco-source eco-synth eco-netlist eco2-back ec
 	@cat $(ECO2_CHECKS_DIR)/verdicts.txt
 	@grep -q '^SIGNOFF PASS' $(ECO2_SIGNOFF_LOG) && ! grep -q FAIL $(ECO2_CHECKS_DIR)/verdicts.txt
 
+# Release 1.5's release run alone: the three layouts, its own checks and
+# the sign-off with the release bars. Its ECO check's power and bench items
+# read the sign-off runs of levels im2c and im2c_mbist, which make release
+# makes, so alone it ends with an error on them.
+.PHONY: release-im2c_mbist2
+release-im2c_mbist2:
+	$(MAKE) signoff-im2c_mbist2 SIGNOFF_OPTIONS=--release
+
 # Small picture of release 1.2's routed layout for the README, committed
 .PHONY: eco2-readme-image
 eco2-readme-image: $(ECO2_FINAL_DB) flow/image.tcl
