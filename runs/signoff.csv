@@ -51,7 +51,7 @@ im2c_mbist2,bench_samples,8144
 im2c_mbist2,bench_step_cycles,301
 im2c_mbist2,bench_terms,12
 im2c_mbist2,bench_tx_latency_cycles,18
-im2c_mbist2,cell_area_um2,1.48709e+06
+im2c_mbist2,cell_area_um2,1.48711e+06
 im2c_mbist2,core_area_um2,3.14088e+06
 im2c_mbist2,die_area_um2,3.22041e+06
 im2c_mbist2,excepted_endpoints,328
@@ -59,14 +59,14 @@ im2c_mbist2,exceptions,14
 im2c_mbist2,hold_slack_ns,0.059509
 im2c_mbist2,max_delays_ns,7.5
 im2c_mbist2,period_ns,7.518
-im2c_mbist2,power_mw,81.6971
+im2c_mbist2,power_mw,81.6972
 im2c_mbist2,rx_latency_spread_cycles,0
-im2c_mbist2,setup_slack_ns,0.069526
+im2c_mbist2,setup_slack_ns,0.069527
 im2c_mbist2,step_cycles_over_budget,0.836111
 im2c_mbist2,synth_cells,81742
 im2c_mbist2,timed_endpoints,46944
 im2c_mbist2,tx_latency_spread_cycles,0
-im2c_mbist2,wire_length_um,4.37843e+06
+im2c_mbist2,wire_length_um,4.37844e+06
 im2c_n16,bench_cycles,71235
 im2c_n16,bench_mbist_cycles,5128
 im2c_n16,bench_rx_latency_cycles,2
