@@ -24,8 +24,8 @@ interface description.
      - Layout
    * - 2.6
      - ``im2c_n16``
-     - 
-     - 
+     - ``7795da3``
+     - 43
      - its own, from the RTL with the spacing from a late capture by release
        2.5's flows, with register copies added by a routed ECO
    * - 2.5
@@ -65,8 +65,8 @@ interface description.
      - its own, from the RTL frozen at ``38e2292``
    * - 1.5
      - ``im2c``
-     - 
-     - 
+     - ``156505b``
+     - 44
      - its own, from the RTL with the spacing from a late capture by release
        1.0's flow and the two memory test ECOs
    * - 1.4
@@ -129,6 +129,109 @@ memory view at -40 C, so the flow and the fast views use the -55 C one.
 Every timing corner has 5 % on-chip variation (derates of 0.95 and 1.05 on
 cells and wires), a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns.
+
+Releases 2.6 and 1.5: spacing from a late capture
+-------------------------------------------------
+
+Release 2.6 of ``im2c_n16`` and release 1.5 of ``im2c`` carry the RTL of
+releases 2.5 and 1.4 with the spacing from a late capture (specification,
+Releases 1.5 and 2.6), and each is a new layout from it by the flows of its
+macro's earlier releases, with every pin on the released shape. Each is a
+drop-in for the release before it: the ports, pin shapes, layers, pin
+order, outline, obstructions and supply straps are those of releases 2.5
+and 1.4. Everything else that comes from the layout is new, so take all of
+the hand-off set again. Release 2.6 is the layout of commit ``7795da3``
+(release run 43), release 1.5 that of ``156505b`` (release run 44, commit
+``92ae6b4``).
+
+What the change does at the ports: after a pause in both sample streams,
+the next boundary pair comes at least S - 35 cycles after the receive
+sample that captured the last step (specification, Step schedule), so the
+output and the weights stay exact across the pause. A locked stream runs
+as in the releases before. After a slip the next boundary can come one
+pair later than in releases 2.5 and 1.4 (interface, Sample streams).
+
+.. list-table:: Release 2.6 against release 2.5 (runs 39 and 42)
+   :header-rows: 1
+
+   * - 
+     - Release 2.5
+     - Release 2.6
+   * - Registers
+     - 12,807
+     - 12,808
+   * - Register copies by the ECO, loads before
+     - three: lanes 27 and 27, the gain unit's 26
+     - three: lanes 27 and 27, the gain unit's 26
+   * - Power, full-window steps, mW
+     - 71.437
+     - 71.170
+   * - Power, whole run, mW
+     - 59.031
+     - 58.591
+   * - Setup, slow corner, func and shift, ns
+     - +0.500, +6.000
+     - +0.639, +5.945
+   * - Hold, fast corner, ns
+     - +0.070
+     - +0.081
+   * - Mean register arrival, slow and fast, ns
+     - ``clk_dsp`` 1.666, 0.675; ``clk_ring`` 0.833, 0.351
+     - ``clk_dsp`` 1.678, 0.686; ``clk_ring`` 0.817, 0.347
+   * - Memory clock lead over the register mean, slow corner, ns
+     - 0.724 to 0.835
+     - 0.732 to 0.810
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 1,940 of 2,840 against release 2.5 (1,754 at the operating points)
+
+**Clock balance point.** ``clk_dsp``'s mean register arrival is 13.5 and
+13.9 ps later than release 2.0's at the slow and fast corners, and 12 and
+11 ps later than release 2.5's. ``clk_ring`` is 6.2 ps earlier and 3.7 ps
+later than release 2.0's. Rebalance the chip's clocks to release 2.6's
+insertion delays from its views.
+
+**Port arcs.** The largest moves against release 2.5 are ``rst_dsp_n``'s
+recovery (-0.81 ns at the slow corner, which keeps its budget) and
+``scan_out[1]``'s clock-to-output (+0.61 ns). Each port meets its budget in
+the sign-off. Time the block again with release 2.6's views in both modes
+at both corners.
+
+.. list-table:: Release 1.5 against release 1.4 (runs 39 and 42)
+   :header-rows: 1
+
+   * - 
+     - Release 1.4
+     - Release 1.5
+   * - Power, reference workload, whole run, mW
+     - 82.807
+     - 81.697
+   * - Power, full-window steps, mW
+     - 87.782
+     - 86.652
+   * - Setup, slow corner, func and shift, ns
+     - +0.261, +5.859
+     - +0.070, +5.986
+   * - Hold, fast corner, ns
+     - +0.049
+     - +0.060
+   * - Port arc tables moving by more than 10 ps
+     - 
+     - 1,024 of 1,420 against release 1.4 (972 at the operating points)
+
+**Memory outputs of release 1.5.** ``u_rx_window.u_mem``'s outputs
+``A_DOUT[3]`` and ``A_DOUT[5]`` each drive a buffer beside the macro, which
+drives their two loads, so that no memory output carries more than its
+64 fF.
+
+**Clocks and port arcs of release 1.5.** The largest moves against release
+1.4 are ``out_q[2]``'s clock-to-output (-0.87 ns at the slow corner) and
+``scan_out[2]``'s (+0.83 ns). Rebalance both clocks to release 1.5's views
+and time the block again.
+
+**Abstracts.** Each LEF holds the released pins with the same shapes and
+layers, the same size and the same obstructions. Only the antenna
+statements differ.
 
 Releases 2.5 and 1.4: boundary spacing
 --------------------------------------

@@ -2469,6 +2469,10 @@ corners and the level keeps its own size.
 The ECOs read what they need from the layout they start from. The memory
 test's first ECO measures the clock insertion range of the registers it
 keeps on that layout's extracted wires, and holds its new registers to it.
+The second puts a buffer beside each memory output that its new wires take
+over the macro's 64 fF of load on extracted wires, after its clock trim.
+In release 1.5 these are ``u_rx_window.u_mem`` outputs ``A_DOUT[3]`` and
+``A_DOUT[5]``.
 The register-copy ECO copies every register that drives more than 24
 loads. A buffer with more loads than that is split between the register
 and its copy. An inverter with more loads than that stays with the
