@@ -395,3 +395,21 @@ the die. The records of the runs are beside this page.
      - 
      - not run (see run 43)
      - 3.220 and 3.521 mm2
+   * - 43
+     - ``7795da3``
+     - releases 1.5 and 2.6, ``make release`` from an empty build folder: SIGNOFF PASS at five levels, release 1.5 failed electrical on one memory output at 64.18 fF; every DEF equal to run 42's
+     - +0.070 (1.5), +0.639 (2.6)
+     - 0
+     - +0.060 (1.5), +0.081 (2.6)
+     - 
+     - 0 (extra rules left out)
+     - 3.220 and 3.521 mm2
+   * - 44
+     - ``92ae6b4``
+     - release 1.5 with its memory outputs buffered, ``make release-im2c_mbist2`` from an empty build folder: SIGNOFF PASS, DEF equal to the working build's; CI passed on ``92ae6b4``
+     - +0.070
+     - 0
+     - +0.060
+     - 
+     - 0 (extra rules left out)
+     - 3.220 mm2
